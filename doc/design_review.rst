@@ -1,0 +1,212 @@
+.. ==========================================================================
+.. design_review.rst: review findings, fixes and covering tests
+.. ==========================================================================
+
+==============================
+Tuamotu-SIE design review
+==============================
+
+1 Review findings
+=================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported only faults that they could
+show with a failing case. The findings are listed below with their fixes and
+the tests or runs that cover them. The sections named in the fixes are those
+of Tuamotu-SIE specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A hub-to-hub probe task stages a 2,000-ID list. Beats 64 to 249
+       overwrite the 64-word half and the probe unit reads it four times. A
+       merge with a threshold of 1,000 stages 700 IDs, the half is no longer
+       sorted and matches are skipped. Neither count carries an error.
+     - serious
+     - A list holds 0 to 512 IDs. A longer one is answered with count 0 and
+       the error flag, and its beats are dropped. ``DEGREE_THRESHOLD``
+       saturates at 512, and the fetch engine splits longer lists into tasks
+       of one epoch.
+     - * lane bench, list-length runs (0, 1, 8, 9, 512 and 513 IDs)
+       * top bench, list-length runs and a split hub-to-hub edge
+   * - R2
+     - Slot 0 is filled for hub H with base 0 and the base is rewritten to
+       65,536. Probe task (H, v) with N(v) = {100, 200} counts both IDs as out
+       of range and returns 0 instead of 2, without an error.
+     - serious
+     - A base write waits until no task is in flight and clears every slot
+       valid bit. A probe task whose hub has no valid slot gets count 0 and
+       the error flag.
+     - top bench, fill, base write and probe run
+   * - R3
+     - On a core reset alone ``fetch_tready`` falls two to three fabric edges
+       late and the beats accepted meanwhile are erased. On a fabric reset
+       alone with both pointers at 45, the write pointer jumps to 0 (five Gray
+       bits) while the reset travels on another synchronizer, so the read side
+       can see 83 or 115 beats and decode stale entries.
+     - serious
+     - The pointers are cleared only by the two-channel clear handshake
+       (section 10). Each side forces empty or not ready first and waits three
+       of its own cycles before trusting the other pointer. ``fetch_tready``
+       falls within three fabric cycles of ``rst_core_n``, and the fabric side
+       drops beats through the next ``fetch_tlast``.
+     - top bench, reset runs
+   * - R4
+     - A core reset cuts a 257-beat fill after beat 100, and the decoder reads
+       beat 103 as a header, so every later header is read at the wrong
+       offset. A list packet whose header gives 64 beats but whose
+       ``fetch_tlast`` comes at beat 10 swallows the next headers as IDs.
+     - serious
+     - ``fetch_tlast`` is stored in a 64 x 1 register column beside the FIFO
+       memories. The decoder checks each header's length against it, drops a
+       packet that ends early with an error report, and discards to
+       ``fetch_tlast`` after one that runs long.
+     - top bench, framing runs (core reset at every beat of a fill, truncated
+       and overlong packets of each type)
+   * - R5
+     - Probe task T is dispatched to lane 2 and 20 of its 38 list beats are
+       staged when ``rst_fab_n`` pulses. T waits for its lists forever, slot
+       1's in-use count stays 1, the next fill of slot 1 stalls the decoder
+       and ``fetch_tready`` stays low. A fill cut after beat 100 leaves slot 2
+       half old, half new and valid.
+     - serious
+     - A fabric-caused clear finishes every dispatched task that is not fully
+       staged with count 0 and the error flag. A fill clears its slot's valid
+       bit at its header and sets it after beat 255.
+     - top bench, fabric reset runs in mid-list, between a descriptor and its
+       lists and in mid-fill, each followed by a fill of the same slot and a
+       flush
+   * - R6
+     - With the pointer register driving the staging address, the prefetch
+       refills three cycles after an advance and a list advancing alone moves
+       two windows in three cycles. A merge of a = 512 and b = 8 with all of a
+       below b's tail takes about 98 cycles against the 75 allowed.
+     - serious
+     - The memory takes its address from the loop's next-pointer value, which
+       gives a two-cycle refill (section 3.2). A three-entry prefetch is the
+       fallback if that path fails timing.
+     - lane bench, run a = 512, b = 8, and ``merge_excess_cycles`` on the
+       workload
+   * - R7
+     - The kit's model of the cache bank writes the new word ORed into the old
+       one and starts at X. A 0 in a fill leaves X, and a refill for another
+       hub keeps the old ones as false hits.
+     - serious
+     - The project has its own models of all three shapes, with a plain
+       write.
+     - top bench, refill of a slot with another hub
+   * - R8
+     - Eight 6 mW banks in one abutted row reach 3.3 to 4.3 W/mm2. Scaled
+       from a drop of 1.3% at 1.6 W/mm2, that is 2.7 to 3.5% against a 2.0%
+       top share. The lanes at 2.5 W/mm2 alone drop about 2.0% at the top.
+     - serious (estimate)
+     - The bank pairs are spread across the hub, one for each slot. The 3% is
+       shared as 2.5% at the top and 0.5% in the lane (section 14).
+     - IR check at both levels, with the bumps as sources at the top
+   * - R9
+     - Consecutive edges of one hub go to all four lanes. The slot grants one
+       probe a cycle, so each lane gets one cycle in four.
+     - minor
+     - None. The requirements fix a 4x4 crossbar with round-robin
+       arbitration. The interface states the shared rate.
+     - top bench, four lanes on one hub, counts and rate
+   * - R10
+     - Two flushes in a row while lane 0 holds tasks of both epochs.
+       ``count_*`` must report an epoch, but ``task_*`` carries none.
+     - minor
+     - ``task_*`` carries the epoch tag, and ``count_*`` returns it.
+     - * lane bench, back-to-back flush runs
+       * top bench, back-to-back flush runs
+   * - R11
+     - Every fakeram input needs about five hold buffers: 288 nets in a lane
+       (1,440 buffers) and about 606 at the top (3,030). The cell estimates
+       left them out.
+     - minor
+     - A line for them in both unit tables and in the lane's utilization
+       sizing (sections 2 and 13.1).
+     - cell counts in the run records
+   * - R12
+     - The southwest lane beside the notch spans y = 0 to 100 um, so a fetch
+       pin window at y = 80 to 120 um on the notch's west edge lies partly on
+       the lane, whose M1 to M6 block the pin layers.
+     - minor
+     - 64 data bits and the handshake at y = 100 to 120 um on that edge, the
+       other 192 data bits on the notch's north edge within 50 um of the
+       inside corner (section 13.3).
+     - floorplan check script, pin sides
+
+The reviewers also worked through the following and found them sound: the
+window advance rule, the cache mapping, fill order and 262,144-bit capacity,
+the six-edge probe round trip (eight with repeaters), the eight-credit loop,
+staging and merging on separate memories, the sixteen scan chains, the lane
+outline against its four memories, the L's quadrants, the corridor and
+south-edge tracks, the window loop (about 740 ps), the 512-bit fan-out (about
+380 ps), the fetch and result port budgets, and the 600 ps and 350 ps split
+between the lane and the top.
+
+2 Cases found in the specification
+==================================
+
+Five more cases were found when the plan was worked out in detail as the
+specification. They are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - ``SLOT_HUB0`` is rewritten from hub H to hub G while slot 0 holds H's
+       bitmap and is valid. A probe task for G then counts against H's
+       neighbors, without an error.
+     - serious
+     - A write of ``SLOT_HUBs`` waits until slot s has no probe task in flight
+       and clears its valid bit, so the table entry is written before the
+       slot's fill (section 6.3).
+     - top bench, slot remap run
+   * - S2
+     - After a fabric reset alone the FIFO clear zeroed both pointers, but the
+       core side kept trusting its synchronized copy of the old write pointer
+       and read stale entries up to it.
+     - serious
+     - The two-channel clear handshake zeroes a pointer only when the other
+       side is known to ignore it, and each side waits three of its own cycles
+       after clearing before it trusts the other pointer (section 10).
+     - top bench, reset runs
+   * - S3
+     - A fabric reset in mid-packet cleared the fabric side's in-packet bit,
+       so the rest of the packet would have been taken as new packets.
+     - serious
+     - Settled by specification. The fetch engine is reset with
+       ``rst_fab_n`` and restarts at a header.
+     - top bench, fabric reset runs in mid-packet
+   * - S4
+     - A task packet whose ``fetch_tlast`` came early left a dispatched task
+       waiting for its lists, holding its lane half and its epoch, so the
+       epoch total was never sent.
+     - serious
+     - A cut task is finished with count 0 and the error flag, and an error
+       report is sent.
+     - top bench, framing runs (truncated task packets, then a flush)
+   * - S5
+     - ``rst_core_n`` falls near a ``clk_core`` edge while a result beat is
+       held. Asserted straight into the synchronous reset logic, it reaches
+       some flops of the transfer before the edge and others after it, and the
+       beat can leave with ``result_tvalid`` high and part of it cleared.
+     - serious
+     - Both reset synchronizers synchronize assertion as well as release. The
+       two extra cycles are part of the minimum reset length of 16 ns
+       (section 11).
+     - top bench, reset runs during result transfers

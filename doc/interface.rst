@@ -1,0 +1,254 @@
+.. ==========================================================================
+.. interface.rst: ports, packets, registers and results
+.. ==========================================================================
+
+==============================
+Tuamotu-SIE interface
+==============================
+
+1 Engine ports
+==============
+
+The engine ``sie_top`` takes a 256-bit AXI4-Stream on ``clk_fab`` and returns
+64-bit result messages on ``clk_core``. The two clocks are asynchronous. The
+ports are listed in the following table.
+
+==================  =====  =====  =========  =========================================
+Port                Dir    Width  Clock      Function
+==================  =====  =====  =========  =========================================
+``clk_core``        in     1                 core clock, 1.000 ns
+``clk_fab``         in     1                 fabric clock, 1.333 ns
+``rst_core_n``      in     1      async      core domain reset, active low
+``rst_fab_n``       in     1      async      fabric domain reset, active low
+``fetch_tdata``     in     256    clk_fab    stream beat, eight 32-bit words
+``fetch_tvalid``    in     1      clk_fab    beat valid
+``fetch_tlast``     in     1      clk_fab    last beat of a packet
+``fetch_tready``    out    1      clk_fab    beat accepted when high with tvalid
+``result_tdata``    out    64     clk_core   result message
+``result_tvalid``   out    1      clk_core   message valid
+``result_tlast``    out    1      clk_core   always 1 with tvalid (one-beat messages)
+``result_tuser``    out    2      clk_core   message kind (section 4)
+``result_tready``   in     1      clk_core   message taken when high with tvalid
+``scan_en``         in     1                 scan shift enable
+``test_mode``       in     1                 test mode (reset bypass)
+``scan_in``         in     16                scan chain inputs
+``scan_out``        out    16                scan chain outputs
+==================  =====  =====  =========  =========================================
+
+Word ``k`` of a beat is ``fetch_tdata[32k+31:32k]``. Both streams follow
+AXI4-Stream: a beat moves on a rising edge where valid and ready are both high,
+and valid, once high, holds its data until the beat moves.
+
+2 Packets
+=========
+
+Every packet starts with a header beat. Word 0 of the header gives the type in
+bits 3:0 and the hub flag in bit 4. All other header bits not named below are
+ignored.
+
+=====  ================  ===============================  =========================
+Type   Packet            Header words                      Beats, header included
+=====  ================  ===============================  =========================
+1      task              1 vertex u, 2 vertex v,           merge: 1 + ceil(la/8) +
+                         3 la (bits 15:0),                 ceil(lb/8);
+                         4 lb (bits 15:0)                  probe: 1 + ceil(lb/8)
+2      fill              1 slot (bits 1:0)                 257
+3      configuration     1 address (bits 7:0),             1
+       write             2 data
+4      configuration     1 address (bits 7:0)              1
+       read
+5      flush             none                              1
+=====  ================  ===============================  =========================
+
+A task with the hub flag clear is a merge task. Its list a (the neighbors of u,
+``la`` IDs) follows the header, then its list b (the neighbors of v, ``lb``
+IDs). A task with the hub flag set is a probe task: u is the hub, and only list
+b follows. IDs are 32-bit unsigned and strictly increasing within a list. List
+beats carry eight IDs each in word order, and the unused words of a list's last
+beat are ignored. A list of 0 IDs takes no beat.
+
+A fill writes the 65,536-bit bitmap of one cache slot. Data beat ``k`` (0 to
+255) holds bit index ``256k + j`` in ``fetch_tdata[j]``.
+
+The fetch engine is reset with ``rst_fab_n``, so the first beat after that
+reset is a header.
+
+2.1 Length check
+----------------
+
+The decoder compares the header's beat count with ``fetch_tlast``.
+
+* A packet whose ``fetch_tlast`` comes early is cut. A cut task is finished
+  with count 0 and the error flag, a cut fill leaves its slot invalid, and a
+  cut configuration packet has no effect. An error report (code 2) is sent.
+* A packet that runs long takes effect as if it had ended at its expected
+  length. The extra beats up to ``fetch_tlast`` are dropped and an error
+  report (code 3) is sent.
+* A header of an unknown type (0, 6 to 15) is dropped with the beats up to
+  ``fetch_tlast``, and an error report (code 1) is sent.
+
+2.2 Task errors
+---------------
+
+A task is finished with count 0 and the error flag, without using a lane, when
+``la`` (merge) or ``lb`` exceeds the degree threshold register, or when a probe
+task's hub u has no valid slot. Its list beats are read and dropped. Such a
+task counts toward its epoch like any other.
+
+3 Registers
+===========
+
+Configuration packets reach the registers below. Addresses not listed are
+unknown: a read returns data 0 with the error bit, and a write is dropped with
+an error report (code 4).
+
+=======  ====================  ====  =======  =========================================
+Addr     Register              Kind  Reset    Function
+=======  ====================  ====  =======  =========================================
+0x00     ``DEGREE_THRESHOLD``  RW    512      longest list accepted, bits 9:0; a write
+                                              above 512 stores 512
+0x01     ``RANGE_BASE``        RW    0        first vertex of the bitmaps' 64K range
+0x04-07  ``SLOT_HUB0-3``       RW    0        hub vertex of slot 0 to 3
+0x08     ``SLOT_VALID``        RO    0        bit s: slot s holds a valid bitmap
+0x09     ``EPOCH``             RO    0        number of the open epoch, bits 7:0
+=======  ====================  ====  =======  =========================================
+
+A write of ``RANGE_BASE`` waits until no task is in flight (dispatched and not
+yet counted) and then clears every slot valid bit. A write of ``SLOT_HUBs``
+waits until slot s has no probe task in flight and then clears the valid bit of
+slot s, so the table entry is written before the slot's fill.
+
+4 Result messages
+=================
+
+Each message is one beat with ``result_tlast`` high. Messages leave in the order
+of the packets that caused them.
+
+============  ======  =================================================================
+Kind          tuser   tdata
+============  ======  =================================================================
+epoch total   0       47:0 sum of the epoch's task counts, 55:48 epoch number,
+                      63 error flag (a task of the epoch finished with the error flag)
+read-back     1       31:0 register value, 39:32 address, 63 unknown address
+error report  2       3:0 code, 7:4 packet type
+============  ======  =================================================================
+
+Bits not named are 0. Error codes: 1 unknown type, 2 packet ends early,
+3 packet runs long, 4 write to an unknown address.
+
+5 Epochs and flush
+==================
+
+Tasks are counted in the open epoch, which starts at number 0 after a core
+reset. A flush closes the open epoch and opens the next (number + 1, modulo
+256). The closed epoch's total is sent once every one of its tasks is counted.
+A flush that arrives while an earlier flush's total is still outstanding waits,
+and so does every packet that sends a message (configuration read, or any
+packet that draws an error report), so results keep packet order.
+
+6 Hub bitmap cache
+==================
+
+The cache holds four slots of 65,536 bits, 262,144 bits in all, in eight
+``fakeram_256x128`` banks. For a vertex ID the bit index is
+``i = ID - RANGE_BASE`` (32-bit, modulo 2^32), and IDs with ``i >= 65536``
+are misses without a probe. Slot s uses banks 2s and 2s+1, and index i is held
+in bank ``2s + i[7]``, word ``i[15:8]``, bit ``i[6:0]``.
+
+A probe task uses the lowest-numbered valid slot whose ``SLOT_HUBs`` equals its
+hub u. A fill waits until its slot has no probe task in flight, clears the
+slot's valid bit at its header, and sets it after data beat 255 is written.
+
+7 Lane ports
+============
+
+``sie_lane`` sits between the dispatcher, the probe crossbar and the count
+reducer. Every input and output passes through a register inside the lane,
+so an input acts one cycle after it is seen at the pin. All are on
+``clk_core``.
+
+=====================  =====  =====  ===============================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ===============================================
+``clk_core``           in     1      clock
+``rst_core_n``         in     1      synchronous reset, active low
+``test_mode``          in     1      reset taken from the pin, not its register
+``scan_en``            in     1      scan shift enable
+``scan_in``            in     3      scan chain inputs
+``scan_out``           out    3      scan chain outputs
+``stage_valid``        in     1      write one 8-ID beat into staging
+``stage_half``         in     1      ping (0) or pong (1) half
+``stage_list``         in     1      list a (0) or list b (1)
+``stage_addr``         in     6      word in the list, IDs 8w to 8w+7
+``stage_data``         in     256    eight IDs, word order
+``task_valid``         in     1      start the task staged in ``task_half``
+``task_half``          in     1      half of the task
+``task_probe``         in     1      0 merge, 1 probe
+``task_len_a``         in     10     IDs in list a (merge)
+``task_len_b``         in     10     IDs in list b
+``task_slot``          in     2      cache slot (probe)
+``task_base``          in     32     ``RANGE_BASE`` for the task (probe)
+``task_epoch``         in     1      epoch tag, returned with the count
+``probe_req_valid``    out    1      one probe request
+``probe_req_slot``     out    2      slot of the request
+``probe_req_index``    out    16     bit index i
+``probe_credit``       in     1      one request credit returned
+``probe_rsp_valid``    in     1      answer to the oldest open request
+``probe_rsp_hit``      in     1      the bit was 1
+``count_valid``        out    1      a task finished
+``count_half``         out    1      its half, now free
+``count_value``        out    10     matches or hits, 0 to 512
+``count_error``        out    1      error flag
+``count_epoch``        out    1      epoch tag of the task
+=====================  =====  =====  ===============================================
+
+7.1 Lane rules
+--------------
+
+* A half is busy from the first ``stage_valid`` of its task to ``count_valid``
+  for it. The dispatcher writes only a free half, and gives ``task_valid``
+  only after the last beat of the task's lists. Staging writes to one half
+  never meet the merge's reads of the other, because each half has its own
+  memories.
+* Tasks run in the order of their ``task_valid``. At most two are held, one
+  in each half.
+* A merge counts the IDs common to lists a and b. Once started on an idle
+  lane it gives ``count_valid`` within ceil(la/8) + ceil(lb/8) + 10 cycles.
+* A probe task reads list b in order. Each ID with ``i < 65536`` gives one
+  request, one a cycle while the lane holds a credit. The lane starts with 8
+  credits after reset. Other IDs are misses. The count is the number of
+  answers with ``probe_rsp_hit`` high.
+* A task with ``task_len_a`` (merge) or ``task_len_b`` above 512 gives count 0
+  with ``count_error`` high and reads nothing.
+* Answers come in request order and are never refused. ``count_valid`` is
+  never refused either.
+
+8 Rates
+=======
+
+Once both lists are staged, a merge of la and lb IDs takes
+ceil(la/8) + ceil(lb/8) cycles plus at most 10. Each slot answers one probe a
+cycle, so four lanes probing one hub share that rate round-robin, one probe in
+four cycles each. The probe round trip, from the edge at which a lane's request
+register launches to the edge at which its answer register captures, is 6
+clk_core cycles without contention.
+
+9 Resets
+========
+
+Each reset is asserted and released through a two-flop synchronizer of its own
+domain. Each must be held low for at least 16 ns.
+
+``rst_core_n`` clears the lanes, the dispatcher, the reducer, the configuration
+registers and the slot valid bits. The bitmap contents stay but are invalid.
+``result_tvalid`` is low from the second ``clk_core`` edge after
+``rst_core_n`` falls until the reset is released. ``fetch_tready`` falls at the
+second or third ``clk_fab`` edge after ``rst_core_n`` falls and stays low until
+the stream FIFO clear has finished. A packet that the fabric side was taking
+when the clear began is dropped through its ``fetch_tlast``, so the core
+restarts at a header.
+
+``rst_fab_n`` clears the fetch input. The core side drops every beat in the
+FIFO, finishes each dispatched task that is not fully staged with count 0 and
+the error flag, and leaves a cut fill's slot invalid. ``fetch_tready`` is low
+while the fabric domain is in reset and until the clear has finished.

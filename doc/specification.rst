@@ -1,0 +1,985 @@
+.. ==========================================================================
+.. specification.rst: Tuamotu-SIE engine specification
+.. ==========================================================================
+
+==============================
+Tuamotu-SIE specification
+==============================
+
+1 Design
+========
+
+Tuamotu-SIE is one of the eight set-intersection engines of the graph
+analytics accelerator, one for each graph tile. For each task it counts the
+common neighbors of a vertex pair, which is the triangle-count contribution of
+that edge. The engine is built on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) from the
+kit's fakeram macros, less the 256x256 single-port shape that the current
+memory release withdraws. Its ports, packets, registers and result messages are
+specified in Tuamotu-SIE interface.
+
+1.1 Data flow
+-------------
+
+The fetch engine sends task descriptors, sorted neighbor lists, hub bitmap
+fills and configuration packets on a 256-bit AXI4-Stream on ``clk_fab``. The
+fetch input registers each beat and writes it into the stream FIFO, which is
+made of four two-clock 64x64 memories side by side and carries the beats into
+``clk_core``. The packet decoder reads the beats, checks each packet's length
+against ``fetch_tlast``, and sends configuration to the configuration
+registers, fills to the hub bitmap cache and tasks to the dispatcher.
+
+The dispatcher hands each task to a lane with a free ping-pong half, stages the
+task's lists into that half and starts it. A merge task, on two ordinary
+vertices, is merged in the lane one 8-ID window at a time. A probe task, whose
+first vertex is a hub, reads the hub's bitmap in the cache once for each ID of
+its list b, through the 4x4 probe crossbar. Each lane returns a count with the
+task's epoch tag, and the count reducer adds the counts of each epoch and sends
+the total once the epoch is flushed and all its tasks are counted. Totals,
+read-back answers and error reports leave on the 64-bit result stream on
+``clk_core`` in the order of the packets that caused them.
+
+A task uses one half of its lane. While the lane works from one half, the
+dispatcher stages the next task into the other, which hides staging behind
+merging. A half holds 64 words of eight IDs for each list, which limits a
+staged list to 0 to 512 IDs.
+
+1.2 Names
+---------
+
+The names below are used unchanged by the RTL, the constraints, the scripts and
+the documents.
+
+==========================  ==============================================
+Item                        Name
+==========================  ==============================================
+top level                   ``sie_top``
+lane partition              ``sie_lane``, instances ``u_lane0`` to ``u_lane3``
+core clock                  ``clk_core``, 1.000 ns
+fabric clock                ``clk_fab``, 1.333 ns, asynchronous to ``clk_core``
+resets, active low          ``rst_core_n``, ``rst_fab_n``
+modes                       ``func``, ``shift``
+top port prefixes           ``fetch_``, ``result_``, ``scan_``, and ``test_mode``
+lane port prefixes          ``stage_``, ``task_``, ``probe_``, ``count_``,
+                            ``scan_``, and ``clk_core``, ``rst_core_n``,
+                            ``test_mode``
+sign-off configurations     ``signoff/sie_lane.toml``, ``signoff/sie_top.toml``
+window width parameter      ``WINDOW_IDS``
+==========================  ==============================================
+
+2 Units
+=======
+
+The cell counts in this section are first estimates. The first synthesis
+replaces them with measured counts. They include about five hold buffers on
+each macro input net, which the layout flow adds and the RTL does not hold.
+
+2.1 Top
+-------
+
+The top holds the following units.
+
+======================  ====================  ========  ==========================================  =======
+Unit                    Module                Clock     Function                                    Cells
+======================  ====================  ========  ==========================================  =======
+fetch input             sie_fetch_input       clk_fab   input register, FIFO write side,              1,500
+                                                        ``fetch_tready``, in-packet bit
+stream FIFO             sie_stream_fifo,      both      four 64x64 memories, ``fetch_tlast``            800
+                        sie_fifo_clear                  column, Gray pointers, clear handshake
+packet decoder          sie_packet_decoder    clk_core  header decode, length check, configuration    2,500
+                                                        writes and reads, flush, error reports
+dispatcher              sie_dispatcher,       clk_core  lane choice, staging buses, slot in-use       3,500
+                        sie_stage_register              counts, epoch tags, error completions
+hub bitmap cache        sie_hub_cache         clk_core  eight banks, fill path, bit select           1,700
+probe crossbar          sie_probe_crossbar    clk_core  request FIFOs, round-robin grant, answers    3,000
+count reducer           sie_count_reducer     clk_core  epoch accumulators, result FIFO,              2,000
+                                                        ``result_*``
+configuration           sie_config            clk_core  registers of the interface, section 3         1,000
+reset and clock gating  sie_reset_sync,       both      synchronizers, clock gates                      500
+                        sie_clock_gate
+memory hold buffers     none                  both      about five on each of about 606 macro         3,000
+                                                        input nets
+total                                                                                                19,500
+======================  ====================  ========  ==========================================  =======
+
+The hub bitmap cache and the probe crossbar are wrapped together in
+``sie_probe_path``, so that a testbench can drive the probe path at the lanes'
+side.
+
+The dispatcher picks among the lanes with a free half in round-robin order. It
+drives one staging bus for each arm of the floorplan (lanes 0 and 1 share one,
+lanes 2 and 3 the other), with a register stage in front of each lane. It keeps
+a record of probe flag, slot and epoch for each lane half, an in-use count of
+probe tasks in flight for each slot, and a count of tasks in flight. It looks
+up a probe task's slot as the lowest-numbered valid slot whose ``SLOT_HUBs``
+equals the hub, and finishes a task itself with count 0 and the error flag when
+a list is longer than ``DEGREE_THRESHOLD``, when no valid slot holds the hub,
+or when a fabric-caused clear cuts the task.
+
+The count reducer keeps an accumulator and an outstanding-task count for the
+open epoch and for the epoch being flushed. The one-bit epoch tag on the lane
+ports is the low bit of the epoch number, which is enough because only those
+two epochs can have tasks in flight. The packet decoder stalls any packet that
+sends a message while a flush total is outstanding, which keeps results in
+packet order.
+
+2.2 Lane
+--------
+
+Each lane holds the following units.
+
+==========================  ================================  =========================================  =======
+Unit                        Module                            Function                                   Cells
+==========================  ================================  =========================================  =======
+staging                     sie_lane_staging                  four 64x256 memories, write decode,          3,000
+                                                              read ports for merge and probe
+window merge                sie_lane_merge,                   prefetch, window loop, 8x8 compare, match   13,000
+                            sie_lane_window,                  count, accumulate
+                            sie_lane_compare
+probe unit                  sie_lane_probe                    ID to bit index, range check, credits,       2,500
+                                                              hit count
+task control                sie_lane_control                  task start and order, buffer release,        2,000
+                                                              ``count_*``
+boundary registers          sie_lane                          a register on every lane port                1,500
+memory hold buffers         none                              about five on each of the 288 staging        1,400
+                                                              input nets
+total                                                                                                     23,400
+==========================  ================================  =========================================  =======
+
+The engine is therefore estimated at 4 x 23,400 + 19,500 = 113,100 cells. Of
+these, 10,000 are hold buffers, and the remaining 103,100 cells are close to
+the first estimate of about 104,000.
+
+Task control holds up to two started tasks, one in each half, and runs them in
+start order. A task whose list is longer than 512 IDs is answered at once with
+count 0 and ``count_error``, without reading staging.
+
+3 Window merge
+==============
+
+3.1 Window loop
+---------------
+
+Each list has a window register (eight IDs with their valid mask, tail and last
+flag), a two-entry prefetch and a word pointer. The window advance is a loop of
+one cycle. The tails of the two windows, which are the last valid IDs, are
+compared as 32-bit unsigned numbers. The list with the smaller tail advances,
+and both advance on equal tails. A merge ends when a list advances past its
+last window, or at once when a list is empty.
+
+The loop holds only the tail compare, the advance select, the window and
+pointer registers and the staging memory address. The valid mask, tail and last
+flag are computed as a word enters the prefetch, not in the loop. The loop is
+estimated at about 740 ps at SS with LVT cells.
+
+No match is missed or counted twice. When one list advances, every ID of its
+window is at most its tail, which is below the other window's tail and so below
+every later ID of the other list. The dropped window can therefore meet no
+later window of the other list, and its matches have all been counted in the
+current pair. On equal tails the same holds for both windows.
+
+3.2 Prefetch and memory address
+-------------------------------
+
+The staging memory takes its address combinationally from the loop's
+next-pointer value, not from the pointer register. The memory then captures the
+address of the next word at the same edge at which the window advances. The
+prefetch entry that the advance frees is refilled as follows.
+
+====  ================================================================
+Edge  Event
+====  ================================================================
+E     the window loads prefetch entry 0, the memory captures the address
+      of the word that refills the prefetch
+E+1   the word enters the prefetch with its valid mask, tail and last flag
+E+2   the new entry can be loaded into the window
+====  ================================================================
+
+An entry is therefore usable two cycles after the advance that freed it, and
+two entries sustain one advance a cycle on one list. With the pointer
+register as the address the refill would take three cycles, and a list
+advancing alone would move two windows in three cycles. A merge of a = 512
+and b = 8 with all of list a below list b's tail would then take about 98
+cycles against the 75 that the rate allows.
+
+The address path, from the tail compare through the advance select and the
+next pointer to the memory's address pin, is estimated at about 590 ps at SS.
+If it fails timing, the fallback is a three-entry prefetch with the address
+taken from the pointer register.
+
+3.3 Compare, count and accumulate
+---------------------------------
+
+The all-pairs compare runs behind the loop on a registered copy of the two
+windows. Because the copy registers are outside the loop, the 512 window bits
+fan out to the 64 comparators from registers that the loop does not load. This
+fan-out is estimated at about 380 ps at SS. The copy registers are clock gated
+through ``sie_clock_gate`` while no merge runs.
+
+The pipeline behind the loop has three stages.
+
+=====  ========================================================================
+Stage  Work
+=====  ========================================================================
+1      8 x 8 equality of 32-bit IDs, masked by the valid bits and reduced for
+       each row of list a (a row has at most one match, because each list is
+       strictly increasing)
+2      count of the rows with a match, 0 to 8
+3      accumulate into the task count, 0 to 512
+=====  ========================================================================
+
+3.4 Rate
+--------
+
+Once both lists are staged, a merge of lists a and b finishes within
+ceil(a/8) + ceil(b/8) cycles plus a fixed pipeline of at most 10 cycles, from
+``task_valid`` at the lane's pin to ``count_valid`` at its pin.
+
+4 Probe path
+============
+
+4.1 Probe unit
+--------------
+
+A probe task reads its list b one word at a time and handles one ID a cycle.
+For each ID the bit index is i = ID - ``task_base`` (32-bit, modulo 2^32). An
+ID with i below 65,536 gives a request of slot and i[15:0] when the lane holds
+a credit. Other IDs are counted as misses without a request. The lane starts
+with eight credits after reset, spends one on each request and gets one back
+with each ``probe_credit``. The count is the number of answers with
+``probe_rsp_hit`` high, and the task is done when all its IDs are handled and
+no request is open.
+
+4.2 Crossbar and round trip
+---------------------------
+
+Each lane has an 8-entry request FIFO at the hub end of its corridor. Each slot
+grants one request a cycle, round-robin over the FIFO heads that address it,
+and a credit returns to the lane when its request leaves the FIFO head. A
+lane's requests are served in the order sent, because its FIFO is served head
+first, and its answers come back in the same order and are never refused. Eight
+credits cover the credit loop, which lets one lane alone probe once a cycle.
+
+The probe round trip is counted in ``clk_core`` edges, from the edge at which
+the lane's request register launches a probe (edge 0) to the edge at which the
+lane's result register captures the answer. Without contention it takes the
+following six edges.
+
+====  ====================================================================
+Edge  Stage
+====  ====================================================================
+1     request transport register at the hub end of the corridor (the FIFO
+      entry)
+2     round-robin grant into the bank address register
+3     the bank captures the address
+4     128:1 bit select, bank select and slot-to-lane select into the hit
+      register
+5     return register at the hub end of the corridor
+6     lane result register
+====  ====================================================================
+
+The limit is 9 edges, which leaves three spare. They stay unused unless the
+far-lane corridor needs a repeater register in each direction, or the read
+stage from edge 3 to edge 4 (estimated at about 840 ps at SS with LVT) needs a
+register after the memory. Such a register goes on the path of each lane, and
+all see one latency. At the pins of ``sie_probe_path``, a request presented
+from a register before edge 1 gives ``lane_rsp_valid`` from edge 5, which the
+lane captures at edge 6.
+
+Because the crossbar is 4x4, a slot answers one probe a cycle. Four lanes
+probing one hub share that cycle round-robin, one probe in four cycles each.
+
+5 Memories
+==========
+
+The design uses 28 macros: 24 single-port SRAMs and 4 two-clock register files.
+Each sits behind a wrapper module in the common RTL. The shapes and their uses
+are given below, with the power that IR analysis uses for each.
+
+======================  ===============  =====  =======================================  =====
+Shape                   Size, um         Count  Use                                      IR mW
+======================  ===============  =====  =======================================  =====
+fakeram7_64x256         33.25 x 46.8     16     lane staging, four for each lane: list   6
+                                                a ping, list a pong, list b ping, list
+                                                b pong, 512 IDs each, one 8-ID word a
+                                                read
+fakeram_256x128         16.72 x 84.0     8      hub bitmap cache, slot s in banks 2s     6
+                                                and 2s+1
+fakeregfile_64x64       8.36 x 28.0      4      stream FIFO, beat bits 64k+63 to 64k in  3
+                                                memory k, written on ``clk_fab`` and
+                                                read on ``clk_core``
+======================  ===============  =====  =======================================  =====
+
+IR analysis takes 4 mW for any smaller single-port macro, and the design uses
+none. ``fetch_tlast`` is kept in a 64 x 1 register column at the same addresses
+as the FIFO memories.
+
+The project has a simulation model for each shape, which its simulations and
+the sign-off command use. The kit's model of fakeram7_64x256 is
+an empty black box, its fakeregfile_64x64 model has ports other than the LEF's,
+and its fakeram_256x128 model ORs the written word into the old one and starts
+at X, which would keep a refilled slot's old ones as false hits. The project's
+models write the word plainly, return the old word on a read that meets a
+write, and hold their outputs while disabled.
+
+Figures that rest on these macros' timing are estimates, because the kit
+gives them one typical view only.
+
+5.1 Withdrawn shape
+-------------------
+
+The memory release withdraws fakeram7_256x256 (33.25 x 84 um, 65,536 bits) for
+yield. A build-time withdrawal script writes the project's run-time macro list
+from the installed kit's macros, less fakeram7_256x256, and synthesis and
+layout read macros only from that list. An instance of the withdrawn shape
+therefore fails synthesis, and a test shows that it does.
+
+6 Hub bitmap cache
+==================
+
+The cache holds four slots, each the 65,536-bit neighbor bitmap of one hub
+over the 64K-vertex range that starts at ``RANGE_BASE``. The withdrawn shape
+held one slot in one macro. Each slot now takes two fakeram_256x128 banks,
+slot s in banks 2s and 2s+1, for 8 x 256 x 128 = 262,144 bits, the same
+capacity as before.
+
+6.1 Index mapping
+-----------------
+
+For an ID the bit index is i = ID - ``RANGE_BASE`` (32-bit, modulo 2^32). IDs
+with i of 65,536 or more are misses without a probe. The 16 bits of i select a
+bit as follows.
+
+===========  ==========================================
+Index bits   Select
+===========  ==========================================
+i[7]         bank 2s + i[7]
+i[15:8]      word of the bank, 0 to 255
+i[6:0]       bit of the word, 0 to 127
+===========  ==========================================
+
+6.2 Fill
+--------
+
+A fill packet carries 256 data beats, and beat k holds bit index 256k + j in
+``fetch_tdata[j]``. Beat k writes word k of both banks of its slot in one
+cycle, ``fetch_tdata[127:0]`` into bank 2s and ``fetch_tdata[255:128]`` into
+bank 2s+1. A slot therefore fills in 256 beats.
+
+6.3 Slot valid rules
+--------------------
+
+A slot is valid only from the last beat of its fill to the next event that can
+change its bits or their meaning. The valid bit of slot s changes only on the
+following events.
+
+=============================  =============================  ==================
+Event                          Waits until                    Valid bits
+=============================  =============================  ==================
+fill header for slot s         slot s has no probe task in    s cleared
+                               flight
+fill data beat 255 written                                    s set
+write of ``SLOT_HUBs``         slot s has no probe task in    s cleared
+                               flight
+write of ``RANGE_BASE``        no task is in flight           all cleared
+core reset                                                    all cleared
+fill of slot s cut short                                      s stays cleared
+=============================  =============================  ==================
+
+A fill is cut short by an early ``fetch_tlast`` or by a fabric-caused clear.
+
+The ``SLOT_HUBs`` rule keeps a remapped slot from answering for its new hub
+with the old hub's bitmap. The table entry is therefore written before the
+slot's fill. A core reset leaves the bitmap contents in the banks, and they
+stay invalid until refilled. A probe task whose hub has no valid slot is
+finished with count 0 and the error flag.
+
+7 Window width
+==============
+
+``WINDOW_IDS`` is a parameter of ``sie_lane`` and of the merge unit. Its legal
+values are 4 and 8, and the build value is 8. The top instantiates the lanes
+without a parameter override.
+
+A staging word holds eight IDs, so a window must divide the word. With 4 a
+word gives two windows. The values 5 to 7 do not divide the word and are
+rejected at elaboration, because a window would then straddle two staging
+words, which the prefetch, loaded one word per read, cannot deliver in one
+cycle.
+
+The merge rate scales with the width, and only 8 meets the rate of
+section 3.4. At 4 a merge takes ceil(a/4) + ceil(b/4) cycles, about twice the
+target. The compare grows with the square of the width, 64 comparators of
+32 bits at 8 against 16 at 4.
+
+8 Clocks and modes
+==================
+
+``clk_core`` clocks the hub, the cache, the FIFO read side and the lanes.
+``clk_fab`` clocks only the fetch input and the FIFO write side. The two are
+asynchronous. The only crossings are the Gray pointers and the clear request
+and acknowledge of the stream FIFO, each through a two-flop synchronizer
+(``sie_sync2``), and the reset ports, each through its reset synchronizer. The
+FIFO memories and the ``fetch_tlast`` column are written on ``clk_fab`` and
+read on ``clk_core``, and an entry is read only after its write pointer has
+crossed. The fabric side also takes a copy of ``rst_core_n`` through a two-flop
+synchronizer to hold ``fetch_tready`` low.
+
+The two modes are set as follows.
+
+=====  ==============  ==============  =========  =============
+Mode   ``clk_core``    ``clk_fab``     scan_en    test_mode
+=====  ==============  ==============  =========  =============
+func   1.000 ns        1.333 ns        0          0
+shift  10 ns           10 ns           1          1
+=====  ==============  ==============  =========  =============
+
+In shift mode the tester drives both clock ports at 100 MHz. Clock gates are
+ICGx1 cells (``sie_clock_gate``) with SE on ``scan_en``, which keeps the gated
+clocks running while the chains shift. The clock latencies are measured after
+the clock tree is built.
+
+9 Resets
+========
+
+The logic uses synchronous, active-low resets, because the ASAP7 scan flops
+have no asynchronous reset. Every valid bit and control state register has a
+reset. Data registers behind a valid bit have none. The port behaviour in reset
+is given in Tuamotu-SIE interface, section 9.
+
+9.1 Core reset alone
+--------------------
+
+``rst_core_n`` resets the lanes, the dispatcher, the reducer, the configuration
+registers and the slot valid bits. The bitmap contents stay in the banks but
+are invalid. The epoch number restarts at 0. ``result_tvalid`` is gated by the
+synchronized core reset. The stream FIFO pointers are not on the domain reset.
+The core side raises a clear request instead (section 10). The fabric side
+holds ``fetch_tready`` low from its copy of ``rst_core_n`` until the clear has
+finished, and if the clear cut a packet that it was taking, it drops beats
+through the next ``fetch_tlast``, so the core restarts at a header.
+
+Each lane takes the synchronized core reset and registers it once more before
+use. The lanes therefore enter and leave reset one cycle after the hub. The hub
+sends them nothing in that cycle, because the dispatcher can start no task
+before the stream FIFO clear has finished.
+
+9.2 Fabric reset alone
+----------------------
+
+``rst_fab_n`` resets the fetch input. Its in-packet bit is then 0, because the
+fetch engine is reset with ``rst_fab_n`` too and restarts at a header. The
+fabric side raises a clear request (section 10). The core side drops every beat
+in the FIFO, cancels a read in flight and tells the decoder that a
+fabric-caused clear has happened. The decoder abandons the packet in progress.
+Every dispatched task that is not fully staged is finished with count 0 and the
+error flag, which frees its lane half, its slot in-use count and its place in
+its epoch, and a cut fill leaves its slot invalid. The lanes, the cache, the
+reducer and the result stream go on running.
+
+9.3 Reset synchronizers
+-----------------------
+
+Each reset port passes through a two-flop synchronizer of its domain
+(``sie_reset_sync``), which synchronizes assertion as well as release. The port
+is sampled as data and does not drive a flop's reset directly. If the port went
+straight into the synchronous reset logic, a fall near a clock edge would reach
+some flops of a result transfer before the edge and others after it, and a
+result beat could leave with ``result_tvalid`` high while part of its data or
+the reducer's FIFO pointer had already been cleared. The price is two more
+cycles before the reset takes effect, which the minimum length in section 11
+includes. With ``test_mode`` at 1 the synchronizers and the lane's reset
+register are bypassed and the reset ports act directly for the tester.
+
+10 Stream FIFO clear
+====================
+
+The stream FIFO holds 64 beats. Its write and read pointers are 7-bit Gray
+counts, each passed to the other side through ``sie_sync2``. The pointers are
+not on the plain domain resets, because a pointer that jumps to zero while the
+other side samples it changes several Gray bits at once. They are cleared only
+by a clear handshake between the domains.
+
+10.1 Handshake
+--------------
+
+The handshake uses two independent four-phase request and acknowledge
+channels. Each level is held until the other side has seen it. The rule for
+both channels is that a side zeroes its pointer only when it knows that the
+other side is ignoring that pointer. A side that is clearing holds its
+synchronized copy of the other side's pointer at zero. The initiator, whose
+domain was reset, keeps its pointer until it sees the acknowledge and then
+zeroes it. The responder zeroes its pointer as soon as it sees the request,
+because the initiator is then clearing and ignores it, and then raises the
+acknowledge.
+
+The two channels run as follows.
+
+=======  =============  =============================================================
+Channel  Initiator      Sequence
+=======  =============  =============================================================
+A        core           The core raises ``core_req`` and keeps it high while the core
+                        domain is in reset and until it sees ``fab_ack``. On seeing
+                        ``core_req`` the fabric side holds ``fetch_tready`` low,
+                        zeroes its write pointer, holds its copy of the read pointer
+                        at zero and raises ``fab_ack``. On seeing ``fab_ack`` the core
+                        zeroes its read pointer, and it drops ``core_req`` once it
+                        has also left reset. The fabric side drops ``fab_ack`` when
+                        it sees ``core_req`` low.
+B        fabric         The fabric side raises ``fab_req`` and keeps it high while
+                        the fabric domain is in reset and until it sees
+                        ``core_ack``. On seeing ``fab_req`` the core side forces the
+                        FIFO empty, cancels a read in flight, zeroes its read pointer
+                        and its copy of the write pointer, and raises ``core_ack``.
+                        On seeing ``core_ack`` the fabric side zeroes its write
+                        pointer. Only after that, and once it has left reset, does it
+                        drop ``fab_req``. The core side drops ``core_ack`` when it
+                        sees ``fab_req`` low.
+=======  =============  =============================================================
+
+A side is clearing while any channel that involves it is not idle. Once it is
+no longer clearing, each side waits three cycles of its clock before it
+trusts the other side's pointer again. In these cycles its synchronized copy,
+held at zero until then, reloads through the two synchronizer stages.
+``fetch_tready`` stays low and the core read side stays empty throughout.
+``fetch_tready`` falls at the second or third ``clk_fab`` edge after
+``rst_core_n`` falls, from the fabric copy of the core reset, before the
+request of channel A has crossed. Both channels can run at once when both
+domains are reset.
+
+10.2 Why the clear is safe
+--------------------------
+
+No multi-bit pointer jump is ever sampled. A pointer goes to zero only while
+the side that samples it holds its copy at zero. The responder zeroes its
+pointer after the request shows that the initiator is clearing, and the
+initiator zeroes its pointer after the acknowledge shows that the responder is
+clearing. When a side stops clearing, the pointer that it reloads is already
+zero and stable, and the three-cycle wait covers the reload.
+
+No stale beat is read. The read side is forced empty for the whole clear and
+cancels a read in flight. Both pointers end at zero, and the FIFO is therefore
+empty when the clear ends. ``fetch_tready`` is low until then, and no beat can
+be written into a FIFO that is partly cleared. The old contents of the memories
+are not read, because the read pointer equals the write pointer until new beats
+are written.
+
+11 Reset length
+===============
+
+Each reset must be held low for at least 16 ns, which is 16 ``clk_core``
+cycles and 12 ``clk_fab`` cycles. Both clocks must run while either reset is
+held, because the resets act through synchronizers and synchronous logic.
+
+The length is set so that, in the worst phase of both clocks, each domain has
+entered reset, the lanes behind their reset register have entered reset, and
+the first half of the clear handshake has finished, with both pointers at zero,
+before the reset is released. The bounds below take each register step as at
+most one period of its clock, and each synchronizer as at most two periods
+of the clock that receives it (the first stage may miss one edge). The times
+for a core reset alone count from the fall of ``rst_core_n``.
+
+==========  ============================================================
+Latest, ns  Step, core reset alone
+==========  ============================================================
+ 2.0        core synchronizer output low
+ 2.7        fabric copy of ``rst_core_n`` low, ``fetch_tready`` low
+ 3.0        hub logic in reset, ``core_req`` raised
+ 4.0        lane reset register low, lane logic in reset
+ 5.7        fabric side sees ``core_req``
+ 7.0        fabric zeroes its write pointer and raises ``fab_ack``
+ 9.0        core sees ``fab_ack``
+10.0        core zeroes its read pointer
+16.0        ``rst_core_n`` released at the minimum length
+18.0        core synchronizer output high
+19.0        core drops ``core_req``
+23.0        fabric sees it and drops ``fab_ack``
+25.0        core sees ``fab_ack`` low
+27.0        fabric wait ends, ``fetch_tready`` may rise
+28.0        core wait ends
+==========  ============================================================
+
+The times for a fabric reset alone count from the fall of ``rst_fab_n``.
+
+==========  ============================================================
+Latest, ns  Step, fabric reset alone
+==========  ============================================================
+ 2.7        fabric synchronizer output low
+ 4.0        fabric logic in reset, ``fab_req`` raised
+ 6.0        core side sees ``fab_req``
+ 7.0        core forces the FIFO empty, zeroes its read pointer and its
+            copy of the write pointer, and raises ``core_ack``
+ 9.7        fabric sees ``core_ack``
+11.0        fabric zeroes its write pointer
+16.0        ``rst_fab_n`` released at the minimum length
+18.7        fabric synchronizer output high
+20.0        fabric drops ``fab_req``
+23.0        core sees it and drops ``core_ack``
+25.7        fabric sees ``core_ack`` low
+26.0        core wait ends
+29.7        fabric wait ends, ``fetch_tready`` may rise
+==========  ============================================================
+
+The first half of the handshake ends by 10.0 ns for a core reset and by 11.0 ns
+for a fabric reset, which leaves at least 5.0 ns of margin, or about four
+``clk_fab`` cycles, before the earliest release. The synchronized resets stay
+low for at least 15 ``clk_core`` or 11 ``clk_fab`` cycles. A pipeline
+clears at its first edge in reset, because its valid bits are reset. The
+lane's extra register and the pipelines are therefore covered many times over.
+
+After the release the second half of the handshake and the three-cycle waits
+run on, for at most 12 ns after a core reset and 13.7 ns after a fabric reset
+at the minimum length. Throughout that time ``fetch_tready`` is low and the
+core side reads the FIFO as empty, so no port accepts a transfer before the
+logic behind it is ready.
+
+12 Scan
+=======
+
+The design is full scan. Muxed-D scan flops are swapped in after the floorplan,
+and the chains are stitched by location after the first global placement. In
+the RTL, ``scan_in`` is unread and ``scan_out`` is tied to zero, and the layout
+connects both.
+
+Each lane has three chains on ``clk_core``. The top has four more chains,
+three on ``clk_core`` and one on ``clk_fab``. The top's 16 scan inputs and
+outputs are assigned as follows.
+
+====================================  ==================================
+``scan_in`` and ``scan_out`` bits     Chains
+====================================  ==================================
+3n to 3n+2, for n = 0 to 3            lane n, its ``scan_in`` and
+                                      ``scan_out`` bits 0 to 2
+12 to 14                              top, ``clk_core``
+15                                    top, ``clk_fab``
+====================================  ==================================
+
+No chain crosses a clock domain, which would need a lockup latch between trees
+that are not balanced against each other. No chain ends on a synchronizer's
+first stage, to avoid unloading a capture that may be metastable straight to a
+``scan_out`` pin. Within a level the flops of a domain are shared evenly among
+its chains. The chain lengths are known after stitching.
+
+In shift mode ``scan_en`` is 1, the clock gates pass the clock because SE is on
+``scan_en``, and ``test_mode`` at 1 bypasses the reset synchronizers and the
+lanes' reset registers.
+
+13 Floorplan
+============
+
+The outlines below are derived from the macro sizes and the cell estimates of
+section 2. The first synthesis refines the figures, and the outlines are then
+fixed at RTL freeze and never grow.
+
+13.1 Lane
+---------
+
+The lane is about 127 by 100 um, sized for 53% standard-cell utilization,
+which is counted as standard-cell area over core area less macro area. The
+list a memories stand in a column at the west edge and the list b memories in
+a column at the east edge. The fakeram pins lie on one edge of the macro, so
+the west column is mirrored (MY) and the east column is not (R0), and both pin
+edges face the merge logic between them. All lane ports are on the south edge,
+in the order of the top's corridor. The lane routes on M1 to M6.
+
+The outline follows from the figures below.
+
+==============================================  =====================
+Item                                            Value
+==============================================  =====================
+fakeram7_64x256                                 33.25 x 46.8 um,
+                                                1,556.1 um2
+four staging memories                           6,224.4 um2
+memory column height, two memories              93.6 um
+two memory columns, width                       66.5 um
+cell estimate                                   23,400 cells
+average cell area, estimate                     0.147 um2
+standard-cell area                              3,432 um2
+area for cells at 53%                           6,476 um2
+core area, cells and memories                   12,700 um2
+outline                                         127 x 100 um
+strip between the memory columns                60.5 x 100 um
+==============================================  =====================
+
+The average cell area assumes one scan flop in eight cells (0.365 um2 for
+SDFHx1) and the other cells near 0.115 um2, between a two-input gate
+(0.058 um2) and an XNOR (0.131 um2). The height is set by the memory column.
+The columns stand flush with the north edge of the core, ping below pong, and
+leave about 5 um of rows below them, through which the pins under the columns
+escape. The width follows from the area, 12,700 um2 over 100 um.
+
+The south edge carries 369 lane pins (333 inputs and 36 outputs), about one
+for each 0.34 um of the 127 um edge, alternately on M5 and M3. From west to
+east they run in groups: clock, reset and scan, then ``stage_*``, ``task_*``,
+``probe_*`` and ``count_*``.
+
+13.2 Top
+--------
+
+The top is an L in a bounding rectangle of about 532 by 240 um. The fetch
+engine fills a notch of about 266 by 120 um at the lower right, a quarter of
+the rectangle. An arm of two lanes and one channel is 127 + 12 + 127 = 266 um
+wide. A lane with its corridor is 100 + 20 = 120 um high, and each arm
+therefore fills one quadrant. The quadrants are used as follows.
+
+=============  ==============================================================
+Region         Contents
+=============  ==============================================================
+northwest      hub: the four bank pairs at even spacing along the north edge,
+               one pair per slot facing a 10 um channel that holds its bit
+               select, the reducer between pairs 2 and 3 under the result
+               pins, and the crossbar and dispatcher below the banks
+northeast      lanes 0 and 1 in R0, lane 0 nearer the inside corner, with a
+               12 um channel between them, above a 20 um corridor along the
+               notch's north edge
+southwest      lanes 2 and 3 in MX with their ports up, lane 3 nearer the
+               inside corner, with a 12 um channel between them, below a
+               20 um corridor along the hub's south edge
+inside corner  fetch input registers, the four FIFO memories in a row west of
+               the corner just above the notch, and the packet decoder
+=============  ==============================================================
+
+Lanes 1 and 2 are the far lanes of the probe round trip. In each bank pair,
+bank 2s is mirrored (MY) and bank 2s+1 is not (R0), and both face their bit
+select. The FIFO memories are mirrored (MY) so that their pins face east toward
+the fetch input registers, and memory 0 is nearest the corner. The notch gets
+no rows, straps or routing.
+
+The L's area is accounted for below.
+
+===============================  ===========
+Region                           Area, um2
+===============================  ===========
+four lanes, 127 x 100 each       50,800
+two channels, 12 x 100 each      2,400
+two corridors, 266 x 20 each     10,640
+hub quadrant, 266 x 120          31,920
+total L                          95,760
+===============================  ===========
+
+The hub quadrant holds 11,236 um2 of banks and 936 um2 of FIFO memories. The
+top's 19,500 estimated cells need about 2,900 um2, about 9% of the free
+area of the hub quadrant and the corridors, so the top's size is set by the
+lanes and the spread of the bank pairs, not by its cells.
+
+A corridor carries its arm's staging bus (265 signals, shared by the two
+lanes) and about 100 other signals for each lane, about 470 in all. In 20 um,
+M4 (48 nm pitch) and M6 (64 nm pitch) give 416 + 312 = 728 horizontal tracks,
+of which the corridor uses about 65%.
+
+13.3 Top pins
+-------------
+
+The top's pins are placed as follows.
+
+=======================  =====================  ===========================================
+Edge                     Position               Pins
+=======================  =====================  ===========================================
+west                     y = 102 to 154 um      ``scan_in``, ``clk_core``, ``clk_fab``,
+                                                ``rst_core_n``, ``rst_fab_n``,
+                                                ``test_mode``, ``scan_en``, ``scan_out``
+notch west, x = 266 um   y = 100 to 120 um      ``fetch_tdata[63:0]``, ``fetch_tvalid``,
+                                                ``fetch_tlast``, ``fetch_tready``
+notch north, y = 120 um  x = 266 to 316 um      ``fetch_tdata[255:64]``
+north                    between bank pairs     ``result_tdata``, ``result_tuser``,
+                         2 and 3                ``result_tlast``, ``result_tvalid``,
+                                                ``result_tready``
+=======================  =====================  ===========================================
+
+Pins on the west edge and the notch's west edge are on M4, and those on the
+north edges on M5. Each window holds its pins in the order listed, from south
+to north or from west to east, with buses from bit 0 up except in the north
+fetch window. The west pins lie between the top of lane 2 and the bottom of
+bank 0, and the result pins lie above the reducer.
+
+The west fetch window lies at the mouth of the southwest corridor, between the
+southwest lanes (y = 0 to 100 um) and the hub, where no lane's M1 to M6 block
+the pin layers. Bit 0 is lowest, as are the data pins of FIFO memory 0, and
+the handshake pins are at the north end. The north window lies within 50 um of
+the inside corner at the mouth of the northeast corridor. It holds the groups
+of FIFO memories 1, 2 and 3 in that order from the corner, each from its top
+bit down (bits 127 to 64 first), so that each group turns west into its memory
+without crossing itself.
+
+14 Power grid
+=============
+
+The lane's grid has M1 rails along the rows, M5 straps and M6 straps, and its
+supply pins are on M6. The M5 straps cross the memories to reach their M4
+rails. The top adds M7, M8 and M9 straps and joins the lanes from M7. M8 and
+M9 carry only power. The chip feeds the top from VDD and VSS bumps on a 50 um
+pitch for each rail, with 16 um pads, and the M9 straps of each rail run under
+its bumps. IR drop is analysed with a source at the M9 straps under each pad.
+
+Static IR drop must stay within 3% of the supply on each rail. The drops of the
+top's grid and of a lane's grid add at a lane's cells, so the 3% is shared as
+2.5% at the top and 0.5% in the lane. The split is derived from a drop of 1.3%
+at 1.6 W/mm2 on this bump pitch, scaled linearly with power density.
+
+============  ===========  ===================================================
+W/mm2         Drop, %      Case
+============  ===========  ===================================================
+2.5           2.0          lanes, 24 mW of memories and their logic, about
+                           32 mW over 12,700 um2
+3.3 to 4.3    2.7 to 3.5   eight banks in one abutted row, 48 mW over
+                           133.8 x 84 um, with and without the logic around
+                           them
+2.1           1.7          four bank pairs spread across the hub, 48 mW over
+                           266 x 84 um
+============  ===========  ===================================================
+
+With the banks in one row the top alone would exceed a 2.0% share, so the bank
+pairs are spread across the hub, one for each slot. The lanes then set the
+top's drop at about 2.0%, and 2.5% leaves 0.5% for the hub's logic and for the
+error of the estimate. The drop within a lane, from its M6 pins, is estimated
+near 0.3%, within its 0.5%. These figures are estimates until the IR check has
+run at both levels.
+
+15 Timing
+=========
+
+Setup and hold are met at the SS and FF corners in both modes, with the
+following constraints.
+
+==================================  =======================================
+Item                                Value
+==================================  =======================================
+setup uncertainty                   30 ps, both modes
+hold uncertainty                    10 ps, both modes
+derate                              5% OCV on cells and nets, 10% on the
+                                    fakeram macros
+fetch ports                         470 ps external delay on ``clk_fab``
+result ports                        550 ps external delay on ``clk_core``
+lane ports (lane SDC)               600 ps external delay on ``clk_core``
+ports in shift mode                 3.0 ns of the 10 ns period
+input driver                        BUFx2_ASAP7_75t_R
+output load                         5 fF
+SLVT cells                          at most 25% of the cells at each level
+                                    (LVT unrestricted)
+lane routing                        M1 to M6
+top routing                         signals M1 to M7, M8 and M9 power only
+==================================  =======================================
+
+The macros get 10% because the kit gives them one typical view, which has to
+stand in for the slow and fast corners. The macros' clock-to-output is about
+0.22 ns, 0.242 ns with the derate.
+
+15.1 Port budgets
+-----------------
+
+The port budgets leave the following time inside the block.
+
+===============================  ========  ========  ===========  ========
+Path                             Period    External  Uncertainty  Inside
+===============================  ========  ========  ===========  ========
+fetch pins to input registers    1333 ps   470 ps    30 ps        833 ps
+``fetch_tready`` to its pin      1333 ps   470 ps    30 ps        833 ps
+result register to pins          1000 ps   550 ps    30 ps        420 ps
+``result_tready`` to register    1000 ps   550 ps    30 ps        420 ps
+lane port, lane side             1000 ps   600 ps    30 ps        370 ps
+any port in shift mode           10 ns     3.0 ns    30 ps        6.97 ns
+===============================  ========  ========  ===========  ========
+
+Both top budgets are loose, because the fetch input registers sit at the
+inside corner within 50 um of all fetch pins and the reducer sits under the
+result pins. The lane's 370 ps hold one boundary register and at most one
+buffer.
+
+The 600 ps outside a lane port belong to the top. On the longest corridor path,
+from lane 1's far port to the hub end of its corridor (about 300 um), they are
+shared as follows.
+
+======  ====================================================================
+ps      Term
+======  ====================================================================
+ 30     setup uncertainty
+ 70     top register at the far end, clock-to-output or setup at SS with
+        derate (estimate)
+ 50     clock arrival difference between the lane's and the top's port
+        registers (estimate)
+ 50     OCV on the clock paths that the two registers do not share
+        (estimate)
+ 50     margin
+350     wire and repeaters
+600     total
+======  ====================================================================
+
+The estimates are replaced by measured figures once the clock trees are built,
+and the project's flat timing across the levels checks the whole path.
+
+15.2 Critical paths
+-------------------
+
+The paths below were estimated at SS with LVT cells. The first synthesis gives
+their real figures.
+
+==========================================  ========  ==============================
+Path                                        Estimate  Fallback if it fails
+==========================================  ========  ==============================
+window loop (section 3.1)                   740 ps    none planned
+staging address from the next pointer       590 ps    three-entry prefetch
+window copy to the 64 comparators           380 ps    none needed
+cache read stage, edge 3 to edge 4          840 ps    register after the memory
+==========================================  ========  ==============================
+
+15.3 Exceptions
+---------------
+
+The two functional clocks are asynchronous. Each crossing carries a max delay
+of 1.0 ns, the shorter period, with its hold check removed. The crossings are
+the Gray pointer bits, the clear requests and acknowledges, the ``fetch_tlast``
+column, which is read at least two ``clk_core`` cycles after its write pointer
+crosses, and the paths from the reset ports to the first stages of their
+synchronizers. For the pointers the bound keeps the skew between the bits of a
+Gray pointer under one period, so the receiver does not sample two changes at
+once. In the functional mode ``scan_en`` and ``test_mode`` are held at 0.
+
+16 Verification
+===============
+
+A reference model of the engine comes before the RTL. The self-checking top
+testbench (``sie_top_tb``) is written from this specification and the
+interface by an engineer other than the RTL's author, and drives the stream
+ports against the reference model. The checks below cover the design.
+
+=================================  =========================================================
+Check                              Content
+=================================  =========================================================
+lane bench (``sie_lane_tb``)       merge and probe tasks at the lane ports, list lengths of
+                                   0, 1, 8, 9, 512 and 513 IDs, a = 512 with b = 8, and
+                                   back-to-back epochs. It prints
+                                   ``FIGURE merge_excess_cycles N``, the largest over its
+                                   fully staged merges of the cycles from task start to
+                                   count less ceil(a/8) + ceil(b/8), which must not
+                                   exceed 10.
+top bench (``sie_top_tb``)         all packet types against the reference model, framing
+                                   errors, slot fills, refills and remaps, range base
+                                   writes, four lanes on one hub, and a sustained workload
+                                   that measures the rate and gives the activity for power
+top bench, reset runs              each reset alone and both together, in mid-traffic, at
+                                   the minimum length, from a random start state, in each
+                                   cycle of a transfer between clocks, with random clock
+                                   phase, and an access in the first cycle after each
+                                   reset ends
+probe-path bench                   ``sie_probe_path`` driven at the lanes' side. It
+                                   measures the round trip without contention, which must
+                                   not exceed 9 cycles.
+withdrawal test                    an instance of fakeram7_256x256 fails synthesis
+scan shift                         a project script shifts a pattern through every chain
+                                   in shift mode
+four-state simulation              a project script runs a short simulation in four
+                                   states, after which no control output is unknown
+flat timing                        a project script times the top with the lanes' routed
+                                   netlists and parasitics, in both modes at both corners
+SLVT share                         a project script counts SLVT cells at each level
+floorplan check                    a project script holds the placed design and the flow's
+                                   settings to sections 12 and 13: utilization, channel
+                                   widths, keep-outs, pin sides, macro orientation, chains
+                                   and routing layers
+sign-off command                   testbench on RTL and netlists, coverage, mutants,
+                                   equivalence, crossings, timing, electrical rules,
+                                   layout, power grid, IR drop against each level's share,
+                                   DRC and LVS, at each level
+=================================  =========================================================
+
+The findings of the design review and the tests that cover them are listed in
+Tuamotu-SIE design review.
