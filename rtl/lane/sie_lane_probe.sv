@@ -1,0 +1,249 @@
+// ==========================================================================
+// sie_lane_probe.sv: hub bitmap probes of a probe task
+// ==========================================================================
+
+module sie_lane_probe (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         start,
+    input  logic         start_half,
+    input  logic         start_epoch,
+    input  logic [1:0]   start_slot,
+    input  logic [31:0]  start_base,
+    input  logic [9:0]   start_length,
+    output logic         ready,
+
+    output logic         read_enable,
+    output logic         read_half,
+    output logic [5:0]   read_address,
+    input  logic [255:0] read_data,
+
+    input  logic         credit_return,
+    input  logic         response_valid,
+    input  logic         response_hit,
+    output logic         request_valid,
+    output logic [1:0]   request_slot,
+    output logic [15:0]  request_index,
+
+    output logic         result_valid,
+    output logic         result_half,
+    output logic         result_epoch,
+    output logic [9:0]   result_count
+);
+
+    // ----------------------------------------------------------------------
+    // Task registers
+    // ----------------------------------------------------------------------
+
+    logic        active;
+    logic        task_half;
+    logic        task_epoch;
+    logic [1:0]  task_slot;
+    logic [31:0] task_base;
+    logic [9:0]  task_length;
+    logic [9:0]  task_last;
+    logic [6:0]  word_count;
+    logic        finish;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            task_half   <= 1'b0;
+            task_epoch  <= 1'b0;
+            task_slot   <= 2'd0;
+            task_length <= 10'd0;
+            task_last   <= 10'd0;
+            word_count  <= 7'd0;
+        end else if (start) begin
+            task_half   <= start_half;
+            task_epoch  <= start_epoch;
+            task_slot   <= start_slot;
+            task_length <= start_length;
+            task_last   <= start_length - 10'd1;
+            word_count  <= 7'((start_length + 10'd7) >> 3);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            task_base <= start_base;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+        end else if (start) begin
+            active <= 1'b1;
+        end else if (finish) begin
+            active <= 1'b0;
+        end
+    end
+
+    assign ready = !active;
+
+    // ----------------------------------------------------------------------
+    // Word fetch
+    // ----------------------------------------------------------------------
+
+    // The memory output holds the next word until the current one is used
+    // up, so the two together keep one ID a cycle flowing.
+    logic         stall;
+    logic         take;
+    logic [6:0]   read_pointer;
+    logic         next_valid;
+    logic         current_valid;
+    logic [255:0] current_ids;
+    logic [2:0]   position;
+    logic [9:0]   taken;
+    logic         current_done;
+    logic         load_current;
+    logic         read_more;
+
+    assign take          = current_valid && !stall;
+    assign current_done  = take && ((position == 3'd7) || (taken == task_last));
+    assign load_current  = next_valid && (!current_valid || current_done);
+    assign read_more     = active && (read_pointer != word_count) && (!next_valid || load_current);
+    assign read_enable   = start || read_more;
+    assign read_half     = start ? start_half : task_half;
+    assign read_address  = start ? 6'd0 : read_pointer[5:0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_pointer  <= 7'd0;
+            next_valid    <= 1'b0;
+            current_valid <= 1'b0;
+            position      <= 3'd0;
+            taken         <= 10'd0;
+        end else if (start) begin
+            read_pointer  <= 7'd1;
+            next_valid    <= 1'b1;
+            current_valid <= 1'b0;
+            position      <= 3'd0;
+            taken         <= 10'd0;
+        end else begin
+            if (read_more) begin
+                read_pointer <= read_pointer + 7'd1;
+            end
+            next_valid    <= read_more || (next_valid && !load_current);
+            current_valid <= load_current || (current_valid && !current_done);
+            if (load_current) begin
+                position <= 3'd0;
+            end else if (take) begin
+                position <= position + 3'd1;
+            end
+            if (take) begin
+                taken <= taken + 10'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (load_current) begin
+            current_ids <= read_data;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Bit index and range check
+    // ----------------------------------------------------------------------
+
+    logic        select_valid;
+    logic [31:0] select_id;
+    logic [31:0] offset;
+    logic        check_valid;
+    logic        check_in_range;
+    logic [15:0] check_index;
+
+    assign offset = select_id - task_base;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            select_valid   <= 1'b0;
+            check_valid    <= 1'b0;
+            check_in_range <= 1'b0;
+        end else if (!stall) begin
+            select_valid   <= take;
+            check_valid    <= select_valid;
+            check_in_range <= (offset[31:16] == 16'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!stall) begin
+            select_id   <= current_ids[position*32 +: 32];
+            check_index <= offset[15:0];
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Request issue and credits
+    // ----------------------------------------------------------------------
+
+    logic [3:0] credits;
+    logic       issue;
+    logic       handled;
+
+    assign stall   = check_valid && check_in_range && (credits == 4'd0);
+    assign issue   = check_valid && check_in_range && (credits != 4'd0);
+    assign handled = check_valid && !stall;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            credits <= 4'd8;
+        end else begin
+            credits <= credits - 4'(issue) + 4'(credit_return);
+        end
+    end
+
+    assign request_valid = issue;
+    assign request_slot  = task_slot;
+    assign request_index = check_index;
+
+    // ----------------------------------------------------------------------
+    // Answers and completion
+    // ----------------------------------------------------------------------
+
+    logic [9:0] handled_count;
+    logic [9:0] outstanding;
+    logic [9:0] hits;
+
+    assign finish = active && (handled_count == task_length) && (outstanding == 10'd0);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            handled_count <= 10'd0;
+            outstanding   <= 10'd0;
+            hits          <= 10'd0;
+        end else begin
+            if (start) begin
+                handled_count <= 10'd0;
+            end else if (handled) begin
+                handled_count <= handled_count + 10'd1;
+            end
+            outstanding <= outstanding + 10'(issue) - 10'(response_valid);
+            if (finish) begin
+                hits <= 10'd0;
+            end else if (response_valid && response_hit) begin
+                hits <= hits + 10'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            result_valid <= 1'b0;
+            result_half  <= 1'b0;
+            result_epoch <= 1'b0;
+            result_count <= 10'd0;
+        end else begin
+            result_valid <= finish;
+            if (finish) begin
+                result_half  <= task_half;
+                result_epoch <= task_epoch;
+                result_count <= hits;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,153 @@
+// ==========================================================================
+// sie_lane_window.sv: one list's window, prefetch and read pointer
+// ==========================================================================
+
+module sie_lane_window #(
+    parameter int WINDOW_IDS = 8
+) (
+    input  logic                         clk,
+    input  logic                         rst_n,
+
+    input  logic                         start,
+    input  logic [9:0]                   length,
+    input  logic                         step,
+    input  logic                         finish,
+
+    output logic                         read_enable,
+    output logic [5:0]                   read_address,
+    input  logic [255:0]                 read_data,
+
+    output logic [WINDOW_IDS*32-1:0]     window_ids,
+    output logic [WINDOW_IDS-1:0]        window_mask,
+    output logic [31:0]                  window_tail,
+    output logic                         window_last
+);
+
+    localparam int WINDOW_BITS   = WINDOW_IDS * 32;
+    localparam int WORD_SHIFT    = (WINDOW_IDS == 4) ? 1 : 0;
+    localparam int POINTER_BITS  = $clog2(512 / WINDOW_IDS + 4);
+    localparam int POSITION_BITS = $clog2(WINDOW_IDS);
+
+    // ----------------------------------------------------------------------
+    // Task shape
+    // ----------------------------------------------------------------------
+
+    logic [9:0]               length_minus_one;
+    logic [POINTER_BITS-1:0]  last_window;
+    logic [POSITION_BITS-1:0] last_position;
+
+    assign length_minus_one = length - 10'd1;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            last_window   <= '0;
+            last_position <= '0;
+        end else if (start) begin
+            last_window   <= POINTER_BITS'(length_minus_one >> POSITION_BITS);
+            last_position <= length_minus_one[POSITION_BITS-1:0];
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Read pointer
+    // ----------------------------------------------------------------------
+
+    // Window w sits in the loop, w+1 in the prefetch and w+2 in the memory
+    // output. The memory address is the advanced or held pointer chosen by
+    // step, so the read of w+3 is latched at the advance edge itself.
+    logic [POINTER_BITS-1:0] hold_pointer;
+    logic [POINTER_BITS-1:0] step_pointer;
+    logic [POINTER_BITS-1:0] read_window;
+
+    assign read_window  = step ? step_pointer : hold_pointer;
+    assign read_enable  = start | step;
+    assign read_address = read_window[WORD_SHIFT +: 6];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || finish) begin
+            hold_pointer <= '0;
+            step_pointer <= POINTER_BITS'(1);
+        end else if (step) begin
+            hold_pointer <= step_pointer;
+            step_pointer <= step_pointer + POINTER_BITS'(1);
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Landing word format
+    // ----------------------------------------------------------------------
+
+    logic                    land_valid;
+    logic [POINTER_BITS-1:0] land_window;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            land_valid  <= 1'b0;
+            land_window <= '0;
+        end else begin
+            land_valid <= read_enable;
+            if (read_enable) begin
+                land_window <= read_window;
+            end
+        end
+    end
+
+    logic [WINDOW_BITS-1:0] land_ids;
+    logic                   land_last;
+    logic [WINDOW_IDS-1:0]  land_mask;
+    logic [31:0]            land_tail;
+
+    if (WORD_SHIFT == 1) begin : g_half_word
+        assign land_ids = land_window[0] ? read_data[255:128] : read_data[127:0];
+    end else begin : g_full_word
+        assign land_ids = read_data;
+    end
+
+    assign land_last = (land_window == last_window);
+
+    always_comb begin
+        for (int i = 0; i < WINDOW_IDS; i++) begin
+            land_mask[i] = !land_last || (POSITION_BITS'(i) <= last_position);
+        end
+    end
+
+    assign land_tail = land_last ? land_ids[last_position*32 +: 32] : land_ids[WINDOW_BITS-32 +: 32];
+
+    // ----------------------------------------------------------------------
+    // Two-entry prefetch
+    // ----------------------------------------------------------------------
+
+    // Entry k holds the windows of parity k, so a landing never meets the
+    // entry that the window loads from on the same edge.
+    logic [WINDOW_BITS-1:0] entry_ids  [2];
+    logic [WINDOW_IDS-1:0]  entry_mask [2];
+    logic [31:0]            entry_tail [2];
+    logic                   entry_last [2];
+
+    always_ff @(posedge clk) begin
+        if (land_valid) begin
+            entry_ids[land_window[0]]  <= land_ids;
+            entry_mask[land_window[0]] <= land_mask;
+            entry_tail[land_window[0]] <= land_tail;
+            entry_last[land_window[0]] <= land_last;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Window register
+    // ----------------------------------------------------------------------
+
+    logic next_entry;
+
+    assign next_entry = !hold_pointer[0];
+
+    always_ff @(posedge clk) begin
+        if (step) begin
+            window_ids  <= entry_ids[next_entry];
+            window_mask <= entry_mask[next_entry];
+            window_tail <= entry_tail[next_entry];
+            window_last <= entry_last[next_entry];
+        end
+    end
+
+endmodule
