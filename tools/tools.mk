@@ -1,0 +1,69 @@
+# ==========================================================================
+# tools.mk: synthesis, layout, simulation and equivalence commands
+# ==========================================================================
+
+THREADS    ?= 4
+VT_LIST    ?= LVT RVT
+MACRO_LIST ?= build/kit/macros.txt
+ASAP7_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+# $(call synthesize,TOP,FILES,SDC,OUT): netlist OUT/TOP.v and OUT/cells.rpt;
+# SYNTH_BLACKBOXES names modules kept as boxes
+SYNTH_SCRIPT = $(SYNTH) tools/synth.tcl
+synthesize = mkdir -p $(4) && \
+	SYNTH_TOP=$(1) SYNTH_FILES='$(2)' SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+	SYNTH_VT='$(VT_LIST)' MACRO_LIST=$(MACRO_LIST) THREADS=$(THREADS) \
+	$(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+# $(call layout,SCRIPT,LOG,DESIGN,RESULTS): one stage of OpenROAD commands
+layout = mkdir -p $(dir $(2)) && \
+	DESIGN=$(3) RESULTS=$(4) VT_LIST='$(VT_LIST)' MACRO_LIST=$(MACRO_LIST) \
+	$(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -30 $(2); exit 1; }
+
+# --------------------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------------------
+# $(call simulate,FILELIST,TOP,SEED)
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+# $(call equivalence,TOP,RTL,NETLIST,DIR,CLOCKS,REMOVED_PORTS,CONSTANTS,HINTS)
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one folder below.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = [$(subst $(space),$(comma) ,$(foreach item,$(1),'$(item)'))]
+EQUIV_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(shell awk 'NF == 3 {print $$3}' $(MACRO_LIST))
+EQUIV_WALL = 3600
+equivalence = echo "equivalence: $(3) against the RTL of $(1) in $(4)" && \
+	rm -rf $(4) && mkdir -p $(4)/in && \
+	$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  $(foreach port,$(6),--remove-port $(port)) --threads $(THREADS) \
+	  --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(2) > $(4)/ref.log 2>&1 \
+	  || { tail -20 $(4)/ref.log; exit 1; } ; \
+	cp $(3) $(4)/in/net.v && cp -r $(8) $(4)/in/stages && \
+	sed -e 's|@TOP@|$(1)|g' \
+	    -e "s|@LIBS@|$(call yaml_list,$(EQUIV_LIBS))|" \
+	    -e "s|@CLOCKS@|$(call yaml_list,$(5))|" \
+	    -e 's|@CONSTANTS@|$(7)|' -e 's|@THREADS@|$(THREADS)|' \
+	    -e 's|@WALL@|$(EQUIV_WALL)|' \
+	    tools/equivalence.yaml.in > $(4)/job.yaml && \
+	cd $$(realpath $(4)) && { $(EQUIV) --config job.yaml > equivalence.log 2>&1; \
+	status=$$?; tail -5 equivalence.log; exit $$status; }
