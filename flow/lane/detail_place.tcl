@@ -1,0 +1,38 @@
+# ==========================================================================
+# detail_place.tcl: port buffers, electrical repair, detailed placement
+# ==========================================================================
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+open_stage 8_scan_stitch $lane_sdc
+estimate_parasitics -placement
+
+# A buffer on every port but the clock. buffer_ports passes over ports held
+# by case analysis, so those get theirs by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$term getName] eq $clock_port} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[string match BUF* [$master getName]]} continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -buffer_name port_[$term getName] -net_name port_[$term getName]
+}
+
+# Slew, capacitance and fanout, the scan enable tree among them
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+save_stage 9_placed
