@@ -63,7 +63,7 @@ Type   Packet            Header words                      Beats, header include
 A task with the hub flag clear is a merge task. Its list a (the neighbors of u,
 ``la`` IDs) follows the header, then its list b (the neighbors of v, ``lb``
 IDs). A task with the hub flag set is a probe task: u is the hub, and only list
-b follows. IDs are 32-bit unsigned and strictly increasing within a list. List
+b follows. Its ``la`` field is ignored. IDs are 32-bit unsigned and strictly increasing within a list. List
 beats carry eight IDs each in word order, and the unused words of a list's last
 beat are ignored. A list of 0 IDs takes no beat.
 
@@ -85,14 +85,19 @@ The decoder compares the header's beat count with ``fetch_tlast``.
   length. The extra beats up to ``fetch_tlast`` are dropped and an error
   report (code 3) is sent.
 * A header of an unknown type (0, 6 to 15) is dropped with the beats up to
-  ``fetch_tlast``, and an error report (code 1) is sent.
+  ``fetch_tlast``, and an error report (code 1) is sent, with no other report.
+
+A packet that sends its own message and also runs long sends that message
+first and the code 3 report after it. A packet cut by a stream FIFO clear
+(section 9) draws no error report.
 
 2.2 Task errors
 ---------------
 
 A task is finished with count 0 and the error flag, without using a lane, when
 ``la`` (merge) or ``lb`` exceeds the degree threshold register, or when a probe
-task's hub u has no valid slot. Its list beats are read and dropped. Such a
+task's hub u has no valid slot (even with ``lb`` = 0). Its list beats are read
+and dropped. Such a
 task counts toward its epoch like any other.
 
 3 Registers
@@ -116,7 +121,9 @@ Addr     Register              Kind  Reset    Function
 A write of ``RANGE_BASE`` waits until no task is in flight (dispatched and not
 yet counted) and then clears every slot valid bit. A write of ``SLOT_HUBs``
 waits until slot s has no probe task in flight and then clears the valid bit of
-slot s, so the table entry is written before the slot's fill.
+slot s, so the table entry is written before the slot's fill. A write to
+``SLOT_VALID`` or ``EPOCH`` has no effect and draws no report. A read returns
+the register's value when the decoder takes the packet.
 
 4 Result messages
 =================
@@ -134,7 +141,8 @@ error report  2       3:0 code, 7:4 packet type
 ============  ======  =================================================================
 
 Bits not named are 0. Error codes: 1 unknown type, 2 packet ends early,
-3 packet runs long, 4 write to an unknown address.
+3 packet runs long, 4 write to an unknown address. The packet type of an error
+report is the header's type field.
 
 5 Epochs and flush
 ==================
@@ -222,6 +230,10 @@ Port                   Dir    Width  Function
   with ``count_error`` high and reads nothing.
 * Answers come in request order and are never refused. ``count_valid`` is
   never refused either.
+* ``count_half``, ``count_value``, ``count_error`` and ``count_epoch`` hold
+  their values between ``count_valid`` pulses, and ``probe_req_slot`` and
+  ``probe_req_index`` between requests.
+* The epoch tag is the low bit of the epoch number.
 
 8 Rates
 =======
@@ -241,7 +253,7 @@ domain. Each must be held low for at least 16 ns.
 
 ``rst_core_n`` clears the lanes, the dispatcher, the reducer, the configuration
 registers and the slot valid bits. The bitmap contents stay but are invalid.
-``result_tvalid`` is low from the second ``clk_core`` edge after
+``result_tvalid`` is low from the second or third ``clk_core`` edge after
 ``rst_core_n`` falls until the reset is released. ``fetch_tready`` falls at the
 second or third ``clk_fab`` edge after ``rst_core_n`` falls and stays low until
 the stream FIFO clear has finished. A packet that the fabric side was taking

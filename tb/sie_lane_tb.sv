@@ -636,11 +636,36 @@ module sie_lane_tb;
         half_busy[1]    = 1'b0;
         last_answer_due = 0;
         last_count_edge = edge_number;
+        fields_last_known = 1'b0;
     endfunction
 
     // ----------------------------------------------------------------------
     // Output checks
     // ----------------------------------------------------------------------
+
+    // Between pulses the count and request fields hold their last values.
+    logic [12:0] count_fields_last;
+    logic [17:0] request_fields_last;
+    bit          fields_last_known;
+
+    function automatic void check_held_fields();
+        logic [12:0] count_fields;
+        logic [17:0] request_fields;
+        count_fields   = {count_half, count_value, count_error, count_epoch};
+        request_fields = {probe_req_slot, probe_req_index};
+        if (fields_last_known && !count_valid && count_fields !== count_fields_last) begin
+            fail($sformatf("count fields changed without count_valid: %h to %h",
+                           count_fields_last, count_fields));
+        end
+        if (fields_last_known && !probe_req_valid && request_fields !== request_fields_last) begin
+            fail($sformatf("request fields changed without probe_req_valid: %h to %h",
+                           request_fields_last, request_fields));
+        end
+        count_fields_last   = count_fields;
+        request_fields_last = request_fields;
+        fields_last_known   = 1'b1;
+    endfunction
+
     function automatic void check_outputs();
         if ($isunknown(count_valid) || $isunknown(probe_req_valid)) begin
             fail($sformatf("unknown valid output: count_valid %b probe_req_valid %b",
@@ -653,6 +678,7 @@ module sie_lane_tb;
         if (probe_req_valid) begin
             check_request();
         end
+        check_held_fields();
         if (in_flight.size() > 0) begin
             int from;
             from = in_flight[0].start_edge > last_count_edge ? in_flight[0].start_edge : last_count_edge;
