@@ -1,0 +1,268 @@
+// ==========================================================================
+// sie_count_reducer.sv: epoch totals and result message stream
+// ==========================================================================
+
+module sie_count_reducer (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic [3:0]  count_valid,
+    input  logic [3:0]  count_half,
+    input  logic [39:0] count_value,
+    input  logic [3:0]  count_error,
+    input  logic [3:0]  count_epoch,
+    output logic [3:0]  release_valid,
+    output logic [3:0]  release_half,
+
+    input  logic        task_issue,
+    input  logic        direct_valid,
+    input  logic        direct_tag,
+    input  logic        flush,
+    output logic        open_tag,
+    output logic [7:0]  open_epoch,
+    output logic        flush_pending,
+    output logic        tasks_idle,
+
+    input  logic        message_valid,
+    input  logic [1:0]  message_user,
+    input  logic        message_flag,
+    input  logic [39:0] message_data,
+    output logic        message_space,
+
+    input  logic        result_rst_n,
+    output logic [63:0] result_tdata,
+    output logic        result_tvalid,
+    output logic        result_tlast,
+    output logic [1:0]  result_tuser,
+    input  logic        result_tready
+);
+
+    localparam int         DEPTH      = 3;
+    localparam logic [1:0] USER_TOTAL = 2'd0;
+
+    // Lane counts at the hub end
+    logic [3:0]  lane_valid;
+    logic [39:0] lane_value;
+    logic [3:0]  lane_error;
+    logic [3:0]  lane_epoch;
+
+    // Per-epoch partial sums, indexed by the epoch tag
+    logic [10:0] pair_low      [2];
+    logic [10:0] pair_high     [2];
+    logic [2:0]  partial_count [2];
+    logic        partial_error [2];
+
+    // Open epoch and the one being flushed. The total is split at bit 16 and
+    // the upper part takes the carry a cycle later, to keep the add short.
+    logic [15:0] total_low  [2];
+    logic [31:0] total_high [2];
+    logic        total_carry[2];
+    logic        total_error[2];
+    logic [4:0]  outstanding[2];
+    logic        flush_tag;
+    logic        send_total;
+
+    // Message queue; entry 0 drives the result port
+    logic [1:0]       entry_user [DEPTH];
+    logic [56:0]      entry_data [DEPTH];
+    logic             push;
+    logic [1:0]       push_user;
+    logic [56:0]      push_data;
+    logic             pop;
+    logic [1:0]       entry_count;
+
+    // ----------------------------------------------------------------------
+    // Count registers
+    // ----------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            lane_valid <= 4'd0;
+        end else begin
+            lane_valid <= count_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        release_half <= count_half;
+        lane_value   <= count_value;
+        lane_error   <= count_error;
+        lane_epoch   <= count_epoch;
+    end
+
+    assign release_valid = lane_valid;
+
+    // ----------------------------------------------------------------------
+    // Partial sums
+    // ----------------------------------------------------------------------
+
+    for (genvar e = 0; e < 2; e++) begin : g_partial
+        logic [9:0] value [4];
+        logic [2:0] finished;
+        logic       error;
+
+        always_comb begin
+            finished = 3'd0;
+            error    = 1'b0;
+            for (int l = 0; l < 4; l++) begin
+                value[l] = 10'd0;
+                if (lane_valid[l] && lane_epoch[l] == 1'(e)) begin
+                    value[l] = lane_value[10 * l +: 10];
+                    finished = finished + 3'd1;
+                    error    = error | lane_error[l];
+                end
+            end
+            if (direct_valid && direct_tag == 1'(e)) begin
+                finished = finished + 3'd1;
+                error    = 1'b1;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                partial_count[e] <= 3'd0;
+                partial_error[e] <= 1'b0;
+            end else begin
+                partial_count[e] <= finished;
+                partial_error[e] <= error;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            pair_low[e]  <= 11'(value[0]) + 11'(value[1]);
+            pair_high[e] <= 11'(value[2]) + 11'(value[3]);
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Epoch totals
+    // ----------------------------------------------------------------------
+
+    assign open_tag   = open_epoch[0];
+    assign flush_tag  = !open_epoch[0];
+    assign tasks_idle = outstanding[0] == 5'd0 && outstanding[1] == 5'd0;
+
+    // A zero count of the flushed epoch also means its sums are all in
+    assign send_total = flush_pending && outstanding[flush_tag] == 5'd0 && !total_carry[flush_tag]
+                     && message_space;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            open_epoch    <= 8'd0;
+            flush_pending <= 1'b0;
+        end else if (flush) begin
+            open_epoch    <= open_epoch + 8'd1;
+            flush_pending <= 1'b1;
+        end else if (send_total) begin
+            flush_pending <= 1'b0;
+        end
+    end
+
+    for (genvar e = 0; e < 2; e++) begin : g_epoch
+        logic [16:0] low_sum;
+
+        assign low_sum = 17'(total_low[e]) + 17'(pair_low[e]) + 17'(pair_high[e]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                outstanding[e] <= 5'd0;
+            end else begin
+                outstanding[e] <= outstanding[e] + 5'(task_issue && open_tag == 1'(e))
+                                - 5'(partial_count[e]);
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n || (send_total && flush_tag == 1'(e))) begin
+                total_low[e]   <= 16'd0;
+                total_carry[e] <= 1'b0;
+                total_high[e]  <= 32'd0;
+                total_error[e] <= 1'b0;
+            end else begin
+                total_low[e]   <= low_sum[15:0];
+                total_carry[e] <= low_sum[16];
+                total_high[e]  <= total_high[e] + 32'(total_carry[e]);
+                total_error[e] <= total_error[e] | partial_error[e];
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Message queue
+    // ----------------------------------------------------------------------
+
+    // A total and a decoder message never meet: the decoder holds its
+    // messages while a flush is pending
+    assign push          = send_total | message_valid;
+    assign push_user     = send_total ? USER_TOTAL : message_user;
+    // Bits 62:56 are 0 in every message kind, so the queue leaves them out
+    assign push_data     = send_total ? {total_error[flush_tag], open_epoch - 8'd1,
+                                         total_high[flush_tag], total_low[flush_tag]}
+                                      : {message_flag, 16'd0, message_data};
+    assign pop           = entry_count != 2'd0 && result_tready;
+    assign message_space = entry_count != 2'(DEPTH);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            entry_count <= 2'd0;
+        end else begin
+            entry_count <= entry_count + 2'(push) - 2'(pop);
+        end
+    end
+
+    // Both next states of each entry are ready before result_tready arrives,
+    // which then only steers the last mux: the port's input delay leaves
+    // little of the cycle
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+        logic [1:0]  hold_user;
+        logic [56:0] hold_data;
+        logic [1:0]  shift_user;
+        logic [56:0] shift_data;
+
+        always_comb begin
+            hold_user  = entry_user[e];
+            hold_data  = entry_data[e];
+            shift_user = entry_user[e < DEPTH - 1 ? e + 1 : e];
+            shift_data = entry_data[e < DEPTH - 1 ? e + 1 : e];
+            if (push && entry_count == 2'(e)) begin
+                hold_user = push_user;
+                hold_data = push_data;
+            end
+            if (push && entry_count == 2'(e + 1)) begin
+                shift_user = push_user;
+                shift_data = push_data;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                entry_user[e] <= 2'd0;
+            end else if (pop) begin
+                entry_user[e] <= shift_user;
+            end else begin
+                entry_user[e] <= hold_user;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (pop) begin
+                entry_data[e] <= shift_data;
+            end else begin
+                entry_data[e] <= hold_data;
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Result port
+    // ----------------------------------------------------------------------
+
+    // Valid is cut by a reset synchronizer of its own, so it is low from the
+    // second clk_core edge after rst_core_n falls without waiting for the
+    // domain reset tree
+    assign result_tvalid = entry_count != 2'd0 && result_rst_n;
+    assign result_tlast  = result_tvalid;
+    assign result_tuser  = entry_user[0];
+    assign result_tdata  = {entry_data[0][56], 7'd0, entry_data[0][55:0]};
+
+endmodule
