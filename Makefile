@@ -137,11 +137,11 @@ lane: lane-place lane-timing lane-check lane-equiv lane-picture
 # Everything, and CI
 # --------------------------------------------------------------------------
 .PHONY: all ci clean clean-lane
-all: kit test-withdrawn lane
+all: kit test-withdrawn lane top top-picture
 
-ci: test-withdrawn lane-check lane-equiv
+ci: test-withdrawn lane-check lane-equiv top-check
 
-clean: clean-lane
+clean: clean-lane top-clean
 	rm -rf $(KIT) $(BUILD)/withdrawn_shape
 
 clean-lane:

@@ -1,0 +1,335 @@
+# ==========================================================================
+# check_floorplan.tcl: placed top against floorplan and scan targets
+# ==========================================================================
+
+# Reads the placed database, or the DEF named by CHECK_INPUT, and prints one
+# line for each target; any failure ends the run with exit status 1.
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source $common_dir/scan.tcl
+
+set input [expr {[info exists ::env(CHECK_INPUT)] ? $::env(CHECK_INPUT) : "$results/8_placed.odb"}]
+set from_def [expr {[file extension $input] eq ".def"}]
+if {$from_def} {
+    set read_physical 1
+    source $common_dir/views.tcl
+    read_def $input
+} else {
+    source $common_dir/views.tcl
+    read_db $input
+}
+read_sdc $top_sdc
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+puts "check_floorplan: $input"
+
+set failures 0
+proc verdict {name ok text} {
+    puts [format "%-12s %-5s %s" $name [expr {$ok ? "PASS" : "FAIL"}] $text]
+    if {!$ok} { incr ::failures }
+}
+proc um {dbu} { [ord::get_db_block] dbuToMicrons $dbu }
+proc plain {object} { string map {\\ ""} [$object getName] }
+proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
+
+# Whether two boxes {x0 y0 x1 y1} share area, less a tolerance
+proc overlaps {a b {tolerance 0.001}} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 - $tolerance && $bx0 < $ax1 - $tolerance &&
+          $ay0 < $by1 - $tolerance && $by0 < $ay1 - $tolerance}
+}
+
+# --------------------------------------------------------------------------
+# Outline: the L and its notch at the lower right
+# --------------------------------------------------------------------------
+set expected [list [list 0 0] [list 0 $die_height] [list $die_width $die_height] \
+    [list $die_width $notch_height] [list $notch_x $notch_height] [list $notch_x 0]]
+set corners [lmap point [[$block getDieAreaPolygon] getPoints] {
+    list [um [lindex $point 0]] [um [lindex $point 1]]
+}]
+set same [expr {[llength $corners] == [llength $expected]}]
+foreach point $expected {
+    set found 0
+    foreach corner $corners {
+        if {abs([lindex $corner 0] - [lindex $point 0]) < 0.001 && abs([lindex $corner 1] - [lindex $point 1]) < 0.001} {
+            set found 1
+        }
+    }
+    set same [expr {$same && $found}]
+}
+verdict outline $same [format "L of %.3f x %.3f um, notch %.3f x %.3f um: %s" \
+    $die_width $die_height $notch_width $notch_height $corners]
+
+# --------------------------------------------------------------------------
+# Notch: no rows, cells or supply wires, and blockages on every layer
+# --------------------------------------------------------------------------
+set notch [list $notch_x 0 $die_width $notch_height]
+set inside {}
+foreach row [$block getRows] {
+    if {[overlaps [box_um [$row getBBox]] $notch]} { lappend inside "row [$row getName]" }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlaps [box_um [$inst getBBox]] $notch]} { lappend inside [plain $inst] }
+}
+verdict notch_rows [expr {![llength $inside]}] "[llength $inside] rows or cells in the notch [lrange $inside 0 2]"
+
+set straps {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[overlaps [box_um $shape] $notch]} { lappend straps "[$net getName] [[$shape getTechLayer] getName]" }
+        }
+    }
+}
+verdict notch_grid [expr {![llength $straps]}] "[llength $straps] supply shapes in the notch [lrange $straps 0 2]"
+
+# Blockages on each routing layer must cover the whole notch
+set blocked {}
+foreach obstruction [$block getObstructions] {
+    lassign [box_um [$obstruction getBBox]] x0 y0 x1 y1
+    if {[[[$obstruction getBBox] getTechLayer] getType] ne "ROUTING"} continue
+    if {$x0 <= $notch_x && $y0 <= 0 && $x1 >= $die_width && $y1 >= $notch_height} {
+        lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
+    }
+}
+set blocked [lsort -unique $blocked]
+set missing {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} { lappend missing [$layer getName] }
+}
+verdict notch_block [expr {![llength $missing]}] \
+    "routing blockages over the notch on [join $blocked { }], missing on: $missing"
+
+# --------------------------------------------------------------------------
+# Lanes: orientation, arm, quadrant and channel
+# --------------------------------------------------------------------------
+set lane_boxes {}
+dict for {name place} $lane_places {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        verdict lane 0 "$name missing"
+        continue
+    }
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    dict set lane_boxes $name [list $x0 $y0 $x1 $y1]
+    if {[dict get $place arm] eq "north"} {
+        set in_arm [expr {$x0 >= $notch_x && $x1 <= $die_width && $y0 >= $notch_height && $y1 <= $die_height}]
+    } else {
+        set in_arm [expr {$x0 >= 0 && $x1 <= $notch_x && $y0 >= 0 && $y1 <= $notch_height}]
+    }
+    set orient [$inst getOrient]
+    verdict lane [expr {$in_arm && $orient eq [dict get $place orientation]}] \
+        [format "%s %s arm, %s, at %.3f %.3f" $name [dict get $place arm] $orient $x0 $y0]
+}
+foreach {west east} {u_lane0 u_lane1 u_lane2 u_lane3} {
+    if {![dict exists $lane_boxes $west] || ![dict exists $lane_boxes $east]} continue
+    set channel [expr {[lindex [dict get $lane_boxes $east] 0] - [lindex [dict get $lane_boxes $west] 2]}]
+    verdict channel [expr {$channel >= 0 && $channel <= $lane_channel + 0.001}] \
+        [format "%s to %s: %.3f um, at most %.1f" $west $east $channel $lane_channel]
+}
+if {[dict exists $lane_boxes u_lane0] && [dict exists $lane_boxes u_lane2]} {
+    set north_corridor [expr {[lindex [dict get $lane_boxes u_lane0] 1] - $notch_height}]
+    set south_corridor [expr {$notch_height - [lindex [dict get $lane_boxes u_lane2] 3]}]
+    verdict corridors [expr {$north_corridor >= $corridor - 0.6 && $south_corridor >= $corridor - 0.6}] \
+        [format "%.3f um along the notch, %.3f um under the hub" $north_corridor $south_corridor]
+}
+
+# --------------------------------------------------------------------------
+# Memories: orientation and pin edges toward their logic
+# --------------------------------------------------------------------------
+# x of the mean signal pin of an instance, in um
+proc pin_edge {inst} {
+    set xs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL"} { lappend xs [um [[$iterm getBBox] xMin]] }
+    }
+    expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}
+}
+proc macro_named {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [plain $inst]]} { return $inst }
+    }
+    return NULL
+}
+for {set slot 0} {$slot < 4} {incr slot} {
+    set even [macro_named [format $bank_pattern $slot even]]
+    set odd  [macro_named [format $bank_pattern $slot odd]]
+    if {$even eq "NULL" || $odd eq "NULL"} {
+        verdict banks 0 "slot $slot: bank missing"
+        continue
+    }
+    set facing [expr {[pin_edge $even] > [um [[$even getBBox] xMax]] - 1 &&
+                      [pin_edge $odd] < [um [[$odd getBBox] xMin]] + 1 &&
+                      [um [[$even getBBox] xMax]] < [um [[$odd getBBox] xMin]]}]
+    verdict banks [expr {$facing && [$even getOrient] eq "MY" && [$odd getOrient] eq "R0"}] \
+        [format "slot %d: %s and %s, pin edges face the channel at %.3f to %.3f um" $slot \
+            [$even getOrient] [$odd getOrient] [um [[$even getBBox] xMax]] [um [[$odd getBBox] xMin]]]
+}
+set fifo_ok 1
+set fifo_text {}
+for {set index 0} {$index < 4} {incr index} {
+    set inst [macro_named [format $fifo_pattern $index]]
+    if {$inst eq "NULL"} { set fifo_ok 0; continue }
+    set east [expr {[pin_edge $inst] > [um [[$inst getBBox] xMax]] - 1}]
+    set near [expr {[um [[$inst getBBox] xMax]] <= $notch_x && [um [[$inst getBBox] yMin]] >= $notch_height}]
+    set fifo_ok [expr {$fifo_ok && $east && $near && [$inst getOrient] eq "MY"}]
+    lappend fifo_text [format "%d at %.1f" $index [um [[$inst getBBox] xMin]]]
+}
+verdict fifo $fifo_ok "FIFO memories west of the inside corner, pins east: [join $fifo_text {, }]"
+
+# --------------------------------------------------------------------------
+# Pins: sides by interface and the fetch windows
+# --------------------------------------------------------------------------
+# Box of each signal port's pin in um
+set pins {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    foreach pin [$term getBPins] {
+        foreach shape [$pin getBoxes] { dict set pins [$term getName] [box_um $shape] }
+    }
+}
+proc bit_of {name} { expr {[regexp {\[([0-9]+)\]$} $name -> bit] ? $bit : -1} }
+
+# Each rule: ports, a test of the pin's box {x0 y0 x1 y1}, the edge. The
+# fetch data bits go by their index: low (63:0) and high (255:64).
+set rules {
+    {clk_* rst_* scan_* test_mode}
+    {[lindex $box 0] == 0}
+    {west edge}
+
+    {result_*}
+    {abs([lindex $box 3] - $die_height) < 0.001}
+    {north edge}
+
+    {fetch_tvalid fetch_tlast fetch_tready low}
+    {abs([lindex $box 2] - $notch_x) < 0.001 && [lindex $box 1] >= $lane_height && [lindex $box 3] <= $notch_height}
+    {notch's west edge between the south lanes and the hub}
+
+    {high}
+    {abs([lindex $box 1] - $notch_height) < 0.001 && [lindex $box 0] >= $notch_x && [lindex $box 2] <= $notch_x + $fetch_north_span}
+    {notch's north edge near the inside corner}
+}
+set unplaced [lmap term [$block getBTerms] {
+    expr {[$term getSigType] ni {POWER GROUND} && ![dict exists $pins [$term getName]] ? [$term getName] : [continue]}
+}]
+verdict pins_placed [expr {![llength $unplaced]}] "[dict size $pins] signal ports placed, [llength $unplaced] without a pin [lrange $unplaced 0 2]"
+
+foreach {patterns test text} $rules {
+    set count 0
+    set wrong {}
+    dict for {name box} $pins {
+        set bit [bit_of $name]
+        set member 0
+        foreach pattern $patterns {
+            if {$pattern eq "low" && [string match fetch_tdata* $name] && $bit < 64} { set member 1 }
+            if {$pattern eq "high" && [string match fetch_tdata* $name] && $bit >= 64} { set member 1 }
+            if {[string match $pattern $name]} { set member 1 }
+        }
+        if {!$member} continue
+        incr count
+        if {![expr $test]} { lappend wrong $name }
+    }
+    verdict pin_side [expr {$count > 0 && ![llength $wrong]}] "$count ports on the $text, [llength $wrong] off it [lrange $wrong 0 3]"
+}
+
+# The 64-bit groups on the north notch edge stand in memory order from the corner
+set spans {}
+foreach group {1 2 3} {
+    set xs {}
+    for {set bit [expr {64 * $group}]} {$bit < 64 * $group + 64} {incr bit} {
+        if {[dict exists $pins "fetch_tdata\[$bit\]"]} { lappend xs [lindex [dict get $pins "fetch_tdata\[$bit\]"] 0] }
+    }
+    lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+set in_order [expr {[lindex $spans 0 1] < [lindex $spans 1 0] && [lindex $spans 1 1] < [lindex $spans 2 0]}]
+verdict fetch_order $in_order "groups 1, 2 and 3 east from the corner: $spans"
+
+# --------------------------------------------------------------------------
+# Scan: the top's four chains, one clock each
+# --------------------------------------------------------------------------
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} { incr scan_flops }
+    if {[string match DFF* $master]} { incr plain_flops }
+}
+set chained 0
+dict for {clock ports} $scan_domains {
+    set domain {}
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+        dict set domain [get_full_name $cell] 1
+    }
+    foreach scan_in [lindex $ports 0] scan_out [lindex $ports 1] {
+        if {[catch {trace_scan_chain $scan_in $scan_out} chain]} {
+            verdict chain 0 $chain
+            continue
+        }
+        set foreign [lmap inst $chain {expr {[dict exists $domain [plain $inst]] ? [continue] : [plain $inst]}}]
+        set last [plain [lindex $chain end]]
+        set on_sync 0
+        foreach pattern $sync_first_stages {
+            if {[string match $pattern $last]} { set on_sync 1 }
+        }
+        verdict chain [expr {[llength $chain] > 0 && !$on_sync && ![llength $foreign]}] \
+            "$scan_in -> $scan_out on $clock: [llength $chain] flops, [llength $foreign] of another clock, last $last"
+        incr chained [llength $chain]
+    }
+}
+verdict chains [expr {$chained == $scan_flops && $plain_flops == 0}] \
+    "the top's chains hold $chained of $scan_flops scan flops, $plain_flops plain flops left"
+
+# --------------------------------------------------------------------------
+# Routing layers: signals up to M7, M8 and M9 for the supply only
+# --------------------------------------------------------------------------
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set high {}
+foreach net [$block getNets] {
+    set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} continue
+            if {!$supply && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high "[$net getName] [[$shape getTechLayer] getName]"
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {!$supply && $wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                lappend high "[$net getName] [[$shape getTechLayer] getName]"
+            }
+        }
+    }
+}
+set pin_layers {}
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        foreach shape [$pin getBoxes] {
+            set layer [$shape getTechLayer]
+            if {[$term getSigType] in {POWER GROUND}} {
+                lappend pin_layers [$layer getName]
+            } elseif {[$layer getRoutingLevel] > $top_level} {
+                lappend high "[$term getName] [$layer getName]"
+            }
+        }
+    }
+}
+set setting_ok [expr {[lindex [split $signal_layers -] 1] eq $top_layer && [lindex [split $clock_layers -] 1] eq $top_layer}]
+if {!$from_def} {
+    set setting_ok [expr {$setting_ok && [$block getMaxRoutingLayer] == $top_level}]
+}
+verdict layers [expr {![llength $high] && $setting_ok}] \
+    "signal and clock routing up to $top_layer, [llength $high] signal shapes above it [lrange $high 0 2]"
+set pin_layers [lsort -unique $pin_layers]
+verdict supply [expr {$pin_layers eq [lindex $supply_layers end]}] \
+    "supply pins on [join $pin_layers {, }], [join $supply_layers { and }] for the supply only"
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"

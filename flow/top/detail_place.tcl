@@ -1,0 +1,42 @@
+# ==========================================================================
+# detail_place.tcl: port buffers, electrical repair, detailed placement
+# ==========================================================================
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+open_stage 7_scan_stitch $top_sdc
+estimate_parasitics -placement
+
+# A buffer on every port but the clocks. buffer_ports passes over ports held
+# by case analysis, so those get theirs by hand.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$term getName] in {clk_core clk_fab}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[string match BUF* [$master getName]]} continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+        -buffer_name port_[$term getName] -net_name port_[$term getName]
+}
+
+# Slew, capacitance and fanout, the scan enable and reset trees among them
+repair_design
+
+# Setup with ideal clocks, ahead of the tree
+repair_timing -setup
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+save_stage 8_placed

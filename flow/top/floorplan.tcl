@@ -1,0 +1,136 @@
+# ==========================================================================
+# floorplan.tcl: L outline, lanes, memories and taps
+# ==========================================================================
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+# Views and netlist
+set read_physical 1
+source $common_dir/views.tcl
+read_verilog $results/synth/$design.v
+link_design $design
+read_sdc $top_sdc
+source $platform/setRC.tcl
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+# A polygon die leaves the notch without rows and puts a blockage on every
+# layer over it, so neither cells, grid nor routing enter it.
+proc l_outline {top} {
+    global notch_x notch_height die_width
+    list 0 0  $notch_x 0  $notch_x $notch_height  $die_width $notch_height  $die_width $top  0 $top
+}
+initialize_floorplan -site $site -die_area [l_outline $die_height] \
+    -core_area [l_outline [expr {$die_height - $north_margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block    [ord::get_db_block]
+set core_top [$block dbuToMicrons [[$block getCoreArea] yMax]]
+set row_step [$block dbuToMicrons [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
+proc snap_up   {value step} { expr {ceil($value / $step - 1e-6) * $step} }
+
+# The one instance whose plain name matches, and its size in um
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan.tcl: $pattern matches [llength $found] macros"
+    }
+    return [lindex $found 0]
+}
+proc macro_size {inst} {
+    set block [ord::get_db_block]
+    set master [$inst getMaster]
+    list [$block dbuToMicrons [$master getWidth]] [$block dbuToMicrons [$master getHeight]]
+}
+proc place_at {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# --------------------------------------------------------------------------
+# Lanes
+# --------------------------------------------------------------------------
+# The north arm is flush with the top row, the south arm with the bottom
+# row. The east lane of each arm is flush with its quadrant's east edge and
+# the west lane keeps the channel to it.
+lassign [macro_size [find_macro u_lane0]] width height
+if {abs($width - $lane_width) > 0.001 || abs($height - $lane_height) > 0.001} {
+    error "floorplan.tcl: the lane is $width x $height um, the outline is built for $lane_width x $lane_height"
+}
+set arms [dict create \
+    north [list [snap_down [expr {$core_top - $lane_height}] $row_step] $die_width] \
+    south [list 0.0 $notch_x]]
+
+dict for {name place} $lane_places {
+    lassign [dict get $arms [dict get $place arm]] y east_edge
+    set east_x [snap_down [expr {$east_edge - $lane_width}] $lane_step]
+    set x $east_x
+    if {[dict get $place side] eq "west"} {
+        set west_edge [expr {$east_edge - $notch_width}]
+        set x [snap_up [expr {max($west_edge, $east_x - $lane_channel - $lane_width)}] $lane_step]
+    }
+    place_at [find_macro $name] $x $y [dict get $place orientation]
+}
+
+set north_y [lindex [dict get $arms north] 0]
+puts [format "lanes: %.3f x %.3f um, corridors %.3f um (north arm) and %.3f um (south arm)" \
+    $lane_width $lane_height [expr {$north_y - $notch_height}] [expr {$notch_height - $lane_height}]]
+
+# --------------------------------------------------------------------------
+# Hub cache banks
+# --------------------------------------------------------------------------
+# Pair s is centred on the s-th eighth of the hub's width at odd multiples,
+# flush with the top row. The even bank is mirrored so that both pin edges
+# face the channel. Steps of 0.048 um keep the banks' M4 pins on track.
+lassign [macro_size [find_macro [format $bank_pattern 0 even]]] bank_width bank_height
+set bank_y [snap_down [expr {$core_top - $bank_height}] $pin_step]
+for {set slot 0} {$slot < 4} {incr slot} {
+    set centre [expr {$notch_x * (2 * $slot + 1) / 8.0}]
+    set even_x [snap_down [expr {$centre - $bank_channel / 2 - $bank_width}] $site_step]
+    set odd_x  [snap_up [expr {$centre + $bank_channel / 2}] $site_step]
+    place_at [find_macro [format $bank_pattern $slot even]] $even_x $bank_y MY
+    place_at [find_macro [format $bank_pattern $slot odd]]  $odd_x  $bank_y R0
+}
+
+# --------------------------------------------------------------------------
+# Stream FIFO memories
+# --------------------------------------------------------------------------
+# A row west of the inside corner, just above the south corridor, memory 0
+# nearest the corner. All are mirrored so that their pins face east toward
+# the fetch pins and registers, each into a channel of its own.
+lassign [macro_size [find_macro [format $fifo_pattern 0]]] fifo_width fifo_height
+set fifo_y [snap_up [expr {$notch_height + $fifo_lift}] $pin_step]
+for {set index 0} {$index < 4} {incr index} {
+    set east [expr {$notch_x - $fifo_corner_gap - $index * ($fifo_width + $fifo_channel)}]
+    set x [snap_down [expr {$east - $fifo_width}] $site_step]
+    place_at [find_macro [format $fifo_pattern $index]] $x $fifo_y MY
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        puts [format "macro %-48s %-3s at %8.3f %8.3f" [string map {\\ ""} [$inst getName]] \
+            [$inst getOrient] [$block dbuToMicrons [[$inst getBBox] xMin]] \
+            [$block dbuToMicrons [[$inst getBBox] yMin]]]
+    }
+}
+
+# --------------------------------------------------------------------------
+# Taps, with the rows cut round the macros
+# --------------------------------------------------------------------------
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $memory_halo -halo_width_y $memory_halo
+
+report_design_area
+save_stage 2_floorplan
