@@ -48,26 +48,27 @@ module sie_lane_control (
 );
 
     // ----------------------------------------------------------------------
-    // Held tasks, one per half
+    // Waiting task
     // ----------------------------------------------------------------------
 
-    logic [1:0]  held;
-    logic        oldest;
-    logic        held_probe [2];
-    logic [9:0]  held_len_a [2];
-    logic [9:0]  held_len_b [2];
-    logic [1:0]  held_slot  [2];
-    logic        held_epoch [2];
-    logic [31:0] held_base  [2];
+    // At most one task waits. A half is freed only by its count, and the
+    // unit that ran it is idle before that count leaves the lane, so a task
+    // already waiting has started before the freed half can be restaged.
+    logic        waiting;
+    logic        wait_half;
+    logic        wait_probe;
+    logic [9:0]  wait_len_a;
+    logic [9:0]  wait_len_b;
+    logic [1:0]  wait_slot;
+    logic        wait_epoch;
+    logic [31:0] wait_base;
 
     // ----------------------------------------------------------------------
     // Next task
     // ----------------------------------------------------------------------
 
-    // A task waiting in a half goes first. With none waiting, a task from
-    // the port starts in the cycle after it is seen, without being held.
-    logic        waiting;
-    logic        head;
+    // With none waiting, a task from the port starts in the cycle after it
+    // is seen, without being held.
     logic        next_valid;
     logic        next_half;
     logic        next_probe;
@@ -77,16 +78,14 @@ module sie_lane_control (
     logic        next_epoch;
     logic [31:0] next_base;
 
-    assign waiting    = held[0] || held[1];
-    assign head       = (held == 2'b11) ? oldest : held[1];
     assign next_valid = waiting || task_valid;
-    assign next_half  = waiting ? head : task_half;
-    assign next_probe = waiting ? held_probe[head] : task_probe;
-    assign next_len_a = waiting ? held_len_a[head] : task_len_a;
-    assign next_len_b = waiting ? held_len_b[head] : task_len_b;
-    assign next_slot  = waiting ? held_slot[head]  : task_slot;
-    assign next_epoch = waiting ? held_epoch[head] : task_epoch;
-    assign next_base  = waiting ? held_base[head]  : task_base;
+    assign next_half  = waiting ? wait_half  : task_half;
+    assign next_probe = waiting ? wait_probe : task_probe;
+    assign next_len_a = waiting ? wait_len_a : task_len_a;
+    assign next_len_b = waiting ? wait_len_b : task_len_b;
+    assign next_slot  = waiting ? wait_slot  : task_slot;
+    assign next_epoch = waiting ? wait_epoch : task_epoch;
+    assign next_base  = waiting ? wait_base  : task_base;
 
     // ----------------------------------------------------------------------
     // Task kind
@@ -132,54 +131,48 @@ module sie_lane_control (
     // Hold
     // ----------------------------------------------------------------------
 
-    logic       store;
-    logic [1:0] held_next;
+    logic store;
 
-    assign store = task_valid && !(started && !waiting);
-
-    always_comb begin
-        held_next = held;
-        if (started && waiting) begin
-            held_next[head] = 1'b0;
-        end
-        if (store) begin
-            held_next[task_half] = 1'b1;
-        end
-    end
+    assign store = task_valid && (waiting || !started);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            held   <= 2'b00;
-            oldest <= 1'b0;
-        end else begin
-            held <= held_next;
-            if (held_next != 2'b11) begin
-                oldest <= held_next[1];
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            for (int h = 0; h < 2; h++) begin
-                held_probe[h] <= 1'b0;
-                held_len_a[h] <= 10'd0;
-                held_len_b[h] <= 10'd0;
-                held_slot[h]  <= 2'd0;
-                held_epoch[h] <= 1'b0;
-            end
+            waiting <= 1'b0;
         end else if (store) begin
-            held_probe[task_half] <= task_probe;
-            held_len_a[task_half] <= task_len_a;
-            held_len_b[task_half] <= task_len_b;
-            held_slot[task_half]  <= task_slot;
-            held_epoch[task_half] <= task_epoch;
+            waiting <= 1'b1;
+        end else if (started) begin
+            waiting <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(task_valid && waiting && !started))
+                else $error("task_valid while a task waits and none starts");
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            wait_half  <= 1'b0;
+            wait_probe <= 1'b0;
+            wait_len_a <= 10'd0;
+            wait_len_b <= 10'd0;
+            wait_slot  <= 2'd0;
+            wait_epoch <= 1'b0;
+        end else if (store) begin
+            wait_half  <= task_half;
+            wait_probe <= task_probe;
+            wait_len_a <= task_len_a;
+            wait_len_b <= task_len_b;
+            wait_slot  <= task_slot;
+            wait_epoch <= task_epoch;
         end
     end
 
     always_ff @(posedge clk) begin
         if (store) begin
-            held_base[task_half] <= task_base;
+            wait_base <= task_base;
         end
     end
 

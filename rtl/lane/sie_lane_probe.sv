@@ -43,7 +43,6 @@ module sie_lane_probe (
     logic [31:0] task_base;
     logic [9:0]  task_length;
     logic [9:0]  task_last;
-    logic [6:0]  word_count;
     logic        finish;
 
     always_ff @(posedge clk) begin
@@ -53,14 +52,12 @@ module sie_lane_probe (
             task_slot   <= 2'd0;
             task_length <= 10'd0;
             task_last   <= 10'd0;
-            word_count  <= 7'd0;
         end else if (start) begin
             task_half   <= start_half;
             task_epoch  <= start_epoch;
             task_slot   <= start_slot;
             task_length <= start_length;
             task_last   <= start_length - 10'd1;
-            word_count  <= 7'((start_length + 10'd7) >> 3);
         end
     end
 
@@ -86,61 +83,43 @@ module sie_lane_probe (
     // Word fetch
     // ----------------------------------------------------------------------
 
-    // The memory output holds the next word until the current one is used
-    // up, so the two together keep one ID a cycle flowing.
-    logic         stall;
-    logic         take;
-    logic [6:0]   read_pointer;
-    logic         next_valid;
-    logic         current_valid;
-    logic [255:0] current_ids;
-    logic [2:0]   position;
-    logic [9:0]   taken;
-    logic         current_done;
-    logic         load_current;
-    logic         read_more;
+    // The memory output holds the current word. The next word is read on
+    // the edge that takes the last ID of this one, so IDs flow one a cycle
+    // without a word register.
+    logic       stall;
+    logic       word_valid;
+    logic [2:0] position;
+    logic [9:0] taken;
+    logic [5:0] read_pointer;
+    logic       take;
+    logic       take_last;
+    logic       refill;
 
-    assign take          = current_valid && !stall;
-    assign current_done  = take && ((position == 3'd7) || (taken == task_last));
-    assign load_current  = next_valid && (!current_valid || current_done);
-    assign read_more     = active && (read_pointer != word_count) && (!next_valid || load_current);
-    assign read_enable   = start || read_more;
-    assign read_half     = start ? start_half : task_half;
-    assign read_address  = start ? 6'd0 : read_pointer[5:0];
+    assign take         = word_valid && !stall;
+    assign take_last    = (taken == task_last);
+    assign refill       = take && (position == 3'd7) && !take_last;
+    assign read_enable  = start || refill;
+    assign read_half    = start ? start_half : task_half;
+    assign read_address = start ? 6'd0 : read_pointer;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            read_pointer  <= 7'd0;
-            next_valid    <= 1'b0;
-            current_valid <= 1'b0;
-            position      <= 3'd0;
-            taken         <= 10'd0;
+            word_valid   <= 1'b0;
+            position     <= 3'd0;
+            taken        <= 10'd0;
+            read_pointer <= 6'd0;
         end else if (start) begin
-            read_pointer  <= 7'd1;
-            next_valid    <= 1'b1;
-            current_valid <= 1'b0;
-            position      <= 3'd0;
-            taken         <= 10'd0;
-        end else begin
-            if (read_more) begin
-                read_pointer <= read_pointer + 7'd1;
+            word_valid   <= 1'b1;
+            position     <= 3'd0;
+            taken        <= 10'd0;
+            read_pointer <= 6'd1;
+        end else if (take) begin
+            word_valid <= !take_last;
+            position   <= position + 3'd1;
+            taken      <= taken + 10'd1;
+            if (refill) begin
+                read_pointer <= read_pointer + 6'd1;
             end
-            next_valid    <= read_more || (next_valid && !load_current);
-            current_valid <= load_current || (current_valid && !current_done);
-            if (load_current) begin
-                position <= 3'd0;
-            end else if (take) begin
-                position <= position + 3'd1;
-            end
-            if (take) begin
-                taken <= taken + 10'd1;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (load_current) begin
-            current_ids <= read_data;
         end
     end
 
@@ -171,7 +150,7 @@ module sie_lane_probe (
 
     always_ff @(posedge clk) begin
         if (!stall) begin
-            select_id   <= current_ids[position*32 +: 32];
+            select_id   <= read_data[position*32 +: 32];
             check_index <= offset[15:0];
         end
     end
@@ -180,19 +159,26 @@ module sie_lane_probe (
     // Request issue and credits
     // ----------------------------------------------------------------------
 
+    // The empty flag is kept beside the count so that the stall, which
+    // holds the whole ID pipeline, starts from a register.
     logic [3:0] credits;
+    logic [3:0] credits_next;
+    logic       credits_empty;
     logic       issue;
     logic       handled;
 
-    assign stall   = check_valid && check_in_range && (credits == 4'd0);
-    assign issue   = check_valid && check_in_range && (credits != 4'd0);
-    assign handled = check_valid && !stall;
+    assign stall        = check_valid && check_in_range && credits_empty;
+    assign issue        = check_valid && check_in_range && !credits_empty;
+    assign handled      = check_valid && !stall;
+    assign credits_next = credits - 4'(issue) + 4'(credit_return);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            credits <= 4'd8;
+            credits       <= 4'd8;
+            credits_empty <= 1'b0;
         end else begin
-            credits <= credits - 4'(issue) + 4'(credit_return);
+            credits       <= credits_next;
+            credits_empty <= (credits_next == 4'd0);
         end
     end
 
