@@ -73,9 +73,9 @@ set_output_delay {*}$fabric -min 0   [get_ports {scan_out[15]}]
 
 # scan_in and scan_out carry the chains only in shift mode. In functional
 # mode scan_en holds every scan flop on its functional input, and scan_out
-# is not observed.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
+# is not observed, so only setup is cut. Hold stays timed on these ports.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]
 
 # --------------------------------------------------------------------------
 # Crossings between clk_core and clk_fab

@@ -11,7 +11,7 @@ set lane_sdc constraints/sie_lane.sdc
 # first synthesis for 53% standard-cell utilization.
 set site         asap7sc7p5t
 set core_rows    366
-set core_sites   2005
+set core_sites   1945
 set core_margin  0.540
 set die_width    [expr {$core_sites * 0.054 + 2 * $core_margin}]
 set die_height   [expr {$core_rows * 0.270 + 2 * $core_margin}]

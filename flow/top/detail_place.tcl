@@ -39,4 +39,7 @@ report_design_area
 report_worst_slack -max
 report_tns
 
+# Port and repair buffers join the grid
+global_connect
+
 save_stage 8_placed

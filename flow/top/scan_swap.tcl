@@ -9,6 +9,9 @@ open_stage 4_grid $top_sdc
 
 swap_scan_flops $scan_enable
 
+# The scan flops are new instances, so their supply pins join the grid here
+global_connect
+
 set plain [lmap inst [[ord::get_db_block] getInsts] {
     expr {[regexp {^DFF} [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
 }]

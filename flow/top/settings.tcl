@@ -17,7 +17,7 @@ set shift_sdc constraints/sie_top_shift.sdc
 # The floorplan stops if the lane's abstract differs.
 set site          asap7sc7p5t
 set lane_master   sie_lane
-set lane_width    109.350
+set lane_width    106.110
 set lane_height   99.900
 set lane_channel  12.0
 set corridor      20.0

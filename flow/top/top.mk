@@ -106,6 +106,17 @@ doc/figures/sie_top_placed.png: $(TOP_PLACED) flow/top/picture.tcl $(TOP_MACROS)
 	  VT_LIST='$(VT_LIST)' IMAGE=$@ openroad -threads $(THREADS) -no_splash -exit flow/top/picture.tcl \
 	  > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
 
+# Gate after global placement and stitching
+$(TOP_DIR)/gate.log: export GATE_STAGE = 7_scan_stitch
+$(TOP_DIR)/gate.log: export GATE_SDC = constraints/sie_top_func.sdc
+$(TOP_DIR)/gate.log: private MACRO_LIST = $(TOP_MACROS)
+$(TOP_DIR)/gate.log: $(TOP_DIR)/7_scan_stitch.odb flow/common/gate.tcl constraints/sie_top_func.sdc
+	$(call layout,flow/common/gate.tcl,$@.tmp,$(TOP),$(TOP_DIR))
+	mv $@.tmp $@
+
+.PHONY: top-gate
+top-gate: $(TOP_DIR)/gate.log
+
 .PHONY: top-views top-synth top-place top-timing top-check top-picture top top-clean
 top-views:   $(TOP_MACROS)
 top-synth:   $(TOP_DIR)/synth/$(TOP).v
