@@ -124,6 +124,17 @@ doc/figures/sie_lane_placed.png: $(LANE_DIR)/stamps/picture
 	  VT_LIST='$(VT_LIST)' IMAGE=$@ openroad -threads $(THREADS) -no_splash -exit flow/lane/picture.tcl \
 	  > $(LANE_DIR)/logs/picture.log 2>&1 || { tail -20 $(LANE_DIR)/logs/picture.log; exit 1; }
 
+# Gate after global placement: untimed endpoints, unmatched constraints,
+# illegal macros and unconnected supplies stop the build.
+$(LANE_DIR)/gate.log: export GATE_STAGE = 8_scan_stitch
+$(LANE_DIR)/gate.log: export GATE_SDC = constraints/sie_lane_func.sdc
+$(LANE_DIR)/gate.log: $(LANE_DIR)/8_scan_stitch.odb flow/common/gate.tcl constraints/sie_lane_func.sdc
+	$(call layout,flow/common/gate.tcl,$@.tmp,$(LANE),$(LANE_DIR))
+	mv $@.tmp $@
+
+.PHONY: lane-gate
+lane-gate: $(LANE_DIR)/gate.log
+
 .PHONY: lane-synth lane-place lane-timing lane-check lane-equiv lane-picture lane
 lane-synth:   $(LANE_DIR)/synth/$(LANE).v
 lane-place:   $(LANE_PLACED)
@@ -148,3 +159,35 @@ clean-lane:
 	rm -rf $(LANE_DIR)
 
 -include flow/top/top.mk
+
+# --------------------------------------------------------------------------
+# Continuous integration: the test command of the README
+# --------------------------------------------------------------------------
+SIGNOFF := signoff
+CI_OUT  := $(BUILD)/signoff
+
+.PHONY: check check-function check-flow check-early probe-path
+check: check-function check-flow check-early
+
+# Benches and mutants at both levels
+check-function:
+	$(SIGNOFF) run signoff/sie_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_sie_lane
+	$(SIGNOFF) run signoff/sie_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_sie_top
+
+# Withdrawn shape, probe round trip, the lane through placement with its
+# gate, floorplan check and equivalence, and the top's gate and check
+check-flow: test-withdrawn probe-path lane-gate lane-check lane-equiv top-gate top-check
+
+# The verdict is the bench's last line; PROBE_ARGS can plant a fault
+PROBE_ARGS ?=
+probe-path:
+	mkdir -p $(BUILD)/probe_path
+	$(call simulate,tests/probe_path_tb.f,probe_path_tb,1) +period_ns=1.0 $(PROBE_ARGS) \
+	  > $(BUILD)/probe_path/run.log 2>&1 || { tail -5 $(BUILD)/probe_path/run.log; exit 1; }
+	grep '^FIGURE' $(BUILD)/probe_path/run.log
+	test "$$(tail -1 $(BUILD)/probe_path/run.log)" = "BENCH PASS"
+
+# Constraints and taps of each placed level
+check-early: lane-gate top-gate
+	$(SIGNOFF) run signoff/sie_lane.toml --early $(LANE_DIR)/8_scan_stitch.def --out $(CI_OUT)/ci_sie_lane_early
+	$(SIGNOFF) run signoff/sie_top.toml --early $(TOP_DIR)/7_scan_stitch.def --out $(CI_OUT)/ci_sie_top_early

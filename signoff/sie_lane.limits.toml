@@ -1,0 +1,33 @@
+# sie_lane: the lane partition (four instances in sie_top)
+
+kind = "block"
+kit = "asap7"
+cells = 44000                   # a ceiling: twice the estimate of 22,000
+
+[limits]
+ir_drop_pct = 0.5               # the lane's share of the 3% for each rail; the top has 2.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_64x256 = 6.0
+
+# clocks: shift first, since the first entry that matches binds
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+# throughput: a staged merge takes ceil(a/8) + ceil(b/8) cycles plus at most 10
+[[goal]]
+figure = "bench_merge_excess_cycles"
+max = 10
