@@ -11,8 +11,8 @@ Tuamotu-SIE integration notes
 
 Tuamotu-SIE is delivered as one hardened top, ``sie_top``, which holds four
 instances of the hardened lane partition, ``sie_lane`` (``u_lane0`` to
-``u_lane3``). The top is an L in a bounding rectangle of about 532 by 240 um,
-with a notch of about 266 by 120 um at the lower right that the fetch engine
+``u_lane3``). The top is an L in a bounding rectangle of 448.44 by 240.34 um,
+with a notch of 224.22 by 119.90 um at the lower right that the fetch engine
 fills. The outline is fixed at RTL freeze. The design is specified in
 Tuamotu-SIE specification, and its ports, packets, registers and results in
 Tuamotu-SIE interface.
@@ -51,9 +51,9 @@ west                     y = 102 to 154 um      ``scan_in[15:0]``, ``clk_core``,
                                                 ``clk_fab``, ``rst_core_n``, ``rst_fab_n``,
                                                 ``test_mode``, ``scan_en``,
                                                 ``scan_out[15:0]``
-notch west, x = 266 um   y = 100 to 120 um      ``fetch_tdata[63:0]``, ``fetch_tvalid``,
+notch west, x = 224 um   y = 100 to 120 um      ``fetch_tdata[63:0]``, ``fetch_tvalid``,
                                                 ``fetch_tlast``, ``fetch_tready``
-notch north, y = 120 um  x = 266 to 316 um      ``fetch_tdata[127:64]``,
+notch north, y = 120 um  x = 224 to 274 um      ``fetch_tdata[127:64]``,
                                                 ``fetch_tdata[191:128]``,
                                                 ``fetch_tdata[255:192]``, each group from
                                                 its top bit down

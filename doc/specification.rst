@@ -69,9 +69,19 @@ window width parameter      ``WINDOW_IDS``
 2 Units
 =======
 
-The cell counts in this section are first estimates. The first synthesis
-replaces them with measured counts. They include about five hold buffers on
-each macro input net, which the layout flow adds and the RTL does not hold.
+The cell counts in the unit tables are the first estimates. They include
+about five hold buffers on each macro input net, which the layout flow adds
+and the RTL does not hold. The first synthesis measured the levels as follows,
+and these measured sizes are the corrected planned sizes. The lane is built
+with ``WINDOW_IDS`` = 8, the largest legal width, and is still below the
+estimate. The design is neither padded nor cut to meet it.
+
+=========================  ==============  ===================  ================
+Level                      Estimate        Synthesis, cells     Of them, flops
+=========================  ==============  ===================  ================
+lane (each of four)        22,000          12,769               3,025
+top, its own logic         16,000          10,853               3,177
+=========================  ==============  ===================  ================
 
 2.1 Top
 -------
@@ -320,6 +330,12 @@ and its fakeram_256x128 model ORs the written word into the old one and starts
 at X, which would keep a refilled slot's old ones as false hits. The project's
 models write the word plainly, return the old word on a read that meets a
 write, and hold their outputs while disabled.
+
+Note that the lane's probe unit relies on the staging memory holding its read
+data while disabled: it uses the output word as its current window and reads
+the next word on the edge that takes the last ID of the current one. The
+kit's Liberty view says nothing on this point, so a memory that drives its
+output unknown while disabled would need a holding register in the probe unit.
 
 Figures that rest on these macros' timing are estimates, because the kit
 gives them one typical view only.
@@ -666,14 +682,13 @@ lanes' reset registers.
 13 Floorplan
 ============
 
-The outlines below are derived from the macro sizes and the cell estimates of
-section 2. The first synthesis refines the figures, and the outlines are then
-fixed at RTL freeze and never grow.
+The outlines below are derived from the macro sizes and the placed cell area
+of the first synthesis. They are fixed at RTL freeze and never grow.
 
 13.1 Lane
 ---------
 
-The lane is about 127 by 100 um, sized for 53% standard-cell utilization,
+The lane is 106.11 by 99.90 um, sized for 53% standard-cell utilization,
 which is counted as standard-cell area over core area less macro area. The
 list a memories stand in a column at the west edge and the list b memories in
 a column at the east edge. The fakeram pins lie on one edge of the macro, so
@@ -681,7 +696,9 @@ the west column is mirrored (MY) and the east column is not (R0), and both pin
 edges face the merge logic between them. All lane ports are on the south edge,
 in the order of the top's corridor. The lane routes on M1 to M6.
 
-The outline follows from the figures below.
+The outline follows from the figures below. The standard-cell area is the
+placed area of the first synthesis with its scan flops, port buffers, taps
+and placement repair.
 
 ==============================================  =====================
 Item                                            Value
@@ -689,37 +706,36 @@ Item                                            Value
 fakeram7_64x256                                 33.25 x 46.8 um,
                                                 1,556.1 um2
 four staging memories                           6,224.4 um2
-memory column height, two memories              93.6 um
-two memory columns, width                       66.5 um
-cell estimate                                   23,400 cells
-average cell area, estimate                     0.147 um2
-standard-cell area                              3,432 um2
-area for cells at 53%                           6,476 um2
-core area, cells and memories                   12,700 um2
-outline                                         127 x 100 um
-strip between the memory columns                60.5 x 100 um
+core height, 366 rows of 0.270 um               98.82 um
+memory column height, two memories             93.6 um
+standard-cell area, placed                      2,204 um2
+area for cells at 53%                           4,158 um2
+core area, cells and memories                   10,381 um2
+core width, 10,381 / 98.82 um                   105.05 um, 1,945 sites
+                                                of 0.054 um (105.03 um)
+outline, with a 0.54 um margin                  106.11 x 99.90 um
 ==============================================  =====================
 
-The average cell area assumes one scan flop in eight cells (0.365 um2 for
-SDFHx1) and the other cells near 0.115 um2, between a two-input gate
-(0.058 um2) and an XNOR (0.131 um2). The height is set by the memory column.
-The columns stand flush with the north edge of the core, ping below pong, and
-leave about 5 um of rows below them, through which the pins under the columns
-escape. The width follows from the area, 12,700 um2 over 100 um.
+The height is set by the memory column. The columns stand flush with the
+north edge of the core, ping below pong, and leave about 3 um of rows below
+them, through which the pins under the columns escape. The plan's 127 um
+width assumed 23,400 cells.
 
 The south edge carries 369 lane pins (333 inputs and 36 outputs), about one
-for each 0.34 um of the 127 um edge, alternately on M5 and M3. From west to
-east they run in groups: clock, reset and scan, then ``stage_*``, ``task_*``,
+for each 0.29 um of the edge, alternately on M5 and M3. From west to east they
+run in groups: clock, reset and scan, then ``stage_*``, ``task_*``,
 ``probe_*`` and ``count_*``.
 
 13.2 Top
 --------
 
-The top is an L in a bounding rectangle of about 532 by 240 um. The fetch
-engine fills a notch of about 266 by 120 um at the lower right, a quarter of
-the rectangle. An arm of two lanes and one channel is 127 + 12 + 127 = 266 um
-wide. A lane with its corridor is 100 + 20 = 120 um high, and each arm
-therefore fills one quadrant. The quadrants are used as follows.
+The top is an L in a bounding rectangle of 448.44 by 240.34 um. The fetch
+engine fills a notch of 224.22 by 119.90 um at the lower right, a quarter of
+the rectangle. An arm of two lanes and one channel is 106.11 + 12 + 106.11 =
+224.22 um wide. A lane with its corridor is 99.90 + 20 = 119.90 um high, and
+each arm therefore fills one quadrant. Two rows (0.54 um) are added under the
+north edge, so that the result pins leave the top row's rails joined to the
+straps. The quadrants are used as follows.
 
 =============  ==============================================================
 Region         Contents
@@ -749,17 +765,16 @@ The L's area is accounted for below.
 ===============================  ===========
 Region                           Area, um2
 ===============================  ===========
-four lanes, 127 x 100 each       50,800
-two channels, 12 x 100 each      2,400
-two corridors, 266 x 20 each     10,640
-hub quadrant, 266 x 120          31,920
-total L                          95,760
+four lanes, 106.11 x 99.90 each  42,402
+two channels, 12 x 99.90 each    2,398
+two corridors, 224.22 x 20 each  8,969
+hub quadrant, 224.22 x 120.44    27,005
+total L                          80,894
 ===============================  ===========
 
 The hub quadrant holds 11,236 um2 of banks and 936 um2 of FIFO memories. The
-top's 19,500 estimated cells need about 2,900 um2, about 9% of the free
-area of the hub quadrant and the corridors, so the top's size is set by the
-lanes and the spread of the bank pairs, not by its cells.
+top's own logic placed at 2,231 um2, so the top's size is set by the lanes
+and the spread of the bank pairs, not by its cells.
 
 A corridor carries its arm's staging bus (265 signals, shared by the two
 lanes) and about 100 other signals for each lane, about 470 in all. In 20 um,
@@ -777,9 +792,9 @@ Edge                     Position               Pins
 west                     y = 102 to 154 um      ``scan_in``, ``clk_core``, ``clk_fab``,
                                                 ``rst_core_n``, ``rst_fab_n``,
                                                 ``test_mode``, ``scan_en``, ``scan_out``
-notch west, x = 266 um   y = 100 to 120 um      ``fetch_tdata[63:0]``, ``fetch_tvalid``,
+notch west, x = 224 um   y = 100 to 120 um      ``fetch_tdata[63:0]``, ``fetch_tvalid``,
                                                 ``fetch_tlast``, ``fetch_tready``
-notch north, y = 120 um  x = 266 to 316 um      ``fetch_tdata[255:64]``
+notch north, y = 120 um  x = 224 to 274 um      ``fetch_tdata[255:64]``
 north                    between bank pairs     ``result_tdata``, ``result_tuser``,
                          2 and 3                ``result_tlast``, ``result_tvalid``,
                                                 ``result_tready``
