@@ -36,7 +36,7 @@ layout = mkdir -p $(dir $(2)) && \
 # Simulation
 # --------------------------------------------------------------------------
 # $(call simulate,FILELIST,TOP,SEED)
-simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) --build-threads $(THREADS)
 
 # --------------------------------------------------------------------------
 # Equivalence
@@ -67,3 +67,14 @@ equivalence = echo "equivalence: $(3) against the RTL of $(1) in $(4)" && \
 	    tools/equivalence.yaml.in > $(4)/job.yaml && \
 	cd $$(realpath $(4)) && { $(EQUIV) --config job.yaml > equivalence.log 2>&1; \
 	status=$$?; tail -5 equivalence.log; exit $$status; }
+
+# --------------------------------------------------------------------------
+# Project checks: simulation within the thread budget
+# --------------------------------------------------------------------------
+# The simulator takes every core unless told otherwise.
+SIM_THREADS = --threads $(THREADS) --build-threads $(THREADS)
+# $(call check_simulate,FILELIST,TOP,SEED): four states, registers from X
+check_simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) $(SIM_THREADS) --timescale 1ns/1ps
+# $(call check_simulate_netlist,FILELIST,TOP,SEED): the same with the
+# cells' specify blocks off, for a netlist on the kit's cell models
+check_simulate_netlist = $(call check_simulate,$(1),$(2),$(3)) -nospecify
