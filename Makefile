@@ -82,6 +82,115 @@ endef
 $(foreach stage,$(LANE_STAGES),$(eval $(call lane_stage,$(stage))))
 
 # --------------------------------------------------------------------------
+# Lane: clock tree, routing, fill and the final database
+# --------------------------------------------------------------------------
+# The stages after placement time setup at SS and hold at FF together.
+LANE_ROUTE_STAGES := 10_clock_tree 11_global_route 12_detail_route 13_antenna 14_fill final
+LANE_ROUTE_FLOW   := flow/common/corners.tcl flow/lane/route_settings.tcl
+
+lane_script_10_clock_tree   := flow/lane/clock_tree.tcl
+lane_script_11_global_route := flow/lane/global_route.tcl
+lane_script_12_detail_route := flow/lane/detail_route.tcl
+lane_script_13_antenna      := flow/lane/antenna.tcl
+lane_script_14_fill         := flow/lane/fill.tcl
+lane_script_final           := flow/lane/final.tcl
+
+lane_input_10_clock_tree   := $(LANE_DIR)/9_placed.odb $(LANE_ROUTE_FLOW)
+lane_input_11_global_route := $(LANE_DIR)/10_clock_tree.odb $(LANE_ROUTE_FLOW)
+lane_input_12_detail_route := $(LANE_DIR)/11_global_route.odb $(LANE_ROUTE_FLOW)
+lane_input_13_antenna      := $(LANE_DIR)/12_detail_route.odb
+lane_input_14_fill         := $(LANE_DIR)/13_antenna.odb $(LANE_ROUTE_FLOW)
+lane_input_final           := $(LANE_DIR)/14_fill.odb $(LANE_ROUTE_FLOW)
+
+$(foreach stage,$(LANE_ROUTE_STAGES),$(eval $(call lane_stage,$(stage))))
+
+LANE_FINAL := $(LANE_DIR)/final.odb
+
+# Timing of the final database at SS and FF with extracted parasitics
+$(LANE_DIR)/stamps/final_timing_%: flow/lane/report_final.tcl constraints/sie_lane_%.sdc $(LANE_FINAL) \
+	$(LANE_ROUTE_FLOW) $(LANE_FLOW) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+.SECONDARY: $(LANE_DIR)/stamps/final_timing_func $(LANE_DIR)/stamps/final_timing_shift
+
+$(LANE_DIR)/reports/final_%.summary: export MODE = $*
+$(LANE_DIR)/reports/final_%.summary: $(LANE_DIR)/stamps/final_timing_%
+	$(call layout,flow/lane/report_final.tcl,$(LANE_DIR)/logs/report_final_$*.log,$(LANE),$(LANE_DIR))
+	@cat $@
+
+# --------------------------------------------------------------------------
+# Lane: GDS
+# --------------------------------------------------------------------------
+# The cells keep their own layouts as instances. The staging memories have
+# no layout in the kit, so their cells stay empty.
+ASAP7      := $(FLOW_HOME)/platforms/asap7
+VT_TAGS    := $(patsubst %VT,%,$(VT_LIST))
+LANE_GDS   := $(LANE_DIR)/final.gds
+CELL_LEFS  := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,$(VT_TAGS),$(ASAP7)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS   := $(foreach tag,$(VT_TAGS),$(ASAP7)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_EMPTY  := fakeram.*
+
+$(LANE_DIR)/stamps/gds: flow/common/stream_gds.py $(LANE_FINAL) $(MACRO_LIST) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(LANE_DIR)/final.def -- $(VT_LIST) $(GDS_EMPTY)
+
+$(LANE_GDS): $(LANE_DIR)/stamps/gds
+	klayout -zz -r flow/common/stream_gds.py -rd design_def=$(LANE_DIR)/final.def -rd out=$@ \
+	  -rd top=$(LANE) -rd lyt=$(ASAP7)/KLayout/asap7.lyt -rd allow_empty='$(GDS_EMPTY)' \
+	  -rd lefs="$(CELL_LEFS) $$(awk 'NF == 3 {print $$2}' $(MACRO_LIST))" -rd gds="$(CELL_GDS)" \
+	  > $(LANE_DIR)/logs/gds.log 2>&1 || { tail -20 $(LANE_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@grep '^stream_gds' $(LANE_DIR)/logs/gds.log
+
+# --------------------------------------------------------------------------
+# Lane: views for the top, a corner a session
+# --------------------------------------------------------------------------
+# Written from the final database and from the lane's constraints without
+# the input drivers, which would otherwise count into every arc.
+LANE_VIEWS_DIR    := $(LANE_DIR)/views
+LANE_VIEW_CORNERS := SS TT FF
+LANE_VIEWS_SDC    := $(LANE_VIEWS_DIR)/sie_lane_views.sdc
+LANE_FINAL_VIEWS  := $(LANE_VIEWS_DIR)/sie_lane.lef \
+	$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS_DIR)/sie_lane_$(corner).lib)
+
+$(LANE_VIEWS_SDC): $(LANE_SDC)
+	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@
+
+$(LANE_DIR)/stamps/views_%: flow/lane/abstract.tcl $(LANE_FINAL) $(LANE_VIEWS_SDC) $(LANE_ROUTE_FLOW) $(LANE_FLOW) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(VT_LIST)
+
+$(LANE_VIEWS_DIR)/sie_lane_%.lib: export CORNER = $*
+$(LANE_VIEWS_DIR)/sie_lane_%.lib: export VIEWS_SDC = $(LANE_VIEWS_SDC)
+$(LANE_VIEWS_DIR)/sie_lane_%.lib: $(LANE_DIR)/stamps/views_%
+	$(call layout,flow/lane/abstract.tcl,$(LANE_DIR)/logs/views_$*.log,$(LANE),$(LANE_DIR))
+
+$(LANE_VIEWS_DIR)/sie_lane.lef: $(LANE_VIEWS_DIR)/sie_lane_SS.lib
+.SECONDARY: $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_DIR)/stamps/views_$(corner))
+
+# --------------------------------------------------------------------------
+# Lane: picture of the routed layout and the whole sign-off run
+# --------------------------------------------------------------------------
+$(LANE_DIR)/stamps/picture_routed: flow/lane/picture_routed.tcl $(LANE_FINAL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(LANE_DIR)/final.def
+
+doc/figures/sie_lane_routed.png: $(LANE_DIR)/stamps/picture_routed
+	mkdir -p $(dir $@) && QT_QPA_PLATFORM=offscreen DESIGN=$(LANE) RESULTS=$(LANE_DIR) MACRO_LIST=$(MACRO_LIST) \
+	  VT_LIST='$(VT_LIST)' IMAGE=$@ openroad -threads $(THREADS) -no_splash -exit flow/lane/picture_routed.tcl \
+	  > $(LANE_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(LANE_DIR)/logs/picture_routed.log; exit 1; }
+
+# One whole sign-off run at a time on the machine
+SIGNOFF_LOCK := $(BUILD)/signoff.lock
+
+.PHONY: lane-route lane-final-timing lane-gds lane-views lane-routed-picture lane-signoff
+lane-route:          $(LANE_FINAL)
+lane-final-timing:   $(LANE_DIR)/reports/final_func.summary $(LANE_DIR)/reports/final_shift.summary
+lane-gds:            $(LANE_GDS)
+lane-views:          $(LANE_FINAL_VIEWS)
+lane-routed-picture: doc/figures/sie_lane_routed.png
+
+lane-signoff: lane-gds lane-views
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sie_lane.toml --out $(CI_OUT)/sie_lane_full
+
+# --------------------------------------------------------------------------
 # Lane: checks, equivalence and picture
 # --------------------------------------------------------------------------
 LANE_PLACED := $(LANE_DIR)/9_placed.odb
@@ -142,7 +251,8 @@ lane-timing:  $(LANE_DIR)/reports/9_placed_func.summary $(LANE_DIR)/reports/9_pl
 lane-check:   $(LANE_DIR)/check_floorplan.rpt
 lane-equiv:   $(LANE_DIR)/equiv/pass
 lane-picture: doc/figures/sie_lane_placed.png
-lane: lane-place lane-timing lane-check lane-equiv lane-picture
+lane: lane-place lane-timing lane-check lane-equiv lane-picture \
+	lane-route lane-final-timing lane-gds lane-views lane-routed-picture
 
 # --------------------------------------------------------------------------
 # Everything, and CI
@@ -191,3 +301,4 @@ probe-path:
 check-early: lane-gate top-gate
 	$(SIGNOFF) run signoff/sie_lane.toml --early $(LANE_DIR)/8_scan_stitch.def --out $(CI_OUT)/ci_sie_lane_early
 	$(SIGNOFF) run signoff/sie_top.toml --early $(TOP_DIR)/7_scan_stitch.def --out $(CI_OUT)/ci_sie_top_early
+-include checks/checks.mk

@@ -1,0 +1,250 @@
+# ==========================================================================
+# checks.mk: the project's own sign-off checks
+# ==========================================================================
+
+# The checks read the placed levels until the routed ones have been through
+# sign-off: netlists are written from the placed DEFs and parasitics are
+# estimated from placement. CHECKS_STAGE=final points them at the netlists
+# and SPEF of the sign-off runs in LANE_SIGNOFF_RUN and TOP_SIGNOFF_RUN.
+# Any input can be given alone on the command line.
+#
+# Targets that other checks measure are not checked again: uncertainty,
+# port delays, setup and hold at SS and FF (sign-off sdc and slack), routing
+# and supply layers (sign-off routing and both floorplan checks), IR drop at
+# each level's share (sign-off ir) and the merge rate (the lane's goal).
+
+CHECKS                := $(BUILD)/checks
+CHECKS_STAGE          ?= placed
+LANE_SIGNOFF_RUN      ?= $(BUILD)/signoff/sie_lane_full
+TOP_SIGNOFF_RUN       ?= $(BUILD)/signoff/sie_top_full
+PLACED_LANE_DEF       ?= $(LANE_DIR)/9_placed.def
+PLACED_TOP_DEF        ?= $(TOP_DIR)/8_placed.def
+CHECKS_CELL_MODELS    := $(CHECKS)/cells/asap7_cells.v
+CHECKS_RTL_MODELS     := $(sort $(wildcard rtl/models/*.sv))
+CHECKS_MEMORY_MODELS  := $(sort $(wildcard rtl/models/fake*.sv))
+CHECKS_LANE_INSTANCES := u_lane0 u_lane1 u_lane2 u_lane3
+CHECKS_SLVT_LIMIT     := 25
+CHECKS_ROUND_TRIP     := 9
+
+ifeq ($(CHECKS_STAGE),final)
+LANE_NETLIST          ?= $(LANE_SIGNOFF_RUN)/layout/final.v
+TOP_NETLIST           ?= $(TOP_SIGNOFF_RUN)/layout/final.v
+LANE_SPEF_SS          ?= $(LANE_SIGNOFF_RUN)/parasitics/SS.spef
+LANE_SPEF_FF          ?= $(LANE_SIGNOFF_RUN)/parasitics/FF.spef
+TOP_SPEF_SS           ?= $(TOP_SIGNOFF_RUN)/parasitics/SS.spef
+TOP_SPEF_FF           ?= $(TOP_SIGNOFF_RUN)/parasitics/FF.spef
+TOP_LAYOUT            ?= $(TOP_DIR)/final.def
+CHECKS_PARASITICS     := extracted
+CHECKS_PLACED_VIEWS   :=
+else
+LANE_NETLIST          ?= $(CHECKS)/placed/sie_lane.v
+TOP_NETLIST           ?= $(CHECKS)/placed/sie_top.v
+LANE_SPEF_SS          ?= $(CHECKS)/placed/sie_lane.placement_estimate.spef
+LANE_SPEF_FF          ?= $(LANE_SPEF_SS)
+TOP_SPEF_SS           ?= $(CHECKS)/placed/sie_top.placement_estimate.spef
+TOP_SPEF_FF           ?= $(TOP_SPEF_SS)
+TOP_LAYOUT            ?= $(PLACED_TOP_DEF)
+CHECKS_PARASITICS     := estimate
+CHECKS_PLACED_VIEWS   := $(CHECKS)/placed/sie_lane.v $(CHECKS)/placed/sie_top.v
+endif
+
+XCHECK_LANE_RTL       ?= $(LANE_RTL)
+XCHECK_TOP_RTL        ?= $(sort $(LANE_RTL) $(TOP_RTL))
+
+# $(call check_inputs,FILES): a FAIL line and a stop for each missing input
+check_inputs = for file in $(1); do test -r $$file || { echo "FAIL  missing input $$file"; exit 1; }; done
+
+# $(call check_verdict,LOG,STATUS,NAME): the log's PASS and FAIL lines; a run
+# that ended badly without a FAIL line fails with the end of its log
+check_verdict = grep -E '^(PASS|FAIL)  ' $(1); \
+	if [ $(2) -ne 0 ] && ! grep -q '^FAIL  ' $(1); then \
+	  echo "FAIL  $(3): ended with status $(2) and no verdict, see $(1)"; tail -5 $(1); fi; \
+	test $(2) -eq 0 && ! grep -q '^FAIL  ' $(1) && grep -q '^PASS  ' $(1)
+
+# --------------------------------------------------------------------------
+# Inputs: cell models, and the placed levels' netlists and estimates
+# --------------------------------------------------------------------------
+$(CHECKS_CELL_MODELS): checks/cell_models.tcl
+	tclsh checks/cell_models.tcl $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# A missing DEF is no prerequisite, so that the recipe reports it
+$(CHECKS)/placed/sie_lane.v: export PLACED_DEF = $(PLACED_LANE_DEF)
+$(CHECKS)/placed/sie_lane.v: export PLACED_NETLIST = $@
+$(CHECKS)/placed/sie_lane.v: export PLACED_SPEF = $(CHECKS)/placed/sie_lane.placement_estimate.spef
+$(CHECKS)/placed/sie_lane.v: checks/placed_views.tcl $(wildcard $(PLACED_LANE_DEF))
+	@$(call check_inputs,$(PLACED_LANE_DEF))
+	$(call layout,checks/placed_views.tcl,$(CHECKS)/placed/sie_lane.log,$(LANE),$(CHECKS)/placed)
+
+$(CHECKS)/placed/sie_top.v: export PLACED_DEF = $(PLACED_TOP_DEF)
+$(CHECKS)/placed/sie_top.v: export PLACED_NETLIST = $@
+$(CHECKS)/placed/sie_top.v: export PLACED_SPEF = $(CHECKS)/placed/sie_top.placement_estimate.spef
+$(CHECKS)/placed/sie_top.v: private MACRO_LIST = $(TOP_MACROS)
+$(CHECKS)/placed/sie_top.v: checks/placed_views.tcl $(wildcard $(PLACED_TOP_DEF))
+	@$(call check_inputs,$(PLACED_TOP_DEF) $(TOP_MACROS))
+	$(call layout,checks/placed_views.tcl,$(CHECKS)/placed/sie_top.log,$(TOP),$(CHECKS)/placed)
+
+.PHONY: checks-placed-views
+checks-placed-views: $(CHECKS_PLACED_VIEWS)
+
+# --------------------------------------------------------------------------
+# Scan shift through every chain
+# --------------------------------------------------------------------------
+# The chains are traced in the netlist for their lengths and polarity, and
+# the simulation must see its pattern at each scan output after exactly
+# that many shifts. At the top the lanes are their netlist, so chains 0 to
+# 11 run through them.
+.PHONY: own-scan-lane own-scan-top
+own-scan-lane: export TRACE_NETLISTS = $(LANE_NETLIST)
+own-scan-lane: export TRACE_PLUSARGS = $(CHECKS)/scan/sie_lane_chains.f
+own-scan-lane: $(CHECKS_CELL_MODELS) $(CHECKS_PLACED_VIEWS)
+	@$(call check_inputs,$(LANE_NETLIST))
+	@rm -f $(TRACE_PLUSARGS)
+	@$(call layout,checks/scan_trace.tcl,$(CHECKS)/scan/sie_lane_trace.log,$(LANE),$(CHECKS)/scan)
+	@grep '^scan_trace' $(CHECKS)/scan/sie_lane_trace.log
+	@printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_MEMORY_MODELS) $(LANE_NETLIST) \
+	  checks/scan_chain_check.sv checks/sie_lane_scan_tb.sv '-f $(TRACE_PLUSARGS)' > $(CHECKS)/scan/sie_lane.f
+	@$(call check_simulate_netlist,$(CHECKS)/scan/sie_lane.f,sie_lane_scan_tb,1) \
+	  > $(CHECKS)/scan/sie_lane.log 2>&1; status=$$?; \
+	$(call check_verdict,$(CHECKS)/scan/sie_lane.log,$$status,scan sie_lane)
+
+own-scan-top: export TRACE_NETLISTS = $(TOP_NETLIST) $(LANE_NETLIST)
+own-scan-top: export TRACE_PLUSARGS = $(CHECKS)/scan/sie_top_chains.f
+own-scan-top: $(CHECKS_CELL_MODELS) $(CHECKS_PLACED_VIEWS)
+	@$(call check_inputs,$(TOP_NETLIST) $(LANE_NETLIST))
+	@rm -f $(TRACE_PLUSARGS)
+	@$(call layout,checks/scan_trace.tcl,$(CHECKS)/scan/sie_top_trace.log,$(TOP),$(CHECKS)/scan)
+	@grep '^scan_trace' $(CHECKS)/scan/sie_top_trace.log
+	@printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_MEMORY_MODELS) $(LANE_NETLIST) $(TOP_NETLIST) \
+	  checks/scan_chain_check.sv checks/sie_top_scan_tb.sv '-f $(TRACE_PLUSARGS)' > $(CHECKS)/scan/sie_top.f
+	@$(call check_simulate_netlist,$(CHECKS)/scan/sie_top.f,sie_top_scan_tb,1) \
+	  > $(CHECKS)/scan/sie_top.log 2>&1; status=$$?; \
+	$(call check_verdict,$(CHECKS)/scan/sie_top.log,$$status,scan sie_top)
+
+# --------------------------------------------------------------------------
+# Four-state simulation: no unknown control output after reset
+# --------------------------------------------------------------------------
+# The RTL and the netlist of each level run the same short bench from X.
+.PHONY: own-xcheck-lane own-xcheck-top
+own-xcheck-lane: $(CHECKS_CELL_MODELS) $(CHECKS_PLACED_VIEWS)
+	@$(call check_inputs,$(XCHECK_LANE_RTL) $(LANE_NETLIST))
+	@mkdir -p $(CHECKS)/xcheck
+	@printf '%s\n' $(CHECKS_RTL_MODELS) $(XCHECK_LANE_RTL) checks/sie_lane_xcheck_tb.sv +view=RTL \
+	  > $(CHECKS)/xcheck/sie_lane_rtl.f
+	@printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_MEMORY_MODELS) $(LANE_NETLIST) \
+	  checks/sie_lane_xcheck_tb.sv +view=netlist > $(CHECKS)/xcheck/sie_lane_netlist.f
+	@$(call check_simulate,$(CHECKS)/xcheck/sie_lane_rtl.f,sie_lane_xcheck_tb,1) \
+	  > $(CHECKS)/xcheck/sie_lane_rtl.log 2>&1; rtl=$$?; \
+	$(call check_simulate_netlist,$(CHECKS)/xcheck/sie_lane_netlist.f,sie_lane_xcheck_tb,1) \
+	  > $(CHECKS)/xcheck/sie_lane_netlist.log 2>&1; netlist=$$?; \
+	{ $(call check_verdict,$(CHECKS)/xcheck/sie_lane_rtl.log,$$rtl,four-state sie_lane RTL); } ; rtl=$$?; \
+	{ $(call check_verdict,$(CHECKS)/xcheck/sie_lane_netlist.log,$$netlist,four-state sie_lane netlist); } ; \
+	test $$? -eq 0 -a $$rtl -eq 0
+
+own-xcheck-top: $(CHECKS_CELL_MODELS) $(CHECKS_PLACED_VIEWS)
+	@$(call check_inputs,$(XCHECK_TOP_RTL) $(TOP_NETLIST) $(LANE_NETLIST))
+	@mkdir -p $(CHECKS)/xcheck
+	@printf '%s\n' $(CHECKS_RTL_MODELS) $(XCHECK_TOP_RTL) checks/sie_top_xcheck_tb.sv +view=RTL \
+	  > $(CHECKS)/xcheck/sie_top_rtl.f
+	@printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_MEMORY_MODELS) $(LANE_NETLIST) $(TOP_NETLIST) \
+	  checks/sie_top_xcheck_tb.sv +view=netlist > $(CHECKS)/xcheck/sie_top_netlist.f
+	@$(call check_simulate,$(CHECKS)/xcheck/sie_top_rtl.f,sie_top_xcheck_tb,1) \
+	  > $(CHECKS)/xcheck/sie_top_rtl.log 2>&1; rtl=$$?; \
+	$(call check_simulate_netlist,$(CHECKS)/xcheck/sie_top_netlist.f,sie_top_xcheck_tb,1) \
+	  > $(CHECKS)/xcheck/sie_top_netlist.log 2>&1; netlist=$$?; \
+	{ $(call check_verdict,$(CHECKS)/xcheck/sie_top_rtl.log,$$rtl,four-state sie_top RTL); } ; rtl=$$?; \
+	{ $(call check_verdict,$(CHECKS)/xcheck/sie_top_netlist.log,$$netlist,four-state sie_top netlist); } ; \
+	test $$? -eq 0 -a $$rtl -eq 0
+
+# --------------------------------------------------------------------------
+# Flat timing across the levels
+# --------------------------------------------------------------------------
+# One session for each mode and corner. FLAT_PERIODS (clock and period in
+# ps, in pairs) tightens clocks for a trial, and FLAT_RUNS can pick runs.
+FLAT_RUNS             ?= func_SS func_FF shift_SS shift_FF
+FLAT_PERIODS          ?=
+
+.PHONY: own-flat-timing
+own-flat-timing: export FLAT_TOP_NETLIST = $(TOP_NETLIST)
+own-flat-timing: export FLAT_LANE_NETLIST = $(LANE_NETLIST)
+own-flat-timing: export FLAT_LANES = $(CHECKS_LANE_INSTANCES)
+own-flat-timing: export FLAT_PARASITICS = $(CHECKS_PARASITICS)
+own-flat-timing: $(CHECKS_PLACED_VIEWS)
+	@$(call check_inputs,$(TOP_NETLIST) $(LANE_NETLIST) $(TOP_SPEF_SS) $(TOP_SPEF_FF) $(LANE_SPEF_SS) $(LANE_SPEF_FF))
+	@mkdir -p $(CHECKS)/flat; status=0; \
+	export FLAT_PERIODS='$(FLAT_PERIODS)'; \
+	for run in $(FLAT_RUNS); do \
+	  export FLAT_MODE=$${run%_*} FLAT_CORNER=$${run#*_}; \
+	  export FLAT_SDC=constraints/sie_top_$${run%_*}.sdc; \
+	  case $$run in \
+	    *_SS) export FLAT_TOP_SPEF=$(TOP_SPEF_SS) FLAT_LANE_SPEF=$(LANE_SPEF_SS) ;; \
+	    *_FF) export FLAT_TOP_SPEF=$(TOP_SPEF_FF) FLAT_LANE_SPEF=$(LANE_SPEF_FF) ;; \
+	  esac; \
+	  export FLAT_SUMMARY=$(CHECKS)/flat/$$run.summary FLAT_REPORT=$(CHECKS)/flat/$$run.rpt; \
+	  rm -f $$FLAT_SUMMARY; \
+	  ( $(call layout,checks/flat_timing.tcl,$(CHECKS)/flat/$$run.log,$(TOP),$(CHECKS)/flat) ) > /dev/null; \
+	  if [ -s $$FLAT_SUMMARY ]; then cat $$FLAT_SUMMARY; \
+	  else echo "FAIL  flat $$run: no result, see $(CHECKS)/flat/$$run.log"; status=1; fi; \
+	  grep -q '^FAIL' $$FLAT_SUMMARY 2>/dev/null && status=1; \
+	done; exit $$status
+
+# --------------------------------------------------------------------------
+# Targets that the sign-off command does not measure
+# --------------------------------------------------------------------------
+.PHONY: own-slvt own-utilization own-channels own-probe-latency
+own-slvt: $(CHECKS_PLACED_VIEWS)
+	@status=0; \
+	tclsh checks/slvt_share.tcl $(LANE) $(LANE_NETLIST) $(CHECKS_SLVT_LIMIT) || status=1; \
+	tclsh checks/slvt_share.tcl $(TOP) $(TOP_NETLIST) $(CHECKS_SLVT_LIMIT) || status=1; \
+	exit $$status
+
+# The lane's floorplan check measures the utilization, a figure of the
+# placed lane, and its line is taken as it stands. Routing adds the tree,
+# hold buffers, decaps and fill, which that check would count as cells.
+own-utilization: export CHECK_INPUT = $(PLACED_LANE_DEF)
+own-utilization:
+	@$(call check_inputs,$(PLACED_LANE_DEF))
+	@( $(call layout,flow/lane/check_floorplan.tcl,$(CHECKS)/targets/lane_floorplan.log,$(LANE),$(LANE_DIR)) ) > /dev/null; \
+	line=$$(grep '^utilization ' $(CHECKS)/targets/lane_floorplan.log); \
+	if [ -z "$$line" ]; then echo "FAIL  lane utilization: no figure, see $(CHECKS)/targets/lane_floorplan.log"; exit 1; fi; \
+	echo "$$line" | awk '{ $$1 = ""; sub(/^ +/, ""); verdict = $$1; $$1 = ""; print verdict "  lane utilization" $$0 }'; \
+	echo "$$line" | grep -q ' PASS '
+
+# Likewise the top's floorplan check for the channels between the lanes
+own-channels: export CHECK_INPUT = $(TOP_LAYOUT)
+own-channels: private MACRO_LIST = $(TOP_MACROS)
+own-channels:
+	@$(call check_inputs,$(TOP_LAYOUT) $(TOP_MACROS))
+	@( $(call layout,flow/top/check_floorplan.tcl,$(CHECKS)/targets/top_floorplan.log,$(TOP),$(TOP_DIR)) ) > /dev/null; \
+	lines=$$(grep '^channel ' $(CHECKS)/targets/top_floorplan.log); \
+	if [ $$(echo "$$lines" | grep -c ' PASS \| FAIL ') -ne 2 ]; then \
+	  echo "FAIL  lane channels: two figures expected, see $(CHECKS)/targets/top_floorplan.log"; exit 1; fi; \
+	echo "$$lines" | awk '{ $$1 = ""; sub(/^ +/, ""); verdict = $$1; $$1 = ""; print verdict "  lane channel" $$0 }'; \
+	! echo "$$lines" | grep -q ' FAIL '
+
+# The probe-path bench measures the round trip without contention
+own-probe-latency:
+	@mkdir -p $(CHECKS)/targets
+	@$(MAKE) --no-print-directory probe-path PROBE_ARGS='$(PROBE_ARGS) $(SIM_THREADS)' \
+	  > $(CHECKS)/targets/probe_path.log 2>&1; status=$$?; \
+	figure=$$(sed -n 's/^FIGURE probe_round_trip_cycles \([0-9]*\)$$/\1/p' $(BUILD)/probe_path/run.log 2>/dev/null); \
+	if [ $$status -ne 0 ] || [ -z "$$figure" ]; then \
+	  echo "FAIL  probe round trip: the probe-path bench failed, see $(CHECKS)/targets/probe_path.log"; exit 1; fi; \
+	if [ $$figure -le $(CHECKS_ROUND_TRIP) ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict  probe round trip: $$figure cycles without contention, at most $(CHECKS_ROUND_TRIP)"; \
+	test $$verdict = PASS
+
+# --------------------------------------------------------------------------
+# All of them
+# --------------------------------------------------------------------------
+CHECKS_ALL := own-scan-lane own-scan-top own-xcheck-lane own-xcheck-top own-flat-timing \
+	own-slvt own-utilization own-channels own-probe-latency
+
+.PHONY: own-checks
+own-checks:
+	@echo "own checks on the $(CHECKS_STAGE) levels, parasitics: $(CHECKS_PARASITICS)"; \
+	failed=""; \
+	for check in $(CHECKS_ALL); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASS"
