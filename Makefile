@@ -2,6 +2,10 @@
 # Makefile: Tuamotu-SIE build, kit list, lane flow and checks
 # ==========================================================================
 
+# The installed ASAP7 platform
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 
 BUILD := build

@@ -35,8 +35,8 @@ of Tuamotu-SIE specification.
        the error flag, and its beats are dropped. ``DEGREE_THRESHOLD``
        saturates at 512, and the fetch engine splits longer lists into tasks
        of one epoch.
-     - * lane bench, list-length runs (0, 1, 8, 9, 512 and 513 IDs)
-       * top bench, list-length runs and a split hub-to-hub edge
+     - * ``sie_lane_tb +test=merge`` and ``+test=probe`` (0, 1, 8, 9, 512 and 513 IDs)
+       * ``sie_top_tb +test=lists`` (the same lengths and a split hub-to-hub edge)
    * - R2
      - Slot 0 is filled for hub H with base 0 and the base is rewritten to
        65,536. Probe task (H, v) with N(v) = {100, 200} counts both IDs as out
@@ -45,7 +45,7 @@ of Tuamotu-SIE specification.
      - A base write waits until no task is in flight and clears every slot
        valid bit. A probe task whose hub has no valid slot gets count 0 and
        the error flag.
-     - top bench, fill, base write and probe run
+     - ``sie_top_tb +test=config``, range base rewrite section
    * - R3
      - On a core reset alone ``fetch_tready`` falls two to three fabric edges
        late and the beats accepted meanwhile are erased. On a fabric reset
@@ -58,7 +58,7 @@ of Tuamotu-SIE specification.
        of its own cycles before trusting the other pointer. ``fetch_tready``
        falls within three fabric cycles of ``rst_core_n``, and the fabric side
        drops beats through the next ``fetch_tlast``.
-     - top bench, reset runs
+     - ``sie_top_tb +test=core_reset``, ``+test=fabric_reset`` and ``+test=both_resets``, swept over the clocks' phases
    * - R4
      - A core reset cuts a 257-beat fill after beat 100, and the decoder reads
        beat 103 as a header, so every later header is read at the wrong
@@ -69,7 +69,7 @@ of Tuamotu-SIE specification.
        memories. The decoder checks each header's length against it, drops a
        packet that ends early with an error report, and discards to
        ``fetch_tlast`` after one that runs long.
-     - top bench, framing runs (core reset at every beat of a fill, truncated
+     - ``sie_top_tb +test=core_reset`` (core reset at fill beats) and ``+test=framing`` (truncated
        and overlong packets of each type)
    * - R5
      - Probe task T is dispatched to lane 2 and 20 of its 38 list beats are
@@ -81,7 +81,7 @@ of Tuamotu-SIE specification.
      - A fabric-caused clear finishes every dispatched task that is not fully
        staged with count 0 and the error flag. A fill clears its slot's valid
        bit at its header and sets it after beat 255.
-     - top bench, fabric reset runs in mid-list, between a descriptor and its
+     - ``sie_top_tb +test=fabric_reset``, in mid-list, between a descriptor and its
        lists and in mid-fill, each followed by a fill of the same slot and a
        flush
    * - R6
@@ -93,7 +93,7 @@ of Tuamotu-SIE specification.
      - The memory takes its address from the loop's next-pointer value, which
        gives a two-cycle refill (section 3.2). A three-entry prefetch is the
        fallback if that path fails timing.
-     - lane bench, run a = 512, b = 8, and ``merge_excess_cycles`` on the
+     - ``sie_lane_tb +test=merge`` (a = 512, b = 8), and ``merge_excess_cycles`` from ``+test=workload`` on the
        workload
    * - R7
      - The kit's model of the cache bank writes the new word ORed into the old
@@ -102,7 +102,7 @@ of Tuamotu-SIE specification.
      - serious
      - The project has its own models of all three shapes, with a plain
        write.
-     - top bench, refill of a slot with another hub
+     - ``sie_top_tb +test=config``, slot remap section, and the probe-path bench's refill cases
    * - R8
      - Eight 6 mW banks in one abutted row reach 3.3 to 4.3 W/mm2. Scaled
        from a drop of 1.3% at 1.6 W/mm2, that is 2.7 to 3.5% against a 2.0%
@@ -117,14 +117,14 @@ of Tuamotu-SIE specification.
      - minor
      - None. The requirements fix a 4x4 crossbar with round-robin
        arbitration. The interface states the shared rate.
-     - top bench, four lanes on one hub, counts and rate
+     - ``sie_top_tb +test=lists``, shared hub section, and the probe-path bench's contended cases
    * - R10
      - Two flushes in a row while lane 0 holds tasks of both epochs.
        ``count_*`` must report an epoch, but ``task_*`` carries none.
      - minor
      - ``task_*`` carries the epoch tag, and ``count_*`` returns it.
-     - * lane bench, back-to-back flush runs
-       * top bench, back-to-back flush runs
+     - * ``sie_lane_tb +test=merge`` (two epochs in flight)
+       * ``sie_top_tb +test=lists`` (back-to-back flushes)
    * - R11
      - Every fakeram input needs about five hold buffers: 288 nets in a lane
        (1,440 buffers) and about 606 at the top (3,030). The cell estimates
@@ -175,7 +175,7 @@ specification. They are listed below in the same form.
      - A write of ``SLOT_HUBs`` waits until slot s has no probe task in flight
        and clears its valid bit, so the table entry is written before the
        slot's fill (section 6.3).
-     - top bench, slot remap run
+     - ``sie_top_tb +test=config``, slot remap section
    * - S2
      - After a fabric reset alone the FIFO clear zeroed both pointers, but the
        core side kept trusting its synchronized copy of the old write pointer
@@ -184,14 +184,14 @@ specification. They are listed below in the same form.
      - The two-channel clear handshake zeroes a pointer only when the other
        side is known to ignore it, and each side waits three of its own cycles
        after clearing before it trusts the other pointer (section 10).
-     - top bench, reset runs
+     - ``sie_top_tb +test=fabric_reset`` and ``+test=both_resets``, swept resets
    * - S3
      - A fabric reset in mid-packet cleared the fabric side's in-packet bit,
        so the rest of the packet would have been taken as new packets.
      - serious
      - Settled by specification. The fetch engine is reset with
        ``rst_fab_n`` and restarts at a header.
-     - top bench, fabric reset runs in mid-packet
+     - ``sie_top_tb +test=fabric_reset``, resets in mid-packet
    * - S4
      - A task packet whose ``fetch_tlast`` came early left a dispatched task
        waiting for its lists, holding its lane half and its epoch, so the
@@ -199,7 +199,7 @@ specification. They are listed below in the same form.
      - serious
      - A cut task is finished with count 0 and the error flag, and an error
        report is sent.
-     - top bench, framing runs (truncated task packets, then a flush)
+     - ``sie_top_tb +test=framing`` (truncated task packets, then a flush)
    * - S5
      - ``rst_core_n`` falls near a ``clk_core`` edge while a result beat is
        held. Asserted straight into the synchronous reset logic, it reaches
@@ -209,4 +209,4 @@ specification. They are listed below in the same form.
      - Both reset synchronizers synchronize assertion as well as release. The
        two extra cycles are part of the minimum reset length of 16 ns
        (section 11).
-     - top bench, reset runs during result transfers
+     - ``sie_top_tb +test=core_reset`` and ``+test=backpressure``, resets during result transfers
