@@ -26,9 +26,13 @@ synthesize = mkdir -p $(4) && \
 # --------------------------------------------------------------------------
 # Layout
 # --------------------------------------------------------------------------
-# $(call layout,SCRIPT,LOG,DESIGN,RESULTS): one stage of OpenROAD commands
+# $(call layout,SCRIPT,LOG,DESIGN,RESULTS): one stage of OpenROAD commands.
+# LAYOUT_SETTINGS holds the layout tool's own settings, which a stage may
+# source.
+LAYOUT_SETTINGS := tools/layout_settings.tcl
 layout = mkdir -p $(dir $(2)) && \
 	DESIGN=$(3) RESULTS=$(4) VT_LIST='$(VT_LIST)' MACRO_LIST=$(MACRO_LIST) \
+	LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) \
 	$(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); exit 1; }
 
