@@ -90,7 +90,7 @@ $(foreach stage,$(LANE_STAGES),$(eval $(call lane_stage,$(stage))))
 # --------------------------------------------------------------------------
 # The stages after placement time setup at SS and hold at FF together.
 LANE_ROUTE_STAGES := 10_clock_tree 11_global_route 12_detail_route 13_antenna 14_fill final
-LANE_ROUTE_FLOW   := flow/common/corners.tcl flow/lane/route_settings.tcl
+LANE_ROUTE_FLOW   := flow/common/corners.tcl flow/lane/route_settings.tcl tools/layout_hooks.tcl
 
 lane_script_10_clock_tree   := flow/lane/clock_tree.tcl
 lane_script_11_global_route := flow/lane/global_route.tcl
@@ -192,7 +192,7 @@ lane-views:          $(LANE_FINAL_VIEWS)
 lane-routed-picture: doc/figures/sie_lane_routed.png
 
 lane-signoff: lane-gds lane-views
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sie_lane.toml --out $(CI_OUT)/sie_lane_full
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sie_lane.toml -j $(THREADS) --out $(CI_OUT)/sie_lane_full
 
 # --------------------------------------------------------------------------
 # Lane: checks, equivalence and picture

@@ -49,6 +49,14 @@ name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
 # --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+# The bench's sustained workload gives the activity. The drop is fed over
+# the M6 supply pins, where the top's M7 straps join the lane.
+[power]
+workload = "test=workload"
+
+# --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
 [[inserted]]

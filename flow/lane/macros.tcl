@@ -24,7 +24,8 @@ proc macros_matching {pattern} {
     return $found
 }
 
-# Columns, flush with the core's north edge and its west or east edge
+# Columns, flush with the core's north edge and its west or east edge,
+# ping below pong with a gap between them
 set placed 0
 dict for {side column} $macro_columns {
     set insts [macros_matching [dict get $column pattern]]
@@ -45,11 +46,11 @@ dict for {side column} $macro_columns {
     set width  [$block dbuToMicrons [$master getWidth]]
     set height [$block dbuToMicrons [$master getHeight]]
     set x [expr {$side eq "west" ? $core_left : $core_right - $width}]
-    set y [expr {$core_top - [llength $stack] * $height}]
+    set y [expr {$core_top - [llength $stack] * $height - ([llength $stack] - 1) * $macro_gap}]
     foreach inst $stack {
         place_macro -macro_name [$inst getName] -location [list $x $y] \
             -orientation [dict get $column orientation]
-        set y [expr {$y + $height}]
+        set y [expr {$y + $height + $macro_gap}]
         incr placed
     }
 }

@@ -36,6 +36,11 @@ set macro_columns {
 # Ping below pong in each column
 set macro_stack_order {{*\[[02]\].*} {*\[[13]\].*}}
 set macro_halo    2.0
+
+# A gap between ping and pong, because the lowest read pin of the upper
+# memory lies 48 nm above its edge and cannot be reached against the
+# obstruction of a memory abutted below it
+set macro_gap     0.540
 set tap_distance  25
 
 # --------------------------------------------------------------------------

@@ -1,0 +1,39 @@
+# ==========================================================================
+# global_route.tcl: global routing on M2 to M6 and repair on its wires
+# ==========================================================================
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] .. common corners.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+open_stage_at 10_clock_tree $lane_sdc $timing_corners
+file mkdir $results/reports
+
+# Signals on M2 to M6 and clocks on M4 to M6. M1 holds only the cells' pins.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $results/reports/11_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+follow_tree $lane_sdc
+report_corners routed $timing_corners
+
+# --------------------------------------------------------------------------
+# Repair on the global routes
+# --------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/reports/11_congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+report_corners repaired $timing_corners
+report_design_area
+
+global_connect
+
+save_stage 11_global_route

@@ -1,0 +1,50 @@
+# ==========================================================================
+# route_settings.tcl: lane clock tree, repair, routing and fill settings
+# ==========================================================================
+
+# Setup is repaired at SS and hold at FF, in one session with both corners.
+set timing_corners {SS FF}
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# LVT buffers keep the insertion delay short, and the skew bound keeps the
+# port registers near the mean arrival that the port budgets count from.
+set clock_rc_layer    M5
+set clock_root_cell   BUFx12f_ASAP7_75t_L
+set clock_cells       {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew    25
+set clock_max_slew    50
+set memory_clock_pin  clk
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+# Margins in ps. The hold margin covers the spread between estimated and
+# extracted wires and the few ps that flat timing at the top loses.
+set setup_margin  20
+set hold_margin   15
+
+# --------------------------------------------------------------------------
+# Global routing
+# --------------------------------------------------------------------------
+# Share of each layer's tracks held back for the detailed router
+set route_adjustment 0.25
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+# Decaps first, largest to smallest, then fillers down to one site, in both
+# threshold flavours, because a gap takes the implant of the cells beside it.
+set fill_cells {}
+foreach flavour {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# --------------------------------------------------------------------------
+# Final database
+# --------------------------------------------------------------------------
+# The stage that the final database is taken from
+set final_source 14_fill
