@@ -700,25 +700,25 @@ The outline follows from the figures below. The standard-cell area is the
 placed area of the first synthesis with its scan flops, port buffers, taps
 and placement repair.
 
-==============================================  =====================
+==============================================  ==============================
 Item                                            Value
-==============================================  =====================
+==============================================  ==============================
 fakeram7_64x256                                 33.25 x 46.8 um,
                                                 1,556.1 um2
 four staging memories                           6,224.4 um2
 core height, 366 rows of 0.270 um               98.82 um
-memory column height, two memories             93.6 um
+memory column, two memories and a gap           94.14 um, with a 0.54 um gap
 standard-cell area, placed                      2,204 um2
 area for cells at 53%                           4,158 um2
 core area, cells and memories                   10,381 um2
 core width, 10,381 / 98.82 um                   105.05 um, 1,945 sites
                                                 of 0.054 um (105.03 um)
 outline, with a 0.54 um margin                  106.11 x 99.90 um
-==============================================  =====================
+==============================================  ==============================
 
 The height is set by the memory column. The columns stand flush with the
-north edge of the core, ping below pong, and leave about 3 um of rows below
-them, through which the pins under the columns escape. The plan's 127 um
+north edge of the core, ping 0.54 um below pong, and leave about 2.7 um of
+rows below them, through which the pins under the columns escape. The plan's 127 um
 width assumed 23,400 cells.
 
 The south edge carries 369 lane pins (333 inputs and 36 outputs), about one
@@ -818,9 +818,11 @@ without crossing itself.
 14 Power grid
 =============
 
-The lane's grid has M1 rails along the rows, M5 straps and M6 straps, and its
-supply pins are on M6. The M5 straps cross the memories to reach their M4
-rails. The top adds M7, M8 and M9 straps and joins the lanes from M7. M8 and
+The lane's grid has M1 and M2 rails along the rows, M5 straps on a 2.7 um
+pitch and M6 straps, and its supply pins are on M6. The M5 straps cross the
+memories to reach their M4 rails. The M2 rails keep the router's signal vias
+clear of the grid's V1 cuts, and the close M5 pitch carries the current of the
+hold buffers beside the memory columns. The top adds M7, M8 and M9 straps and joins the lanes from M7. M8 and
 M9 carry only power. The chip feeds the top from VDD and VSS bumps on a 50 um
 pitch for each rail, with 16 um pads, and the M9 straps of each rail run under
 its bumps. IR drop is analysed with a source at the M9 straps under each pad.
