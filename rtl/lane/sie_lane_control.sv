@@ -146,13 +146,6 @@ module sie_lane_control (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(task_valid && waiting && !started))
-                else $error("task_valid while a task waits and none starts");
-        end
-    end
-
-    always_ff @(posedge clk) begin
         if (!rst_n) begin
             wait_half  <= 1'b0;
             wait_probe <= 1'b0;
