@@ -6,12 +6,17 @@
 Runs
 ====
 
-The table below lists the lane runs that decided something. Setup and hold
-are the worst slacks at SS (0.63 V, 100 C) in the functional mode with ideal
-clocks, 5% OCV and 30 ps of setup uncertainty, so a positive figure is time to
-spare. Area is the standard-cell area over the core less the four staging
-memories. Overflow comes from a trial global route of the placed lane, and no
-run has reached detailed routing, so there is no DRC count yet.
+The table below lists the lane runs that decided something. Up to L4, setup
+and hold are the worst slacks at SS (0.63 V, 100 C) in the functional mode
+with ideal clocks, 5% OCV and 30 ps of setup uncertainty, so a positive figure
+is time to spare. From L5 on the lane is routed: setup is the worst slack at
+SS and hold the worst at FF, with the clock tree and extracted parasitics, and
+they are sign-off's figures where a sign-off ran. Area is the standard-cell
+area, taps included, over the core less the four staging memories. Overflow
+counts the gcell edges over their adjusted capacity after global routing (in
+L3 a trial route of the placed lane), all with free tracks. DRC counts the
+router's violations, and the deck's markers beyond a stock block's where a
+sign-off ran.
 
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 Run  Stage reached           WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area                 Record
@@ -20,10 +25,16 @@ L1   synthesis               -200.5    -24472    n/a       n/a       n/a    1,99
 L2   detailed placement      +5.4      0         +14.3     n/a       n/a    2,394 um2, 38.5%     ``lane_02_outline.rst``
 L3   detailed placement      +42.5     0         +14.3     5         n/a    2,379 um2, 53.2%     ``lane_03_placed.rst``
 L4   detailed placement      +70.0     0         +17.2     n/a       n/a    2,204 um2, 53.1%     ``lane_04_rederived.rst``
+L5   detailed route          +61.0     0         +14.1     22        8      2,374 um2, 57.1%     ``lane_05_routed.rst``
+L6   sign-off, FAIL          +62.5     0         +13.0     24        30     2,390 um2, 57.5%     ``lane_06_first_signoff.rst``
+L7   sign-off                +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``lane_07_grid.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
 T4   detailed placement      +82.5     0         +19.6     n/a       n/a    2,231 um2            ``top_04_narrow_lane.rst``
+T5   GDS                     +39.2     0         +14.4     0         518    2,856 um2            ``top_05_routed.rst``
+T6   GDS                     +68.4     0         +10.3     0         0      2,813 um2            ``top_06_grid.rst``
+T7   sign-off, FAIL          +83.7     0         +6.3      0         0      2,348 um2            ``top_07_first_signoff.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -31,4 +42,9 @@ constraints for layout before ``test_mode`` was held there.
 
 T rows are runs of the top, ``sie_top``, with the lanes as hardened blocks.
 Their figures are those of clk_core, and their area is the top's own
-standard-cell area without taps and end caps.
+standard-cell area without taps, end caps and fill. From T5 on the top is
+routed, with the same figures as the lane's from L5: in T5 the layout
+tool's own extraction, from T6 sign-off's. T5's 518 violations are the
+router's markers between the notch-edge pins and the notch, which sign-off's
+routing check does not count; the DRC of T6 is sign-off's on its drawn
+windows.

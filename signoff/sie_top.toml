@@ -80,7 +80,8 @@ reason = "the tlast column is written on clk_fab and read on clk_core only at en
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n", "rst_fab_n"]
-to     = ["u_core_reset_sync.stage1", "u_fab_reset_sync.stage1", "u_fetch_input.u_core_reset_sync.stage1"]
+to     = ["u_core_reset_sync.stage1", "u_result_reset_sync.stage1", "u_fab_reset_sync.stage1",
+          "u_fetch_input.u_core_reset_sync.stage1"]
 reason = "reset ports into the first stages of their domains' reset synchronizers"
 
 [[crossing]]
@@ -122,480 +123,516 @@ reason = "bits 62 to 56 are named by no result message and are 0 (interface, sec
 # (make top-power-sources): points on each pad's M9 strap of its own rail.
 [power]
 sources.VDD = [
-    ["M9", 18.500, 3.000],
-    ["M9", 18.500, 5.000],
-    ["M9", 18.500, 7.000],
-    ["M9", 18.500, 9.000],
-    ["M9", 18.500, 11.000],
-    ["M9", 18.500, 13.000],
-    ["M9", 18.500, 15.000],
-    ["M9", 18.500, 17.000],
-    ["M9", 18.500, 53.000],
-    ["M9", 18.500, 55.000],
-    ["M9", 18.500, 57.000],
-    ["M9", 18.500, 59.000],
-    ["M9", 18.500, 61.000],
-    ["M9", 18.500, 63.000],
-    ["M9", 18.500, 65.000],
-    ["M9", 18.500, 67.000],
-    ["M9", 18.500, 103.000],
-    ["M9", 18.500, 105.000],
-    ["M9", 18.500, 107.000],
-    ["M9", 18.500, 109.000],
-    ["M9", 18.500, 111.000],
-    ["M9", 18.500, 113.000],
-    ["M9", 18.500, 115.000],
-    ["M9", 18.500, 117.000],
-    ["M9", 18.500, 153.000],
-    ["M9", 18.500, 155.000],
-    ["M9", 18.500, 157.000],
-    ["M9", 18.500, 159.000],
-    ["M9", 18.500, 161.000],
-    ["M9", 18.500, 163.000],
-    ["M9", 18.500, 165.000],
-    ["M9", 18.500, 167.000],
-    ["M9", 18.500, 203.000],
-    ["M9", 18.500, 205.000],
-    ["M9", 18.500, 207.000],
-    ["M9", 18.500, 209.000],
-    ["M9", 18.500, 211.000],
-    ["M9", 18.500, 213.000],
-    ["M9", 18.500, 215.000],
-    ["M9", 18.500, 217.000],
-    ["M9", 68.500, 3.000],
-    ["M9", 68.500, 5.000],
-    ["M9", 68.500, 7.000],
-    ["M9", 68.500, 9.000],
-    ["M9", 68.500, 11.000],
-    ["M9", 68.500, 13.000],
-    ["M9", 68.500, 15.000],
-    ["M9", 68.500, 17.000],
-    ["M9", 68.500, 53.000],
-    ["M9", 68.500, 55.000],
-    ["M9", 68.500, 57.000],
-    ["M9", 68.500, 59.000],
-    ["M9", 68.500, 61.000],
-    ["M9", 68.500, 63.000],
-    ["M9", 68.500, 65.000],
-    ["M9", 68.500, 67.000],
-    ["M9", 68.500, 103.000],
-    ["M9", 68.500, 105.000],
-    ["M9", 68.500, 107.000],
-    ["M9", 68.500, 109.000],
-    ["M9", 68.500, 111.000],
-    ["M9", 68.500, 113.000],
-    ["M9", 68.500, 115.000],
-    ["M9", 68.500, 117.000],
-    ["M9", 68.500, 153.000],
-    ["M9", 68.500, 155.000],
-    ["M9", 68.500, 157.000],
-    ["M9", 68.500, 159.000],
-    ["M9", 68.500, 161.000],
-    ["M9", 68.500, 163.000],
-    ["M9", 68.500, 165.000],
-    ["M9", 68.500, 167.000],
-    ["M9", 68.500, 203.000],
-    ["M9", 68.500, 205.000],
-    ["M9", 68.500, 207.000],
-    ["M9", 68.500, 209.000],
-    ["M9", 68.500, 211.000],
-    ["M9", 68.500, 213.000],
-    ["M9", 68.500, 215.000],
-    ["M9", 68.500, 217.000],
-    ["M9", 118.500, 3.000],
-    ["M9", 118.500, 5.000],
-    ["M9", 118.500, 7.000],
-    ["M9", 118.500, 9.000],
-    ["M9", 118.500, 11.000],
-    ["M9", 118.500, 13.000],
-    ["M9", 118.500, 15.000],
-    ["M9", 118.500, 17.000],
-    ["M9", 118.500, 53.000],
-    ["M9", 118.500, 55.000],
-    ["M9", 118.500, 57.000],
-    ["M9", 118.500, 59.000],
-    ["M9", 118.500, 61.000],
-    ["M9", 118.500, 63.000],
-    ["M9", 118.500, 65.000],
-    ["M9", 118.500, 67.000],
-    ["M9", 118.500, 103.000],
-    ["M9", 118.500, 105.000],
-    ["M9", 118.500, 107.000],
-    ["M9", 118.500, 109.000],
-    ["M9", 118.500, 111.000],
-    ["M9", 118.500, 113.000],
-    ["M9", 118.500, 115.000],
-    ["M9", 118.500, 117.000],
-    ["M9", 118.500, 153.000],
-    ["M9", 118.500, 155.000],
-    ["M9", 118.500, 157.000],
-    ["M9", 118.500, 159.000],
-    ["M9", 118.500, 161.000],
-    ["M9", 118.500, 163.000],
-    ["M9", 118.500, 165.000],
-    ["M9", 118.500, 167.000],
-    ["M9", 118.500, 203.000],
-    ["M9", 118.500, 205.000],
-    ["M9", 118.500, 207.000],
-    ["M9", 118.500, 209.000],
-    ["M9", 118.500, 211.000],
-    ["M9", 118.500, 213.000],
-    ["M9", 118.500, 215.000],
-    ["M9", 118.500, 217.000],
-    ["M9", 168.500, 3.000],
-    ["M9", 168.500, 5.000],
-    ["M9", 168.500, 7.000],
-    ["M9", 168.500, 9.000],
-    ["M9", 168.500, 11.000],
-    ["M9", 168.500, 13.000],
-    ["M9", 168.500, 15.000],
-    ["M9", 168.500, 17.000],
-    ["M9", 168.500, 53.000],
-    ["M9", 168.500, 55.000],
-    ["M9", 168.500, 57.000],
-    ["M9", 168.500, 59.000],
-    ["M9", 168.500, 61.000],
-    ["M9", 168.500, 63.000],
-    ["M9", 168.500, 65.000],
-    ["M9", 168.500, 67.000],
-    ["M9", 168.500, 103.000],
-    ["M9", 168.500, 105.000],
-    ["M9", 168.500, 107.000],
-    ["M9", 168.500, 109.000],
-    ["M9", 168.500, 111.000],
-    ["M9", 168.500, 113.000],
-    ["M9", 168.500, 115.000],
-    ["M9", 168.500, 117.000],
-    ["M9", 168.500, 153.000],
-    ["M9", 168.500, 155.000],
-    ["M9", 168.500, 157.000],
-    ["M9", 168.500, 159.000],
-    ["M9", 168.500, 161.000],
-    ["M9", 168.500, 163.000],
-    ["M9", 168.500, 165.000],
-    ["M9", 168.500, 167.000],
-    ["M9", 168.500, 203.000],
-    ["M9", 168.500, 205.000],
-    ["M9", 168.500, 207.000],
-    ["M9", 168.500, 209.000],
-    ["M9", 168.500, 211.000],
-    ["M9", 168.500, 213.000],
-    ["M9", 168.500, 215.000],
-    ["M9", 168.500, 217.000],
-    ["M9", 218.500, 3.000],
-    ["M9", 218.500, 5.000],
-    ["M9", 218.500, 7.000],
-    ["M9", 218.500, 9.000],
-    ["M9", 218.500, 11.000],
-    ["M9", 218.500, 13.000],
-    ["M9", 218.500, 15.000],
-    ["M9", 218.500, 17.000],
-    ["M9", 218.500, 53.000],
-    ["M9", 218.500, 55.000],
-    ["M9", 218.500, 57.000],
-    ["M9", 218.500, 59.000],
-    ["M9", 218.500, 61.000],
-    ["M9", 218.500, 63.000],
-    ["M9", 218.500, 65.000],
-    ["M9", 218.500, 67.000],
-    ["M9", 218.500, 103.000],
-    ["M9", 218.500, 105.000],
-    ["M9", 218.500, 107.000],
-    ["M9", 218.500, 109.000],
-    ["M9", 218.500, 111.000],
-    ["M9", 218.500, 113.000],
-    ["M9", 218.500, 115.000],
-    ["M9", 218.500, 117.000],
-    ["M9", 218.500, 153.000],
-    ["M9", 218.500, 155.000],
-    ["M9", 218.500, 157.000],
-    ["M9", 218.500, 159.000],
-    ["M9", 218.500, 161.000],
-    ["M9", 218.500, 163.000],
-    ["M9", 218.500, 165.000],
-    ["M9", 218.500, 167.000],
-    ["M9", 218.500, 203.000],
-    ["M9", 218.500, 205.000],
-    ["M9", 218.500, 207.000],
-    ["M9", 218.500, 209.000],
-    ["M9", 218.500, 211.000],
-    ["M9", 218.500, 213.000],
-    ["M9", 218.500, 215.000],
-    ["M9", 218.500, 217.000],
-    ["M9", 268.500, 153.000],
-    ["M9", 268.500, 155.000],
-    ["M9", 268.500, 157.000],
-    ["M9", 268.500, 159.000],
-    ["M9", 268.500, 161.000],
-    ["M9", 268.500, 163.000],
-    ["M9", 268.500, 165.000],
-    ["M9", 268.500, 167.000],
-    ["M9", 268.500, 203.000],
-    ["M9", 268.500, 205.000],
-    ["M9", 268.500, 207.000],
-    ["M9", 268.500, 209.000],
-    ["M9", 268.500, 211.000],
-    ["M9", 268.500, 213.000],
-    ["M9", 268.500, 215.000],
-    ["M9", 268.500, 217.000],
-    ["M9", 318.500, 153.000],
-    ["M9", 318.500, 155.000],
-    ["M9", 318.500, 157.000],
-    ["M9", 318.500, 159.000],
-    ["M9", 318.500, 161.000],
-    ["M9", 318.500, 163.000],
-    ["M9", 318.500, 165.000],
-    ["M9", 318.500, 167.000],
-    ["M9", 318.500, 203.000],
-    ["M9", 318.500, 205.000],
-    ["M9", 318.500, 207.000],
-    ["M9", 318.500, 209.000],
-    ["M9", 318.500, 211.000],
-    ["M9", 318.500, 213.000],
-    ["M9", 318.500, 215.000],
-    ["M9", 318.500, 217.000],
-    ["M9", 368.500, 153.000],
-    ["M9", 368.500, 155.000],
-    ["M9", 368.500, 157.000],
-    ["M9", 368.500, 159.000],
-    ["M9", 368.500, 161.000],
-    ["M9", 368.500, 163.000],
-    ["M9", 368.500, 165.000],
-    ["M9", 368.500, 167.000],
-    ["M9", 368.500, 203.000],
-    ["M9", 368.500, 205.000],
-    ["M9", 368.500, 207.000],
-    ["M9", 368.500, 209.000],
-    ["M9", 368.500, 211.000],
-    ["M9", 368.500, 213.000],
-    ["M9", 368.500, 215.000],
-    ["M9", 368.500, 217.000],
-    ["M9", 418.500, 153.000],
-    ["M9", 418.500, 155.000],
-    ["M9", 418.500, 157.000],
-    ["M9", 418.500, 159.000],
-    ["M9", 418.500, 161.000],
-    ["M9", 418.500, 163.000],
-    ["M9", 418.500, 165.000],
-    ["M9", 418.500, 167.000],
-    ["M9", 418.500, 203.000],
-    ["M9", 418.500, 205.000],
-    ["M9", 418.500, 207.000],
-    ["M9", 418.500, 209.000],
-    ["M9", 418.500, 211.000],
-    ["M9", 418.500, 213.000],
-    ["M9", 418.500, 215.000],
-    ["M9", 418.500, 217.000],
+    ["M9", 8.000, 15.000],
+    ["M9", 8.000, 17.000],
+    ["M9", 8.000, 19.000],
+    ["M9", 8.000, 21.000],
+    ["M9", 8.000, 23.000],
+    ["M9", 8.000, 25.000],
+    ["M9", 8.000, 27.000],
+    ["M9", 8.000, 29.000],
+    ["M9", 8.000, 65.000],
+    ["M9", 8.000, 67.000],
+    ["M9", 8.000, 69.000],
+    ["M9", 8.000, 71.000],
+    ["M9", 8.000, 73.000],
+    ["M9", 8.000, 75.000],
+    ["M9", 8.000, 77.000],
+    ["M9", 8.000, 79.000],
+    ["M9", 8.000, 115.000],
+    ["M9", 8.000, 117.000],
+    ["M9", 8.000, 119.000],
+    ["M9", 8.000, 121.000],
+    ["M9", 8.000, 123.000],
+    ["M9", 8.000, 125.000],
+    ["M9", 8.000, 127.000],
+    ["M9", 8.000, 129.000],
+    ["M9", 8.000, 165.000],
+    ["M9", 8.000, 167.000],
+    ["M9", 8.000, 169.000],
+    ["M9", 8.000, 171.000],
+    ["M9", 8.000, 173.000],
+    ["M9", 8.000, 175.000],
+    ["M9", 8.000, 177.000],
+    ["M9", 8.000, 179.000],
+    ["M9", 8.000, 215.000],
+    ["M9", 8.000, 217.000],
+    ["M9", 8.000, 219.000],
+    ["M9", 8.000, 221.000],
+    ["M9", 8.000, 223.000],
+    ["M9", 8.000, 225.000],
+    ["M9", 8.000, 227.000],
+    ["M9", 8.000, 229.000],
+    ["M9", 58.000, 15.000],
+    ["M9", 58.000, 17.000],
+    ["M9", 58.000, 19.000],
+    ["M9", 58.000, 21.000],
+    ["M9", 58.000, 23.000],
+    ["M9", 58.000, 25.000],
+    ["M9", 58.000, 27.000],
+    ["M9", 58.000, 29.000],
+    ["M9", 58.000, 65.000],
+    ["M9", 58.000, 67.000],
+    ["M9", 58.000, 69.000],
+    ["M9", 58.000, 71.000],
+    ["M9", 58.000, 73.000],
+    ["M9", 58.000, 75.000],
+    ["M9", 58.000, 77.000],
+    ["M9", 58.000, 79.000],
+    ["M9", 58.000, 115.000],
+    ["M9", 58.000, 117.000],
+    ["M9", 58.000, 119.000],
+    ["M9", 58.000, 121.000],
+    ["M9", 58.000, 123.000],
+    ["M9", 58.000, 125.000],
+    ["M9", 58.000, 127.000],
+    ["M9", 58.000, 129.000],
+    ["M9", 58.000, 165.000],
+    ["M9", 58.000, 167.000],
+    ["M9", 58.000, 169.000],
+    ["M9", 58.000, 171.000],
+    ["M9", 58.000, 173.000],
+    ["M9", 58.000, 175.000],
+    ["M9", 58.000, 177.000],
+    ["M9", 58.000, 179.000],
+    ["M9", 58.000, 215.000],
+    ["M9", 58.000, 217.000],
+    ["M9", 58.000, 219.000],
+    ["M9", 58.000, 221.000],
+    ["M9", 58.000, 223.000],
+    ["M9", 58.000, 225.000],
+    ["M9", 58.000, 227.000],
+    ["M9", 58.000, 229.000],
+    ["M9", 108.000, 15.000],
+    ["M9", 108.000, 17.000],
+    ["M9", 108.000, 19.000],
+    ["M9", 108.000, 21.000],
+    ["M9", 108.000, 23.000],
+    ["M9", 108.000, 25.000],
+    ["M9", 108.000, 27.000],
+    ["M9", 108.000, 29.000],
+    ["M9", 108.000, 65.000],
+    ["M9", 108.000, 67.000],
+    ["M9", 108.000, 69.000],
+    ["M9", 108.000, 71.000],
+    ["M9", 108.000, 73.000],
+    ["M9", 108.000, 75.000],
+    ["M9", 108.000, 77.000],
+    ["M9", 108.000, 79.000],
+    ["M9", 108.000, 115.000],
+    ["M9", 108.000, 117.000],
+    ["M9", 108.000, 119.000],
+    ["M9", 108.000, 121.000],
+    ["M9", 108.000, 123.000],
+    ["M9", 108.000, 125.000],
+    ["M9", 108.000, 127.000],
+    ["M9", 108.000, 129.000],
+    ["M9", 108.000, 165.000],
+    ["M9", 108.000, 167.000],
+    ["M9", 108.000, 169.000],
+    ["M9", 108.000, 171.000],
+    ["M9", 108.000, 173.000],
+    ["M9", 108.000, 175.000],
+    ["M9", 108.000, 177.000],
+    ["M9", 108.000, 179.000],
+    ["M9", 108.000, 215.000],
+    ["M9", 108.000, 217.000],
+    ["M9", 108.000, 219.000],
+    ["M9", 108.000, 221.000],
+    ["M9", 108.000, 223.000],
+    ["M9", 108.000, 225.000],
+    ["M9", 108.000, 227.000],
+    ["M9", 108.000, 229.000],
+    ["M9", 158.000, 15.000],
+    ["M9", 158.000, 17.000],
+    ["M9", 158.000, 19.000],
+    ["M9", 158.000, 21.000],
+    ["M9", 158.000, 23.000],
+    ["M9", 158.000, 25.000],
+    ["M9", 158.000, 27.000],
+    ["M9", 158.000, 29.000],
+    ["M9", 158.000, 65.000],
+    ["M9", 158.000, 67.000],
+    ["M9", 158.000, 69.000],
+    ["M9", 158.000, 71.000],
+    ["M9", 158.000, 73.000],
+    ["M9", 158.000, 75.000],
+    ["M9", 158.000, 77.000],
+    ["M9", 158.000, 79.000],
+    ["M9", 158.000, 115.000],
+    ["M9", 158.000, 117.000],
+    ["M9", 158.000, 119.000],
+    ["M9", 158.000, 121.000],
+    ["M9", 158.000, 123.000],
+    ["M9", 158.000, 125.000],
+    ["M9", 158.000, 127.000],
+    ["M9", 158.000, 129.000],
+    ["M9", 158.000, 165.000],
+    ["M9", 158.000, 167.000],
+    ["M9", 158.000, 169.000],
+    ["M9", 158.000, 171.000],
+    ["M9", 158.000, 173.000],
+    ["M9", 158.000, 175.000],
+    ["M9", 158.000, 177.000],
+    ["M9", 158.000, 179.000],
+    ["M9", 158.000, 215.000],
+    ["M9", 158.000, 217.000],
+    ["M9", 158.000, 219.000],
+    ["M9", 158.000, 221.000],
+    ["M9", 158.000, 223.000],
+    ["M9", 158.000, 225.000],
+    ["M9", 158.000, 227.000],
+    ["M9", 158.000, 229.000],
+    ["M9", 208.000, 15.000],
+    ["M9", 208.000, 17.000],
+    ["M9", 208.000, 19.000],
+    ["M9", 208.000, 21.000],
+    ["M9", 208.000, 23.000],
+    ["M9", 208.000, 25.000],
+    ["M9", 208.000, 27.000],
+    ["M9", 208.000, 29.000],
+    ["M9", 208.000, 65.000],
+    ["M9", 208.000, 67.000],
+    ["M9", 208.000, 69.000],
+    ["M9", 208.000, 71.000],
+    ["M9", 208.000, 73.000],
+    ["M9", 208.000, 75.000],
+    ["M9", 208.000, 77.000],
+    ["M9", 208.000, 79.000],
+    ["M9", 208.000, 115.000],
+    ["M9", 208.000, 117.000],
+    ["M9", 208.000, 119.000],
+    ["M9", 208.000, 121.000],
+    ["M9", 208.000, 123.000],
+    ["M9", 208.000, 125.000],
+    ["M9", 208.000, 127.000],
+    ["M9", 208.000, 129.000],
+    ["M9", 208.000, 165.000],
+    ["M9", 208.000, 167.000],
+    ["M9", 208.000, 169.000],
+    ["M9", 208.000, 171.000],
+    ["M9", 208.000, 173.000],
+    ["M9", 208.000, 175.000],
+    ["M9", 208.000, 177.000],
+    ["M9", 208.000, 179.000],
+    ["M9", 208.000, 215.000],
+    ["M9", 208.000, 217.000],
+    ["M9", 208.000, 219.000],
+    ["M9", 208.000, 221.000],
+    ["M9", 208.000, 223.000],
+    ["M9", 208.000, 225.000],
+    ["M9", 208.000, 227.000],
+    ["M9", 208.000, 229.000],
+    ["M9", 258.000, 121.000],
+    ["M9", 258.000, 123.000],
+    ["M9", 258.000, 125.000],
+    ["M9", 258.000, 127.000],
+    ["M9", 258.000, 129.000],
+    ["M9", 258.000, 165.000],
+    ["M9", 258.000, 167.000],
+    ["M9", 258.000, 169.000],
+    ["M9", 258.000, 171.000],
+    ["M9", 258.000, 173.000],
+    ["M9", 258.000, 175.000],
+    ["M9", 258.000, 177.000],
+    ["M9", 258.000, 179.000],
+    ["M9", 258.000, 215.000],
+    ["M9", 258.000, 217.000],
+    ["M9", 258.000, 219.000],
+    ["M9", 258.000, 221.000],
+    ["M9", 258.000, 223.000],
+    ["M9", 258.000, 225.000],
+    ["M9", 258.000, 227.000],
+    ["M9", 258.000, 229.000],
+    ["M9", 308.000, 121.000],
+    ["M9", 308.000, 123.000],
+    ["M9", 308.000, 125.000],
+    ["M9", 308.000, 127.000],
+    ["M9", 308.000, 129.000],
+    ["M9", 308.000, 165.000],
+    ["M9", 308.000, 167.000],
+    ["M9", 308.000, 169.000],
+    ["M9", 308.000, 171.000],
+    ["M9", 308.000, 173.000],
+    ["M9", 308.000, 175.000],
+    ["M9", 308.000, 177.000],
+    ["M9", 308.000, 179.000],
+    ["M9", 308.000, 215.000],
+    ["M9", 308.000, 217.000],
+    ["M9", 308.000, 219.000],
+    ["M9", 308.000, 221.000],
+    ["M9", 308.000, 223.000],
+    ["M9", 308.000, 225.000],
+    ["M9", 308.000, 227.000],
+    ["M9", 308.000, 229.000],
+    ["M9", 358.000, 121.000],
+    ["M9", 358.000, 123.000],
+    ["M9", 358.000, 125.000],
+    ["M9", 358.000, 127.000],
+    ["M9", 358.000, 129.000],
+    ["M9", 358.000, 165.000],
+    ["M9", 358.000, 167.000],
+    ["M9", 358.000, 169.000],
+    ["M9", 358.000, 171.000],
+    ["M9", 358.000, 173.000],
+    ["M9", 358.000, 175.000],
+    ["M9", 358.000, 177.000],
+    ["M9", 358.000, 179.000],
+    ["M9", 358.000, 215.000],
+    ["M9", 358.000, 217.000],
+    ["M9", 358.000, 219.000],
+    ["M9", 358.000, 221.000],
+    ["M9", 358.000, 223.000],
+    ["M9", 358.000, 225.000],
+    ["M9", 358.000, 227.000],
+    ["M9", 358.000, 229.000],
+    ["M9", 408.000, 121.000],
+    ["M9", 408.000, 123.000],
+    ["M9", 408.000, 125.000],
+    ["M9", 408.000, 127.000],
+    ["M9", 408.000, 129.000],
+    ["M9", 408.000, 165.000],
+    ["M9", 408.000, 167.000],
+    ["M9", 408.000, 169.000],
+    ["M9", 408.000, 171.000],
+    ["M9", 408.000, 173.000],
+    ["M9", 408.000, 175.000],
+    ["M9", 408.000, 177.000],
+    ["M9", 408.000, 179.000],
+    ["M9", 408.000, 215.000],
+    ["M9", 408.000, 217.000],
+    ["M9", 408.000, 219.000],
+    ["M9", 408.000, 221.000],
+    ["M9", 408.000, 223.000],
+    ["M9", 408.000, 225.000],
+    ["M9", 408.000, 227.000],
+    ["M9", 408.000, 229.000],
 ]
 sources.VSS = [
-    ["M9", 31.000, 28.000],
-    ["M9", 31.000, 30.000],
-    ["M9", 31.000, 32.000],
-    ["M9", 31.000, 34.000],
-    ["M9", 31.000, 36.000],
-    ["M9", 31.000, 38.000],
-    ["M9", 31.000, 40.000],
-    ["M9", 31.000, 42.000],
-    ["M9", 31.000, 78.000],
-    ["M9", 31.000, 80.000],
-    ["M9", 31.000, 82.000],
-    ["M9", 31.000, 84.000],
-    ["M9", 31.000, 86.000],
-    ["M9", 31.000, 88.000],
-    ["M9", 31.000, 90.000],
-    ["M9", 31.000, 92.000],
-    ["M9", 31.000, 128.000],
-    ["M9", 31.000, 130.000],
-    ["M9", 31.000, 132.000],
-    ["M9", 31.000, 134.000],
-    ["M9", 31.000, 136.000],
-    ["M9", 31.000, 138.000],
-    ["M9", 31.000, 140.000],
-    ["M9", 31.000, 142.000],
-    ["M9", 31.000, 178.000],
-    ["M9", 31.000, 180.000],
-    ["M9", 31.000, 182.000],
-    ["M9", 31.000, 184.000],
-    ["M9", 31.000, 186.000],
-    ["M9", 31.000, 188.000],
-    ["M9", 31.000, 190.000],
-    ["M9", 31.000, 192.000],
-    ["M9", 81.000, 28.000],
-    ["M9", 81.000, 30.000],
-    ["M9", 81.000, 32.000],
-    ["M9", 81.000, 34.000],
-    ["M9", 81.000, 36.000],
-    ["M9", 81.000, 38.000],
-    ["M9", 81.000, 40.000],
-    ["M9", 81.000, 42.000],
-    ["M9", 81.000, 78.000],
-    ["M9", 81.000, 80.000],
-    ["M9", 81.000, 82.000],
-    ["M9", 81.000, 84.000],
-    ["M9", 81.000, 86.000],
-    ["M9", 81.000, 88.000],
-    ["M9", 81.000, 90.000],
-    ["M9", 81.000, 92.000],
-    ["M9", 81.000, 128.000],
-    ["M9", 81.000, 130.000],
-    ["M9", 81.000, 132.000],
-    ["M9", 81.000, 134.000],
-    ["M9", 81.000, 136.000],
-    ["M9", 81.000, 138.000],
-    ["M9", 81.000, 140.000],
-    ["M9", 81.000, 142.000],
-    ["M9", 81.000, 178.000],
-    ["M9", 81.000, 180.000],
-    ["M9", 81.000, 182.000],
-    ["M9", 81.000, 184.000],
-    ["M9", 81.000, 186.000],
-    ["M9", 81.000, 188.000],
-    ["M9", 81.000, 190.000],
-    ["M9", 81.000, 192.000],
-    ["M9", 131.000, 28.000],
-    ["M9", 131.000, 30.000],
-    ["M9", 131.000, 32.000],
-    ["M9", 131.000, 34.000],
-    ["M9", 131.000, 36.000],
-    ["M9", 131.000, 38.000],
-    ["M9", 131.000, 40.000],
-    ["M9", 131.000, 42.000],
-    ["M9", 131.000, 78.000],
-    ["M9", 131.000, 80.000],
-    ["M9", 131.000, 82.000],
-    ["M9", 131.000, 84.000],
-    ["M9", 131.000, 86.000],
-    ["M9", 131.000, 88.000],
-    ["M9", 131.000, 90.000],
-    ["M9", 131.000, 92.000],
-    ["M9", 131.000, 128.000],
-    ["M9", 131.000, 130.000],
-    ["M9", 131.000, 132.000],
-    ["M9", 131.000, 134.000],
-    ["M9", 131.000, 136.000],
-    ["M9", 131.000, 138.000],
-    ["M9", 131.000, 140.000],
-    ["M9", 131.000, 142.000],
-    ["M9", 131.000, 178.000],
-    ["M9", 131.000, 180.000],
-    ["M9", 131.000, 182.000],
-    ["M9", 131.000, 184.000],
-    ["M9", 131.000, 186.000],
-    ["M9", 131.000, 188.000],
-    ["M9", 131.000, 190.000],
-    ["M9", 131.000, 192.000],
-    ["M9", 181.000, 28.000],
-    ["M9", 181.000, 30.000],
-    ["M9", 181.000, 32.000],
-    ["M9", 181.000, 34.000],
-    ["M9", 181.000, 36.000],
-    ["M9", 181.000, 38.000],
-    ["M9", 181.000, 40.000],
-    ["M9", 181.000, 42.000],
-    ["M9", 181.000, 78.000],
-    ["M9", 181.000, 80.000],
-    ["M9", 181.000, 82.000],
-    ["M9", 181.000, 84.000],
-    ["M9", 181.000, 86.000],
-    ["M9", 181.000, 88.000],
-    ["M9", 181.000, 90.000],
-    ["M9", 181.000, 92.000],
-    ["M9", 181.000, 128.000],
-    ["M9", 181.000, 130.000],
-    ["M9", 181.000, 132.000],
-    ["M9", 181.000, 134.000],
-    ["M9", 181.000, 136.000],
-    ["M9", 181.000, 138.000],
-    ["M9", 181.000, 140.000],
-    ["M9", 181.000, 142.000],
-    ["M9", 181.000, 178.000],
-    ["M9", 181.000, 180.000],
-    ["M9", 181.000, 182.000],
-    ["M9", 181.000, 184.000],
-    ["M9", 181.000, 186.000],
-    ["M9", 181.000, 188.000],
-    ["M9", 181.000, 190.000],
-    ["M9", 181.000, 192.000],
-    ["M9", 231.000, 128.000],
-    ["M9", 231.000, 130.000],
-    ["M9", 231.000, 132.000],
-    ["M9", 231.000, 134.000],
-    ["M9", 231.000, 136.000],
-    ["M9", 231.000, 138.000],
-    ["M9", 231.000, 140.000],
-    ["M9", 231.000, 142.000],
-    ["M9", 231.000, 178.000],
-    ["M9", 231.000, 180.000],
-    ["M9", 231.000, 182.000],
-    ["M9", 231.000, 184.000],
-    ["M9", 231.000, 186.000],
-    ["M9", 231.000, 188.000],
-    ["M9", 231.000, 190.000],
-    ["M9", 231.000, 192.000],
-    ["M9", 281.000, 128.000],
-    ["M9", 281.000, 130.000],
-    ["M9", 281.000, 132.000],
-    ["M9", 281.000, 134.000],
-    ["M9", 281.000, 136.000],
-    ["M9", 281.000, 138.000],
-    ["M9", 281.000, 140.000],
-    ["M9", 281.000, 142.000],
-    ["M9", 281.000, 178.000],
-    ["M9", 281.000, 180.000],
-    ["M9", 281.000, 182.000],
-    ["M9", 281.000, 184.000],
-    ["M9", 281.000, 186.000],
-    ["M9", 281.000, 188.000],
-    ["M9", 281.000, 190.000],
-    ["M9", 281.000, 192.000],
-    ["M9", 331.000, 128.000],
-    ["M9", 331.000, 130.000],
-    ["M9", 331.000, 132.000],
-    ["M9", 331.000, 134.000],
-    ["M9", 331.000, 136.000],
-    ["M9", 331.000, 138.000],
-    ["M9", 331.000, 140.000],
-    ["M9", 331.000, 142.000],
-    ["M9", 331.000, 178.000],
-    ["M9", 331.000, 180.000],
-    ["M9", 331.000, 182.000],
-    ["M9", 331.000, 184.000],
-    ["M9", 331.000, 186.000],
-    ["M9", 331.000, 188.000],
-    ["M9", 331.000, 190.000],
-    ["M9", 331.000, 192.000],
-    ["M9", 381.000, 128.000],
-    ["M9", 381.000, 130.000],
-    ["M9", 381.000, 132.000],
-    ["M9", 381.000, 134.000],
-    ["M9", 381.000, 136.000],
-    ["M9", 381.000, 138.000],
-    ["M9", 381.000, 140.000],
-    ["M9", 381.000, 142.000],
-    ["M9", 381.000, 178.000],
-    ["M9", 381.000, 180.000],
-    ["M9", 381.000, 182.000],
-    ["M9", 381.000, 184.000],
-    ["M9", 381.000, 186.000],
-    ["M9", 381.000, 188.000],
-    ["M9", 381.000, 190.000],
-    ["M9", 381.000, 192.000],
-    ["M9", 431.000, 128.000],
-    ["M9", 431.000, 130.000],
-    ["M9", 431.000, 132.000],
-    ["M9", 431.000, 134.000],
-    ["M9", 431.000, 136.000],
-    ["M9", 431.000, 138.000],
-    ["M9", 431.000, 140.000],
-    ["M9", 431.000, 142.000],
-    ["M9", 431.000, 178.000],
-    ["M9", 431.000, 180.000],
-    ["M9", 431.000, 182.000],
-    ["M9", 431.000, 184.000],
-    ["M9", 431.000, 186.000],
-    ["M9", 431.000, 188.000],
-    ["M9", 431.000, 190.000],
-    ["M9", 431.000, 192.000],
+    ["M9", 13.000, 40.000],
+    ["M9", 13.000, 42.000],
+    ["M9", 13.000, 44.000],
+    ["M9", 13.000, 46.000],
+    ["M9", 13.000, 48.000],
+    ["M9", 13.000, 50.000],
+    ["M9", 13.000, 52.000],
+    ["M9", 13.000, 54.000],
+    ["M9", 13.000, 90.000],
+    ["M9", 13.000, 92.000],
+    ["M9", 13.000, 94.000],
+    ["M9", 13.000, 96.000],
+    ["M9", 13.000, 98.000],
+    ["M9", 13.000, 100.000],
+    ["M9", 13.000, 102.000],
+    ["M9", 13.000, 104.000],
+    ["M9", 13.000, 140.000],
+    ["M9", 13.000, 142.000],
+    ["M9", 13.000, 144.000],
+    ["M9", 13.000, 146.000],
+    ["M9", 13.000, 148.000],
+    ["M9", 13.000, 150.000],
+    ["M9", 13.000, 152.000],
+    ["M9", 13.000, 154.000],
+    ["M9", 13.000, 190.000],
+    ["M9", 13.000, 192.000],
+    ["M9", 13.000, 194.000],
+    ["M9", 13.000, 196.000],
+    ["M9", 13.000, 198.000],
+    ["M9", 13.000, 200.000],
+    ["M9", 13.000, 202.000],
+    ["M9", 13.000, 204.000],
+    ["M9", 63.000, 40.000],
+    ["M9", 63.000, 42.000],
+    ["M9", 63.000, 44.000],
+    ["M9", 63.000, 46.000],
+    ["M9", 63.000, 48.000],
+    ["M9", 63.000, 50.000],
+    ["M9", 63.000, 52.000],
+    ["M9", 63.000, 54.000],
+    ["M9", 63.000, 90.000],
+    ["M9", 63.000, 92.000],
+    ["M9", 63.000, 94.000],
+    ["M9", 63.000, 96.000],
+    ["M9", 63.000, 98.000],
+    ["M9", 63.000, 100.000],
+    ["M9", 63.000, 102.000],
+    ["M9", 63.000, 104.000],
+    ["M9", 63.000, 140.000],
+    ["M9", 63.000, 142.000],
+    ["M9", 63.000, 144.000],
+    ["M9", 63.000, 146.000],
+    ["M9", 63.000, 148.000],
+    ["M9", 63.000, 150.000],
+    ["M9", 63.000, 152.000],
+    ["M9", 63.000, 154.000],
+    ["M9", 63.000, 190.000],
+    ["M9", 63.000, 192.000],
+    ["M9", 63.000, 194.000],
+    ["M9", 63.000, 196.000],
+    ["M9", 63.000, 198.000],
+    ["M9", 63.000, 200.000],
+    ["M9", 63.000, 202.000],
+    ["M9", 63.000, 204.000],
+    ["M9", 113.000, 40.000],
+    ["M9", 113.000, 42.000],
+    ["M9", 113.000, 44.000],
+    ["M9", 113.000, 46.000],
+    ["M9", 113.000, 48.000],
+    ["M9", 113.000, 50.000],
+    ["M9", 113.000, 52.000],
+    ["M9", 113.000, 54.000],
+    ["M9", 113.000, 90.000],
+    ["M9", 113.000, 92.000],
+    ["M9", 113.000, 94.000],
+    ["M9", 113.000, 96.000],
+    ["M9", 113.000, 98.000],
+    ["M9", 113.000, 100.000],
+    ["M9", 113.000, 102.000],
+    ["M9", 113.000, 104.000],
+    ["M9", 113.000, 140.000],
+    ["M9", 113.000, 142.000],
+    ["M9", 113.000, 144.000],
+    ["M9", 113.000, 146.000],
+    ["M9", 113.000, 148.000],
+    ["M9", 113.000, 150.000],
+    ["M9", 113.000, 152.000],
+    ["M9", 113.000, 154.000],
+    ["M9", 113.000, 190.000],
+    ["M9", 113.000, 192.000],
+    ["M9", 113.000, 194.000],
+    ["M9", 113.000, 196.000],
+    ["M9", 113.000, 198.000],
+    ["M9", 113.000, 200.000],
+    ["M9", 113.000, 202.000],
+    ["M9", 113.000, 204.000],
+    ["M9", 163.000, 40.000],
+    ["M9", 163.000, 42.000],
+    ["M9", 163.000, 44.000],
+    ["M9", 163.000, 46.000],
+    ["M9", 163.000, 48.000],
+    ["M9", 163.000, 50.000],
+    ["M9", 163.000, 52.000],
+    ["M9", 163.000, 54.000],
+    ["M9", 163.000, 90.000],
+    ["M9", 163.000, 92.000],
+    ["M9", 163.000, 94.000],
+    ["M9", 163.000, 96.000],
+    ["M9", 163.000, 98.000],
+    ["M9", 163.000, 100.000],
+    ["M9", 163.000, 102.000],
+    ["M9", 163.000, 104.000],
+    ["M9", 163.000, 140.000],
+    ["M9", 163.000, 142.000],
+    ["M9", 163.000, 144.000],
+    ["M9", 163.000, 146.000],
+    ["M9", 163.000, 148.000],
+    ["M9", 163.000, 150.000],
+    ["M9", 163.000, 152.000],
+    ["M9", 163.000, 154.000],
+    ["M9", 163.000, 190.000],
+    ["M9", 163.000, 192.000],
+    ["M9", 163.000, 194.000],
+    ["M9", 163.000, 196.000],
+    ["M9", 163.000, 198.000],
+    ["M9", 163.000, 200.000],
+    ["M9", 163.000, 202.000],
+    ["M9", 163.000, 204.000],
+    ["M9", 213.000, 40.000],
+    ["M9", 213.000, 42.000],
+    ["M9", 213.000, 44.000],
+    ["M9", 213.000, 46.000],
+    ["M9", 213.000, 48.000],
+    ["M9", 213.000, 50.000],
+    ["M9", 213.000, 52.000],
+    ["M9", 213.000, 54.000],
+    ["M9", 213.000, 90.000],
+    ["M9", 213.000, 92.000],
+    ["M9", 213.000, 94.000],
+    ["M9", 213.000, 96.000],
+    ["M9", 213.000, 98.000],
+    ["M9", 213.000, 100.000],
+    ["M9", 213.000, 102.000],
+    ["M9", 213.000, 104.000],
+    ["M9", 213.000, 140.000],
+    ["M9", 213.000, 142.000],
+    ["M9", 213.000, 144.000],
+    ["M9", 213.000, 146.000],
+    ["M9", 213.000, 148.000],
+    ["M9", 213.000, 150.000],
+    ["M9", 213.000, 152.000],
+    ["M9", 213.000, 154.000],
+    ["M9", 213.000, 190.000],
+    ["M9", 213.000, 192.000],
+    ["M9", 213.000, 194.000],
+    ["M9", 213.000, 196.000],
+    ["M9", 213.000, 198.000],
+    ["M9", 213.000, 200.000],
+    ["M9", 213.000, 202.000],
+    ["M9", 213.000, 204.000],
+    ["M9", 263.000, 140.000],
+    ["M9", 263.000, 142.000],
+    ["M9", 263.000, 144.000],
+    ["M9", 263.000, 146.000],
+    ["M9", 263.000, 148.000],
+    ["M9", 263.000, 150.000],
+    ["M9", 263.000, 152.000],
+    ["M9", 263.000, 154.000],
+    ["M9", 263.000, 190.000],
+    ["M9", 263.000, 192.000],
+    ["M9", 263.000, 194.000],
+    ["M9", 263.000, 196.000],
+    ["M9", 263.000, 198.000],
+    ["M9", 263.000, 200.000],
+    ["M9", 263.000, 202.000],
+    ["M9", 263.000, 204.000],
+    ["M9", 313.000, 140.000],
+    ["M9", 313.000, 142.000],
+    ["M9", 313.000, 144.000],
+    ["M9", 313.000, 146.000],
+    ["M9", 313.000, 148.000],
+    ["M9", 313.000, 150.000],
+    ["M9", 313.000, 152.000],
+    ["M9", 313.000, 154.000],
+    ["M9", 313.000, 190.000],
+    ["M9", 313.000, 192.000],
+    ["M9", 313.000, 194.000],
+    ["M9", 313.000, 196.000],
+    ["M9", 313.000, 198.000],
+    ["M9", 313.000, 200.000],
+    ["M9", 313.000, 202.000],
+    ["M9", 313.000, 204.000],
+    ["M9", 363.000, 140.000],
+    ["M9", 363.000, 142.000],
+    ["M9", 363.000, 144.000],
+    ["M9", 363.000, 146.000],
+    ["M9", 363.000, 148.000],
+    ["M9", 363.000, 150.000],
+    ["M9", 363.000, 152.000],
+    ["M9", 363.000, 154.000],
+    ["M9", 363.000, 190.000],
+    ["M9", 363.000, 192.000],
+    ["M9", 363.000, 194.000],
+    ["M9", 363.000, 196.000],
+    ["M9", 363.000, 198.000],
+    ["M9", 363.000, 200.000],
+    ["M9", 363.000, 202.000],
+    ["M9", 363.000, 204.000],
+    ["M9", 413.000, 140.000],
+    ["M9", 413.000, 142.000],
+    ["M9", 413.000, 144.000],
+    ["M9", 413.000, 146.000],
+    ["M9", 413.000, 148.000],
+    ["M9", 413.000, 150.000],
+    ["M9", 413.000, 152.000],
+    ["M9", 413.000, 154.000],
+    ["M9", 413.000, 190.000],
+    ["M9", 413.000, 192.000],
+    ["M9", 413.000, 194.000],
+    ["M9", 413.000, 196.000],
+    ["M9", 413.000, 198.000],
+    ["M9", 413.000, 200.000],
+    ["M9", 413.000, 202.000],
+    ["M9", 413.000, 204.000],
 ]
 
 # --------------------------------------------------------------------------

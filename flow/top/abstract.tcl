@@ -6,8 +6,8 @@
 # slow corner's clock-to-output, which hides hold misses at the top.
 source [file join [file dirname [info script]] .. common stage.tcl]
 set corner   $::env(CORNER)
-set lane_db  $::env(LANE_DB)
-set lane_sdc $::env(LANE_SDC)
+set lane_db  $::env(VIEW_DB)
+set lane_sdc $::env(VIEW_SDC)
 set out_dir  $results/lane
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
@@ -32,6 +32,13 @@ close $channel
 read_db $lane_db
 read_sdc $lane_sdc
 source $platform/setRC.tcl
+
+# The placed lane has an ideal clock, whose pin would load the top's tree
+# with every flop and give no insertion delay. A tree built in this session
+# only, on M5 wire values, stands in until the routed lane's views exist.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 write_timing_model -library_name sie_lane_$corner -cell_name sie_lane $out_dir/sie_lane_$corner.lib

@@ -284,6 +284,17 @@ verdict chains [expr {$chained == $scan_flops && $plain_flops == 0}] \
 # Routing layers: signals up to M7, M8 and M9 for the supply only
 # --------------------------------------------------------------------------
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+
+# Layers that a routed wire reaches, vias' upper layers included
+proc wire_layers {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layers {}
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+        dict set layers [$decoder getLayer] 1
+    }
+    return [dict keys $layers]
+}
 set high {}
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
@@ -297,10 +308,9 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {!$supply && $wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                lappend high "[$net getName] [[$shape getTechLayer] getName]"
+        foreach layer [wire_layers $wire] {
+            if {[$layer getRoutingLevel] > $top_level} {
+                lappend high "[$net getName] [$layer getName]"
             }
         }
     }

@@ -24,6 +24,20 @@ foreach term [$block getBTerms] {
         -buffer_name port_[$term getName] -net_name port_[$term getName]
 }
 
+# Repairs take out buffers that they did not place, and a port whose buffer
+# came from an earlier repair lost it (result_tready in the first routed
+# top). Every port's buffer is therefore kept as it stands.
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$term getName] in {clk_core clk_fab}} continue
+    foreach iterm [$net getITerms] {
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+
 # Slew, capacitance and fanout, the scan enable and reset trees among them
 repair_design
 

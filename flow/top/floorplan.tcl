@@ -125,6 +125,39 @@ foreach inst [$block getInsts] {
 }
 
 # --------------------------------------------------------------------------
+# No row under the north fetch pins
+# --------------------------------------------------------------------------
+# The M5 pin stubs on the notch's north edge cover the first row's VDD
+# rail, so no M5 strap can reach it there. Cells of that row would draw
+# their supply along 50 um of M2 rail, so the row is cut under the pins.
+set window [list [$block micronsToDbu $notch_x] [$block micronsToDbu $notch_height] \
+    [$block micronsToDbu [expr {$notch_x + $fetch_north_span}]] \
+    [$block micronsToDbu [expr {$notch_height + $pin_stub}]]]
+lassign $window cut_x0 cut_y0 cut_x1 cut_y1
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $cut_y0 || [$box yMin] >= $cut_y1 || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] x y
+    set x_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($cut_x0 - $x) / $site_width}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_x [expr {$x + int(ceil(double($cut_x1 - $x) / $site_width)) * $site_width}]
+    set east_sites [expr {($x_end - $east_x) / $site_width}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+    }
+    puts [format "floorplan: row %s cut from %.3f to %.3f um" $name \
+        [$block dbuToMicrons [expr {$x + $west_sites * $site_width}]] [$block dbuToMicrons $east_x]]
+}
+
+# --------------------------------------------------------------------------
 # Taps, with the rows cut round the macros
 # --------------------------------------------------------------------------
 tapcell -distance $tap_distance \

@@ -37,16 +37,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # --------------------------------------------------------------------------
 # Macro grids
 # --------------------------------------------------------------------------
-# The memories' supply pins are M4 rails, met by the M5 straps
+# The memories' supply pins are M4 rails, met by M5 straps of their own
 define_pdn_grid -name memories -voltage_domains CORE -macro \
     -cells {fakeram_256x128 fakeregfile_64x64} \
     -halo [list $memory_halo $memory_halo $memory_halo $memory_halo]
+lassign $memory_straps layer width spacing pitch offset
+add_pdn_stripe -grid memories -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
-# The lanes' supply pins are their M6 straps, met by the top's M7 straps
+# The lanes' supply pins are their M6 straps, met by M7 straps of their own
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master \
     -halo [list $lane_halo $lane_halo $lane_halo $lane_halo]
+lassign $lane_straps layer width spacing pitch offset
+add_pdn_stripe -grid lanes -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8}
 
 pdngen
 

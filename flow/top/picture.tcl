@@ -1,5 +1,5 @@
 # ==========================================================================
-# picture.tcl: picture of the placed top
+# picture.tcl: picture of the placed or routed top
 # ==========================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -14,9 +14,11 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
-read_def $::env(RESULTS)/8_placed.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "8_placed"}]
+read_def $::env(RESULTS)/$stage.def
 
-# Cells, macros and pins; the grid and the notch's blockages would hide them
+# Cells, macros, pins and signal routes; the grid and the notch's
+# blockages would hide them
 save_image -resolution 0.25 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Blockages/Routing false} \

@@ -78,15 +78,25 @@ set west_pin_margin   2.0
 # --------------------------------------------------------------------------
 # Power grid
 # --------------------------------------------------------------------------
-# Layer, width, spacing (0 for an even split), pitch and offset in um
+# Layer, width, spacing (0 for an even split), pitch and offset in um. M8
+# and M9 take the widest straps that the kit allows, 2 um, at 10 um: drop
+# analysis of the first full layout read 5.6% with 1.6 um at 25 um, nearly
+# all of it in carrying each bump's current along M8 and M9.
 set grid_straps {
     M5 0.120 0.072  5.4 0.300
     M6 0.288 0.096  5.4 0.513
     M7 0.544 0      10.8 2.000
-    M8 1.600 0      25.0 6.000
-    M9 1.600 0      25.0 6.000
+    M8 2.000 0      10.0 3.000
+    M9 2.000 0      10.0 3.000
 }
-set lane_halo 0.5
+
+# Each lane draws some 60 mA through its M6 pins, so the lanes get M7
+# straps of their own at a quarter of the core pitch; M7 takes no strap
+# wider than 0.64 um. The stream FIFO memories draw 3 mW through a few um
+# of M4 rails, and the memories get close M5 straps of their own over them.
+set lane_halo    0.5
+set lane_straps  {M7 0.544 0 2.7 1.000}
+set memory_straps {M5 0.312 0.096 1.2 0.300}
 
 # --------------------------------------------------------------------------
 # Scan
@@ -104,3 +114,44 @@ set sync_first_stages {*stage1*}
 # Placement
 # --------------------------------------------------------------------------
 set place_density 0.60
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+# LVT buffers, the first flavor, as the tree's cells
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer    BUFx12_ASAP7_75t_L
+set clock_estimate_layer M5
+set clock_max_skew       50
+set clock_max_slew       50
+
+# --------------------------------------------------------------------------
+# Timing repair and routing
+# --------------------------------------------------------------------------
+# Hold is repaired at SS and FF at once, to a margin that covers the step
+# from estimated to extracted wires. Fill goes in after routing, largest
+# cells first: the hub's rows are mostly empty, and one-site fillers alone
+# would take some 600,000 instances. Each gap takes its neighbours' flavor.
+set setup_margin  10
+set hold_margin   15
+set route_layers  {M2 M7}
+set filler_cells  {}
+foreach vt $::env(VT_LIST) {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${size}_ASAP7_75t_[dict get {LVT L RVT R SLVT SL} $vt]
+    }
+}
+set eco_rounds    3
+
+# --------------------------------------------------------------------------
+# Bumps and drop analysis
+# --------------------------------------------------------------------------
+# VDD and VSS bumps each stand on a square 50 um pitch with 16 um pads. The
+# VSS array is set off by half the M9 strap pitch across the straps and by
+# half the bump pitch along them, so that every pad lies over one M9 strap
+# of its own rail. Drop analysis feeds each pad at points 2 um apart on
+# that strap, wherever the strap runs under the pad.
+set bump_pitch  50.0
+set bump_pad    16.0
+set bump_row    22.0
+set source_step 2.0

@@ -1,5 +1,5 @@
 # ==========================================================================
-# top.mk: top level from the lane's views through detailed placement
+# top.mk: top level from the lane's views to GDS
 # ==========================================================================
 
 TOP             := sie_top
@@ -8,36 +8,46 @@ TOP_RTL         ?= $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common
 TOP_SDC         := constraints/sie_top.sdc
 KIT_LIST        := $(MACRO_LIST)
 TOP_MACROS      := $(TOP_DIR)/macros.txt
-LANE_VIEWS      := $(TOP_DIR)/lane
 LANE_CORNERS    := SS TT FF
+
+# The top is built on the routed lane's views and GDS. The abstracts of the
+# placed lane let the top go ahead before the lane is routed:
+# make LANE_VIEWS=build/sie_top/lane.
+ROUTED_VIEWS    := $(BUILD)/sie_lane/views
+PLACED_VIEWS    := $(TOP_DIR)/lane
+LANE_VIEWS      ?= $(ROUTED_VIEWS)
+LANE_GDS        ?= $(BUILD)/sie_lane/final.gds
 LANE_VIEW_FILES := $(LANE_VIEWS)/sie_lane.lef \
 	$(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/sie_lane_$(corner).lib)
 TOP_FLOW        := flow/common/stage.tcl flow/common/views.tcl flow/common/cells.tcl \
 	flow/top/settings.tcl $(TOP_MACROS) $(LANE_VIEW_FILES) $(TOP_SDC)
 
 # --------------------------------------------------------------------------
-# Lane views: abstract LEF and Liberty of the placed lane, a corner a session
+# Placed lane's abstracts: LEF and Liberty, a corner a session
 # --------------------------------------------------------------------------
 # The views are written from the lane's constraints without the input
 # drivers, which would otherwise count into every arc.
 
-$(LANE_VIEWS)/sie_lane_views.sdc: $(LANE_SDC)
+$(PLACED_VIEWS)/sie_lane_views.sdc: $(LANE_SDC)
 	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@
 
-$(TOP_DIR)/stamps/views_%: flow/top/abstract.tcl $(LANE_PLACED) $(LANE_VIEWS)/sie_lane_views.sdc $(KIT_LIST) FORCE
+$(TOP_DIR)/stamps/views_%: flow/top/abstract.tcl $(LANE_PLACED) $(PLACED_VIEWS)/sie_lane_views.sdc $(KIT_LIST) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(VT_LIST)
 
-$(LANE_VIEWS)/sie_lane_%.lib: export CORNER = $*
-$(LANE_VIEWS)/sie_lane_%.lib: export LANE_DB = $(LANE_PLACED)
-$(LANE_VIEWS)/sie_lane_%.lib: export LANE_SDC = $(LANE_VIEWS)/sie_lane_views.sdc
-$(LANE_VIEWS)/sie_lane_%.lib: $(TOP_DIR)/stamps/views_%
+$(PLACED_VIEWS)/sie_lane_%.lib: export CORNER = $*
+$(PLACED_VIEWS)/sie_lane_%.lib: export VIEW_DB = $(LANE_PLACED)
+$(PLACED_VIEWS)/sie_lane_%.lib: export VIEW_SDC = $(PLACED_VIEWS)/sie_lane_views.sdc
+$(PLACED_VIEWS)/sie_lane_%.lib: $(TOP_DIR)/stamps/views_%
 	$(call layout,flow/top/abstract.tcl,$(TOP_DIR)/logs/views_$*.log,$(TOP),$(TOP_DIR))
 
-$(LANE_VIEWS)/sie_lane.lef: $(LANE_VIEWS)/sie_lane_SS.lib
+$(PLACED_VIEWS)/sie_lane.lef: $(PLACED_VIEWS)/sie_lane_SS.lib
 .SECONDARY: $(foreach corner,$(LANE_CORNERS),$(TOP_DIR)/stamps/views_$(corner))
 
 # The run-time macro list with the lane as a hardened block
-$(TOP_MACROS): $(KIT_LIST) $(LANE_VIEW_FILES)
+$(TOP_DIR)/stamps/macros: $(KIT_LIST) $(LANE_VIEW_FILES) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP_MACROS): $(TOP_DIR)/stamps/macros
 	{ cat $(KIT_LIST); printf '%-20s %s %s\n' sie_lane $(LANE_VIEWS)/sie_lane.lef $(LANE_VIEWS)/sie_lane_SS.lib; } > $@
 
 # --------------------------------------------------------------------------
@@ -52,25 +62,43 @@ $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/stamps/synth
 	@cat $(TOP_DIR)/synth/cells.rpt
 
 # --------------------------------------------------------------------------
-# Layout stages through detailed placement
+# Layout stages
 # --------------------------------------------------------------------------
-TOP_STAGES := 2_floorplan 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_stitch 8_placed
+# Each stage reads the previous stage's database and saves its own, with a
+# DEF beside it. From the clock tree on, the stages time SS and FF at once.
+TOP_CLOCKED := flow/top/corners.tcl $(LAYOUT_SETTINGS) tools/layout_hooks.tcl
+TOP_STAGES := 2_floorplan 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_stitch 8_placed \
+	9_clock_tree 10_repair 11_global_route 12_detail_route 13_antenna 14_fill 15_eco
 
-top_script_2_floorplan    := flow/top/floorplan.tcl
-top_script_3_pins         := flow/top/pins.tcl
-top_script_4_grid         := flow/top/grid.tcl
-top_script_5_scan_swap    := flow/top/scan_swap.tcl
-top_script_6_global_place := flow/top/global_place.tcl
-top_script_7_scan_stitch  := flow/top/scan_stitch.tcl
-top_script_8_placed       := flow/top/detail_place.tcl
+top_script_2_floorplan     := flow/top/floorplan.tcl
+top_script_3_pins          := flow/top/pins.tcl
+top_script_4_grid          := flow/top/grid.tcl
+top_script_5_scan_swap     := flow/top/scan_swap.tcl
+top_script_6_global_place  := flow/top/global_place.tcl
+top_script_7_scan_stitch   := flow/top/scan_stitch.tcl
+top_script_8_placed        := flow/top/detail_place.tcl
+top_script_9_clock_tree    := flow/top/clock_tree.tcl
+top_script_10_repair       := flow/top/repair.tcl
+top_script_11_global_route := flow/top/global_route.tcl
+top_script_12_detail_route := flow/top/detail_route.tcl
+top_script_13_antenna      := flow/top/antenna.tcl
+top_script_14_fill         := flow/top/fill.tcl
+top_script_15_eco          := flow/top/eco.tcl
 
-top_input_2_floorplan    := $(TOP_DIR)/synth/$(TOP).v
-top_input_3_pins         := $(TOP_DIR)/2_floorplan.odb
-top_input_4_grid         := $(TOP_DIR)/3_pins.odb
-top_input_5_scan_swap    := $(TOP_DIR)/4_grid.odb flow/common/scan.tcl
-top_input_6_global_place := $(TOP_DIR)/5_scan_swap.odb
-top_input_7_scan_stitch  := $(TOP_DIR)/6_global_place.odb flow/common/scan.tcl
-top_input_8_placed       := $(TOP_DIR)/7_scan_stitch.odb
+top_input_2_floorplan     := $(TOP_DIR)/synth/$(TOP).v
+top_input_3_pins          := $(TOP_DIR)/2_floorplan.odb
+top_input_4_grid          := $(TOP_DIR)/3_pins.odb
+top_input_5_scan_swap     := $(TOP_DIR)/4_grid.odb flow/common/scan.tcl
+top_input_6_global_place  := $(TOP_DIR)/5_scan_swap.odb
+top_input_7_scan_stitch   := $(TOP_DIR)/6_global_place.odb flow/common/scan.tcl
+top_input_8_placed        := $(TOP_DIR)/7_scan_stitch.odb
+top_input_9_clock_tree    := $(TOP_DIR)/8_placed.odb $(TOP_CLOCKED)
+top_input_10_repair       := $(TOP_DIR)/9_clock_tree.odb $(TOP_CLOCKED)
+top_input_11_global_route := $(TOP_DIR)/10_repair.odb $(TOP_CLOCKED)
+top_input_12_detail_route := $(TOP_DIR)/11_global_route.odb $(TOP_CLOCKED)
+top_input_13_antenna      := $(TOP_DIR)/12_detail_route.odb $(TOP_CLOCKED)
+top_input_14_fill         := $(TOP_DIR)/13_antenna.odb $(TOP_CLOCKED)
+top_input_15_eco          := $(TOP_DIR)/14_fill.odb $(TOP_CLOCKED)
 
 define top_stage
 $(TOP_DIR)/stamps/$(1): $(top_script_$(1)) $(top_input_$(1)) $(TOP_FLOW) FORCE
@@ -83,14 +111,50 @@ endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 
 # --------------------------------------------------------------------------
-# Timing at SS with ideal clocks, checks and picture
+# Final database, GDS and the bumps' power sources
 # --------------------------------------------------------------------------
 TOP_PLACED := $(TOP_DIR)/8_placed.odb
+TOP_LAST   := $(TOP_DIR)/15_eco.odb
+TOP_FINAL  := $(TOP_DIR)/final.odb
 
+$(TOP_DIR)/stamps/final: flow/top/final.tcl $(TOP_LAST) $(TOP_FLOW) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP_FINAL): private MACRO_LIST = $(TOP_MACROS)
+$(TOP_FINAL): $(TOP_DIR)/stamps/final
+	$(call layout,flow/top/final.tcl,$(TOP_DIR)/logs/final.log,$(TOP),$(TOP_DIR))
+
+# The kit's memories have no layout, so their cells stay empty in the GDS
+$(TOP_DIR)/final.gds: $(TOP_FINAL) flow/top/stream_gds.py $(LANE_GDS) $(TOP_MACROS)
+	QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd def_file=$(TOP_DIR)/final.def -rd gds=$@ -rd macros=$(TOP_MACROS) \
+	  -rd merged='$(LANE_GDS)' -rd allow_empty='fakeram* fakeregfile*' \
+	  -rd vt_list='$(VT_LIST)' -r flow/top/stream_gds.py \
+	  > $(TOP_DIR)/logs/stream_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/stream_gds.log; exit 1; }
+
+# IR sources of the sign-off configuration, from the bump array over the
+# final grid's M9 straps
+.PHONY: top-power-sources
+top-power-sources: export SOURCES_CONFIG = signoff/sie_top.toml
+top-power-sources: private MACRO_LIST = $(TOP_MACROS)
+top-power-sources: $(TOP_FINAL)
+	$(call layout,flow/top/bump_sources.tcl,$(TOP_DIR)/logs/bump_sources.log,$(TOP),$(TOP_DIR))
+	@grep '^bump_sources' $(TOP_DIR)/logs/bump_sources.log
+
+# --------------------------------------------------------------------------
+# Timing reports, checks and pictures
+# --------------------------------------------------------------------------
 $(TOP_DIR)/reports/8_placed_%.summary: export MODE = $*
 $(TOP_DIR)/reports/8_placed_%.summary: private MACRO_LIST = $(TOP_MACROS)
 $(TOP_DIR)/reports/8_placed_%.summary: $(TOP_PLACED) constraints/sie_top_%.sdc flow/top/report_timing.tcl
 	$(call layout,flow/top/report_timing.tcl,$(TOP_DIR)/logs/report_timing_$*.log,$(TOP),$(TOP_DIR))
+
+# Routed timing with extracted wires, both modes at SS and FF
+$(TOP_DIR)/reports/final_%.summary: export MODE = $*
+$(TOP_DIR)/reports/final_%.summary: private MACRO_LIST = $(TOP_MACROS)
+$(TOP_DIR)/reports/final_%.summary: $(TOP_FINAL) constraints/sie_top_%.sdc flow/top/report_routed.tcl flow/top/corners.tcl
+	$(call layout,flow/top/report_routed.tcl,$(TOP_DIR)/logs/report_routed_$*.log,$(TOP),$(TOP_DIR))
+	@cat $@
 
 $(TOP_DIR)/stamps/check: flow/top/check_floorplan.tcl $(TOP_PLACED) $(TOP_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -100,11 +164,24 @@ $(TOP_DIR)/check_floorplan.rpt: $(TOP_DIR)/stamps/check
 	$(call layout,flow/top/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan.log,$(TOP),$(TOP_DIR))
 	cp $(TOP_DIR)/logs/check_floorplan.log $@
 
+# The same check on the final layout, where routing layers count too
+$(TOP_DIR)/check_final.rpt: export CHECK_INPUT = $(TOP_DIR)/final.odb
+$(TOP_DIR)/check_final.rpt: private MACRO_LIST = $(TOP_MACROS)
+$(TOP_DIR)/check_final.rpt: $(TOP_FINAL) flow/top/check_floorplan.tcl
+	$(call layout,flow/top/check_floorplan.tcl,$(TOP_DIR)/logs/check_final.log,$(TOP),$(TOP_DIR))
+	cp $(TOP_DIR)/logs/check_final.log $@
+
 doc/figures/sie_top_placed.png: $(TOP_PLACED) flow/top/picture.tcl $(TOP_MACROS)
 	mkdir -p $(dir $@) $(TOP_DIR)/logs
-	QT_QPA_PLATFORM=offscreen DESIGN=$(TOP) RESULTS=$(TOP_DIR) MACRO_LIST=$(TOP_MACROS) \
+	QT_QPA_PLATFORM=offscreen DESIGN=$(TOP) RESULTS=$(TOP_DIR) MACRO_LIST=$(TOP_MACROS) STAGE=8_placed \
 	  VT_LIST='$(VT_LIST)' IMAGE=$@ openroad -threads $(THREADS) -no_splash -exit flow/top/picture.tcl \
 	  > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
+
+doc/figures/sie_top_routed.png: $(TOP_FINAL) flow/top/picture.tcl $(TOP_MACROS)
+	mkdir -p $(dir $@) $(TOP_DIR)/logs
+	QT_QPA_PLATFORM=offscreen DESIGN=$(TOP) RESULTS=$(TOP_DIR) MACRO_LIST=$(TOP_MACROS) STAGE=final \
+	  VT_LIST='$(VT_LIST)' IMAGE=$@ openroad -threads $(THREADS) -no_splash -exit flow/top/picture.tcl \
+	  > $(TOP_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture_routed.log; exit 1; }
 
 # Gate after global placement and stitching
 $(TOP_DIR)/gate.log: export GATE_STAGE = 7_scan_stitch
@@ -117,14 +194,31 @@ $(TOP_DIR)/gate.log: $(TOP_DIR)/7_scan_stitch.odb flow/common/gate.tcl constrain
 .PHONY: top-gate
 top-gate: $(TOP_DIR)/gate.log
 
-.PHONY: top-views top-synth top-place top-timing top-check top-picture top top-clean
-top-views:   $(TOP_MACROS)
-top-synth:   $(TOP_DIR)/synth/$(TOP).v
-top-place:   $(TOP_PLACED)
-top-timing:  $(TOP_DIR)/reports/8_placed_func.summary $(TOP_DIR)/reports/8_placed_shift.summary
-top-check:   $(TOP_DIR)/check_floorplan.rpt
-top-picture: doc/figures/sie_top_placed.png
-top: top-place top-timing top-check
+# --------------------------------------------------------------------------
+# Sign-off of the top, after the lane's own whole run
+# --------------------------------------------------------------------------
+# One whole sign-off at a time on the machine, so the run takes the lock.
+SIGNOFF_LOCK := /var/cache/sie-build/signoff.lock
+
+.PHONY: top-signoff
+top-signoff: top-final top-power-sources
+	flock $(SIGNOFF_LOCK) signoff run signoff/sie_top.toml --out $(BUILD)/signoff/sie_top_full
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+.PHONY: top-views top-synth top-place top-route top-final top-timing top-routed-timing
+.PHONY: top-check top-picture top top-clean
+top-views:         $(TOP_MACROS)
+top-synth:         $(TOP_DIR)/synth/$(TOP).v
+top-place:         $(TOP_PLACED)
+top-route:         $(TOP_DIR)/12_detail_route.odb
+top-final:         $(TOP_FINAL) $(TOP_DIR)/final.gds
+top-timing:        $(TOP_DIR)/reports/8_placed_func.summary $(TOP_DIR)/reports/8_placed_shift.summary
+top-routed-timing: $(TOP_DIR)/reports/final_func.summary $(TOP_DIR)/reports/final_shift.summary
+top-check:         $(TOP_DIR)/check_floorplan.rpt
+top-picture:       doc/figures/sie_top_placed.png doc/figures/sie_top_routed.png
+top: top-final top-timing top-routed-timing top-check $(TOP_DIR)/check_final.rpt
 
 top-clean:
 	rm -rf $(TOP_DIR)

@@ -1,0 +1,110 @@
+# ==========================================================================
+# bump_sources.tcl: IR sources of the sign-off configuration from the bumps
+# ==========================================================================
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+set read_timing 0
+source $common_dir/views.tcl
+read_db $results/final.odb
+set config $::env(SOURCES_CONFIG)
+
+set block [ord::get_db_block]
+proc um {dbu} { [ord::get_db_block] dbuToMicrons $dbu }
+
+# --------------------------------------------------------------------------
+# M9 straps of each rail
+# --------------------------------------------------------------------------
+set supply_top [lindex $supply_layers end]
+set straps {}
+foreach net {VDD VSS} {
+    dict set straps $net {}
+    set supply [$block findNet $net]
+    if {$supply eq "NULL"} {
+        error "bump_sources.tcl: the layout has no net $net"
+    }
+    foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $supply_top} continue
+            dict lappend straps $net [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+    }
+    if {![llength [dict get $straps $net]]} {
+        error "bump_sources.tcl: $net has no strap on $supply_top"
+    }
+}
+proc centre {strap} { expr {([lindex $strap 0] + [lindex $strap 2]) / 2.0} }
+
+# --------------------------------------------------------------------------
+# Bump arrays
+# --------------------------------------------------------------------------
+# The VDD array starts on the westmost VDD strap; the VSS array starts on
+# the VSS strap next to the east, half a bump pitch higher.
+set vdd_x [tcl::mathfunc::min {*}[lmap strap [dict get $straps VDD] {centre $strap}]]
+set vss_x {}
+foreach strap [dict get $straps VSS] {
+    set x [centre $strap]
+    if {$x > $vdd_x && ($vss_x eq "" || $x < $vss_x)} { set vss_x $x }
+}
+set origins [dict create VDD [list $vdd_x $bump_row] VSS [list $vss_x [expr {$bump_row + $bump_pitch / 2}]]]
+
+# A bump is the top's when its centre lies in the L and its pad within
+# the die's outer edges; the notch holds the fetch engine's own.
+set half [expr {$bump_pad / 2}]
+proc in_notch {x y} {
+    expr {$x > $::notch_x && $y < $::notch_height}
+}
+
+set bumps {}
+set sources {}
+dict for {net origin} $origins {
+    lassign $origin x0 y0
+    set points {}
+    set count 0
+    for {set x $x0} {$x + $half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+        for {set y $y0} {$y + $half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+            if {$x - $half < 0 || $y - $half < 0 || [in_notch $x $y]} continue
+            set under 0
+            foreach strap [dict get $straps $net] {
+                lassign $strap sx0 sy0 sx1 sy1
+                set sx [centre $strap]
+                if {$sx < $x - $half || $sx > $x + $half} continue
+                for {set step 0} {$step < round($bump_pad / $source_step)} {incr step} {
+                    set py [expr {$y - $half + ($step + 0.5) * $source_step}]
+                    if {$py < $sy0 || $py > $sy1 || [in_notch $sx $py]} continue
+                    lappend points [format {["%s", %.3f, %.3f]} $supply_top $sx $py]
+                    incr under
+                }
+            }
+            if {!$under} {
+                error [format "bump_sources.tcl: the %s bump at %.1f %.1f has no %s strap of its rail under its pad" $net $x $y $supply_top]
+            }
+            incr count
+        }
+    }
+    dict set bumps $net $count
+    dict set sources $net $points
+    puts [format "bump_sources: %s %d bumps from %.3f %.3f, %d source points" $net $count $x0 $y0 [llength $points]]
+}
+
+# --------------------------------------------------------------------------
+# The configuration's [power] table, which stands last in the file
+# --------------------------------------------------------------------------
+set channel [open $config r]
+set text [read $channel]
+close $channel
+set at [string first "\n\[power\]\n" $text]
+if {$at >= 0} {
+    set text [string range $text 0 $at]
+} else {
+    append text "\n"
+}
+append text "\[power\]\n"
+dict for {net points} $sources {
+    append text "sources.$net = \[\n    [join $points ",\n    "],\n\]\n"
+}
+set channel [open $config.tmp w]
+puts -nonewline $channel $text
+close $channel
+file rename -force $config.tmp $config
+puts "bump_sources: [dict get $bumps VDD] VDD and [dict get $bumps VSS] VSS bumps written to $config"

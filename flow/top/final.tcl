@@ -1,0 +1,21 @@
+# ==========================================================================
+# final.tcl: final database, DEF and netlist of the top
+# ==========================================================================
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+uplevel #0 [list source $common_dir/views.tcl]
+read_db $results/15_eco.odb
+
+# The netlist leaves out taps and fillers, which have no function
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP}
+            || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical] $results/final.v
+save_stage final
