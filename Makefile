@@ -262,7 +262,7 @@ lane: lane-place lane-timing lane-check lane-equiv lane-picture \
 # Everything, and CI
 # --------------------------------------------------------------------------
 .PHONY: all ci clean clean-lane
-all: kit test-withdrawn lane top top-picture
+all: kit test-withdrawn lane top top-picture handoff
 
 ci: test-withdrawn lane-check lane-equiv top-check
 
@@ -283,10 +283,10 @@ CI_OUT  := $(BUILD)/signoff
 .PHONY: check check-function check-flow check-early probe-path
 check: check-function check-flow check-early
 
-# Benches and mutants at both levels
+# Benches, coverage and mutants at both levels
 check-function:
-	$(SIGNOFF) run signoff/sie_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_sie_lane
-	$(SIGNOFF) run signoff/sie_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_sie_top
+	$(SIGNOFF) run signoff/sie_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_sie_lane
+	$(SIGNOFF) run signoff/sie_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_sie_top
 
 # Withdrawn shape, probe round trip, the lane through placement with its
 # gate, floorplan check and equivalence, and the top's gate and check
@@ -306,3 +306,43 @@ check-early: lane-gate top-gate
 	$(SIGNOFF) run signoff/sie_lane.toml --early $(LANE_DIR)/8_scan_stitch.def --out $(CI_OUT)/ci_sie_lane_early
 	$(SIGNOFF) run signoff/sie_top.toml --early $(TOP_DIR)/7_scan_stitch.def --out $(CI_OUT)/ci_sie_top_early
 -include checks/checks.mk
+
+# --------------------------------------------------------------------------
+# Hand-off views and the whole sign-off
+# --------------------------------------------------------------------------
+# The top's views are written as the lane's are: a corner a session, from
+# the layout constraints without input drivers.
+TOP_VIEWS_DIR := $(TOP_DIR)/views
+TOP_VIEWS_SDC := $(TOP_VIEWS_DIR)/sie_top_views.sdc
+HANDOFF       := $(BUILD)/handoff
+
+$(TOP_VIEWS_SDC): constraints/sie_top.sdc
+	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@
+
+$(TOP_VIEWS_DIR)/macros_%.txt: $(TOP_MACROS)
+	mkdir -p $(dir $@) && sed '/^sie_lane /s/_SS\.lib/_$*.lib/' $< > $@
+
+$(TOP_VIEWS_DIR)/sie_top_%.lib: export CORNER = $*
+$(TOP_VIEWS_DIR)/sie_top_%.lib: export VIEWS_SDC = $(TOP_VIEWS_SDC)
+$(TOP_VIEWS_DIR)/sie_top_%.lib: private MACRO_LIST = $(TOP_VIEWS_DIR)/macros_$*.txt
+$(TOP_VIEWS_DIR)/sie_top_%.lib: $(TOP_DIR)/final.odb $(TOP_VIEWS_SDC) $(TOP_VIEWS_DIR)/macros_%.txt flow/top/handoff.tcl
+	$(call layout,flow/top/handoff.tcl,$(TOP_DIR)/logs/handoff_$*.log,$(TOP),$(TOP_DIR))
+
+.PHONY: handoff signoff
+handoff: lane-gds lane-views top-final $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/sie_top_$(corner).lib)
+	mkdir -p $(HANDOFF)/sie_lane $(HANDOFF)/sie_top
+	cp $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_DIR)/final.spef $(LANE_DIR)/final.def \
+	  $(LANE_VIEWS_DIR)/sie_lane.lef $(LANE_VIEWS_DIR)/sie_lane_*.lib \
+	  constraints/sie_lane_func.sdc constraints/sie_lane_shift.sdc $(HANDOFF)/sie_lane/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.def \
+	  $(TOP_VIEWS_DIR)/sie_top.lef $(TOP_VIEWS_DIR)/sie_top_*.lib \
+	  constraints/sie_top_func.sdc constraints/sie_top_shift.sdc $(HANDOFF)/sie_top/
+	cp flow/kit/withdraw_macros.tcl $(MACRO_LIST) $(HANDOFF)/
+	ls -l $(HANDOFF)/sie_lane $(HANDOFF)/sie_top
+
+# Every level from the committed files to GDS, the sign-off command at each
+# level, lane first, and the project's own checks on the final files
+signoff: handoff
+	$(MAKE) lane-signoff
+	$(MAKE) top-signoff
+	$(MAKE) own-checks CHECKS_STAGE=final

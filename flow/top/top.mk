@@ -198,7 +198,7 @@ top-gate: $(TOP_DIR)/gate.log
 # Sign-off of the top, after the lane's own whole run
 # --------------------------------------------------------------------------
 # One whole sign-off at a time on the machine, so the run takes the lock.
-SIGNOFF_LOCK := /var/cache/sie-build/signoff.lock
+SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 
 .PHONY: top-signoff
 top-signoff: top-final top-power-sources

@@ -1,0 +1,27 @@
+# ==========================================================================
+# handoff.tcl: top parasitics, LEF and one corner's Liberty
+# ==========================================================================
+
+# One session a corner, from constraints without input drivers, as for the
+# lane's views. The macro list of this session names the lane's view of the
+# same corner.
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] .. common corners.tcl]
+set corner $::env(CORNER)
+set views_sdc $::env(VIEWS_SDC)
+set out_dir $results/views
+file mkdir $out_dir
+
+read_corner_libraries [list $corner]
+read_db $results/final.odb
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {$corner eq "SS"} {
+    write_spef $results/final.spef
+}
+follow_tree $views_sdc
+
+write_timing_model -library_name sie_top_$corner -cell_name sie_top $out_dir/sie_top_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/sie_top.lef
+}
