@@ -781,7 +781,27 @@ lanes) and about 100 other signals for each lane, about 470 in all. In 20 um,
 M4 (48 nm pitch) and M6 (64 nm pitch) give 416 + 312 = 728 horizontal tracks,
 of which the corridor uses about 65%.
 
-13.3 Top pins
+13.3 Outlines at RTL freeze
+---------------------------
+
+The RTL is frozen at its state in commit 8a9bac6, and from then on an RTL
+change needs a reason from a report, a review or a failing test. The outlines
+below are fixed with it and never grow.
+
+========  ==============================================  ==============
+Level     Outline                                         Area, um2
+========  ==============================================  ==============
+lane      106.11 x 99.90 um rectangle                     10,600
+top       L in 448.44 x 240.34 um, less the notch of      80,894
+          224.22 x 119.90 um at the lower right
+========  ==============================================  ==============
+
+The lane's outline follows from 53% utilization at placement (section 13.1).
+After the clock tree and about 1,700 hold buffers the routed lane's cells
+fill 57.2% of its core less the memories. The top's outline follows from the
+lane's and the L plan (section 13.2).
+
+13.4 Top pins
 -------------
 
 The top's pins are placed as follows.

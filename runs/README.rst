@@ -28,6 +28,7 @@ L4   detailed placement      +70.0     0         +17.2     n/a       n/a    2,20
 L5   detailed route          +61.0     0         +14.1     22        8      2,374 um2, 57.1%     ``lane_05_routed.rst``
 L6   sign-off, FAIL          +62.5     0         +13.0     24        30     2,390 um2, 57.5%     ``lane_06_first_signoff.rst``
 L7   sign-off                +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``lane_07_grid.rst``
+L8   sign-off, PASS          +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``lane_08_freeze.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -35,6 +36,8 @@ T4   detailed placement      +82.5     0         +19.6     n/a       n/a    2,23
 T5   GDS                     +39.2     0         +14.4     0         518    2,856 um2            ``top_05_routed.rst``
 T6   GDS                     +68.4     0         +10.3     0         0      2,813 um2            ``top_06_grid.rst``
 T7   sign-off, FAIL          +83.7     0         +6.3      0         0      2,348 um2            ``top_07_first_signoff.rst``
+T8   sign-off, PASS          +83.5     0         +7.2      0         0      2,348 um2            ``top_08_signoff.rst``
+T8   sign-off, PASS          +83.5     0         +7.2      0         0      2,245 um2            ``top_08_signoff.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
