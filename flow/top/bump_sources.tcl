@@ -88,20 +88,24 @@ dict for {net origin} $origins {
 }
 
 # --------------------------------------------------------------------------
-# The configuration's [power] table, which stands last in the file
+# The configuration's [power] table
 # --------------------------------------------------------------------------
+# The table is written without blank lines, so it runs from its header to
+# the first blank line; what stands around it is kept.
 set channel [open $config r]
 set text [read $channel]
 close $channel
-set at [string first "\n\[power\]\n" $text]
-if {$at >= 0} {
-    set text [string range $text 0 $at]
-} else {
-    append text "\n"
-}
-append text "\[power\]\n"
+set table "\[power\]\n"
 dict for {net points} $sources {
-    append text "sources.$net = \[\n    [join $points ",\n    "],\n\]\n"
+    append table "sources.$net = \[\n    [join $points ",\n    "],\n\]\n"
+}
+set start [string first "\n\[power\]\n" $text]
+if {$start >= 0} {
+    set end [string first "\n\n" $text $start+1]
+    set after [expr {$end >= 0 ? [string range $text $end+1 end] : ""}]
+    set text "[string range $text 0 $start]$table$after"
+} else {
+    append text "\n$table"
 }
 set channel [open $config.tmp w]
 puts -nonewline $channel $text
