@@ -31,3 +31,8 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_merge_excess_cycles"
 max = 10
+
+# outline, fixed at RTL freeze: 106.11 x 99.90 um, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10600.4

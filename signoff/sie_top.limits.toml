@@ -34,6 +34,16 @@ modes = ["func"]
 period_ns = 1.333
 uncertainty_ns = [0.010, 0.030]
 
+# outline, fixed at RTL freeze: the L's bounding rectangle, 448.44 x 240.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 107778.1
+
+# probe round trip without contention, lane request out to lane result in
+[[goal]]
+figure = "bench_probe_round_trip_cycles"
+max = 9
+
 # ports: the fetch engine abuts the notch; the reduction network is across the tile
 [[timing.port]]
 name = "fetch_*"
