@@ -106,12 +106,15 @@ set last_column [get_pins {u_stream_fifo.read_last*/D}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to $last_column
 set_false_path -hold -from [get_clocks clk_fab] -to $last_column
 
-# The reset ports are asynchronous. In functional mode they are sampled only
-# by the first stages of their synchronizers, rst_core_n in both domains.
-# Synthesis folds the test-mode bypass into the registers' reset gates,
-# where case analysis on test_mode cannot cut it, so the ports also reach
-# registers and outputs through gates that test_mode holds closed. Every
-# path from the ports is bounded by 2000 ps, two clk_core periods, well
-# inside the 16 ns minimum reset.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+# The reset ports are asynchronous. With test_mode held at 0 the bypass
+# cells pass nothing, so the ports reach only the first stages of their
+# synchronizers, rst_core_n in both domains. Those paths are bounded by
+# 2000 ps, two clk_core periods, well inside the 16 ns minimum reset.
+set reset_stages [get_pins {
+    u_core_reset_sync.stage1*/D
+    u_result_reset_sync.stage1*/D
+    u_fab_reset_sync.stage1*/D
+    u_fetch_input.u_core_reset_sync.stage1*/D
+}]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] -to $reset_stages
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}] -to $reset_stages

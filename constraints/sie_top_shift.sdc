@@ -106,6 +106,7 @@ set_false_path -hold -from [get_clocks clk_fab] -to $last_column
 # as it is.
 set reset_stages [get_pins {
     u_core_reset_sync.stage1*/D
+    u_result_reset_sync.stage1*/D
     u_fab_reset_sync.stage1*/D
     u_fetch_input.u_core_reset_sync.stage1*/D
 }]

@@ -72,10 +72,8 @@ from   = ["u_stream_fifo.last_column"]
 reason = "the tlast column is written on clk_fab and read on clk_core only at entries that the synchronized write pointer has passed, as the FIFO memories' words are"
 
 # Resets in the functional mode: each port is sampled by the first stage of
-# a reset synchronizer. Synthesis folded the test-mode bypass of the core
-# reset into its loads as OA222 gates with a consensus term, so rst_core_n
-# also reaches those gates; with test_mode at 0 the synchronized term alone
-# sets their output, so the port can move none of them.
+# a reset synchronizer. The test-mode bypass is one AND-OR cell in each
+# synchronizer, whose port term test_mode holds at 0.
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
@@ -83,12 +81,6 @@ from   = ["rst_core_n", "rst_fab_n"]
 to     = ["u_core_reset_sync.stage1", "u_result_reset_sync.stage1", "u_fab_reset_sync.stage1",
           "u_fetch_input.u_core_reset_sync.stage1"]
 reason = "reset ports into the first stages of their domains' reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["rst_core_n"]
-reason = "consensus term of the folded test-mode bypass, masked while test_mode is 0"
 
 # Test: test_mode at 1 bypasses the synchronizers, and the tester drives the
 # reset ports as levels that stay put while the chains shift

@@ -23,7 +23,9 @@ rtl/top/sie_probe_crossbar.sv
 rtl/top/sie_probe_path.sv
 rtl/top/sie_count_reducer.sv
 rtl/top/sie_top.sv
+rtl/models/AO22x1_ASAP7_75t_R.sv
 rtl/models/ICGx1_ASAP7_75t_R.sv
+rtl/models/INVx1_ASAP7_75t_R.sv
 rtl/models/fakeram7_64x256.sv
 rtl/models/fakeram_256x128.sv
 rtl/models/fakeregfile_64x64.sv
