@@ -626,15 +626,3 @@ sources.VSS = [
     ["M9", 413.000, 202.000],
     ["M9", 413.000, 204.000],
 ]
-
-# --------------------------------------------------------------------------
-# Mutants
-# --------------------------------------------------------------------------
-# With no mutant on, the bench's config run hangs in its slot remap section
-# when the dispatcher is simulated from its flattened reading, and passes on
-# its source. A lockstep simulation of that reading against the source, with
-# random inputs at either clock edge, found no difference, so the cause lies
-# in how the flattened top is scheduled and is still open.
-[[mutants.keep]]
-module = "sie_dispatcher"
-reason = "its flattened reading hangs the config run that its source passes; the cause is open, so it is simulated as written"

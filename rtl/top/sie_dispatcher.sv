@@ -173,9 +173,14 @@ module sie_dispatcher (
         end
     end
 
+    // Write each record at a constant position. A part-select write at a
+    // variable position flattens to a select with a negative start, and the
+    // simulator wraps that start into range, so the write is lost.
     always_ff @(posedge clk) begin
-        if (task_alloc) begin
-            record_slot[2 * {chosen_lane, chosen_half} +: 2] <= slot_index;
+        for (int r = 0; r < 8; r++) begin
+            if (task_alloc && {chosen_lane, chosen_half} == 3'(r)) begin
+                record_slot[2 * r +: 2] <= slot_index;
+            end
         end
     end
 
