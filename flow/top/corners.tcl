@@ -77,8 +77,16 @@ proc report_corner_slacks {} {
     foreach corner $::corners {
         set line "corner $corner"
         foreach {check delay} {setup max hold min} {
-            set path [lindex [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] 0]
-            set slack [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
+            set slack none
+            foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+                set value [sta::time_sta_ui [$path slack]]
+                if {$slack eq "none" || $value < $slack} {
+                    set slack $value
+                }
+            }
+            if {$slack ne "none"} {
+                set slack [format %.1f $slack]
+            }
             append line " $check $slack"
         }
         puts $line
