@@ -56,6 +56,7 @@
     "top": "sie_top_tb",
     "files": [
       "model/sie_engine_model_pkg.sv",
+      "tb/sie_lane_monitor_pkg.sv",
       "tb/sie_top_tb.sv"
     ],
     "inc": [],

@@ -30,4 +30,8 @@ rtl/models/fakeram7_64x256.sv
 rtl/models/fakeram_256x128.sv
 rtl/models/fakeregfile_64x64.sv
 model/sie_engine_model_pkg.sv
+tb/sie_lane_monitor_pkg.sv
+tb/sie_lane_probe_monitor.sv
+tb/sie_lane_task_checker.sv
+tb/sie_lane_monitor_binds.sv
 tb/sie_top_tb.sv

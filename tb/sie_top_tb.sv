@@ -887,6 +887,93 @@ module sie_top_tb;
         endtask
 
         // ==================================================================
+        // Probe round trip
+        // ==================================================================
+
+        // A probe task of one ID, timed from the total of a filler epoch to
+        // the total of its own. The flush after the filler waits for that
+        // total, so the task's beats are queued by then and everything after
+        // it runs on clk_core alone. Three tasks a trial step the dispatcher's
+        // lane by three, so four trials in a row take all four lanes.
+        static task round_trip_trial(logic [31:0] hub, logic [31:0] id, output int unsigned cycles);
+            id_list_t    pool;
+            id_list_t    single;
+            int unsigned mark;
+            mark = seen_log.size();
+            pool = id_pool(512);
+            send(merge_packet(subset(pool, 256), subset(pool, 256)));
+            pool = id_pool(2);
+            send(merge_packet(subset(pool, 1), subset(pool, 1)));
+            send(flush_packet());
+            send(flush_packet());
+            single = '{id};
+            send(probe_packet(hub, single));
+            send(flush_packet());
+            drain("round trip trial");
+            cycles = int'((seen_time[total_after(mark, 2)] - seen_time[total_after(mark, 0)]) / core_period);
+        endtask
+
+        // An ID inside the window adds a request and its answer to the task.
+        // A lane handles either kind of ID in one cycle, launches the request
+        // at the next edge, and acts on the answer one cycle after its result
+        // register captures it, so the hit takes the round trip plus one
+        // cycle more than the miss on the same lane.
+        static task measure_round_trip();
+            int unsigned hit_cycles [16];
+            int unsigned miss_cycles [4];
+            int          round_trip;
+            int          worst;
+            int          monitored;
+            string       line;
+
+            sie_lane_monitor_pkg::clear_round_trips();
+            for (int trial = 0; trial < 16; trial++) begin
+                round_trip_trial(slot_hub_value[trial / 4], range_base_value + 32'($urandom_range(65535)),
+                                 hit_cycles[trial]);
+            end
+            for (int trial = 0; trial < 4; trial++) begin
+                round_trip_trial(slot_hub_value[0], range_base_value - 32'd1, miss_cycles[trial]);
+            end
+
+            worst = 0;
+            for (int slot = 0; slot < 4; slot++) begin
+                line = "";
+                for (int lane = 0; lane < 4; lane++) begin
+                    round_trip = int'(hit_cycles[4 * slot + lane]) - int'(miss_cycles[lane]) - 1;
+                    line       = $sformatf("%s %0d", line, round_trip);
+                    if (round_trip > worst) begin
+                        worst = round_trip;
+                    end
+                end
+                note($sformatf("slot %0d: round trip on the four lanes in dispatch order:%s", slot, line));
+            end
+
+            // Monitors on the lanes' pins, where a run binds them, time the
+            // same probes directly
+            if (sie_lane_monitor_pkg::lanes_bound > 0) begin
+                monitored = 0;
+                for (int lane = 0; lane < sie_lane_monitor_pkg::LANES; lane++) begin
+                    for (int slot = 0; slot < sie_lane_monitor_pkg::SLOTS; slot++) begin
+                        if (sie_lane_monitor_pkg::round_trip_count[lane][slot] != 1) begin
+                            fail($sformatf("%s timed %0d probes of slot %0d, expected 1",
+                                           sie_lane_monitor_pkg::lane_name[lane],
+                                           sie_lane_monitor_pkg::round_trip_count[lane][slot], slot));
+                        end
+                        if (sie_lane_monitor_pkg::round_trip_worst[lane][slot] > monitored) begin
+                            monitored = sie_lane_monitor_pkg::round_trip_worst[lane][slot];
+                        end
+                    end
+                end
+                note($sformatf("lane monitors: worst round trip %0d", monitored));
+                if (monitored != worst) begin
+                    fail($sformatf("round trip %0d from the engine's ports, %0d at the lanes' pins", worst,
+                                   monitored));
+                end
+            end
+            $display("FIGURE probe_round_trip_cycles %0d", worst);
+        endtask
+
+        // ==================================================================
         // Test: list lengths, split edges, shared hub, epochs
         // ==================================================================
 
@@ -904,12 +991,19 @@ module sie_top_tb;
             int unsigned     other;
             logic [31:0]     bounds [3];
             longint unsigned first_beat;
+            longint unsigned last_beat;
             realtime         start_time;
             int              index;
+            int              last_index;
             int unsigned     cycles;
 
             configure_slots(1);
             drain("list setup");
+
+            // One probe at a time, so none meets another
+            if (section("round trip")) begin
+                measure_round_trip();
+            end
 
             // R1: each list length on its own, one epoch per task
             if (section("list lengths")) begin
@@ -1051,6 +1145,102 @@ module sie_top_tb;
                 $display("FIGURE shared_hub_cycles %0d", cycles);
                 if (cycles > 512 + 160) begin
                     fail($sformatf("512 probes of one hub took %0d core cycles", cycles));
+                end
+            end
+
+            // Round-robin keeps three equal tasks on one slot level with each
+            // other, so the first ends only about the stagger of their starts
+            // (110 cycles) before the last. A grant order that skips a lane
+            // while others wait leaves one a task length or more behind, so
+            // three quarters of a task length fails. The first task closes an
+            // epoch of its own.
+            if (section("slot sharing")) begin
+                for (int slot = 0; slot < 4; slot++) begin
+                    mark = seen_log.size();
+                    for (int k = 0; k < 3; k++) begin
+                        send(probe_packet(slot_hub_value[slot], probe_ids(256, range_base_value, 0)));
+                        if (k != 1) begin
+                            send(flush_packet());
+                        end
+                    end
+                    drain($sformatf("slot sharing, slot %0d", slot));
+                    index      = total_after(mark, 0);
+                    last_index = total_after(mark, 1);
+                    cycles     = int'((seen_time[last_index] - seen_time[index]) / core_period);
+                    note($sformatf("slot %0d: first of three shared tasks ended %0d cycles before the last",
+                                   slot, cycles));
+                    if (cycles > 192) begin
+                        fail($sformatf("slot %0d: first of three tasks of 256 probes ended %0d cycles early",
+                                       slot, cycles));
+                    end
+                end
+            end
+
+            // Every lane runs a long probe task and takes a second task, which
+            // waits in the lane: merges with 512 IDs in list a, then probes.
+            // When the lane takes a waiting task's range base can't be seen
+            // from here. The base pin holds while a task waits, because the
+            // stage register in front of the lane loads only for a free half,
+            // and the waiting task has started before the running task's count
+            // frees one. Only the lane's own bench can move that pin then.
+            if (section("waiting tasks")) begin
+                mark = seen_log.size();
+                for (int round = 0; round < 2; round++) begin
+                    expected_sum = 0;
+                    for (int k = 0; k < 4; k++) begin
+                        list_b = probe_ids(512, range_base_value, 0);
+                        expected_sum += direct_probe(slot_image[k], range_base_value, list_b);
+                        send(probe_packet(slot_hub_value[k], list_b));
+                    end
+                    for (int k = 0; k < 4; k++) begin
+                        if (round == 0) begin
+                            pool   = id_pool(560);
+                            list_a = subset(pool, 512);
+                            list_b = subset(pool, pick(1, 40));
+                            expected_sum += direct_merge(list_a, list_b);
+                            send(merge_packet(list_a, list_b));
+                        end else begin
+                            list_b = probe_ids(64, range_base_value, 0);
+                            expected_sum += direct_probe(slot_image[3 - k], range_base_value, list_b);
+                            send(probe_packet(slot_hub_value[3 - k], list_b));
+                        end
+                    end
+                    send(flush_packet());
+                    lengths_expect[round] = expected_sum;
+                    drain($sformatf("waiting tasks, round %0d", round));
+                end
+                expect_total(mark, 0, lengths_expect[0], 1'b0, "merges waiting behind probe tasks");
+                expect_total(mark, 1, lengths_expect[1], 1'b0, "probes waiting behind probe tasks");
+            end
+
+            // Four long probe tasks on four slots take a lane each, so the last
+            // ends about one task length (512 cycles) after its last beat. A
+            // task that had to wait for another's lane would end some 250
+            // cycles later, so more than 640 cycles fails.
+            if (section("lanes side by side")) begin
+                mark         = seen_log.size();
+                last_beat    = beats_accepted;
+                expected_sum = 0;
+                for (int k = 0; k < 4; k++) begin
+                    list_b = probe_ids(512, range_base_value, 0);
+                    expected_sum += direct_probe(slot_image[k], range_base_value, list_b);
+                    send(probe_packet(slot_hub_value[k], list_b));
+                    last_beat += beats_of(512) + 1;
+                end
+                send(flush_packet());
+                while (beats_accepted < last_beat) begin
+                    @(beat_taken);
+                end
+                start_time = last_accept_time;
+                drain("lanes side by side");
+                expect_total(mark, 0, expected_sum, 1'b0, "four lanes side by side");
+                index  = total_after(mark, 0);
+                cycles = int'((seen_time[index] - start_time) / core_period);
+                note($sformatf("last of four parallel tasks of 512 probes ended %0d cycles after its last beat",
+                               cycles));
+                if (cycles > 640) begin
+                    fail($sformatf("four tasks of 512 probes on four slots took %0d cycles, so one waited",
+                                   cycles));
                 end
             end
 
@@ -1406,6 +1596,23 @@ module sie_top_tb;
                 send(flush_packet());
                 drain("framing mix");
             end
+
+            // A flush and a range base write that run long and must first
+            // wait, the flush for a total still owed and the write for a
+            // task in flight. This section clears the slots.
+            if (section("long packets that wait")) begin
+                pool = id_pool(1024);
+                send(merge_packet(subset(pool, 512), subset(pool, 512)));
+                send(flush_packet());
+                send(reshape(flush_packet(), 2));
+                pool = id_pool(1024);
+                send(merge_packet(subset(pool, 512), subset(pool, 512)));
+                range_base_value = range_base_value + 32'h0001_0000;
+                send(reshape(write_packet(ADDRESS_RANGE_BASE, range_base_value), 2));
+                send(read_packet(ADDRESS_RANGE_BASE));
+                send(flush_packet());
+                drain("long packets that wait");
+            end
         endtask
 
         // ==================================================================
@@ -1480,6 +1687,14 @@ module sie_top_tb;
         // ==================================================================
         // Test: resets in mid-traffic
         // ==================================================================
+
+        // test_mode stays at 0, as the functional mode sets it. Where it is 1
+        // the reset synchronizers are bypassed for the tester, and a bypass
+        // that acted two edges late in the core domain alone could not reach
+        // a port. The result port and the fabric side take their own bypassed
+        // copies, and what the core domain does in those two edges is cleared
+        // by the reset that follows, or left in a bitmap that the reset makes
+        // invalid.
 
         // Traffic around a reset: a few packets, with slot fills now and then
         // so that probe tasks find valid slots after a core reset
@@ -1648,6 +1863,13 @@ module sie_top_tb;
                                 1'b0);
                 packet = unknown_packet(11, 20);
                 fabric_reset_at("fabric reset in a packet of unknown type", head_of(packet, 8), 0, 1'b0);
+
+                // The fill header waits behind two long probe tasks of its
+                // slot until well after the reset, while later packets queue.
+                packet = {probe_packet(slot_hub_value[2], probe_ids(512, range_base_value, 0)),
+                          probe_packet(slot_hub_value[2], probe_ids(512, range_base_value, 0)),
+                          head_of(fill_packet(2, random_bitmap(1)), 1)};
+                fabric_reset_at("fabric reset while a fill header waits for its slot", packet, 2, 1'b0);
             end
             if (section("fabric reset sweep")) begin
                 reset_sweep("fabric reset", 1'b0, 1'b1, (iterations > 0) ? iterations : 24);
@@ -1730,6 +1952,9 @@ module sie_top_tb;
             end
             note($sformatf("%0d messages, %0d beats, %0d resets, at most %0d reset outcomes at once",
                            seen_log.size(), beats_accepted, resets_done, tracker.most_candidates));
+            if (sie_lane_monitor_pkg::reports > 0) begin
+                fail($sformatf("%0d reports of the lane checks", sie_lane_monitor_pkg::reports));
+            end
             if (!finished) begin
                 finished = 1'b1;
                 $display("BENCH PASS");
@@ -1849,6 +2074,7 @@ module sie_top_tb;
         #($urandom_range(4000) / 1000.0);
         rst_fab_n = 1'b1;
         repeat (4) @(posedge clk_core);
+        sie_lane_monitor_pkg::armed = 1'b1;
 
         bench::run();
     end
