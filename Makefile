@@ -192,7 +192,7 @@ lane-views:          $(LANE_FINAL_VIEWS)
 lane-routed-picture: doc/figures/sie_lane_routed.png
 
 lane-signoff: lane-gds lane-views
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sie_lane.toml -j $(THREADS) --out $(CI_OUT)/sie_lane_full
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sie_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(CI_OUT)/sie_lane_full
 
 # --------------------------------------------------------------------------
 # Lane: checks, equivalence and picture
@@ -278,6 +278,8 @@ clean-lane:
 # Continuous integration: the test command of the README
 # --------------------------------------------------------------------------
 SIGNOFF := signoff
+# --record or --release for the whole runs of lane-signoff and top-signoff
+SIGNOFF_ARGS ?=
 CI_OUT  := $(BUILD)/signoff
 
 .PHONY: check check-function check-flow check-early probe-path
@@ -301,6 +303,16 @@ probe-path:
 	grep '^FIGURE' $(BUILD)/probe_path/run.log
 	test "$$(tail -1 $(BUILD)/probe_path/run.log)" = "BENCH PASS"
 
+# The lane's task rules at its pins. RULE_ARGS=+break_rule=NAME (third_task,
+# held_half or held_stage) breaks one on purpose, and the run then fails.
+RULE_ARGS ?=
+.PHONY: lane-task-rule
+lane-task-rule:
+	mkdir -p $(BUILD)/lane_task_rule
+	$(call simulate,tests/lane_task_rule_tb.f,lane_task_rule_tb,1) $(RULE_ARGS) \
+	  > $(BUILD)/lane_task_rule/run.log 2>&1 || { grep -E '^ERROR|^BENCH' $(BUILD)/lane_task_rule/run.log; exit 1; }
+	test "$$(tail -1 $(BUILD)/lane_task_rule/run.log)" = "BENCH PASS"
+
 # Constraints and taps of each placed level
 check-early: lane-gate top-gate
 	$(SIGNOFF) run signoff/sie_lane.toml --early $(LANE_DIR)/8_scan_stitch.def --out $(CI_OUT)/ci_sie_lane_early
@@ -314,7 +326,6 @@ check-early: lane-gate top-gate
 # the layout constraints without input drivers.
 TOP_VIEWS_DIR := $(TOP_DIR)/views
 TOP_VIEWS_SDC := $(TOP_VIEWS_DIR)/sie_top_views.sdc
-HANDOFF       := $(BUILD)/handoff
 
 $(TOP_VIEWS_SDC): constraints/sie_top.sdc
 	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@
@@ -325,24 +336,137 @@ $(TOP_VIEWS_DIR)/macros_%.txt: $(TOP_MACROS)
 $(TOP_VIEWS_DIR)/sie_top_%.lib: export CORNER = $*
 $(TOP_VIEWS_DIR)/sie_top_%.lib: export VIEWS_SDC = $(TOP_VIEWS_SDC)
 $(TOP_VIEWS_DIR)/sie_top_%.lib: private MACRO_LIST = $(TOP_VIEWS_DIR)/macros_$*.txt
-$(TOP_VIEWS_DIR)/sie_top_%.lib: $(TOP_DIR)/final.odb $(TOP_VIEWS_SDC) $(TOP_VIEWS_DIR)/macros_%.txt flow/top/handoff.tcl
+$(TOP_VIEWS_DIR)/sie_top_%.lib: $(TOP_DIR)/final.odb $(TOP_VIEWS_SDC) $(TOP_VIEWS_DIR)/macros_%.txt \
+	flow/top/handoff.tcl flow/common/corners.tcl
 	$(call layout,flow/top/handoff.tcl,$(TOP_DIR)/logs/handoff_$*.log,$(TOP),$(TOP_DIR))
 
-.PHONY: handoff signoff
-handoff: lane-gds lane-views top-final $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/sie_top_$(corner).lib)
-	mkdir -p $(HANDOFF)/sie_lane $(HANDOFF)/sie_top
-	cp $(LANE_DIR)/final.gds $(LANE_DIR)/final.v $(LANE_DIR)/final.spef $(LANE_DIR)/final.def \
-	  $(LANE_VIEWS_DIR)/sie_lane.lef $(LANE_VIEWS_DIR)/sie_lane_*.lib \
-	  constraints/sie_lane_func.sdc constraints/sie_lane_shift.sdc $(HANDOFF)/sie_lane/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.def \
-	  $(TOP_VIEWS_DIR)/sie_top.lef $(TOP_VIEWS_DIR)/sie_top_*.lib \
-	  constraints/sie_top_func.sdc constraints/sie_top_shift.sdc $(HANDOFF)/sie_top/
-	cp flow/kit/withdraw_macros.tcl $(MACRO_LIST) $(HANDOFF)/
-	ls -l $(HANDOFF)/sie_lane $(HANDOFF)/sie_top
+$(TOP_VIEWS_DIR)/sie_top.lef: $(TOP_VIEWS_DIR)/sie_top_SS.lib
+
+# --------------------------------------------------------------------------
+# Hand-off folder: both levels for chip integration
+# --------------------------------------------------------------------------
+# Each file is copied under its level's name, or written for the folder by
+# a script of flow/handoff, and the manifest names the script that made it.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_LOGS    := $(BUILD)/handoff_logs
+HANDOFF_CORNERS := SS FF
+HANDOFF_MODES   := func shift
+HANDOFF_FILES   :=
+
+# OpenROAD sessions on the folder and the kit, outside the layout tool. A
+# name in the constraints that matches nothing is only a warning there.
+HANDOFF_SESSION = VT_LIST='$(VT_LIST)' HANDOFF=$(HANDOFF) HANDOFF_MACROS=$(HANDOFF)/macros.txt \
+	HANDOFF_CORNERS='$(HANDOFF_CORNERS)' openroad -threads $(THREADS) -no_splash -no_init -exit
+HANDOFF_UNMATCHED := ' not found\.$$|no valid objects
+
+# $(call handoff_copy,FILE,SOURCE,MADE_BY,STEP): FILE of the folder is a copy
+# of SOURCE, which the target MADE_BY writes with the script STEP
+define handoff_copy
+$(HANDOFF)/$(1): $(3)
+	mkdir -p $$(dir $$@) && cp $(strip $(2)) $$@
+HANDOFF_FILES += $(1)=$(4)
+endef
+
+# $(call handoff_level,LEVEL,RESULTS,BLOCKS): parasitics at each corner and
+# self-contained constraints of each mode. BLOCKS are the hardened blocks
+# inside the level, read as their hand-off views.
+define handoff_level
+$(1)_HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
+
+$$($(1)_HANDOFF_SPEF): export HANDOFF = $(HANDOFF)
+$$($(1)_HANDOFF_SPEF): export HANDOFF_CORNERS = $(HANDOFF_CORNERS)
+$$($(1)_HANDOFF_SPEF) &: $(2)/final.odb flow/handoff/extract.tcl
+	$$(call layout,flow/handoff/extract.tcl,$(HANDOFF_LOGS)/$(1)_extract.log,$(1),$(2))
+
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $$($(1)_HANDOFF_SPEF) $(HANDOFF)/$(1)/$(1).def \
+	$(foreach block,$(3),$(HANDOFF)/$(block)/$(block).lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib)) \
+	$(HANDOFF)/macros.txt flow/handoff/write_sdc.tcl flow/handoff/kit.tcl
+	mkdir -p $(HANDOFF_LOGS)
+	DESIGN=$(1) HANDOFF_BLOCKS='$(3)' HANDOFF_MODE_SDC=$$< HANDOFF_SDC=$$@ \
+	  $$(HANDOFF_SESSION) flow/handoff/write_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$$*_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; rm -f $$@; exit 1; }
+	@if grep -E "$$(HANDOFF_UNMATCHED)" $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; then rm -f $$@; exit 1; fi
+	@tail -1 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log
+
+HANDOFF_FILES += $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=flow/handoff/extract.tcl) \
+	$(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc=flow/handoff/write_sdc.tcl)
+endef
+
+# Kit: the withdrawal script and the run-time macro list it writes
+$(eval $(call handoff_copy,withdraw_macros.tcl,flow/kit/withdraw_macros.tcl,flow/kit/withdraw_macros.tcl,repository))
+$(eval $(call handoff_copy,macros.txt,$(MACRO_LIST),$(MACRO_LIST),flow/kit/withdraw_macros.tcl))
+
+# Lane
+$(eval $(call handoff_copy,$(LANE)/$(LANE).odb,$(LANE_FINAL),$(LANE_FINAL),flow/lane/final.tcl))
+$(eval $(call handoff_copy,$(LANE)/$(LANE).def,$(LANE_DIR)/final.def,$(LANE_FINAL),flow/lane/final.tcl))
+$(eval $(call handoff_copy,$(LANE)/$(LANE).v,$(LANE_DIR)/final.v,$(LANE_FINAL),flow/lane/final.tcl))
+$(eval $(call handoff_copy,$(LANE)/$(LANE).gds,$(LANE_GDS),$(LANE_GDS),flow/common/stream_gds.py))
+$(eval $(call handoff_copy,$(LANE)/$(LANE).lef,$(LANE_VIEWS_DIR)/sie_lane.lef,$(LANE_VIEWS_DIR)/sie_lane.lef,flow/lane/abstract.tcl))
+$(foreach corner,$(LANE_VIEW_CORNERS),$(eval $(call handoff_copy,$(LANE)/$(LANE)_$(corner).lib,\
+	$(LANE_VIEWS_DIR)/sie_lane_$(corner).lib,$(LANE_VIEWS_DIR)/sie_lane_$(corner).lib,flow/lane/abstract.tcl)))
+$(eval $(call handoff_level,$(LANE),$(LANE_DIR),))
+
+# Top, with the lanes merged into its GDS
+$(eval $(call handoff_copy,$(TOP)/$(TOP).odb,$(TOP_FINAL),$(TOP_FINAL),flow/top/final.tcl))
+$(eval $(call handoff_copy,$(TOP)/$(TOP).def,$(TOP_DIR)/final.def,$(TOP_FINAL),flow/top/final.tcl))
+$(eval $(call handoff_copy,$(TOP)/$(TOP).v,$(TOP_DIR)/final.v,$(TOP_FINAL),flow/top/final.tcl))
+$(eval $(call handoff_copy,$(TOP)/$(TOP).gds,$(TOP_DIR)/final.gds,$(TOP_DIR)/final.gds,flow/top/stream_gds.py))
+$(eval $(call handoff_copy,$(TOP)/$(TOP).lef,$(TOP_VIEWS_DIR)/sie_top.lef,$(TOP_VIEWS_DIR)/sie_top.lef,flow/top/handoff.tcl))
+$(foreach corner,SS TT FF,$(eval $(call handoff_copy,$(TOP)/$(TOP)_$(corner).lib,\
+	$(TOP_VIEWS_DIR)/sie_top_$(corner).lib,$(TOP_VIEWS_DIR)/sie_top_$(corner).lib,flow/top/handoff.tcl)))
+$(eval $(call handoff_level,$(TOP),$(TOP_DIR),$(LANE)))
+
+# Files of an earlier layout of the folder are removed, so that the
+# manifest lists every file that the folder holds.
+HANDOFF_PATHS = $(foreach entry,$(HANDOFF_FILES),$(HANDOFF)/$(firstword $(subst =, ,$(entry))))
+
+$(HANDOFF)/manifest.csv: $(HANDOFF_PATHS) flow/handoff/manifest.tcl FORCE
+	find $(HANDOFF) -type f $(foreach path,$(HANDOFF_PATHS) $@,! -path '$(path)') -print -delete
+	tclsh flow/handoff/manifest.tcl write $(HANDOFF) $(HANDOFF_FILES)
+
+# --------------------------------------------------------------------------
+# Hand-off check: the views read afresh in OpenROAD
+# --------------------------------------------------------------------------
+# Each run is LEVEL_MODE_CORNER. A level reads its own netlist, SPEF and
+# constraints from the folder, the blocks inside it as their LEF and
+# Liberty, and the kit. A run fails on an error, an unmatched name, a loaded
+# net without parasitics or a negative slack.
+HANDOFF_CHECK_RUNS ?= $(foreach level,$(TOP) $(LANE),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
+
+.PHONY: handoff handoff-check signoff
+handoff: $(HANDOFF)/manifest.csv
+
+handoff-check:
+	@tclsh flow/handoff/manifest.tcl verify $(HANDOFF)
+	@mkdir -p $(HANDOFF_LOGS); status=0; \
+	for run in $(HANDOFF_CHECK_RUNS); do \
+	  corner=$${run##*_}; level_mode=$${run%_*}; mode=$${level_mode##*_}; level=$${level_mode%_*}; \
+	  blocks=$$(test $$level = $(TOP) && echo $(LANE)); \
+	  log=$(HANDOFF_LOGS)/check_$$run.log; \
+	  DESIGN=$$level HANDOFF_BLOCKS="$$blocks" HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    $(HANDOFF_SESSION) flow/handoff/check.tcl > $$log 2>&1; code=$$?; \
+	  errors=$$(grep -c -E '^(\[ERROR|Error)' $$log); \
+	  warnings=$$(grep -c -E '^(\[WARNING|Warning)' $$log); \
+	  unmatched=$$(grep -c -E "$(HANDOFF_UNMATCHED)" $$log); \
+	  result=$$(sed -n 's/^handoff_check [^:]*: //p' $$log); \
+	  verdict=PASS; \
+	  if [ $$code -ne 0 ] || [ $$errors -ne 0 ] || [ $$unmatched -ne 0 ] || [ -z "$$result" ]; then \
+	    verdict=FAIL; status=1; fi; \
+	  echo "$$verdict  handoff $$level $$mode $$corner: $$errors errors, $$warnings warnings," \
+	    "$$unmatched unmatched names; $${result:-no result, see $$log}"; \
+	done; \
+	for sdc in $(HANDOFF)/*/*.sdc; do \
+	  if grep -q -e /opt/signoff -e '^ *source ' $$sdc; then echo "FAIL  handoff $$sdc refers outside itself"; status=1; fi; \
+	done; \
+	exit $$status
 
 # Every level from the committed files to GDS, the sign-off command at each
-# level, lane first, and the project's own checks on the final files
+# level, lane first, and the project's own checks on the final files and on
+# the hand-off folder
 signoff: handoff
 	$(MAKE) lane-signoff
 	$(MAKE) top-signoff
 	$(MAKE) own-checks CHECKS_STAGE=final
+	$(MAKE) handoff-check

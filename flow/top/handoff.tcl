@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff.tcl: top parasitics, LEF and one corner's Liberty
+# handoff.tcl: top LEF and one corner's Liberty
 # ==========================================================================
 
 # One session a corner, from constraints without input drivers, as for the
@@ -15,10 +15,11 @@ file mkdir $out_dir
 read_corner_libraries [list $corner]
 read_db $results/final.odb
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-if {$corner eq "SS"} {
-    write_spef $results/final.spef
-}
+
+# Extracted wires reach the timer only through a SPEF file. Without it the
+# views would carry no wire delay at all.
+extract_for_timing $out_dir/sie_top_$corner.spef
+file delete $out_dir/sie_top_$corner.spef
 follow_tree $views_sdc
 
 write_timing_model -library_name sie_top_$corner -cell_name sie_top $out_dir/sie_top_$corner.lib

@@ -202,7 +202,7 @@ SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 
 .PHONY: top-signoff
 top-signoff: top-final top-power-sources
-	flock $(SIGNOFF_LOCK) signoff run signoff/sie_top.toml --out $(BUILD)/signoff/sie_top_full
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sie_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/sie_top_full
 
 # --------------------------------------------------------------------------
 # Targets
