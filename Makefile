@@ -290,10 +290,11 @@ check-function:
 	$(SIGNOFF) run signoff/sie_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_sie_lane
 	$(SIGNOFF) run signoff/sie_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_sie_top
 
-# Withdrawn shape, probe round trip, lane task rules, the lane through
-# placement with its gate, floorplan check and equivalence, and the top's
-# gate and check
-check-flow: test-withdrawn probe-path lane-task-rule lane-gate lane-check lane-equiv top-gate top-check
+# Withdrawn shape, probe round trip, lane task rules, the top bench with
+# lane monitors on the RTL, the lane through placement with its gate,
+# floorplan check and equivalence, and the top's gate and check
+check-flow: test-withdrawn probe-path lane-task-rule own-lane-monitors-rtl lane-gate lane-check lane-equiv \
+	top-gate top-check
 
 # The verdict is the bench's last line; PROBE_ARGS can plant a fault
 PROBE_ARGS ?=

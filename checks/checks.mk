@@ -156,6 +156,63 @@ own-xcheck-top: $(CHECKS_CELL_MODELS) $(CHECKS_PLACED_VIEWS)
 	test $$? -eq 0 -a $$rtl -eq 0
 
 # --------------------------------------------------------------------------
+# Lane monitors in the top bench
+# --------------------------------------------------------------------------
+# The top bench runs with monitors bound to every sie_lane instance on the
+# RTL, on the top's synthesized netlist and on the netlists of both levels.
+# The sign-off bench must leave these binds out. The lanes of the
+# synthesized top are RTL, because the lane is a hardened block there.
+# The netlists start from unknown states, as in the four-state runs. Every
+# run must end with BENCH PASS and note each lane bound and no report, and
+# the timed run must give the same round trip at the lanes' pins as at the
+# ports. MONITOR_BINDS= leaves the binds out, and the runs then fail.
+MONITOR_RUNS          ?= lists workload core_reset both_resets random
+MONITOR_TIMED_RUN     := lists
+MONITOR_BINDS         ?= tb/sie_lane_monitor_binds.sv
+MONITOR_BENCH         := model/sie_engine_model_pkg.sv tb/sie_lane_monitor_pkg.sv \
+	tb/sie_lane_probe_monitor.sv tb/sie_lane_task_checker.sv $(MONITOR_BINDS) tb/sie_top_tb.sv
+MONITOR_RTL           ?= $(sort $(LANE_RTL) $(TOP_RTL))
+MONITOR_SYNTH_NETLIST ?= $(TOP_DIR)/synth/$(TOP).v
+
+# $(call monitor_runs,VIEW,TITLE,SIMULATE): each run on the file list of
+# VIEW with the simulation macro SIMULATE, and a PASS or FAIL line each
+monitor_runs = status=0; \
+	for run in $(MONITOR_RUNS); do \
+	  log=$(CHECKS)/monitors/$(1)_$$run.log; \
+	  $(call $(3),$(CHECKS)/monitors/$(1).f,sie_top_tb,1) +test=$$run > $$log 2>&1; simulated=$$?; \
+	  timed=0; if [ $$run = $(MONITOR_TIMED_RUN) ]; then timed=1; fi; \
+	  tclsh checks/lane_monitor_log.tcl $$log "$(2) $$run" $$simulated \
+	    $(words $(CHECKS_LANE_INSTANCES)) $$timed || status=1; \
+	done; exit $$status
+
+.PHONY: own-lane-monitors own-lane-monitors-rtl own-lane-monitors-synth own-lane-monitors-netlist
+own-lane-monitors-rtl:
+	@$(call check_inputs,$(MONITOR_RTL) $(MONITOR_BENCH))
+	@mkdir -p $(CHECKS)/monitors
+	@printf '%s\n' $(CHECKS_RTL_MODELS) $(MONITOR_RTL) $(MONITOR_BENCH) > $(CHECKS)/monitors/rtl.f
+	@$(call monitor_runs,rtl,RTL,check_simulate)
+
+own-lane-monitors-synth: $(CHECKS_CELL_MODELS)
+	@$(call check_inputs,$(MONITOR_SYNTH_NETLIST) $(LANE_RTL) $(MONITOR_BENCH))
+	@mkdir -p $(CHECKS)/monitors
+	@printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_MEMORY_MODELS) $(MONITOR_SYNTH_NETLIST) $(LANE_RTL) \
+	  $(MONITOR_BENCH) > $(CHECKS)/monitors/synth.f
+	@$(call monitor_runs,synth,synthesized top,check_simulate_netlist)
+
+own-lane-monitors-netlist: $(CHECKS_CELL_MODELS) $(CHECKS_PLACED_VIEWS)
+	@$(call check_inputs,$(TOP_NETLIST) $(LANE_NETLIST) $(MONITOR_BENCH))
+	@mkdir -p $(CHECKS)/monitors
+	@printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_MEMORY_MODELS) $(LANE_NETLIST) $(TOP_NETLIST) \
+	  $(MONITOR_BENCH) > $(CHECKS)/monitors/netlist.f
+	@$(call monitor_runs,netlist,$(CHECKS_STAGE) netlists,check_simulate_netlist)
+
+own-lane-monitors:
+	@status=0; \
+	for view in rtl synth netlist; do \
+	  $(MAKE) --no-print-directory own-lane-monitors-$$view || status=1; \
+	done; exit $$status
+
+# --------------------------------------------------------------------------
 # Flat timing across the levels
 # --------------------------------------------------------------------------
 # One session for each mode and corner. FLAT_PERIODS (clock and period in
@@ -236,8 +293,8 @@ own-probe-latency:
 # --------------------------------------------------------------------------
 # All of them
 # --------------------------------------------------------------------------
-CHECKS_ALL := own-scan-lane own-scan-top own-xcheck-lane own-xcheck-top own-flat-timing \
-	own-slvt own-utilization own-channels own-probe-latency
+CHECKS_ALL := own-scan-lane own-scan-top own-xcheck-lane own-xcheck-top own-lane-monitors \
+	own-flat-timing own-slvt own-utilization own-channels own-probe-latency
 
 .PHONY: own-checks
 own-checks:

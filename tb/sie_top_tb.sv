@@ -119,6 +119,8 @@ module sie_top_tb;
     bit              reset_fabric_request = 1'b0;
     event            reset_request;
     event            reset_finished;
+    bit              test_mode_request    = 1'b0;
+    event            mode_request;
 
     // slot contents as sent, and totals worked out by the bench
     logic [31:0]     range_base_value = '0;
@@ -217,22 +219,25 @@ module sie_top_tb;
         endfunction
 
         static function void fabric_edge();
-            beat_t beat;
+            beat_t       beat;
+            int unsigned quiet_edge;
             fabric_low_edges      = rst_fab_n ? 0 : fabric_low_edges + 1;
             core_low_fabric_edges = rst_core_n ? 0 : core_low_fabric_edges + 1;
             if (fabric_low_edges >= 4) begin
                 fabric_started = 1'b1;
             end
 
-            // port checks
+            // port checks. With test_mode at 1 the reset ports bypass their
+            // synchronizers, so fetch_tready is low from the first edge.
+            quiet_edge = (test_mode === 1'b1) ? 1 : 4;
             if (fabric_started) begin
                 if ($isunknown(fetch_tready)) begin
                     fail("fetch_tready is unknown");
                 end
-                if (fabric_low_edges >= 4 && fetch_tready !== 1'b0) begin
+                if (fabric_low_edges >= quiet_edge && fetch_tready !== 1'b0) begin
                     fail("fetch_tready high while the fabric domain is in reset");
                 end
-                if (core_low_fabric_edges >= 4 && fetch_tready !== 1'b0) begin
+                if (core_low_fabric_edges >= quiet_edge && fetch_tready !== 1'b0) begin
                     fail($sformatf("fetch_tready high at fabric edge %0d after rst_core_n fell",
                                    core_low_fabric_edges));
                 end
@@ -279,9 +284,14 @@ module sie_top_tb;
 
         // A core reset cuts what the engine holds: a message on the port may be
         // withdrawn at the first two core edges, and from the third edge on the
-        // port stays quiet until the reset ends.
+        // port stays quiet until the reset ends. With test_mode at 1 the port
+        // is quiet from the first edge, and the models restart there.
         static function void result_edge();
-            message_t message;
+            message_t    message;
+            int unsigned quiet_edge;
+            int unsigned model_edge;
+            quiet_edge = (test_mode === 1'b1) ? 1 : 3;
+            model_edge = (test_mode === 1'b1) ? 1 : 2;
             core_edges++;
             core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
             if (core_low_edges >= 3) begin
@@ -292,7 +302,7 @@ module sie_top_tb;
                 if ($isunknown(result_tvalid)) begin
                     fail("result_tvalid is unknown");
                 end
-                if (core_low_edges >= 3 && result_tvalid !== 1'b0) begin
+                if (core_low_edges >= quiet_edge && result_tvalid !== 1'b0) begin
                     fail($sformatf("result_tvalid high at core edge %0d after rst_core_n fell",
                                    core_low_edges));
                 end
@@ -333,7 +343,7 @@ module sie_top_tb;
             held         = {result_tuser, result_tdata};
             hold_falls   = core_falls;
 
-            if (core_low_edges == 2) begin
+            if (core_low_edges == model_edge) begin
                 tracker.core_reset();
                 if (tracker.failed) begin
                     fail(tracker.failure);
@@ -372,6 +382,14 @@ module sie_top_tb;
                     pulse_reset(core, fabric);
                 end
             join_none
+        endtask
+
+        // Set from a module process too, because test_mode reaches the
+        // synchronizers' bypass cells
+        static task set_test_mode(bit value);
+            test_mode_request = value;
+            -> mode_request;
+            wait_core(4);
         endtask
 
         static task wait_reset(int unsigned count);
@@ -1688,13 +1706,8 @@ module sie_top_tb;
         // Test: resets in mid-traffic
         // ==================================================================
 
-        // test_mode stays at 0, as the functional mode sets it. Where it is 1
-        // the reset synchronizers are bypassed for the tester, and a bypass
-        // that acted two edges late in the core domain alone could not reach
-        // a port. The result port and the fabric side take their own bypassed
-        // copies, and what the core domain does in those two edges is cleared
-        // by the reset that follows, or left in a bitmap that the reset makes
-        // invalid.
+        // test_mode stays at 0 in the sweeps, as the functional mode sets it.
+        // The test-mode section below covers the synchronizers' bypass.
 
         // Traffic around a reset: a few packets, with slot fills now and then
         // so that probe tasks find valid slots after a core reset
@@ -1827,6 +1840,78 @@ module sie_top_tb;
                          $sformatf("%s: probe after the refill", what));
         endtask
 
+        // With test_mode at 1 and scan_en at 0 the reset ports bypass their
+        // synchronizers and act at the first clock edge. On the tester's
+        // 100 MHz clocks a reset of the minimum length spans one or two core
+        // edges, so a bypass that still waited for the synchronizer would
+        // leave the core domain out of reset. Both resets fall together,
+        // because on these clocks a core reset alone ends before the fabric
+        // side has seen the clear request, and the port could take a beat
+        // that the clear then drops.
+        static task test_mode_reset();
+            real         functional_period;
+            real         functional_high;
+            real         functional_low;
+            int unsigned cycles;
+            int unsigned mark;
+            id_list_t    list_b;
+
+            // registers away from their reset values
+            send(write_packet(ADDRESS_THRESHOLD, 32'd300));
+            set_range_base(32'h0005_0000);
+            send_sync_reads();
+            drain("test mode setup");
+
+            // a message held on the result port
+            ready_low = 1'b1;
+            send(read_packet(ADDRESS_THRESHOLD));
+            wait_sent();
+            cycles = 0;
+            while (result_tvalid !== 1'b1) begin
+                wait_core(1);
+                cycles++;
+                if (cycles > 200) begin
+                    fail("no message waits on the result port");
+                end
+            end
+
+            // tester clocks
+            functional_period = core_period;
+            functional_high   = fabric_high;
+            functional_low    = fabric_low;
+            core_period       = 10.0 * functional_period;
+            fabric_high       = core_period / 2.0;
+            fabric_low        = core_period / 2.0;
+            set_test_mode(1'b1);
+
+            // resets of the minimum length, from just after a core edge, so
+            // that they span exactly one
+            @(posedge clk_core);
+            #(core_period / 10.0);
+            pulse_reset(1'b1, 1'b1);
+            ready_low = 1'b0;
+            mark      = seen_log.size();
+            send_sync_reads();
+            drain("test mode reset");
+            expect_read(mark, ADDRESS_THRESHOLD, 32'd512, "threshold after the test-mode reset");
+            expect_read(mark, ADDRESS_RANGE_BASE, 32'd0, "range base after the test-mode reset");
+
+            // functional mode through a normal reset, then a probe task
+            core_period = functional_period;
+            fabric_high = functional_high;
+            fabric_low  = functional_low;
+            set_test_mode(1'b0);
+            pulse_reset(1'b1, 1'b1);
+            configure_slots(1);
+            mark   = seen_log.size();
+            list_b = probe_ids(100, range_base_value, 0);
+            send(probe_packet(slot_hub_value[0], list_b));
+            send(flush_packet());
+            drain("after the test-mode reset");
+            expect_total(mark, 0, direct_probe(slot_image[0], range_base_value, list_b), 1'b0,
+                         "probe after the return to the functional mode");
+        endtask
+
         static task test_core_reset();
             configure_slots(1);
             drain("core reset setup");
@@ -1835,6 +1920,9 @@ module sie_top_tb;
             end
             if (section("core reset in fills")) begin
                 fill_core_resets();
+            end
+            if (section("test mode reset")) begin
+                test_mode_reset();
             end
         endtask
 
@@ -1952,6 +2040,10 @@ module sie_top_tb;
             end
             note($sformatf("%0d messages, %0d beats, %0d resets, at most %0d reset outcomes at once",
                            seen_log.size(), beats_accepted, resets_done, tracker.most_candidates));
+            if (sie_lane_monitor_pkg::lanes_bound > 0) begin
+                note($sformatf("lane monitors: %0d lanes bound, %0d reports", sie_lane_monitor_pkg::lanes_bound,
+                               sie_lane_monitor_pkg::reports));
+            end
             if (sie_lane_monitor_pkg::reports > 0) begin
                 fail($sformatf("%0d reports of the lane checks", sie_lane_monitor_pkg::reports));
             end
@@ -1987,6 +2079,10 @@ module sie_top_tb;
             bench::result_edge();
             result_tready <= next_tready;
         end
+    end
+
+    always @(mode_request) begin
+        test_mode = test_mode_request;
     end
 
     // reset pulses of the minimum length
