@@ -129,10 +129,14 @@ set clock_max_slew       50
 # Timing repair and routing
 # --------------------------------------------------------------------------
 # Hold is repaired at SS and FF at once, to a margin that covers the step
-# from estimated to extracted wires. Fill goes in after routing, largest
-# cells first: the hub's rows are mostly empty, and one-site fillers alone
-# would take some 600,000 instances. Each gap takes its neighbours' flavor.
-set setup_margin  10
+# from estimated to extracted wires. Setup keeps 50 ps in hand, because
+# flat timing with the lanes' netlists counts the port budgets from a
+# register clock about 45 ps earlier than the top's own timing does, and
+# the result port missed by 0.9 ps there at a margin of 10. Fill goes in
+# after routing, largest cells first: the hub's rows are mostly empty, and
+# one-site fillers alone would take some 600,000 instances. Each gap takes
+# its neighbours' flavor.
+set setup_margin  50
 set hold_margin   15
 set route_layers  {M2 M7}
 set filler_cells  {}
