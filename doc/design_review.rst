@@ -210,3 +210,73 @@ specification. They are listed below in the same form.
        two extra cycles are part of the minimum reset length of 16 ns
        (section 11).
      - ``sie_top_tb +test=core_reset`` and ``+test=backpressure``, resets during result transfers
+
+3 Cases found in closure
+========================
+
+Five more cases were found after both levels had first signed off, when the
+design was read as an integrator would read it. They are listed below in
+the same form, with the runs of Tuamotu-SIE run records that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - With no mutant on, the top as the sign-off command reads and flattens
+       it hangs the config run in its slot remap. A variable-position write
+       of the dispatcher's slot record becomes a select with a negative
+       start, which the simulator wraps into range, so the write is lost and
+       slot 1 never goes idle. The dispatcher was therefore left out of the
+       mutant runs, and no mutant tested the unit that decides the remap.
+     - minor
+     - Each slot record is written at a constant position under its own
+       condition, a change of form proved equal to the old RTL. The
+       dispatcher is drawn in the mutant runs again.
+     - run F1; the sign-off command's mutant check with the dispatcher drawn
+   * - C2
+     - Five of 50 mutants survived the top bench, in the lane control, the
+       crossbar arbiter and the packet decoder, so a fault there could pass
+       every test.
+     - minor
+     - New bench sections: waiting tasks with a long list, slot sharing
+       among equal tasks, a fabric reset while a fill header waits, long
+       packets that must wait, and lanes side by side. A mutant that the
+       top's ports cannot show is named with its reason in the bench.
+     - run F3; ``sie_top_tb`` sections named in the fix
+   * - C3
+     - The lane's rule of at most one waiting task was no longer checked
+       anywhere after its RTL assertion, which fired before reset in
+       gate-level runs, was removed.
+     - minor
+     - A checker bound to every lane instance, armed once the bench has
+       seen its reset end, checks the rule at the lane's pins on the RTL
+       and on both netlists. A small lane bench breaks the rule on request.
+     - run F2; ``make lane-task-rule``
+   * - C4
+     - Synthesis folded the test-mode reset bypass into the registers'
+       reset logic as OA222 gates with a consensus term. In the functional
+       mode the raw reset ports then reached functional registers through
+       logic that case analysis cannot cut, bounded only by a 2 ns max delay
+       on every path from the ports and a crossing of scheme ``other``.
+       The term is masked by logic, but no check could show it.
+     - minor
+     - The bypass is an inverter and an AO22 cell of the kit in the
+       synchronizer's wrapper. With ``test_mode`` at 0 the ports reach only
+       the first stages, and the exceptions cover only those paths.
+     - run T9; the sign-off command's crossings and exceptions checks
+   * - C5
+     - The router's crosstalk cures were off at the top and sign-off does
+       not analyse crosstalk, so nothing guarded the long nets across the
+       hub and into the lanes against coupling.
+     - minor
+     - The cures are on again. They follow wire length, mostly on the
+       stream FIFO's read data, and a spacing rule or a layer range on the
+       long nets removed at most 5% of their buffers. Crosstalk remains
+       unanalysed, as the specification states.
+     - run T10

@@ -80,7 +80,7 @@ estimate. The design is neither padded nor cut to meet it.
 Level                      Estimate        Synthesis, cells     Of them, flops
 =========================  ==============  ===================  ================
 lane (each of four)        22,000          12,769               3,025
-top, its own logic         16,000          10,853               3,177
+top, its own logic         16,000          10,773               3,177
 =========================  ==============  ===================  ================
 
 2.1 Top
@@ -454,6 +454,12 @@ ICGx1 cells (``sie_clock_gate``) with SE on ``scan_en``, which keeps the gated
 clocks running while the chains shift. The clock latencies are measured after
 the clock tree is built.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 (capture) the reset ports act on
+the first clock edge, and ``result_tvalid`` and ``fetch_tready`` are low from
+that edge. No stream traffic is defined while ``test_mode`` is 1. A core reset
+alone in that mode can end before the fabric side sees the FIFO clear, so a
+beat accepted then may be dropped; the tester resets both domains together.
+
 9 Resets
 ========
 
@@ -504,7 +510,11 @@ result beat could leave with ``result_tvalid`` high while part of its data or
 the reducer's FIFO pointer had already been cleared. The price is two more
 cycles before the reset takes effect, which the minimum length in section 11
 includes. With ``test_mode`` at 1 the synchronizers and the lane's reset
-register are bypassed and the reset ports act directly for the tester.
+register are bypassed and the reset ports act directly for the tester. The
+bypass in ``sie_reset_sync`` is an inverter and an AO22 cell of the kit,
+instantiated so that synthesis cannot fold it into the loads' reset logic.
+With ``test_mode`` at 0 the port's term of the AO22 is held at 0, so the port
+reaches nothing past the first stage.
 
 10 Stream FIFO clear
 ====================
@@ -970,6 +980,15 @@ synchronizers. For the pointers the bound keeps the skew between the bits of a
 Gray pointer under one period, so the receiver does not sample two changes at
 once. In the functional mode ``scan_en`` and ``test_mode`` are held at 0.
 
+15.4 Crosstalk
+--------------
+
+Crosstalk is not analysed. Neither the layout's timing nor the sign-off
+command computes coupling delay or noise. The router's crosstalk cures are on
+at both levels and buffer long nets at the top, about nine in ten of those
+over 50 um, but no check shows whether the remaining nets would pass a noise
+analysis.
+
 16 Verification
 ===============
 
@@ -992,11 +1011,42 @@ top bench (``sie_top_tb``)         all packet types against the reference model,
                                    errors, slot fills, refills and remaps, range base
                                    writes, four lanes on one hub, and a sustained workload
                                    that measures the rate and gives the activity for power
+top bench, round trip              single probes, every lane in every slot, one at a time.
+                                   Each is timed at the result port against a probe of an
+                                   ID outside the window on the same lane, which sends no
+                                   request. A lane acts on an answer one cycle after its
+                                   result register captures it, so the difference less one
+                                   is the round trip of section 4.2. The worst is printed
+                                   as ``FIGURE probe_round_trip_cycles N``.
+top bench, lane monitors           for the project's own simulator runs, monitors bound to
+                                   every ``sie_lane`` instance on its pins alone. One times
+                                   each probe there, and the bench requires the same worst
+                                   round trip as at the ports. The other checks the lane
+                                   rules of Tuamotu-SIE interface, section 7.1: no
+                                   ``task_valid`` while both halves hold a task or for a
+                                   half that holds one, and no stage write into such a
+                                   half. It reports from the end of the bench's reset on.
+                                   The sign-off bench leaves the binds out, because the
+                                   sign-off command reads a bind as reaching inside the
+                                   design.
+lane task rule bench               ``lane_task_rule_tb`` drives one lane with two tasks
+                                   under the same checker. ``make lane-task-rule
+                                   RULE_ARGS=+break_rule=NAME`` adds one input against a
+                                   rule (``third_task``, ``held_half`` or ``held_stage``),
+                                   and the run must then fail on the checker's report.
 top bench, reset runs              each reset alone and both together, in mid-traffic, at
                                    the minimum length, from a random start state, in each
                                    cycle of a transfer between clocks, with random clock
                                    phase, and an access in the first cycle after each
-                                   reset ends
+                                   reset ends. In test mode both resets are pulsed at the
+                                   shift clock, and the result port, ``fetch_tready`` and
+                                   every register must show the reset from the first edge.
+lane monitor runs                  ``make own-lane-monitors`` runs five runs of the top
+                                   bench with the lane monitors bound, on the RTL, the
+                                   synthesized top and the final netlists of both levels.
+                                   Each must pass with all four lanes bound, no report,
+                                   and, in the timed run, the same round trip at the
+                                   lanes' pins as at the ports.
 probe-path bench                   ``sie_probe_path`` driven at the lanes' side. It
                                    measures the round trip without contention, which must
                                    not exceed 9 cycles.
