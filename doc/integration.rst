@@ -20,23 +20,58 @@ Tuamotu-SIE interface.
 1.1 Deliverables
 ----------------
 
-The Makefile builds every view below from a clean checkout with the installed
-tools.
+``make handoff`` builds the hand-off folder, ``build/handoff``, from a clean
+checkout with the installed tools. It holds one folder for each level and the
+kit files that both share, as listed below.
 
-======================  ===============  =============================================
-View                    Levels           Content
-======================  ===============  =============================================
-routed database         lane, top        the final placed and routed design
-GDS                     top              merged with the lanes and the macros
-LEF                     lane, top        outline, pins and obstructions
-Liberty                 lane, top        timing at the SS and FF corners
-netlist                 lane, top        final netlist with the scan chains stitched
-SPEF                    lane, top        parasitics at each corner
-SDC                     lane, top        one file for each mode, ``func`` and
-                                         ``shift``
-withdrawal script       build            writes the run-time macro list without
-                                         fakeram7_256x256
-======================  ===============  =============================================
+======================================  =============================================  ==============================
+File                                    Content                                        Written by
+======================================  =============================================  ==============================
+``sie_lane/sie_lane.odb``               routed lane database                           ``flow/lane/final.tcl``
+``sie_lane/sie_lane.def``               routed lane, DEF                               ``flow/lane/final.tcl``
+``sie_lane/sie_lane.gds``               lane layout, staging memories as empty cells   ``flow/common/stream_gds.py``
+``sie_lane/sie_lane.lef``               lane outline, pins and obstructions            ``flow/lane/abstract.tcl``
+``sie_lane/sie_lane_{SS,TT,FF}.lib``    lane timing, one file for each corner          ``flow/lane/abstract.tcl``
+``sie_lane/sie_lane.v``                 final lane netlist, scan chains stitched       ``flow/lane/final.tcl``
+``sie_lane/sie_lane_{SS,FF}.spef``      lane parasitics at the slow and fast corner    ``flow/handoff/extract.tcl``
+``sie_lane/sie_lane_{func,shift}.sdc``  lane constraints, one file for each mode        ``flow/handoff/write_sdc.tcl``
+``sie_top/sie_top.odb``                 routed top database                            ``flow/top/final.tcl``
+``sie_top/sie_top.def``                 routed top, DEF                                ``flow/top/final.tcl``
+``sie_top/sie_top.gds``                 top layout with the four lanes merged          ``flow/top/stream_gds.py``
+``sie_top/sie_top.lef``                 top outline, pins and obstructions             ``flow/top/handoff.tcl``
+``sie_top/sie_top_{SS,TT,FF}.lib``      top timing, one file for each corner           ``flow/top/handoff.tcl``
+``sie_top/sie_top.v``                   final top netlist, lanes as instances          ``flow/top/final.tcl``
+``sie_top/sie_top_{SS,FF}.spef``        top parasitics at the slow and fast corner     ``flow/handoff/extract.tcl``
+``sie_top/sie_top_{func,shift}.sdc``    top constraints, one file for each mode        ``flow/handoff/write_sdc.tcl``
+``withdraw_macros.tcl``                 writes the run-time macro list without         repository
+                                        fakeram7_256x256
+``macros.txt``                          run-time macro list of the installed kit       ``withdraw_macros.tcl``
+``manifest.csv``                        size, SHA-256, writing script and commit of    ``flow/handoff/manifest.tcl``
+                                        every other file
+======================================  =============================================  ==============================
+
+The databases are in the layout tool's own format, and other tools read the
+DEF. The kit's memories have no layout, so their cells are empty in both GDS
+files.
+
+The SDC files stand alone. They are the mode's constraints as read on the
+routed level, with the clocks propagated and each port delay counted from one
+register clock pin near the mean clock arrival (``-reference_pin``). They read
+in a static timing tool with the folder and the kit only.
+
+The ASAP7 platform gives one set of extraction rules with a single model. The
+slow and fast SPEF files of a level therefore hold the same parasitics, and
+only the Liberty files differ between the corners. The via resistances are the
+layout database's.
+
+The manifest records the commit of the checkout that built the folder and
+whether its working tree had changes. A folder built from a tree with changes
+is not a release. ``make handoff-check`` compares every file with the
+manifest, then reads each level afresh in OpenROAD, one mode and corner to a
+session. A level reads its own netlist, SPEF and SDC from the folder, the lanes
+as their LEF and Liberty, and the kit's cells and memories. It fails on a
+missing or changed file, a read error, a name in the constraints that matches
+nothing, a loaded net without parasitics or a negative slack.
 
 2 Pins
 ======
@@ -71,51 +106,98 @@ power grid, so chip signals are routed around the block.
 The block is timed with the port budgets, drivers and loads of Tuamotu-SIE
 specification, section 15, and the chip must meet them at the pins.
 
+2.1 Fetch stream pin order
+--------------------------
+
+The fetch stream enters on the two notch edges at the inside corner of the L.
+The pins were read from the routed top's DEF (``sie_top/sie_top.def``) and are
+placed by ``flow/top/pins.tcl`` as listed below. Positions are pin centres in
+top coordinates.
+
+================================  =====  ================================  =========  =====================================
+Edge                              Layer  Span                              Pitch      Order, first to last
+================================  =====  ================================  =========  =====================================
+notch west, x = 224.22 um         M4     y = 100.380 to 119.388 um         0.288 um   ``fetch_tdata[0]`` to
+                                                                                      ``fetch_tdata[63]``, ``fetch_tvalid``,
+                                                                                      ``fetch_tlast``, ``fetch_tready``,
+                                                                                      from south to north
+notch north, y = 119.90 um        M5     x = 226.284 to 272.124 um         0.240 um   ``fetch_tdata[127]`` down to
+                                                                                      ``fetch_tdata[64]``, then
+                                                                                      ``fetch_tdata[191]`` down to
+                                                                                      ``fetch_tdata[128]``, then
+                                                                                      ``fetch_tdata[255]`` down to
+                                                                                      ``fetch_tdata[192]``, from west to east
+================================  =====  ================================  =========  =====================================
+
+Each 64-bit group on the north edge runs from its top bit down, so that it
+turns west into its FIFO memory's pins without crossing itself. The fetch
+engine's pins must face these pins in the same order.
+
 3 Clocks
 ========
 
-The two functional clocks are asynchronous to each other. Their insertion
-delays, from the pin to the registers, are measured on the routed design and
-entered below.
+The two functional clocks are asynchronous to each other. The insertion delay
+of each clock, from its pin to the registers, is given below as the earliest
+and the latest arrival of the views' clock tree arcs at a 20 ps input
+transition, from the views of runs L10 and T12. The top's ``clk_core``
+figures include the lanes' trees.
 
-============  ==========  ==========  ==================  ==================
-Clock         func        shift       Latency at SS       Latency at FF
-============  ==========  ==========  ==================  ==================
-``clk_core``  1.000 ns    10 ns       not yet measured    not yet measured
-``clk_fab``   1.333 ns    10 ns       not yet measured    not yet measured
-============  ==========  ==========  ==================  ==================
+============  ======  =========================  =========================  =========================  ==================================
+Clock         Level   SS, ps                     TT, ps                     FF, ps                     Source
+============  ======  =========================  =========================  =========================  ==================================
+``clk_core``  lane    162.7 to 193.0             120.2 to 144.3             95.5 to 116.3              ``sie_lane/sie_lane_{SS,TT,FF}.lib``
+``clk_core``  top     320.0 to 375.2             240.6 to 282.0             190.2 to 228.9             ``sie_top/sie_top_{SS,TT,FF}.lib``
+``clk_fab``   top     174.3 to 185.7             134.4 to 143.9             110.8 to 119.4             ``sie_top/sie_top_{SS,TT,FF}.lib``
+============  ======  =========================  =========================  =========================  ==================================
+
+The periods are 1.000 ns for ``clk_core`` and 1.333 ns for ``clk_fab`` in the
+functional mode, and 10 ns for both in scan shift.
 
 4 Resets
 ========
 
 ``rst_core_n`` and ``rst_fab_n`` are active low and asynchronous to both
-clocks. Each must be held low for at least 16 ns, alone or together, in either
-order, and both clocks must run while either is held. The derivation is in
-Tuamotu-SIE specification, section 11, and what each reset does at the ports
-in Tuamotu-SIE interface, section 9.
+clocks. Both clocks must run while either reset is held. The lengths below are
+derived in Tuamotu-SIE specification, section 11, and what each reset does at
+the ports is given in Tuamotu-SIE interface, section 9.
 
-After a release ``fetch_tready`` stays low while the stream FIFO clear
-finishes. At the minimum length this takes up to 12 ns after a core reset and
-up to 13.7 ns after a fabric reset. The fetch engine must be reset with
-``rst_fab_n`` and must restart at a header.
+=======================================  ==============  ======================================
+Item                                     Value           Note
+=======================================  ==============  ======================================
+minimum low time, each reset             16 ns           alone or together, in either order
+same, in ``clk_core`` cycles             16
+same, in ``clk_fab`` cycles              12
+``fetch_tready`` low after a core        up to 12 ns     at the minimum length, while the
+reset is released                                        stream FIFO clear finishes
+``fetch_tready`` low after a fabric      up to 13.7 ns   at the minimum length
+reset is released
+=======================================  ==============  ======================================
+
+The fetch engine must be reset with ``rst_fab_n`` and must restart at a
+header.
 
 5 Scan
 ======
 
-The block has 16 scan chains. Lane n uses ``scan_in`` and ``scan_out`` bits 3n
-to 3n+2. Bits 12 to 14 are the top's chains on ``clk_core``, and bit 15 is its
-chain on ``clk_fab``. To shift, the tester drives both clock ports at 100 MHz
-with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` bypasses the reset
-synchronizers, so the reset ports then act on the next clock edge. The chain
-lengths are known after stitching and are listed below.
+The block has 16 scan chains. The tester drives both clock ports at 100 MHz
+with ``scan_en`` and ``test_mode`` at 1. The chain lengths below were traced in
+the sign-off netlists and confirmed by a shift simulation through every chain
+(``make own-checks CHECKS_STAGE=final``, logs ``build/checks/scan/sie_top.log``
+and ``sie_top_trace.log``), in the run of L10 and T12. An inverting chain delivers the complement of the
+bit shifted in.
 
-==========  ==================
-Chains      Length, flops
-==========  ==================
-0 to 11     not yet measured
-12 to 14    not yet measured
-15          not yet measured
-==========  ==================
+==========================  ========  ================  ==========================
+Chains                      Clock     Length, flops     Inverting
+==========================  ========  ================  ==========================
+3n and 3n+1 (lane n)        clk_core  1,008 each        no
+3n+2 (lane n)               clk_core  1,009             yes
+12                          clk_core  934               no
+13 and 14                   clk_core  935 each          yes
+15                          clk_fab   373               yes
+all 16                                15,277
+==========================  ========  ================  ==========================
+
+Lane n uses ``scan_in`` and ``scan_out`` bits 3n to 3n+2, for n = 0 to 3.
 
 6 Power
 =======
@@ -127,54 +209,107 @@ M6 supply pins from M7.
 
 The static IR drop limit of 3% of the supply is shared as 2.5% in the top's
 grid and 0.5% in a lane's grid. IR analysis uses 6 mW for each fakeram7_64x256
-and fakeram_256x128 and 3 mW for each fakeregfile_64x64. The measured drops are
-entered below.
+and fakeram_256x128 and 3 mW for each fakeregfile_64x64. The drops below are
+the sign-off command's static analysis, the lane's over its own supply pins
+(run L10) and the top's from the bump points on its M9 straps (run T12). The
+macros' power is an estimate, so the drops are too.
 
-======  ============  ====================
+======  ============  ================================
 Level   Share         Measured drop
-======  ============  ====================
-top     2.5%          not yet measured
-lane    0.5%          not yet measured
-======  ============  ====================
+======  ============  ================================
+top     2.5%          2.10%, 14.7 mV, worst rail
+lane    0.5%          0.27%, 1.9 mV, worst rail
+======  ============  ================================
 
 7 Hub bitmap cache
 ==================
 
-The memory release withdrew fakeram7_256x256, which held one cache slot. The
-cache is rebanked on the remaining shapes at the same capacity, as follows.
+The memory release withdrew fakeram7_256x256, which held one cache slot in the
+architecture. The cache is rebanked on fakeram_256x128 at the same capacity.
+The shapes, the mapping and the placement are given below, from Tuamotu-SIE
+specification, section 6, the cache RTL (``rtl/top/sie_hub_cache.sv``) and the
+routed top's DEF.
 
-==================================  ==============================================
+==================================  =====================================================
 Item                                Value
-==================================  ==============================================
-shape                               fakeram_256x128, 16.72 x 84 um
-banks                               8, slot s in banks 2s and 2s+1
-capacity                            4 slots of 65,536 bits, 262,144 bits
+==================================  =====================================================
+bank shape                          fakeram_256x128, 256 words of 128 bits, 16.72 x 84 um
+bank count                          8, two for each of the 4 slots
+slot to bank                        slot s in banks 2s (``g_slot[s].u_bank_even``) and
+                                    2s+1 (``g_slot[s].u_bank_odd``)
+bit index i of a slot               i[7] selects the bank, i[15:8] the word and i[6:0]
+                                    the bit
+fill                                beat k writes word k of both banks,
+                                    ``fetch_tdata[127:0]`` into bank 2s and
+                                    ``fetch_tdata[255:128]`` into bank 2s+1
+capacity                            8 x 256 x 128 = 262,144 bits, 4 slots of 65,536
+placement                           one row along the north edge at y = 155.76 um, pair s
+                                    from x = 6.264 + 56.052 s um, bank 2s mirrored (FN)
+                                    and bank 2s+1 not (N)
 probe round trip, planned           6 ``clk_core`` cycles, limit 9
-probe round trip, measured          not yet measured (probe-path bench)
-==================================  ==============================================
+probe round trip, RTL               6 cycles without contention (``make probe-path``,
+                                    ``build/probe_path/run.log``)
+probe round trip, top bench         6 cycles on the RTL and on the synthesized and routed
+                                    netlists, every lane in every slot (run T12, gatesim
+                                    logs, and ``make own-lane-monitors`` at the lanes'
+                                    pins)
+==================================  =====================================================
 
 The withdrawal script removes fakeram7_256x256 from the macro list that
 synthesis and layout read, so any design that instantiates it fails synthesis.
 
-8 Open items
-============
+8 Sign-off figures
+==================
 
-The following figures and choices are still open.
+The figures below come from the whole sign-off runs L10 and T12 of
+``make signoff`` on a fresh clone of commit e517a3f, and from the hand-off
+check on the folder that the same build wrote (``make handoff-check``).
 
-===================================  ==================================================
-Item                                 State
-===================================  ==================================================
-cell counts                          first estimates, until the first synthesis
-outline sizes                        derived from the estimates, refined from the first
-                                     synthesis and then fixed at RTL freeze
-clock latencies                      measured after the clock tree is built
-scan chain lengths                   known after stitching
-probe round trip                     planned at 6 cycles and not yet measured, with the
-                                     spare cycles used only if timing needs them
-staging prefetch                     two entries, three if the address path fails
-                                     timing
-IR drop                              estimated, not yet measured at either level
-macro timing                         estimates, because the fakeram macros have one
-                                     typical view
-sign-off                             not yet run at either level
-===================================  ==================================================
+===================================  ===========  ===========  ==============================================
+Figure                               Lane (L10)   Top (T12)    Source
+===================================  ===========  ===========  ==============================================
+setup slack, func, SS                +98.7 ps     +104.1 ps    ``build/signoff/sie_{lane,top}_full``,
+                                                               ``report.json``
+hold slack, func, FF                 +12.8 ps     +7.9 ps      same
+setup slack, shift, SS               +6,221 ps    +530.6 ps    same
+mean clock latency, SS               181.2 ps     354.5 ps     same, ``clock_latency_ns``
+clock skew                           12.6 ps      44.4 ps      same, ``clock_skew_ns``
+static IR drop, worst rail           0.27%        2.10%        same, ``ir_drop_pct``
+power, workload                      42.7 mW      280.0 mW     same, ``power_mw``; the top's figure holds
+                                                               the four lanes
+setup slack, SS, hand-off views      +84.5 ps     +105.3 ps    ``make handoff-check``, lines ``func SS``
+hold slack, FF, hand-off views       +13.4 ps     +9.1 ps      ``make handoff-check``, lines ``func FF``
+flat setup (SS) and hold (FF)                     +74.5 ps,    ``make own-checks CHECKS_STAGE=final``,
+                                                  +7.9 ps      ``build/checks/flat``
+===================================  ===========  ===========  ==============================================
+
+The hand-off check reads the folder's SPEF, which the layout tool extracts,
+while the sign-off command extracts its own. Each hand-off SDC also counts its
+port delays from one reference pin for both corners, where sign-off picks one
+for each corner. The check's slacks therefore differ from sign-off's by a few
+picoseconds (15 ps on the lane's worst path), and sign-off's figures are the
+ones that bind. Flat timing counts the top's port budgets from a register
+clock about 45 ps earlier than the top's own timing, because the lanes' flops
+join the choice.
+
+9 Not checked
+=============
+
+The following were not checked, or only in part.
+
+======================================  ==================================================
+Item                                    State
+======================================  ==================================================
+DRC                                     run on the sign-off command's sampled windows, 36
+                                        of 110 in the lane and 225 of 1,125 in the top,
+                                        not on the whole die
+crosstalk                               not analysed at either level; the router's
+                                        crosstalk cures are on
+memory timing and power                 the kit's memories have typical views only, so
+                                        paths through them and their power are estimates
+traffic in test mode                    not defined; a core reset alone in test mode may
+                                        drop a fetch beat, so the tester resets both
+                                        domains together
+extraction corners                      one set of extraction rules, so the slow and fast
+                                        SPEF files hold the same parasitics
+======================================  ==================================================

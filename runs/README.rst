@@ -29,6 +29,9 @@ L5   detailed route          +61.0     0         +14.1     22        8      2,37
 L6   sign-off, FAIL          +62.5     0         +13.0     24        30     2,390 um2, 57.5%     ``lane_06_first_signoff.rst``
 L7   sign-off                +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``lane_07_grid.rst``
 L8   sign-off, PASS          +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``lane_08_freeze.rst``
+L9   sign-off, PASS          +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``clean_rebuild.rst``
+L10  sign-off, PASS          +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``clean_rebuild.rst``
+L11  release, @L11V          @L11S     0         @L11H     59        0      2,378 um2, 57.2%     ``release_1_0.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -36,8 +39,12 @@ T4   detailed placement      +82.5     0         +19.6     n/a       n/a    2,23
 T5   GDS                     +39.2     0         +14.4     0         518    2,856 um2            ``top_05_routed.rst``
 T6   GDS                     +68.4     0         +10.3     0         0      2,813 um2            ``top_06_grid.rst``
 T7   sign-off, FAIL          +83.7     0         +6.3      0         0      2,348 um2            ``top_07_first_signoff.rst``
-T8   sign-off, PASS          +83.5     0         +7.2      0         0      2,348 um2            ``top_08_signoff.rst``
 T8   sign-off, PASS          +83.5     0         +7.2      0         0      2,245 um2            ``top_08_signoff.rst``
+T9   sign-off, partial       +55.7     0         +9.4      0         n/a    n/a                  ``top_09_reset_cells.rst``
+T10  sign-off, partial       +42.3     0         +8.0      0         n/a    n/a                  ``top_10_crosstalk.rst``
+T11  sign-off, PASS          +42.3     0         +8.0      0         0      2,869 um2            ``clean_rebuild.rst``
+T12  sign-off, PASS          +104.1    0         +7.9      0         0      2,859 um2            ``clean_rebuild.rst``
+T13  release, @T13V          @T13S     0         @T13H     0         0      @T13A                ``release_1_0.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -45,9 +52,26 @@ constraints for layout before ``test_mode`` was held there.
 
 T rows are runs of the top, ``sie_top``, with the lanes as hardened blocks.
 Their figures are those of clk_core, and their area is the top's own
-standard-cell area without taps, end caps and fill. From T5 on the top is
+standard-cell area without taps, end caps and fill, from T8 on as the
+sign-off command gives it (``cell_area_um2``). From T5 on the top is
 routed, with the same figures as the lane's from L5: in T5 the layout
 tool's own extraction, from T6 sign-off's. T5's 518 violations are the
 router's markers between the notch-edge pins and the notch, which sign-off's
 routing check does not count; the DRC of T6 is sign-off's on its drawn
 windows.
+
+T9 and T10 ran the sign-off command on some checks only (``--only``). L9
+and T11 are the whole runs of the first rebuild from a fresh clone with an
+empty build folder, L10 and T12 those of the second, after the top's setup
+margin was raised. L11 and T13 are the release runs (``--release``) on the
+files of L10 and T12.
+
+The runs below checked function rather than layout. Each has its record.
+
+===  ==========================================  ====================================
+Run  Content                                     Record
+===  ==========================================  ====================================
+F1   the dispatcher's flattened reading          ``function_01_dispatcher_reading.rst``
+F2   the lane task-rule checker made to fail     ``function_02_lane_task_rule.rst``
+F3   surviving mutants and their tests           ``function_03_mutants.rst``
+===  ==========================================  ====================================

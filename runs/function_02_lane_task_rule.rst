@@ -2,9 +2,9 @@
 .. function_02_lane_task_rule.rst: the lane task-rule checker made to fail
 .. ==========================================================================
 
-==========================================
+===========================================
 F2: the lane task-rule checker made to fail
-==========================================
+===========================================
 
 The lane's task rules (Tuamotu-SIE interface, section 7.1) are checked from
 the bench side by ``tb/sie_lane_task_checker.sv``, bound to every lane

@@ -16,7 +16,7 @@ that sees it, or a reason why no test at the top's ports can.
 ==========================================================  =====================================================
 Mutant                                                      Outcome
 ==========================================================  =====================================================
-lane control, ``wait_len_a`` bit 0 stuck at 1 on a store     caught by "waiting tasks", a waiting merge with 512
+lane control, ``wait_len_a`` bit 0 stuck at 1 on a store    caught by "waiting tasks", a waiting merge with 512
                                                             IDs in list a
 crossbar, slot 2 arbiter's ``!found`` stuck at 0            caught by "slot sharing": the first of three equal
                                                             tasks must end within 192 cycles of the last (112
@@ -35,9 +35,10 @@ lane control, ``wait_base`` loaded every cycle              not visible at the t
                                                             runs with the change applied to all four lanes.
 ==========================================================  =====================================================
 
-The last run of the mutant check, on commit 18c1a5d's bench, gave the
-figures below. One mutant was set aside by the command's rule (a clock
-gate's SE pin, which changes only scan mode) and one proved equivalent.
+The mutant checks of the whole runs L10 and T12, on commit e517a3f, gave
+the figures below. At the top one mutant was set aside by the command's
+rule (a clock gate's SE pin, which changes only scan mode) and one proved
+equivalent, and in the lane three proved equivalent.
 
 ========================  ============  ============
 Mutants caught            Top           Lane

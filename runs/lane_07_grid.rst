@@ -2,9 +2,9 @@
 .. lane_07_grid.rst: M2 rails and closer M5 straps, lane signed off
 .. ==========================================================================
 
-=================================================
+==================================================
 L7: M2 rails and closer M5 straps, lane signed off
-=================================================
+==================================================
 
 1 Run
 =====

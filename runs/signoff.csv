@@ -14,17 +14,18 @@ sie_lane,synth_cells,12769
 sie_lane,timed_endpoints,14286
 sie_lane,wire_length_um,169209
 sie_top,bench_cycles,3611
+sie_top,bench_probe_round_trip_cycles,6
 sie_top,bench_shared_hub_cycles,548
-sie_top,cell_area_um2,2245
+sie_top,cell_area_um2,2858.66
 sie_top,core_area_um2,107512
 sie_top,die_area_um2,107778
-sie_top,excepted_endpoints,1382
+sie_top,excepted_endpoints,124
 sie_top,exceptions,22
-sie_top,hold_slack_ns,0.007188
+sie_top,hold_slack_ns,0.007913
 sie_top,max_delays_ns,8
 sie_top,period_ns,1
-sie_top,power_mw,279.14
-sie_top,setup_slack_ns,0.083488
-sie_top,synth_cells,10849
-sie_top,timed_endpoints,18329
-sie_top,wire_length_um,324625
+sie_top,power_mw,279.95
+sie_top,setup_slack_ns,0.104145
+sie_top,synth_cells,10773
+sie_top,timed_endpoints,18324
+sie_top,wire_length_um,329295

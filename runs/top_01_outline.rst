@@ -2,9 +2,9 @@
 .. top_01_outline.rst: top outline from the lane, grid channel at the north edge
 .. ==========================================================================
 
-=====================================
+======================================
 T1: outline from the lane, grid repair
-=====================================
+======================================
 
 1 Outline
 =========
