@@ -31,7 +31,7 @@ L7   sign-off                +98.7     0         +12.8     59        0      2,37
 L8   sign-off, PASS          +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``lane_08_freeze.rst``
 L9   sign-off, PASS          +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``clean_rebuild.rst``
 L10  sign-off, PASS          +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``clean_rebuild.rst``
-L11  release, @L11V          @L11S     0         @L11H     59        0      2,378 um2, 57.2%     ``release_1_0.rst``
+L11  release, PASS           +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``release_1_0.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -44,7 +44,7 @@ T9   sign-off, partial       +55.7     0         +9.4      0         n/a    n/a 
 T10  sign-off, partial       +42.3     0         +8.0      0         n/a    n/a                  ``top_10_crosstalk.rst``
 T11  sign-off, PASS          +42.3     0         +8.0      0         0      2,869 um2            ``clean_rebuild.rst``
 T12  sign-off, PASS          +104.1    0         +7.9      0         0      2,859 um2            ``clean_rebuild.rst``
-T13  release, @T13V          @T13S     0         @T13H     0         0      @T13A                ``release_1_0.rst``
+T13  release, PASS           +104.1    0         +7.9      0         0      2,859 um2            ``release_1_0.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the

@@ -15,12 +15,14 @@ and a hub bitmap cache rebanked onto eight `fakeram_256x128` macros after the
 Release 1.0 (tag `v1.0`) is signed off. The RTL was frozen at commit
 8a9bac6 and changed after that twice: the reset synchronizer's test bypass
 became kit cells that synthesis keeps (run T9), and, for the failing run F1,
-the dispatcher's slot records are written at constant positions. A fresh clone of commit e517a3f with an empty build folder ran
-`make signoff`, which rebuilt both levels from the committed files and gave
-SIGNOFF PASS for `sie_lane` (run L10) and `sie_top` (run T12), with every
-own check and the hand-off check passing. The sign-off command's release
-runs on the same files, `--release`, gave @REL for `sie_lane` (run L11) and
-`sie_top` (run T13). The outlines are a 106.11 x 99.90 um lane and an L of
+the dispatcher's slot records are written at constant positions. A fresh
+clone of commit e517a3f with an empty build folder ran `make signoff`, which
+rebuilt both levels from the committed files and gave SIGNOFF PASS for
+`sie_lane` (run L10) and `sie_top` (run T12), with every own check and the
+hand-off check passing. On the same files, with the clone at commit 2ebb550
+(documents and records only), the sign-off command's release runs
+(`--release`) gave SIGNOFF PASS for `sie_lane` (run L11) and `sie_top` (run
+T13). The outlines are a 106.11 x 99.90 um lane and an L of
 448.44 x 240.34 um less a 224.22 x 119.90 um notch for the top
 (specification, section 13.3).
 
