@@ -36,3 +36,9 @@ max = 10
 [[goal]]
 figure = "die_area_um2"
 max = 10600.4
+
+# power on the bench's workload run, release 1.1: at least 10% below the
+# 42.7 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 38.0

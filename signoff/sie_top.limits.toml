@@ -44,6 +44,12 @@ max = 107778.1
 figure = "bench_probe_round_trip_cycles"
 max = 9
 
+# power of the engine on the bench's workload run, lanes included,
+# release 1.1: at least 10% below the 280.0 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 250.0
+
 # ports: the fetch engine abuts the notch; the reduction network is across the tile
 [[timing.port]]
 name = "fetch_*"
