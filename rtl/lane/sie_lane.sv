@@ -176,6 +176,7 @@ module sie_lane #(
     sie_lane_control u_control (
         .clk                (clk_core),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .task_valid         (task_valid_q),
         .task_half          (task_half_q),
         .task_probe         (task_probe_q),
@@ -233,6 +234,7 @@ module sie_lane #(
     sie_lane_staging u_staging (
         .clk            (clk_core),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .stage_valid    (stage_valid_q),
         .stage_half     (stage_half_q),
         .stage_list     (stage_list_q),
@@ -297,6 +299,7 @@ module sie_lane #(
     sie_lane_probe u_probe (
         .clk            (clk_core),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .start          (probe_start),
         .start_half     (start_half),
         .start_epoch    (start_epoch),
@@ -324,35 +327,60 @@ module sie_lane #(
     // Output registers
     // ----------------------------------------------------------------------
 
+    logic clk_request;
+    logic clk_count;
+
     always_ff @(posedge clk_core) begin
         if (!rst_n) begin
             probe_req_valid <= 1'b0;
+        end else begin
+            probe_req_valid <= request_valid;
+        end
+    end
+
+    sie_clock_gate u_request_gate (
+        .clk       (clk_core),
+        .enable    (request_valid || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_request)
+    );
+
+    always_ff @(posedge clk_request) begin
+        if (!rst_n) begin
             probe_req_slot  <= 2'd0;
             probe_req_index <= 16'd0;
         end else begin
-            probe_req_valid <= request_valid;
-            if (request_valid) begin
-                probe_req_slot  <= request_slot;
-                probe_req_index <= request_index;
-            end
+            probe_req_slot  <= request_slot;
+            probe_req_index <= request_index;
         end
     end
 
     always_ff @(posedge clk_core) begin
         if (!rst_n) begin
             count_valid <= 1'b0;
+        end else begin
+            count_valid <= count_valid_d;
+        end
+    end
+
+    sie_clock_gate u_count_gate (
+        .clk       (clk_core),
+        .enable    (count_valid_d || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_count)
+    );
+
+    always_ff @(posedge clk_count) begin
+        if (!rst_n) begin
             count_half  <= 1'b0;
             count_value <= 10'd0;
             count_error <= 1'b0;
             count_epoch <= 1'b0;
         end else begin
-            count_valid <= count_valid_d;
-            if (count_valid_d) begin
-                count_half  <= count_half_d;
-                count_value <= count_value_d;
-                count_error <= count_error_d;
-                count_epoch <= count_epoch_d;
-            end
+            count_half  <= count_half_d;
+            count_value <= count_value_d;
+            count_error <= count_error_d;
+            count_epoch <= count_epoch_d;
         end
     end
 

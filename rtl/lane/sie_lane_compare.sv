@@ -160,6 +160,7 @@ module sie_lane_compare #(
 
     logic [9:0] total;
     logic [9:0] sum;
+    logic       clk_result;
 
     assign sum = total + 10'(pair_count);
 
@@ -167,21 +168,34 @@ module sie_lane_compare #(
         if (!rst_n) begin
             total        <= 10'd0;
             result_valid <= 1'b0;
+        end else begin
+            result_valid <= count_final;
+            if (count_final) begin
+                total <= 10'd0;
+            end else begin
+                total <= sum;
+            end
+        end
+    end
+
+    sie_clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    (count_final || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_result)
+    );
+
+    always_ff @(posedge clk_result) begin
+        if (!rst_n) begin
             result_half  <= 1'b0;
             result_epoch <= 1'b0;
             result_error <= 1'b0;
             result_count <= 10'd0;
         end else begin
-            result_valid <= count_final;
-            if (count_final) begin
-                total        <= 10'd0;
-                result_half  <= count_half;
-                result_epoch <= count_epoch;
-                result_error <= count_error;
-                result_count <= sum;
-            end else begin
-                total <= sum;
-            end
+            result_half  <= count_half;
+            result_epoch <= count_epoch;
+            result_error <= count_error;
+            result_count <= sum;
         end
     end
 

@@ -5,6 +5,7 @@
 module sie_lane_control (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        task_valid,
     input  logic        task_half,
@@ -132,6 +133,7 @@ module sie_lane_control (
     // ----------------------------------------------------------------------
 
     logic store;
+    logic clk_wait;
 
     assign store = task_valid && (waiting || !started);
 
@@ -145,7 +147,16 @@ module sie_lane_control (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The base has no reset and shares the gate, so it also loads while
+    // reset is asserted. Nothing reads it before the next store.
+    sie_clock_gate u_wait_gate (
+        .clk       (clk),
+        .enable    (store || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_wait)
+    );
+
+    always_ff @(posedge clk_wait) begin
         if (!rst_n) begin
             wait_half  <= 1'b0;
             wait_probe <= 1'b0;
@@ -153,7 +164,7 @@ module sie_lane_control (
             wait_len_b <= 10'd0;
             wait_slot  <= 2'd0;
             wait_epoch <= 1'b0;
-        end else if (store) begin
+        end else begin
             wait_half  <= task_half;
             wait_probe <= task_probe;
             wait_len_a <= task_len_a;
@@ -163,10 +174,8 @@ module sie_lane_control (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (store) begin
-            wait_base <= task_base;
-        end
+    always_ff @(posedge clk_wait) begin
+        wait_base <= task_base;
     end
 
     // ----------------------------------------------------------------------

@@ -107,6 +107,7 @@ module sie_lane_merge #(
     ) u_window_a (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .start        (start_read),
         .length       (start_length_a),
         .step         (step_a),
@@ -125,6 +126,7 @@ module sie_lane_merge #(
     ) u_window_b (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .start        (start_read),
         .length       (start_length_b),
         .step         (step_b),

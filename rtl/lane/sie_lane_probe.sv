@@ -5,6 +5,7 @@
 module sie_lane_probe (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         start,
     input  logic         start_half,
@@ -44,15 +45,25 @@ module sie_lane_probe (
     logic [9:0]  task_length;
     logic [9:0]  task_last;
     logic        finish;
+    logic        clk_task;
 
-    always_ff @(posedge clk) begin
+    // The base has no reset and shares the gate, so it also loads while
+    // reset is asserted. Nothing reads it before the next start.
+    sie_clock_gate u_task_gate (
+        .clk       (clk),
+        .enable    (start || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_task)
+    );
+
+    always_ff @(posedge clk_task) begin
         if (!rst_n) begin
             task_half   <= 1'b0;
             task_epoch  <= 1'b0;
             task_slot   <= 2'd0;
             task_length <= 10'd0;
             task_last   <= 10'd0;
-        end else if (start) begin
+        end else begin
             task_half   <= start_half;
             task_epoch  <= start_epoch;
             task_slot   <= start_slot;
@@ -61,10 +72,8 @@ module sie_lane_probe (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (start) begin
-            task_base <= start_base;
-        end
+    always_ff @(posedge clk_task) begin
+        task_base <= start_base;
     end
 
     always_ff @(posedge clk) begin
@@ -94,6 +103,7 @@ module sie_lane_probe (
     logic       take;
     logic       take_last;
     logic       refill;
+    logic       clk_fetch;
 
     assign take         = word_valid && !stall;
     assign take_last    = (taken == task_last);
@@ -102,7 +112,14 @@ module sie_lane_probe (
     assign read_half    = start ? start_half : task_half;
     assign read_address = start ? 6'd0 : read_pointer;
 
-    always_ff @(posedge clk) begin
+    sie_clock_gate u_fetch_gate (
+        .clk       (clk),
+        .enable    (take || start || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_fetch)
+    );
+
+    always_ff @(posedge clk_fetch) begin
         if (!rst_n) begin
             word_valid   <= 1'b0;
             position     <= 3'd0;
@@ -113,7 +130,7 @@ module sie_lane_probe (
             position     <= 3'd0;
             taken        <= 10'd0;
             read_pointer <= 6'd1;
-        end else if (take) begin
+        end else begin
             word_valid <= !take_last;
             position   <= position + 3'd1;
             taken      <= taken + 10'd1;
@@ -133,6 +150,7 @@ module sie_lane_probe (
     logic        check_valid;
     logic        check_in_range;
     logic [15:0] check_index;
+    logic        clk_select;
 
     assign offset = select_id - task_base;
 
@@ -148,11 +166,16 @@ module sie_lane_probe (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!stall) begin
-            select_id   <= read_data[position*32 +: 32];
-            check_index <= offset[15:0];
-        end
+    sie_clock_gate u_select_gate (
+        .clk       (clk),
+        .enable    (!stall),
+        .scan_en   (scan_en),
+        .clk_gated (clk_select)
+    );
+
+    always_ff @(posedge clk_select) begin
+        select_id   <= read_data[position*32 +: 32];
+        check_index <= offset[15:0];
     end
 
     // ----------------------------------------------------------------------
@@ -193,42 +216,76 @@ module sie_lane_probe (
     logic [9:0] handled_count;
     logic [9:0] outstanding;
     logic [9:0] hits;
+    logic       hit;
+    logic       clk_handled;
+    logic       clk_hits;
+    logic       clk_result;
 
     assign finish = active && (handled_count == task_length) && (outstanding == 10'd0);
+    assign hit    = response_valid && response_hit;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            handled_count <= 10'd0;
-            outstanding   <= 10'd0;
-            hits          <= 10'd0;
+            outstanding <= 10'd0;
         end else begin
-            if (start) begin
-                handled_count <= 10'd0;
-            end else if (handled) begin
-                handled_count <= handled_count + 10'd1;
-            end
             outstanding <= outstanding + 10'(issue) - 10'(response_valid);
-            if (finish) begin
-                hits <= 10'd0;
-            end else if (response_valid && response_hit) begin
-                hits <= hits + 10'd1;
-            end
+        end
+    end
+
+    sie_clock_gate u_handled_gate (
+        .clk       (clk),
+        .enable    (handled || start || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_handled)
+    );
+
+    always_ff @(posedge clk_handled) begin
+        if (!rst_n || start) begin
+            handled_count <= 10'd0;
+        end else begin
+            handled_count <= handled_count + 10'd1;
+        end
+    end
+
+    sie_clock_gate u_hits_gate (
+        .clk       (clk),
+        .enable    (hit || finish || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_hits)
+    );
+
+    always_ff @(posedge clk_hits) begin
+        if (!rst_n || finish) begin
+            hits <= 10'd0;
+        end else begin
+            hits <= hits + 10'd1;
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
+        end else begin
+            result_valid <= finish;
+        end
+    end
+
+    sie_clock_gate u_result_gate (
+        .clk       (clk),
+        .enable    (finish || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_result)
+    );
+
+    always_ff @(posedge clk_result) begin
+        if (!rst_n) begin
             result_half  <= 1'b0;
             result_epoch <= 1'b0;
             result_count <= 10'd0;
         end else begin
-            result_valid <= finish;
-            if (finish) begin
-                result_half  <= task_half;
-                result_epoch <= task_epoch;
-                result_count <= hits;
-            end
+            result_half  <= task_half;
+            result_epoch <= task_epoch;
+            result_count <= hits;
         end
     end
 

@@ -5,6 +5,7 @@
 module sie_lane_staging (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         stage_valid,
     input  logic         stage_half,
@@ -58,11 +59,14 @@ module sie_lane_staging (
             assign read_address   = probe_enable ? probe_address : read_b_address;
         end
 
+        // The enable also opens the macro's clock, so it must hold every
+        // access, the probe unit's reads of list b included.
         assign memory_enable[m]  = memory_write[m] || memory_read[m];
         assign memory_address[m] = memory_write[m] ? stage_addr : read_address;
 
         sie_mem_64x256 u_memory (
             .clk        (clk),
+            .scan_en    (scan_en),
             .enable     (memory_enable[m]),
             .write      (memory_write[m]),
             .address    (memory_address[m]),

@@ -7,6 +7,7 @@ module sie_lane_window #(
 ) (
     input  logic                         clk,
     input  logic                         rst_n,
+    input  logic                         scan_en,
 
     input  logic                         start,
     input  logic [9:0]                   length,
@@ -35,14 +36,22 @@ module sie_lane_window #(
     logic [9:0]               length_minus_one;
     logic [POINTER_BITS-1:0]  last_window;
     logic [POSITION_BITS-1:0] last_position;
+    logic                     clk_shape;
 
     assign length_minus_one = length - 10'd1;
 
-    always_ff @(posedge clk) begin
+    sie_clock_gate u_shape_gate (
+        .clk       (clk),
+        .enable    (start || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_shape)
+    );
+
+    always_ff @(posedge clk_shape) begin
         if (!rst_n) begin
             last_window   <= '0;
             last_position <= '0;
-        end else if (start) begin
+        end else begin
             last_window   <= POINTER_BITS'(length_minus_one >> POSITION_BITS);
             last_position <= length_minus_one[POSITION_BITS-1:0];
         end
@@ -58,16 +67,27 @@ module sie_lane_window #(
     logic [POINTER_BITS-1:0] hold_pointer;
     logic [POINTER_BITS-1:0] step_pointer;
     logic [POINTER_BITS-1:0] read_window;
+    logic                    clk_pointer;
 
     assign read_window  = step ? step_pointer : hold_pointer;
     assign read_enable  = start | step;
     assign read_address = read_window[WORD_SHIFT +: 6];
 
-    always_ff @(posedge clk) begin
+    // The loop's advance decision drives this enable and the window
+    // register's, so the gates' setup, at their earlier clock pins, joins
+    // the loop's timing.
+    sie_clock_gate u_pointer_gate (
+        .clk       (clk),
+        .enable    (step || finish || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_pointer)
+    );
+
+    always_ff @(posedge clk_pointer) begin
         if (!rst_n || finish) begin
             hold_pointer <= '0;
             step_pointer <= POINTER_BITS'(1);
-        end else if (step) begin
+        end else begin
             hold_pointer <= step_pointer;
             step_pointer <= step_pointer + POINTER_BITS'(1);
         end
@@ -124,13 +144,31 @@ module sie_lane_window #(
     logic [31:0]            entry_tail [2];
     logic                   entry_last [2];
 
-    always_ff @(posedge clk) begin
-        if (land_valid) begin
-            entry_ids[land_window[0]]  <= land_ids;
-            entry_mask[land_window[0]] <= land_mask;
-            entry_tail[land_window[0]] <= land_tail;
-            entry_last[land_window[0]] <= land_last;
+    for (genvar k = 0; k < 2; k++) begin : g_entry
+        logic                   clk_entry;
+        logic [WINDOW_BITS-1:0] ids;
+        logic [WINDOW_IDS-1:0]  mask;
+        logic [31:0]            tail;
+        logic                   last;
+
+        sie_clock_gate u_entry_gate (
+            .clk       (clk),
+            .enable    (land_valid && (land_window[0] == 1'(k))),
+            .scan_en   (scan_en),
+            .clk_gated (clk_entry)
+        );
+
+        always_ff @(posedge clk_entry) begin
+            ids  <= land_ids;
+            mask <= land_mask;
+            tail <= land_tail;
+            last <= land_last;
         end
+
+        assign entry_ids[k]  = ids;
+        assign entry_mask[k] = mask;
+        assign entry_tail[k] = tail;
+        assign entry_last[k] = last;
     end
 
     // ----------------------------------------------------------------------
@@ -138,16 +176,22 @@ module sie_lane_window #(
     // ----------------------------------------------------------------------
 
     logic next_entry;
+    logic clk_window;
 
     assign next_entry = !hold_pointer[0];
 
-    always_ff @(posedge clk) begin
-        if (step) begin
-            window_ids  <= entry_ids[next_entry];
-            window_mask <= entry_mask[next_entry];
-            window_tail <= entry_tail[next_entry];
-            window_last <= entry_last[next_entry];
-        end
+    sie_clock_gate u_window_gate (
+        .clk       (clk),
+        .enable    (step),
+        .scan_en   (scan_en),
+        .clk_gated (clk_window)
+    );
+
+    always_ff @(posedge clk_window) begin
+        window_ids  <= entry_ids[next_entry];
+        window_mask <= entry_mask[next_entry];
+        window_tail <= entry_tail[next_entry];
+        window_last <= entry_last[next_entry];
     end
 
 endmodule
