@@ -40,7 +40,8 @@ LANE      := sie_lane
 LANE_DIR  := $(BUILD)/$(LANE)
 LANE_RTL  ?= $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 LANE_SDC  := constraints/sie_lane.sdc
-LANE_FLOW := flow/common/stage.tcl flow/common/views.tcl flow/common/cells.tcl flow/lane/settings.tcl \
+LANE_FLOW := flow/common/stage.tcl flow/common/views.tcl flow/common/cells.tcl flow/common/clock_gates.tcl \
+	flow/lane/settings.tcl \
 	$(MACRO_LIST) $(LANE_SDC)
 
 $(LANE_DIR)/stamps/synth: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl flow/common/cells.tcl $(MACRO_LIST) FORCE

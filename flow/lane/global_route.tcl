@@ -26,8 +26,19 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $results/reports/11_congestion_repaired.rpt
+set report $results/reports/11_congestion_repaired.rpt
+file delete $report
+global_route -end_incremental -congestion_report_file $report
 check_placement -verbose
+
+# Gcell edges over their adjusted capacity ahead of detailed routing
+set overflow 0
+if {[file exists $report]} {
+    set channel [open $report r]
+    set overflow [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+}
+puts "global_route: $overflow gcell edges over capacity"
 
 estimate_parasitics -global_routing
 report_clock_skew -digits 1

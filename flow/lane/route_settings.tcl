@@ -15,7 +15,6 @@ set clock_root_cell   BUFx12f_ASAP7_75t_L
 set clock_cells       {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew    25
 set clock_max_slew    50
-set memory_clock_pin  clk
 
 # --------------------------------------------------------------------------
 # Timing repair

@@ -41,6 +41,10 @@ set macro_halo    2.0
 # memory lies 48 nm above its edge and cannot be reached against the
 # obstruction of a memory abutted below it
 set macro_gap     0.540
+
+# Each memory's clock gate stands within this distance of its clock pin, in
+# um, so that the gated net is a short stub on the memory's own side
+set memory_gate_limit 8.0
 set tap_distance  25
 
 # --------------------------------------------------------------------------
@@ -73,4 +77,11 @@ set sync_first_stages {*stage1*}
 # --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
-set place_density 0.62
+# Release 1.0 placed at 0.62 with the lane at 53% utilization. The clock
+# gates took the cell area down to about 46% in the same outline, and the
+# density follows it, so that the logic between the memory columns spreads
+# instead of leaving a dense middle with empty margins. The placer swells
+# cells until routes need at most 90% of the tracks, which leaves room for
+# the buffers that repair adds after global routing.
+set place_density      0.54
+set place_route_target 0.9

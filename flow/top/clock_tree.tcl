@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common clock_gates.tcl]
 read_db $results/8_placed.odb
 source_layout_settings
 read_constraints $top_sdc
@@ -14,9 +15,10 @@ set_clock_wires
 # --------------------------------------------------------------------------
 # Trees
 # --------------------------------------------------------------------------
-# The memories are sinks of the register tree like the flops, each behind
-# a leaf buffer of its own. The lanes' Liberty carries their own insertion
-# delay, which the tree builder takes off at their clock pins.
+# Each memory is clocked through its own gate beside its clock pin, whose
+# clock pin is a sink of the register tree like the flops. The lanes'
+# Liberty carries their own insertion delay, which the tree builder takes
+# off at their clock pins.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
 
@@ -70,6 +72,10 @@ if {$widest > 64} {
 estimate_parasitics -placement
 report_macro_clocks
 report_clock_latency -include_internal_latency
+foreach corner $corners {
+    report_gated_clocks clock_tree $corner
+}
+report_gate_enables clock_tree 10
 report_corner_slacks
 report_tns
 

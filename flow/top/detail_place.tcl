@@ -4,7 +4,11 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common clock_gates.tcl]
 open_stage 7_scan_stitch $top_sdc
+
+# Memory gates beside their clock pins
+place_memory_gates $memory_halo
 estimate_parasitics -placement
 
 # A buffer on every port but the clocks. buffer_ports passes over ports held
@@ -47,11 +51,13 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_memory_gates $memory_gate_limit
 
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_tns
+report_gate_enables placed 10
 
 # Port and repair buffers join the grid
 global_connect

@@ -61,6 +61,10 @@ set fifo_channel     10.0
 set fifo_corner_gap  12.0
 set fifo_lift        4.0
 set memory_halo      2.0
+
+# Each memory's clock gate stands within this distance of its clock pin, in
+# um, so that the gated net is a short stub on the memory's own side
+set memory_gate_limit 8.0
 set pin_step         0.048
 set site_step        0.054
 set tap_distance     25

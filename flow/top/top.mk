@@ -19,7 +19,7 @@ LANE_VIEWS      ?= $(ROUTED_VIEWS)
 LANE_GDS        ?= $(BUILD)/sie_lane/final.gds
 LANE_VIEW_FILES := $(LANE_VIEWS)/sie_lane.lef \
 	$(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/sie_lane_$(corner).lib)
-TOP_FLOW        := flow/common/stage.tcl flow/common/views.tcl flow/common/cells.tcl \
+TOP_FLOW        := flow/common/stage.tcl flow/common/views.tcl flow/common/cells.tcl flow/common/clock_gates.tcl \
 	flow/top/settings.tcl $(TOP_MACROS) $(LANE_VIEW_FILES) $(TOP_SDC)
 
 # --------------------------------------------------------------------------
