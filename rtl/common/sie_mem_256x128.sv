@@ -4,6 +4,7 @@
 
 module sie_mem_256x128 (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         enable,
     input  logic         write,
     input  logic [7:0]   address,
@@ -11,8 +12,19 @@ module sie_mem_256x128 (
     output logic [127:0] read_data
 );
 
+    logic clk_memory;
+
+    // The macro's clock pin is charged on every edge, so it gets one only
+    // when accessed
+    sie_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (enable),
+        .scan_en   (scan_en),
+        .clk_gated (clk_memory)
+    );
+
     fakeram_256x128 u_macro (
-        .clk    (clk),
+        .clk    (clk_memory),
         .ce_in  (enable),
         .we_in  (write),
         .addr_in(address),

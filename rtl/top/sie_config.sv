@@ -27,11 +27,12 @@ module sie_config (
     localparam logic [7:0] ADDRESS_SLOT_VALID = 8'h08;
     localparam logic [7:0] ADDRESS_EPOCH      = 8'h09;
 
-    logic       clk_registers;
     logic       write_threshold;
     logic       write_range_base;
     logic       write_slot_hub;
     logic [3:0] slot_select;
+    logic       clk_threshold;
+    logic       clk_range_base;
 
     assign write_threshold  = write_enable && address == ADDRESS_THRESHOLD;
     assign write_range_base = write_enable && address == ADDRESS_RANGE_BASE;
@@ -42,43 +43,58 @@ module sie_config (
     // Writable registers
     // ----------------------------------------------------------------------
 
-    // These load only on a configuration write, so they sit behind one gate;
-    // reset opens it to load the reset values
-    sie_clock_gate u_register_gate (
+    sie_clock_gate u_threshold_gate (
         .clk       (clk),
-        .enable    (write_enable | !rst_n),
+        .enable    (write_threshold || !rst_n),
         .scan_en   (scan_en),
-        .clk_gated (clk_registers)
+        .clk_gated (clk_threshold)
     );
 
-    always_ff @(posedge clk_registers) begin
+    always_ff @(posedge clk_threshold) begin
         if (!rst_n) begin
             degree_threshold <= 10'd512;
-        end else if (write_threshold) begin
-            if (write_data > 32'd512) begin
-                degree_threshold <= 10'd512;
-            end else begin
-                degree_threshold <= write_data[9:0];
-            end
+        end else if (write_data > 32'd512) begin
+            degree_threshold <= 10'd512;
+        end else begin
+            degree_threshold <= write_data[9:0];
         end
     end
 
-    always_ff @(posedge clk_registers) begin
+    sie_clock_gate u_range_base_gate (
+        .clk       (clk),
+        .enable    (write_range_base || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_range_base)
+    );
+
+    always_ff @(posedge clk_range_base) begin
         if (!rst_n) begin
             range_base <= 32'd0;
-        end else if (write_range_base) begin
+        end else begin
             range_base <= write_data;
         end
     end
 
     for (genvar s = 0; s < 4; s++) begin : g_slot_hub
-        always_ff @(posedge clk_registers) begin
+        logic        clk_slot_hub;
+        logic [31:0] hub;
+
+        sie_clock_gate u_slot_hub_gate (
+            .clk       (clk),
+            .enable    ((write_slot_hub && slot_select[s]) || !rst_n),
+            .scan_en   (scan_en),
+            .clk_gated (clk_slot_hub)
+        );
+
+        always_ff @(posedge clk_slot_hub) begin
             if (!rst_n) begin
-                slot_hub[32 * s +: 32] <= 32'd0;
-            end else if (write_slot_hub && slot_select[s]) begin
-                slot_hub[32 * s +: 32] <= write_data;
+                hub <= 32'd0;
+            end else begin
+                hub <= write_data;
             end
         end
+
+        assign slot_hub[32 * s +: 32] = hub;
     end
 
     // ----------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module sie_count_reducer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic [3:0]  count_valid,
     input  logic [3:0]  count_half,
@@ -61,6 +62,7 @@ module sie_count_reducer (
     logic [4:0]  outstanding[2];
     logic        flush_tag;
     logic        send_total;
+    logic        clk_epoch;
 
     // Message queue; entry 0 drives the result port
     logic [1:0]       entry_user [DEPTH];
@@ -146,12 +148,25 @@ module sie_count_reducer (
     assign send_total = flush_pending && outstanding[flush_tag] == 5'd0 && !total_carry[flush_tag]
                      && message_space;
 
+    sie_clock_gate u_epoch_gate (
+        .clk       (clk),
+        .enable    (flush || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_epoch)
+    );
+
+    always_ff @(posedge clk_epoch) begin
+        if (!rst_n) begin
+            open_epoch <= 8'd0;
+        end else begin
+            open_epoch <= open_epoch + 8'd1;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            open_epoch    <= 8'd0;
             flush_pending <= 1'b0;
         end else if (flush) begin
-            open_epoch    <= open_epoch + 8'd1;
             flush_pending <= 1'b1;
         end else if (send_total) begin
             flush_pending <= 1'b0;
@@ -160,6 +175,13 @@ module sie_count_reducer (
 
     for (genvar e = 0; e < 2; e++) begin : g_epoch
         logic [16:0] low_sum;
+        logic        accumulate;
+        logic        clear;
+        logic        clk_total;
+        logic [15:0] low;
+        logic        carry;
+        logic [31:0] high;
+        logic        error;
 
         assign low_sum = 17'(total_low[e]) + 17'(pair_low[e]) + 17'(pair_high[e]);
 
@@ -172,19 +194,36 @@ module sie_count_reducer (
             end
         end
 
-        always_ff @(posedge clk) begin
-            if (!rst_n || (send_total && flush_tag == 1'(e))) begin
-                total_low[e]   <= 16'd0;
-                total_carry[e] <= 1'b0;
-                total_high[e]  <= 32'd0;
-                total_error[e] <= 1'b0;
+        // The pair sums and the error are zero in a cycle after no count of
+        // this epoch, so the total changes only after one or with a carry
+        assign accumulate = partial_count[e] != 3'd0 || total_carry[e];
+        assign clear      = send_total && flush_tag == 1'(e);
+
+        sie_clock_gate u_total_gate (
+            .clk       (clk),
+            .enable    (accumulate || clear || !rst_n),
+            .scan_en   (scan_en),
+            .clk_gated (clk_total)
+        );
+
+        always_ff @(posedge clk_total) begin
+            if (!rst_n || clear) begin
+                low   <= 16'd0;
+                carry <= 1'b0;
+                high  <= 32'd0;
+                error <= 1'b0;
             end else begin
-                total_low[e]   <= low_sum[15:0];
-                total_carry[e] <= low_sum[16];
-                total_high[e]  <= total_high[e] + 32'(total_carry[e]);
-                total_error[e] <= total_error[e] | partial_error[e];
+                low   <= low_sum[15:0];
+                carry <= low_sum[16];
+                high  <= high + 32'(carry);
+                error <= error | partial_error[e];
             end
         end
+
+        assign total_low[e]   = low;
+        assign total_carry[e] = carry;
+        assign total_high[e]  = high;
+        assign total_error[e] = error;
     end
 
     // ----------------------------------------------------------------------
@@ -214,17 +253,22 @@ module sie_count_reducer (
     // which then only steers the last mux: the port's input delay leaves
     // little of the cycle
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+        logic        write;
         logic [1:0]  hold_user;
         logic [56:0] hold_data;
         logic [1:0]  shift_user;
         logic [56:0] shift_data;
+        logic        clk_entry;
+        logic [56:0] data;
+
+        assign write = push && entry_count == 2'(e);
 
         always_comb begin
             hold_user  = entry_user[e];
             hold_data  = entry_data[e];
             shift_user = entry_user[e < DEPTH - 1 ? e + 1 : e];
             shift_data = entry_data[e < DEPTH - 1 ? e + 1 : e];
-            if (push && entry_count == 2'(e)) begin
+            if (write) begin
                 hold_user = push_user;
                 hold_data = push_data;
             end
@@ -244,13 +288,25 @@ module sie_count_reducer (
             end
         end
 
-        always_ff @(posedge clk) begin
+        // result_tready comes too late for a gate enable, so the data bank
+        // is open while the queue holds a message or takes one, and keeps
+        // its hold term for a cycle without a pop
+        sie_clock_gate u_entry_gate (
+            .clk       (clk),
+            .enable    (entry_count != 2'd0 || write),
+            .scan_en   (scan_en),
+            .clk_gated (clk_entry)
+        );
+
+        always_ff @(posedge clk_entry) begin
             if (pop) begin
-                entry_data[e] <= shift_data;
+                data <= shift_data;
             end else begin
-                entry_data[e] <= hold_data;
+                data <= hold_data;
             end
         end
+
+        assign entry_data[e] = data;
     end
 
     // ----------------------------------------------------------------------

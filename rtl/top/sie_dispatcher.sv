@@ -72,6 +72,7 @@ module sie_dispatcher (
     logic [15:0]  record_slot;
     logic [15:0]  in_use;
 
+    logic         clk_task;
     logic [1:0]   current_lane;
     logic         current_half;
     logic         current_probe;
@@ -165,23 +166,39 @@ module sie_dispatcher (
     // Task records and slot use counts
     // ----------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            record_probe <= 8'd0;
-        end else if (task_alloc) begin
-            record_probe[{chosen_lane, chosen_half}] <= task_probe;
-        end
-    end
+    // One record for each lane half, written at a constant position. A
+    // part-select write at a variable position flattens to a select with a
+    // negative start, and the simulator wraps that start into range, so the
+    // write is lost.
+    for (genvar r = 0; r < 8; r++) begin : g_record
+        logic       write;
+        logic       clk_record;
+        logic       probe;
+        logic [1:0] slot;
 
-    // Write each record at a constant position. A part-select write at a
-    // variable position flattens to a select with a negative start, and the
-    // simulator wraps that start into range, so the write is lost.
-    always_ff @(posedge clk) begin
-        for (int r = 0; r < 8; r++) begin
-            if (task_alloc && {chosen_lane, chosen_half} == 3'(r)) begin
-                record_slot[2 * r +: 2] <= slot_index;
+        assign write = task_alloc && {chosen_lane, chosen_half} == 3'(r);
+
+        sie_clock_gate u_record_gate (
+            .clk       (clk),
+            .enable    (write || !rst_n),
+            .scan_en   (scan_en),
+            .clk_gated (clk_record)
+        );
+
+        always_ff @(posedge clk_record) begin
+            if (!rst_n) begin
+                probe <= 1'b0;
+            end else begin
+                probe <= task_probe;
             end
         end
+
+        always_ff @(posedge clk_record) begin
+            slot <= slot_index;
+        end
+
+        assign record_probe[r]         = probe;
+        assign record_slot[2 * r +: 2] = slot;
     end
 
     for (genvar s = 0; s < 4; s++) begin : g_in_use
@@ -219,14 +236,21 @@ module sie_dispatcher (
     // Task being staged
     // ----------------------------------------------------------------------
 
-    always_ff @(posedge clk) begin
+    sie_clock_gate u_task_gate (
+        .clk       (clk),
+        .enable    (task_alloc || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_task)
+    );
+
+    always_ff @(posedge clk_task) begin
         if (!rst_n) begin
             current_lane  <= 2'd0;
             current_half  <= 1'b0;
             current_probe <= 1'b0;
             current_slot  <= 2'd0;
             current_tag   <= 1'b0;
-        end else if (task_alloc) begin
+        end else begin
             current_lane  <= chosen_lane;
             current_half  <= chosen_half;
             current_probe <= task_probe;
@@ -235,12 +259,10 @@ module sie_dispatcher (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (task_alloc) begin
-            current_len_a   <= task_len_a;
-            current_len_b   <= task_len_b;
-            current_beats_a <= task_beats_a;
-        end
+    always_ff @(posedge clk_task) begin
+        current_len_a   <= task_len_a;
+        current_len_b   <= task_len_b;
+        current_beats_a <= task_beats_a;
     end
 
     // List a words, then list b

@@ -7,6 +7,7 @@ module sie_fetch_input (
     input  logic         rst_n,
     input  logic         rst_core_n,
     input  logic         test_mode,
+    input  logic         scan_en,
 
     input  logic [255:0] fetch_tdata,
     input  logic         fetch_tvalid,
@@ -26,6 +27,7 @@ module sie_fetch_input (
     logic accept;
     logic in_packet;
     logic discard;
+    logic clk_beat;
 
     // Core reset seen on clk_fab, so that fetch_tready falls two or three
     // fabric edges after rst_core_n, before the clear request arrives
@@ -87,9 +89,16 @@ module sie_fetch_input (
         end
     end
 
-    // The beat is written into the FIFO at the next edge, so the register
-    // loads every cycle and needs no enable
-    always_ff @(posedge clk_fab) begin
+    // The FIFO reads the beat only beside write_valid, so the register
+    // loads only on an accepted beat
+    sie_clock_gate u_beat_gate (
+        .clk       (clk_fab),
+        .enable    (accept),
+        .scan_en   (scan_en),
+        .clk_gated (clk_beat)
+    );
+
+    always_ff @(posedge clk_beat) begin
         write_data <= fetch_tdata;
         write_last <= fetch_tlast;
     end

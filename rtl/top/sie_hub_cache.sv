@@ -52,6 +52,7 @@ module sie_hub_cache (
         logic [127:0] odd_data;
         logic         even_hit;
         logic         odd_hit;
+        logic         clk_address;
         logic         clk_select;
 
         // Bank address register
@@ -63,15 +64,14 @@ module sie_hub_cache (
             end
         end
 
-        // Select registers, idle between probes
-        sie_clock_gate u_select_gate (
+        sie_clock_gate u_address_gate (
             .clk       (clk),
-            .enable    (probe_valid[s] | address_valid),
+            .enable    (probe_valid[s]),
             .scan_en   (scan_en),
-            .clk_gated (clk_select)
+            .clk_gated (clk_address)
         );
 
-        always_ff @(posedge clk_select) begin
+        always_ff @(posedge clk_address) begin
             address_word <= probe_index[16 * s + 8 +: 8];
             address_bank <= probe_index[16 * s + 7];
             address_bit  <= probe_index[16 * s +: 7];
@@ -85,6 +85,7 @@ module sie_hub_cache (
 
         sie_mem_256x128 u_bank_even (
             .clk        (clk),
+            .scan_en    (scan_en),
             .enable     (write | (address_valid & !address_bank)),
             .write      (write),
             .address    (bank_address),
@@ -94,6 +95,7 @@ module sie_hub_cache (
 
         sie_mem_256x128 u_bank_odd (
             .clk        (clk),
+            .scan_en    (scan_en),
             .enable     (write | (address_valid & address_bank)),
             .write      (write),
             .address    (bank_address),
@@ -112,6 +114,13 @@ module sie_hub_cache (
 
         // The bit index is held as two one-hot fields, so that no select net
         // fans out to all 128 bits behind the bank's output
+        sie_clock_gate u_select_gate (
+            .clk       (clk),
+            .enable    (address_valid),
+            .scan_en   (scan_en),
+            .clk_gated (clk_select)
+        );
+
         always_ff @(posedge clk_select) begin
             read_bank <= address_bank;
             read_high <= 8'd1 << address_bit[6:4];

@@ -94,6 +94,7 @@ module sie_packet_decoder (
     logic        header_last;
 
     // Decoded header
+    logic        clk_decode;
     logic [13:0] beats_a;
     logic [13:0] beats_b;
     logic        decoded_task;
@@ -107,6 +108,8 @@ module sie_packet_decoder (
     logic [6:0]  decoded_beats_a;
 
     // Packet progress
+    logic        clk_progress;
+    logic        clk_message;
     logic [14:0] remaining;
     logic [7:0]  data_index;
     logic        destination_stage;
@@ -166,14 +169,21 @@ module sie_packet_decoder (
     assign beats_a = 14'((17'(header_len_a) + 17'd7) >> 3);
     assign beats_b = 14'((17'(header_len_b) + 17'd7) >> 3);
 
-    always_ff @(posedge clk) begin
+    sie_clock_gate u_decode_gate (
+        .clk       (clk),
+        .enable    (state == S_DECODE || !rst_n),
+        .scan_en   (scan_en),
+        .clk_gated (clk_decode)
+    );
+
+    always_ff @(posedge clk_decode) begin
         if (!rst_n) begin
             decoded_task  <= 1'b0;
             decoded_fill  <= 1'b0;
             decoded_write <= 1'b0;
             decoded_read  <= 1'b0;
             decoded_flush <= 1'b0;
-        end else if (state == S_DECODE) begin
+        end else begin
             decoded_task  <= header_type == TYPE_TASK;
             decoded_fill  <= header_type == TYPE_FILL;
             decoded_write <= header_type == TYPE_WRITE;
@@ -183,24 +193,22 @@ module sie_packet_decoder (
     end
 
     // A probe task's list a length is not part of the packet
-    always_ff @(posedge clk) begin
-        if (state == S_DECODE) begin
-            decoded_len_error <= (!header_hub && header_len_a > 16'(degree_threshold))
-                               || header_len_b > 16'(degree_threshold);
-            decoded_beats_a   <= beats_a[6:0];
-            if (header_type == TYPE_FILL) begin
-                decoded_beats   <= 15'd256;
-                decoded_no_data <= 1'b0;
-            end else if (header_type == TYPE_TASK && header_hub) begin
-                decoded_beats   <= 15'(beats_b);
-                decoded_no_data <= header_len_b == 16'd0;
-            end else if (header_type == TYPE_TASK) begin
-                decoded_beats   <= 15'(beats_a) + 15'(beats_b);
-                decoded_no_data <= header_len_a == 16'd0 && header_len_b == 16'd0;
-            end else begin
-                decoded_beats   <= 15'd0;
-                decoded_no_data <= 1'b1;
-            end
+    always_ff @(posedge clk_decode) begin
+        decoded_len_error <= (!header_hub && header_len_a > 16'(degree_threshold))
+                           || header_len_b > 16'(degree_threshold);
+        decoded_beats_a   <= beats_a[6:0];
+        if (header_type == TYPE_FILL) begin
+            decoded_beats   <= 15'd256;
+            decoded_no_data <= 1'b0;
+        end else if (header_type == TYPE_TASK && header_hub) begin
+            decoded_beats   <= 15'(beats_b);
+            decoded_no_data <= header_len_b == 16'd0;
+        end else if (header_type == TYPE_TASK) begin
+            decoded_beats   <= 15'(beats_a) + 15'(beats_b);
+            decoded_no_data <= header_len_a == 16'd0 && header_len_b == 16'd0;
+        end else begin
+            decoded_beats   <= 15'd0;
+            decoded_no_data <= 1'b1;
         end
     end
 
@@ -436,22 +444,34 @@ module sie_packet_decoder (
         end
     end
 
-    always_ff @(posedge clk) begin
+    sie_clock_gate u_progress_gate (
+        .clk       (clk),
+        .enable    (enter_data || (state == S_DATA && read_take)),
+        .scan_en   (scan_en),
+        .clk_gated (clk_progress)
+    );
+
+    always_ff @(posedge clk_progress) begin
         if (enter_data) begin
             remaining  <= decoded_beats;
             data_index <= 8'd0;
-        end else if (state == S_DATA && read_take) begin
+        end else begin
             remaining  <= remaining - 15'd1;
             data_index <= data_index + 8'd1;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (load_message) begin
-            pending_user <= load_user;
-            pending_flag <= load_data[40];
-            pending_data <= load_data[39:0];
-        end
+    sie_clock_gate u_message_gate (
+        .clk       (clk),
+        .enable    (load_message),
+        .scan_en   (scan_en),
+        .clk_gated (clk_message)
+    );
+
+    always_ff @(posedge clk_message) begin
+        pending_user <= load_user;
+        pending_flag <= load_data[40];
+        pending_data <= load_data[39:0];
     end
 
     // ----------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module sie_probe_crossbar (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic [3:0]  lane_req_valid,
     input  logic [7:0]  lane_req_slot,
@@ -58,14 +59,33 @@ module sie_probe_crossbar (
             end
         end
 
+        // A pop shifts only the entries that hold requests, and the last
+        // entry takes only pushes
         for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-            always_ff @(posedge clk) begin
-                if (push && write_position == 4'(e)) begin
-                    entry[e] <= {lane_req_slot[2 * l +: 2], lane_req_index[16 * l +: 16]};
-                end else if (pop && e < DEPTH - 1) begin
-                    entry[e] <= entry[(e + 1) % DEPTH];
+            logic        write;
+            logic        shift;
+            logic        clk_entry;
+            logic [17:0] value;
+
+            assign write = push && write_position == 4'(e);
+            assign shift = pop && 4'(e + 1) < count;
+
+            sie_clock_gate u_entry_gate (
+                .clk       (clk),
+                .enable    (write || shift),
+                .scan_en   (scan_en),
+                .clk_gated (clk_entry)
+            );
+
+            always_ff @(posedge clk_entry) begin
+                if (write) begin
+                    value <= {lane_req_slot[2 * l +: 2], lane_req_index[16 * l +: 16]};
+                end else begin
+                    value <= entry[(e + 1) % DEPTH];
                 end
             end
+
+            assign entry[e] = value;
         end
 
         assign head_valid[l]            = count != 4'd0;

@@ -30,6 +30,7 @@ module sie_probe_path (
     sie_probe_crossbar u_crossbar (
         .clk            (clk_core),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .lane_req_valid (lane_req_valid),
         .lane_req_slot  (lane_req_slot),
         .lane_req_index (lane_req_index),

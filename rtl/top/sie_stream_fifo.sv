@@ -3,6 +3,8 @@
 // ==========================================================================
 
 module sie_stream_fifo (
+    input  logic         scan_en,
+
     input  logic         clk_fab,
     input  logic         fab_rst_n,
     input  logic         write_valid,
@@ -28,6 +30,7 @@ module sie_stream_fifo (
     logic       core_hold_n;
     logic       core_ready;
 
+    logic       clk_write_pointer;
     logic [6:0] write_pointer;
     logic [6:0] write_pointer_gray;
     logic [6:0] write_pointer_next;
@@ -36,6 +39,7 @@ module sie_stream_fifo (
     logic [6:0] occupancy;
     logic       write_enable;
 
+    logic       clk_read_pointer;
     logic [6:0] read_pointer;
     logic [6:0] read_pointer_gray;
     logic [6:0] read_pointer_next;
@@ -86,11 +90,18 @@ module sie_stream_fifo (
     assign write_pointer_next = write_pointer + 7'd1;
 
     // Pointers are off the plain resets: only the clear handshake zeroes them
-    always_ff @(posedge clk_fab) begin
+    sie_clock_gate u_write_pointer_gate (
+        .clk       (clk_fab),
+        .enable    (fab_zero || write_enable),
+        .scan_en   (scan_en),
+        .clk_gated (clk_write_pointer)
+    );
+
+    always_ff @(posedge clk_write_pointer) begin
         if (fab_zero) begin
             write_pointer      <= 7'd0;
             write_pointer_gray <= 7'd0;
-        end else if (write_enable) begin
+        end else begin
             write_pointer      <= write_pointer_next;
             write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
         end
@@ -128,6 +139,7 @@ module sie_stream_fifo (
 
     for (genvar k = 0; k < 4; k++) begin : g_memory
         sie_mem_regfile_64x64 u_memory (
+            .scan_en       (scan_en),
             .write_clk     (clk_fab),
             .write         (write_enable),
             .write_address (write_pointer[5:0]),
@@ -162,11 +174,18 @@ module sie_stream_fifo (
     assign read_enable       = core_ready & !empty & (!read_valid_q | read_take);
     assign read_pointer_next = read_pointer + 7'd1;
 
-    always_ff @(posedge clk_core) begin
+    sie_clock_gate u_read_pointer_gate (
+        .clk       (clk_core),
+        .enable    (core_zero || read_enable),
+        .scan_en   (scan_en),
+        .clk_gated (clk_read_pointer)
+    );
+
+    always_ff @(posedge clk_read_pointer) begin
         if (core_zero) begin
             read_pointer      <= 7'd0;
             read_pointer_gray <= 7'd0;
-        end else if (read_enable) begin
+        end else begin
             read_pointer      <= read_pointer_next;
             read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
         end

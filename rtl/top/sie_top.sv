@@ -159,6 +159,7 @@ module sie_top (
         .rst_n         (fab_rst_n),
         .rst_core_n    (rst_core_n),
         .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .fetch_tdata   (fetch_tdata),
         .fetch_tvalid  (fetch_tvalid),
         .fetch_tlast   (fetch_tlast),
@@ -172,6 +173,7 @@ module sie_top (
     );
 
     sie_stream_fifo u_stream_fifo (
+        .scan_en      (scan_en),
         .clk_fab      (clk_fab),
         .fab_rst_n    (fab_rst_n),
         .write_valid  (write_valid),
@@ -320,6 +322,7 @@ module sie_top (
     sie_count_reducer u_reducer (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .count_valid   (count_valid),
         .count_half    (count_half),
         .count_value   (count_value),
