@@ -46,4 +46,4 @@ foreach flavour {R L} {
 # Final database
 # --------------------------------------------------------------------------
 # The stage that the final database is taken from
-set final_source 14_fill
+set final_source 15_leakage

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 uplevel #0 [list source $common_dir/views.tcl]
-read_db $results/15_eco.odb
+read_db $results/16_leakage.odb
 
 # The netlist leaves out taps and fillers, which have no function
 set physical {}

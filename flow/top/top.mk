@@ -68,7 +68,7 @@ $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/stamps/synth
 # DEF beside it. From the clock tree on, the stages time SS and FF at once.
 TOP_CLOCKED := flow/top/corners.tcl $(LAYOUT_SETTINGS) tools/layout_hooks.tcl
 TOP_STAGES := 2_floorplan 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_stitch 8_placed \
-	9_clock_tree 10_repair 11_global_route 12_detail_route 13_antenna 14_fill 15_eco
+	9_clock_tree 10_repair 11_global_route 12_detail_route 13_antenna 14_fill 15_eco 16_leakage
 
 top_script_2_floorplan     := flow/top/floorplan.tcl
 top_script_3_pins          := flow/top/pins.tcl
@@ -84,6 +84,7 @@ top_script_12_detail_route := flow/top/detail_route.tcl
 top_script_13_antenna      := flow/top/antenna.tcl
 top_script_14_fill         := flow/top/fill.tcl
 top_script_15_eco          := flow/top/eco.tcl
+top_script_16_leakage      := flow/top/leakage.tcl
 
 top_input_2_floorplan     := $(TOP_DIR)/synth/$(TOP).v
 top_input_3_pins          := $(TOP_DIR)/2_floorplan.odb
@@ -99,6 +100,7 @@ top_input_12_detail_route := $(TOP_DIR)/11_global_route.odb $(TOP_CLOCKED)
 top_input_13_antenna      := $(TOP_DIR)/12_detail_route.odb $(TOP_CLOCKED)
 top_input_14_fill         := $(TOP_DIR)/13_antenna.odb $(TOP_CLOCKED)
 top_input_15_eco          := $(TOP_DIR)/14_fill.odb $(TOP_CLOCKED)
+top_input_16_leakage      := $(TOP_DIR)/15_eco.odb $(TOP_CLOCKED) flow/common/leakage.tcl
 
 define top_stage
 $(TOP_DIR)/stamps/$(1): $(top_script_$(1)) $(top_input_$(1)) $(TOP_FLOW) FORCE
@@ -114,7 +116,7 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 # Final database, GDS and the bumps' power sources
 # --------------------------------------------------------------------------
 TOP_PLACED := $(TOP_DIR)/8_placed.odb
-TOP_LAST   := $(TOP_DIR)/15_eco.odb
+TOP_LAST   := $(TOP_DIR)/16_leakage.odb
 TOP_FINAL  := $(TOP_DIR)/final.odb
 
 $(TOP_DIR)/stamps/final: flow/top/final.tcl $(TOP_LAST) $(TOP_FLOW) FORCE
