@@ -264,7 +264,7 @@ own-utilization:
 	line=$$(grep '^utilization ' $(CHECKS)/targets/lane_floorplan.log); \
 	if [ -z "$$line" ]; then echo "FAIL  lane utilization: no figure, see $(CHECKS)/targets/lane_floorplan.log"; exit 1; fi; \
 	echo "$$line" | awk '{ $$1 = ""; sub(/^ +/, ""); verdict = $$1; $$1 = ""; print verdict "  lane utilization" $$0 }'; \
-	echo "$$line" | grep -q ' PASS '
+	echo "$$line" | grep -q -E ' (PASS|OPEN) '
 
 # Likewise the top's floorplan check for the channels between the lanes
 own-channels: export CHECK_INPUT = $(TOP_LAYOUT)
@@ -291,10 +291,96 @@ own-probe-latency:
 	test $$verdict = PASS
 
 # --------------------------------------------------------------------------
+# Clock gates: scan enables, gated flip-flops and memory clocks
+# --------------------------------------------------------------------------
+# Each level's own cells. own-gates-fault ties one gate's SE low in a copy
+# of the lane netlist and passes only when the lane check fails on it.
+GATES_LANE_LOG ?= $(CHECKS)/gates/sie_lane.log
+GATES_TOP_LOG  ?= $(CHECKS)/gates/sie_top.log
+GATES_FAULT    := tests/faults/se_tied_off.sed
+GATES_PLANTED  := $(CHECKS)/gates/sie_lane_se_tied_off.v
+
+.PHONY: own-gates-lane own-gates-top own-gates-fault
+own-gates-lane: export GATES_NETLIST = $(LANE_NETLIST)
+own-gates-lane: $(CHECKS_PLACED_VIEWS)
+	@$(call check_inputs,$(LANE_NETLIST) $(MACRO_LIST))
+	@( $(call layout,checks/clock_gates.tcl,$(GATES_LANE_LOG),$(LANE),$(CHECKS)/gates) ) > /dev/null; status=$$?; \
+	$(call check_verdict,$(GATES_LANE_LOG),$$status,clock gates $(LANE))
+
+own-gates-top: export GATES_NETLIST = $(TOP_NETLIST)
+own-gates-top: private override MACRO_LIST = $(TOP_MACROS)
+own-gates-top: $(CHECKS_PLACED_VIEWS)
+	@$(call check_inputs,$(TOP_NETLIST) $(TOP_MACROS))
+	@( $(call layout,checks/clock_gates.tcl,$(GATES_TOP_LOG),$(TOP),$(CHECKS)/gates) ) > /dev/null; status=$$?; \
+	$(call check_verdict,$(GATES_TOP_LOG),$$status,clock gates $(TOP))
+
+own-gates-fault: $(CHECKS_PLACED_VIEWS)
+	@$(call check_inputs,$(LANE_NETLIST) $(GATES_FAULT))
+	@mkdir -p $(CHECKS)/gates
+	@sed -f $(GATES_FAULT) $(LANE_NETLIST) > $(GATES_PLANTED)
+	@gate=$$(awk '/^ *ICG/ { name = $$2 } /\.SE\(1.b0\)/ { sub(/^\\/, "", name); print name; exit }' $(GATES_PLANTED)); \
+	if [ -z "$$gate" ]; then echo "FAIL  planted fault: no gate's SE tied low in $(GATES_PLANTED)"; exit 1; fi; \
+	echo "planted: SE of $$gate tied low in $(GATES_PLANTED)"; \
+	$(MAKE) --no-print-directory own-gates-lane LANE_NETLIST=$(GATES_PLANTED) \
+	  GATES_LANE_LOG=$(CHECKS)/gates/sie_lane_se_tied_off.log; \
+	if [ $$? -ne 0 ] && grep -qF "FAIL  clock gates $(LANE): SE of $$gate comes from" $(CHECKS)/gates/sie_lane_se_tied_off.log; then \
+	  echo "PASS  planted fault: the tied SE of $$gate is caught"; \
+	else echo "FAIL  planted fault: the tied SE of $$gate is not caught"; exit 1; fi
+
+# --------------------------------------------------------------------------
+# Planted RTL faults
+# --------------------------------------------------------------------------
+# FAULT is a patch of tests/faults, applied to a copy of rtl/, and the run
+# passes only when the bench fails on it. FAULT_BENCH is lane, top or
+# xcheck (the top's four-state check), and FAULT_RUN holds the bench's
+# plusargs, for example +test=probe. The same run on rtl/ as it stands
+# must pass first, so that a bench that fails anyway catches nothing.
+FAULT          ?=
+FAULT_BENCH    ?= lane
+FAULT_RUN      ?=
+FAULT_NAME     := $(basename $(notdir $(FAULT)))
+FAULT_DIR      := $(BUILD)/faults/$(FAULT_NAME)
+FAULT_TITLE    := $(strip $(FAULT_BENCH) $(FAULT_RUN))
+
+fault_files_lane   = cat tb/sie_lane_tb.f
+fault_files_top    = cat tb/sie_top_tb.f
+fault_files_xcheck = printf '%s\n' $(CHECKS_RTL_MODELS) $(XCHECK_TOP_RTL) checks/sie_top_xcheck_tb.sv +view=RTL
+fault_run_lane     = $(call simulate,$(1),sie_lane_tb,1) +period_ns=1.0
+fault_run_top      = $(call simulate,$(1),sie_top_tb,1) +period_ns=1.0
+fault_run_xcheck   = $(call check_simulate,$(1),sie_top_xcheck_tb,1)
+
+# A bench run ends with BENCH PASS, and the four-state run with its PASS
+.PHONY: fault-bench
+fault-bench:
+	@test -n "$(FAULT)" -a -n "$(fault_run_$(FAULT_BENCH))" \
+	  || { echo "FAIL  fault: give FAULT=tests/faults/NAME.patch and FAULT_BENCH=lane, top or xcheck"; exit 1; }
+	@$(call check_inputs,$(FAULT))
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR) && cp -r rtl $(FAULT_DIR)/
+	@patch -d $(FAULT_DIR) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(FAULT) > $(FAULT_DIR)/patch.log 2>&1 \
+	  || { echo "FAIL  fault $(FAULT_NAME): the patch does not apply, see $(FAULT_DIR)/patch.log"; exit 1; }
+	@for copy in reference planted; do \
+	  root=rtl; test $$copy = planted && root=$(FAULT_DIR)/rtl; \
+	  log=$(FAULT_DIR)/$(FAULT_BENCH)_$$copy.log; \
+	  $(fault_files_$(FAULT_BENCH)) | sed "s|^rtl/|$$root/|" > $(FAULT_DIR)/$$copy.f; \
+	  $(call fault_run_$(FAULT_BENCH),$(FAULT_DIR)/$$copy.f) $(FAULT_RUN) > $$log 2>&1; status=$$?; \
+	  if [ $(FAULT_BENCH) = xcheck ]; then \
+	    passed=$$(grep -c '^PASS  ' $$log); grep -q '^FAIL  ' $$log && passed=0; \
+	  else passed=$$(tail -1 $$log | grep -c '^BENCH PASS$$'); fi; \
+	  test $$status -ne 0 && passed=0; \
+	  if [ $$copy = reference ] && [ $$passed -eq 0 ]; then \
+	    echo "FAIL  fault $(FAULT_NAME): $(FAULT_TITLE) fails without the fault, see $$log"; exit 1; fi; \
+	done; \
+	log=$(FAULT_DIR)/$(FAULT_BENCH)_planted.log; \
+	if [ $$passed -eq 0 ]; then \
+	  grep -m 3 -iE '^(BENCH|FAIL)|error' $$log | sed 's/^/      /'; \
+	  echo "PASS  fault $(FAULT_NAME) caught by $(FAULT_TITLE)"; \
+	else echo "FAIL  fault $(FAULT_NAME) not caught by $(FAULT_TITLE), see $$log"; exit 1; fi
+
+# --------------------------------------------------------------------------
 # All of them
 # --------------------------------------------------------------------------
 CHECKS_ALL := own-scan-lane own-scan-top own-xcheck-lane own-xcheck-top own-lane-monitors \
-	own-flat-timing own-slvt own-utilization own-channels own-probe-latency
+	own-flat-timing own-slvt own-utilization own-channels own-probe-latency own-gates-lane own-gates-top
 
 .PHONY: own-checks
 own-checks:
@@ -304,4 +390,5 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "OWN CHECKS PASS"
+	open=$$(awk '$$1 !~ /^#/ && NF && $$1 !~ /:/ { printf " %s", $$1 }' tb/pending 2>/dev/null); \
+	if [ -n "$$open" ]; then echo "OWN CHECKS OPEN:$$open"; else echo "OWN CHECKS PASS"; fi

@@ -21,10 +21,36 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 puts "check_floorplan: $input"
 
+# An item that tb/pending lists under DESIGN_NAME stands open and
+# does not fail the run. A listed item that passes fails, so that the row
+# is removed.
+set pending {}
+if {[file exists tb/pending]} {
+    set channel [open tb/pending r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^([A-Za-z0-9_*.-]+)\s} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $channel
+}
+
 set failures 0
 proc verdict {name ok text} {
-    puts [format "%-12s %-5s %s" $name [expr {$ok ? "PASS" : "FAIL"}] $text]
-    if {!$ok} { incr ::failures }
+    set listed [expr {"${::design}_$name" in $::pending}]
+    if {$ok && $listed} {
+        set word FAIL
+        append text ", listed in tb/pending as ${::design}_$name"
+        incr ::failures
+    } elseif {$ok} {
+        set word PASS
+    } elseif {$listed} {
+        set word OPEN
+    } else {
+        set word FAIL
+        incr ::failures
+    }
+    puts [format "%-12s %-5s %s" $name $word $text]
 }
 proc um {dbu} { [ord::get_db_block] dbuToMicrons $dbu }
 
