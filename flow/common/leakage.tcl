@@ -177,8 +177,13 @@ proc missed_cells {batch} {
         lappend cells [slowest_batch_cell $end $batch]
     }
     set cells [lsearch -all -inline -not -exact [lsort -unique $cells] ""]
+
+    # A swap changes its input pins' load too, so a miss can come from a
+    # swapped cell beside the path rather than on it. The whole batch is
+    # then given back.
     if {$misses && ![llength $cells]} {
-        error "leakage.tcl: $misses misses that no swap of this batch is on"
+        puts "leakage: $misses misses that no swap of this batch is on, the batch is given back"
+        set cells [dict keys $batch]
     }
     return $cells
 }

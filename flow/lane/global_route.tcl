@@ -12,6 +12,7 @@ file mkdir $results/reports
 # Signals on M2 to M6 and clocks on M4 to M6. M1 holds only the cells' pins.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+file delete $results/reports/11_congestion.rpt
 global_route -congestion_report_file $results/reports/11_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -31,7 +32,8 @@ file delete $report
 global_route -end_incremental -congestion_report_file $report
 check_placement -verbose
 
-# Gcell edges over their adjusted capacity ahead of detailed routing
+# Detailed routing starts only from routes with no gcell edge over its
+# adjusted capacity
 set overflow 0
 if {[file exists $report]} {
     set channel [open $report r]
@@ -39,6 +41,9 @@ if {[file exists $report]} {
     close $channel
 }
 puts "global_route: $overflow gcell edges over capacity"
+if {$overflow} {
+    error "global_route.tcl: $overflow gcell edges over capacity, see $report"
+}
 
 estimate_parasitics -global_routing
 report_clock_skew -digits 1

@@ -85,3 +85,7 @@ set sync_first_stages {*stage1*}
 # the buffers that repair adds after global routing.
 set place_density      0.54
 set place_route_target 0.9
+
+# Write-data drivers stand in this share of the channel between the memory
+# columns, centred on it
+set write_driver_share 0.5
