@@ -2,7 +2,7 @@
 # tools.mk: synthesis, layout, simulation and equivalence commands
 # ==========================================================================
 
-THREADS    ?= 4
+THREADS    ?= 8
 VT_LIST    ?= LVT RVT
 MACRO_LIST ?= build/kit/macros.txt
 ASAP7_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
