@@ -18,7 +18,32 @@ proc is_clock_gate {inst} {
     string match ICG* [[$inst getMaster] getName]
 }
 
-# Input pins of the memories that a clock gate drives directly, as
+# The clock gate that drives a net, through the buffers that the tree
+# builder may put behind it, or NULL
+proc gate_behind {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        if {[is_clock_gate $driver]} {
+            return $driver
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return NULL
+        }
+        set net NULL
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal]} {
+                set net [$input getNet]
+                break
+            }
+        }
+    }
+    return NULL
+}
+
+# Input pins of the memories that a clock gate drives, as
 # {gate_inst memory_iterm} pairs. The lanes are blocks too, but their clock
 # pin has no gate.
 proc memory_gate_pins {} {
@@ -27,9 +52,9 @@ proc memory_gate_pins {} {
         if {![[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-            set driver [net_driver [$iterm getNet]]
-            if {$driver ne "NULL" && [is_clock_gate $driver]} {
-                lappend pairs [list $driver $iterm]
+            set gate [gate_behind [$iterm getNet]]
+            if {$gate ne "NULL"} {
+                lappend pairs [list $gate $iterm]
             }
         }
     }
@@ -72,7 +97,11 @@ proc place_memory_gates {halo} {
 proc report_memory_gates {limit} {
     set block [ord::get_db_block]
     set worst 0.0
-    foreach pair [memory_gate_pins] {
+    set pairs [memory_gate_pins]
+    if {![llength $pairs]} {
+        error "report_memory_gates: no memory clock pin is reached from a clock gate"
+    }
+    foreach pair $pairs {
         lassign $pair gate iterm
         lassign [box_middle [$iterm getBBox]] pin_x pin_y
         lassign [box_middle [[$gate findITerm GCLK] getBBox]] gate_x gate_y

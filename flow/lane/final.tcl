@@ -4,11 +4,13 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common clock_gates.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 open_stage $final_source $lane_sdc
 file mkdir $results/reports
 
 check_placement -verbose
+report_memory_gates $memory_gate_limit
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

@@ -4,8 +4,10 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common clock_gates.tcl]
 uplevel #0 [list source $common_dir/views.tcl]
 read_db $results/16_leakage.odb
+report_memory_gates $memory_gate_limit
 
 # The netlist leaves out taps and fillers, which have no function
 set physical {}
