@@ -280,3 +280,82 @@ the same form, with the runs of Tuamotu-SIE run records that cover them.
        long nets removed at most 5% of their buffers. Crosstalk remains
        unanalysed, as the specification states.
      - run T10
+
+4 Release 1.1 review
+====================
+
+Release 1.1 adds memory clock gates, register clock gates and leakage
+recovery to the signed-off design. Before design work the plan for it was
+reviewed by one reviewer who had only the requirements and the plan, and
+who worked cases through it. The five findings below were all taken as
+serious, and the plan was fixed before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - With a staging gate enabled while its half is merged or written, a
+       probe task on a fully staged half gives the memory no clock edge.
+       The probe unit then reads a stale word, or X after power-up, for
+       every word of list b, and every probe count is wrong.
+     - serious
+     - Each memory's gate enable is its access itself, the same net as the
+       chip enable, so probe reads open the gate (section 8.1). A registered
+       superset was not needed, because every enable met its setup at
+       placement.
+     - run F4: ``make fault-bench`` with a patch that closes the staging
+       gates for probe reads fails ``sie_lane_tb +test=probe``; the locked
+       probe runs pass on the gated RTL and netlists (L12)
+   * - P2
+     - The reducer's accumulator holds 1,234 when ``rst_core_n`` falls. If
+       its gate opens only when a count arrives, no edge reaches the bank
+       during reset, and the next flush sends 1,234 plus the new counts.
+     - serious
+     - A bank with a reset has the enable "load or reset", so a reset
+       clears it whether or not a load comes (section 8.1).
+     - run F4: the reducer's gate without its reset term fails
+       ``sie_top_tb +test=core_reset``, ``+test=both_resets`` and
+       ``+test=random``
+   * - P3
+     - A gate inferred by synthesis has its SE pin tied off. In shift a
+       64-bit accumulator whose decoded enable reads 0 holds instead of
+       shifting, and its chain fails. Such gates also stand outside the
+       clock gate wrapper.
+     - serious
+     - Every gate is a ``sie_clock_gate`` instance in the RTL with SE on
+       ``scan_en``, and synthesis infers none.
+     - run F4: the own clock gate check fails on a netlist with one SE tied
+       low (``make own-gates-fault``); the scan shift simulation through
+       every chain (L12, T14)
+   * - P4
+     - Lists of 256 and 256 staged at a beat a cycle while the other half
+       merges keep each half "filled or merged" 93% of the time against
+       43% accessed, so a superset enable saves only 0.8 mW of a lane's
+       11.4 mW of memory clock power and misses the 38.0 mW goal.
+     - serious
+     - The enable is the access itself. The lane's memory views drop from
+       11.4 to 4.5 mW on the lane's workload.
+     - run L12, power table by part
+   * - P5
+     - The sign-off power figure adds each memory's stated power, given for
+       IR analysis, to its view's clock charge, and the top counts each lane
+       at its own bench's power, which is busier than the top's stream can
+       make it. The goals therefore rest on a figure of fixed parts.
+     - serious
+     - The goals stay on the sign-off command's power figure, with the basis
+       stated. The records give the views-and-cells part beside the total.
+       The top's view charge in release 1.0 is 42.0 mW.
+     - runs L12 and T14, power tables by part
+
+The reviewer also worked through the following and found them sound: the
+window-advance loop with gated window and prefetch banks, the probe round
+trip at six edges with the bank enable from the address register, hold at
+the gate enables, the stream FIFO gated on each port's own clock, gate
+behaviour in shift and capture, the lane's utilization (which only falls),
+the SLVT share and the IR shares.

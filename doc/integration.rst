@@ -139,16 +139,39 @@ engine's pins must face these pins in the same order.
 The two functional clocks are asynchronous to each other. The insertion delay
 of each clock, from its pin to the registers, is given below as the earliest
 and the latest arrival of the views' clock tree arcs at a 20 ps input
-transition, from the views of runs L10 and T12. The top's ``clk_core``
+transition, from the views of runs L13 and T15. The top's ``clk_core``
 figures include the lanes' trees.
 
 ============  ======  =========================  =========================  =========================  ==================================
 Clock         Level   SS, ps                     TT, ps                     FF, ps                     Source
 ============  ======  =========================  =========================  =========================  ==================================
-``clk_core``  lane    162.7 to 193.0             120.2 to 144.3             95.5 to 116.3              ``sie_lane/sie_lane_{SS,TT,FF}.lib``
-``clk_core``  top     320.0 to 375.2             240.6 to 282.0             190.2 to 228.9             ``sie_top/sie_top_{SS,TT,FF}.lib``
-``clk_fab``   top     174.3 to 185.7             134.4 to 143.9             110.8 to 119.4             ``sie_top/sie_top_{SS,TT,FF}.lib``
+``clk_core``  lane    176.1 to 207.1             134.3 to 155.5             109.6 to 127.9             ``sie_lane/sie_lane_{SS,TT,FF}.lib``
+``clk_core``  top     354.0 to 411.2             264.8 to 308.7             212.9 to 255.4             ``sie_top/sie_top_{SS,TT,FF}.lib``
+``clk_fab``   top     199.4 to 214.4             152.9 to 164.1             124.8 to 135.4             ``sie_top/sie_top_{SS,TT,FF}.lib``
 ============  ======  =========================  =========================  =========================  ==================================
+
+Release 1.1 clocks most registers and every memory through clock gates
+(Tuamotu-SIE specification, section 8.1), and the trees are built through
+the gates. The insertion delays are about 14 ps longer in the lane and 34
+ps longer at the top than in release 1.0 (runs L10 and T12). The layout's
+own timing after each level's clock tree, with placement parasitics, split
+the registers at SS into gated and free branches as follows.
+
+============  ======  ======  =========  ====================  ==========  ======
+Clock         Level   Branch  Registers  Insertion, ps         Skew, ps    Run
+============  ======  ======  =========  ====================  ==========  ======
+``clk_core``  lane    free    410        206.1 to 209.2        3.1         L13
+``clk_core``  lane    gated   2,615      205.0 to 210.4        5.4         L13
+``clk_core``  top     free    274        392.6 to 402.3        9.8         T15
+``clk_core``  top     gated   2,530      397.1 to 419.8        22.8        T15
+``clk_fab``   top     free    102        222.0 to 223.1        1.0         T15
+``clk_fab``   top     gated   271        223.9 to 230.8        6.9         T15
+============  ======  ======  =========  ====================  ==========  ======
+
+Each memory's gate stands within 4.2 um of the memory's clock pin. A gate
+passes no clock while its enable is low, so the memories and gated banks
+see edges only when they are accessed or loaded. In shift mode ``scan_en``
+holds every gate open.
 
 The periods are 1.000 ns for ``clk_core`` and 1.333 ns for ``clk_fab`` in the
 functional mode, and 10 ns for both in scan shift.
@@ -183,7 +206,7 @@ The block has 16 scan chains. The tester drives both clock ports at 100 MHz
 with ``scan_en`` and ``test_mode`` at 1. The chain lengths below were traced in
 the sign-off netlists and confirmed by a shift simulation through every chain
 (``make own-checks CHECKS_STAGE=final``, logs ``build/checks/scan/sie_top.log``
-and ``sie_top_trace.log``), in the run of L10 and T12. An inverting chain delivers the complement of the
+and ``sie_top_trace.log``), in the run of L13 and T15. An inverting chain delivers the complement of the
 bit shifted in.
 
 ==========================  ========  ================  ==========================
@@ -207,18 +230,44 @@ VSS bumps on a 50 um pitch for each rail, with 16 um pads, and the top's M9
 straps of each rail run under its bumps. The lanes join the top's grid at their
 M6 supply pins from M7.
 
+The power below is the sign-off command's figure at TT on each bench's
+workload run (runs L13 and T15), with each memory's stated power (6 mW for
+each fakeram7_64x256 and fakeram_256x128, 3 mW for each fakeregfile_64x64)
+added to its view's own, and each lane counted at its own run's power at
+the top. The memories' views are typical only, so every figure that rests on
+them is an estimate.
+
+==========================================  ============  ============  ==========  ==========
+Part, mW                                    Lane, 1.0     Lane, 1.1     Top, 1.0    Top, 1.1
+                                            (L10)         (L13)         (T12)       (T15)
+==========================================  ============  ============  ==========  ==========
+memories, stated power                      24.00         24.00         60.00       60.00
+memories, their views                       11.38         4.52          42.08       20.29
+clock tree and gates                        1.39          0.93          1.42        1.12
+registers                                   3.71          1.95          2.40        1.26
+combinational                               2.21          1.87          3.27        3.28
+lanes, each at its own run's power                                      170.79      133.08
+total                                       42.70         33.27         279.95      219.03
+goal                                                      38.0                      250.0
+of which leakage                            0.52          0.52          1.56        1.55
+==========================================  ============  ============  ==========  ==========
+
+The top's leakage row holds its own cells and memories, and the lanes'
+leakage is in their rows. The leakage stage after routing took the
+standard cells' own leakage at SS from 61.7 to 49.0 uW in the lane and from
+123.8 to 70.3 uW at the top, which the memories' 0.5 and 1.5 mW hide.
+
 The static IR drop limit of 3% of the supply is shared as 2.5% in the top's
-grid and 0.5% in a lane's grid. IR analysis uses 6 mW for each fakeram7_64x256
-and fakeram_256x128 and 3 mW for each fakeregfile_64x64. The drops below are
-the sign-off command's static analysis, the lane's over its own supply pins
-(run L10) and the top's from the bump points on its M9 straps (run T12). The
-macros' power is an estimate, so the drops are too.
+grid and 0.5% in a lane's grid. IR analysis uses the stated memory powers
+above. The drops below are the sign-off command's static analysis, the
+lane's over its own supply pins (run L13) and the top's from the bump points
+on its M9 straps (run T15), and they are estimates too.
 
 ======  ============  ================================
 Level   Share         Measured drop
 ======  ============  ================================
-top     2.5%          2.10%, 14.7 mV, worst rail
-lane    0.5%          0.27%, 1.9 mV, worst rail
+top     2.5%          1.80%, 12.6 mV, worst rail
+lane    0.5%          0.22%, 1.5 mV, worst rail
 ======  ============  ================================
 
 7 Hub bitmap cache
@@ -250,7 +299,7 @@ probe round trip, planned           6 ``clk_core`` cycles, limit 9
 probe round trip, RTL               6 cycles without contention (``make probe-path``,
                                     ``build/probe_path/run.log``)
 probe round trip, top bench         6 cycles on the RTL and on the synthesized and routed
-                                    netlists, every lane in every slot (run T12, gatesim
+                                    netlists, every lane in every slot (run T15, gatesim
                                     logs, and ``make own-lane-monitors`` at the lanes'
                                     pins)
 ==================================  =====================================================
@@ -261,36 +310,36 @@ synthesis and layout read, so any design that instantiates it fails synthesis.
 8 Sign-off figures
 ==================
 
-The figures below come from the whole sign-off runs L10 and T12 of
-``make signoff`` on a fresh clone of commit e517a3f, and from the hand-off
-check on the folder that the same build wrote (``make handoff-check``).
+The figures below come from the whole sign-off runs L13 and T15 of
+``make signoff``, and from the hand-off check on the folder that the same
+build wrote (``make handoff-check``).
 
 ===================================  ===========  ===========  ==============================================
-Figure                               Lane (L10)   Top (T12)    Source
+Figure                               Lane (L13)   Top (T15)    Source
 ===================================  ===========  ===========  ==============================================
-setup slack, func, SS                +98.7 ps     +104.1 ps    ``build/signoff/sie_{lane,top}_full``,
+setup slack, func, SS                +62.4 ps     +57.7 ps     ``build/signoff/sie_{lane,top}_full``,
                                                                ``report.json``
-hold slack, func, FF                 +12.8 ps     +7.9 ps      same
-setup slack, shift, SS               +6,221 ps    +530.6 ps    same
-mean clock latency, SS               181.2 ps     354.5 ps     same, ``clock_latency_ns``
-clock skew                           12.6 ps      44.4 ps      same, ``clock_skew_ns``
-static IR drop, worst rail           0.27%        2.10%        same, ``ir_drop_pct``
-power, workload                      42.7 mW      280.0 mW     same, ``power_mw``; the top's figure holds
+hold slack, func, FF                 +11.0 ps     +9.9 ps      same
+setup slack, shift, SS               +6,374 ps    +501.5 ps    same
+mean clock latency, SS               199.9 ps     386.4 ps     same, ``clock_latency_ns``
+clock skew                           10.5 ps      47.2 ps      same, ``clock_skew_ns``
+static IR drop, worst rail           0.22%        1.80%        same, ``ir_drop_pct``
+power, workload                      33.3 mW      219.0 mW     same, ``power_mw``; the top's figure holds
                                                                the four lanes
-setup slack, SS, hand-off views      +84.5 ps     +105.3 ps    ``make handoff-check``, lines ``func SS``
-hold slack, FF, hand-off views       +13.4 ps     +9.1 ps      ``make handoff-check``, lines ``func FF``
-flat setup (SS) and hold (FF)                     +74.5 ps,    ``make own-checks CHECKS_STAGE=final``,
-                                                  +7.9 ps      ``build/checks/flat``
+setup slack, SS, hand-off views      +50.9 ps     +50.3 ps     ``make handoff-check``, lines ``func SS``
+hold slack, FF, hand-off views       +11.6 ps     +9.3 ps      ``make handoff-check``, lines ``func FF``
+flat setup (SS) and hold (FF)                     +36.4 ps,    ``make own-checks CHECKS_STAGE=final``,
+                                                  +9.9 ps      ``build/checks/flat``
 ===================================  ===========  ===========  ==============================================
 
 The hand-off check reads the folder's SPEF, which the layout tool extracts,
 while the sign-off command extracts its own. Each hand-off SDC also counts its
 port delays from one reference pin for both corners, where sign-off picks one
 for each corner. The check's slacks therefore differ from sign-off's by a few
-picoseconds (15 ps on the lane's worst path), and sign-off's figures are the
-ones that bind. Flat timing counts the top's port budgets from a register
-clock about 45 ps earlier than the top's own timing, because the lanes' flops
-join the choice.
+picoseconds (11.5 ps on the lane's worst path), and sign-off's figures are
+the ones that bind. Flat timing counts the top's port budgets from a
+register clock that the lanes' flops join in choosing, and in these runs it
+read 21 ps less setup than the top's own timing.
 
 9 Not checked
 =============

@@ -76,12 +76,15 @@ and these measured sizes are the corrected planned sizes. The lane is built
 with ``WINDOW_IDS`` = 8, the largest legal width, and is still below the
 estimate. The design is neither padded nor cut to meet it.
 
-=========================  ==============  ===================  ================
-Level                      Estimate        Synthesis, cells     Of them, flops
-=========================  ==============  ===================  ================
-lane (each of four)        22,000          12,769               3,025
-top, its own logic         16,000          10,773               3,177
-=========================  ==============  ===================  ================
+=========================  ==============  ===================  ===================  ================
+Level                      Estimate        Synthesis, 1.0       Synthesis, 1.1       Of them, flops
+=========================  ==============  ===================  ===================  ================
+lane (each of four)        22,000          12,769               9,593                3,025
+top, its own logic         16,000          10,773               9,925                3,177
+=========================  ==============  ===================  ===================  ================
+
+Release 1.1 clocks the register banks through gates (section 8.1), which
+takes out their hold multiplexers, so it has fewer cells with the same flops.
 
 2.1 Top
 -------
@@ -460,6 +463,84 @@ that edge. No stream traffic is defined while ``test_mode`` is 1. A core reset
 alone in that mode can end before the fabric side sees the FIFO clear, so a
 beat accepted then may be dropped; the tester resets both domains together.
 
+8.1 Clock gates
+---------------
+
+Every clock gate is an instance of ``sie_clock_gate``, an ICGx1 cell whose SE
+pin is on ``scan_en``. Synthesis infers none. The gate's latch takes the
+enable while its clock is low, so its loads get a rising edge in exactly the
+cycles in which the enable is high at that edge. In shift mode ``scan_en``
+forces every gate open. In capture (``scan_en`` at 0, ``test_mode`` at 1) the
+gates act as in the functional mode.
+
+Each memory wrapper gates its macro's clock with the access itself. The
+gate's enable is the net that drives the macro's chip enable, or each port's
+enable for the FIFO memories, which gate each port on its own clock. The
+enables are given below.
+
+=========================  ==============  ====================================================
+Memory                     Gated clock     Enable
+=========================  ==============  ====================================================
+staging, list a, half h    ``clk_core``    a staging write of list a, half h, or a merge read
+                           (lane)          of window a (task start or advance) in half h
+staging, list b, half h    ``clk_core``    a staging write of list b, half h, a merge read of
+                           (lane)          window b in half h, or a probe read in half h
+cache bank 2s or 2s+1      ``clk_core``    a fill beat of slot s (both banks), or a probe
+                                           address in the bank address register of slot s
+                                           whose bank bit selects this bank
+FIFO memory k, write port  ``clk_fab``     a beat written, ``fetch_tvalid`` with
+                                           ``fetch_tready`` and no FIFO clear under way
+FIFO memory k, read port   ``clk_core``    a beat read: the FIFO not empty, the read side
+                                           ready and the beat register free or being taken
+=========================  ==============  ====================================================
+
+These enables cover every access, because the macro acts only on an edge
+where its chip or port enable is high, and the gate passes exactly those
+edges. An edge that the gate removes is one on which the macro would have
+held its contents and its read data. No state crosses a reset in a gate: its
+latch follows the enable in every low phase. Every enable term comes from
+registers that its domain's reset clears, so no memory is enabled in reset,
+and the first access after a reset opens its own edge in that cycle. While
+the stream FIFO clear runs, both FIFO port enables are held low, as the
+clear requires.
+
+Every register bank with a load enable and eight or more bits is clocked
+through a gate of its own. Registers that share one enable count as one bank,
+and an array gets a gate for each entry. The enable is the bank's load
+condition, or the load condition or the reset for a bank that has a reset,
+so that a reset clears the bank whether or not a load comes. The bank then
+loads on every edge of its gated clock and has no hold multiplexer. Banks
+under eight bits and registers that load in every cycle stay on the free
+clock, as do the synchronizers. The gates and the share of flops behind them
+are as follows, as counted by the own clock gate check on the placed
+netlists.
+
+=========  ============  ===========  =======================  =========================
+Level      Memory gates  Bank gates   Flops behind a gate      Flops on a free clock
+=========  ============  ===========  =======================  =========================
+lane       4             21           2,615 of 3,025 (86.4%)   410
+top        16            72           2,801 of 3,177 (88.2%)   274 on ``clk_core``,
+                                                               102 on ``clk_fab``
+engine     32            156          13,261 of 15,277 (86.8%)
+=========  ============  ===========  =======================  =========================
+
+The lane's bank gates are on the window registers and the two prefetch
+entries of each list, the read pointers and task shape, the window copy, the
+compare's result, the probe unit's task, fetch, select, handled, hit and
+result banks, the waiting task record, the probe request and the count.
+The top's are on the fetch beat register, the FIFO pointers, the decoder's
+header, decode, progress and message fields, the configuration registers,
+the dispatcher's task and lane records, the stage registers, the crossbar's
+request entries, the cache's address and select registers, and the
+reducer's epoch, totals and result entries. The reducer's result entries use
+a registered superset (an entry is held or written), because the exact pop
+depends on ``result_tready``, which arrives 550 ps into the cycle.
+
+An enable is timed to its gate's clock pin, which the tree reaches before
+the gate's loads, so an enable has less time than a data path of the same
+depth. The enables from the window-advance decision, the probe unit's task
+start and the staging memories are the deepest.
+
 9 Resets
 ========
 
@@ -726,6 +807,11 @@ core width, 10,381 / 98.82 um                   105.05 um, 1,945 sites
 outline, with a 0.54 um margin                  106.11 x 99.90 um
 ==============================================  ==============================
 
+With the clock gates of release 1.1 the placed standard-cell area fell to
+1,936 um2, 46.6% of the same outline, which stays fixed. The 53% target is
+therefore not met and stands open, because logic added only to fill the
+outline would serve no function.
+
 The height is set by the memory column. The columns stand flush with the
 north edge of the core, ping 0.54 um below pong, and leave about 2.7 um of
 rows below them, through which the pins under the columns escape. The plan's 127 um
@@ -881,6 +967,22 @@ error of the estimate. The drop within a lane, from its M6 pins, is estimated
 near 0.3%, within its 0.5%. These figures are estimates until the IR check has
 run at both levels.
 
+14.1 Power goals
+----------------
+
+The power goals are at most 38.0 mW for a lane and 250.0 mW for the engine,
+at least 10% below release 1.0's 42.7 mW and 280.0 mW. Both are the sign-off
+command's power figure at TT on the bench's workload run: a lane on the lane
+bench's workload, and the top on the top bench's workload with each lane
+counted at its own workload's power. The figure adds each memory's stated
+power (6 mW for each fakeram7_64x256 and fakeram_256x128, 3 mW for each
+fakeregfile_64x64, as for IR analysis) to its view's own power. The kit's
+memory views charge their clock pin on every rising edge whatever the chip
+enable, so the memory clock gates remove that charge in the cycles without
+an access. The stated power, the views, the limits and the benches are
+fixed, so only the gates and the cells move the figure. The memory savings
+are estimates, because the views are typical only.
+
 15 Timing
 =========
 
@@ -989,6 +1091,20 @@ at both levels and buffer long nets at the top, about nine in ten of those
 over 50 um, but no check shows whether the remaining nets would pass a noise
 analysis.
 
+15.5 Threshold voltages
+-----------------------
+
+Synthesis maps to LVT and RVT cells, and the placement and clock tree use
+LVT where timing needs it. After routing, a leakage stage swaps LVT cells
+whose setup slack covers the margin and 41% of their own delay (the largest
+RVT slowdown at SS among the cells in use) to their RVT twins, which have the
+same footprint and pins, so no wire moves. It swaps in batches by slack and
+gives back the slowest swap on each path that falls under its floor. The
+floor is 50 ps of setup at SS at both levels, which keeps the lane's port
+paths for flat timing, and the hold slack at FF may not fall. Clock tree
+cells, clock gates and registers keep their masters. SLVT cells are not
+used, so their share is 0% at both levels.
+
 16 Verification
 ===============
 
@@ -1050,6 +1166,21 @@ lane monitor runs                  ``make own-lane-monitors`` runs five runs of 
 probe-path bench                   ``sie_probe_path`` driven at the lanes' side. It
                                    measures the round trip without contention, which must
                                    not exceed 9 cycles.
+clock gate check                   a project script fails on a clock gate whose SE does
+                                   not come from ``scan_en`` and on a memory clock pin
+                                   that no gate drives, and counts the flops behind a
+                                   gate at each level (``make own-gates-lane
+                                   own-gates-top``). ``make own-gates-fault`` ties one
+                                   SE low in a copy of the lane netlist and passes only
+                                   when the check fails on it.
+planted faults                     ``make fault-bench`` applies a patch of
+                                   ``tests/faults`` to a copy of the RTL and passes only
+                                   when a bench run fails on it, after the same run
+                                   passes on the RTL as it stands. A staging gate closed
+                                   for probe reads must fail ``sie_lane_tb
+                                   +test=probe``, and the reducer's total gate without
+                                   its reset term must fail ``sie_top_tb
+                                   +test=core_reset``.
 withdrawal test                    an instance of fakeram7_256x256 fails synthesis
 scan shift                         a project script shifts a pattern through every chain
                                    in shift mode

@@ -32,6 +32,8 @@ L8   sign-off, PASS          +98.7     0         +12.8     59        0      2,37
 L9   sign-off, PASS          +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``clean_rebuild.rst``
 L10  sign-off, PASS          +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``clean_rebuild.rst``
 L11  release, PASS           +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``release_1_0.rst``
+L12  sign-off, FAIL          +61.9     0         +12.7     12        0      2,170 um2, 52.2%     ``lane_09_clock_gates.rst``
+L13  sign-off, PASS          +62.4     0         +11.0     0         0      2,209 um2, 53.2%     ``lane_10_overflow.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -45,6 +47,8 @@ T10  sign-off, partial       +42.3     0         +8.0      0         n/a    n/a 
 T11  sign-off, PASS          +42.3     0         +8.0      0         0      2,869 um2            ``clean_rebuild.rst``
 T12  sign-off, PASS          +104.1    0         +7.9      0         0      2,859 um2            ``clean_rebuild.rst``
 T13  release, PASS           +104.1    0         +7.9      0         0      2,859 um2            ``release_1_0.rst``
+T14  sign-off, FAIL          +38.1     0         +9.4      0         0      2,873 um2            ``top_11_clock_gates.rst``
+T15  sign-off, PASS          +57.7     0         +9.9      0         0      2,835 um2            ``top_11_clock_gates.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -60,6 +64,14 @@ router's markers between the notch-edge pins and the notch, which sign-off's
 routing check does not count; the DRC of T6 is sign-off's on its drawn
 windows.
 
+From L12 and T14 on the design is that of release 1.1, with clock gates
+and the leakage stage. L12 failed only ``record``, whose figures had moved
+from release 1.0's row, and T14 also ``levels``, which needs a lane run that
+passed. L13 and T15 are the whole runs of one ``make signoff
+SIGNOFF_ARGS=--record`` after the lane's write-data drivers were moved.
+The lane's utilization at placement fell from 53.1% to 46.6% with the
+gates, at the same outline.
+
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an
 empty build folder, L10 and T12 those of the second, after the top's setup
@@ -74,4 +86,5 @@ Run  Content                                     Record
 F1   the dispatcher's flattened reading          ``function_01_dispatcher_reading.rst``
 F2   the lane task-rule checker made to fail     ``function_02_lane_task_rule.rst``
 F3   surviving mutants and their tests           ``function_03_mutants.rst``
+F4   planted clock gate faults and mutants       ``function_04_faults.rst``
 ===  ==========================================  ====================================
