@@ -34,6 +34,7 @@ L10  sign-off, PASS          +98.7     0         +12.8     59        0      2,37
 L11  release, PASS           +98.7     0         +12.8     59        0      2,378 um2, 57.2%     ``release_1_0.rst``
 L12  sign-off, FAIL          +61.9     0         +12.7     12        0      2,170 um2, 52.2%     ``lane_09_clock_gates.rst``
 L13  sign-off, PASS          +62.4     0         +11.0     0         0      2,209 um2, 53.2%     ``lane_10_overflow.rst``
+L14  sign-off, PASS          +62.4     0         +11.0     0         0      2,209 um2, 53.2%     ``release_1_1.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -49,6 +50,7 @@ T12  sign-off, PASS          +104.1    0         +7.9      0         0      2,85
 T13  release, PASS           +104.1    0         +7.9      0         0      2,859 um2            ``release_1_0.rst``
 T14  sign-off, FAIL          +38.1     0         +9.4      0         0      2,873 um2            ``top_11_clock_gates.rst``
 T15  sign-off, PASS          +57.7     0         +9.9      0         0      2,835 um2            ``top_11_clock_gates.rst``
+T16  sign-off, PASS          +57.7     0         +9.9      0         0      2,835 um2            ``release_1_1.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -70,7 +72,10 @@ from release 1.0's row, and T14 also ``levels``, which needs a lane run that
 passed. L13 and T15 are the whole runs of one ``make signoff
 SIGNOFF_ARGS=--record`` after the lane's write-data drivers were moved.
 The lane's utilization at placement fell from 53.1% to 46.6% with the
-gates, at the same outline.
+gates, at the same outline. L14 and T16 are the whole runs of the rebuild
+of release 1.1 from a fresh clone. ``runs/signoff.csv`` holds the main
+figures that the sign-off command wrote there with ``--record`` in L13 and
+T15, and again in L14 and T16.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an

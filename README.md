@@ -12,83 +12,106 @@ and a hub bitmap cache rebanked onto eight `fakeram_256x128` macros after the
 
 <img src="doc/figures/sie_top_routed.png" width="520" alt="sie_top routed: hub and cache banks in the northwest, lanes 0 and 1 in the northeast, lanes 2 and 3 in the southwest, the fetch engine's notch empty at the lower right">
 
-Release 1.0 (tag `v1.0`) is signed off. The RTL was frozen at commit
-8a9bac6 and changed after that twice: the reset synchronizer's test bypass
-became kit cells that synthesis keeps (run T9), and, for the failing run F1,
-the dispatcher's slot records are written at constant positions. A fresh
-clone of commit e517a3f with an empty build folder ran `make signoff`, which
-rebuilt both levels from the committed files and gave SIGNOFF PASS for
-`sie_lane` (run L10) and `sie_top` (run T12), with every own check and the
-hand-off check passing. On the same files, with the clone at commit 2ebb550
-(documents and records only), the sign-off command's release runs
-(`--release`) gave SIGNOFF PASS for `sie_lane` (run L11) and `sie_top` (run
-T13). The outlines are a 106.11 x 99.90 um lane and an L of
-448.44 x 240.34 um less a 224.22 x 119.90 um notch for the top
-(specification, section 13.3).
+Two releases stand, each signed off by the sign-off command from a fresh
+clone with an empty build folder.
+
+* Release 1.0, tag `v1.0`, commit be8e7fb: the engine as first closed, with
+  SIGNOFF PASS for `sie_lane` and `sie_top` (runs L10 and T12, release runs
+  L11 and T13). It drew 42.7 mW in a lane and 280.0 mW in the engine.
+* Release 1.1, tag `v1.1`: release 1.0's function,
+  outlines, ports, benches and reference models, with every memory clocked
+  through a gate enabled by its access, every register bank of eight bits or
+  more with a load enable clocked through a gate of its own (188 gates, 87%
+  of the flops), and LVT cells with setup slack swapped to RVT after routing.
+  A fresh clone of commit a2522a4 ran `make signoff`, which rebuilt both
+  levels from the committed files and gave SIGNOFF PASS for `sie_lane` (run
+  L14) and `sie_top` (run T16), with every own check passing but the
+  lane's utilization, which stands open (below). The release runs
+  (`--release`) on the same files are recorded in `runs/release_1_1.rst`.
+  The lane draws 33.3 mW and the engine 219.0 mW,
+  under the goals of 38.0 and 250.0 mW.
+
+The outlines are a 106.11 x 99.90 um lane and an L of 448.44 x 240.34 um
+less a 224.22 x 119.90 um notch for the top (specification, section 13.3).
+The tools that run each step are listed in `tools/README.rst`.
 
 ## Targets and results
 
-The figures below come from runs L10 and T12 on commit e517a3f (the table of
-`runs/README.rst` lists them), the bench runs in them, and the project's own
-checks in the same `make signoff`. Later commits change documents and
-records only.
+The figures below are release 1.1's, from runs L14 and T16 on
+commit a2522a4 (the table of `runs/README.rst` lists them), the bench runs
+in them, and the project's own checks in the same `make signoff`. Runs L13
+and T15 on commit a2522a4 gave the same figures.
 
 | Target | Requirement | Lane | Top | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, 0.63 V, 100 C | +98.7 ps (L10) | +104.1 ps (T12) | met |
-| Fabric clock | 1.333 ns, asynchronous | | met, in T12 | met |
-| Hold at SS and FF | met | +12.8 ps at FF (L10) | +7.9 ps at FF (T12) | met |
-| Flat timing across the levels | setup and hold, both modes, SS and FF | | setup +74.5 ps (SS), hold +7.9 ps (FF), own check with T12 | met |
-| Shift mode | 10 ns, scan_en = 1, test_mode = 1 | +6,221 ps (L10) | +530.6 ps (T12) | met |
-| Setup / hold uncertainty | 30 ps / 10 ps | in the constraints, checked in L10 | checked in T12 | met |
-| Fetch input delay | 470 ps | | checked in T12 | met |
-| Result output delay | 550 ps | | checked in T12 | met |
-| Lane utilization | 53% | 53.1% placed, 57.2% routed (own check with L10) | | met at placement |
-| Channels between lanes | at most 12 um | | 11.39 um and 11.97 um (own check with T12) | met |
+| Core clock, setup at SS | 1.000 ns, 0.63 V, 100 C | +62.4 ps | +57.7 ps | met |
+| Fabric clock | 1.333 ns, asynchronous | | met | met |
+| Hold at SS and FF | met | +11.0 ps at FF | +9.9 ps at FF (release 1.0: +7.9) | met |
+| Flat timing across the levels | setup and hold, both modes, SS and FF | | setup +36.4 ps (SS), hold +9.9 ps (FF), own check | met |
+| Shift mode | 10 ns, scan_en = 1, test_mode = 1 | +6,374 ps | +501.5 ps | met |
+| Setup / hold uncertainty | 30 ps / 10 ps | in the constraints, checked | checked | met |
+| Fetch input delay | 470 ps | | checked | met |
+| Result output delay | 550 ps | | checked | met |
+| Lane utilization | 53% | 46.6% placed, 53.2% routed (own check) | | open: the outline is fixed and the gates took out the hold multiplexers |
+| Channels between lanes | at most 12 um | | 11.39 um and 11.97 um (own check) | met |
 | SLVT share per level | at most 25% | 0% (own check) | 0% (own check) | met |
-| Layers | lanes M1-M6; top signals M1-M7, M8-M9 power | checked in L10 | checked in T12 | met |
-| Static IR drop | 3% per rail, as 0.5% lane and 2.5% top | 0.27% (L10) | 2.10% (T12) | met (estimate, typical-only memory views) |
-| Probe round trip | at most 9 cycles | | 6 cycles, top bench on the RTL and both netlists (T12) | met |
-| Merge throughput | ceil(a/8)+ceil(b/8) plus at most 10 | plus 6 (L10) | | met |
+| Layers | lanes M1-M6; top signals M1-M7, M8-M9 power | checked | checked | met |
+| Static IR drop | 3% per rail, as 0.5% lane and 2.5% top | 0.22% | 1.80% | met (estimate, typical-only memory views) |
+| Probe round trip | at most 9 cycles | | 6 cycles, top bench on the RTL and both netlists | met |
+| Merge throughput | ceil(a/8)+ceil(b/8) plus at most 10 | plus 6 | | met |
 | Cache capacity | 262,144 bits | | 8 x 256 x 128 bits | met |
-| Outline | lane 10,600.4 um2, top 107,778.1 um2 at most | 10,600.4 um2 (L10) | 107,778.1 um2 (T12) | met |
-| Size | about 22,000 and 16,000 cells (estimates) | 12,769 at synthesis | 10,773 at synthesis | measured sizes are the planned sizes |
+| Outline | lane 10,600.4 um2, top 107,778.1 um2 at most | 10,600.4 um2 | 107,778.1 um2 | met |
+| Power on the bench's workload | lane 38.0 mW, engine 250.0 mW at most | 33.3 mW (release 1.0: 42.7) | 219.0 mW (release 1.0: 280.0) | met (estimate, typical-only memory views) |
+| Size | about 22,000 and 16,000 cells (estimates) | 9,593 at synthesis | 9,925 at synthesis | measured sizes are the planned sizes |
+
+The power split by part, before and after, is in `doc/integration.rst`,
+section 6, and in runs L13 and T15 (`runs/lane_10_overflow.rst`,
+`runs/top_11_clock_gates.rst`).
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and integration notes
-(`doc/`); the RTL of both levels; the lane, top, probe-path and task-rule
-benches with their reference models, coverage and mutants at both levels,
-with the dispatcher drawn in the mutant runs; the withdrawal of the 256x256
-shape with a test that an instance of it fails synthesis; constraints by
-level and mode, with the reset exceptions only on the paths into the
-synchronizers; both levels to GDS; the whole sign-off runs of both levels
-from a fresh clone; the hand-off folder with its manifest and a fresh
-timing read; the project's own scan shift, four-state, lane-monitor,
-flat-timing and SLVT checks.
+(`doc/`), with the clock gates in section 8.1 of the specification and the
+release 1.1 review findings P1 to P5; the RTL of both levels with the memory
+and register clock gates; the lane, top, probe-path and task-rule benches
+with their reference models, coverage and mutants at both levels; the
+withdrawal of the 256x256 shape with a test that an instance of it fails
+synthesis; constraints by level and mode; both levels to GDS, with the
+memory gates beside their clock pins, the trees built through the gates,
+the lane's detailed routing started at zero global-route overflow, and the
+leakage stage after routing; the whole sign-off runs of both levels from a
+fresh clone; the hand-off folder with its manifest and a fresh timing read;
+the project's own scan shift, four-state, lane-monitor, flat-timing, SLVT and
+clock gate checks; the planted faults of the review (run F4).
 
 Open, and the weaknesses that remain:
 
+* The lane's utilization target of 53% is not met: the placed lane fills
+  46.6% of its outline. The outline is fixed at RTL freeze, and the clock
+  gates took the hold multiplexers out of 21 register banks. The item stands
+  in `tb/pending`, and the own checks report it as open.
+* One mutant survives at the top: the reducer's epoch 1 total gate held open
+  (`carry` stuck at 1), which only loads the total with its own value and so
+  changes no output. No test at any port can see it (run F4).
+* The memory savings and every power and IR figure rest on the kit's
+  typical-only memory views, which charge the clock pin on every edge that
+  reaches it. The FIFO memories save little, because the top's workload
+  streams a beat in most cycles.
+* The lane's detailed routing starts with no global-route edge over capacity
+  at the flow's fixed thread count, but four of five other placement seeds
+  left one or two such edges after repair (run L13). The stage stops on any.
 * Crosstalk is not analysed, by the layout's timing or by the sign-off
   command. The router's crosstalk cures are on and buffer most nets over
   50 um at the top (run T10).
 * DRC of each level was run on the sampled windows that the sign-off command
   draws, not on the whole die.
-* The memories' timing and power rest on the kit's typical-only views, so
-  those figures and the IR drops are estimates.
 * The sign-off bench may not reach inside the design, so it measures the
   probe round trip from the engine's ports, as the extra cycles of a probe
   that sends a request over one that does not. Monitors bound to the lanes'
   pins give the same figure in the simulator's own runs on the RTL and both
   netlists (`make own-lane-monitors`).
-* One mutant survives at the top: the lane control's `wait_base` loaded on
-  every cycle, which no input of the top can show, because the stage register
-  in front of the lane holds the task's base while it waits. The lane's own
-  bench catches it (run F3).
 * No stream traffic is defined while `test_mode` is 1. A core reset alone in
   test mode can drop a fetch beat, so the tester resets both domains together.
-* The lane's utilization of 53% is met at placement; the clock tree and hold
-  buffers take it to 57.2%.
 * The kit gives one set of extraction rules, so the hand-off folder's slow and
   fast SPEF files hold the same parasitics.
 * The lane's rule of one waiting task is checked at its pins by a bound
@@ -118,6 +141,10 @@ only SIGNOFF PASS is signed off.
   task-rule bench, the top bench with lane monitors on the RTL, the placed
   gates and floorplan checks, equivalence, and the early sign-off of each
   placed level.
+* `make fault-bench FAULT=tests/faults/NAME.patch FAULT_BENCH=lane|top|xcheck
+  FAULT_RUN=+test=...` runs a bench on a copy of the RTL with a planted fault
+  and passes only when the bench fails, and `make own-gates-fault` does the
+  same for the clock gate check (`runs/function_04_faults.rst`).
 
 `build/` is made by the build and is never committed.
 
