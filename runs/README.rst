@@ -35,6 +35,7 @@ L11  release, PASS           +98.7     0         +12.8     59        0      2,37
 L12  sign-off, FAIL          +61.9     0         +12.7     12        0      2,170 um2, 52.2%     ``lane_09_clock_gates.rst``
 L13  sign-off, PASS          +62.4     0         +11.0     0         0      2,209 um2, 53.2%     ``lane_10_overflow.rst``
 L14  sign-off, PASS          +62.4     0         +11.0     0         0      2,209 um2, 53.2%     ``release_1_1.rst``
+L15  release, PASS           +62.4     0         +11.0     0         0      2,209 um2, 53.2%     ``release_1_1.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -51,6 +52,7 @@ T13  release, PASS           +104.1    0         +7.9      0         0      2,85
 T14  sign-off, FAIL          +38.1     0         +9.4      0         0      2,873 um2            ``top_11_clock_gates.rst``
 T15  sign-off, PASS          +57.7     0         +9.9      0         0      2,835 um2            ``top_11_clock_gates.rst``
 T16  sign-off, PASS          +57.7     0         +9.9      0         0      2,835 um2            ``release_1_1.rst``
+T17  release, PASS           +57.7     0         +9.9      0         0      2,835 um2            ``release_1_1.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -75,7 +77,8 @@ The lane's utilization at placement fell from 53.1% to 46.6% with the
 gates, at the same outline. L14 and T16 are the whole runs of the rebuild
 of release 1.1 from a fresh clone. ``runs/signoff.csv`` holds the main
 figures that the sign-off command wrote there with ``--record`` in L13 and
-T15, and again in L14 and T16.
+T15, and again in L14 and T16. L15 and T17 are the release runs
+(``--release``) of release 1.1 from another fresh clone.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an

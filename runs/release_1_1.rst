@@ -50,7 +50,27 @@ the probe-path round trip of 6, and the clock gate checks. The hand-off
 check read each level with 0 errors and 0 unmatched names, at +50.3 ps of
 setup (SS) and +9.3 ps of hold (FF) for the top.
 
-2 Not checked
+2 Release runs, L15 and T17
+===========================
+
+A fresh clone of commit 813b48d, which changes the README and records only
+from a2522a4, ran ``make signoff SIGNOFF_ARGS=--release``. Make rebuilt both
+levels from the committed files, ran the sign-off command with its release
+bars on the lane and then the top, then the own checks and the hand-off
+check, and ended with status 0 after 20 minutes::
+
+   SIGNOFF PASS sie_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sie_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   OWN CHECKS OPEN: sie_lane_utilization
+
+Both reports hold ``"release": true``. The record check found every main
+figure within 2% of ``runs/signoff.csv`` (16 of 16 items in the lane, 18 of
+18 at the top), and the figures equal those of L14 and T16: setup +62.4 and
++57.7 ps at SS, hold +11.0 and +9.9 ps at FF, power 33.3 and 219.0 mW. The
+hand-off manifest names commit 813b48d with a clean tree, and the hand-off
+check passed. The release is tagged ``v1.1``.
+
+3 Not checked
 =============
 
 DRC ran on the sampled windows only. Crosstalk is not analysed. The

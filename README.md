@@ -18,7 +18,7 @@ clone with an empty build folder.
 * Release 1.0, tag `v1.0`, commit be8e7fb: the engine as first closed, with
   SIGNOFF PASS for `sie_lane` and `sie_top` (runs L10 and T12, release runs
   L11 and T13). It drew 42.7 mW in a lane and 280.0 mW in the engine.
-* Release 1.1, tag `v1.1`: release 1.0's function,
+* Release 1.1, tag `v1.1`, commit 813b48d: release 1.0's function,
   outlines, ports, benches and reference models, with every memory clocked
   through a gate enabled by its access, every register bank of eight bits or
   more with a load enable clocked through a gate of its own (188 gates, 87%
@@ -26,9 +26,10 @@ clone with an empty build folder.
   A fresh clone of commit a2522a4 ran `make signoff`, which rebuilt both
   levels from the committed files and gave SIGNOFF PASS for `sie_lane` (run
   L14) and `sie_top` (run T16), with every own check passing but the
-  lane's utilization, which stands open (below). The release runs
-  (`--release`) on the same files are recorded in `runs/release_1_1.rst`.
-  The lane draws 33.3 mW and the engine 219.0 mW,
+  lane's utilization, which stands open (below). A fresh clone of commit
+  813b48d (README and records only) ran the release runs (`--release`),
+  which gave SIGNOFF PASS at both levels (runs L15 and T17). The tag's
+  commit adds their records. The lane draws 33.3 mW and the engine 219.0 mW,
   under the goals of 38.0 and 250.0 mW.
 
 The outlines are a 106.11 x 99.90 um lane and an L of 448.44 x 240.34 um
@@ -37,10 +38,11 @@ The tools that run each step are listed in `tools/README.rst`.
 
 ## Targets and results
 
-The figures below are release 1.1's, from runs L14 and T16 on
-commit a2522a4 (the table of `runs/README.rst` lists them), the bench runs
-in them, and the project's own checks in the same `make signoff`. Runs L13
-and T15 on commit a2522a4 gave the same figures.
+The figures below are release 1.1's, from runs L14 and T16 on commit
+a2522a4 (the table of `runs/README.rst` lists them), the bench runs in
+them, and the project's own checks in the same `make signoff`. Runs L13 and
+T15 before them and the release runs L15 and T17 on commit 813b48d gave the
+same figures.
 
 | Target | Requirement | Lane | Top | Status |
 |---|---|---|---|---|
