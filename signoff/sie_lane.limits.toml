@@ -32,10 +32,12 @@ uncertainty_ns = [0.010, 0.030]
 figure = "bench_merge_excess_cycles"
 max = 10
 
-# outline, fixed at RTL freeze: 106.11 x 99.90 um, from 53% utilization
+# outline, release 1.2: re-derived for 53% utilization after the clock gates;
+# the largest width in sites (102.06 x 99.90 um) that holds release 1.1's
+# placed cell area within 53% +/- 1.5 points (release 1.1: 10,600.4 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 10600.4
+max = 10200.0
 
 # power on the bench's workload run, release 1.1: at least 10% below the
 # 42.7 mW of release 1.0

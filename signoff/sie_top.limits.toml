@@ -34,10 +34,12 @@ modes = ["func"]
 period_ns = 1.333
 uncertainty_ns = [0.010, 0.030]
 
-# outline, fixed at RTL freeze: the L's bounding rectangle, 448.44 x 240.34 um
+# outline, release 1.2: the L's bounding rectangle with the west half built
+# from lanes at their ceiling and the fetch engine's 224.22 x 119.90 um notch
+# kept, 440.34 x 240.34 um (release 1.1: 107,778.1 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 107778.1
+max = 105850.0
 
 # probe round trip without contention, lane request out to lane result in
 [[goal]]
