@@ -77,9 +77,16 @@ lane_input_7_global_place := $(LANE_DIR)/6_scan_swap.odb
 lane_input_8_scan_stitch  := $(LANE_DIR)/7_global_place.odb flow/common/scan.tcl
 lane_input_9_placed       := $(LANE_DIR)/8_scan_stitch.odb
 
+# A trial of the lane's outline sets LANE_SITES, a seed trial
+# LANE_PLACE_SEED; both are empty in the build.
+LANE_SITES      ?=
+LANE_PLACE_SEED ?=
+export LANE_SITES LANE_PLACE_SEED
+LANE_TRIAL_WORDS = $(if $(LANE_SITES),sites=$(LANE_SITES)) $(if $(LANE_PLACE_SEED),seed=$(LANE_PLACE_SEED))
+
 define lane_stage
 $(LANE_DIR)/stamps/$(1): $(lane_script_$(1)) $(lane_input_$(1)) $(LANE_FLOW) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(VT_LIST) $$(THREADS)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) -- $$(VT_LIST) $$(THREADS) $$(LANE_TRIAL_WORDS)
 
 $(LANE_DIR)/$(1).odb: $(LANE_DIR)/stamps/$(1)
 	$$(call layout,$(lane_script_$(1)),$(LANE_DIR)/logs/$(1).log,$(LANE),$(LANE_DIR))
@@ -184,25 +191,72 @@ doc/figures/sie_lane_routed.png: $(LANE_DIR)/stamps/picture_routed
 	  VT_LIST='$(VT_LIST)' IMAGE=$@ openroad -threads $(THREADS) -no_splash -exit flow/lane/picture_routed.tcl \
 	  > $(LANE_DIR)/logs/picture_routed.log 2>&1 || { tail -20 $(LANE_DIR)/logs/picture_routed.log; exit 1; }
 
+# Routing demand and overflowed edges of the globally routed lane
+$(LANE_DIR)/stamps/picture_congestion: flow/lane/picture_congestion.tcl $(LANE_DIR)/11_global_route.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(LANE_DIR)/11_global_route.def
+
+doc/figures/sie_lane_congestion.png: $(LANE_DIR)/stamps/picture_congestion
+	mkdir -p $(dir $@) && QT_QPA_PLATFORM=offscreen DESIGN=$(LANE) RESULTS=$(LANE_DIR) MACRO_LIST=$(MACRO_LIST) \
+	  VT_LIST='$(VT_LIST)' IMAGE=$@ CONGESTION_DEF=$(LANE_DIR)/11_global_route.def \
+	  CONGESTION_REPORT=$(LANE_DIR)/reports/11_congestion_repaired.rpt \
+	  openroad -gui -threads $(THREADS) -no_splash -exit flow/lane/picture_congestion.tcl \
+	  > $(LANE_DIR)/logs/picture_congestion.log 2>&1 || { tail -20 $(LANE_DIR)/logs/picture_congestion.log; exit 1; }
+
 # One whole sign-off run at a time on the machine
 SIGNOFF_LOCK := $(BUILD)/signoff.lock
 
-.PHONY: lane-route lane-final-timing lane-gds lane-views lane-routed-picture lane-signoff
+.PHONY: lane-route lane-final-timing lane-gds lane-views lane-routed-picture lane-congestion-picture lane-signoff
 lane-route:          $(LANE_FINAL)
 lane-final-timing:   $(LANE_DIR)/reports/final_func.summary $(LANE_DIR)/reports/final_shift.summary
 lane-gds:            $(LANE_GDS)
 lane-views:          $(LANE_FINAL_VIEWS)
 lane-routed-picture: doc/figures/sie_lane_routed.png
+lane-congestion-picture: doc/figures/sie_lane_congestion.png
 
 lane-signoff: lane-gds lane-views
 	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sie_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(CI_OUT)/sie_lane_full
+
+# --------------------------------------------------------------------------
+# Lane: outline and seed trials
+# --------------------------------------------------------------------------
+# Each trial places the lane with its repair and routes it globally, in a
+# build folder of its own: a width in sites (LANE_TRIAL_WIDTHS) or another
+# placement seed at the built width (LANE_TRIAL_SEEDS; the build's seed is
+# the placer's default, 1). The global route stops on overflow, so a
+# trial's status is not its verdict: the table reads each trial's placement
+# and route, and fails a trial that did not reach the global route.
+LANE_TRIAL_WIDTHS ?= 1840 1843 1846 1848 1850 1851 1852 1854 1856 1858 1860 1865 1870
+LANE_TRIAL_SEEDS  ?= 2 3 4 5 6
+TRIALS_DIR        := $(BUILD)/trials
+
+lane_trial = rm -rf $(addprefix $(TRIALS_DIR)/$(1)/$(LANE)/,9_placed.odb 11_global_route.odb logs/11_global_route.log reports); \
+	$(MAKE) --no-print-directory BUILD=$(TRIALS_DIR)/$(1) MACRO_LIST=$(MACRO_LIST) $(2) \
+	$(TRIALS_DIR)/$(1)/$(LANE)/11_global_route.odb > $(TRIALS_DIR)/$(1).log 2>&1; \
+	echo "trial $(1): build status $$?"
+
+.PHONY: lane-outline-trials lane-seed-trials
+lane-outline-trials: TRIALS = $(foreach sites,$(LANE_TRIAL_WIDTHS),$(TRIALS_DIR)/sites_$(sites))
+lane-outline-trials: TRIALS_TABLE = outline.txt
+lane-seed-trials:    TRIALS = $(foreach seed,$(LANE_TRIAL_SEEDS),$(TRIALS_DIR)/seed_$(seed))
+lane-seed-trials:    TRIALS_TABLE = seeds.txt
+lane-outline-trials: $(MACRO_LIST)
+	@mkdir -p $(TRIALS_DIR)
+	@$(foreach sites,$(LANE_TRIAL_WIDTHS),$(call lane_trial,sites_$(sites),LANE_SITES=$(sites));)
+	@$(foreach trial,$(TRIALS),export TRIAL=$(trial); $(call layout,flow/lane/outline_trials.tcl,$(trial)/table.log,$(LANE),$(LANE_DIR));)
+	@cat $(foreach trial,$(TRIALS),$(trial)/table.log) | grep -v '^read \|^generated-by\|^\[' | tee $(TRIALS_DIR)/$(TRIALS_TABLE)
+
+lane-seed-trials: $(MACRO_LIST)
+	@mkdir -p $(TRIALS_DIR)
+	@$(foreach seed,$(LANE_TRIAL_SEEDS),$(call lane_trial,seed_$(seed),LANE_PLACE_SEED=$(seed));)
+	@$(foreach trial,$(TRIALS),export TRIAL=$(trial); $(call layout,flow/lane/outline_trials.tcl,$(trial)/table.log,$(LANE),$(LANE_DIR));)
+	@cat $(foreach trial,$(TRIALS),$(trial)/table.log) | grep -v '^read \|^generated-by\|^\[' | tee $(TRIALS_DIR)/$(TRIALS_TABLE)
 
 # --------------------------------------------------------------------------
 # Lane: checks, equivalence and picture
 # --------------------------------------------------------------------------
 LANE_PLACED := $(LANE_DIR)/9_placed.odb
 
-$(LANE_DIR)/stamps/check: flow/lane/check_floorplan.tcl $(LANE_PLACED) $(LANE_FLOW) FORCE
+$(LANE_DIR)/stamps/check: flow/lane/check_floorplan.tcl $(wildcard tb/pending) $(LANE_PLACED) $(LANE_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LANE_DIR)/check_floorplan.rpt: $(LANE_DIR)/stamps/check

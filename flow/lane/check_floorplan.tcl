@@ -55,11 +55,27 @@ proc verdict {name ok text} {
 proc um {dbu} { [ord::get_db_block] dbuToMicrons $dbu }
 
 # --------------------------------------------------------------------------
+# Outline: the width in sites that the outline trials chose
+# --------------------------------------------------------------------------
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set built_sites [expr {[$core dx] / double($site_width)}]
+set built_rows  [expr {[$core dy] / double($row_height)}]
+set margin_ok [expr {[$core xMin] - [$die xMin] == [$block micronsToDbu $core_margin] && \
+    [$die xMax] - [$core xMax] == [$block micronsToDbu $core_margin] && \
+    [$core yMin] - [$die yMin] == [$block micronsToDbu $core_margin] && \
+    [$die yMax] - [$core yMax] == [$block micronsToDbu $core_margin]}]
+verdict outline [expr {$built_sites == $lane_outline_sites && $built_rows == $core_rows && $margin_ok}] \
+    [format "%.3f x %.3f um, core %g sites by %g rows, planned %d by %d with %.3f um margins" \
+        [um [$die dx]] [um [$die dy]] $built_sites $built_rows $lane_outline_sites $core_rows $core_margin]
+
+# --------------------------------------------------------------------------
 # Utilization: standard-cell area over core area less macro area
 # --------------------------------------------------------------------------
 # Taps, port buffers and repair move the placed area by about a point.
 set util_tolerance 0.015
-set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macro_area 0.0
 set cell_area 0.0
@@ -83,7 +99,6 @@ verdict utilization [expr {abs($util - $target_util) <= $util_tolerance}] \
 # --------------------------------------------------------------------------
 # Macros: columns, orientations, pin edges and keep-out halos
 # --------------------------------------------------------------------------
-set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set expected_macros 0
 dict for {side column} $macro_columns {
@@ -95,6 +110,10 @@ dict for {side column} $macro_columns {
         set centre [expr {([$box xMin] + [$box xMax]) / 2}]
         set on_side [expr {$side eq "west" ? $centre < $middle : $centre > $middle}]
         set orient [$inst getOrient]
+        set expected_orient {}
+        foreach pattern $macro_stack_order orientation [dict get $column orientations] {
+            if {[string match $pattern $name]} { set expected_orient $orientation }
+        }
         set pin_x {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] ne "SIGNAL"} continue
@@ -102,8 +121,8 @@ dict for {side column} $macro_columns {
         }
         set pin_edge [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
         set facing [expr {$side eq "west" ? $pin_edge > $centre : $pin_edge < $centre}]
-        verdict macro [expr {$on_side && $orient eq [dict get $column orientation] && $facing}] \
-            "$name $side column, $orient, pins toward the middle: [expr {$facing ? "yes" : "no"}]"
+        verdict macro [expr {$on_side && $orient eq $expected_orient && $facing}] \
+            "$name $side column, $orient (planned $expected_orient), pins toward the middle: [expr {$facing ? "yes" : "no"}]"
     }
 }
 set planned [expr {[dict size $macro_columns] * [llength $macro_stack_order]}]

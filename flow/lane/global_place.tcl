@@ -67,8 +67,38 @@ dict for {bit pin} $ping_pins {
 puts "global_place: $bits write-data drivers held from\
     [format %.1f [$block dbuToMicrons $corridor_left]] um"
 
+# --------------------------------------------------------------------------
+# Read band along the column faces
+# --------------------------------------------------------------------------
+# Bit i of a list leaves ping and pong at the same distance from the gap
+# between them, so every read-data multiplexer's pins straddle the gap and
+# their wires cross it beside the faces. Cells are kept out there, so
+# that the multiplexers spread into the channel and the crossings with them.
+# The blockage is soft: the placer keeps cells out, and the legalizer may
+# still use the strip, where the row end caps stand.
+set read_low  [$core yMax]
+set read_high [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match rd_out* [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        set read_low  [expr {min($read_low, [$box yMin])}]
+        set read_high [expr {max($read_high, [$box yMax])}]
+    }
+}
+set halo_dbu  [$block micronsToDbu $macro_halo]
+set strip_dbu [$block micronsToDbu $read_strip_width]
+foreach {x0 x1} [list [expr {$channel_left + $halo_dbu}] [expr {$channel_left + $halo_dbu + $strip_dbu}] \
+                      [expr {$channel_right - $halo_dbu - $strip_dbu}] [expr {$channel_right - $halo_dbu}]] {
+    create_blockage -region [lmap value [list $x0 $read_low $x1 $read_high] {$block dbuToMicrons $value}] -soft
+}
+puts [format "global_place: read band %.1f to %.1f um kept clear within %.1f um of each face" \
+    [$block dbuToMicrons $read_low] [$block dbuToMicrons $read_high] $read_strip_width]
+
+set seed_args [expr {$place_seed eq "" ? {} : [list -random_seed $place_seed]}]
 global_placement -timing_driven -routability_driven -density $place_density \
-    -routability_target_rc_metric $place_route_target
+    -routability_target_rc_metric $place_route_target {*}$seed_args
 
 # The placer's timing repair may put a buffer between a held driver and the
 # memories. The buffer goes beside the held driver, which keeps the run in

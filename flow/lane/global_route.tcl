@@ -40,14 +40,15 @@ if {[file exists $report]} {
     set overflow [regexp -all -line {^violation type} [read $channel]]
     close $channel
 }
+estimate_parasitics -global_routing
+report_corners repaired $timing_corners
 puts "global_route: $overflow gcell edges over capacity"
 if {$overflow} {
+    write_def $results/reports/11_overflow.def
     error "global_route.tcl: $overflow gcell edges over capacity, see $report"
 }
 
-estimate_parasitics -global_routing
 report_clock_skew -digits 1
-report_corners repaired $timing_corners
 report_design_area
 
 global_connect

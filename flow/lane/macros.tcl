@@ -47,9 +47,9 @@ dict for {side column} $macro_columns {
     set height [$block dbuToMicrons [$master getHeight]]
     set x [expr {$side eq "west" ? $core_left : $core_right - $width}]
     set y [expr {$core_top - [llength $stack] * $height - ([llength $stack] - 1) * $macro_gap}]
-    foreach inst $stack {
+    foreach inst $stack orientation [dict get $column orientations] {
         place_macro -macro_name [$inst getName] -location [list $x $y] \
-            -orientation [dict get $column orientation]
+            -orientation $orientation
         set y [expr {$y + $height + $macro_gap}]
         incr placed
     }

@@ -7,11 +7,19 @@ set lane_sdc constraints/sie_lane.sdc
 # --------------------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------------------
-# Rows are 0.270 um and sites 0.054 um. The outline is derived from the
-# first synthesis for 53% standard-cell utilization.
+# Rows are 0.270 um and sites 0.054 um. The height is set by the memory
+# column. The width in sites is the one that the outline trials chose: of
+# the widths whose global route had no overflowed edge, the one whose
+# placed utilization lay nearest 53% (release 1.1: 1,945 sites). A trial
+# sets LANE_SITES; the floorplan check holds the built outline to
+# lane_outline_sites.
 set site         asap7sc7p5t
 set core_rows    366
-set core_sites   1945
+set lane_outline_sites 1851
+set core_sites   $lane_outline_sites
+if {[info exists ::env(LANE_SITES)] && $::env(LANE_SITES) ne ""} {
+    set core_sites $::env(LANE_SITES)
+}
 set core_margin  0.540
 set die_width    [expr {$core_sites * 0.054 + 2 * $core_margin}]
 set die_height   [expr {$core_rows * 0.270 + 2 * $core_margin}]
@@ -25,15 +33,19 @@ set top_layer     M6
 # Macros
 # --------------------------------------------------------------------------
 # Staging memory m holds list m / 2, half m % 2. List a stands in a column
-# at the west edge, list b at the east edge. The kit puts the pins on the
-# west edge, so the west column is mirrored (MY) and both pin edges face the
-# merge logic between the columns.
+# at the west edge, list b at the east edge, ping below pong. The kit puts
+# the pins on the west edge, so the west column is mirrored to face the
+# merge logic between the columns. The ping memories are also flipped
+# upside down, so that the read data of both halves leave the column in one
+# band round the middle (ping at the top of its memory, pong at the bottom
+# of its own) and the band under the ping memories carries only the write
+# data.
 set macro_master   fakeram7_64x256
 set macro_columns {
-    west {pattern {u_staging.g_memory\[[01]\].*} orientation MY}
-    east {pattern {u_staging.g_memory\[[23]\].*} orientation R0}
+    west {pattern {u_staging.g_memory\[[01]\].*} orientations {R180 MY}}
+    east {pattern {u_staging.g_memory\[[23]\].*} orientations {MX R0}}
 }
-# Ping below pong in each column
+# Ping below pong in each column, in the order of the orientations
 set macro_stack_order {{*\[[02]\].*} {*\[[13]\].*}}
 set macro_halo    2.0
 
@@ -86,6 +98,17 @@ set sync_first_stages {*stage1*}
 set place_density      0.54
 set place_route_target 0.9
 
+# The placer's seed, left at its default in the build; LANE_PLACE_SEED sets
+# another for the seed trials
+set place_seed {}
+if {[info exists ::env(LANE_PLACE_SEED)] && $::env(LANE_PLACE_SEED) ne ""} {
+    set place_seed $::env(LANE_PLACE_SEED)
+}
+
 # Write-data drivers stand in this share of the channel between the memory
 # columns, centred on it
 set write_driver_share 0.5
+
+# Strip along each column face, past its halo, kept clear of cells over
+# the read-data pins of both halves, in um
+set read_strip_width 2.0
