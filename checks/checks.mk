@@ -377,10 +377,54 @@ fault-bench:
 	else echo "FAIL  fault $(FAULT_NAME) not caught by $(FAULT_TITLE), see $$log"; exit 1; fi
 
 # --------------------------------------------------------------------------
+# Reducer total gates against their load rule
+# --------------------------------------------------------------------------
+# The reducer alone, with each epoch total's gate enable compared in every
+# cycle to the load rule of the bench's own model. own-reducer-gates-fault
+# holds epoch 1's carry term at 1 in a copy of rtl/, which only opens that
+# gate in idle cycles, and passes only when the bench reports that gate.
+REDUCER_GATES_FILES := tests/reducer_gates_tb.f
+REDUCER_GATES_FAULT := tests/faults/reducer_carry_stuck.patch
+REDUCER_GATES_LOG   ?= $(CHECKS)/reducer_gates/rtl.log
+REDUCER_RTL_ROOT    ?=
+REDUCER_FAULT_DIR   := $(BUILD)/faults/$(basename $(notdir $(REDUCER_GATES_FAULT)))
+
+.PHONY: own-reducer-gates own-reducer-gates-fault
+own-reducer-gates:
+	@$(call check_inputs,$(REDUCER_GATES_FILES))
+	@mkdir -p $(dir $(REDUCER_GATES_LOG))
+	@sed "s|^rtl/|$(REDUCER_RTL_ROOT)rtl/|" $(REDUCER_GATES_FILES) > $(basename $(REDUCER_GATES_LOG)).f
+	@$(call check_inputs,$$(cat $(basename $(REDUCER_GATES_LOG)).f))
+	@$(call simulate,$(basename $(REDUCER_GATES_LOG)).f,reducer_gates_tb,1) > $(REDUCER_GATES_LOG) 2>&1; status=$$?; \
+	summary=$$(sed -n 's/^checked //p' $(REDUCER_GATES_LOG)); \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $(REDUCER_GATES_LOG))" = "BENCH PASS" ]; then \
+	  echo "PASS  reducer total gates: $$summary"; \
+	else echo "FAIL  reducer total gates: $${summary:-no summary, status $$status}, see $(REDUCER_GATES_LOG)"; exit 1; fi
+
+# Both runs' lines are indented, so that the last line is the one verdict
+own-reducer-gates-fault:
+	@$(call check_inputs,$(REDUCER_GATES_FAULT))
+	@rm -rf $(REDUCER_FAULT_DIR) && mkdir -p $(REDUCER_FAULT_DIR) && cp -r rtl $(REDUCER_FAULT_DIR)/
+	@$(MAKE) --no-print-directory own-reducer-gates REDUCER_GATES_LOG=$(REDUCER_FAULT_DIR)/reference.log \
+	  > $(REDUCER_FAULT_DIR)/reference.txt 2>&1; status=$$?; sed 's/^/      /' $(REDUCER_FAULT_DIR)/reference.txt; \
+	test $$status -eq 0 || { echo "FAIL  planted fault: the reducer gate bench fails without the fault"; exit 1; }
+	@patch -d $(REDUCER_FAULT_DIR) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(REDUCER_GATES_FAULT) \
+	  > $(REDUCER_FAULT_DIR)/patch.log 2>&1 \
+	  || { echo "FAIL  planted fault: the patch does not apply, see $(REDUCER_FAULT_DIR)/patch.log"; exit 1; }
+	@log=$(REDUCER_FAULT_DIR)/planted.log; \
+	$(MAKE) --no-print-directory own-reducer-gates REDUCER_RTL_ROOT=$(REDUCER_FAULT_DIR)/ REDUCER_GATES_LOG=$$log \
+	  > $(REDUCER_FAULT_DIR)/planted.txt 2>&1; status=$$?; grep -v '^make' $(REDUCER_FAULT_DIR)/planted.txt | sed 's/^/      /'; \
+	if [ $$status -ne 0 ] && grep -q '^ERROR edge [0-9]*: epoch 1 total gate enable 1, expected 0' $$log; then \
+	  grep -m 2 '^ERROR' $$log | sed 's/^/      /'; \
+	  echo "PASS  planted fault: epoch 1's carry term held at 1 is caught at its gate enable"; \
+	else echo "FAIL  planted fault: epoch 1's carry term held at 1 is not caught, see $$log"; exit 1; fi
+
+# --------------------------------------------------------------------------
 # All of them
 # --------------------------------------------------------------------------
 CHECKS_ALL := own-scan-lane own-scan-top own-xcheck-lane own-xcheck-top own-lane-monitors \
-	own-flat-timing own-slvt own-utilization own-channels own-probe-latency own-gates-lane own-gates-top
+	own-flat-timing own-slvt own-utilization own-channels own-probe-latency own-gates-lane own-gates-top \
+	own-reducer-gates
 
 .PHONY: own-checks
 own-checks:
