@@ -529,22 +529,6 @@ sources.VSS = [
     ["M9", 163.000, 200.000],
     ["M9", 163.000, 202.000],
     ["M9", 163.000, 204.000],
-    ["M9", 213.000, 40.000],
-    ["M9", 213.000, 42.000],
-    ["M9", 213.000, 44.000],
-    ["M9", 213.000, 46.000],
-    ["M9", 213.000, 48.000],
-    ["M9", 213.000, 50.000],
-    ["M9", 213.000, 52.000],
-    ["M9", 213.000, 54.000],
-    ["M9", 213.000, 90.000],
-    ["M9", 213.000, 92.000],
-    ["M9", 213.000, 94.000],
-    ["M9", 213.000, 96.000],
-    ["M9", 213.000, 98.000],
-    ["M9", 213.000, 100.000],
-    ["M9", 213.000, 102.000],
-    ["M9", 213.000, 104.000],
     ["M9", 213.000, 140.000],
     ["M9", 213.000, 142.000],
     ["M9", 213.000, 144.000],

@@ -49,10 +49,15 @@ foreach strap [dict get $straps VSS] {
 set origins [dict create VDD [list $vdd_x $bump_row] VSS [list $vss_x [expr {$bump_row + $bump_pitch / 2}]]]
 
 # A bump is the top's when its centre lies in the L and its pad within
-# the die's outer edges; the notch holds the fetch engine's own.
+# the die's outer edges; the notch holds the fetch engine's own. A pad
+# that crosses the notch's west edge may find no strap of its rail, since
+# the grid stops short of the notch there, and is then left out.
 set half [expr {$bump_pad / 2}]
 proc in_notch {x y} {
     expr {$x > $::notch_x && $y < $::notch_height}
+}
+proc pad_over_notch {x y} {
+    expr {$x + $::half > $::notch_x && $x - $::half < $::notch_x && $y - $::half < $::notch_height}
 }
 
 set bumps {}
@@ -75,6 +80,10 @@ dict for {net origin} $origins {
                     lappend points [format {["%s", %.3f, %.3f]} $supply_top $sx $py]
                     incr under
                 }
+            }
+            if {!$under && [pad_over_notch $x $y]} {
+                puts [format "bump_sources: the %s bump at %.1f %.1f crosses the notch's edge with no strap of its rail, left out" $net $x $y]
+                continue
             }
             if {!$under} {
                 error [format "bump_sources.tcl: the %s bump at %.1f %.1f has no %s strap of its rail under its pad" $net $x $y $supply_top]

@@ -25,7 +25,7 @@ puts "check_floorplan: $input"
 
 set failures 0
 proc verdict {name ok text} {
-    puts [format "%-12s %-5s %s" $name [expr {$ok ? "PASS" : "FAIL"}] $text]
+    puts [format "%-13s %-5s %s" $name [expr {$ok ? "PASS" : "FAIL"}] $text]
     if {!$ok} { incr ::failures }
 }
 proc um {dbu} { [ord::get_db_block] dbuToMicrons $dbu }
@@ -62,6 +62,38 @@ verdict outline $same [format "L of %.3f x %.3f um, notch %.3f x %.3f um: %s" \
     $die_width $die_height $notch_width $notch_height $corners]
 
 # --------------------------------------------------------------------------
+# Notch size: the fetch engine's space as released in 1.1
+# --------------------------------------------------------------------------
+# The fetch engine abuts both notch edges, so the notch keeps release 1.1's
+# size while the west half shrinks. The inside corner and the size are
+# taken from the die's polygon, in database units, and not from the
+# settings, whose arithmetic this item is meant to catch.
+set kept_notch {224.220 119.900}
+set scale [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set points [[$block getDieAreaPolygon] getPoints]
+set inside_corners {}
+foreach point $points {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+        lappend inside_corners $point
+    }
+}
+if {[llength $inside_corners] == 1} {
+    lassign [lindex $inside_corners 0] corner_x corner_y
+    set measured [list [expr {[$die xMax] - $corner_x}] [expr {$corner_y - [$die yMin]}]]
+    set lower_right [expr {[list [$die xMax] $corner_y] in $points && [list $corner_x [$die yMin]] in $points}]
+    set kept [expr {$lower_right && [llength $points] == 6 &&
+                    [lindex $measured 0] == round([lindex $kept_notch 0] * $scale) &&
+                    [lindex $measured 1] == round([lindex $kept_notch 1] * $scale)}]
+    verdict notch_size $kept [format "%.3f x %.3f um at the lower right, inside corner at %.3f %.3f um, release 1.1: %.3f x %.3f um" \
+        [expr {double([lindex $measured 0]) / $scale}] [expr {double([lindex $measured 1]) / $scale}] \
+        [expr {double($corner_x) / $scale}] [expr {double($corner_y) / $scale}] {*}$kept_notch]
+} else {
+    verdict notch_size 0 "the die has [llength $inside_corners] inside corners, an L has one: $corners"
+}
+
+# --------------------------------------------------------------------------
 # Notch: no rows, cells or supply wires, and blockages on every layer
 # --------------------------------------------------------------------------
 set notch [list $notch_x 0 $die_width $notch_height]
@@ -89,7 +121,7 @@ set blocked {}
 foreach obstruction [$block getObstructions] {
     lassign [box_um [$obstruction getBBox]] x0 y0 x1 y1
     if {[[[$obstruction getBBox] getTechLayer] getType] ne "ROUTING"} continue
-    if {$x0 <= $notch_x && $y0 <= 0 && $x1 >= $die_width && $y1 >= $notch_height} {
+    if {$x0 <= $notch_x + 1e-4 && $y0 <= 1e-4 && $x1 >= $die_width - 1e-4 && $y1 >= $notch_height - 1e-4} {
         lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
     }
 }
@@ -244,6 +276,86 @@ foreach group {1 2 3} {
 }
 set in_order [expr {[lindex $spans 0 1] < [lindex $spans 1 0] && [lindex $spans 1 1] < [lindex $spans 2 0]}]
 verdict fetch_order $in_order "groups 1, 2 and 3 east from the corner: $spans"
+
+# --------------------------------------------------------------------------
+# Fetch pins: offsets from the inside corner as released in 1.1
+# --------------------------------------------------------------------------
+# The fetch engine's pins face these, so each shape keeps its layer, edge
+# and corners relative to the inside corner, to within a database unit.
+# The reference rows hold port, layer, edge and dx0 dy0 dx1 dy1 in um.
+set reference_file [file join [file dirname [info script]] fetch_pins_release_1_1.txt]
+set reference {}
+set differ {}
+if {[file readable $reference_file]} {
+    set channel [open $reference_file r]
+    set number 0
+    foreach line [split [read $channel] \n] {
+        incr number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {[llength $line] != 7} {
+            lappend differ "reference line $number malformed"
+            continue
+        }
+        lassign $line port layer edge x0 y0 x1 y1
+        dict set reference $port [list $layer $edge {*}[lmap value [list $x0 $y0 $x1 $y1] {
+            expr {round($value * $scale)}
+        }]]
+    }
+    close $channel
+}
+if {![dict size $reference]} {
+    lappend differ "no reference rows in $reference_file"
+}
+if {[llength $inside_corners] != 1} {
+    lappend differ "no inside corner"
+}
+
+set fetch_ports [lmap term [$block getBTerms] {
+    expr {[string match fetch_* [$term getName]] ? $term : [continue]}
+}]
+if {![llength $differ]} {
+    foreach term $fetch_ports {
+        set name [$term getName]
+        set boxes {}
+        foreach pin [$term getBPins] { lappend boxes {*}[$pin getBoxes] }
+        if {[llength $boxes] != 1} {
+            lappend differ "$name ([llength $boxes] shapes)"
+            continue
+        }
+        set box [lindex $boxes 0]
+        set offsets [list [expr {[$box xMin] - $corner_x}] [expr {[$box yMin] - $corner_y}] \
+            [expr {[$box xMax] - $corner_x}] [expr {[$box yMax] - $corner_y}]]
+        lassign $offsets x0 y0 x1 y1
+        set edge off
+        if {abs($x1) <= 1 && $y1 <= 1} { set edge west }
+        if {abs($y0) <= 1 && $x0 >= -1} { set edge north }
+        set found [list [[$box getTechLayer] getName] $edge {*}$offsets]
+        set text [format "%s %s %s %s" $name [lindex $found 0] $edge \
+            [lmap value $offsets {format %.3f [expr {double($value) / $scale}]}]]
+        if {![dict exists $reference $name]} {
+            lappend differ "$text (not in release 1.1)"
+            continue
+        }
+        set released [dict get $reference $name]
+        set matches [expr {[lrange $found 0 1] eq [lrange $released 0 1]}]
+        foreach value [lrange $found 2 end] wanted [lrange $released 2 end] {
+            if {abs($value - $wanted) > 1} { set matches 0 }
+        }
+        if {!$matches} {
+            lappend differ [format "%s (release 1.1: %s %s %s)" $text {*}[lrange $released 0 1] \
+                [lmap value [lrange $released 2 end] {format %.3f [expr {double($value) / $scale}]}]]
+        }
+    }
+    set present [lmap term $fetch_ports {$term getName}]
+    foreach port [dict keys $reference] {
+        if {$port ni $present} { lappend differ "$port (missing)" }
+    }
+}
+set text "[llength $fetch_ports] fetch pins against [dict size $reference] rows of release 1.1, [llength $differ] differ"
+if {[llength $differ]} {
+    append text ": [join [lrange $differ 0 2] {, }]"
+}
+verdict fetch_offsets [expr {[llength $fetch_ports] > 0 && ![llength $differ]}] $text
 
 # --------------------------------------------------------------------------
 # Scan: the top's four chains, one clock each

@@ -141,12 +141,12 @@ proc extract_routed {} {
 }
 
 # Failing setup and hold ends at each corner, and slew and load misses
-proc timing_misses {} {
+proc timing_misses {{hold_floor 0}} {
     set misses 0
     foreach corner $::corners {
-        foreach delay {max min} {
+        foreach {delay floor} [list max 0 min $hold_floor] {
             foreach path [find_timing_paths -path_delay $delay -corner $corner \
-                              -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+                              -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor] {
                 incr misses
             }
         }

@@ -3,8 +3,8 @@
 # ==========================================================================
 
 # Each round times the extracted wires and, where an end or a net misses,
-# repairs in place and routes the touched nets again. A clean database
-# passes through unchanged.
+# repairs in place and routes the touched nets again. A hold slack under
+# the floor counts as a miss. A clean database passes through unchanged.
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
@@ -13,7 +13,7 @@ lassign $route_layers bottom top
 
 extract_routed
 report_corner_slacks
-set misses [timing_misses]
+set misses [timing_misses $eco_hold_floor]
 puts "eco: $misses misses on the extracted wires"
 
 for {set round 1} {$misses > 0 && $round <= $eco_rounds} {incr round} {
@@ -31,7 +31,7 @@ for {set round 1} {$misses > 0 && $round <= $eco_rounds} {incr round} {
 
     extract_routed
     report_corner_slacks
-    set misses [timing_misses]
+    set misses [timing_misses $eco_hold_floor]
     puts "eco: round $round leaves $misses misses"
 }
 

@@ -61,23 +61,29 @@ proc place_at {inst x y orientation} {
 # Lanes
 # --------------------------------------------------------------------------
 # The north arm is flush with the top row, the south arm with the bottom
-# row. The east lane of each arm is flush with its quadrant's east edge and
-# the west lane keeps the channel to it.
+# row. Two lanes stand a channel apart, flush with one end of their arm:
+# the south arm's east end, and the north arm's end away from its strip.
 lassign [macro_size [find_macro u_lane0]] width height
 if {abs($width - $lane_width) > 0.001 || abs($height - $lane_height) > 0.001} {
     error "floorplan.tcl: the lane is $width x $height um, the outline is built for $lane_width x $lane_height"
 }
 set arms [dict create \
-    north [list [snap_down [expr {$core_top - $lane_height}] $row_step] $die_width] \
-    south [list 0.0 $notch_x]]
+    north [list [snap_down [expr {$core_top - $lane_height}] $row_step] $notch_x $die_width \
+        [expr {$north_arm_strip eq "east" ? "west" : "east"}]] \
+    south [list 0.0 0.0 $notch_x east]]
 
 dict for {name place} $lane_places {
-    lassign [dict get $arms [dict get $place arm]] y east_edge
-    set east_x [snap_down [expr {$east_edge - $lane_width}] $lane_step]
-    set x $east_x
-    if {[dict get $place side] eq "west"} {
-        set west_edge [expr {$east_edge - $notch_width}]
-        set x [snap_up [expr {max($west_edge, $east_x - $lane_channel - $lane_width)}] $lane_step]
+    lassign [dict get $arms [dict get $place arm]] y west_edge east_edge flush
+    if {$flush eq "east"} {
+        set east_x [snap_down [expr {$east_edge - $lane_width}] $lane_step]
+        set west_x [snap_up [expr {max($west_edge, $east_x - $lane_channel - $lane_width)}] $lane_step]
+    } else {
+        set west_x [snap_up $west_edge $lane_step]
+        set east_x [snap_down [expr {$west_x + $lane_width + $lane_channel}] $lane_step]
+    }
+    set x [expr {[dict get $place side] eq "west" ? $west_x : $east_x}]
+    if {$x < $west_edge - 1e-6 || $x + $lane_width > $east_edge + 1e-6} {
+        error "floorplan.tcl: $name at $x um leaves its arm, $west_edge to $east_edge um"
     }
     place_at [find_macro $name] $x $y [dict get $place orientation]
 }

@@ -9,24 +9,48 @@ set shift_sdc constraints/sie_top_shift.sdc
 # --------------------------------------------------------------------------
 # Outline
 # --------------------------------------------------------------------------
-# The L is built from the lane's outline: two lanes and a channel make a
-# quadrant's width, and a lane and a corridor half the height. The fetch
-# engine's notch is the lower right quadrant. The rows stop two rows short
-# of the north edge, where the result pins on M5 would otherwise cut the top
-# row's rails off from the M5 straps. Rows are 0.270 um and sites 0.054 um.
-# The floorplan stops if the lane's abstract differs.
+# The L is built from the lane's abstract. Two lanes and a channel make the
+# west half's width, and a lane and a corridor the south arm's height. The
+# fetch engine's notch at the lower right keeps release 1.1's size, because
+# that block abuts both of its edges; the notch moves west with the west
+# half, in whole steps of the fetch pins' track pitch, so that every fetch
+# pin keeps its place relative to the inside corner. The rows stop two rows
+# short of the north edge, where the result pins on M5 would otherwise cut
+# the top row's rails off from the M5 straps. Rows are 0.270 um and sites
+# 0.054 um.
 set site          asap7sc7p5t
 set lane_master   sie_lane
-set lane_width    106.110
-set lane_height   99.900
+
+proc lane_abstract_size {} {
+    set channel [open $::env(MACRO_LIST) r]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+        if {[lindex $line 0] ne $::lane_master} continue
+        set channel [open [lindex $line 1] r]
+        set lef [read $channel]
+        close $channel
+        if {[regexp "MACRO $::lane_master\\s.*?SIZE (\\S+) BY (\\S+) ;" $lef -> width height]} {
+            return [list $width $height]
+        }
+        error "settings.tcl: no size for $::lane_master in [lindex $line 1]"
+    }
+    error "settings.tcl: $::lane_master is not in $::env(MACRO_LIST)"
+}
+lassign [lane_abstract_size] lane_width lane_height
+
 set lane_channel  12.0
 set corridor      20.0
 set north_margin  0.540
-set notch_width   [expr {2 * $lane_width + $lane_channel}]
-set notch_height  [expr {$lane_height + $corridor}]
-set die_width     [expr {2 * $notch_width}]
+set fetch_track   0.048
+set notch_width   224.220
+set notch_height  119.900
+set notch_x       [expr {round(1000 * ($notch_width - floor(($notch_width - 2 * $lane_width - $lane_channel) / $fetch_track + 1e-6) * $fetch_track)) / 1000.0}]
+set die_width     [expr {$notch_x + $notch_width}]
 set die_height    [expr {2 * $notch_height + $north_margin}]
-set notch_x       $notch_width
+if {abs($notch_height - $lane_height - $corridor) > 0.001} {
+    error "settings.tcl: a $lane_height um lane and a $corridor um corridor do not fill the notch's $notch_height um"
+}
 
 set signal_layers M2-M7
 set clock_layers  M4-M7
@@ -38,8 +62,11 @@ set supply_layers {M8 M9}
 # --------------------------------------------------------------------------
 # The north arm sits on the corridor along the notch's north edge, the
 # south arm under the corridor below the hub, each lane's ports toward its
-# corridor. Steps of 0.576 um keep the lanes' south-edge pins on the M3, M5
-# and M7 tracks.
+# corridor. The south arm fills the west half. The north arm is as wide as
+# the notch, so its two lanes leave a strip of some 10 um. The lanes stand
+# against the hub, since every one of their ports runs west along the
+# corridor to it, and the strip is left at the far east end. Steps of
+# 0.576 um keep the lanes' south-edge pins on the M3, M5 and M7 tracks.
 set lane_step 0.576
 set lane_places {
     u_lane0 {arm north side west orientation R0}
@@ -47,6 +74,7 @@ set lane_places {
     u_lane2 {arm south side west orientation MX}
     u_lane3 {arm south side east orientation MX}
 }
+set north_arm_strip east
 
 # --------------------------------------------------------------------------
 # Memories
@@ -93,6 +121,22 @@ set grid_straps {
     M8 2.000 0      10.0 3.000
     M9 2.000 0      10.0 3.000
 }
+
+# The notch's west edge keeps release 1.1's 0.22 um from the M9 straps
+# beside it, because pdngen cuts a strap that comes nearer the notch's
+# blockage. The west half grows in steps of the fetch pins' track pitch
+# until it does. M9 straps are centred on the offset and every half pitch.
+set notch_clearance 0.22
+foreach {layer width spacing pitch offset} $grid_straps {
+    if {$layer ne "M9"} continue
+    set step [expr {$pitch / 2.0}]
+    while 1 {
+        set nearest [expr {$offset + round(($notch_x - $offset) / $step) * $step}]
+        if {abs($notch_x - $nearest) >= $width / 2.0 + $notch_clearance - 1e-6} break
+        set notch_x [expr {round(1000 * ($notch_x + $fetch_track)) / 1000.0}]
+    }
+}
+set die_width [expr {$notch_x + $notch_width}]
 
 # Each lane draws some 60 mA through its M6 pins, so the lanes get M7
 # straps of their own at a quarter of the core pitch; M7 takes no strap
@@ -150,6 +194,12 @@ foreach vt $::env(VT_LIST) {
     }
 }
 set eco_rounds    3
+
+# Hold at FF must stay at or above release 1.0's +7.9 ps at sign-off. The
+# first routed top of release 1.2 read +6.3 ps on the extracted wires, on
+# shift paths between the stage registers, so the routed repair also takes
+# every end under this floor, in ps.
+set eco_hold_floor 10.0
 
 # --------------------------------------------------------------------------
 # Bumps and drop analysis

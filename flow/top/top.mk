@@ -158,7 +158,7 @@ $(TOP_DIR)/reports/final_%.summary: $(TOP_FINAL) constraints/sie_top_%.sdc flow/
 	$(call layout,flow/top/report_routed.tcl,$(TOP_DIR)/logs/report_routed_$*.log,$(TOP),$(TOP_DIR))
 	@cat $@
 
-$(TOP_DIR)/stamps/check: flow/top/check_floorplan.tcl $(TOP_PLACED) $(TOP_FLOW) FORCE
+$(TOP_DIR)/stamps/check: flow/top/check_floorplan.tcl flow/top/fetch_pins_release_1_1.txt $(TOP_PLACED) $(TOP_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP_DIR)/check_floorplan.rpt: private MACRO_LIST = $(TOP_MACROS)
@@ -195,6 +195,43 @@ $(TOP_DIR)/gate.log: $(TOP_DIR)/7_scan_stitch.odb flow/common/gate.tcl constrain
 
 .PHONY: top-gate
 top-gate: $(TOP_DIR)/gate.log
+
+# --------------------------------------------------------------------------
+# Planted fault: a fetch pin one track off
+# --------------------------------------------------------------------------
+# The floorplan check runs on a placed top's DEF, where notch_size and
+# fetch_offsets must pass, and on a copy with one fetch pin moved, where
+# fetch_offsets must fail and name that pin. Other items are not judged,
+# so an earlier stage's DEF will do: make top-floorplan-fault
+# TOP_FAULT_INPUT=DEF.
+TOP_FAULT_INPUT   ?= $(TOP_DIR)/8_placed.def
+TOP_FAULT_EDIT    := tests/faults/fetch_pin_moved.sed
+TOP_FAULT_DIR     := $(TOP_DIR)/fault
+TOP_FAULT_PLANTED := $(TOP_FAULT_DIR)/fetch_pin_moved.def
+
+.PHONY: top-floorplan-fault
+top-floorplan-fault: private override MACRO_LIST = $(TOP_MACROS)
+top-floorplan-fault:
+	@for file in $(TOP_FAULT_INPUT) $(TOP_FAULT_EDIT) $(TOP_MACROS); do \
+	  test -r $$file || { echo "FAIL  planted fault: missing input $$file"; exit 1; }; done
+	@mkdir -p $(TOP_FAULT_DIR)
+	@sed -f $(TOP_FAULT_EDIT) $(TOP_FAULT_INPUT) > $(TOP_FAULT_PLANTED)
+	@line=$$(diff $(TOP_FAULT_INPUT) $(TOP_FAULT_PLANTED) | sed -n '1s/^\([0-9]*\)c.*/\1/p'); \
+	pin=$$(awk -v line="$$line" 'NR <= line && /^ *- / { name = $$2 } NR == line { print name; exit }' $(TOP_FAULT_PLANTED)); \
+	if [ -z "$$pin" ]; then echo "FAIL  planted fault: no fetch pin moved in $(TOP_FAULT_PLANTED)"; exit 1; fi; \
+	echo "planted: $$pin one track east in $(TOP_FAULT_PLANTED)"; \
+	( export CHECK_INPUT=$(TOP_FAULT_INPUT); \
+	  $(call layout,flow/top/check_floorplan.tcl,$(TOP_FAULT_DIR)/reference.log,$(TOP),$(TOP_DIR)) ) > /dev/null; \
+	grep -E '^(notch_size|fetch_offsets) ' $(TOP_FAULT_DIR)/reference.log | cut -c1-160 | sed 's/^/      /'; \
+	if ! grep -qE '^notch_size +PASS ' $(TOP_FAULT_DIR)/reference.log || \
+	   ! grep -qE '^fetch_offsets +PASS ' $(TOP_FAULT_DIR)/reference.log; then \
+	  echo "FAIL  planted fault: $(TOP_FAULT_INPUT) fails without the fault, see $(TOP_FAULT_DIR)/reference.log"; exit 1; fi; \
+	( export CHECK_INPUT=$(TOP_FAULT_PLANTED); \
+	  $(call layout,flow/top/check_floorplan.tcl,$(TOP_FAULT_DIR)/planted.log,$(TOP),$(TOP_DIR)) ) > /dev/null; status=$$?; \
+	grep -E '^fetch_offsets ' $(TOP_FAULT_DIR)/planted.log | cut -c1-240 | sed 's/^/      /'; \
+	if [ $$status -ne 0 ] && grep -E '^fetch_offsets +FAIL ' $(TOP_FAULT_DIR)/planted.log | grep -qF "$$pin "; then \
+	  echo "PASS  planted fault: the moved pin $$pin is caught"; \
+	else echo "FAIL  planted fault: the moved pin $$pin is not caught, see $(TOP_FAULT_DIR)/planted.log"; exit 1; fi
 
 # --------------------------------------------------------------------------
 # Sign-off of the top, after the lane's own whole run
