@@ -140,7 +140,7 @@ of Tuamotu-SIE specification.
      - minor
      - 64 data bits and the handshake at y = 100 to 120 um on that edge, the
        other 192 data bits on the notch's north edge within 50 um of the
-       inside corner (section 13.3).
+       inside corner (section 13.4).
      - floorplan check script, pin sides
 
 The reviewers also worked through the following and found them sound: the
@@ -359,3 +359,88 @@ trip at six edges with the bank enable from the address register, hold at
 the gate enables, the stream FIFO gated on each port's own clock, gate
 behaviour in shift and capture, the lane's utilization (which only falls),
 the SLVT share and the IR shares.
+
+5 Release 1.2 review
+====================
+
+Release 1.2 re-derives the outlines after the clock gates of release 1.1
+took the lane's placed cell area from 2,204 to 1,936 um2. Before layout
+work the plan for it was reviewed by one reviewer who had only the
+requirements and the plan. Four findings were serious and two minor, and
+the plan was fixed before the outlines changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - The first outline of 1,851 sites holds 1,936 um2 at exactly 53% with
+       no margin, so 84 um2 of repair in the narrower merge region gives
+       55.3%, and the ceilings first proposed (10,250 and 104,500 um2) did
+       not bind: a 10,250 um2 lane holds 1,936 um2 at 50.8%.
+     - serious
+     - The width is chosen in whole sites from placed trials, within 53% +/-
+       1.5 points at placement. The lane's ceiling is the largest outline
+       that holds release 1.1's area in the band (1,870 sites, 10,200 um2),
+       and the built outline is fixed in the specification and held by the
+       floorplan check.
+     - run L16, outline trials (``runs/lane_11_outline.rst``); the floorplan
+       check's outline and utilization items
+   * - A2
+     - The routed cells fill about 60.5% of the narrower core less the
+       memories, above the 57.2% at which release 1.0's global route left
+       59 overflowed edges, with 13% fewer vertical tracks across the merge
+       region. Nothing showed that zero overflow is reachable.
+     - serious
+     - Every candidate width is routed globally before the outline is
+       fixed, and the one nearest 53% among those without an overflowed
+       edge is taken. The ping memories were flipped and the read band kept
+       clear at the faces to reach it.
+     - run L16: 1,851 sites, 53.0%, no overflowed edge; the lane's global
+       route stage stops on any overflow
+   * - A3
+     - The first draft narrowed the notch to 214.07 um. The fetch engine
+       abuts both notch edges, so it would lose about 1,200 um2 and stand
+       10.15 um past the L.
+     - serious
+     - The notch keeps 224.22 x 119.90 um and its pins keep their places
+       relative to the inside corner; only the west half shrinks. The top's
+       ceiling is 105,850 um2.
+     - the top floorplan check's ``notch_size`` and ``fetch_offsets``
+       items against release 1.1's pins (``make top-floorplan-fault``
+       shows them failing on a moved pin); run T18 with the 470 ps input
+       budget
+   * - A4
+     - The plan's floorplan section gave its first estimates (a 127 um
+       lane, a 532 um L), while the new outline started from the frozen
+       outlines, so the hub margin and the drop could not be checked
+       against one baseline.
+     - serious
+     - The specification's outline section gives release 1.1's and release
+       1.2's outlines side by side with their derivation.
+     - specification section 13.3
+   * - A5
+     - The hub quadrant's width beyond its banks and channels was 50.5 um
+       in release 1.1, not 50.4 um, and the die-area ceiling is the
+       bounding rectangle, not the L's own area.
+     - minor
+     - Both corrected in the plan.
+     - the sign-off command's ``die_area_um2`` figure (bounding rectangle)
+       in runs L16 and T18
+   * - A6
+     - The lane's power density rises by the width ratio, about 5%, so its
+       drop must be measured again against the 0.5% share.
+     - minor
+     - The drop is measured again.
+     - run L16: 0.22% of the lane's 0.5% share
+
+The reviewer also worked through the following and found them sound: the
+lane arithmetic, the pins on the shorter south edge, the channels and
+corridors, the probe round trip, the top's drop against its 2.5% share,
+and the clock gates, scan chains and power goals, whose structure does not
+depend on the outline.

@@ -11,9 +11,12 @@ Tuamotu-SIE integration notes
 
 Tuamotu-SIE is delivered as one hardened top, ``sie_top``, which holds four
 instances of the hardened lane partition, ``sie_lane`` (``u_lane0`` to
-``u_lane3``). The top is an L in a bounding rectangle of 448.44 by 240.34 um,
-with a notch of 224.22 by 119.90 um at the lower right that the fetch engine
-fills. The outline is fixed at RTL freeze. The design is specified in
+``u_lane3``). The top is an L in a bounding rectangle of 438.456 by 240.340
+um, with a notch of 224.220 by 119.900 um at the lower right that the fetch
+engine fills. Release 1.2 narrowed the lane to 101.034 by 99.900 um and the
+top's west half with it, and kept the notch and the fetch pins' places
+relative to its inside corner (Tuamotu-SIE specification, section 13.3).
+The outlines are fixed again. The design is specified in
 Tuamotu-SIE specification, and its ports, packets, registers and results in
 Tuamotu-SIE interface.
 
@@ -82,13 +85,13 @@ rows, straps or routing, and the fetch engine abuts the two notch edges.
 =======================  =====================  ===========================================
 Edge                     Position               Pins, in order
 =======================  =====================  ===========================================
-west                     y = 102 to 154 um      ``scan_in[15:0]``, ``clk_core``,
+west                     y = 103 to 153 um      ``scan_in[15:0]``, ``clk_core``,
                                                 ``clk_fab``, ``rst_core_n``, ``rst_fab_n``,
                                                 ``test_mode``, ``scan_en``,
                                                 ``scan_out[15:0]``
-notch west, x = 224 um   y = 100 to 120 um      ``fetch_tdata[63:0]``, ``fetch_tvalid``,
+notch west, x = 214 um   y = 100 to 120 um      ``fetch_tdata[63:0]``, ``fetch_tvalid``,
                                                 ``fetch_tlast``, ``fetch_tready``
-notch north, y = 120 um  x = 224 to 274 um      ``fetch_tdata[127:64]``,
+notch north, y = 120 um  x = 216 to 263 um      ``fetch_tdata[127:64]``,
                                                 ``fetch_tdata[191:128]``,
                                                 ``fetch_tdata[255:192]``, each group from
                                                 its top bit down
@@ -117,11 +120,11 @@ top coordinates.
 ================================  =====  ================================  =========  =====================================
 Edge                              Layer  Span                              Pitch      Order, first to last
 ================================  =====  ================================  =========  =====================================
-notch west, x = 224.22 um         M4     y = 100.380 to 119.388 um         0.288 um   ``fetch_tdata[0]`` to
+notch west, x = 214.236 um        M4     y = 100.380 to 119.388 um         0.288 um   ``fetch_tdata[0]`` to
                                                                                       ``fetch_tdata[63]``, ``fetch_tvalid``,
                                                                                       ``fetch_tlast``, ``fetch_tready``,
                                                                                       from south to north
-notch north, y = 119.90 um        M5     x = 226.284 to 272.124 um         0.240 um   ``fetch_tdata[127]`` down to
+notch north, y = 119.900 um       M5     x = 216.300 to 262.140 um         0.240 um   ``fetch_tdata[127]`` down to
                                                                                       ``fetch_tdata[64]``, then
                                                                                       ``fetch_tdata[191]`` down to
                                                                                       ``fetch_tdata[128]``, then
@@ -133,42 +136,74 @@ Each 64-bit group on the north edge runs from its top bit down, so that it
 turns west into its FIFO memory's pins without crossing itself. The fetch
 engine's pins must face these pins in the same order.
 
+Relative to the inside corner, at (214.236, 119.900) um in release 1.2 and
+(224.220, 119.900) um in release 1.1, every fetch pin stands where it stood
+in release 1.1: the west edge's pin centres from 19.520 to 0.512 um below
+the corner, and the north edge's from 2.064 to 47.904 um east of it (run
+T18). The fetch engine therefore abuts as before and only moves west with
+the corner. The top's floorplan check compares every fetch pin's shape
+with release 1.1's, kept in ``flow/top/fetch_pins_release_1_1.txt``.
+
+2.2 Lane abstract
+-----------------
+
+The lane's LEF (``sie_lane/sie_lane.lef``) is 101.034 by 99.900 um
+(release 1.1: 106.110 by 99.900 um). Its 369 signal pins lie on the south
+edge, one every 0.268 um, alternately on M5 and M3, in the order of the
+top's corridor. The positions below are pin centres in lane coordinates
+from the routed lane's DEF (run L16). Its supply pins are the M6 straps,
+unchanged in pitch.
+
+======================  =====  =========================
+Group                   Pins   x, um
+======================  =====  =========================
+clock, reset and scan   10     1.116 to 3.537
+``stage_*``             265    3.804 to 74.652
+``task_*``              58     74.925 to 90.252
+``probe_*``             22     90.513 to 96.156
+``count_*``             14     96.417 to 99.900
+======================  =====  =========================
+
 3 Clocks
 ========
 
 The two functional clocks are asynchronous to each other. The insertion delay
 of each clock, from its pin to the registers, is given below as the earliest
 and the latest arrival of the views' clock tree arcs at a 20 ps input
-transition, from the views of runs L13 and T15. The top's ``clk_core``
-figures include the lanes' trees.
+transition, from the views of runs L16 and T18 (release 1.2). The top's
+``clk_core`` figures include the lanes' trees.
 
 ============  ======  =========================  =========================  =========================  ==================================
 Clock         Level   SS, ps                     TT, ps                     FF, ps                     Source
 ============  ======  =========================  =========================  =========================  ==================================
-``clk_core``  lane    176.1 to 207.1             134.3 to 155.5             109.6 to 127.9             ``sie_lane/sie_lane_{SS,TT,FF}.lib``
-``clk_core``  top     354.0 to 411.2             264.8 to 308.7             212.9 to 255.4             ``sie_top/sie_top_{SS,TT,FF}.lib``
-``clk_fab``   top     199.4 to 214.4             152.9 to 164.1             124.8 to 135.4             ``sie_top/sie_top_{SS,TT,FF}.lib``
+``clk_core``  lane    187.1 to 214.1             140.3 to 160.1             112.8 to 129.9             ``sie_lane/sie_lane_{SS,TT,FF}.lib``
+``clk_core``  top     339.3 to 389.0             250.6 to 298.0             199.6 to 246.5             ``sie_top/sie_top_{SS,TT,FF}.lib``
+``clk_fab``   top     196.5 to 211.9             150.6 to 161.7             123.0 to 133.6             ``sie_top/sie_top_{SS,TT,FF}.lib``
 ============  ======  =========================  =========================  =========================  ==================================
 
-Release 1.1 clocks most registers and every memory through clock gates
-(Tuamotu-SIE specification, section 8.1), and the trees are built through
-the gates. The insertion delays are about 14 ps longer in the lane and 34
-ps longer at the top than in release 1.0 (runs L10 and T12). The layout's
-own timing after each level's clock tree, with placement parasitics, split
-the registers at SS into gated and free branches as follows.
+In release 1.1 (runs L13 and T15) the lane's ``clk_core`` arrived at SS
+from 176.1 to 207.1 ps and the top's from 354.0 to 411.2 ps. The narrower
+lane's tree arrives about 9 ps later, and the top's about 20 ps earlier,
+because the hub and the far lanes stand nearer each other. Most registers
+and every memory are clocked through clock gates (Tuamotu-SIE
+specification, section 8.1), and the trees are built through the gates.
+The layout's own timing after each level's clock tree, with placement
+parasitics, split the registers at SS into gated and free branches as
+follows.
 
 ============  ======  ======  =========  ====================  ==========  ======
 Clock         Level   Branch  Registers  Insertion, ps         Skew, ps    Run
 ============  ======  ======  =========  ====================  ==========  ======
-``clk_core``  lane    free    410        206.1 to 209.2        3.1         L13
-``clk_core``  lane    gated   2,615      205.0 to 210.4        5.4         L13
-``clk_core``  top     free    274        392.6 to 402.3        9.8         T15
-``clk_core``  top     gated   2,530      397.1 to 419.8        22.8        T15
-``clk_fab``   top     free    102        222.0 to 223.1        1.0         T15
-``clk_fab``   top     gated   271        223.9 to 230.8        6.9         T15
+``clk_core``  lane    free    410        226.8 to 230.0        3.2         L16
+``clk_core``  lane    gated   2,615      225.1 to 231.2        6.1         L16
+``clk_core``  top     free    274        383.2 to 390.9        7.7         T18
+``clk_core``  top     gated   2,530      388.6 to 408.2        19.6        T18
+``clk_fab``   top     free    102        221.9 to 222.6        0.7         T18
+``clk_fab``   top     gated   271        221.2 to 228.0        6.8         T18
 ============  ======  ======  =========  ====================  ==========  ======
 
-Each memory's gate stands within 4.2 um of the memory's clock pin. A gate
+Each memory's gate stands within 4.4 um of the memory's clock pin (runs
+L16 and T18). A gate
 passes no clock while its enable is low, so the memories and gated banks
 see edges only when they are accessed or loaded. In shift mode ``scan_en``
 holds every gate open.
@@ -206,7 +241,7 @@ The block has 16 scan chains. The tester drives both clock ports at 100 MHz
 with ``scan_en`` and ``test_mode`` at 1. The chain lengths below were traced in
 the sign-off netlists and confirmed by a shift simulation through every chain
 (``make own-checks CHECKS_STAGE=final``, logs ``build/checks/scan/sie_top.log``
-and ``sie_top_trace.log``), in the run of L13 and T15. An inverting chain delivers the complement of the
+and ``sie_top_trace.log``), in the runs of L16 and T18. An inverting chain delivers the complement of the
 bit shifted in.
 
 ==========================  ========  ================  ==========================
@@ -231,26 +266,26 @@ straps of each rail run under its bumps. The lanes join the top's grid at their
 M6 supply pins from M7.
 
 The power below is the sign-off command's figure at TT on each bench's
-workload run (runs L13 and T15), with each memory's stated power (6 mW for
-each fakeram7_64x256 and fakeram_256x128, 3 mW for each fakeregfile_64x64)
-added to its view's own, and each lane counted at its own run's power at
-the top. The memories' views are typical only, so every figure that rests on
-them is an estimate.
+workload run (runs L10 and T12 of release 1.0, L13 and T15 of release 1.1,
+L16 and T18 of release 1.2), with each memory's stated power (6 mW for each
+fakeram7_64x256 and fakeram_256x128, 3 mW for each fakeregfile_64x64) added
+to its view's own, and each lane counted at its own run's power at the top.
+The memories' views are typical only, so every figure that rests on them is
+an estimate.
 
-==========================================  ============  ============  ==========  ==========
-Part, mW                                    Lane, 1.0     Lane, 1.1     Top, 1.0    Top, 1.1
-                                            (L10)         (L13)         (T12)       (T15)
-==========================================  ============  ============  ==========  ==========
-memories, stated power                      24.00         24.00         60.00       60.00
-memories, their views                       11.38         4.52          42.08       20.29
-clock tree and gates                        1.39          0.93          1.42        1.12
-registers                                   3.71          1.95          2.40        1.26
-combinational                               2.21          1.87          3.27        3.28
-lanes, each at its own run's power                                      170.79      133.08
-total                                       42.70         33.27         279.95      219.03
-goal                                                      38.0                      250.0
-of which leakage                            0.52          0.52          1.56        1.55
-==========================================  ============  ============  ==========  ==========
+==========================================  ========  ========  ========  ========  ========  ========
+Part, mW                                    Lane 1.0  Lane 1.1  Lane 1.2  Top 1.0   Top 1.1   Top 1.2
+==========================================  ========  ========  ========  ========  ========  ========
+memories, stated power                      24.00     24.00     24.00     60.00     60.00     60.00
+memories, their views                       11.38     4.52      4.47      42.08     20.29     20.29
+clock tree and gates                        1.39      0.93      0.89      1.42      1.12      1.07
+registers                                   3.71      1.95      1.91      2.40      1.26      1.23
+combinational                               2.21      1.87      1.80      3.27      3.28      3.08
+lanes, each at its own run's power                                        170.79    133.08    132.27
+total                                       42.70     33.27     33.07     279.95    219.03    217.94
+goal                                                  38.0      38.0                250.0     250.0
+of which leakage                            0.52      0.52      0.52      1.56      1.55      1.55
+==========================================  ========  ========  ========  ========  ========  ========
 
 The top's leakage row holds its own cells and memories, and the lanes'
 leakage is in their rows. The leakage stage after routing took the
@@ -260,14 +295,17 @@ standard cells' own leakage at SS from 61.7 to 49.0 uW in the lane and from
 The static IR drop limit of 3% of the supply is shared as 2.5% in the top's
 grid and 0.5% in a lane's grid. IR analysis uses the stated memory powers
 above. The drops below are the sign-off command's static analysis, the
-lane's over its own supply pins (run L13) and the top's from the bump points
-on its M9 straps (run T15), and they are estimates too.
+lane's over its own supply pins (run L16) and the top's from the bump points
+on its M9 straps (run T18), and they are estimates too. The top is fed from
+37 VDD and 26 VSS bumps. Two VSS bumps of the 50 um array whose pads cross
+the notch's west edge find no strap of their rail, because the grid stops
+short of the notch there, and feed nothing in the analysis.
 
 ======  ============  ================================
 Level   Share         Measured drop
 ======  ============  ================================
-top     2.5%          1.80%, 12.6 mV, worst rail
-lane    0.5%          0.22%, 1.5 mV, worst rail
+top     2.5%          1.78%, 12.5 mV, worst rail (release 1.1: 1.80%)
+lane    0.5%          0.22%, 1.5 mV, worst rail (release 1.1: 0.22%)
 ======  ============  ================================
 
 7 Hub bitmap cache
@@ -293,13 +331,13 @@ fill                                beat k writes word k of both banks,
                                     ``fetch_tdata[255:128]`` into bank 2s+1
 capacity                            8 x 256 x 128 = 262,144 bits, 4 slots of 65,536
 placement                           one row along the north edge at y = 155.76 um, pair s
-                                    from x = 6.264 + 56.052 s um, bank 2s mirrored (FN)
+                                    from x = 5.022 + 53.568 s um, bank 2s mirrored (FN)
                                     and bank 2s+1 not (N)
 probe round trip, planned           6 ``clk_core`` cycles, limit 9
 probe round trip, RTL               6 cycles without contention (``make probe-path``,
                                     ``build/probe_path/run.log``)
 probe round trip, top bench         6 cycles on the RTL and on the synthesized and routed
-                                    netlists, every lane in every slot (run T15, gatesim
+                                    netlists, every lane in every slot (run T18, gatesim
                                     logs, and ``make own-lane-monitors`` at the lanes'
                                     pins)
 ==================================  =====================================================
@@ -310,36 +348,36 @@ synthesis and layout read, so any design that instantiates it fails synthesis.
 8 Sign-off figures
 ==================
 
-The figures below come from the whole sign-off runs L13 and T15 of
-``make signoff``, and from the hand-off check on the folder that the same
-build wrote (``make handoff-check``).
+The figures below come from the whole sign-off runs L16 and T18 of
+release 1.2, from the hand-off check on the folder that the same build
+wrote (``make handoff-check``), and from the own checks on the same files.
 
 ===================================  ===========  ===========  ==============================================
-Figure                               Lane (L13)   Top (T15)    Source
+Figure                               Lane (L16)   Top (T18)    Source
 ===================================  ===========  ===========  ==============================================
-setup slack, func, SS                +62.4 ps     +57.7 ps     ``build/signoff/sie_{lane,top}_full``,
+setup slack, func, SS                +61.5 ps     +43.5 ps     ``build/signoff/sie_{lane,top}_full``,
                                                                ``report.json``
-hold slack, func, FF                 +11.0 ps     +9.9 ps      same
-setup slack, shift, SS               +6,374 ps    +501.5 ps    same
-mean clock latency, SS               199.9 ps     386.4 ps     same, ``clock_latency_ns``
-clock skew                           10.5 ps      47.2 ps      same, ``clock_skew_ns``
-static IR drop, worst rail           0.22%        1.80%        same, ``ir_drop_pct``
-power, workload                      33.3 mW      219.0 mW     same, ``power_mw``; the top's figure holds
+hold slack, func, FF                 +13.5 ps     +11.2 ps     same
+setup slack, shift, SS               +6,205 ps    +514.1 ps    same
+mean clock latency, SS               221.1 ps     366.3 ps     same, ``clock_latency_ns``
+clock skew                           12.5 ps      42.8 ps      same, ``clock_skew_ns``
+static IR drop, worst rail           0.22%        1.78%        same, ``ir_drop_pct``
+power, workload                      33.1 mW      217.9 mW     same, ``power_mw``; the top's figure holds
                                                                the four lanes
-setup slack, SS, hand-off views      +50.9 ps     +50.3 ps     ``make handoff-check``, lines ``func SS``
-hold slack, FF, hand-off views       +11.6 ps     +9.3 ps      ``make handoff-check``, lines ``func FF``
-flat setup (SS) and hold (FF)                     +36.4 ps,    ``make own-checks CHECKS_STAGE=final``,
-                                                  +9.9 ps      ``build/checks/flat``
+setup slack, SS, hand-off views      +51.2 ps     +42.5 ps     ``make handoff-check``, lines ``func SS``
+hold slack, FF, hand-off views       +13.6 ps     +10.1 ps     ``make handoff-check``, lines ``func FF``
+flat setup (SS) and hold (FF)                     +20.7 ps,    ``make own-checks CHECKS_STAGE=final``,
+                                                  +11.2 ps     ``build/checks/flat``
 ===================================  ===========  ===========  ==============================================
 
 The hand-off check reads the folder's SPEF, which the layout tool extracts,
 while the sign-off command extracts its own. Each hand-off SDC also counts its
 port delays from one reference pin for both corners, where sign-off picks one
 for each corner. The check's slacks therefore differ from sign-off's by a few
-picoseconds (11.5 ps on the lane's worst path), and sign-off's figures are
+picoseconds (10.3 ps on the lane's worst path), and sign-off's figures are
 the ones that bind. Flat timing counts the top's port budgets from a
 register clock that the lanes' flops join in choosing, and in these runs it
-read 21 ps less setup than the top's own timing.
+read 23 ps less setup than the top's own timing.
 
 9 Not checked
 =============
@@ -350,7 +388,7 @@ The following were not checked, or only in part.
 Item                                    State
 ======================================  ==================================================
 DRC                                     run on the sign-off command's sampled windows, 36
-                                        of 110 in the lane and 225 of 1,125 in the top,
+                                        of 110 in the lane and 220 of 1,100 in the top,
                                         not on the whole die
 crosstalk                               not analysed at either level; the router's
                                         crosstalk cures are on

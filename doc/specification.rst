@@ -773,23 +773,42 @@ lanes' reset registers.
 13 Floorplan
 ============
 
-The outlines below are derived from the macro sizes and the placed cell area
-of the first synthesis. They are fixed at RTL freeze and never grow.
+The outlines below are derived from the macro sizes and the placed cell
+area. Release 1.2 re-derived them from release 1.1's placed area, and they
+are fixed with it (section 13.3).
 
 13.1 Lane
 ---------
 
-The lane is 106.11 by 99.90 um, sized for 53% standard-cell utilization,
-which is counted as standard-cell area over core area less macro area. The
-list a memories stand in a column at the west edge and the list b memories in
-a column at the east edge. The fakeram pins lie on one edge of the macro, so
-the west column is mirrored (MY) and the east column is not (R0), and both pin
-edges face the merge logic between them. All lane ports are on the south edge,
-in the order of the top's corridor. The lane routes on M1 to M6.
+The lane is 101.034 by 99.900 um, sized for 53% standard-cell utilization
+at placement, which is counted as standard-cell area over core area less
+macro area. The list a memories stand in a column at the west edge and the
+list b memories in a column at the east edge, ping below pong. The fakeram
+pins lie on one edge of the macro, so the west column is mirrored and both
+pin edges face the merge logic between the columns. The ping memories are
+also upside down, so that the read data of both halves leave a column in
+one band round the gap between ping and pong (y = 39.7 to 64.9 um) and the
+band under the ping memories carries only the write data.
 
-The outline follows from the figures below. The standard-cell area is the
-placed area of the first synthesis with its scan flops, port buffers, taps
-and placement repair.
+==========  =======  =========  ==============================
+Memory      Half     Column     Orientation
+==========  =======  =========  ==============================
+0           ping     west       R180
+1           pong     west       MY
+2           ping     east       MX
+3           pong     east       R0
+==========  =======  =========  ==============================
+
+All lane ports are on the south edge, in the order of the top's corridor.
+The lane routes on M1 to M6.
+
+The height is set by the memory column. The columns stand flush with the
+north edge of the core, ping 0.54 um below pong, and leave about 2.7 um of
+rows below them, through which the pins under the columns escape. The
+width is taken in whole sites from placed and globally routed trials: of
+the widths whose global route left no gcell edge over its adjusted
+capacity, the one whose placed utilization is nearest 53% (run L16). The
+derivation is as follows.
 
 ==============================================  ==============================
 Item                                            Value
@@ -799,39 +818,42 @@ fakeram7_64x256                                 33.25 x 46.8 um,
 four staging memories                           6,224.4 um2
 core height, 366 rows of 0.270 um               98.82 um
 memory column, two memories and a gap           94.14 um, with a 0.54 um gap
-standard-cell area, placed                      2,204 um2
-area for cells at 53%                           4,158 um2
-core area, cells and memories                   10,381 um2
-core width, 10,381 / 98.82 um                   105.05 um, 1,945 sites
-                                                of 0.054 um (105.03 um)
-outline, with a 0.54 um margin                  106.11 x 99.90 um
+standard-cell area, placed (release 1.1)        1,936 um2
+area for cells at 53%                           3,653 um2
+core area, cells and memories                   9,877 um2
+core width, first estimate                      99.95 um, 1,851 sites
+                                                of 0.054 um
+widths tried, 1,840 to 1,870 sites              two route with no overflowed
+                                                edge: 1,851 (53.0%) and
+                                                1,860 (52.1%)
+outline, 1,851 sites with a 0.54 um margin      101.034 x 99.900 um
+merge region between the memory columns         33.45 um
 ==============================================  ==============================
 
-With the clock gates of release 1.1 the placed standard-cell area fell to
-1,936 um2, 46.6% of the same outline, which stays fixed. The 53% target is
-therefore not met and stands open, because logic added only to fill the
-outline would serve no function.
+Along each column face, 2 um past the halo and over the read band, the
+placer keeps cells out by a soft blockage, because every read multiplexer's
+data pins straddle the gap between ping and pong and its wires would
+otherwise crowd the faces there.
 
-The height is set by the memory column. The columns stand flush with the
-north edge of the core, ping 0.54 um below pong, and leave about 2.7 um of
-rows below them, through which the pins under the columns escape. The plan's 127 um
-width assumed 23,400 cells.
-
-The south edge carries 369 lane pins (333 inputs and 36 outputs), about one
-for each 0.29 um of the edge, alternately on M5 and M3. From west to east they
+The south edge carries 369 lane pins (333 inputs and 36 outputs), one for
+each 0.268 um of the edge, alternately on M5 and M3. From west to east they
 run in groups: clock, reset and scan, then ``stage_*``, ``task_*``,
 ``probe_*`` and ``count_*``.
 
 13.2 Top
 --------
 
-The top is an L in a bounding rectangle of 448.44 by 240.34 um. The fetch
-engine fills a notch of 224.22 by 119.90 um at the lower right, a quarter of
-the rectangle. An arm of two lanes and one channel is 106.11 + 12 + 106.11 =
-224.22 um wide. A lane with its corridor is 99.90 + 20 = 119.90 um high, and
-each arm therefore fills one quadrant. Two rows (0.54 um) are added under the
-north edge, so that the result pins leave the top row's rails joined to the
-straps. The quadrants are used as follows.
+The top is an L in a bounding rectangle of 438.456 by 240.340 um. The fetch
+engine fills a notch of 224.220 by 119.900 um at the lower right, and it
+abuts both of the notch's edges, so the notch keeps the size of releases 1.0
+and 1.1 and its pins keep their places relative to the inside corner. The
+west half holds two lanes and a channel: 2 x 101.034 + 12 = 214.068 um,
+rounded up in steps of the fetch pins' 48 nm track pitch from the notch's
+release 1.1 position, and widened until the M9 straps beside the notch keep
+0.22 um from it, which gives 214.236 um. A lane with its corridor is
+99.90 + 20 = 119.90 um high. Two rows (0.54 um) are added under the north
+edge, so that the result pins leave the top row's rails joined to the
+straps. The regions are used as follows.
 
 =============  ==============================================================
 Region         Contents
@@ -840,87 +862,107 @@ northwest      hub: the four bank pairs at even spacing along the north edge,
                one pair per slot facing a 10 um channel that holds its bit
                select, the reducer between pairs 2 and 3 under the result
                pins, and the crossbar and dispatcher below the banks
-northeast      lanes 0 and 1 in R0, lane 0 nearer the inside corner, with a
-               12 um channel between them, above a 20 um corridor along the
-               notch's north edge
+northeast      lanes 0 and 1 in R0, lane 0 against the hub, with a 12 um
+               channel at most between them, above a 20 um corridor along
+               the notch's north edge, and a 10.25 um strip at the east end
 southwest      lanes 2 and 3 in MX with their ports up, lane 3 nearer the
-               inside corner, with a 12 um channel between them, below a
-               20 um corridor along the hub's south edge
+               inside corner, with a 12 um channel at most between them,
+               below a 20 um corridor along the hub's south edge
 inside corner  fetch input registers, the four FIFO memories in a row west of
                the corner just above the notch, and the packet decoder
 =============  ==============================================================
 
+The northeast arm is as wide as the notch, so its two lanes leave a strip of
+about 10 um. Every port of those lanes runs west along the corridor to the
+hub, so the lanes stand against the hub and the strip is left at the far
+east end, where no signal passes. Placed both ways, the lanes against the
+hub gave 1.5% less total wire length and 4 ps more setup slack on the
+global routes than the strip at the hub's side.
+
 Lanes 1 and 2 are the far lanes of the probe round trip. In each bank pair,
 bank 2s is mirrored (MY) and bank 2s+1 is not (R0), and both face their bit
-select. The FIFO memories are mirrored (MY) so that their pins face east toward
-the fetch input registers, and memory 0 is nearest the corner. The notch gets
-no rows, straps or routing.
+select. The FIFO memories are mirrored (MY) so that their pins face east
+toward the fetch input registers, and memory 0 is nearest the corner. The
+notch gets no rows, straps or routing.
 
 The L's area is accounted for below.
 
-===============================  ===========
-Region                           Area, um2
-===============================  ===========
-four lanes, 106.11 x 99.90 each  42,402
-two channels, 12 x 99.90 each    2,398
-two corridors, 224.22 x 20 each  8,969
-hub quadrant, 224.22 x 120.44    27,005
-total L                          80,894
-===============================  ===========
+=====================================  ===========
+Region                                 Area, um2
+=====================================  ===========
+four lanes, 101.034 x 99.90 each       40,373
+two channels, 11.862 x 99.90 each      2,370
+two corridors, about 20 um high        8,760
+northeast strip and slivers            1,189
+hub quadrant, 214.236 x 120.44         25,803
+total L                                78,495
+=====================================  ===========
 
-The hub quadrant holds 11,236 um2 of banks and 936 um2 of FIFO memories. The
-top's own logic placed at 2,231 um2, so the top's size is set by the lanes
-and the spread of the bank pairs, not by its cells.
+The hub quadrant holds 11,236 um2 of banks and 936 um2 of FIFO memories.
+Beyond its eight banks and four bit-select channels it has 40.5 um of width
+for the reducer and the spaces, against 50.5 um in release 1.1.
 
 A corridor carries its arm's staging bus (265 signals, shared by the two
 lanes) and about 100 other signals for each lane, about 470 in all. In 20 um,
 M4 (48 nm pitch) and M6 (64 nm pitch) give 416 + 312 = 728 horizontal tracks,
 of which the corridor uses about 65%.
 
-13.3 Outlines at RTL freeze
----------------------------
+13.3 Outlines
+-------------
 
 The RTL is frozen at its state in commit 8a9bac6, and from then on an RTL
-change needs a reason from a report, a review or a failing test. The outlines
-below are fixed with it and never grow.
+change needs a reason from a report, a review or a failing test. The
+outlines of release 1.1 were those of the RTL freeze. Release 1.2
+re-derived them from release 1.1's placed area, and they are fixed again
+and never grow. The sign-off command's die-area ceilings (10,200 and
+105,850 um2) are those of a lane of 1,870 sites, the widest that holds
+release 1.1's placed area within 53% +/- 1.5 points, and of a top built on
+it with the notch kept.
 
-========  ==============================================  ==============
-Level     Outline                                         Area, um2
-========  ==============================================  ==============
-lane      106.11 x 99.90 um rectangle                     10,600
-top       L in 448.44 x 240.34 um, less the notch of      80,894
-          224.22 x 119.90 um at the lower right
-========  ==============================================  ==============
+========  =================================  =================================
+Level     Release 1.1                        Release 1.2
+========  =================================  =================================
+lane      106.110 x 99.900 um, 1,945 sites,  101.034 x 99.900 um, 1,851 sites,
+          10,600.4 um2                       10,093.3 um2
+top       L in 448.440 x 240.340 um          L in 438.456 x 240.340 um
+          (107,778.1 um2) less the notch     (105,378.5 um2) less the notch
+          of 224.220 x 119.900 um, 80,894    of 224.220 x 119.900 um, 78,495
+          um2                                um2
+========  =================================  =================================
 
-The lane's outline follows from 53% utilization at placement (section 13.1).
-After the clock tree and about 1,700 hold buffers the routed lane's cells
-fill 57.2% of its core less the memories. The top's outline follows from the
-lane's and the L plan (section 13.2).
+Release 1.1's lane was sized for 53% on release 1.0's placed area of
+2,204 um2, and held the gated lane's 1,936 um2 at 46.6%. Release 1.2's lane
+holds 1,937 um2 at 53.0% at placement, and after the clock tree and the hold
+buffers its routed cells fill 60.0% of its core less the memories (run L16).
+The top's outline follows from the lane's abstract and the L plan (section
+13.2); the floorplan check holds the lane's width in sites, the notch's size
+and the fetch pins' offsets.
 
 13.4 Top pins
 -------------
 
 The top's pins are placed as follows.
 
-=======================  =====================  ===========================================
-Edge                     Position               Pins
-=======================  =====================  ===========================================
-west                     y = 102 to 154 um      ``scan_in``, ``clk_core``, ``clk_fab``,
-                                                ``rst_core_n``, ``rst_fab_n``,
-                                                ``test_mode``, ``scan_en``, ``scan_out``
-notch west, x = 224 um   y = 100 to 120 um      ``fetch_tdata[63:0]``, ``fetch_tvalid``,
-                                                ``fetch_tlast``, ``fetch_tready``
-notch north, y = 120 um  x = 224 to 274 um      ``fetch_tdata[255:64]``
-north                    between bank pairs     ``result_tdata``, ``result_tuser``,
-                         2 and 3                ``result_tlast``, ``result_tvalid``,
-                                                ``result_tready``
-=======================  =====================  ===========================================
+=========================  =====================  ===========================================
+Edge                       Position               Pins
+=========================  =====================  ===========================================
+west                       y = 103 to 153 um      ``scan_in``, ``clk_core``, ``clk_fab``,
+                                                  ``rst_core_n``, ``rst_fab_n``,
+                                                  ``test_mode``, ``scan_en``, ``scan_out``
+notch west, x = 214.236    y = 100 to 120 um      ``fetch_tdata[63:0]``, ``fetch_tvalid``,
+                                                  ``fetch_tlast``, ``fetch_tready``
+notch north, y = 119.900   x = 216 to 263 um      ``fetch_tdata[255:64]``
+north                      between bank pairs     ``result_tdata``, ``result_tuser``,
+                           2 and 3                ``result_tlast``, ``result_tvalid``,
+                                                  ``result_tready``
+=========================  =====================  ===========================================
 
 Pins on the west edge and the notch's west edge are on M4, and those on the
 north edges on M5. Each window holds its pins in the order listed, from south
 to north or from west to east, with buses from bit 0 up except in the north
 fetch window. The west pins lie between the top of lane 2 and the bottom of
-bank 0, and the result pins lie above the reducer.
+bank 0, and the result pins lie above the reducer. Each fetch pin stands at
+the same offset from the inside corner as in release 1.1.
 
 The west fetch window lies at the mouth of the southwest corridor, between the
 southwest lanes (y = 0 to 100 um) and the hub, where no lane's M1 to M6 block
@@ -1181,6 +1223,19 @@ planted faults                     ``make fault-bench`` applies a patch of
                                    +test=probe``, and the reducer's total gate without
                                    its reset term must fail ``sie_top_tb
                                    +test=core_reset``.
+reducer gate bench                 ``reducer_gates_tb`` drives ``sie_count_reducer`` alone
+                                   with counts of both epochs up to 512, flushes, messages,
+                                   back-pressure on the result stream and resets in
+                                   traffic. In every cycle it compares each epoch total's
+                                   gate enable with the rule of section 8.1, from its own
+                                   model of what it drove: high exactly for a count of
+                                   that epoch, a carry from the last load, the send of the
+                                   flushed total or the reset. A total bank must never
+                                   change without an edge of its gated clock. ``make
+                                   own-reducer-gates`` runs it, and ``make
+                                   own-reducer-gates-fault`` holds epoch 1's carry term at
+                                   1 in a copy of the RTL and passes only when the bench
+                                   reports that gate's enable.
 withdrawal test                    an instance of fakeram7_256x256 fails synthesis
 scan shift                         a project script shifts a pattern through every chain
                                    in shift mode
@@ -1190,9 +1245,13 @@ flat timing                        a project script times the top with the lanes
                                    netlists and parasitics, in both modes at both corners
 SLVT share                         a project script counts SLVT cells at each level
 floorplan check                    a project script holds the placed design and the flow's
-                                   settings to sections 12 and 13: utilization, channel
-                                   widths, keep-outs, pin sides, macro orientation, chains
-                                   and routing layers
+                                   settings to sections 12 and 13: the lane's width in
+                                   sites, utilization, channel widths, keep-outs, pin
+                                   sides, macro orientation, chains and routing layers,
+                                   and at the top the notch's size and every fetch pin's
+                                   offset from the inside corner against release 1.1's.
+                                   ``make top-floorplan-fault`` moves one fetch pin a track
+                                   and passes only when the check names it.
 sign-off command                   testbench on RTL and netlists, coverage, mutants,
                                    equivalence, crossings, timing, electrical rules,
                                    layout, power grid, IR drop against each level's share,

@@ -36,6 +36,7 @@ L12  sign-off, FAIL          +61.9     0         +12.7     12        0      2,17
 L13  sign-off, PASS          +62.4     0         +11.0     0         0      2,209 um2, 53.2%     ``lane_10_overflow.rst``
 L14  sign-off, PASS          +62.4     0         +11.0     0         0      2,209 um2, 53.2%     ``release_1_1.rst``
 L15  release, PASS           +62.4     0         +11.0     0         0      2,209 um2, 53.2%     ``release_1_1.rst``
+L16  sign-off, FAIL          +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``lane_11_outline.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -53,6 +54,7 @@ T14  sign-off, FAIL          +38.1     0         +9.4      0         0      2,87
 T15  sign-off, PASS          +57.7     0         +9.9      0         0      2,835 um2            ``top_11_clock_gates.rst``
 T16  sign-off, PASS          +57.7     0         +9.9      0         0      2,835 um2            ``release_1_1.rst``
 T17  release, PASS           +57.7     0         +9.9      0         0      2,835 um2            ``release_1_1.rst``
+T18  sign-off, FAIL          +43.5     0         +11.2     0         0      2,749 um2            ``top_12_west_half.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -80,6 +82,14 @@ figures that the sign-off command wrote there with ``--record`` in L13 and
 T15, and again in L14 and T16. L15 and T17 are the release runs
 (``--release``) of release 1.1 from another fresh clone.
 
+From L16 and T18 on the outlines are those of release 1.2: a lane of
+1,851 sites (101.034 um) chosen from placed and globally routed trials,
+and a top whose west half shrank with it. L16 failed only ``record``, and
+T18 ``record`` and ``levels``, because their figures had moved from
+release 1.1's row of ``runs/signoff.csv``. The lane's area column gives
+the routed cells over the narrower core less the memories; the lane filled
+53.0% at placement.
+
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an
 empty build folder, L10 and T12 those of the second, after the top's setup
@@ -95,4 +105,5 @@ F1   the dispatcher's flattened reading          ``function_01_dispatcher_readin
 F2   the lane task-rule checker made to fail     ``function_02_lane_task_rule.rst``
 F3   surviving mutants and their tests           ``function_03_mutants.rst``
 F4   planted clock gate faults and mutants       ``function_04_faults.rst``
+F5   the reducer's total gate enables         ``function_05_reducer_gates.rst``
 ===  ==========================================  ====================================
