@@ -96,9 +96,11 @@ unchanged. ``doc/figures/sie_lane_congestion.png`` shows the routing
 demand of the chosen layout, whose only hot spots are the faces beside
 the gap, with no overflowed edge.
 
-Other placement seeds at 1,851 sites (``make lane-seed-trials``; the
-build's seed is the placer's default, 1) left 2, 6, 0 and 4 edges with
-seeds 2 to 5, all at the faces beside the gap. The zero-overflow route
+Five other placement seeds at 1,851 sites (``make lane-seed-trials``; the
+build's seed is the placer's default, 1) left 2, 6, 0, 4 and 4 edges with
+seeds 2 to 6, all beside the gap between ping and pong, at the faces or,
+for seed 6, across the channel at y = 53 to 54 um. One of the five, seed 4,
+routed with none. The zero-overflow route
 therefore holds at the flow's fixed seed and thread count only, as in
 release 1.1, and the global route stage still stops on any overflow.
 
@@ -131,6 +133,11 @@ static drop, worst rail            0.22%                0.22%
 power                              33.3 mW              33.1 mW
 cell area, routed                  2,209 um2            2,193 um2
 =================================  ===================  ===================
+
+The floorplan check's new outline item was run once on the placed lane of
+the 1,860-site trial, where it failed as it must::
+
+    outline      FAIL  101.520 x 99.900 um, core 1860 sites by 366 rows, planned 1851 by 366 with 0.540 um margins
 
 The drop stays at 0.22% against the lane's 0.5% share, although the
 lane's power density rose by the width ratio: the rails' drop is set by

@@ -114,9 +114,9 @@ Open, and the weaknesses that remain:
   reaches it. The FIFO memories save little, because the top's workload
   streams a beat in most cycles.
 * The lane's detailed routing starts with no global-route edge over capacity
-  at the flow's fixed seed and thread count, but three of four other
-  placement seeds left 2 to 6 such edges after repair, at the column faces
-  beside the gap between ping and pong, and of the widths tried only 1,851
+  at the flow's fixed seed and thread count, but four of five other
+  placement seeds left 2 to 6 such edges after repair, beside the gap
+  between ping and pong, and of the widths tried only 1,851
   and 1,860 sites routed with none (run L16). The stage stops on any.
 * At the top, two VSS bumps of the 50 um array whose pads cross the notch's
   west edge find no strap of their rail, because the grid stops short of the
