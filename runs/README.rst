@@ -37,6 +37,8 @@ L13  sign-off, PASS          +62.4     0         +11.0     0         0      2,20
 L14  sign-off, PASS          +62.4     0         +11.0     0         0      2,209 um2, 53.2%     ``release_1_1.rst``
 L15  release, PASS           +62.4     0         +11.0     0         0      2,209 um2, 53.2%     ``release_1_1.rst``
 L16  sign-off, FAIL          +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``lane_11_outline.rst``
+L17  sign-off, PASS          +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_2.rst``
+L18  release, PASS           +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_2.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -55,6 +57,8 @@ T15  sign-off, PASS          +57.7     0         +9.9      0         0      2,83
 T16  sign-off, PASS          +57.7     0         +9.9      0         0      2,835 um2            ``release_1_1.rst``
 T17  release, PASS           +57.7     0         +9.9      0         0      2,835 um2            ``release_1_1.rst``
 T18  sign-off, FAIL          +43.5     0         +11.2     0         0      2,749 um2            ``top_12_west_half.rst``
+T19  sign-off, PASS          +43.5     0         +11.2     0         0      2,749 um2            ``release_1_2.rst``
+T20  release, PASS           +43.5     0         +11.2     0         0      2,749 um2            ``release_1_2.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -88,7 +92,9 @@ and a top whose west half shrank with it. L16 failed only ``record``, and
 T18 ``record`` and ``levels``, because their figures had moved from
 release 1.1's row of ``runs/signoff.csv``. The lane's area column gives
 the routed cells over the narrower core less the memories; the lane filled
-53.0% at placement.
+53.0% at placement. L17 and T19 are the whole runs of the rebuild of
+release 1.2 from a fresh clone with ``--record``, and L18 and T20 its
+release runs (``--release``) from another fresh clone.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an

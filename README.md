@@ -38,8 +38,13 @@ clone with an empty build folder.
   read band kept clear at the column faces, and the top's west half shrank
   with it while the fetch engine's notch and pins stayed put. An own bench
   now catches the reducer mutant that survives the sign-off bench.
-  Runs L16 and T18, on the flow of commit d739560, built it; their sign-off runs
-  passed every check but the record of release 1.1's figures.
+  A fresh clone of commit ca58cf9 ran `make signoff` with `--record`,
+  which rebuilt both levels and gave SIGNOFF PASS for `sie_lane` (run L17)
+  and `sie_top` (run T19) with every own check passing, the lane's
+  utilization included. A fresh clone of commit 3710358 (recorded figures
+  only) ran the release runs, which gave SIGNOFF PASS at both levels (runs
+  L18 and T20). The tag's commit adds their records. The lane draws
+  33.1 mW and the engine 217.9 mW.
 
 The outlines are a 101.034 x 99.900 um lane (release 1.1: 106.110 um wide)
 and an L of 438.456 x 240.340 um less a 224.220 x 119.900 um notch for the
@@ -49,10 +54,12 @@ The tools that run each step are listed in `tools/README.rst`.
 
 ## Targets and results
 
-The figures below are release 1.2's, from runs L16 and T18 (the table of
-`runs/README.rst` lists them), the bench runs in them, and the project's own
-checks on the same files. Release 1.1's figures, where they differ, are
-given in brackets.
+The figures below are release 1.2's, from runs L17 and T19 on commit
+ca58cf9 (the table of `runs/README.rst` lists them), the bench runs in
+them, and the project's own checks in the same `make signoff`. Runs L16 and
+T18 before them and the release runs L18 and T20 on commit 3710358 gave the
+same figures. Release 1.1's figures, where they differ, are given in
+brackets.
 
 | Target | Requirement | Lane | Top | Status |
 |---|---|---|---|---|
