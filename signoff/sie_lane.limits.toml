@@ -32,12 +32,11 @@ uncertainty_ns = [0.010, 0.030]
 figure = "bench_merge_excess_cycles"
 max = 10
 
-# outline, release 1.2: re-derived for 53% utilization after the clock gates;
-# the largest width in sites (102.06 x 99.90 um) that holds release 1.1's
-# placed cell area within 53% +/- 1.5 points (release 1.1: 10,600.4 um2)
+# outline, fixed at release 1.2: 1,851 sites, 101.034 x 99.900 um
+# (10,093.3 um2); the ceiling is under one site more, so it cannot grow
 [[goal]]
 figure = "die_area_um2"
-max = 10200.0
+max = 10095.0
 
 # power on the bench's workload run, release 1.1: at least 10% below the
 # 42.7 mW of release 1.0

@@ -34,12 +34,12 @@ modes = ["func"]
 period_ns = 1.333
 uncertainty_ns = [0.010, 0.030]
 
-# outline, release 1.2: the L's bounding rectangle with the west half built
-# from lanes at their ceiling and the fetch engine's 224.22 x 119.90 um notch
-# kept, 440.34 x 240.34 um (release 1.1: 107,778.1 um2)
+# outline, fixed at release 1.2: the L's bounding rectangle of
+# 438.456 x 240.340 um (105,378.5 um2) less the fetch engine's
+# 224.22 x 119.90 um notch; the ceiling is under one track step more
 [[goal]]
 figure = "die_area_um2"
-max = 105850.0
+max = 105385.0
 
 # probe round trip without contention, lane request out to lane result in
 [[goal]]
