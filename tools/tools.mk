@@ -54,7 +54,7 @@ space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma) ,$(foreach item,$(1),'$(item)'))]
 EQUIV_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-	$(shell awk 'NF == 3 {print $$3}' $(MACRO_LIST))
+	$(abspath $(shell awk 'NF == 3 {print $$3}' $(MACRO_LIST)))
 EQUIV_WALL = 3600
 equivalence = echo "equivalence: $(3) against the RTL of $(1) in $(4)" && \
 	rm -rf $(4) && mkdir -p $(4)/in && \
