@@ -7,8 +7,9 @@
   hold_wires.py release DEF_IN DEF_OUT HELD_LIST
 
 hold: every routed net is written as fixed wire, which the router keeps as
-it stands, except the nets with wire on M1 to M3 within MARGIN_UM of a cell
-whose name starts with PREFIX, which may make way for the new cells' pins.
+it stands, except the signal nets with wire on M1 or M2 within MARGIN_UM of
+a cell whose name starts with PREFIX, which may make way for the new cells'
+pins. Clock nets are always held, since the clock tree stays as released.
 The held nets are listed in HELD_LIST. release: the held nets are written
 as routed wire again, and nothing else of the DEF changes.
 """
@@ -79,7 +80,7 @@ def hold(def_in, def_out, held_list, margin, prefix, lefs):
         name = block.split(None, 1)[0]
         if "+ ROUTED" not in block:
             continue
-        if near(block, boxes):
+        if near(block, boxes) and "+ USE CLOCK" not in block:
             free.append(name)
         else:
             blocks[index] = block.replace("+ ROUTED", "+ FIXED", 1)

@@ -21,8 +21,14 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_clock_wires
 
+# Repair may add cells only, and none is planned: a setup or hold end
+# that misses, or a hold end under the released top's floor, stops here.
 extract_routed
 report_corner_slacks
-puts "route: [timing_misses $eco_hold_floor] timing misses on the extracted wires"
+set misses [timing_misses $eco_hold_floor]
+puts "route: $misses timing misses on the extracted wires"
+if {$misses > 0} {
+    error "route_db.tcl: $misses ends or nets miss after the change"
+}
 
 save_stage 2_route
