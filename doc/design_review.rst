@@ -444,3 +444,66 @@ lane arithmetic, the pins on the shorter south edge, the channels and
 corridors, the probe round trip, the top's drop against its 2.5% share,
 and the clock gates, scan chains and power goals, whose structure does not
 depend on the outline.
+
+6 Release 1.3 review
+====================
+
+Release 1.3 changes the configuration map by a functional ECO on release
+1.2's routed top (specification, section 17). Before the change was made,
+its plan was reviewed by one reviewer who had the requirements, the plan,
+release 1.2's interface and the two units that the change touches. One
+finding was serious and two minor, and the plan was fixed before the RTL
+patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A one-beat write to 0x09 or 0x0A sends no report under the first
+       draft, because release 1.2's write branch reports only unknown
+       addresses and the draft made 0x0A known too. A long write to 0x08
+       then sends code 3 only, and a code bit set by ``read_only`` outside
+       the write branch turns bit 0 of a ``SLOT_VALID`` or ``EPOCH``
+       read-back to 1. The draft also placed the change between the
+       address and the message data, while the report condition drives the
+       message load, the decoder's state and ``long_owed`` registers and
+       the message clock gate's enable.
+     - serious
+     - The report condition becomes unknown or read-only, code bit 0 is
+       set by ``read_only`` in the write branch only, a long write still
+       owes code 3, and the registers and gate enable that the change
+       reaches are timed after the ECO.
+     - * ECO bench, ``test=config``: sections read-only writes (one-beat
+         and long writes to 0x08, 0x09, 0x0A and 0x0B) and read-only bit 0
+       * ``make eco1-timing``: the paths to those registers and to the
+         gate's enable against its clock pin, at SS and FF (run T21)
+   * - E2
+     - One planted fault (code left at 4) and the mutant draw, which seldom
+       lands on the six edited expressions, leave most new rules unproven:
+       a condition of "unknown or 0x0A" passes them while writes to 0x08
+       and 0x09 stay silent.
+     - minor
+     - One planted fault for each changed rule, each of which must fail
+       the ECO's bench.
+     - the five ``[[fault]]`` entries of ``signoff/sie_top_eco1.toml``
+       (run F6), checked by the sign-off command's faults check
+   * - E3
+     - The released bench stops at its first error, so "it fails only on
+       the changed rules" rests on one message a run: the configuration
+       run stops at its read of 0x0A before its write sections.
+     - minor
+     - Each run of the released bench on the ECO's RTL that fails must
+       fail first on a changed rule, and the record lists the runs that
+       fail and those that pass.
+     - ``make eco1-released-bench`` against ``eco/eco1/released_bench.txt``
+       (run F6)
+
+The reviewer also worked through the following and found them sound: the
+cell, net and die-area figures, the frozen table's keep list, equivalence,
+scan, clock gating and hold at FF.

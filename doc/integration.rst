@@ -16,7 +16,10 @@ um, with a notch of 224.220 by 119.900 um at the lower right that the fetch
 engine fills. Release 1.2 narrowed the lane to 101.034 by 99.900 um and the
 top's west half with it, and kept the notch and the fetch pins' places
 relative to its inside corner (Tuamotu-SIE specification, section 13.3).
-The outlines are fixed again. The design is specified in
+The outlines are fixed again. Release 1.3 is release 1.2's lane and
+release 1.2's routed top after ECO 1, a functional change of the
+configuration map made on that top's routed database (section 10). The
+design is specified in
 Tuamotu-SIE specification, and its ports, packets, registers and results in
 Tuamotu-SIE interface.
 
@@ -38,12 +41,12 @@ File                                    Content                                 
 ``sie_lane/sie_lane.v``                 final lane netlist, scan chains stitched       ``flow/lane/final.tcl``
 ``sie_lane/sie_lane_{SS,FF}.spef``      lane parasitics at the slow and fast corner    ``flow/handoff/extract.tcl``
 ``sie_lane/sie_lane_{func,shift}.sdc``  lane constraints, one file for each mode        ``flow/handoff/write_sdc.tcl``
-``sie_top/sie_top.odb``                 routed top database                            ``flow/top/final.tcl``
-``sie_top/sie_top.def``                 routed top, DEF                                ``flow/top/final.tcl``
+``sie_top/sie_top.odb``                 routed top database after ECO 1                ``eco/eco1/final.tcl``
+``sie_top/sie_top.def``                 routed top after ECO 1, DEF                    ``eco/eco1/final.tcl``
 ``sie_top/sie_top.gds``                 top layout with the four lanes merged          ``flow/top/stream_gds.py``
 ``sie_top/sie_top.lef``                 top outline, pins and obstructions             ``flow/top/handoff.tcl``
 ``sie_top/sie_top_{SS,TT,FF}.lib``      top timing, one file for each corner           ``flow/top/handoff.tcl``
-``sie_top/sie_top.v``                   final top netlist, lanes as instances          ``flow/top/final.tcl``
+``sie_top/sie_top.v``                   final top netlist, lanes as instances          ``eco/eco1/final.tcl``
 ``sie_top/sie_top_{SS,FF}.spef``        top parasitics at the slow and fast corner     ``flow/handoff/extract.tcl``
 ``sie_top/sie_top_{func,shift}.sdc``    top constraints, one file for each mode        ``flow/handoff/write_sdc.tcl``
 ``withdraw_macros.tcl``                 writes the run-time macro list without         repository

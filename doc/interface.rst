@@ -116,14 +116,36 @@ Addr     Register              Kind  Reset    Function
 0x04-07  ``SLOT_HUB0-3``       RW    0        hub vertex of slot 0 to 3
 0x08     ``SLOT_VALID``        RO    0        bit s: slot s holds a valid bitmap
 0x09     ``EPOCH``             RO    0        number of the open epoch, bits 7:0
+0x0A     ``REVISION``          RO    0x103    bits 15:8 major release (1), bits 7:0
+                                              minor release (3); a constant
 =======  ====================  ====  =======  =========================================
 
 A write of ``RANGE_BASE`` waits until no task is in flight (dispatched and not
 yet counted) and then clears every slot valid bit. A write of ``SLOT_HUBs``
 waits until slot s has no probe task in flight and then clears the valid bit of
 slot s, so the table entry is written before the slot's fill. A write to
-``SLOT_VALID`` or ``EPOCH`` has no effect and draws no report. A read returns
-the register's value when the decoder takes the packet.
+``SLOT_VALID``, ``EPOCH`` or ``REVISION`` has no effect and draws an error
+report (code 5), which follows the rules of a code 4 report. A read returns the
+register's value when the decoder takes the packet. ``REVISION`` reads with the
+unknown bit clear, also in the first cycle after either reset ends.
+
+The map above is that of release 1.3. Release 1.2 differs at the addresses
+below.
+
+=========================================  ==================  ==================
+Access                                     Release 1.2         Release 1.3
+=========================================  ==================  ==================
+read of 0x0A                               data 0, unknown     0x0000_0103,
+                                           bit set             unknown bit clear
+one-beat write to 0x08 or 0x09             no effect, no       no effect, code 5
+                                           report
+write to 0x08 or 0x09 that runs long       code 3              code 5, then code 3
+one-beat write to 0x0A                     code 4              code 5
+write to 0x0A that runs long               code 4, then 3      code 5, then code 3
+=========================================  ==================  ==================
+
+Every other address and packet is unchanged: 0x02, 0x03 and 0x0B to 0xFF are
+unknown in both releases.
 
 4 Result messages
 =================
@@ -141,8 +163,9 @@ error report  2       3:0 code, 7:4 packet type
 ============  ======  =================================================================
 
 Bits not named are 0. Error codes: 1 unknown type, 2 packet ends early,
-3 packet runs long, 4 write to an unknown address. The packet type of an error
-report is the header's type field.
+3 packet runs long, 4 write to an unknown address, 5 write to a read-only
+register (release 1.3 on). The packet type of an error report is the header's
+type field.
 
 5 Epochs and flush
 ==================

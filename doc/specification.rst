@@ -1260,3 +1260,95 @@ sign-off command                   testbench on RTL and netlists, coverage, muta
 
 The findings of the design review and the tests that cover them are listed in
 Tuamotu-SIE design review.
+
+17 ECO 1: configuration map
+===========================
+
+Release 1.3 changes the configuration map of release 1.2 by a functional ECO
+on release 1.2's routed top. The lane, the outlines, the ports, the pins and
+the clock tree stay as released, and the register map and messages are those
+of Tuamotu-SIE interface, sections 3 and 4.
+
+17.1 Function
+-------------
+
+Address 0x0A is ``REVISION``, a read-only constant of 0x0000_0103 (major
+release 1 in bits 15:8, minor release 3 in bits 7:0). A write to
+``SLOT_VALID``, ``EPOCH`` or ``REVISION`` has no effect and draws an error
+report with code 5. Such a report follows the rules of a code 4 report: it
+waits while a flush total is outstanding, leaves in packet order, and a write
+packet that runs long sends code 5 and then code 3. The change is
+combinational and adds no register, so the scan chains and the clock tree
+are those of release 1.2.
+
+The RTL change is held as a patch of the configuration unit, the packet
+decoder and the top's wiring (``eco/eco1/rtl.patch``), which the build applies
+to a copy. The configuration unit adds a match for 0x08 to 0x0A
+(``read_only``) and one for 0x0A, whose read-back term carries the constant
+and whose ``read_known`` term covers 0x0A. In the decoder's write branch a
+report is sent when the address is unknown or read-only, the report's code is
+5 when ``read_only`` is set and 4 otherwise, and a long write still owes code
+3 after it. ``read_only`` acts in the write branch only, so a read-back of
+0x08 or 0x09 keeps its own bit 0. The report condition drives the message
+load, the decoder's state and ``long_owed`` registers and the enable of the
+message clock gate, so all of these are timed again after the change.
+
+17.2 Implementation
+-------------------
+
+The ECO is a change of all layers that keeps every released cell in its place
+and size: new cells go into free sites, which after fill are the fillers and
+decaps. A metal-only ECO, which would leave the base layers as released, would
+need spare cells placed before routing, and release 1.2 holds none. The ECO
+starts from release 1.2's final database as the build makes it, which has the
+same final DEF as the release build.
+
+The change joins the released netlist at five points, found by their function
+(``eco/eco1/find_points.py``): the gate that gives ``!read_known``, the two
+gates that take it into the write branch and into the read-back's unknown
+bit, the gate of the write branch's condition (state S_ACT, a write packet
+and no wait) and the inverse of the read branch's condition. The build checks
+these points against the released netlist before the change, by simulation
+over every address. The eleven new cells make the terms below. Each address
+bit is taken from the buffer tree of its header register where the bit has
+the most setup slack, never from the register's own output.
+
+=========================  ==================================================
+New net                    Function
+=========================  ==================================================
+``eco1_block``             address 0x08 to 0x0B
+``eco1_read_only``         address 0x08, 0x09 or 0x0A
+``eco1_revision_n``        not address 0x0A
+``eco1_report``            ``!read_known`` or read-only, to the write branch
+``eco1_unknown``           ``!read_known`` and not 0x0A, to the read-back
+``eco1_code5``             write branch at a read-only address
+``eco1_revision``          read branch at 0x0A
+``eco1_data0``             message data bit 0, or code 5, or a ``REVISION`` read
+``eco1_data1``             message data bit 1, or a ``REVISION`` read
+``eco1_data8``             message data bit 8, or a ``REVISION`` read
+=========================  ==================================================
+
+Each new cell takes the nearest run of fill in the rows around the middle of
+its pins, or beside the released load that it takes over, so that released
+wires still end where they did. The fill of that run is removed and fill goes
+back into what is left. The touched nets, the new ones and those that lost or
+gained a pin, are routed again. The router moves neighbouring wires to make
+way unless they are held, so every other released wire is held as fixed but
+those on M1 and M2 over the new cells, which may make way for their pins.
+The touched nets are routed from a DEF in that form, and the held wires are
+then routed wire again. Fill, extraction, the GDS and the views follow, with
+the released top's scripts where they serve.
+
+17.3 Sign-off of the ECO
+------------------------
+
+The ECO has a sign-off configuration of its own, ``sie_top_eco1``, with the
+top's limits. Its design, bench and reference model are the patched copy's,
+and the lane's release 1.2 run serves its hierarchy check. Its frozen table
+starts from release 1.2's final DEF and keeps the ports, pins, pin order,
+outline and clock tree. Its own goals are no released cell moved or resized,
+at most 100 cells added and at most 300 nets routed again. Equivalence is
+proved against the patched RTL synthesized with the released script. Every
+target of release 1.2 holds on the ECO's layout, hold at FF in the top no
+thinner than +7.9 ps included, and every own check runs again on the ECO's
+top (``make own-checks-eco1``).
