@@ -30,6 +30,9 @@ $(ECO1_SRC)/applied: $(ECO1_DIR)/stamps/source
 	  patch -p1 -F0 --forward --no-backup-if-mismatch -r - -d $(ECO1_SRC) < $$patch || exit 1; done
 	touch $@
 
+# The copies are made with the patches applied
+$(addprefix $(ECO1_SRC)/,$(ECO1_TOUCHED)): $(ECO1_SRC)/applied ;
+
 .PHONY: eco1-source
 eco1-source: $(ECO1_SRC)/applied
 
@@ -151,9 +154,9 @@ $(ECO1_DIR)/reports/changed_paths.rpt: $(ECO1_FINAL) eco/eco1/report_paths.tcl c
 
 # Views for the hand-off, a corner a session, with the released script
 $(ECO1_DIR)/views/sie_top_%.lib: export CORNER = $*
-$(ECO1_DIR)/views/sie_top_%.lib: export VIEWS_SDC = $(TOP_VIEWS_SDC)
-$(ECO1_DIR)/views/sie_top_%.lib: private MACRO_LIST = $(TOP_VIEWS_DIR)/macros_$*.txt
-$(ECO1_DIR)/views/sie_top_%.lib: $(ECO1_FINAL) $(TOP_VIEWS_SDC) $(TOP_VIEWS_DIR)/macros_%.txt \
+$(ECO1_DIR)/views/sie_top_%.lib: export VIEWS_SDC = $(TOP_DIR)/views/sie_top_views.sdc
+$(ECO1_DIR)/views/sie_top_%.lib: private MACRO_LIST = $(TOP_DIR)/views/macros_$*.txt
+$(ECO1_DIR)/views/sie_top_%.lib: $(ECO1_FINAL) $(TOP_DIR)/views/sie_top_views.sdc $(TOP_DIR)/views/macros_%.txt \
 	flow/top/handoff.tcl flow/common/corners.tcl
 	$(call layout,flow/top/handoff.tcl,$(ECO1_DIR)/logs/handoff_$*.log,$(TOP),$(ECO1_DIR))
 
