@@ -290,8 +290,10 @@ goal                                                  38.0      38.0            
 of which leakage                            0.52      0.52      0.52      1.56      1.55      1.55
 ==========================================  ========  ========  ========  ========  ========  ========
 
-The top's leakage row holds its own cells and memories, and the lanes'
-leakage is in their rows. The leakage stage after routing took the
+Release 1.3's top after ECO 1 draws 217.94 mW on the same workload (run
+T23), 0.003 mW over release 1.2's in the same build (run T22), and the
+lane is release 1.2's. The top's leakage row holds its own cells and
+memories, and the lanes' leakage is in their rows. The leakage stage after routing took the
 standard cells' own leakage at SS from 61.7 to 49.0 uW in the lane and from
 123.8 to 70.3 uW at the top, which the memories' 0.5 and 1.5 mW hide.
 
@@ -351,27 +353,30 @@ synthesis and layout read, so any design that instantiates it fails synthesis.
 8 Sign-off figures
 ==================
 
-The figures below come from the whole sign-off runs L16 and T18 of
-release 1.2, from the hand-off check on the folder that the same build
-wrote (``make handoff-check``), and from the own checks on the same files.
+The figures below come from the whole sign-off runs L19 and T23 of
+release 1.3 (the lane of release 1.2 and the top after ECO 1, from one
+fresh build of commit b698c96), from the hand-off check on the folder that
+the same build wrote (``make handoff-check``), and from the own checks on
+the same files. Release 1.2's top (run T22 of the same build, and T18 and
+T19 before it) is given in brackets where it differs.
 
-===================================  ===========  ===========  ==============================================
-Figure                               Lane (L16)   Top (T18)    Source
-===================================  ===========  ===========  ==============================================
-setup slack, func, SS                +61.5 ps     +43.5 ps     ``build/signoff/sie_{lane,top}_full``,
-                                                               ``report.json``
-hold slack, func, FF                 +13.5 ps     +11.2 ps     same
-setup slack, shift, SS               +6,205 ps    +514.1 ps    same
-mean clock latency, SS               221.1 ps     366.3 ps     same, ``clock_latency_ns``
-clock skew                           12.5 ps      42.8 ps      same, ``clock_skew_ns``
-static IR drop, worst rail           0.22%        1.78%        same, ``ir_drop_pct``
-power, workload                      33.1 mW      217.9 mW     same, ``power_mw``; the top's figure holds
-                                                               the four lanes
-setup slack, SS, hand-off views      +51.2 ps     +42.5 ps     ``make handoff-check``, lines ``func SS``
-hold slack, FF, hand-off views       +13.6 ps     +10.1 ps     ``make handoff-check``, lines ``func FF``
-flat setup (SS) and hold (FF)                     +20.7 ps,    ``make own-checks CHECKS_STAGE=final``,
-                                                  +11.2 ps     ``build/checks/flat``
-===================================  ===========  ===========  ==============================================
+===================================  ===========  ======================  ==============================================
+Figure                               Lane (L19)   Top (T23)               Source
+===================================  ===========  ======================  ==============================================
+setup slack, func, SS                +61.5 ps     +44.5 ps (+43.5)        ``build/signoff/sie_lane_full``,
+                                                                          ``sie_top_eco1_full``, ``report.json``
+hold slack, func, FF                 +13.5 ps     +11.1 ps (+11.2)        same
+setup slack, shift, SS               +6,205 ps    +514.1 ps               same
+mean clock latency, SS               221.1 ps     367.1 ps (366.3)        same, ``clock_latency_ns``
+clock skew                           12.5 ps      44.1 ps (42.8)          same, ``clock_skew_ns``
+static IR drop, worst rail           0.22%        1.78%                   same, ``ir_drop_pct``
+power, workload                      33.1 mW      217.9 mW                same, ``power_mw``; the top's figure holds
+                                                                          the four lanes
+setup slack, SS, hand-off views      +51.2 ps     +42.0 ps (+42.5)        ``make handoff-check``, lines ``func SS``
+hold slack, FF, hand-off views       +13.6 ps     +10.1 ps                ``make handoff-check``, lines ``func FF``
+flat setup (SS) and hold (FF)                     +20.2 ps (+20.7),       ``make own-checks-eco1``,
+                                                  +11.2 ps                ``build/checks_eco1/flat``
+===================================  ===========  ======================  ==============================================
 
 The hand-off check reads the folder's SPEF, which the layout tool extracts,
 while the sign-off command extracts its own. Each hand-off SDC also counts its
@@ -403,3 +408,34 @@ traffic in test mode                    not defined; a core reset alone in test 
 extraction corners                      one set of extraction rules, so the slow and fast
                                         SPEF files hold the same parasitics
 ======================================  ==================================================
+
+10 Release 1.3: ECO 1
+=====================
+
+Release 1.3 is release 1.2's lane and release 1.2's routed top after ECO 1
+(Tuamotu-SIE specification, section 17). The changes that an integrator
+sees are listed below. Everything not listed is as in release 1.2.
+
+=============================  ================================================================
+Item                           Change
+=============================  ================================================================
+register map                   0x0A is ``REVISION``, read-only, 0x0000_0103 (interface,
+                               section 3)
+messages                       a write to 0x08, 0x09 or 0x0A draws an error report with the new
+                               code 5 (interface, section 4)
+ports, pins, pin order         unchanged, checked by the sign-off command's frozen check
+outline, notch, LEF            unchanged
+clock tree                     unchanged: its cells, places, sinks and wires
+lane                           release 1.2's, the same files
+top netlist                    11 cells added in the packet decoder's area (``eco1_u_*``), no
+                               released cell removed, moved or resized
+top layout                     fill removed under the new cells and put back in what is left;
+                               33 nets routed again, the others' wires as released
+top timing views and SPEF      written again from the ECO's layout; clk_core setup at SS moved
+                               by about 1 ps, hold at FF is unchanged
+power and drop                 unchanged at the figures' precision (217.9 mW, 1.78%)
+=============================  ================================================================
+
+The top's files of the hand-off folder are the ECO's (``sie_top/``),
+written by ``eco/eco1/final.tcl`` and the released top's view and stream
+scripts, and the manifest names the script of each.

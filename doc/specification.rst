@@ -515,14 +515,14 @@ clock, as do the synchronizers. The gates and the share of flops behind them
 are as follows, as counted by the own clock gate check on the placed
 netlists.
 
-=========  ============  ===========  =======================  =========================
-Level      Memory gates  Bank gates   Flops behind a gate      Flops on a free clock
-=========  ============  ===========  =======================  =========================
-lane       4             21           2,615 of 3,025 (86.4%)   410
-top        16            72           2,801 of 3,177 (88.2%)   274 on ``clk_core``,
-                                                               102 on ``clk_fab``
+=========  ============  ===========  =========================  =========================
+Level      Memory gates  Bank gates   Flops behind a gate        Flops on a free clock
+=========  ============  ===========  =========================  =========================
+lane       4             21           2,615 of 3,025 (86.4%)     410
+top        16            72           2,801 of 3,177 (88.2%)     274 on ``clk_core``,
+                                                                 102 on ``clk_fab``
 engine     32            156          13,261 of 15,277 (86.8%)
-=========  ============  ===========  =======================  =========================
+=========  ============  ===========  =========================  =========================
 
 The lane's bank gates are on the window registers and the two prefetch
 entries of each list, the read pointers and task shape, the window copy, the

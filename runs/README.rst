@@ -39,6 +39,7 @@ L15  release, PASS           +62.4     0         +11.0     0         0      2,20
 L16  sign-off, FAIL          +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``lane_11_outline.rst``
 L17  sign-off, PASS          +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_2.rst``
 L18  release, PASS           +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_2.rst``
+L19  sign-off, PASS          +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_3.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -59,6 +60,9 @@ T17  release, PASS           +57.7     0         +9.9      0         0      2,83
 T18  sign-off, FAIL          +43.5     0         +11.2     0         0      2,749 um2            ``top_12_west_half.rst``
 T19  sign-off, PASS          +43.5     0         +11.2     0         0      2,749 um2            ``release_1_2.rst``
 T20  release, PASS           +43.5     0         +11.2     0         0      2,749 um2            ``release_1_2.rst``
+T21  sign-off, FAIL          +44.5     0         +11.1     n/a       0      2,750 um2            ``top_13_eco1.rst``
+T22  sign-off, PASS          +43.5     0         +11.2     0         0      2,749 um2            ``release_1_3.rst``
+T23  sign-off, PASS          +44.5     0         +11.1     n/a       0      2,750 um2            ``release_1_3.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -96,6 +100,15 @@ the routed cells over the narrower core less the memories; the lane filled
 release 1.2 from a fresh clone with ``--record``, and L18 and T20 its
 release runs (``--release``) from another fresh clone.
 
+From T21 on the top is release 1.2's routed top after ECO 1, signed off
+as ``sie_top_eco1`` (runs T21, T23 and T25), beside release 1.2's top as
+``sie_top`` (T22 and T24), both rebuilt from the committed files. L19,
+T22 and T23 are the whole runs of one ``make signoff`` with ``--record``
+from a fresh clone, and L20, T24 and T25 its release runs from another. T21 ran
+on the working tree and failed only ``record``, which had no row for the
+ECO yet; its global-route overflow column is n/a for an ECO, whose route
+starts from the released wires, and reads 0 for the released top's.
+
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an
 empty build folder, L10 and T12 those of the second, after the top's setup
@@ -111,5 +124,6 @@ F1   the dispatcher's flattened reading          ``function_01_dispatcher_readin
 F2   the lane task-rule checker made to fail     ``function_02_lane_task_rule.rst``
 F3   surviving mutants and their tests           ``function_03_mutants.rst``
 F4   planted clock gate faults and mutants       ``function_04_faults.rst``
-F5   the reducer's total gate enables         ``function_05_reducer_gates.rst``
+F5   the reducer's total gate enables            ``function_05_reducer_gates.rst``
+F6   ECO 1's bench, faults and released bench    ``function_06_eco1_bench.rst``
 ===  ==========================================  ====================================

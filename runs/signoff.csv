@@ -29,3 +29,19 @@ sie_top,setup_slack_ns,0.0435
 sie_top,synth_cells,9975
 sie_top,timed_endpoints,18480
 sie_top,wire_length_um,316115
+sie_top_eco1,bench_cycles,3611
+sie_top_eco1,bench_probe_round_trip_cycles,6
+sie_top_eco1,bench_shared_hub_cycles,548
+sie_top_eco1,cell_area_um2,2750.31
+sie_top_eco1,core_area_um2,105117
+sie_top_eco1,die_area_um2,105379
+sie_top_eco1,excepted_endpoints,124
+sie_top_eco1,exceptions,22
+sie_top_eco1,hold_slack_ns,0.01114
+sie_top_eco1,max_delays_ns,8
+sie_top_eco1,period_ns,1
+sie_top_eco1,power_mw,217.94
+sie_top_eco1,setup_slack_ns,0.044478
+sie_top_eco1,synth_cells,10021
+sie_top_eco1,timed_endpoints,18480
+sie_top_eco1,wire_length_um,316451
