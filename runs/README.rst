@@ -40,6 +40,7 @@ L16  sign-off, FAIL          +61.5     0         +13.5     0         0      2,19
 L17  sign-off, PASS          +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_2.rst``
 L18  release, PASS           +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_2.rst``
 L19  sign-off, PASS          +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_3.rst``
+L20  release, PASS           +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_3.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -63,6 +64,8 @@ T20  release, PASS           +43.5     0         +11.2     0         0      2,74
 T21  sign-off, FAIL          +44.5     0         +11.1     n/a       0      2,750 um2            ``top_13_eco1.rst``
 T22  sign-off, PASS          +43.5     0         +11.2     0         0      2,749 um2            ``release_1_3.rst``
 T23  sign-off, PASS          +44.5     0         +11.1     n/a       0      2,750 um2            ``release_1_3.rst``
+T24  release, PASS           +43.5     0         +11.2     0         0      2,749 um2            ``release_1_3.rst``
+T25  release, PASS           +44.5     0         +11.1     n/a       0      2,750 um2            ``release_1_3.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the

@@ -62,3 +62,27 @@ its final DEF, the points check with its planted fault, and the released
 bench on the ECO's RTL (10 runs as expected). The hand-off check read the
 folder, whose top is the ECO's, with 0 errors and 0 unmatched names, at
 +42.0 ps of setup (SS) and +10.1 ps of hold (FF) for the top.
+
+2 Release runs, L20, T24 and T25
+================================
+
+A fresh clone of commit dac0511, which adds only the recorded figures and
+records to b698c96, ran ``make signoff SIGNOFF_ARGS=--release``. Make
+rebuilt every level from the committed files, ECO 1 included, ran the
+sign-off command with the release bars on all three, the own checks on
+both tops and the hand-off check, and ended with status 0 after 30
+minutes::
+
+   SIGNOFF PASS sie_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sie_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sie_top_eco1: 32 passed; not applicable: antenna, rebuilt
+   OWN CHECKS PASS
+   OWN CHECKS PASS
+   PASS  manifest: 26 files match their size and checksum, commit dac0511340deb57159b53a5b4aa9f9ab4bcea138, dirty: no
+
+The record check passed 16 of 16, 18 of 18 and 18 of 18 items. The final
+DEF files of all three levels have the same SHA-256 as those of L19, T22
+and T23, and every figure of the three reports is the same as theirs
+(setup +61.5, +43.5 and +44.5 ps, hold +13.5, +11.2 and +11.1 ps, 11 cells
+added and 33 nets routed again in the ECO). The tag ``v1.3`` is on the
+commit that adds these records.

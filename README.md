@@ -32,7 +32,8 @@ clone with an empty build folder.
   half shrank with it while the fetch engine's notch and pins stayed put
   (runs L17 and T19, release runs L18 and T20). The lane draws 33.1 mW and
   the engine 217.9 mW.
-* Release 1.3, tag `v1.3`: ECO 1, a functional change of the configuration
+* Release 1.3, tag `v1.3` (the commit that adds the release runs' records
+  to dac0511): ECO 1, a functional change of the configuration
   map made on release 1.2's routed top. Address 0x0A is the read-only
   `REVISION` (0x0000_0103), and a write to a read-only register draws an
   error report with the new code 5. The released RTL, benches, models and
@@ -40,13 +41,17 @@ clone with an empty build folder.
   exactly; the change is held as patches in `eco/eco1/` that make applies
   to a copy, and a script on the routed database adds 11 cells in fill
   beside the logic they join, keeps every released cell in its place and
-  size, and routes 33 nets again with every other wire held. The ECO has
+  size, and routes 33 nets again with every wire but those over the new
+  cells held. The ECO has
   its own sign-off configuration, `sie_top_eco1`, with the top's limits, a
-  frozen table and its own goals. A fresh clone of commit b698c96 ran `make signoff` with `--record`, which
-  rebuilt release 1.2's lane and top (final DEF files equal to a build of
-  `v1.2`), applied the ECO, and gave SIGNOFF PASS for `sie_lane` (run L19),
+  frozen table and its own goals. A fresh clone of commit b698c96 ran
+  `make signoff` with `--record`, which rebuilt release 1.2's lane and top
+  (final DEF files equal to a build of `v1.2`), applied the ECO, and gave SIGNOFF PASS for `sie_lane` (run L19),
   `sie_top` (run T22) and `sie_top_eco1` (run T23), with every own check
-  passing on both tops. @RELEASE13@
+  passing on both tops. A fresh clone of commit dac0511 (recorded figures
+  and records only) ran the release runs, which gave SIGNOFF PASS at all
+  three (runs L20, T24 and T25) with the same figures. The lane draws
+  33.1 mW and the engine 217.9 mW.
 
 The outlines are a 101.034 x 99.900 um lane and an L of 438.456 x 240.340
 um less a 224.220 x 119.900 um notch for the top, as the specification
@@ -60,8 +65,9 @@ The tools that run each step are listed in `tools/README.rst`.
 The figures below are release 1.3's, from runs L19 and T23 on commit
 b698c96 (the table of `runs/README.rst` lists them): the lane as released
 in 1.2, and the top after ECO 1, with the bench runs in them and the
-project's own checks in the same `make signoff`. Release 1.2's top (run
-T19, and T22 in the same build), where it differs, is given in brackets.
+project's own checks in the same `make signoff`. The release runs L20 and
+T25 on commit dac0511 gave the same figures. Release 1.2's top (run T19,
+and T22 in the same build), where it differs, is given in brackets.
 
 | Target | Requirement | Lane | Top after ECO 1 | Status |
 |---|---|---|---|---|
