@@ -68,6 +68,18 @@ foreach module $blackboxes {
 read_rtl -top $top -ignore_assertions {*}$env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Cells kept as instantiated: set_dont_touch holds a cell that drives
+# nothing, and keeps a tie's constant from being folded into its readers
+set dont_touch [expr {[info exists env(SYNTH_DONT_TOUCH)] ? $env(SYNTH_DONT_TOUCH) : ""}]
+foreach pattern $dont_touch {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} {
+        error "synth.tcl: no cell matches $pattern"
+    }
+    set_dont_touch $cells
+    puts "synth.tcl: [llength $cells] cells kept as $pattern"
+}
+
 synthesize -stages $out/stages
 
 # --------------------------------------------------------------------------

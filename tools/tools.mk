@@ -16,10 +16,11 @@ EQUIV := eqcheck
 # Synthesis
 # --------------------------------------------------------------------------
 # $(call synthesize,TOP,FILES,SDC,OUT): netlist OUT/TOP.v and OUT/cells.rpt;
-# SYNTH_BLACKBOXES names modules kept as boxes
+# SYNTH_BLACKBOXES names modules kept as boxes, SYNTH_DONT_TOUCH cells kept
+# as instantiated
 SYNTH_SCRIPT = $(SYNTH) tools/synth.tcl
 synthesize = mkdir -p $(4) && \
-	SYNTH_TOP=$(1) SYNTH_FILES='$(2)' SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+	SYNTH_TOP=$(1) SYNTH_FILES='$(2)' SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_DONT_TOUCH='$(SYNTH_DONT_TOUCH)' \
 	SYNTH_VT='$(VT_LIST)' MACRO_LIST=$(MACRO_LIST) THREADS=$(THREADS) \
 	$(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 
@@ -47,7 +48,8 @@ simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) --buil
 # --------------------------------------------------------------------------
 # $(call equivalence,TOP,RTL,NETLIST,DIR,CLOCKS,REMOVED_PORTS,CONSTANTS,HINTS)
 # The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real folder with its inputs one folder below.
+# it runs in the real folder with its inputs one folder below. The reference
+# keeps every instantiated cell, as synthesis keeps the metal-ID ties.
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -58,7 +60,7 @@ EQUIV_LIBS = $(foreach vt,$(VT_LIST),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 EQUIV_WALL = 3600
 equivalence = echo "equivalence: $(3) against the RTL of $(1) in $(4)" && \
 	rm -rf $(4) && mkdir -p $(4)/in && \
-	$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	$(SYNTH) ref --top $(1) --all-boxes $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  $(foreach port,$(6),--remove-port $(port)) --threads $(THREADS) \
 	  --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(2) > $(4)/ref.log 2>&1 \
 	  || { tail -20 $(4)/ref.log; exit 1; } ; \
