@@ -319,7 +319,7 @@ lane: lane-place lane-timing lane-check lane-equiv lane-picture \
 # Everything, and CI
 # --------------------------------------------------------------------------
 .PHONY: all ci clean clean-lane
-all: kit test-withdrawn lane top top-picture eco1 handoff
+all: kit test-withdrawn lane top top-picture handoff
 
 ci: test-withdrawn lane-check lane-equiv top-check
 
@@ -342,20 +342,17 @@ CI_OUT  := $(BUILD)/signoff
 .PHONY: check check-function check-flow check-early probe-path
 check: check-function check-flow check-early
 
-# Benches, coverage and mutants at both levels, and the bench of ECO 1 on
-# its patched copy, which stops here if a patch no longer applies
+# Benches, coverage and mutants at both levels
 check-function:
 	$(SIGNOFF) run signoff/sie_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_sie_lane
 	$(SIGNOFF) run signoff/sie_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_sie_top
-	$(MAKE) eco1-source
-	$(SIGNOFF) run signoff/sie_top_eco1.toml --only lock,design,bench --out $(CI_OUT)/ci_sie_top_eco1
-	$(MAKE) eco1-released-bench
 
 # Withdrawn shape, probe round trip, lane task rules, the top bench with
 # lane monitors on the RTL, the lane through placement with its gate,
-# floorplan check and equivalence, and the top's gate and check
+# floorplan check and equivalence, and the top's gate and check with its
+# planted metal-ID fault
 check-flow: test-withdrawn probe-path lane-task-rule own-lane-monitors-rtl lane-gate lane-check lane-equiv \
-	top-gate top-check
+	top-gate top-check top-metal-id-fault
 
 # The verdict is the bench's last line; PROBE_ARGS can plant a fault
 PROBE_ARGS ?=
@@ -381,7 +378,6 @@ check-early: lane-gate top-gate
 	$(SIGNOFF) run signoff/sie_lane.toml --early $(LANE_DIR)/8_scan_stitch.def --out $(CI_OUT)/ci_sie_lane_early
 	$(SIGNOFF) run signoff/sie_top.toml --early $(TOP_DIR)/7_scan_stitch.def --out $(CI_OUT)/ci_sie_top_early
 -include checks/checks.mk
--include eco/eco1/eco1.mk
 
 # --------------------------------------------------------------------------
 # Hand-off views and the whole sign-off
@@ -471,15 +467,15 @@ $(foreach corner,$(LANE_VIEW_CORNERS),$(eval $(call handoff_copy,$(LANE)/$(LANE)
 	$(LANE_VIEWS_DIR)/sie_lane_$(corner).lib,$(LANE_VIEWS_DIR)/sie_lane_$(corner).lib,flow/lane/abstract.tcl)))
 $(eval $(call handoff_level,$(LANE),$(LANE_DIR),))
 
-# Top after ECO 1, with the lanes merged into its GDS
-$(eval $(call handoff_copy,$(TOP)/$(TOP).odb,$(ECO1_FINAL),$(ECO1_FINAL),eco/eco1/final.tcl))
-$(eval $(call handoff_copy,$(TOP)/$(TOP).def,$(ECO1_DIR)/final.def,$(ECO1_FINAL),eco/eco1/final.tcl))
-$(eval $(call handoff_copy,$(TOP)/$(TOP).v,$(ECO1_DIR)/final.v,$(ECO1_FINAL),eco/eco1/final.tcl))
-$(eval $(call handoff_copy,$(TOP)/$(TOP).gds,$(ECO1_DIR)/final.gds,$(ECO1_DIR)/final.gds,flow/top/stream_gds.py))
-$(eval $(call handoff_copy,$(TOP)/$(TOP).lef,$(ECO1_DIR)/views/sie_top.lef,$(ECO1_DIR)/views/sie_top.lef,flow/top/handoff.tcl))
+# Top, with the lanes merged into its GDS
+$(eval $(call handoff_copy,$(TOP)/$(TOP).odb,$(TOP_FINAL),$(TOP_FINAL),flow/top/final.tcl))
+$(eval $(call handoff_copy,$(TOP)/$(TOP).def,$(TOP_DIR)/final.def,$(TOP_FINAL),flow/top/final.tcl))
+$(eval $(call handoff_copy,$(TOP)/$(TOP).v,$(TOP_DIR)/final.v,$(TOP_FINAL),flow/top/final.tcl))
+$(eval $(call handoff_copy,$(TOP)/$(TOP).gds,$(TOP_DIR)/final.gds,$(TOP_DIR)/final.gds,flow/top/stream_gds.py))
+$(eval $(call handoff_copy,$(TOP)/$(TOP).lef,$(TOP_VIEWS_DIR)/sie_top.lef,$(TOP_VIEWS_DIR)/sie_top.lef,flow/top/handoff.tcl))
 $(foreach corner,SS TT FF,$(eval $(call handoff_copy,$(TOP)/$(TOP)_$(corner).lib,\
-	$(ECO1_DIR)/views/sie_top_$(corner).lib,$(ECO1_DIR)/views/sie_top_$(corner).lib,flow/top/handoff.tcl)))
-$(eval $(call handoff_level,$(TOP),$(ECO1_DIR),$(LANE)))
+	$(TOP_VIEWS_DIR)/sie_top_$(corner).lib,$(TOP_VIEWS_DIR)/sie_top_$(corner).lib,flow/top/handoff.tcl)))
+$(eval $(call handoff_level,$(TOP),$(TOP_DIR),$(LANE)))
 
 # Files of an earlier layout of the folder are removed, so that the
 # manifest lists every file that the folder holds.
@@ -526,13 +522,11 @@ handoff-check:
 	done; \
 	exit $$status
 
-# Every level from the committed files to GDS, ECO 1 included, the sign-off
-# command at each level, lane first, and the project's own checks on the
-# final files, on the ECO's top and on the hand-off folder
+# Every level from the committed files to GDS, the sign-off command at each
+# level, lane first, and the project's own checks on the final files and on
+# the hand-off folder
 signoff: handoff
 	$(MAKE) lane-signoff
 	$(MAKE) top-signoff
-	$(MAKE) eco1-signoff
 	$(MAKE) own-checks CHECKS_STAGE=final
-	$(MAKE) own-checks-eco1
 	$(MAKE) handoff-check

@@ -17,6 +17,7 @@
     "rtl/top/sie_fifo_clear.sv",
     "rtl/top/sie_stream_fifo.sv",
     "rtl/top/sie_fetch_input.sv",
+    "rtl/top/sie_metal_id.sv",
     "rtl/top/sie_config.sv",
     "rtl/top/sie_packet_decoder.sv",
     "rtl/top/sie_stage_register.sv",

@@ -18,6 +18,7 @@ package sie_engine_model_pkg;
     localparam int unsigned CODE_ENDS_EARLY      = 2;
     localparam int unsigned CODE_RUNS_LONG       = 3;
     localparam int unsigned CODE_UNKNOWN_ADDRESS = 4;
+    localparam int unsigned CODE_READ_ONLY       = 5;
 
     localparam logic [1:0] KIND_TOTAL = 2'd0;
     localparam logic [1:0] KIND_READ  = 2'd1;
@@ -29,6 +30,10 @@ package sie_engine_model_pkg;
     localparam logic [7:0] ADDRESS_SLOT_HUB3  = 8'h07;
     localparam logic [7:0] ADDRESS_SLOT_VALID = 8'h08;
     localparam logic [7:0] ADDRESS_EPOCH      = 8'h09;
+    localparam logic [7:0] ADDRESS_REVISION   = 8'h0A;
+
+    // Major release in bits 15:8, minor release in bits 7:0
+    localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
 
     localparam int unsigned LIST_LIMIT  = 512;
     localparam int unsigned FILL_BEATS  = 256;
@@ -477,8 +482,7 @@ package sie_engine_model_pkg;
         // ------------------------------------------------------------------
 
         // A threshold write compares the whole data word with 512. A write
-        // to a read-only register changes nothing; whether it also draws an
-        // error report is left open, so one is accepted but not required.
+        // to a read-only register changes nothing and draws a code 5 report.
         function void write_register(logic [7:0] address, logic [31:0] data);
             if (address == ADDRESS_THRESHOLD) begin
                 threshold = (data > 32'd512) ? 10'd512 : data[9:0];
@@ -488,8 +492,9 @@ package sie_engine_model_pkg;
             end else if (address >= ADDRESS_SLOT_HUB0 && address <= ADDRESS_SLOT_HUB3) begin
                 slot_hub[address[1:0]]   = data;
                 slot_valid[address[1:0]] = 1'b0;
-            end else if (address == ADDRESS_SLOT_VALID || address == ADDRESS_EPOCH) begin
-                add(error_message(CODE_UNKNOWN_ADDRESS, PACKET_WRITE), 1'b1);
+            end else if (address == ADDRESS_SLOT_VALID || address == ADDRESS_EPOCH
+                         || address == ADDRESS_REVISION) begin
+                add(error_message(CODE_READ_ONLY, PACKET_WRITE), 1'b0);
             end else begin
                 add(error_message(CODE_UNKNOWN_ADDRESS, PACKET_WRITE), 1'b0);
             end
@@ -510,6 +515,8 @@ package sie_engine_model_pkg;
                 value = {28'd0, slot_valid};
             end else if (address == ADDRESS_EPOCH) begin
                 value = {24'd0, epoch};
+            end else if (address == ADDRESS_REVISION) begin
+                value = REVISION_VALUE;
             end else begin
                 unknown = 1'b1;
             end

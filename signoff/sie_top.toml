@@ -109,6 +109,33 @@ names  = ["result_tdata[56]", "result_tdata[57]", "result_tdata[58]", "result_td
 reason = "bits 62 to 56 are named by no result message and are 0 (interface, section 4)"
 
 # --------------------------------------------------------------------------
+# Planted faults: the configuration map and the metal-ID bits
+# --------------------------------------------------------------------------
+[[fault]]
+patch = "tests/faults/silent_writes.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_major.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_unknown.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/metal_id_value.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/address_0b_read_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/long_write_code3_only.patch"
+fails = "bench"
+
+# --------------------------------------------------------------------------
 # Power: the bumps over the M9 straps
 # --------------------------------------------------------------------------
 # The sources are written by flow/top/bump_sources.tcl from the bump array

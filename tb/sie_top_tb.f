@@ -14,6 +14,7 @@ rtl/lane/sie_lane.sv
 rtl/top/sie_fifo_clear.sv
 rtl/top/sie_stream_fifo.sv
 rtl/top/sie_fetch_input.sv
+rtl/top/sie_metal_id.sv
 rtl/top/sie_config.sv
 rtl/top/sie_packet_decoder.sv
 rtl/top/sie_stage_register.sv
@@ -26,6 +27,8 @@ rtl/top/sie_top.sv
 rtl/models/AO22x1_ASAP7_75t_R.sv
 rtl/models/ICGx1_ASAP7_75t_R.sv
 rtl/models/INVx1_ASAP7_75t_R.sv
+rtl/models/TIEHIx1_ASAP7_75t_R.sv
+rtl/models/TIELOx1_ASAP7_75t_R.sv
 rtl/models/fakeram7_64x256.sv
 rtl/models/fakeram_256x128.sv
 rtl/models/fakeregfile_64x64.sv

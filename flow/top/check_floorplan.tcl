@@ -450,6 +450,11 @@ set pin_layers [lsort -unique $pin_layers]
 verdict supply [expr {$pin_layers eq [lindex $supply_layers end]}] \
     "supply pins on [join $pin_layers {, }], [join $supply_layers { and }] for the supply only"
 
+# --------------------------------------------------------------------------
+# Metal-ID ties
+# --------------------------------------------------------------------------
+source [file join [file dirname [info script]] check_metal_id.tcl]
+
 if {$failures} {
     puts "check_floorplan: $failures failed"
     exit 1

@@ -53,10 +53,14 @@ $(TOP_MACROS): $(TOP_DIR)/stamps/macros
 # --------------------------------------------------------------------------
 # Synthesis, the lane a black box of its views
 # --------------------------------------------------------------------------
+# The metal-ID ties stay, each bit's unused one too, as instantiated
+TOP_DONT_TOUCH := u_config.u_metal_id.*
+
 $(TOP_DIR)/stamps/synth: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl flow/common/cells.tcl $(TOP_MACROS) $(LANE_VIEW_FILES) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(VT_LIST)
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(VT_LIST) $(TOP_DONT_TOUCH)
 
 $(TOP_DIR)/synth/$(TOP).v: private MACRO_LIST = $(TOP_MACROS)
+$(TOP_DIR)/synth/$(TOP).v: private SYNTH_DONT_TOUCH = $(TOP_DONT_TOUCH)
 $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/stamps/synth
 	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_DIR)/synth)
 	@cat $(TOP_DIR)/synth/cells.rpt
@@ -90,7 +94,7 @@ top_input_2_floorplan     := $(TOP_DIR)/synth/$(TOP).v
 top_input_3_pins          := $(TOP_DIR)/2_floorplan.odb
 top_input_4_grid          := $(TOP_DIR)/3_pins.odb
 top_input_5_scan_swap     := $(TOP_DIR)/4_grid.odb flow/common/scan.tcl
-top_input_6_global_place  := $(TOP_DIR)/5_scan_swap.odb
+top_input_6_global_place  := $(TOP_DIR)/5_scan_swap.odb flow/top/metal_id.tcl
 top_input_7_scan_stitch   := $(TOP_DIR)/6_global_place.odb flow/common/scan.tcl
 top_input_8_placed        := $(TOP_DIR)/7_scan_stitch.odb
 top_input_9_clock_tree    := $(TOP_DIR)/8_placed.odb $(TOP_CLOCKED)
@@ -158,7 +162,7 @@ $(TOP_DIR)/reports/final_%.summary: $(TOP_FINAL) constraints/sie_top_%.sdc flow/
 	$(call layout,flow/top/report_routed.tcl,$(TOP_DIR)/logs/report_routed_$*.log,$(TOP),$(TOP_DIR))
 	@cat $@
 
-$(TOP_DIR)/stamps/check: flow/top/check_floorplan.tcl flow/top/fetch_pins_release_1_1.txt $(TOP_PLACED) $(TOP_FLOW) FORCE
+$(TOP_DIR)/stamps/check: flow/top/check_floorplan.tcl flow/top/check_metal_id.tcl flow/top/metal_id.tcl rtl/top/sie_config.sv $(TOP_DIR)/synth/$(TOP).v flow/top/fetch_pins_release_1_1.txt $(TOP_PLACED) $(TOP_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP_DIR)/check_floorplan.rpt: private MACRO_LIST = $(TOP_MACROS)
@@ -169,7 +173,7 @@ $(TOP_DIR)/check_floorplan.rpt: $(TOP_DIR)/stamps/check
 # The same check on the final layout, where routing layers count too
 $(TOP_DIR)/check_final.rpt: export CHECK_INPUT = $(TOP_DIR)/final.odb
 $(TOP_DIR)/check_final.rpt: private MACRO_LIST = $(TOP_MACROS)
-$(TOP_DIR)/check_final.rpt: $(TOP_FINAL) flow/top/check_floorplan.tcl
+$(TOP_DIR)/check_final.rpt: $(TOP_FINAL) flow/top/check_floorplan.tcl flow/top/check_metal_id.tcl flow/top/metal_id.tcl rtl/top/sie_config.sv
 	$(call layout,flow/top/check_floorplan.tcl,$(TOP_DIR)/logs/check_final.log,$(TOP),$(TOP_DIR))
 	cp $(TOP_DIR)/logs/check_final.log $@
 
@@ -232,6 +236,36 @@ top-floorplan-fault:
 	if [ $$status -ne 0 ] && grep -E '^fetch_offsets +FAIL ' $(TOP_FAULT_DIR)/planted.log | grep -qF "$$pin "; then \
 	  echo "PASS  planted fault: the moved pin $$pin is caught"; \
 	else echo "FAIL  planted fault: the moved pin $$pin is not caught, see $(TOP_FAULT_DIR)/planted.log"; exit 1; fi
+
+# --------------------------------------------------------------------------
+# Planted faults: metal-ID ties
+# --------------------------------------------------------------------------
+# The floorplan check runs on a copy of the synthesized netlist without bit
+# 3's low tie, where metal_id_synth must fail, and on a copy of the placed
+# database with bit 0 read from its other tie and one tie moved off the
+# row, where metal_id_cells, metal_id_row and metal_id_value must fail.
+METAL_ID_FAULT_DIR := $(TOP_DIR)/fault_metal_id
+
+.PHONY: top-metal-id-fault
+top-metal-id-fault: private override MACRO_LIST = $(TOP_MACROS)
+top-metal-id-fault:
+	@for file in $(TOP_DIR)/synth/$(TOP).v $(TOP_PLACED) tests/faults/metal_id_row.tcl; do \
+	  test -r $$file || { echo "FAIL  planted fault: missing input $$file"; exit 1; }; done
+	@rm -rf $(METAL_ID_FAULT_DIR) && mkdir -p $(METAL_ID_FAULT_DIR)
+	@sed '/TIELOx1_ASAP7_75t_R \\u_config\.u_metal_id\.g_bit\[3\]\.u_tie_low /,/);/d' \
+	  $(TOP_DIR)/synth/$(TOP).v > $(METAL_ID_FAULT_DIR)/synth.v
+	@if cmp -s $(TOP_DIR)/synth/$(TOP).v $(METAL_ID_FAULT_DIR)/synth.v; then \
+	  echo "FAIL  planted fault: no tie removed from $(METAL_ID_FAULT_DIR)/synth.v"; exit 1; fi
+	@( export FAULT_DB=$(METAL_ID_FAULT_DIR)/placed.odb; \
+	  $(call layout,tests/faults/metal_id_row.tcl,$(METAL_ID_FAULT_DIR)/plant.log,$(TOP),$(TOP_DIR)) ) > /dev/null
+	@grep '^planted' $(METAL_ID_FAULT_DIR)/plant.log
+	@( export CHECK_SYNTH=$(METAL_ID_FAULT_DIR)/synth.v CHECK_INPUT=$(METAL_ID_FAULT_DIR)/placed.odb; \
+	  $(call layout,flow/top/check_floorplan.tcl,$(METAL_ID_FAULT_DIR)/planted.log,$(TOP),$(TOP_DIR)) ) > /dev/null; \
+	status=$$?; grep -E '^metal_id' $(METAL_ID_FAULT_DIR)/planted.log | cut -c1-200 | sed 's/^/      /'; \
+	caught=$$(grep -cE '^metal_id_(synth|cells|row|value) +FAIL ' $(METAL_ID_FAULT_DIR)/planted.log); \
+	if [ $$status -ne 0 ] && [ $$caught -eq 4 ]; then \
+	  echo "PASS  planted fault: all 4 metal-ID items fail on the planted netlist and layout"; \
+	else echo "FAIL  planted fault: $$caught of 4 metal-ID items fail, see $(METAL_ID_FAULT_DIR)/planted.log"; exit 1; fi
 
 # --------------------------------------------------------------------------
 # Sign-off of the top, after the lane's own whole run

@@ -16,6 +16,7 @@ module sie_config (
 
     output logic [31:0]  read_value,
     output logic         read_known,
+    output logic         read_only,
     output logic [9:0]   degree_threshold,
     output logic [31:0]  range_base,
     output logic [127:0] slot_hub,
@@ -26,6 +27,12 @@ module sie_config (
     localparam logic [7:0] ADDRESS_RANGE_BASE = 8'h01;
     localparam logic [7:0] ADDRESS_SLOT_VALID = 8'h08;
     localparam logic [7:0] ADDRESS_EPOCH      = 8'h09;
+    localparam logic [7:0] ADDRESS_REVISION   = 8'h0A;
+
+    // Major release in bits 15:8, minor release in bits 7:0. The minor
+    // release comes from tie cells, so that a metal-only ECO can change it.
+    localparam logic [23:0] REVISION_HIGH = 24'h00_0001;
+    localparam logic [7:0]  REVISION_LOW  = 8'h03;
 
     logic       write_threshold;
     logic       write_range_base;
@@ -33,11 +40,15 @@ module sie_config (
     logic [3:0] slot_select;
     logic       clk_threshold;
     logic       clk_range_base;
+    logic [7:0] revision_low;
 
     assign write_threshold  = write_enable && address == ADDRESS_THRESHOLD;
     assign write_range_base = write_enable && address == ADDRESS_RANGE_BASE;
     assign write_slot_hub   = write_enable && address[7:2] == 6'b000001;
     assign slot_select      = 4'b0001 << address[1:0];
+    assign read_only        = address == ADDRESS_SLOT_VALID
+                           || address == ADDRESS_EPOCH
+                           || address == ADDRESS_REVISION;
 
     // ----------------------------------------------------------------------
     // Writable registers
@@ -117,6 +128,12 @@ module sie_config (
     // Read-back
     // ----------------------------------------------------------------------
 
+    sie_metal_id #(
+        .VALUE (REVISION_LOW)
+    ) u_metal_id (
+        .id (revision_low)
+    );
+
     always_comb begin
         read_value = 32'd0;
         read_known = 1'b1;
@@ -130,6 +147,8 @@ module sie_config (
             read_value = {28'd0, slot_valid};
         end else if (address == ADDRESS_EPOCH) begin
             read_value = {24'd0, epoch};
+        end else if (address == ADDRESS_REVISION) begin
+            read_value = {REVISION_HIGH, revision_low};
         end else begin
             read_known = 1'b0;
         end

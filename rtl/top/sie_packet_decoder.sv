@@ -21,6 +21,7 @@ module sie_packet_decoder (
     input  logic [9:0]   degree_threshold,
     input  logic [31:0]  read_value,
     input  logic         read_known,
+    input  logic         read_only,
     output logic         config_write,
     output logic [7:0]   config_address,
     output logic [31:0]  config_data,
@@ -66,6 +67,7 @@ module sie_packet_decoder (
     localparam logic [3:0] CODE_ENDS_EARLY      = 4'd2;
     localparam logic [3:0] CODE_RUNS_LONG       = 4'd3;
     localparam logic [3:0] CODE_UNKNOWN_ADDRESS = 4'd4;
+    localparam logic [3:0] CODE_READ_ONLY       = 4'd5;
 
     localparam logic [1:0] USER_READ_BACK = 2'd1;
     localparam logic [1:0] USER_ERROR     = 2'd2;
@@ -301,9 +303,10 @@ module sie_packet_decoder (
                 end else if (decoded_write) begin
                     if (!write_waits) begin
                         config_write = 1'b1;
-                        if (!read_known) begin
+                        if (!read_known || read_only) begin
                             load_message  = 1'b1;
-                            load_data     = error_report(CODE_UNKNOWN_ADDRESS, header_type);
+                            load_data     = error_report(read_only ? CODE_READ_ONLY : CODE_UNKNOWN_ADDRESS,
+                                                        header_type);
                             set_long_owed = !header_last;
                             set_drop_owed = !header_last;
                         end else begin
@@ -359,8 +362,9 @@ module sie_packet_decoder (
                 end
             end
 
-            // Messages wait while a flush total is outstanding; a read-back or
-            // unknown-address report of an overlong packet is followed by code 3
+            // Messages wait while a flush total is outstanding; a read-back,
+            // unknown-address or read-only report of an overlong packet is
+            // followed by code 3
             S_MESSAGE: begin
                 message_valid = !flush_pending && message_space;
                 message_sent  = message_valid;

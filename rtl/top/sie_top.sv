@@ -55,6 +55,7 @@ module sie_top (
     logic [3:0]    valid_set;
     logic [31:0]   read_value;
     logic          read_known;
+    logic          read_only;
     logic [9:0]    degree_threshold;
     logic [31:0]   range_base;
     logic [127:0]  slot_hub;
@@ -212,6 +213,7 @@ module sie_top (
         .degree_threshold (degree_threshold),
         .read_value       (read_value),
         .read_known       (read_known),
+        .read_only        (read_only),
         .config_write     (config_write),
         .config_address   (config_address),
         .config_data      (config_data),
@@ -256,6 +258,7 @@ module sie_top (
         .epoch            (open_epoch),
         .read_value       (read_value),
         .read_known       (read_known),
+        .read_only        (read_only),
         .degree_threshold (degree_threshold),
         .range_base       (range_base),
         .slot_hub         (slot_hub),
