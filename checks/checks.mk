@@ -328,6 +328,45 @@ own-gates-fault: $(CHECKS_PLACED_VIEWS)
 	else echo "FAIL  planted fault: the tied SE of $$gate is not caught"; exit 1; fi
 
 # --------------------------------------------------------------------------
+# Bump sources on their own rail's straps
+# --------------------------------------------------------------------------
+# Every IR source of the top's sign-off configuration must lie on an M9
+# strap of its own net in the top's layout. own-bump-sources-fault moves
+# one VSS source 5 um east, onto the VDD strap beside it, in a copy of the
+# configuration and passes only when the check names that source.
+BUMP_CONFIG   ?= signoff/sie_top.toml
+BUMP_LAYOUT   ?= $(TOP_LAYOUT)
+BUMP_LOG      ?= $(CHECKS)/bump_sources/sie_top.log
+BUMP_FAULT    := tests/faults/bump_source_off_strap.sed
+BUMP_PLANTED  := $(CHECKS)/bump_sources/sie_top_source_off_strap.toml
+
+.PHONY: own-bump-sources own-bump-sources-fault
+own-bump-sources: export CHECK_INPUT = $(BUMP_LAYOUT)
+own-bump-sources: export SOURCES_CONFIG = $(BUMP_CONFIG)
+own-bump-sources: private override MACRO_LIST = $(TOP_MACROS)
+own-bump-sources:
+	@$(call check_inputs,$(BUMP_CONFIG) $(BUMP_LAYOUT) $(TOP_MACROS))
+	@( $(call layout,flow/top/check_bump_sources.tcl,$(BUMP_LOG),$(TOP),$(TOP_DIR)) ) > /dev/null; status=$$?; \
+	$(call check_verdict,$(BUMP_LOG),$$status,bump sources)
+
+own-bump-sources-fault:
+	@$(call check_inputs,$(BUMP_CONFIG) $(BUMP_FAULT))
+	@mkdir -p $(dir $(BUMP_PLANTED))
+	@sed -f $(BUMP_FAULT) $(BUMP_CONFIG) > $(BUMP_PLANTED)
+	@moved=$$(diff $(BUMP_CONFIG) $(BUMP_PLANTED) | sed -n 's/^> *\["M9", \([0-9.]*\), \([0-9.]*\)\],*$$/\1 \2/p'); \
+	if [ -z "$$moved" ]; then echo "FAIL  planted fault: no VSS source moved in $(BUMP_PLANTED)"; exit 1; fi; \
+	echo "planted: a VSS source moved to $$moved in $(BUMP_PLANTED)"; \
+	$(MAKE) --no-print-directory own-bump-sources BUMP_LOG=$(CHECKS)/bump_sources/reference.log \
+	  > $(CHECKS)/bump_sources/reference.txt 2>&1; status=$$?; sed 's/^/      /' $(CHECKS)/bump_sources/reference.txt; \
+	test $$status -eq 0 || { echo "FAIL  planted fault: the check fails without the fault"; exit 1; }; \
+	$(MAKE) --no-print-directory own-bump-sources BUMP_CONFIG=$(BUMP_PLANTED) \
+	  BUMP_LOG=$(CHECKS)/bump_sources/planted.log > $(CHECKS)/bump_sources/planted.txt 2>&1; status=$$?; \
+	grep -v '^make' $(CHECKS)/bump_sources/planted.txt | sed 's/^/      /'; \
+	if [ $$status -ne 0 ] && grep -qF "FAIL  bump sources: VSS source M9 $$moved " $(CHECKS)/bump_sources/planted.log; then \
+	  echo "PASS  planted fault: the VSS source moved to $$moved is caught"; \
+	else echo "FAIL  planted fault: the VSS source moved to $$moved is not caught, see $(CHECKS)/bump_sources/planted.log"; exit 1; fi
+
+# --------------------------------------------------------------------------
 # Planted RTL faults
 # --------------------------------------------------------------------------
 # FAULT is a patch of tests/faults, applied to a copy of rtl/, and the run
@@ -424,7 +463,7 @@ own-reducer-gates-fault:
 # --------------------------------------------------------------------------
 CHECKS_ALL := own-scan-lane own-scan-top own-xcheck-lane own-xcheck-top own-lane-monitors \
 	own-flat-timing own-slvt own-utilization own-channels own-probe-latency own-gates-lane own-gates-top \
-	own-reducer-gates
+	own-reducer-gates own-bump-sources
 
 .PHONY: own-checks
 own-checks:

@@ -142,498 +142,479 @@ fails = "bench"
 # (make top-power-sources): points on each pad's M9 strap of its own rail.
 [power]
 sources.VDD = [
-    ["M9", 8.000, 15.000],
-    ["M9", 8.000, 17.000],
-    ["M9", 8.000, 19.000],
-    ["M9", 8.000, 21.000],
-    ["M9", 8.000, 23.000],
-    ["M9", 8.000, 25.000],
-    ["M9", 8.000, 27.000],
-    ["M9", 8.000, 29.000],
-    ["M9", 8.000, 65.000],
-    ["M9", 8.000, 67.000],
-    ["M9", 8.000, 69.000],
-    ["M9", 8.000, 71.000],
-    ["M9", 8.000, 73.000],
-    ["M9", 8.000, 75.000],
-    ["M9", 8.000, 77.000],
-    ["M9", 8.000, 79.000],
-    ["M9", 8.000, 115.000],
-    ["M9", 8.000, 117.000],
-    ["M9", 8.000, 119.000],
-    ["M9", 8.000, 121.000],
-    ["M9", 8.000, 123.000],
-    ["M9", 8.000, 125.000],
-    ["M9", 8.000, 127.000],
-    ["M9", 8.000, 129.000],
-    ["M9", 8.000, 165.000],
-    ["M9", 8.000, 167.000],
-    ["M9", 8.000, 169.000],
-    ["M9", 8.000, 171.000],
-    ["M9", 8.000, 173.000],
-    ["M9", 8.000, 175.000],
-    ["M9", 8.000, 177.000],
-    ["M9", 8.000, 179.000],
-    ["M9", 8.000, 215.000],
-    ["M9", 8.000, 217.000],
-    ["M9", 8.000, 219.000],
-    ["M9", 8.000, 221.000],
-    ["M9", 8.000, 223.000],
-    ["M9", 8.000, 225.000],
-    ["M9", 8.000, 227.000],
-    ["M9", 8.000, 229.000],
-    ["M9", 58.000, 15.000],
-    ["M9", 58.000, 17.000],
-    ["M9", 58.000, 19.000],
-    ["M9", 58.000, 21.000],
-    ["M9", 58.000, 23.000],
-    ["M9", 58.000, 25.000],
-    ["M9", 58.000, 27.000],
-    ["M9", 58.000, 29.000],
-    ["M9", 58.000, 65.000],
-    ["M9", 58.000, 67.000],
-    ["M9", 58.000, 69.000],
-    ["M9", 58.000, 71.000],
-    ["M9", 58.000, 73.000],
-    ["M9", 58.000, 75.000],
-    ["M9", 58.000, 77.000],
-    ["M9", 58.000, 79.000],
-    ["M9", 58.000, 115.000],
-    ["M9", 58.000, 117.000],
-    ["M9", 58.000, 119.000],
-    ["M9", 58.000, 121.000],
-    ["M9", 58.000, 123.000],
-    ["M9", 58.000, 125.000],
-    ["M9", 58.000, 127.000],
-    ["M9", 58.000, 129.000],
-    ["M9", 58.000, 165.000],
-    ["M9", 58.000, 167.000],
-    ["M9", 58.000, 169.000],
-    ["M9", 58.000, 171.000],
-    ["M9", 58.000, 173.000],
-    ["M9", 58.000, 175.000],
-    ["M9", 58.000, 177.000],
-    ["M9", 58.000, 179.000],
-    ["M9", 58.000, 215.000],
-    ["M9", 58.000, 217.000],
-    ["M9", 58.000, 219.000],
-    ["M9", 58.000, 221.000],
-    ["M9", 58.000, 223.000],
-    ["M9", 58.000, 225.000],
-    ["M9", 58.000, 227.000],
-    ["M9", 58.000, 229.000],
-    ["M9", 108.000, 15.000],
-    ["M9", 108.000, 17.000],
-    ["M9", 108.000, 19.000],
-    ["M9", 108.000, 21.000],
-    ["M9", 108.000, 23.000],
-    ["M9", 108.000, 25.000],
-    ["M9", 108.000, 27.000],
-    ["M9", 108.000, 29.000],
-    ["M9", 108.000, 65.000],
-    ["M9", 108.000, 67.000],
-    ["M9", 108.000, 69.000],
-    ["M9", 108.000, 71.000],
-    ["M9", 108.000, 73.000],
-    ["M9", 108.000, 75.000],
-    ["M9", 108.000, 77.000],
-    ["M9", 108.000, 79.000],
-    ["M9", 108.000, 115.000],
-    ["M9", 108.000, 117.000],
-    ["M9", 108.000, 119.000],
-    ["M9", 108.000, 121.000],
-    ["M9", 108.000, 123.000],
-    ["M9", 108.000, 125.000],
-    ["M9", 108.000, 127.000],
-    ["M9", 108.000, 129.000],
-    ["M9", 108.000, 165.000],
-    ["M9", 108.000, 167.000],
-    ["M9", 108.000, 169.000],
-    ["M9", 108.000, 171.000],
-    ["M9", 108.000, 173.000],
-    ["M9", 108.000, 175.000],
-    ["M9", 108.000, 177.000],
-    ["M9", 108.000, 179.000],
-    ["M9", 108.000, 215.000],
-    ["M9", 108.000, 217.000],
-    ["M9", 108.000, 219.000],
-    ["M9", 108.000, 221.000],
-    ["M9", 108.000, 223.000],
-    ["M9", 108.000, 225.000],
-    ["M9", 108.000, 227.000],
-    ["M9", 108.000, 229.000],
-    ["M9", 158.000, 15.000],
-    ["M9", 158.000, 17.000],
-    ["M9", 158.000, 19.000],
-    ["M9", 158.000, 21.000],
-    ["M9", 158.000, 23.000],
-    ["M9", 158.000, 25.000],
-    ["M9", 158.000, 27.000],
-    ["M9", 158.000, 29.000],
-    ["M9", 158.000, 65.000],
-    ["M9", 158.000, 67.000],
-    ["M9", 158.000, 69.000],
-    ["M9", 158.000, 71.000],
-    ["M9", 158.000, 73.000],
-    ["M9", 158.000, 75.000],
-    ["M9", 158.000, 77.000],
-    ["M9", 158.000, 79.000],
-    ["M9", 158.000, 115.000],
-    ["M9", 158.000, 117.000],
-    ["M9", 158.000, 119.000],
-    ["M9", 158.000, 121.000],
-    ["M9", 158.000, 123.000],
-    ["M9", 158.000, 125.000],
-    ["M9", 158.000, 127.000],
-    ["M9", 158.000, 129.000],
-    ["M9", 158.000, 165.000],
-    ["M9", 158.000, 167.000],
-    ["M9", 158.000, 169.000],
-    ["M9", 158.000, 171.000],
-    ["M9", 158.000, 173.000],
-    ["M9", 158.000, 175.000],
-    ["M9", 158.000, 177.000],
-    ["M9", 158.000, 179.000],
-    ["M9", 158.000, 215.000],
-    ["M9", 158.000, 217.000],
-    ["M9", 158.000, 219.000],
-    ["M9", 158.000, 221.000],
-    ["M9", 158.000, 223.000],
-    ["M9", 158.000, 225.000],
-    ["M9", 158.000, 227.000],
-    ["M9", 158.000, 229.000],
-    ["M9", 208.000, 15.000],
-    ["M9", 208.000, 17.000],
-    ["M9", 208.000, 19.000],
-    ["M9", 208.000, 21.000],
-    ["M9", 208.000, 23.000],
-    ["M9", 208.000, 25.000],
-    ["M9", 208.000, 27.000],
-    ["M9", 208.000, 29.000],
-    ["M9", 208.000, 65.000],
-    ["M9", 208.000, 67.000],
-    ["M9", 208.000, 69.000],
-    ["M9", 208.000, 71.000],
-    ["M9", 208.000, 73.000],
-    ["M9", 208.000, 75.000],
-    ["M9", 208.000, 77.000],
-    ["M9", 208.000, 79.000],
-    ["M9", 208.000, 115.000],
-    ["M9", 208.000, 117.000],
-    ["M9", 208.000, 119.000],
-    ["M9", 208.000, 121.000],
-    ["M9", 208.000, 123.000],
-    ["M9", 208.000, 125.000],
-    ["M9", 208.000, 127.000],
-    ["M9", 208.000, 129.000],
-    ["M9", 208.000, 165.000],
-    ["M9", 208.000, 167.000],
-    ["M9", 208.000, 169.000],
-    ["M9", 208.000, 171.000],
-    ["M9", 208.000, 173.000],
-    ["M9", 208.000, 175.000],
-    ["M9", 208.000, 177.000],
-    ["M9", 208.000, 179.000],
-    ["M9", 208.000, 215.000],
-    ["M9", 208.000, 217.000],
-    ["M9", 208.000, 219.000],
-    ["M9", 208.000, 221.000],
-    ["M9", 208.000, 223.000],
-    ["M9", 208.000, 225.000],
-    ["M9", 208.000, 227.000],
-    ["M9", 208.000, 229.000],
-    ["M9", 258.000, 121.000],
-    ["M9", 258.000, 123.000],
-    ["M9", 258.000, 125.000],
-    ["M9", 258.000, 127.000],
-    ["M9", 258.000, 129.000],
-    ["M9", 258.000, 165.000],
-    ["M9", 258.000, 167.000],
-    ["M9", 258.000, 169.000],
-    ["M9", 258.000, 171.000],
-    ["M9", 258.000, 173.000],
-    ["M9", 258.000, 175.000],
-    ["M9", 258.000, 177.000],
-    ["M9", 258.000, 179.000],
-    ["M9", 258.000, 215.000],
-    ["M9", 258.000, 217.000],
-    ["M9", 258.000, 219.000],
-    ["M9", 258.000, 221.000],
-    ["M9", 258.000, 223.000],
-    ["M9", 258.000, 225.000],
-    ["M9", 258.000, 227.000],
-    ["M9", 258.000, 229.000],
-    ["M9", 308.000, 121.000],
-    ["M9", 308.000, 123.000],
-    ["M9", 308.000, 125.000],
-    ["M9", 308.000, 127.000],
-    ["M9", 308.000, 129.000],
-    ["M9", 308.000, 165.000],
-    ["M9", 308.000, 167.000],
-    ["M9", 308.000, 169.000],
-    ["M9", 308.000, 171.000],
-    ["M9", 308.000, 173.000],
-    ["M9", 308.000, 175.000],
-    ["M9", 308.000, 177.000],
-    ["M9", 308.000, 179.000],
-    ["M9", 308.000, 215.000],
-    ["M9", 308.000, 217.000],
-    ["M9", 308.000, 219.000],
-    ["M9", 308.000, 221.000],
-    ["M9", 308.000, 223.000],
-    ["M9", 308.000, 225.000],
-    ["M9", 308.000, 227.000],
-    ["M9", 308.000, 229.000],
-    ["M9", 358.000, 121.000],
-    ["M9", 358.000, 123.000],
-    ["M9", 358.000, 125.000],
-    ["M9", 358.000, 127.000],
-    ["M9", 358.000, 129.000],
-    ["M9", 358.000, 165.000],
-    ["M9", 358.000, 167.000],
-    ["M9", 358.000, 169.000],
-    ["M9", 358.000, 171.000],
-    ["M9", 358.000, 173.000],
-    ["M9", 358.000, 175.000],
-    ["M9", 358.000, 177.000],
-    ["M9", 358.000, 179.000],
-    ["M9", 358.000, 215.000],
-    ["M9", 358.000, 217.000],
-    ["M9", 358.000, 219.000],
-    ["M9", 358.000, 221.000],
-    ["M9", 358.000, 223.000],
-    ["M9", 358.000, 225.000],
-    ["M9", 358.000, 227.000],
-    ["M9", 358.000, 229.000],
-    ["M9", 408.000, 121.000],
-    ["M9", 408.000, 123.000],
-    ["M9", 408.000, 125.000],
-    ["M9", 408.000, 127.000],
-    ["M9", 408.000, 129.000],
-    ["M9", 408.000, 165.000],
-    ["M9", 408.000, 167.000],
-    ["M9", 408.000, 169.000],
-    ["M9", 408.000, 171.000],
-    ["M9", 408.000, 173.000],
-    ["M9", 408.000, 175.000],
-    ["M9", 408.000, 177.000],
-    ["M9", 408.000, 179.000],
-    ["M9", 408.000, 215.000],
-    ["M9", 408.000, 217.000],
-    ["M9", 408.000, 219.000],
-    ["M9", 408.000, 221.000],
-    ["M9", 408.000, 223.000],
-    ["M9", 408.000, 225.000],
-    ["M9", 408.000, 227.000],
-    ["M9", 408.000, 229.000],
+    ["M9", 28.000, 15.000],
+    ["M9", 28.000, 17.000],
+    ["M9", 28.000, 19.000],
+    ["M9", 28.000, 21.000],
+    ["M9", 28.000, 23.000],
+    ["M9", 28.000, 25.000],
+    ["M9", 28.000, 27.000],
+    ["M9", 28.000, 29.000],
+    ["M9", 28.000, 65.000],
+    ["M9", 28.000, 67.000],
+    ["M9", 28.000, 69.000],
+    ["M9", 28.000, 71.000],
+    ["M9", 28.000, 73.000],
+    ["M9", 28.000, 75.000],
+    ["M9", 28.000, 77.000],
+    ["M9", 28.000, 79.000],
+    ["M9", 28.000, 115.000],
+    ["M9", 28.000, 117.000],
+    ["M9", 28.000, 119.000],
+    ["M9", 28.000, 121.000],
+    ["M9", 28.000, 123.000],
+    ["M9", 28.000, 125.000],
+    ["M9", 28.000, 127.000],
+    ["M9", 28.000, 129.000],
+    ["M9", 28.000, 165.000],
+    ["M9", 28.000, 167.000],
+    ["M9", 28.000, 169.000],
+    ["M9", 28.000, 171.000],
+    ["M9", 28.000, 173.000],
+    ["M9", 28.000, 175.000],
+    ["M9", 28.000, 177.000],
+    ["M9", 28.000, 179.000],
+    ["M9", 28.000, 215.000],
+    ["M9", 28.000, 217.000],
+    ["M9", 28.000, 219.000],
+    ["M9", 28.000, 221.000],
+    ["M9", 28.000, 223.000],
+    ["M9", 28.000, 225.000],
+    ["M9", 28.000, 227.000],
+    ["M9", 28.000, 229.000],
+    ["M9", 78.000, 15.000],
+    ["M9", 78.000, 17.000],
+    ["M9", 78.000, 19.000],
+    ["M9", 78.000, 21.000],
+    ["M9", 78.000, 23.000],
+    ["M9", 78.000, 25.000],
+    ["M9", 78.000, 27.000],
+    ["M9", 78.000, 29.000],
+    ["M9", 78.000, 65.000],
+    ["M9", 78.000, 67.000],
+    ["M9", 78.000, 69.000],
+    ["M9", 78.000, 71.000],
+    ["M9", 78.000, 73.000],
+    ["M9", 78.000, 75.000],
+    ["M9", 78.000, 77.000],
+    ["M9", 78.000, 79.000],
+    ["M9", 78.000, 115.000],
+    ["M9", 78.000, 117.000],
+    ["M9", 78.000, 119.000],
+    ["M9", 78.000, 121.000],
+    ["M9", 78.000, 123.000],
+    ["M9", 78.000, 125.000],
+    ["M9", 78.000, 127.000],
+    ["M9", 78.000, 129.000],
+    ["M9", 78.000, 165.000],
+    ["M9", 78.000, 167.000],
+    ["M9", 78.000, 169.000],
+    ["M9", 78.000, 171.000],
+    ["M9", 78.000, 173.000],
+    ["M9", 78.000, 175.000],
+    ["M9", 78.000, 177.000],
+    ["M9", 78.000, 179.000],
+    ["M9", 78.000, 215.000],
+    ["M9", 78.000, 217.000],
+    ["M9", 78.000, 219.000],
+    ["M9", 78.000, 221.000],
+    ["M9", 78.000, 223.000],
+    ["M9", 78.000, 225.000],
+    ["M9", 78.000, 227.000],
+    ["M9", 78.000, 229.000],
+    ["M9", 128.000, 15.000],
+    ["M9", 128.000, 17.000],
+    ["M9", 128.000, 19.000],
+    ["M9", 128.000, 21.000],
+    ["M9", 128.000, 23.000],
+    ["M9", 128.000, 25.000],
+    ["M9", 128.000, 27.000],
+    ["M9", 128.000, 29.000],
+    ["M9", 128.000, 65.000],
+    ["M9", 128.000, 67.000],
+    ["M9", 128.000, 69.000],
+    ["M9", 128.000, 71.000],
+    ["M9", 128.000, 73.000],
+    ["M9", 128.000, 75.000],
+    ["M9", 128.000, 77.000],
+    ["M9", 128.000, 79.000],
+    ["M9", 128.000, 115.000],
+    ["M9", 128.000, 117.000],
+    ["M9", 128.000, 119.000],
+    ["M9", 128.000, 121.000],
+    ["M9", 128.000, 123.000],
+    ["M9", 128.000, 125.000],
+    ["M9", 128.000, 127.000],
+    ["M9", 128.000, 129.000],
+    ["M9", 128.000, 165.000],
+    ["M9", 128.000, 167.000],
+    ["M9", 128.000, 169.000],
+    ["M9", 128.000, 171.000],
+    ["M9", 128.000, 173.000],
+    ["M9", 128.000, 175.000],
+    ["M9", 128.000, 177.000],
+    ["M9", 128.000, 179.000],
+    ["M9", 128.000, 215.000],
+    ["M9", 128.000, 217.000],
+    ["M9", 128.000, 219.000],
+    ["M9", 128.000, 221.000],
+    ["M9", 128.000, 223.000],
+    ["M9", 128.000, 225.000],
+    ["M9", 128.000, 227.000],
+    ["M9", 128.000, 229.000],
+    ["M9", 178.000, 15.000],
+    ["M9", 178.000, 17.000],
+    ["M9", 178.000, 19.000],
+    ["M9", 178.000, 21.000],
+    ["M9", 178.000, 23.000],
+    ["M9", 178.000, 25.000],
+    ["M9", 178.000, 27.000],
+    ["M9", 178.000, 29.000],
+    ["M9", 178.000, 65.000],
+    ["M9", 178.000, 67.000],
+    ["M9", 178.000, 69.000],
+    ["M9", 178.000, 71.000],
+    ["M9", 178.000, 73.000],
+    ["M9", 178.000, 75.000],
+    ["M9", 178.000, 77.000],
+    ["M9", 178.000, 79.000],
+    ["M9", 178.000, 115.000],
+    ["M9", 178.000, 117.000],
+    ["M9", 178.000, 119.000],
+    ["M9", 178.000, 121.000],
+    ["M9", 178.000, 123.000],
+    ["M9", 178.000, 125.000],
+    ["M9", 178.000, 127.000],
+    ["M9", 178.000, 129.000],
+    ["M9", 178.000, 165.000],
+    ["M9", 178.000, 167.000],
+    ["M9", 178.000, 169.000],
+    ["M9", 178.000, 171.000],
+    ["M9", 178.000, 173.000],
+    ["M9", 178.000, 175.000],
+    ["M9", 178.000, 177.000],
+    ["M9", 178.000, 179.000],
+    ["M9", 178.000, 215.000],
+    ["M9", 178.000, 217.000],
+    ["M9", 178.000, 219.000],
+    ["M9", 178.000, 221.000],
+    ["M9", 178.000, 223.000],
+    ["M9", 178.000, 225.000],
+    ["M9", 178.000, 227.000],
+    ["M9", 178.000, 229.000],
+    ["M9", 228.000, 121.000],
+    ["M9", 228.000, 123.000],
+    ["M9", 228.000, 125.000],
+    ["M9", 228.000, 127.000],
+    ["M9", 228.000, 129.000],
+    ["M9", 228.000, 165.000],
+    ["M9", 228.000, 167.000],
+    ["M9", 228.000, 169.000],
+    ["M9", 228.000, 171.000],
+    ["M9", 228.000, 173.000],
+    ["M9", 228.000, 175.000],
+    ["M9", 228.000, 177.000],
+    ["M9", 228.000, 179.000],
+    ["M9", 228.000, 215.000],
+    ["M9", 228.000, 217.000],
+    ["M9", 228.000, 219.000],
+    ["M9", 228.000, 221.000],
+    ["M9", 228.000, 223.000],
+    ["M9", 228.000, 225.000],
+    ["M9", 228.000, 227.000],
+    ["M9", 228.000, 229.000],
+    ["M9", 278.000, 121.000],
+    ["M9", 278.000, 123.000],
+    ["M9", 278.000, 125.000],
+    ["M9", 278.000, 127.000],
+    ["M9", 278.000, 129.000],
+    ["M9", 278.000, 165.000],
+    ["M9", 278.000, 167.000],
+    ["M9", 278.000, 169.000],
+    ["M9", 278.000, 171.000],
+    ["M9", 278.000, 173.000],
+    ["M9", 278.000, 175.000],
+    ["M9", 278.000, 177.000],
+    ["M9", 278.000, 179.000],
+    ["M9", 278.000, 215.000],
+    ["M9", 278.000, 217.000],
+    ["M9", 278.000, 219.000],
+    ["M9", 278.000, 221.000],
+    ["M9", 278.000, 223.000],
+    ["M9", 278.000, 225.000],
+    ["M9", 278.000, 227.000],
+    ["M9", 278.000, 229.000],
+    ["M9", 328.000, 121.000],
+    ["M9", 328.000, 123.000],
+    ["M9", 328.000, 125.000],
+    ["M9", 328.000, 127.000],
+    ["M9", 328.000, 129.000],
+    ["M9", 328.000, 165.000],
+    ["M9", 328.000, 167.000],
+    ["M9", 328.000, 169.000],
+    ["M9", 328.000, 171.000],
+    ["M9", 328.000, 173.000],
+    ["M9", 328.000, 175.000],
+    ["M9", 328.000, 177.000],
+    ["M9", 328.000, 179.000],
+    ["M9", 328.000, 215.000],
+    ["M9", 328.000, 217.000],
+    ["M9", 328.000, 219.000],
+    ["M9", 328.000, 221.000],
+    ["M9", 328.000, 223.000],
+    ["M9", 328.000, 225.000],
+    ["M9", 328.000, 227.000],
+    ["M9", 328.000, 229.000],
+    ["M9", 378.000, 121.000],
+    ["M9", 378.000, 123.000],
+    ["M9", 378.000, 125.000],
+    ["M9", 378.000, 127.000],
+    ["M9", 378.000, 129.000],
+    ["M9", 378.000, 165.000],
+    ["M9", 378.000, 167.000],
+    ["M9", 378.000, 169.000],
+    ["M9", 378.000, 171.000],
+    ["M9", 378.000, 173.000],
+    ["M9", 378.000, 175.000],
+    ["M9", 378.000, 177.000],
+    ["M9", 378.000, 179.000],
+    ["M9", 378.000, 215.000],
+    ["M9", 378.000, 217.000],
+    ["M9", 378.000, 219.000],
+    ["M9", 378.000, 221.000],
+    ["M9", 378.000, 223.000],
+    ["M9", 378.000, 225.000],
+    ["M9", 378.000, 227.000],
+    ["M9", 378.000, 229.000],
+    ["M9", 428.000, 121.000],
+    ["M9", 428.000, 123.000],
+    ["M9", 428.000, 125.000],
+    ["M9", 428.000, 127.000],
+    ["M9", 428.000, 129.000],
+    ["M9", 428.000, 165.000],
+    ["M9", 428.000, 167.000],
+    ["M9", 428.000, 169.000],
+    ["M9", 428.000, 171.000],
+    ["M9", 428.000, 173.000],
+    ["M9", 428.000, 175.000],
+    ["M9", 428.000, 177.000],
+    ["M9", 428.000, 179.000],
+    ["M9", 428.000, 215.000],
+    ["M9", 428.000, 217.000],
+    ["M9", 428.000, 219.000],
+    ["M9", 428.000, 221.000],
+    ["M9", 428.000, 223.000],
+    ["M9", 428.000, 225.000],
+    ["M9", 428.000, 227.000],
+    ["M9", 428.000, 229.000],
 ]
 sources.VSS = [
-    ["M9", 13.000, 40.000],
-    ["M9", 13.000, 42.000],
-    ["M9", 13.000, 44.000],
-    ["M9", 13.000, 46.000],
-    ["M9", 13.000, 48.000],
-    ["M9", 13.000, 50.000],
-    ["M9", 13.000, 52.000],
-    ["M9", 13.000, 54.000],
-    ["M9", 13.000, 90.000],
-    ["M9", 13.000, 92.000],
-    ["M9", 13.000, 94.000],
-    ["M9", 13.000, 96.000],
-    ["M9", 13.000, 98.000],
-    ["M9", 13.000, 100.000],
-    ["M9", 13.000, 102.000],
-    ["M9", 13.000, 104.000],
-    ["M9", 13.000, 140.000],
-    ["M9", 13.000, 142.000],
-    ["M9", 13.000, 144.000],
-    ["M9", 13.000, 146.000],
-    ["M9", 13.000, 148.000],
-    ["M9", 13.000, 150.000],
-    ["M9", 13.000, 152.000],
-    ["M9", 13.000, 154.000],
-    ["M9", 13.000, 190.000],
-    ["M9", 13.000, 192.000],
-    ["M9", 13.000, 194.000],
-    ["M9", 13.000, 196.000],
-    ["M9", 13.000, 198.000],
-    ["M9", 13.000, 200.000],
-    ["M9", 13.000, 202.000],
-    ["M9", 13.000, 204.000],
-    ["M9", 63.000, 40.000],
-    ["M9", 63.000, 42.000],
-    ["M9", 63.000, 44.000],
-    ["M9", 63.000, 46.000],
-    ["M9", 63.000, 48.000],
-    ["M9", 63.000, 50.000],
-    ["M9", 63.000, 52.000],
-    ["M9", 63.000, 54.000],
-    ["M9", 63.000, 90.000],
-    ["M9", 63.000, 92.000],
-    ["M9", 63.000, 94.000],
-    ["M9", 63.000, 96.000],
-    ["M9", 63.000, 98.000],
-    ["M9", 63.000, 100.000],
-    ["M9", 63.000, 102.000],
-    ["M9", 63.000, 104.000],
-    ["M9", 63.000, 140.000],
-    ["M9", 63.000, 142.000],
-    ["M9", 63.000, 144.000],
-    ["M9", 63.000, 146.000],
-    ["M9", 63.000, 148.000],
-    ["M9", 63.000, 150.000],
-    ["M9", 63.000, 152.000],
-    ["M9", 63.000, 154.000],
-    ["M9", 63.000, 190.000],
-    ["M9", 63.000, 192.000],
-    ["M9", 63.000, 194.000],
-    ["M9", 63.000, 196.000],
-    ["M9", 63.000, 198.000],
-    ["M9", 63.000, 200.000],
-    ["M9", 63.000, 202.000],
-    ["M9", 63.000, 204.000],
-    ["M9", 113.000, 40.000],
-    ["M9", 113.000, 42.000],
-    ["M9", 113.000, 44.000],
-    ["M9", 113.000, 46.000],
-    ["M9", 113.000, 48.000],
-    ["M9", 113.000, 50.000],
-    ["M9", 113.000, 52.000],
-    ["M9", 113.000, 54.000],
-    ["M9", 113.000, 90.000],
-    ["M9", 113.000, 92.000],
-    ["M9", 113.000, 94.000],
-    ["M9", 113.000, 96.000],
-    ["M9", 113.000, 98.000],
-    ["M9", 113.000, 100.000],
-    ["M9", 113.000, 102.000],
-    ["M9", 113.000, 104.000],
-    ["M9", 113.000, 140.000],
-    ["M9", 113.000, 142.000],
-    ["M9", 113.000, 144.000],
-    ["M9", 113.000, 146.000],
-    ["M9", 113.000, 148.000],
-    ["M9", 113.000, 150.000],
-    ["M9", 113.000, 152.000],
-    ["M9", 113.000, 154.000],
-    ["M9", 113.000, 190.000],
-    ["M9", 113.000, 192.000],
-    ["M9", 113.000, 194.000],
-    ["M9", 113.000, 196.000],
-    ["M9", 113.000, 198.000],
-    ["M9", 113.000, 200.000],
-    ["M9", 113.000, 202.000],
-    ["M9", 113.000, 204.000],
-    ["M9", 163.000, 40.000],
-    ["M9", 163.000, 42.000],
-    ["M9", 163.000, 44.000],
-    ["M9", 163.000, 46.000],
-    ["M9", 163.000, 48.000],
-    ["M9", 163.000, 50.000],
-    ["M9", 163.000, 52.000],
-    ["M9", 163.000, 54.000],
-    ["M9", 163.000, 90.000],
-    ["M9", 163.000, 92.000],
-    ["M9", 163.000, 94.000],
-    ["M9", 163.000, 96.000],
-    ["M9", 163.000, 98.000],
-    ["M9", 163.000, 100.000],
-    ["M9", 163.000, 102.000],
-    ["M9", 163.000, 104.000],
-    ["M9", 163.000, 140.000],
-    ["M9", 163.000, 142.000],
-    ["M9", 163.000, 144.000],
-    ["M9", 163.000, 146.000],
-    ["M9", 163.000, 148.000],
-    ["M9", 163.000, 150.000],
-    ["M9", 163.000, 152.000],
-    ["M9", 163.000, 154.000],
-    ["M9", 163.000, 190.000],
-    ["M9", 163.000, 192.000],
-    ["M9", 163.000, 194.000],
-    ["M9", 163.000, 196.000],
-    ["M9", 163.000, 198.000],
-    ["M9", 163.000, 200.000],
-    ["M9", 163.000, 202.000],
-    ["M9", 163.000, 204.000],
-    ["M9", 213.000, 140.000],
-    ["M9", 213.000, 142.000],
-    ["M9", 213.000, 144.000],
-    ["M9", 213.000, 146.000],
-    ["M9", 213.000, 148.000],
-    ["M9", 213.000, 150.000],
-    ["M9", 213.000, 152.000],
-    ["M9", 213.000, 154.000],
-    ["M9", 213.000, 190.000],
-    ["M9", 213.000, 192.000],
-    ["M9", 213.000, 194.000],
-    ["M9", 213.000, 196.000],
-    ["M9", 213.000, 198.000],
-    ["M9", 213.000, 200.000],
-    ["M9", 213.000, 202.000],
-    ["M9", 213.000, 204.000],
-    ["M9", 263.000, 140.000],
-    ["M9", 263.000, 142.000],
-    ["M9", 263.000, 144.000],
-    ["M9", 263.000, 146.000],
-    ["M9", 263.000, 148.000],
-    ["M9", 263.000, 150.000],
-    ["M9", 263.000, 152.000],
-    ["M9", 263.000, 154.000],
-    ["M9", 263.000, 190.000],
-    ["M9", 263.000, 192.000],
-    ["M9", 263.000, 194.000],
-    ["M9", 263.000, 196.000],
-    ["M9", 263.000, 198.000],
-    ["M9", 263.000, 200.000],
-    ["M9", 263.000, 202.000],
-    ["M9", 263.000, 204.000],
-    ["M9", 313.000, 140.000],
-    ["M9", 313.000, 142.000],
-    ["M9", 313.000, 144.000],
-    ["M9", 313.000, 146.000],
-    ["M9", 313.000, 148.000],
-    ["M9", 313.000, 150.000],
-    ["M9", 313.000, 152.000],
-    ["M9", 313.000, 154.000],
-    ["M9", 313.000, 190.000],
-    ["M9", 313.000, 192.000],
-    ["M9", 313.000, 194.000],
-    ["M9", 313.000, 196.000],
-    ["M9", 313.000, 198.000],
-    ["M9", 313.000, 200.000],
-    ["M9", 313.000, 202.000],
-    ["M9", 313.000, 204.000],
-    ["M9", 363.000, 140.000],
-    ["M9", 363.000, 142.000],
-    ["M9", 363.000, 144.000],
-    ["M9", 363.000, 146.000],
-    ["M9", 363.000, 148.000],
-    ["M9", 363.000, 150.000],
-    ["M9", 363.000, 152.000],
-    ["M9", 363.000, 154.000],
-    ["M9", 363.000, 190.000],
-    ["M9", 363.000, 192.000],
-    ["M9", 363.000, 194.000],
-    ["M9", 363.000, 196.000],
-    ["M9", 363.000, 198.000],
-    ["M9", 363.000, 200.000],
-    ["M9", 363.000, 202.000],
-    ["M9", 363.000, 204.000],
-    ["M9", 413.000, 140.000],
-    ["M9", 413.000, 142.000],
-    ["M9", 413.000, 144.000],
-    ["M9", 413.000, 146.000],
-    ["M9", 413.000, 148.000],
-    ["M9", 413.000, 150.000],
-    ["M9", 413.000, 152.000],
-    ["M9", 413.000, 154.000],
-    ["M9", 413.000, 190.000],
-    ["M9", 413.000, 192.000],
-    ["M9", 413.000, 194.000],
-    ["M9", 413.000, 196.000],
-    ["M9", 413.000, 198.000],
-    ["M9", 413.000, 200.000],
-    ["M9", 413.000, 202.000],
-    ["M9", 413.000, 204.000],
+    ["M9", 23.000, 40.000],
+    ["M9", 23.000, 42.000],
+    ["M9", 23.000, 44.000],
+    ["M9", 23.000, 46.000],
+    ["M9", 23.000, 48.000],
+    ["M9", 23.000, 50.000],
+    ["M9", 23.000, 52.000],
+    ["M9", 23.000, 54.000],
+    ["M9", 23.000, 90.000],
+    ["M9", 23.000, 92.000],
+    ["M9", 23.000, 94.000],
+    ["M9", 23.000, 96.000],
+    ["M9", 23.000, 98.000],
+    ["M9", 23.000, 100.000],
+    ["M9", 23.000, 102.000],
+    ["M9", 23.000, 104.000],
+    ["M9", 23.000, 140.000],
+    ["M9", 23.000, 142.000],
+    ["M9", 23.000, 144.000],
+    ["M9", 23.000, 146.000],
+    ["M9", 23.000, 148.000],
+    ["M9", 23.000, 150.000],
+    ["M9", 23.000, 152.000],
+    ["M9", 23.000, 154.000],
+    ["M9", 23.000, 190.000],
+    ["M9", 23.000, 192.000],
+    ["M9", 23.000, 194.000],
+    ["M9", 23.000, 196.000],
+    ["M9", 23.000, 198.000],
+    ["M9", 23.000, 200.000],
+    ["M9", 23.000, 202.000],
+    ["M9", 23.000, 204.000],
+    ["M9", 73.000, 40.000],
+    ["M9", 73.000, 42.000],
+    ["M9", 73.000, 44.000],
+    ["M9", 73.000, 46.000],
+    ["M9", 73.000, 48.000],
+    ["M9", 73.000, 50.000],
+    ["M9", 73.000, 52.000],
+    ["M9", 73.000, 54.000],
+    ["M9", 73.000, 90.000],
+    ["M9", 73.000, 92.000],
+    ["M9", 73.000, 94.000],
+    ["M9", 73.000, 96.000],
+    ["M9", 73.000, 98.000],
+    ["M9", 73.000, 100.000],
+    ["M9", 73.000, 102.000],
+    ["M9", 73.000, 104.000],
+    ["M9", 73.000, 140.000],
+    ["M9", 73.000, 142.000],
+    ["M9", 73.000, 144.000],
+    ["M9", 73.000, 146.000],
+    ["M9", 73.000, 148.000],
+    ["M9", 73.000, 150.000],
+    ["M9", 73.000, 152.000],
+    ["M9", 73.000, 154.000],
+    ["M9", 73.000, 190.000],
+    ["M9", 73.000, 192.000],
+    ["M9", 73.000, 194.000],
+    ["M9", 73.000, 196.000],
+    ["M9", 73.000, 198.000],
+    ["M9", 73.000, 200.000],
+    ["M9", 73.000, 202.000],
+    ["M9", 73.000, 204.000],
+    ["M9", 123.000, 40.000],
+    ["M9", 123.000, 42.000],
+    ["M9", 123.000, 44.000],
+    ["M9", 123.000, 46.000],
+    ["M9", 123.000, 48.000],
+    ["M9", 123.000, 50.000],
+    ["M9", 123.000, 52.000],
+    ["M9", 123.000, 54.000],
+    ["M9", 123.000, 90.000],
+    ["M9", 123.000, 92.000],
+    ["M9", 123.000, 94.000],
+    ["M9", 123.000, 96.000],
+    ["M9", 123.000, 98.000],
+    ["M9", 123.000, 100.000],
+    ["M9", 123.000, 102.000],
+    ["M9", 123.000, 104.000],
+    ["M9", 123.000, 140.000],
+    ["M9", 123.000, 142.000],
+    ["M9", 123.000, 144.000],
+    ["M9", 123.000, 146.000],
+    ["M9", 123.000, 148.000],
+    ["M9", 123.000, 150.000],
+    ["M9", 123.000, 152.000],
+    ["M9", 123.000, 154.000],
+    ["M9", 123.000, 190.000],
+    ["M9", 123.000, 192.000],
+    ["M9", 123.000, 194.000],
+    ["M9", 123.000, 196.000],
+    ["M9", 123.000, 198.000],
+    ["M9", 123.000, 200.000],
+    ["M9", 123.000, 202.000],
+    ["M9", 123.000, 204.000],
+    ["M9", 173.000, 40.000],
+    ["M9", 173.000, 42.000],
+    ["M9", 173.000, 44.000],
+    ["M9", 173.000, 46.000],
+    ["M9", 173.000, 48.000],
+    ["M9", 173.000, 50.000],
+    ["M9", 173.000, 52.000],
+    ["M9", 173.000, 54.000],
+    ["M9", 173.000, 90.000],
+    ["M9", 173.000, 92.000],
+    ["M9", 173.000, 94.000],
+    ["M9", 173.000, 96.000],
+    ["M9", 173.000, 98.000],
+    ["M9", 173.000, 100.000],
+    ["M9", 173.000, 102.000],
+    ["M9", 173.000, 104.000],
+    ["M9", 173.000, 140.000],
+    ["M9", 173.000, 142.000],
+    ["M9", 173.000, 144.000],
+    ["M9", 173.000, 146.000],
+    ["M9", 173.000, 148.000],
+    ["M9", 173.000, 150.000],
+    ["M9", 173.000, 152.000],
+    ["M9", 173.000, 154.000],
+    ["M9", 173.000, 190.000],
+    ["M9", 173.000, 192.000],
+    ["M9", 173.000, 194.000],
+    ["M9", 173.000, 196.000],
+    ["M9", 173.000, 198.000],
+    ["M9", 173.000, 200.000],
+    ["M9", 173.000, 202.000],
+    ["M9", 173.000, 204.000],
+    ["M9", 223.000, 140.000],
+    ["M9", 223.000, 142.000],
+    ["M9", 223.000, 144.000],
+    ["M9", 223.000, 146.000],
+    ["M9", 223.000, 148.000],
+    ["M9", 223.000, 150.000],
+    ["M9", 223.000, 152.000],
+    ["M9", 223.000, 154.000],
+    ["M9", 223.000, 190.000],
+    ["M9", 223.000, 192.000],
+    ["M9", 223.000, 194.000],
+    ["M9", 223.000, 196.000],
+    ["M9", 223.000, 198.000],
+    ["M9", 223.000, 200.000],
+    ["M9", 223.000, 202.000],
+    ["M9", 223.000, 204.000],
+    ["M9", 273.000, 140.000],
+    ["M9", 273.000, 142.000],
+    ["M9", 273.000, 144.000],
+    ["M9", 273.000, 146.000],
+    ["M9", 273.000, 148.000],
+    ["M9", 273.000, 150.000],
+    ["M9", 273.000, 152.000],
+    ["M9", 273.000, 154.000],
+    ["M9", 273.000, 190.000],
+    ["M9", 273.000, 192.000],
+    ["M9", 273.000, 194.000],
+    ["M9", 273.000, 196.000],
+    ["M9", 273.000, 198.000],
+    ["M9", 273.000, 200.000],
+    ["M9", 273.000, 202.000],
+    ["M9", 273.000, 204.000],
+    ["M9", 323.000, 140.000],
+    ["M9", 323.000, 142.000],
+    ["M9", 323.000, 144.000],
+    ["M9", 323.000, 146.000],
+    ["M9", 323.000, 148.000],
+    ["M9", 323.000, 150.000],
+    ["M9", 323.000, 152.000],
+    ["M9", 323.000, 154.000],
+    ["M9", 323.000, 190.000],
+    ["M9", 323.000, 192.000],
+    ["M9", 323.000, 194.000],
+    ["M9", 323.000, 196.000],
+    ["M9", 323.000, 198.000],
+    ["M9", 323.000, 200.000],
+    ["M9", 323.000, 202.000],
+    ["M9", 323.000, 204.000],
+    ["M9", 373.000, 140.000],
+    ["M9", 373.000, 142.000],
+    ["M9", 373.000, 144.000],
+    ["M9", 373.000, 146.000],
+    ["M9", 373.000, 148.000],
+    ["M9", 373.000, 150.000],
+    ["M9", 373.000, 152.000],
+    ["M9", 373.000, 154.000],
+    ["M9", 373.000, 190.000],
+    ["M9", 373.000, 192.000],
+    ["M9", 373.000, 194.000],
+    ["M9", 373.000, 196.000],
+    ["M9", 373.000, 198.000],
+    ["M9", 373.000, 200.000],
+    ["M9", 373.000, 202.000],
+    ["M9", 373.000, 204.000],
+    ["M9", 423.000, 140.000],
+    ["M9", 423.000, 142.000],
+    ["M9", 423.000, 144.000],
+    ["M9", 423.000, 146.000],
+    ["M9", 423.000, 148.000],
+    ["M9", 423.000, 150.000],
+    ["M9", 423.000, 152.000],
+    ["M9", 423.000, 154.000],
+    ["M9", 423.000, 190.000],
+    ["M9", 423.000, 192.000],
+    ["M9", 423.000, 194.000],
+    ["M9", 423.000, 196.000],
+    ["M9", 423.000, 198.000],
+    ["M9", 423.000, 200.000],
+    ["M9", 423.000, 202.000],
+    ["M9", 423.000, 204.000],
 ]

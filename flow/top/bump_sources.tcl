@@ -38,26 +38,41 @@ proc centre {strap} { expr {([lindex $strap 0] + [lindex $strap 2]) / 2.0} }
 # --------------------------------------------------------------------------
 # Bump arrays
 # --------------------------------------------------------------------------
-# The VDD array starts on the westmost VDD strap; the VSS array starts on
-# the VSS strap next to the east, half a bump pitch higher.
-set vdd_x [tcl::mathfunc::min {*}[lmap strap [dict get $straps VDD] {centre $strap}]]
-set vss_x {}
-foreach strap [dict get $straps VSS] {
-    set x [centre $strap]
-    if {$x > $vdd_x && ($vss_x eq "" || $x < $vss_x)} { set vss_x $x }
+foreach {layer width spacing pitch offset} $grid_straps {
+    if {$layer eq $supply_top} { set strap_pitch $pitch }
 }
-set origins [dict create VDD [list $vdd_x $bump_row] VSS [list $vss_x [expr {$bump_row + $bump_pitch / 2}]]]
+set vss_offset [expr {-$strap_pitch / 2}]
+set half [expr {$bump_pad / 2}]
+
+# The VDD array starts on the westmost VDD strap from which no pad of
+# either array crosses the notch's west edge. pdngen stops the VSS strap
+# beside that edge at the notch's top, so a VSS pad across it below the
+# corner has no strap of its rail and feeds nothing.
+set vdd_x ""
+foreach x [lsort -real -unique [lmap strap [dict get $straps VDD] {centre $strap}]] {
+    set clear 1
+    for {set column $x} {$column < $notch_x + $bump_pitch} {set column [expr {$column + $bump_pitch}]} {
+        foreach pad [list $column [expr {$column + $vss_offset}]] {
+            if {abs($pad - $notch_x) < $half} { set clear 0 }
+        }
+    }
+    if {$clear} {
+        set vdd_x $x
+        break
+    }
+}
+if {$vdd_x eq ""} {
+    error "bump_sources.tcl: no VDD strap starts an array whose pads clear the notch's west edge"
+}
+set origins [dict create \
+    VDD [list $vdd_x $bump_row] \
+    VSS [list [expr {$vdd_x + $vss_offset}] [expr {$bump_row + $bump_pitch / 2}]]]
 
 # A bump is the top's when its centre lies in the L and its pad within
-# the die's outer edges; the notch holds the fetch engine's own. A pad
-# that crosses the notch's west edge may find no strap of its rail, since
-# the grid stops short of the notch there, and is then left out.
-set half [expr {$bump_pad / 2}]
+# the die's outer edges, and the notch holds the fetch engine's own.
+# Every bump of the top must find a strap of its rail under its pad.
 proc in_notch {x y} {
     expr {$x > $::notch_x && $y < $::notch_height}
-}
-proc pad_over_notch {x y} {
-    expr {$x + $::half > $::notch_x && $x - $::half < $::notch_x && $y - $::half < $::notch_height}
 }
 
 set bumps {}
@@ -80,10 +95,6 @@ dict for {net origin} $origins {
                     lappend points [format {["%s", %.3f, %.3f]} $supply_top $sx $py]
                     incr under
                 }
-            }
-            if {!$under && [pad_over_notch $x $y]} {
-                puts [format "bump_sources: the %s bump at %.1f %.1f crosses the notch's edge with no strap of its rail, left out" $net $x $y]
-                continue
             }
             if {!$under} {
                 error [format "bump_sources.tcl: the %s bump at %.1f %.1f has no %s strap of its rail under its pad" $net $x $y $supply_top]

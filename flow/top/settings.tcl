@@ -211,10 +211,10 @@ set eco_hold_floor 10.0
 # Bumps and drop analysis
 # --------------------------------------------------------------------------
 # VDD and VSS bumps each stand on a square 50 um pitch with 16 um pads. The
-# VSS array is set off by half the M9 strap pitch across the straps and by
-# half the bump pitch along them, so that every pad lies over one M9 strap
-# of its own rail. Drop analysis feeds each pad at points 2 um apart on
-# that strap, wherever the strap runs under the pad.
+# VSS array is set off by half the M9 strap pitch to the west and by half
+# the bump pitch to the north, so that every pad lies over one M9 strap of
+# its own rail. Drop analysis feeds each pad at points 2 um apart on that
+# strap, wherever the strap runs under the pad.
 set bump_pitch  50.0
 set bump_pad    16.0
 set bump_row    22.0
