@@ -13,8 +13,12 @@ open_stage 6_scan_swap $lane_sdc
 # A write-data driver costs the same wire anywhere in the box of its four
 # memory pins, so the placer puts it on a column edge, and the bit's run up
 # to the pong memory then follows that edge beside the read data. The
-# drivers are held in the middle of the channel, in bit order and one pin
-# span below their ping pins, so that each bit runs up the middle instead.
+# drivers are held in the middle of the channel, in bit order and one row
+# above their ping pins. Held below the ping pins, a bit's tree was as short
+# with its run up to pong at any column, and the router put every run on the
+# west face, through the mouth of the gap where the read bits cross. One row
+# up, the run is shortest at the driver's own column, and the router moves
+# each run from there to the nearer face or over the nearer memory.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -44,8 +48,6 @@ foreach row [$block getRows] {
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set pin_ys [lsort -real [lmap {bit pin} $ping_pins {lindex $pin 1}]]
-set pin_span [expr {[lindex $pin_ys end] - [lindex $pin_ys 0] + $row_height}]
 set channel_width [expr {$channel_right - $channel_left}]
 set corridor_left [expr {$channel_left + (1 - $write_driver_share) / 2 * $channel_width}]
 set bits [dict size $ping_pins]
@@ -58,7 +60,7 @@ dict for {bit pin} $ping_pins {
     }
     set x [expr {$corridor_left + ($bit + 0.5) / $bits * $write_driver_share * $channel_width}]
     set x [expr {[$core xMin] + round(($x - [$core xMin]) / $site_width) * $site_width}]
-    set y [expr {[$core yMin] + int(($pin_y - $pin_span - [$core yMin]) / $row_height) * $row_height}]
+    set y [expr {[$core yMin] + int(($pin_y + $row_height - [$core yMin]) / $row_height) * $row_height}]
     $driver setOrient [dict get $row_orients $y]
     $driver setLocation $x $y
     $driver setPlacementStatus FIRM

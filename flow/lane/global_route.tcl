@@ -12,6 +12,9 @@ file mkdir $results/reports
 # Signals on M2 to M6 and clocks on M4 to M6. M1 holds only the cells' pins.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach layer $route_upper_layers {
+    set_global_routing_layer_adjustment $layer $route_upper_adjustment
+}
 file delete $results/reports/11_congestion.rpt
 global_route -congestion_report_file $results/reports/11_congestion.rpt -verbose
 

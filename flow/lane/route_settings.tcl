@@ -30,6 +30,16 @@ set hold_margin   15
 # Share of each layer's tracks held back for the detailed router
 set route_adjustment 0.25
 
+# The layers above M2 hold back less. At the gap between the ping and pong
+# memories one line across the channel is crossed by every read bit, every
+# write bit and about 400 logic nets, some 1,000 wires where a quarter held
+# back leaves about 1,070 tracks, while the detailed router fills about three
+# quarters of the real tracks there. A region adjustment cannot give that
+# line alone more room, because the router then cuts the gcells on the
+# region's edge to 2 tracks.
+set route_upper_layers     {M3 M4 M5 M6}
+set route_upper_adjustment 0.15
+
 # --------------------------------------------------------------------------
 # Fill
 # --------------------------------------------------------------------------
