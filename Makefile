@@ -57,7 +57,7 @@ $(LANE_DIR)/synth/$(LANE).v: $(LANE_DIR)/stamps/synth
 # Each stage reads the previous stage's database and saves its own, with a
 # DEF beside it, under build/sie_lane.
 LANE_STAGES := 2_floorplan 3_macros 4_pins 5_power 6_scan_swap \
-	7_global_place 8_scan_stitch 9_placed
+	7_global_place 7_1_spares 8_scan_stitch 9_placed
 
 lane_script_2_floorplan    := flow/lane/floorplan.tcl
 lane_script_3_macros       := flow/lane/macros.tcl
@@ -65,6 +65,7 @@ lane_script_4_pins         := flow/lane/pins.tcl
 lane_script_5_power        := flow/lane/power.tcl
 lane_script_6_scan_swap    := flow/lane/scan_swap.tcl
 lane_script_7_global_place := flow/lane/global_place.tcl
+lane_script_7_1_spares     := flow/lane/spares.tcl
 lane_script_8_scan_stitch  := flow/lane/scan_stitch.tcl
 lane_script_9_placed       := flow/lane/detail_place.tcl
 
@@ -74,7 +75,8 @@ lane_input_4_pins         := $(LANE_DIR)/3_macros.odb
 lane_input_5_power        := $(LANE_DIR)/4_pins.odb
 lane_input_6_scan_swap    := $(LANE_DIR)/5_power.odb flow/common/scan.tcl
 lane_input_7_global_place := $(LANE_DIR)/6_scan_swap.odb
-lane_input_8_scan_stitch  := $(LANE_DIR)/7_global_place.odb flow/common/scan.tcl
+lane_input_7_1_spares     := $(LANE_DIR)/7_global_place.odb flow/common/spares.tcl
+lane_input_8_scan_stitch  := $(LANE_DIR)/7_1_spares.odb flow/common/scan.tcl
 lane_input_9_placed       := $(LANE_DIR)/8_scan_stitch.odb
 
 # A trial of the lane's outline sets LANE_SITES, a seed trial
@@ -122,7 +124,7 @@ LANE_FINAL := $(LANE_DIR)/final.odb
 
 # Timing of the final database at SS and FF with extracted parasitics
 $(LANE_DIR)/stamps/final_timing_%: flow/lane/report_final.tcl constraints/sie_lane_%.sdc $(LANE_FINAL) \
-	$(LANE_ROUTE_FLOW) $(LANE_FLOW) FORCE
+	flow/common/spares.tcl $(LANE_ROUTE_FLOW) $(LANE_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 .SECONDARY: $(LANE_DIR)/stamps/final_timing_func $(LANE_DIR)/stamps/final_timing_shift
@@ -205,9 +207,10 @@ doc/figures/sie_lane_congestion.png: $(LANE_DIR)/stamps/picture_congestion
 # One whole sign-off run at a time on the machine
 SIGNOFF_LOCK := $(BUILD)/signoff.lock
 
-.PHONY: lane-route lane-final-timing lane-gds lane-views lane-routed-picture lane-congestion-picture lane-signoff
+.PHONY: lane-route lane-final-timing lane-spares-final lane-gds lane-views lane-routed-picture lane-congestion-picture lane-signoff
 lane-route:          $(LANE_FINAL)
 lane-final-timing:   $(LANE_DIR)/reports/final_func.summary $(LANE_DIR)/reports/final_shift.summary
+lane-spares-final:   $(LANE_DIR)/spares_final.rpt
 lane-gds:            $(LANE_GDS)
 lane-views:          $(LANE_FINAL_VIEWS)
 lane-routed-picture: doc/figures/sie_lane_routed.png
@@ -256,7 +259,8 @@ lane-seed-trials: $(MACRO_LIST)
 # --------------------------------------------------------------------------
 LANE_PLACED := $(LANE_DIR)/9_placed.odb
 
-$(LANE_DIR)/stamps/check: flow/lane/check_floorplan.tcl $(wildcard tb/pending) $(LANE_PLACED) $(LANE_FLOW) FORCE
+$(LANE_DIR)/stamps/check: flow/lane/check_floorplan.tcl flow/common/spares.tcl $(wildcard tb/pending) $(LANE_PLACED) \
+	$(LANE_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LANE_DIR)/check_floorplan.rpt: $(LANE_DIR)/stamps/check
@@ -278,7 +282,8 @@ $(LANE_DIR)/equiv/pass: $(LANE_DIR)/stamps/equiv
 	@$(call equivalence,$(LANE),$(LANE_RTL),$(LANE_DIR)/9_placed_equiv.v,$(LANE_DIR)/equiv,clk_core,scan_out,{scan_en: 0},$(LANE_DIR)/synth/stages)
 	touch $@
 
-$(LANE_DIR)/stamps/timing_%: flow/lane/report_timing.tcl constraints/sie_lane_%.sdc $(LANE_PLACED) $(LANE_FLOW) FORCE
+$(LANE_DIR)/stamps/timing_%: flow/lane/report_timing.tcl constraints/sie_lane_%.sdc flow/common/spares.tcl \
+	$(LANE_PLACED) $(LANE_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(LANE_DIR)/reports/9_placed_%.summary: export MODE = $*
@@ -298,12 +303,21 @@ doc/figures/sie_lane_placed.png: $(LANE_DIR)/stamps/picture
 # illegal macros and unconnected supplies stop the build.
 $(LANE_DIR)/gate.log: export GATE_STAGE = 8_scan_stitch
 $(LANE_DIR)/gate.log: export GATE_SDC = constraints/sie_lane_func.sdc
-$(LANE_DIR)/gate.log: $(LANE_DIR)/8_scan_stitch.odb flow/common/gate.tcl constraints/sie_lane_func.sdc
+$(LANE_DIR)/gate.log: $(LANE_DIR)/8_scan_stitch.odb flow/common/gate.tcl flow/common/spares.tcl \
+	constraints/sie_lane_func.sdc
 	$(call layout,flow/common/gate.tcl,$@.tmp,$(LANE),$(LANE_DIR))
 	mv $@.tmp $@
 
 .PHONY: lane-gate
 lane-gate: $(LANE_DIR)/gate.log
+
+# Spare clusters of the final database, as the spare stage left them
+$(LANE_DIR)/spares_final.rpt: export SPARE_LEVEL = lane
+$(LANE_DIR)/spares_final.rpt: export CHECK_INPUT = $(LANE_FINAL)
+$(LANE_DIR)/spares_final.rpt: $(LANE_FINAL) flow/common/check_spares.tcl flow/common/spares.tcl
+	$(call layout,flow/common/check_spares.tcl,$(LANE_DIR)/logs/spares_final.log,$(LANE),$(LANE_DIR))
+	cp $(LANE_DIR)/logs/spares_final.log $@
+	@grep -E '^spare_[a-z]+ ' $@
 
 .PHONY: lane-synth lane-place lane-timing lane-check lane-equiv lane-picture lane
 lane-synth:   $(LANE_DIR)/synth/$(LANE).v
@@ -313,7 +327,7 @@ lane-check:   $(LANE_DIR)/check_floorplan.rpt
 lane-equiv:   $(LANE_DIR)/equiv/pass
 lane-picture: doc/figures/sie_lane_placed.png
 lane: lane-place lane-timing lane-check lane-equiv lane-picture \
-	lane-route lane-final-timing lane-gds lane-views lane-routed-picture
+	lane-route lane-final-timing lane-spares-final lane-gds lane-views lane-routed-picture
 
 # --------------------------------------------------------------------------
 # Everything, and CI
@@ -349,10 +363,10 @@ check-function:
 
 # Withdrawn shape, probe round trip, lane task rules, the top bench with
 # lane monitors on the RTL, the lane through placement with its gate,
-# floorplan check and equivalence, and the top's gate and check with its
-# planted metal-ID fault
+# floorplan check and equivalence, the top's gate and check, and the
+# planted faults of the metal-ID ties, the spare items and the timing gate
 check-flow: test-withdrawn probe-path lane-task-rule own-lane-monitors-rtl lane-gate lane-check lane-equiv \
-	top-gate top-check top-metal-id-fault
+	top-gate top-check top-metal-id-fault own-spares-fault own-timing-gate-fault
 
 # The verdict is the bench's last line; PROBE_ARGS can plant a fault
 PROBE_ARGS ?=
@@ -476,6 +490,22 @@ $(eval $(call handoff_copy,$(TOP)/$(TOP).lef,$(TOP_VIEWS_DIR)/sie_top.lef,$(TOP_
 $(foreach corner,SS TT FF,$(eval $(call handoff_copy,$(TOP)/$(TOP)_$(corner).lib,\
 	$(TOP_VIEWS_DIR)/sie_top_$(corner).lib,$(TOP_VIEWS_DIR)/sie_top_$(corner).lib,flow/top/handoff.tcl)))
 $(eval $(call handoff_level,$(TOP),$(TOP_DIR),$(LANE)))
+
+# Spare maps: the lane's spares, and the top's own with each lane
+# instance's in top coordinates
+$(HANDOFF)/$(LANE)/$(LANE)_spares.csv: $(LANE_FINAL) flow/handoff/spare_map.tcl flow/common/spares.tcl
+	tclsh flow/handoff/spare_map.tcl $@ $(LANE_DIR)/final.def '$(CELL_LEFS)'
+
+$(HANDOFF)/$(TOP)/$(TOP)_spares.csv: $(TOP_FINAL) $(LANE_FINAL) flow/handoff/spare_map.tcl flow/common/spares.tcl
+	tclsh flow/handoff/spare_map.tcl $@ $(TOP_DIR)/final.def '$(CELL_LEFS)' $(LANE_DIR)/final.def $(LANE)
+
+HANDOFF_FILES += $(LANE)/$(LANE)_spares.csv=flow/handoff/spare_map.tcl $(TOP)/$(TOP)_spares.csv=flow/handoff/spare_map.tcl
+
+# Metal-ID ties of the top, with the tie that drives each bit
+$(HANDOFF)/$(TOP)/$(TOP)_metal_id.csv: $(TOP_FINAL) flow/handoff/metal_id_map.tcl flow/common/spares.tcl
+	tclsh flow/handoff/metal_id_map.tcl $@ $(TOP_DIR)/final.def
+
+HANDOFF_FILES += $(TOP)/$(TOP)_metal_id.csv=flow/handoff/metal_id_map.tcl
 
 # Files of an earlier layout of the folder are removed, so that the
 # manifest lists every file that the folder holds.

@@ -459,11 +459,86 @@ own-reducer-gates-fault:
 	else echo "FAIL  planted fault: epoch 1's carry term held at 1 is not caught, see $$log"; exit 1; fi
 
 # --------------------------------------------------------------------------
+# Spare clusters: planted faults in the floorplan checks
+# --------------------------------------------------------------------------
+# Each script of tests/faults edits a copy of the placed lane and writes it
+# as a DEF, and the lane's floorplan check must fail on the item named
+# beside it. The unplanted lane, read from its own DEF, must pass every
+# spare item first. The top's check must fail its lane item when the lane
+# DEF that it reads has lost a cluster.
+SPARE_FAULTS    := spare_cluster_missing:spare_count spare_cluster_moved:spare_place \
+	spare_flop_in_chain:spare_scan
+SPARE_FAULT_DIR := $(CHECKS)/spare_faults
+
+.PHONY: own-spares-fault own-spares-fault-lane own-spares-fault-top
+own-spares-fault-lane:
+	@$(call check_inputs,$(LANE_PLACED) $(PLACED_LANE_DEF))
+	@mkdir -p $(SPARE_FAULT_DIR)
+	@( export CHECK_INPUT=$(PLACED_LANE_DEF); \
+	  $(call layout,flow/lane/check_floorplan.tcl,$(SPARE_FAULT_DIR)/reference.log,$(LANE),$(LANE_DIR)) ) > /dev/null; \
+	if grep -qE '^spare_[a-z]+ +FAIL' $(SPARE_FAULT_DIR)/reference.log || \
+	   ! grep -qE '^spare_reach +PASS' $(SPARE_FAULT_DIR)/reference.log; then \
+	  echo "FAIL  planted spares: $(PLACED_LANE_DEF) fails without a fault, see $(SPARE_FAULT_DIR)/reference.log"; exit 1; fi
+	@status=0; \
+	for entry in $(SPARE_FAULTS); do \
+	  fault=$${entry%%:*}; item=$${entry##*:}; planted=$(SPARE_FAULT_DIR)/$$fault.def; \
+	  ( export PLANT_INPUT=$(LANE_PLACED) PLANT_OUTPUT=$$planted; \
+	    $(call layout,tests/faults/$$fault.tcl,$(SPARE_FAULT_DIR)/$$fault.plant.log,$(LANE),$(LANE_DIR)) ) > /dev/null \
+	    || { echo "FAIL  planted fault $$fault: not planted, see $(SPARE_FAULT_DIR)/$$fault.plant.log"; status=1; continue; }; \
+	  grep '^planted' $(SPARE_FAULT_DIR)/$$fault.plant.log; \
+	  ( export CHECK_INPUT=$$planted; \
+	    $(call layout,flow/lane/check_floorplan.tcl,$(SPARE_FAULT_DIR)/$$fault.log,$(LANE),$(LANE_DIR)) ) > /dev/null; checked=$$?; \
+	  grep -E "^$$item " $(SPARE_FAULT_DIR)/$$fault.log | cut -c1-200 | sed 's/^/      /'; \
+	  if [ $$checked -ne 0 ] && grep -qE "^$$item +FAIL" $(SPARE_FAULT_DIR)/$$fault.log; then \
+	    echo "PASS  planted fault $$fault: caught by $$item"; \
+	  else echo "FAIL  planted fault $$fault: not caught by $$item, see $(SPARE_FAULT_DIR)/$$fault.log"; status=1; fi; \
+	done; exit $$status
+
+own-spares-fault-top: private override MACRO_LIST = $(TOP_MACROS)
+own-spares-fault-top: own-spares-fault-lane
+	@$(call check_inputs,$(TOP_PLACED) $(TOP_MACROS) $(SPARE_FAULT_DIR)/spare_cluster_missing.def)
+	@( export LANE_SPARE_DEF=$(SPARE_FAULT_DIR)/spare_cluster_missing.def; \
+	  $(call layout,flow/top/check_floorplan.tcl,$(SPARE_FAULT_DIR)/top_lane_missing.log,$(TOP),$(TOP_DIR)) ) > /dev/null; checked=$$?; \
+	grep -E '^lane_spares +(PASS|FAIL) ' $(SPARE_FAULT_DIR)/top_lane_missing.log | head -1 | cut -c1-200 | sed 's/^/      /'; \
+	if [ $$checked -ne 0 ] && [ $$(grep -cE '^lane_spares +FAIL' $(SPARE_FAULT_DIR)/top_lane_missing.log) -eq 4 ]; then \
+	  echo "PASS  planted fault: a lane DEF without cluster 5 fails lane_spares at every instance"; \
+	else echo "FAIL  planted fault: a lane DEF without cluster 5 is not caught, see $(SPARE_FAULT_DIR)/top_lane_missing.log"; exit 1; fi
+
+own-spares-fault: own-spares-fault-top
+
+# --------------------------------------------------------------------------
+# Timing gate: a planted unclocked register
+# --------------------------------------------------------------------------
+# The gate lets through exactly the spare flops' tied clock pins. A copy of
+# the stitched lane with one scan flop's clock moved onto a spare tie net
+# must fail it, naming that pin, after the lane's own gate has passed.
+GATE_FAULT_SCRIPT := tests/faults/unclocked_register.tcl
+GATE_FAULT_DIR    := $(CHECKS)/gate_fault
+
+.PHONY: own-timing-gate-fault
+own-timing-gate-fault: export GATE_STAGE = 8_scan_stitch
+own-timing-gate-fault: export GATE_SDC = constraints/sie_lane_func.sdc
+own-timing-gate-fault: export PLANT_INPUT = $(LANE_DIR)/8_scan_stitch.odb
+own-timing-gate-fault: export PLANT_OUTPUT = $(GATE_FAULT_DIR)/8_scan_stitch.odb
+own-timing-gate-fault: $(LANE_DIR)/gate.log
+	@$(call check_inputs,$(GATE_FAULT_SCRIPT))
+	@grep -E '^(spares|GATE)' $(LANE_DIR)/gate.log | sed 's/^/      /'
+	@mkdir -p $(GATE_FAULT_DIR)
+	@( $(call layout,$(GATE_FAULT_SCRIPT),$(GATE_FAULT_DIR)/plant.log,$(LANE),$(LANE_DIR)) ) > /dev/null \
+	  || { echo "FAIL  planted fault: not planted, see $(GATE_FAULT_DIR)/plant.log"; exit 1; }
+	@pin=$$(sed -n 's/^planted: \([^ ]*\) on .*/\1/p' $(GATE_FAULT_DIR)/plant.log); echo "planted: $$pin on spare_00_low"; \
+	( $(call layout,flow/common/gate.tcl,$(GATE_FAULT_DIR)/gate.log,$(LANE),$(GATE_FAULT_DIR)) ) > /dev/null; status=$$?; \
+	grep -E '^(spares|GATE)' $(GATE_FAULT_DIR)/gate.log | cut -c1-200 | sed 's/^/      /'; \
+	if [ $$status -ne 0 ] && grep -q '^GATE FAIL constraints' $(GATE_FAULT_DIR)/gate.log && grep -qF "  $$pin" $(GATE_FAULT_DIR)/gate.log; then \
+	  echo "PASS  planted fault: the unclocked pin $$pin fails the gate"; \
+	else echo "FAIL  planted fault: the unclocked pin $$pin passes the gate, see $(GATE_FAULT_DIR)/gate.log"; exit 1; fi
+
+# --------------------------------------------------------------------------
 # All of them
 # --------------------------------------------------------------------------
 CHECKS_ALL := own-scan-lane own-scan-top own-xcheck-lane own-xcheck-top own-lane-monitors \
 	own-flat-timing own-slvt own-utilization own-channels own-probe-latency own-gates-lane own-gates-top \
-	own-reducer-gates own-bump-sources
+	own-reducer-gates own-bump-sources own-spares-fault own-timing-gate-fault
 
 .PHONY: own-checks
 own-checks:

@@ -145,11 +145,19 @@ if {![llength $gates]} {
 # --------------------------------------------------------------------------
 # A flop counts as gated when its clock pin, traced back through buffers
 # and inverters, meets a gate's output. Otherwise it must meet a port.
+# Spare flops (spare_*) whose clock meets a tie cell are left out.
 set gated 0
+set spares 0
 set other {}
 set by_port {}
 foreach flop $flops {
     set end [trace_back [$flop findITerm CLK]]
+    set kind [lindex $end 0]
+    if {[string match spare_* [plain_name $flop]] && $kind ni {port constant none}
+            && [string match TIE* [[$kind getMaster] getName]]} {
+        incr spares
+        continue
+    }
     if {[lindex $end 0] eq "port"} {
         dict incr by_port [lindex $end 1]
     } elseif {[from_gate $end]} {
@@ -158,7 +166,7 @@ foreach flop $flops {
         lappend other "[plain_name $flop] clocked from [describe $end]"
     }
 }
-set total [llength $flops]
+set total [expr {[llength $flops] - $spares}]
 set free  [join [lmap {port count} $by_port {string cat "$count from $port"}] ", "]
 if {!$total} {
     verdict 0 "clock gates $design: no flip-flops in $netlist"
@@ -168,8 +176,8 @@ if {!$total} {
     }
     verdict 0 "clock gates $design: [llength $other] flip-flops clocked from neither a gate nor a port"
 } else {
-    verdict 1 [format "clock gates %s: %d of %d flip-flops behind a gate, %.1f%%, %d on a free clock (%s)" \
-        $design $gated $total [expr {100.0 * $gated / $total}] [expr {$total - $gated}] $free]
+    verdict 1 [format "clock gates %s: %d of %d flip-flops behind a gate, %.1f%%, %d on a free clock (%s), %d spare flops on their ties left out" \
+        $design $gated $total [expr {100.0 * $gated / $total}] [expr {$total - $gated}] $free $spares]
 }
 
 # --------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 set stage $::env(GATE_STAGE)
 set sdc   $::env(GATE_SDC)
 
@@ -15,7 +16,9 @@ set faults {}
 # --------------------------------------------------------------------------
 # Unconstrained endpoints and untimed ports
 # --------------------------------------------------------------------------
+# The spare flops' tied clock pins are the only findings let through
 with_output_to_variable findings { check_setup -verbose }
+set findings [drop_spare_clocks $findings]
 if {[string trim $findings] ne ""} {
     lappend faults "constraints: [string trim $findings]"
 }

@@ -85,12 +85,13 @@ set known_violators [limit_violators]
 # Candidates
 # --------------------------------------------------------------------------
 # Clock tree cells, clock gates and registers keep their LVT masters, so the
-# tree's delays and loads do not move.
+# tree's delays and loads do not move. Spares (spare_*) keep their RVT.
 set swappable {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)L$} $master -> stem]
-            || [regexp {^(TAPCELL|FILLER|DECAP)} $master] || [$inst isDoNotTouch]} {
+            || [regexp {^(TAPCELL|FILLER|DECAP)} $master] || [$inst isDoNotTouch]
+            || [string match spare_* [$inst getName]]} {
         continue
     }
     set cell [sta::db_to_sta_inst $inst]

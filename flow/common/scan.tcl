@@ -14,7 +14,8 @@ proc plain_name {object} {
 # Swap: DFFHQN and DFFLQN become SDFH and SDFL of the same size and flavor
 # --------------------------------------------------------------------------
 # The database refuses a new master with more terminals, so each flop is
-# made anew under its own name, in its place, on its own nets.
+# made anew under its own name, in its place, on its own nets. Spare flops
+# (spare_*) stay plain and out of every chain.
 proc swap_scan_flops {scan_enable} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
@@ -26,7 +27,8 @@ proc swap_scan_flops {scan_enable} {
     set swapped 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> edge size flavor]} {
+        if {![regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> edge size flavor]
+                || [string match spare_* [$inst getName]]} {
             continue
         }
         set scan_master [$db findMaster SDF${edge}x${size}_ASAP7_75t_$flavor]

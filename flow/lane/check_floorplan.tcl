@@ -7,6 +7,8 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source $common_dir/scan.tcl
+source $common_dir/clock_gates.tcl
+source $common_dir/spares.tcl
 
 set input [expr {[info exists ::env(CHECK_INPUT)] ? $::env(CHECK_INPUT) : "$results/9_placed.odb"}]
 if {[file extension $input] eq ".def"} {
@@ -202,7 +204,7 @@ set plain_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} { incr scan_flops }
-    if {[string match DFF* $master]} { incr plain_flops }
+    if {[string match DFF* $master] && ![is_spare $inst]} { incr plain_flops }
 }
 set chained 0
 set lengths {}
@@ -220,6 +222,12 @@ foreach scan_in $scan_in_ports scan_out $scan_out_ports {
 }
 verdict chains [expr {[llength $lengths] == $scan_chains && $chained == $scan_flops && $plain_flops == 0}] \
     "[llength $lengths] of $scan_chains chains hold $chained of $scan_flops scan flops, $plain_flops plain flops left"
+
+# --------------------------------------------------------------------------
+# Spare cells: clusters on their grid, tied, fixed and out of scan
+# --------------------------------------------------------------------------
+check_spares [lane_spare_regions] $macro_halo [memory_gate_keepouts $macro_halo $memory_gate_limit] 0 \
+    $spare_reach [list $clock_port] $scan_in_ports [expr {[file extension $input] eq ".def"}]
 
 # --------------------------------------------------------------------------
 # Routing layers: M1 to M6, supply pins on M6

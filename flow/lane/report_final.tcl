@@ -6,13 +6,16 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
+source $common_dir/spares.tcl
 set mode $::env(MODE)
 set sdc  constraints/sie_lane_$mode.sdc
 open_stage_at final $sdc $timing_corners
 read_spef $results/final.spef
 follow_tree $sdc
 
+# The spare flops' tied clock pins are the only findings let through
 with_output_to_variable findings { check_setup -verbose }
+set findings [drop_spare_clocks $findings]
 if {[string trim $findings] ne ""} {
     puts $findings
     error "report_final.tcl: the $mode constraints leave paths untimed"

@@ -4,12 +4,15 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source $common_dir/spares.tcl
 set mode $::env(MODE)
 open_stage 9_placed constraints/sie_lane_$mode.sdc
 estimate_parasitics -placement
 
-# Unconstrained endpoints, ports without delays, loops and clock faults
+# Unconstrained endpoints, ports without delays, loops and clock faults,
+# less the spare flops' tied clock pins
 with_output_to_variable findings { check_setup -verbose }
+set findings [drop_spare_clocks $findings]
 if {[string trim $findings] ne ""} {
     puts $findings
     error "report_timing.tcl: the $mode constraints leave paths untimed"

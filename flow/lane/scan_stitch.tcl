@@ -5,10 +5,11 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source $common_dir/scan.tcl
-open_stage 7_global_place $lane_sdc
+open_stage 7_1_spares $lane_sdc
 
+# Spare flops (spare_*) stay out of the chains and their counts
 set flops [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}
+    expr {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : [continue]}
 }]
 stitch_scan_chains $flops $scan_in_ports $scan_out_ports $sync_first_stages
 

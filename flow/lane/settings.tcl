@@ -112,3 +112,46 @@ set write_driver_share 0.5
 # Strip along each column face, past its halo, kept clear of cells over
 # the read-data pins of both halves, in um
 set read_strip_width 2.0
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# Clusters stand across the merge region between the memory columns and in
+# the rows under each column, where the south edge's port registers sit.
+# Each region's count and row area give its pitch. Every register lies
+# within spare_reach um of a cluster's centre. Names are
+# spare_<cluster>_<cell><n>, with the tie net spare_<cluster>_low.
+set spare_merge_clusters 16
+set spare_foot_clusters  2
+set spare_reach          20.0
+
+# Regions {name x0 y0 x1 y1 count} in um, from the memory columns
+proc lane_spare_regions {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set west_right [$core xMin]
+    set east_left  [$core xMax]
+    set west_bottom [$core yMax]
+    set east_bottom [$core yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::macro_master} continue
+        set box [$inst getBBox]
+        if {[$box xMax] < $middle} {
+            set west_right  [expr {max($west_right, [$box xMax])}]
+            set west_bottom [expr {min($west_bottom, [$box yMin])}]
+        } else {
+            set east_left   [expr {min($east_left, [$box xMin])}]
+            set east_bottom [expr {min($east_bottom, [$box yMin])}]
+        }
+    }
+    set halo [$block micronsToDbu $::macro_halo]
+    set um {{value} { [ord::get_db_block] dbuToMicrons $value }}
+    list \
+        [list merge [apply $um [expr {$west_right + $halo}]] [apply $um [$core yMin]] \
+             [apply $um [expr {$east_left - $halo}]] [apply $um [$core yMax]] $::spare_merge_clusters] \
+        [list west_foot [apply $um [$core xMin]] [apply $um [$core yMin]] \
+             [apply $um $west_right] [apply $um [expr {$west_bottom - $halo}]] $::spare_foot_clusters] \
+        [list east_foot [apply $um $east_left] [apply $um [$core yMin]] \
+             [apply $um [$core xMax]] [apply $um [expr {$east_bottom - $halo}]] $::spare_foot_clusters]
+}

@@ -7,6 +7,8 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source $common_dir/scan.tcl
+source $common_dir/clock_gates.tcl
+source $common_dir/spares.tcl
 
 set input [expr {[info exists ::env(CHECK_INPUT)] ? $::env(CHECK_INPUT) : "$results/8_placed.odb"}]
 set from_def [expr {[file extension $input] eq ".def"}]
@@ -365,7 +367,7 @@ set plain_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} { incr scan_flops }
-    if {[string match DFF* $master]} { incr plain_flops }
+    if {[string match DFF* $master] && ![is_spare $inst]} { incr plain_flops }
 }
 set chained 0
 dict for {clock ports} $scan_domains {
@@ -391,6 +393,95 @@ dict for {clock ports} $scan_domains {
 }
 verdict chains [expr {$chained == $scan_flops && $plain_flops == 0}] \
     "the top's chains hold $chained of $scan_flops scan flops, $plain_flops plain flops left"
+
+# --------------------------------------------------------------------------
+# Spare cells: the top's clusters on their grid, tied, fixed, out of scan
+# --------------------------------------------------------------------------
+set scan_ins [concat {*}[lmap {clock ports} $scan_domains {lindex $ports 0}]]
+check_spares [top_spare_regions] $memory_halo [memory_gate_keepouts $memory_halo $memory_gate_limit] \
+    $spare_count_slack $spare_reach {clk_core clk_fab} $scan_ins $from_def
+
+# --------------------------------------------------------------------------
+# Spare cells in the lanes: each instance the lane that holds them
+# --------------------------------------------------------------------------
+# LANE_SPARE_DEF names the lane's placed or final DEF. Every instance must
+# be that lane's master and size, and the lane must hold its planned
+# clusters complete and fixed. Their places are printed in top coordinates.
+set lane_def [file join [file dirname $results] $lane_master 9_placed.def]
+if {[info exists ::env(LANE_SPARE_DEF)]} {
+    set lane_def $::env(LANE_SPARE_DEF)
+}
+set lane_settings [interp create]
+$lane_settings eval [list source [file join [file dirname [info script]] .. lane settings.tcl]]
+set lane_planned [$lane_settings eval {expr {$spare_merge_clusters + 2 * $spare_foot_clusters}}]
+interp delete $lane_settings
+
+set lane_layout {}
+if {[file readable $lane_def]} {
+    set lane_layout [read_def_components $lane_def spare_*]
+}
+set lane_clusters {}
+set lane_faults {}
+if {$lane_layout eq ""} {
+    lappend lane_faults "$lane_def not readable"
+} else {
+    if {[dict get $lane_layout design] ne $lane_master} {
+        lappend lane_faults "$lane_def holds [dict get $lane_layout design]"
+    }
+    dict for {name entry} [dict get $lane_layout components] {
+        if {[regexp {^spare_([0-9]+)_} $name -> cluster]} {
+            dict lappend lane_clusters [scan $cluster %d] [list $name {*}$entry]
+        }
+    }
+    dict for {cluster cells} $lane_clusters {
+        lassign [spare_layout $cluster] expected
+        set found [lsort [lmap cell $cells {lrange $cell 0 1}]]
+        if {$found ne [lsort [lmap cell $expected {lrange $cell 0 1}]]} {
+            lappend lane_faults "cluster $cluster mix"
+        }
+        foreach cell $cells {
+            if {[lindex $cell 5] ne "FIXED"} { lappend lane_faults "[lindex $cell 0] [lindex $cell 5]" }
+        }
+    }
+    if {[dict size $lane_clusters] != $lane_planned} {
+        lappend lane_faults "[dict size $lane_clusters] clusters of $lane_planned"
+    }
+}
+set lane_units [expr {$lane_layout eq "" ? 1000 : [dict get $lane_layout units]}]
+dict for {name place} $lane_places {
+    set inst [$block findInst $name]
+    set faults $lane_faults
+    if {$inst eq "NULL"} {
+        verdict lane_spares 0 "$name missing"
+        continue
+    }
+    set master [$inst getMaster]
+    if {[$master getName] ne $lane_master} { lappend faults "master [$master getName]" }
+    if {$lane_layout ne "" && [dict get $lane_layout die] ne [list 0 0 \
+            [expr {round([um [$master getWidth]] * $lane_units)}] [expr {round([um [$master getHeight]] * $lane_units)}]]} {
+        lappend faults "die [dict get $lane_layout die] against the master's size"
+    }
+    lassign [box_um [$inst getBBox]] inst_x inst_y
+    set height [um [$master getHeight]]
+    set width  [um [$master getWidth]]
+    set orient [def_orient [$inst getOrient]]
+    dict for {cluster cells} $lane_clusters {
+        set box {}
+        foreach cell $cells {
+            lassign $cell cell_name cell_master x y
+            set cell_view [[ord::get_db] findMaster $cell_master]
+            set cell_box [list [expr {double($x) / $lane_units}] [expr {double($y) / $lane_units}] \
+                [expr {double($x) / $lane_units + [um [$cell_view getWidth]]}] \
+                [expr {double($y) / $lane_units + [um [$cell_view getHeight]]}]]
+            lassign [box_in_parent $cell_box $width $height $inst_x $inst_y $orient] x0 y0 x1 y1
+            set box [expr {$box eq "" ? [list $x0 $y0 $x1 $y1] : [list [expr {min([lindex $box 0], $x0)}] \
+                [expr {min([lindex $box 1], $y0)}] [expr {max([lindex $box 2], $x1)}] [expr {max([lindex $box 3], $y1)}]]}]
+        }
+        puts [format "lane_spares %s cluster %02d at %.3f %.3f um in the top" $name $cluster {*}[lrange $box 0 1]]
+    }
+    verdict lane_spares [expr {![llength $faults]}] \
+        "$name is $lane_master [$inst getOrient], [dict size $lane_clusters] clusters of $lane_planned in [file tail $lane_def]: [llength $faults] faults [lrange $faults 0 2]"
+}
 
 # --------------------------------------------------------------------------
 # Routing layers: signals up to M7, M8 and M9 for the supply only

@@ -5,18 +5,19 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source $common_dir/scan.tcl
-open_stage 6_global_place $top_sdc
+open_stage 6_1_spares $top_sdc
 
-# Scan flops by the clock that reaches them, through the clock gates too
+# Scan flops by the clock that reaches them, through the clock gates too.
+# Spare flops (spare_*) stay out of the chains and their counts.
 set flops [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}
+    expr {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : [continue]}
 }]
 set assigned 0
 dict for {clock ports} $scan_domains {
     set domain {}
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
         set inst [sta::sta_to_db_inst $cell]
-        if {[string match SDF* [[$inst getMaster] getName]]} {
+        if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend domain $inst
         }
     }

@@ -13,7 +13,7 @@ swap_scan_flops $scan_enable
 global_connect
 
 set plain [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[regexp {^DFF} [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+    expr {[regexp {^DFF} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? [$inst getName] : [continue]}
 }]
 if {[llength $plain]} {
     error "scan_swap.tcl: [llength $plain] flops without a scan twin, such as [lindex $plain 0]"

@@ -219,3 +219,42 @@ set bump_pitch  50.0
 set bump_pad    16.0
 set bump_row    22.0
 set source_step 2.0
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+# About 40 clusters over the west half above the south lanes (hub quadrant,
+# south corridor and inside corner) and over the corridor along the notch's
+# north edge, shared by row area. Grid cells that hold no free place are
+# skipped, so the count may differ from the plan by spare_count_slack. The
+# lanes, the channels between them and the notch lie outside both regions. Every top register lies within
+# spare_reach um of a cluster's centre. Names are spare_<cluster>_<cell><n>,
+# with the tie net spare_<cluster>_low.
+set spare_clusters    40
+set spare_count_slack 4
+set spare_reach       30.0
+
+# Regions {name x0 y0 x1 y1 count} in um, from the lanes' places
+proc top_spare_regions {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set um {{value} { [ord::get_db_block] dbuToMicrons $value }}
+    set south_top  [$core yMin]
+    set north_base [$core yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::lane_master} continue
+        set box [$inst getBBox]
+        if {[$box yMin] < [$block micronsToDbu $::notch_height]} {
+            set south_top [expr {max($south_top, [$box yMax])}]
+        } else {
+            set north_base [expr {min($north_base, [$box yMin])}]
+        }
+    }
+    set halo [$block micronsToDbu $::memory_halo]
+    set regions [list \
+        [list west [apply $um [$core xMin]] [apply $um [expr {$south_top + $halo}]] \
+             $::notch_x [apply $um [$core yMax]]] \
+        [list north_corridor $::notch_x $::notch_height \
+             [apply $um [$core xMax]] [apply $um [expr {$north_base - $halo}]]]]
+    share_by_row_area $regions $::spare_clusters
+}

@@ -71,7 +71,7 @@ $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/stamps/synth
 # Each stage reads the previous stage's database and saves its own, with a
 # DEF beside it. From the clock tree on, the stages time SS and FF at once.
 TOP_CLOCKED := flow/top/corners.tcl $(LAYOUT_SETTINGS) tools/layout_hooks.tcl
-TOP_STAGES := 2_floorplan 3_pins 4_grid 5_scan_swap 6_global_place 7_scan_stitch 8_placed \
+TOP_STAGES := 2_floorplan 3_pins 4_grid 5_scan_swap 6_global_place 6_1_spares 7_scan_stitch 8_placed \
 	9_clock_tree 10_repair 11_global_route 12_detail_route 13_antenna 14_fill 15_eco 16_leakage
 
 top_script_2_floorplan     := flow/top/floorplan.tcl
@@ -79,6 +79,7 @@ top_script_3_pins          := flow/top/pins.tcl
 top_script_4_grid          := flow/top/grid.tcl
 top_script_5_scan_swap     := flow/top/scan_swap.tcl
 top_script_6_global_place  := flow/top/global_place.tcl
+top_script_6_1_spares      := flow/top/spares.tcl
 top_script_7_scan_stitch   := flow/top/scan_stitch.tcl
 top_script_8_placed        := flow/top/detail_place.tcl
 top_script_9_clock_tree    := flow/top/clock_tree.tcl
@@ -95,7 +96,8 @@ top_input_3_pins          := $(TOP_DIR)/2_floorplan.odb
 top_input_4_grid          := $(TOP_DIR)/3_pins.odb
 top_input_5_scan_swap     := $(TOP_DIR)/4_grid.odb flow/common/scan.tcl
 top_input_6_global_place  := $(TOP_DIR)/5_scan_swap.odb flow/top/metal_id.tcl
-top_input_7_scan_stitch   := $(TOP_DIR)/6_global_place.odb flow/common/scan.tcl
+top_input_6_1_spares      := $(TOP_DIR)/6_global_place.odb flow/common/spares.tcl
+top_input_7_scan_stitch   := $(TOP_DIR)/6_1_spares.odb flow/common/scan.tcl
 top_input_8_placed        := $(TOP_DIR)/7_scan_stitch.odb
 top_input_9_clock_tree    := $(TOP_DIR)/8_placed.odb $(TOP_CLOCKED)
 top_input_10_repair       := $(TOP_DIR)/9_clock_tree.odb $(TOP_CLOCKED)
@@ -162,18 +164,23 @@ $(TOP_DIR)/reports/final_%.summary: $(TOP_FINAL) constraints/sie_top_%.sdc flow/
 	$(call layout,flow/top/report_routed.tcl,$(TOP_DIR)/logs/report_routed_$*.log,$(TOP),$(TOP_DIR))
 	@cat $@
 
-$(TOP_DIR)/stamps/check: flow/top/check_floorplan.tcl flow/top/check_metal_id.tcl flow/top/metal_id.tcl rtl/top/sie_config.sv $(TOP_DIR)/synth/$(TOP).v flow/top/fetch_pins_release_1_1.txt $(TOP_PLACED) $(TOP_FLOW) FORCE
+$(TOP_DIR)/stamps/check: flow/top/check_floorplan.tcl flow/top/check_metal_id.tcl flow/top/metal_id.tcl \
+	rtl/top/sie_config.sv $(TOP_DIR)/synth/$(TOP).v flow/top/fetch_pins_release_1_1.txt flow/common/spares.tcl \
+	flow/lane/settings.tcl $(TOP_PLACED) $(wildcard $(LANE_DIR)/9_placed.def) $(TOP_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(TOP_DIR)/check_floorplan.rpt: private MACRO_LIST = $(TOP_MACROS)
+$(TOP_DIR)/check_floorplan.rpt: export LANE_SPARE_DEF = $(LANE_DIR)/9_placed.def
 $(TOP_DIR)/check_floorplan.rpt: $(TOP_DIR)/stamps/check
 	$(call layout,flow/top/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan.log,$(TOP),$(TOP_DIR))
 	cp $(TOP_DIR)/logs/check_floorplan.log $@
 
 # The same check on the final layout, where routing layers count too
 $(TOP_DIR)/check_final.rpt: export CHECK_INPUT = $(TOP_DIR)/final.odb
+$(TOP_DIR)/check_final.rpt: export LANE_SPARE_DEF = $(LANE_DIR)/final.def
 $(TOP_DIR)/check_final.rpt: private MACRO_LIST = $(TOP_MACROS)
-$(TOP_DIR)/check_final.rpt: $(TOP_FINAL) flow/top/check_floorplan.tcl flow/top/check_metal_id.tcl flow/top/metal_id.tcl rtl/top/sie_config.sv
+$(TOP_DIR)/check_final.rpt: $(TOP_FINAL) flow/top/check_floorplan.tcl flow/top/check_metal_id.tcl flow/top/metal_id.tcl \
+	rtl/top/sie_config.sv flow/common/spares.tcl $(LANE_FINAL)
 	$(call layout,flow/top/check_floorplan.tcl,$(TOP_DIR)/logs/check_final.log,$(TOP),$(TOP_DIR))
 	cp $(TOP_DIR)/logs/check_final.log $@
 
@@ -193,12 +200,22 @@ doc/figures/sie_top_routed.png: $(TOP_FINAL) flow/top/picture.tcl $(TOP_MACROS)
 $(TOP_DIR)/gate.log: export GATE_STAGE = 7_scan_stitch
 $(TOP_DIR)/gate.log: export GATE_SDC = constraints/sie_top_func.sdc
 $(TOP_DIR)/gate.log: private MACRO_LIST = $(TOP_MACROS)
-$(TOP_DIR)/gate.log: $(TOP_DIR)/7_scan_stitch.odb flow/common/gate.tcl constraints/sie_top_func.sdc
+$(TOP_DIR)/gate.log: $(TOP_DIR)/7_scan_stitch.odb flow/common/gate.tcl flow/common/spares.tcl \
+	constraints/sie_top_func.sdc
 	$(call layout,flow/common/gate.tcl,$@.tmp,$(TOP),$(TOP_DIR))
 	mv $@.tmp $@
 
 .PHONY: top-gate
 top-gate: $(TOP_DIR)/gate.log
+
+# Spare clusters of the final database, as the spare stage left them
+$(TOP_DIR)/spares_final.rpt: export SPARE_LEVEL = top
+$(TOP_DIR)/spares_final.rpt: export CHECK_INPUT = $(TOP_FINAL)
+$(TOP_DIR)/spares_final.rpt: private MACRO_LIST = $(TOP_MACROS)
+$(TOP_DIR)/spares_final.rpt: $(TOP_FINAL) flow/common/check_spares.tcl flow/common/spares.tcl
+	$(call layout,flow/common/check_spares.tcl,$(TOP_DIR)/logs/spares_final.log,$(TOP),$(TOP_DIR))
+	cp $(TOP_DIR)/logs/spares_final.log $@
+	@grep -E '^spare_[a-z]+ ' $@
 
 # --------------------------------------------------------------------------
 # Planted fault: a fetch pin one track off
@@ -281,7 +298,7 @@ top-signoff: top-final top-power-sources
 # Targets
 # --------------------------------------------------------------------------
 .PHONY: top-views top-synth top-place top-route top-final top-timing top-routed-timing
-.PHONY: top-check top-picture top top-clean
+.PHONY: top-check top-spares-final top-picture top top-clean
 top-views:         $(TOP_MACROS)
 top-synth:         $(TOP_DIR)/synth/$(TOP).v
 top-place:         $(TOP_PLACED)
@@ -291,7 +308,8 @@ top-timing:        $(TOP_DIR)/reports/8_placed_func.summary $(TOP_DIR)/reports/8
 top-routed-timing: $(TOP_DIR)/reports/final_func.summary $(TOP_DIR)/reports/final_shift.summary
 top-check:         $(TOP_DIR)/check_floorplan.rpt
 top-picture:       doc/figures/sie_top_placed.png doc/figures/sie_top_routed.png
-top: top-final top-timing top-routed-timing top-check $(TOP_DIR)/check_final.rpt
+top-spares-final:  $(TOP_DIR)/spares_final.rpt
+top: top-final top-timing top-routed-timing top-check $(TOP_DIR)/check_final.rpt top-spares-final
 
 top-clean:
 	rm -rf $(TOP_DIR)
