@@ -259,7 +259,7 @@ lane-seed-trials: $(MACRO_LIST)
 # --------------------------------------------------------------------------
 LANE_PLACED := $(LANE_DIR)/9_placed.odb
 
-$(LANE_DIR)/stamps/check: flow/lane/check_floorplan.tcl flow/common/spares.tcl $(wildcard tb/pending) $(LANE_PLACED) \
+$(LANE_DIR)/stamps/check: flow/lane/check_floorplan.tcl flow/common/spares.tcl $(wildcard signoff/pending) $(LANE_PLACED) \
 	$(LANE_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 

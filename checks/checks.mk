@@ -548,5 +548,5 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
-	open=$$(awk '$$1 !~ /^#/ && NF && $$1 !~ /:/ { printf " %s", $$1 }' tb/pending 2>/dev/null); \
+	open=$$(awk '$$1 !~ /^#/ && NF && $$1 !~ /:/ { printf " %s", $$1 }' signoff/pending 2>/dev/null); \
 	if [ -n "$$open" ]; then echo "OWN CHECKS OPEN:$$open"; else echo "OWN CHECKS PASS"; fi

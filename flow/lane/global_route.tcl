@@ -16,7 +16,10 @@ foreach layer $route_upper_layers {
     set_global_routing_layer_adjustment $layer $route_upper_adjustment
 }
 file delete $results/reports/11_congestion.rpt
-global_route -congestion_report_file $results/reports/11_congestion.rpt -verbose
+# Routes follow congestion alone. Routed by slack, the critical tenth of
+# the nets took the shortest way through the merge region's busiest gcells
+# and left one of them a track over.
+global_route -critical_nets_percentage 0 -congestion_report_file $results/reports/11_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 follow_tree $lane_sdc
@@ -28,7 +31,7 @@ report_corners routed $timing_corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 set report $results/reports/11_congestion_repaired.rpt
 file delete $report

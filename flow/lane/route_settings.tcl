@@ -24,11 +24,27 @@ set clock_max_slew    50
 set setup_margin  20
 set hold_margin   15
 
+# Hold repair may use the kit's delay cells, which the cell list bars
+# elsewhere for their weak drive. More than half of the lane's hold buffers
+# sit on scan hops from one flop's QN to the next one's SI, and with the
+# delay cells the release seed took some 600 fewer hold cells in all,
+# which leaves more of the merge region's tracks to the logic.
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+
+proc repair_hold {margin} {
+    set cells [get_lib_cells $::hold_delay_cells]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
+}
+
 # --------------------------------------------------------------------------
 # Global routing
 # --------------------------------------------------------------------------
-# Share of each layer's tracks held back for the detailed router
-set route_adjustment 0.25
+# Share of each layer's tracks held back for the detailed router. With the
+# spares in, single M2 edges at the column faces went over a quarter held
+# back by one track, with free tracks left.
+set route_adjustment 0.20
 
 # The layers above M2 hold back less. At the gap between the ping and pong
 # memories one line across the channel is crossed by every read bit, every
