@@ -52,9 +52,11 @@ set route_adjustment 0.20
 # back leaves about 1,070 tracks, while the detailed router fills about three
 # quarters of the real tracks there. A region adjustment cannot give that
 # line alone more room, because the router then cuts the gcells on the
-# region's edge to 2 tracks.
+# region's edge to 2 tracks. With the spares in, 15% held back still left
+# single edges at the column faces at two of six seeds, so a tenth is held
+# back.
 set route_upper_layers     {M3 M4 M5 M6}
-set route_upper_adjustment 0.15
+set route_upper_adjustment 0.10
 
 # --------------------------------------------------------------------------
 # Fill
