@@ -453,7 +453,8 @@ Release 1.3 changes the configuration map by a functional ECO on release
 its plan was reviewed by one reviewer who had the requirements, the plan,
 release 1.2's interface and the two units that the change touches. One
 finding was serious and two minor, and the plan was fixed before the RTL
-patch was written.
+patch was written. The targets and files named below are those of release
+1.3's tree (tag ``v1.3``), since revision B takes the change into the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -507,3 +508,91 @@ patch was written.
 The reviewer also worked through the following and found them sound: the
 cell, net and die-area figures, the frozen table's keep list, equivalence,
 scan, clock gating and hold at FF.
+
+7 Release 1.4 review
+====================
+
+Revision B (specification, section 18) is a full build of both levels with
+release 1.3's function, spare cells at each level and a metal-programmable
+field in ``REVISION``. Its plan was reviewed by one reviewer who had the
+requirements, the plan and the project as built. Four findings were serious
+and one minor, and the plan was fixed before the flow was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - Spares inserted at the floorplan stage are there when every
+       ``DFFHQN`` is swapped for a scan flop and every scan flop is
+       stitched, so each spare flop joins a chain with its clock tied low
+       and breaks shift. Inserted after the swap, they fail the floorplan
+       check's count of plain flops.
+     - serious
+     - The spares are created after global placement and after the swap,
+       and the swap, the chains and the chain counts leave out cells named
+       ``spare_``, whose flops the spare items count instead.
+     - * scan shift simulation through every chain (``make own-scan-lane``,
+         ``own-scan-top``)
+       * floorplan check's spare items, with a spare flop stitched into a
+         chain as a planted fault (``make own-spares-fault``)
+   * - B2
+     - A spare flop's tied clock makes its clock pin an unclocked register
+       pin, 40 in a lane and about 80 at the top, and the flow's gates stop
+       on any finding of the timing setup check, so every landing fails. An
+       SDC exception naming the spare flops matches no path through
+       constant pins and itself fails sign-off's exceptions check.
+     - serious
+     - No SDC exception. The flow's own gates drop exactly the clock pins of
+       ``spare_`` flops on their cluster's tie net, print the count, and
+       fail on any other finding.
+     - * CI's gate on the placed lane and top (``make lane-gate``,
+         ``top-gate``)
+       * a planted unclocked pin on a cell that is not a spare (``make
+         own-timing-gate-fault``)
+   * - B3
+     - Synthesis folds instantiated cells whose effect is constant and
+       sweeps cells that drive nothing, so the sixteen metal-ID ties reach
+       the layout as eight at most, likely none, and ``REVISION`` cannot be
+       changed in metal.
+     - serious
+     - The synthesis script holds the wrapper's sixteen cells as
+       instantiated, the layout keeps them fixed and dont_touch, and the
+       floorplan check counts them in the synthesized netlist and at
+       placement.
+     - floorplan check items ``metal_id_*``, seen failing on a planted
+       netlist and layout (``make top-metal-id-fault``, in CI)
+   * - B4
+     - The draft took both reference models out of the lock so that
+       ``REVISION`` could read 0x0104. Every message rule of the top bench
+       lives in the model, so a code or count rule changed in the model and
+       the RTL together would pass every locked bench run and the lock.
+     - serious
+     - Both models stay locked, the top's as release 1.3's patched model.
+       ``REVISION`` gives the release that last changed the function and
+       stays 0x0000_0103, with bits 7:0 metal-programmable. A later ECO
+       changes it by a patch of its own.
+     - * ``signoff lock`` in every run
+       * the bench's ``REVISION`` reads (``test=config``)
+       * planted metal-ID value 0x04 (``tests/faults/metal_id_value.patch``,
+         faults check of ``signoff/sie_top.toml``)
+   * - B5
+     - Clusters across the merge region alone leave the port registers in
+       the rows under the memory columns 30 um or more from a spare, since
+       the region starts near x = 35.8 um.
+     - minor
+     - Sixteen clusters across the merge region and two under each column,
+       20 in all, so that every register is within 20 um of one. Placed
+       utilization rises to about 53.9%, inside the band.
+     - floorplan check's reach item and the own utilization check
+       (``make own-utilization``)
+
+The reviewer also worked through the following and found them sound: the
+116-site cluster (1.69 um2 from the LEF), the 1.7% and 2.5% area shares,
+about 40 clusters at the top, the die-area ceilings and the notch, the bump
+fix, the SLVT share and the power goals.

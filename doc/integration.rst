@@ -16,10 +16,13 @@ um, with a notch of 224.220 by 119.900 um at the lower right that the fetch
 engine fills. Release 1.2 narrowed the lane to 101.034 by 99.900 um and the
 top's west half with it, and kept the notch and the fetch pins' places
 relative to its inside corner (Tuamotu-SIE specification, section 13.3).
-The outlines are fixed again. Release 1.3 is release 1.2's lane and
+The outlines are fixed again. Release 1.3 was release 1.2's lane and
 release 1.2's routed top after ECO 1, a functional change of the
-configuration map made on that top's routed database (section 10). The
-design is specified in
+configuration map made on that top's routed database. Release 1.4,
+revision B, is a full build of both levels with release 1.3's function in
+the RTL, spare cells at each level and a metal-programmable field in
+``REVISION``, in the same outlines and pins (section 10). The design is
+specified in
 Tuamotu-SIE specification, and its ports, packets, registers and results in
 Tuamotu-SIE interface.
 
@@ -41,14 +44,18 @@ File                                    Content                                 
 ``sie_lane/sie_lane.v``                 final lane netlist, scan chains stitched       ``flow/lane/final.tcl``
 ``sie_lane/sie_lane_{SS,FF}.spef``      lane parasitics at the slow and fast corner    ``flow/handoff/extract.tcl``
 ``sie_lane/sie_lane_{func,shift}.sdc``  lane constraints, one file for each mode        ``flow/handoff/write_sdc.tcl``
-``sie_top/sie_top.odb``                 routed top database after ECO 1                ``eco/eco1/final.tcl``
-``sie_top/sie_top.def``                 routed top after ECO 1, DEF                    ``eco/eco1/final.tcl``
+``sie_lane/sie_lane_spares.csv``        the lane's spare cells and their places        ``flow/handoff/spare_map.tcl``
+``sie_top/sie_top.odb``                 routed top database                            ``flow/top/final.tcl``
+``sie_top/sie_top.def``                 routed top, DEF                                ``flow/top/final.tcl``
 ``sie_top/sie_top.gds``                 top layout with the four lanes merged          ``flow/top/stream_gds.py``
 ``sie_top/sie_top.lef``                 top outline, pins and obstructions             ``flow/top/handoff.tcl``
 ``sie_top/sie_top_{SS,TT,FF}.lib``      top timing, one file for each corner           ``flow/top/handoff.tcl``
-``sie_top/sie_top.v``                   final top netlist, lanes as instances          ``eco/eco1/final.tcl``
+``sie_top/sie_top.v``                   final top netlist, lanes as instances          ``flow/top/final.tcl``
 ``sie_top/sie_top_{SS,FF}.spef``        top parasitics at the slow and fast corner     ``flow/handoff/extract.tcl``
 ``sie_top/sie_top_{func,shift}.sdc``    top constraints, one file for each mode        ``flow/handoff/write_sdc.tcl``
+``sie_top/sie_top_spares.csv``          the top's spare cells and each lane            ``flow/handoff/spare_map.tcl``
+                                        instance's, in top coordinates
+``sie_top/sie_top_metal_id.csv``        the metal-ID ties and the tie of each bit      ``flow/handoff/metal_id_map.tcl``
 ``withdraw_macros.tcl``                 writes the run-time macro list without         repository
                                         fakeram7_256x256
 ``macros.txt``                          run-time macro list of the installed kit       ``withdraw_macros.tcl``
@@ -301,10 +308,11 @@ The static IR drop limit of 3% of the supply is shared as 2.5% in the top's
 grid and 0.5% in a lane's grid. IR analysis uses the stated memory powers
 above. The drops below are the sign-off command's static analysis, the
 lane's over its own supply pins (run L16) and the top's from the bump points
-on its M9 straps (run T18), and they are estimates too. The top is fed from
-37 VDD and 26 VSS bumps. Two VSS bumps of the 50 um array whose pads cross
-the notch's west edge find no strap of their rail, because the grid stops
-short of the notch there, and feed nothing in the analysis.
+on its M9 straps, and they are estimates too. Revision B's top is fed from
+35 VDD and 26 VSS bumps, each over an M9 strap of its own rail, with the
+VSS array half a strap pitch west of the VDD array so that no pad crosses
+the notch's west edge (run T26). Release 1.2's pattern left two VSS bumps
+there without a strap of their rail.
 
 ======  ============  ================================
 Level   Share         Measured drop
@@ -353,39 +361,44 @@ synthesis and layout read, so any design that instantiates it fails synthesis.
 8 Sign-off figures
 ==================
 
-The figures below come from the whole sign-off runs L19 and T23 of
-release 1.3 (the lane of release 1.2 and the top after ECO 1, from one
-fresh build of commit b698c96), from the hand-off check on the folder that
-the same build wrote (``make handoff-check``), and from the own checks on
-the same files. Release 1.2's top (run T22 of the same build, and T18 and
-T19 before it) is given in brackets where it differs.
+The figures below come from the whole sign-off runs L22 and T27 of
+release 1.4 (one fresh build of commit 4f2c7be), from the hand-off check on
+the folder that the same build wrote (``make handoff-check``), and from the
+own checks on the same files. Release 1.3's figures (runs L19 and T22) are
+given in brackets where they differ.
 
-===================================  ===========  ======================  ==============================================
-Figure                               Lane (L19)   Top (T23)               Source
-===================================  ===========  ======================  ==============================================
-setup slack, func, SS                +61.5 ps     +44.5 ps (+43.5)        ``build/signoff/sie_lane_full``,
-                                                                          ``sie_top_eco1_full``, ``report.json``
-hold slack, func, FF                 +13.5 ps     +11.1 ps (+11.2)        same
-setup slack, shift, SS               +6,205 ps    +514.1 ps               same
-mean clock latency, SS               221.1 ps     367.1 ps (366.3)        same, ``clock_latency_ns``
-clock skew                           12.5 ps      44.1 ps (42.8)          same, ``clock_skew_ns``
-static IR drop, worst rail           0.22%        1.78%                   same, ``ir_drop_pct``
-power, workload                      33.1 mW      217.9 mW                same, ``power_mw``; the top's figure holds
-                                                                          the four lanes
-setup slack, SS, hand-off views      +51.2 ps     +42.0 ps (+42.5)        ``make handoff-check``, lines ``func SS``
-hold slack, FF, hand-off views       +13.6 ps     +10.1 ps                ``make handoff-check``, lines ``func FF``
-flat setup (SS) and hold (FF)                     +20.2 ps (+20.7),       ``make own-checks-eco1``,
-                                                  +11.2 ps                ``build/checks_eco1/flat``
-===================================  ===========  ======================  ==============================================
+===================================  ===================  ======================  ==============================================
+Figure                               Lane (L22)           Top (T27)               Source
+===================================  ===================  ======================  ==============================================
+setup slack, func, SS                +58.7 ps (+61.5)     +51.5 ps (+43.5)        ``build/signoff/sie_lane_full``,
+                                                                                  ``sie_top_full``, ``report.json``
+hold slack, func, FF                 +12.5 ps (+13.5)     +10.7 ps (+11.2)        same
+setup slack, shift, SS               +6,325.7 ps          +507.2 ps               same
+mean clock latency, SS               201.9 ps (221.1)     368.4 ps (366.3)        same, ``clock_latency_ns``
+clock skew                           9.1 ps (12.5)        31.6 ps (42.8)          same, ``clock_skew_ns``
+static IR drop, worst rail           0.22%                1.80% (1.78%)           same, ``ir_drop_pct``
+power, workload                      32.9 mW (33.1)       217.2 mW (217.9)        same, ``power_mw``; the top's figure holds
+                                                                                  the four lanes
+setup slack, SS, hand-off views      +43.5 ps             +50.1 ps                ``make handoff-check``, lines ``func SS``
+hold slack, FF, hand-off views       +13.1 ps             +12.2 ps                ``make handoff-check``, lines ``func FF``
+flat setup (SS) and hold (FF)                             +17.3 ps (+20.7),       ``make own-checks``, ``build/checks``
+                                                          +10.7 ps (+11.2)
+===================================  ===================  ======================  ==============================================
 
 The hand-off check reads the folder's SPEF, which the layout tool extracts,
 while the sign-off command extracts its own. Each hand-off SDC also counts its
 port delays from one reference pin for both corners, where sign-off picks one
 for each corner. The check's slacks therefore differ from sign-off's by a few
-picoseconds (10.3 ps on the lane's worst path), and sign-off's figures are
-the ones that bind. Flat timing counts the top's port budgets from a
-register clock that the lanes' flops join in choosing, and in these runs it
-read 23 ps less setup than the top's own timing.
+picoseconds, and sign-off's figures are the ones that bind. Flat timing
+counts the top's port budgets from a register clock that the lanes' flops
+join in choosing, and in these runs it read 34 ps less setup than the top's
+own timing.
+
+Revision B's lane draws 32.89 mW in run L22 (memories' views 4.47 mW,
+clock 0.91, registers 1.94, combinational 1.56, leakage 0.52) and the
+engine 217.23 mW in run T27, of which the memories' views 20.28 mW, the
+top's clock 1.08, registers 1.24 and combinational 3.08, with the lanes at
+32.89 mW each.
 
 9 Not checked
 =============
@@ -409,33 +422,41 @@ extraction corners                      one set of extraction rules, so the slow
                                         SPEF files hold the same parasitics
 ======================================  ==================================================
 
-10 Release 1.3: ECO 1
-=====================
+10 Release 1.4: revision B
+==========================
 
-Release 1.3 is release 1.2's lane and release 1.2's routed top after ECO 1
-(Tuamotu-SIE specification, section 17). The changes that an integrator
-sees are listed below. Everything not listed is as in release 1.2.
+Release 1.4 is a full build of both levels with release 1.3's function
+(Tuamotu-SIE specification, section 18). Its ports, pins, pin order,
+outlines, notch, register map and messages are those of release 1.3, and
+``REVISION`` still reads 0x0000_0103. The table lists what an integrator
+sees change.
 
 =============================  ================================================================
 Item                           Change
 =============================  ================================================================
-register map                   0x0A is ``REVISION``, read-only, 0x0000_0103 (interface,
-                               section 3)
-messages                       a write to 0x08, 0x09 or 0x0A draws an error report with the new
-                               code 5 (interface, section 4)
-ports, pins, pin order         unchanged, checked by the sign-off command's frozen check
-outline, notch, LEF            unchanged
-clock tree                     unchanged: its cells, places, sinks and wires
-lane                           release 1.2's, the same files
-top netlist                    11 cells added in the packet decoder's area (``eco1_u_*``), no
-                               released cell removed, moved or resized
-top layout                     fill removed under the new cells and put back in what is left;
-                               33 nets routed again, the others' wires as released
-top timing views and SPEF      written again from the ECO's layout; clk_core setup at SS moved
-                               by about 1 ps, hold at FF is unchanged
-power and drop                 unchanged at the figures' precision (217.9 mW, 1.78%)
+netlists and layouts           new builds of both levels; cell names differ from release 1.3
+spare cells                    20 clusters in each lane, 41 at the top (533 cells), fixed,
+                               inputs tied low, outputs open, named ``spare_NN_*``
+metal-ID ties                  16 cells in one row at the top, bits 7:0 of ``REVISION``
+bumps                          35 VDD and 26 VSS bumps, every one on an M9 strap of its rail
+timing views, SPEF, SDC        written again from the new layouts
 =============================  ================================================================
 
-The top's files of the hand-off folder are the ECO's (``sie_top/``),
-written by ``eco/eco1/final.tcl`` and the released top's view and stream
-scripts, and the manifest names the script of each.
+A spare cluster holds 2 ``INVx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, an
+``AOI22x1``, an ``OAI22x1``, an ``AO22x1``, an ``XOR2x1``, 2 ``DFFHQNx1``
+and the ``TIELOx1`` that holds every input of the cluster low, all RVT, in
+two abutted rows. The spare maps give every spare cell by instance, cell,
+lower-left corner in um and orientation: ``sie_lane_spares.csv`` in the
+lane's coordinates, and ``sie_top_spares.csv`` for the top's own clusters
+and for each lane instance's, as ``u_laneN/spare_NN_*``, in the top's
+coordinates. A spare flop's clock and data are tied low, so timing shows its
+clock pin as an unclocked register pin. These pins are the only ones of
+that kind, and no constraint names them. A spare flop is outside the scan
+chains, so an ECO that uses one adds a register that scan does not reach.
+
+``sie_top_metal_id.csv`` lists the sixteen ties of ``u_config.u_metal_id``
+with their places, nets and loads. Each bit of ``REVISION[7:0]`` is read
+from the tie of its pair that drives a load, which gives 0x03. The pairs
+stand abutted in bit order in one row beside the configuration unit's
+read-back, so a metal-only ECO changes a bit by moving the bit's wire from
+one tie's output pin to the other's in M1 and M2.

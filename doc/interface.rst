@@ -117,7 +117,8 @@ Addr     Register              Kind  Reset    Function
 0x08     ``SLOT_VALID``        RO    0        bit s: slot s holds a valid bitmap
 0x09     ``EPOCH``             RO    0        number of the open epoch, bits 7:0
 0x0A     ``REVISION``          RO    0x103    bits 15:8 major release (1), bits 7:0
-                                              minor release (3); a constant
+                                              minor release (3) of the last change
+                                              of function
 =======  ====================  ====  =======  =========================================
 
 A write of ``RANGE_BASE`` waits until no task is in flight (dispatched and not
@@ -129,8 +130,15 @@ report (code 5), which follows the rules of a code 4 report. A read returns the
 register's value when the decoder takes the packet. ``REVISION`` reads with the
 unknown bit clear, also in the first cycle after either reset ends.
 
-The map above is that of release 1.3. Release 1.2 differs at the addresses
-below.
+``REVISION`` gives the release that last changed the engine's function, not
+the release of the layout. Revision B (release 1.4) changes no function and
+reads 0x0000_0103, as release 1.3 does. Bits 31:8 are constant logic. Bits
+7:0 come from eight pairs of tie cells, one high and one low for each bit, so
+a metal-only ECO can change the minor release by moving a bit's wire from
+one tie to the other (Tuamotu-SIE specification, section 18.3).
+
+The map above is that of releases 1.3 and 1.4. Release 1.2 differs at the
+addresses below.
 
 =========================================  ==================  ==================
 Access                                     Release 1.2         Release 1.3

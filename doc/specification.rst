@@ -1261,94 +1261,227 @@ sign-off command                   testbench on RTL and netlists, coverage, muta
 The findings of the design review and the tests that cover them are listed in
 Tuamotu-SIE design review.
 
-17 ECO 1: configuration map
-===========================
+17 Release 1.3: configuration map
+=================================
 
-Release 1.3 changes the configuration map of release 1.2 by a functional ECO
-on release 1.2's routed top. The lane, the outlines, the ports, the pins and
-the clock tree stay as released, and the register map and messages are those
-of Tuamotu-SIE interface, sections 3 and 4.
+Release 1.3 changed the configuration map of release 1.2 by a functional
+ECO on release 1.2's routed top, and revision B (section 18) takes the
+change into the RTL. The register map and messages are those of Tuamotu-SIE
+interface, sections 3 and 4.
 
-17.1 Function
+Address 0x0A is ``REVISION``, read-only, with 0x0000_0103 (major release 1
+in bits 15:8, minor release 3 in bits 7:0). A write to ``SLOT_VALID``,
+``EPOCH`` or ``REVISION`` has no effect and draws an error report with code
+5. Such a report follows the rules of a code 4 report: it waits while a
+flush total is outstanding, leaves in packet order, and a write packet that
+runs long sends code 5 and then code 3. The change is combinational and adds
+no register.
+
+The configuration unit matches 0x08 to 0x0A (``read_only``) and 0x0A, whose
+read-back term carries the value and whose ``read_known`` term covers 0x0A.
+In the decoder's write branch a report is sent when the address is unknown
+or read-only, its code is 5 when ``read_only`` is set and 4 otherwise, and a
+long write still owes code 3 after it. ``read_only`` acts in the write
+branch only, so a read-back of 0x08 or 0x09 keeps its own bit 0. The report
+condition drives the message load, the decoder's state and ``long_owed``
+registers and the enable of the message clock gate.
+
+In release 1.3 the change was an all-layer ECO that kept every released
+cell in its place and size: 11 cells in fill beside the logic they join, 33
+nets routed again, with its own sign-off configuration and frozen table.
+Tag ``v1.3`` holds its patches and scripts, and builds it as released.
+
+18 Revision B
+=============
+
+Revision B (release 1.4) is a full build of both levels with release 1.3's
+function. It adds a field of spare cells at each level and a
+metal-programmable field in ``REVISION``, so that a later change of
+function can be made in the metal layers alone, on revision B's routed
+databases, and it fixes two layout defects of release 1.2.
+
+18.1 Function
 -------------
 
-Address 0x0A is ``REVISION``, a read-only constant of 0x0000_0103 (major
-release 1 in bits 15:8, minor release 3 in bits 7:0). A write to
-``SLOT_VALID``, ``EPOCH`` or ``REVISION`` has no effect and draws an error
-report with code 5. Such a report follows the rules of a code 4 report: it
-waits while a flush total is outstanding, leaves in packet order, and a write
-packet that runs long sends code 5 and then code 3. The change is
-combinational and adds no register, so the scan chains and the clock tree
-are those of release 1.2.
+The configuration map of section 17 is in the RTL, and the lane's RTL is
+unchanged. ``REVISION`` gives the release that last changed the engine's
+function, so revision B reads 0x0000_0103. No port, register, message code
+or timing rule changes. The top bench and the top reference model are
+release 1.3's, and the lane bench and lane model release 1.2's.
 
-The RTL change is held as a patch of the configuration unit, the packet
-decoder and the top's wiring (``eco/eco1/rtl.patch``), which the build applies
-to a copy. The configuration unit adds a match for 0x08 to 0x0A
-(``read_only``) and one for 0x0A, whose read-back term carries the constant
-and whose ``read_known`` term covers 0x0A. In the decoder's write branch a
-report is sent when the address is unknown or read-only, the report's code is
-5 when ``read_only`` is set and 4 otherwise, and a long write still owes code
-3 after it. ``read_only`` acts in the write branch only, so a read-back of
-0x08 or 0x09 keeps its own bit 0. The report condition drives the message
-load, the decoder's state and ``long_owed`` registers and the enable of the
-message clock gate, so all of these are timed again after the change.
+18.2 Spare cells
+----------------
 
-17.2 Implementation
+Each level holds a field of spare-cell clusters, placed by the layout flow,
+for a later ECO in the metal layers. Every cluster holds the cells below, in
+two abutted rows of 58 sites (116 sites, 1.69 um2), with every input on the
+cluster's tie-low net and every output open.
+
+==========================  =====  ======================================
+Cell                        Count  Use in an ECO
+==========================  =====  ======================================
+``INVx2_ASAP7_75t_R``       2      inversion, a repeater
+``NAND2x1_ASAP7_75t_R``     2      AND and OR terms
+``NOR2x1_ASAP7_75t_R``      2      AND and OR terms
+``AOI22x1_ASAP7_75t_R``     1      two-term select
+``OAI22x1_ASAP7_75t_R``     1      two-term select
+``AO22x1_ASAP7_75t_R``      1      2:1 multiplexer with an inverter
+``XOR2x1_ASAP7_75t_R``      1      compare, parity
+``DFFHQNx1_ASAP7_75t_R``    2      a register
+``TIELOx1_ASAP7_75t_R``     1      holds every input of the cluster low
+==========================  =====  ======================================
+
+Cells are named ``spare_NN_<cell><n>`` (cluster ``NN`` in two digits) and
+the tie net ``spare_NN_low``. Every spare is RVT. The clusters are created
+after global placement and after the scan swap, in a stage of their own
+(``7_1_spares`` in the lane, ``6_1_spares`` at the top), and are fixed
+there. The gates, the tie and the tie net are dont_touch, so repair never
+sizes, buffers or removes them. The flops are not, because the clock tree
+builder stops on a dont_touch flop, and the scan swap, the chains, the chain
+counts and leakage recovery leave them out by name. A spare flop's clock is
+tied low, so timing sees an unclocked register pin. No SDC exception names
+the spares: the flow's own timing gates drop exactly the clock pins of spare
+flops on their own cluster's tie net, print how many they dropped, and fail
+on any other unclocked pin.
+
+The grid is derived from the rows. Each region's row area over its cluster
+count gives the pitch, the region's width over the pitch the number of
+columns, and the count over the columns the number of grid rows. Each
+cluster goes to the free place nearest the centre of its grid cell, on the
+row and site grid and clear of macros and their halos, taps, fixed cells and
+the places of the memories' clock gates. The reach is the largest distance
+from a register to the centre of its nearest cluster.
+
+The table gives each region's figures. The reach must be at most 20 um in
+the lane and 30 um at the top.
+
+==========================  ===============  =============  =======  ======  =========  ======
+Region                      Size, um         Row area, um2  Planned  Placed  Pitch, um  Grid
+==========================  ===============  =============  =======  ======  =========  ======
+lane, merge region          29.45 x 98.82    2,908          16       16      13.48      2 x 8
+lane, under each column     33.25 x 2.72     90             2        2       6.70       2 x 1
+top, west half              214.24 x 137.86  13,382         31       32      20.78      10 x 4
+top, corridor by the notch  224.19 x 17.96   3,921          9        9       20.87      9 x 1
+==========================  ===============  =============  =======  ======  =========  ======
+
+In the west half of the top, grid cells over the hub's banks hold no free
+place and are passed over, so the top holds 41 clusters against 40
+planned; the flow accepts 40 within 4. The lane's 20 clusters take 34 um2,
+0.9 points of its placed utilization, which is 53.5% with them. The farthest
+register is 11.4 um from a cluster in the lane and 20.0 um at the top.
+
+The lane's clusters stand at the lower-left corners below, in the lane's
+coordinates: 00 to 15 across the merge region, 16 and 17 under the west
+column, 18 and 19 under the east column. Every lane instance carries them,
+and the top's floorplan check gives their places in the top for each
+instance.
+
+=======  =======  =======  =======  =======  =======
+Cluster  x, um    y, um    Cluster  x, um    y, um
+=======  =======  =======  =======  =======  =======
+00       43.794   6.480    10       41.580   68.310
+01       54.108   6.480    11       56.322   68.310
+02       41.580   18.900   12       41.580   80.460
+03       56.322   18.900   13       56.322   80.460
+04       41.580   31.050   14       41.580   92.880
+05       56.322   31.050   15       56.322   92.880
+06       41.580   43.470   16       7.290    1.620
+07       56.322   43.470   17       22.356   1.620
+08       41.580   55.890   18       75.492   1.620
+09       56.322   55.890   19       90.612   1.620
+=======  =======  =======  =======  =======  =======
+
+The top's own clusters stand at the lower-left corners below: 00 to 31 in
+the west half, 32 to 40 along the corridor by the notch.
+
+=======  =======  =======  =======  =======  =======  =======  =======  =======
+Cluster  x, um    y, um    Cluster  x, um    y, um    Cluster  x, um    y, um
+=======  =======  =======  =======  =======  =======  =======  =======  =======
+00       9.126    118.800  14       94.824   153.090  28       77.436   222.210
+01       30.564   118.800  15       116.262  153.090  29       133.650  222.210
+02       52.002   118.800  16       133.650  154.170  30       159.084  222.210
+03       74.952   118.800  17       159.084  154.170  31       184.572  222.210
+04       94.824   118.800  18       184.572  154.170  32       225.126  128.520
+05       116.262  118.800  19       204.336  144.990  33       250.020  128.520
+06       137.700  118.800  20       26.514   187.920  34       274.968  128.520
+07       159.084  118.800  21       52.002   187.920  35       299.862  128.520
+08       180.522  118.800  22       77.436   187.920  36       324.756  128.520
+09       201.960  118.800  23       133.650  187.920  37       349.650  128.520
+10       9.126    153.090  24       159.084  187.920  38       374.598  128.520
+11       30.564   153.090  25       184.572  187.920  39       399.492  128.520
+12       52.002   153.360  26       26.514   222.210  40       424.386  128.520
+13       74.952   153.090  27       52.002   222.210
+=======  =======  =======  =======  =======  =======  =======  =======  =======
+
+The floorplan checks compare every cluster with the grid on each run, and
+the hand-off's spare maps give every spare cell with its place
+(Tuamotu-SIE integration notes, section 10).
+
+18.3 Metal-ID cells
 -------------------
 
-The ECO is a change of all layers that keeps every released cell in its place
-and size: new cells go into free sites, which after fill are the fillers and
-decaps. A metal-only ECO, which would leave the base layers as released, would
-need spare cells placed before routing, and release 1.2 holds none. The ECO
-starts from release 1.2's final database as the build makes it, which has the
-same final DEF as the release build.
+Bits 7:0 of ``REVISION`` come from ``sie_metal_id``, instantiated in the
+configuration unit as ``u_metal_id`` with its value as a parameter (0x03).
+Each bit has a ``TIEHIx1_ASAP7_75t_R`` (``g_bit[i].u_tie_high``) and a
+``TIELOx1_ASAP7_75t_R`` (``g_bit[i].u_tie_low``), and the bit's net joins
+the one that the value gives. Bits 31:8 stay constant logic.
 
-The change joins the released netlist at five points, found by their function
-(``eco/eco1/find_points.py``): the gate that gives ``!read_known``, the two
-gates that take it into the write branch and into the read-back's unknown
-bit, the gate of the write branch's condition (state S_ACT, a write packet
-and no wait) and the inverse of the read branch's condition. The build checks
-these points against the released netlist before the change, by simulation
-over every address. The eleven new cells make the terms below. Each address
-bit is taken from the buffer tree of its header register where the bit has
-the most setup slack, never from the register's own output.
+Synthesis would fold the constants into the read-back and drop the unread
+ties, so the synthesis script holds the sixteen cells as instantiated
+(``SYNTH_DONT_TOUCH``), and the read-back takes each bit from its tie's
+output. After global placement the pairs are placed in bit order, high tie
+first, abutted in one row at the free span nearest the centre of the
+read-back cells that read them, and are fixed and dont_touch from there on
+(``flow/top/metal_id.tcl``). The floorplan check counts the ties in the
+synthesized netlist and in the layout, and checks that they stand in one
+row, fixed, within 10 um of their readers' centre, and that each bit is read
+from the tie that the RTL value gives (items ``metal_id_*``).
 
-=========================  ==================================================
-New net                    Function
-=========================  ==================================================
-``eco1_block``             address 0x08 to 0x0B
-``eco1_read_only``         address 0x08, 0x09 or 0x0A
-``eco1_revision_n``        not address 0x0A
-``eco1_report``            ``!read_known`` or read-only, to the write branch
-``eco1_unknown``           ``!read_known`` and not 0x0A, to the read-back
-``eco1_code5``             write branch at a read-only address
-``eco1_revision``          read branch at 0x0A
-``eco1_data0``             message data bit 0, or code 5, or a ``REVISION`` read
-``eco1_data1``             message data bit 1, or a ``REVISION`` read
-``eco1_data8``             message data bit 8, or a ``REVISION`` read
-=========================  ==================================================
+A metal-only ECO changes a bit by moving its net's connection from one tie
+to the other: the wire to the used tie's output pin is cut and the net
+reaches the other tie's pin, in the abutted cell beside it, in M1 and M2
+with their vias. The base layers do not change.
+The ECO also changes the bench's expected ``REVISION`` and the RTL's value
+by patches of its own, as section 17's ECO did.
 
-Each new cell takes the nearest run of fill in the rows around the middle of
-its pins, or beside the released load that it takes over, so that released
-wires still end where they did. The fill of that run is removed and fill goes
-back into what is left. The touched nets, the new ones and those that lost or
-gained a pin, are routed again. The router moves neighbouring wires to make
-way unless they are held, so every other released wire is held as fixed but
-those on M1 and M2 over the new cells, which may make way for their pins.
-The touched nets are routed from a DEF in that form, and the held wires are
-then routed wire again. Fill, extraction, the GDS and the views follow, with
-the released top's scripts where they serve.
+18.4 Layout defects fixed
+-------------------------
 
-17.3 Sign-off of the ECO
-------------------------
+Two defects of release 1.2 are fixed in revision B. The table gives each
+with its cause and fix.
 
-The ECO has a sign-off configuration of its own, ``sie_top_eco1``, with the
-top's limits. Its design, bench and reference model are the patched copy's,
-and the lane's release 1.2 run serves its hierarchy check. Its frozen table
-starts from release 1.2's final DEF and keeps the ports, pins, pin order,
-outline and clock tree. Its own goals are no released cell moved or resized,
-at most 100 cells added and at most 300 nets routed again. Equivalence is
-proved against the patched RTL synthesized with the released script. Every
-target of release 1.2 holds on the ECO's layout, hold at FF in the top no
-thinner than +7.9 ps included, and every own check runs again on the ECO's
-top (``make own-checks-eco1``).
+=======================  ==================================  ==================================
+Defect                   Cause                               Fix
+=======================  ==================================  ==================================
+lane global route        about 1,000 wires cross the         write-data drivers one row above
+overflows at most        channel at the height of the gap    their ping pins, so each run takes
+placement seeds          between ping and pong; drivers      the nearer face; 15% of the tracks
+                         held below the ping pins sent       held back on M3 to M6 and 20% on
+                         nearly every write run up the       M2; delay cells for hold; the
+                         west face                           first global route by congestion
+                                                             alone
+two VSS bumps feed       the bump pattern was laid over      VSS array half a strap pitch west
+nothing                  the bounding rectangle, and two     of the VDD array, which starts on
+                         VSS pads crossed the notch's west   the westmost strap from which no
+                         edge where the VSS strap stops      pad crosses the notch's edge
+=======================  ==================================  ==================================
+
+The release seed and seeds 2, 4 and 5 reach the global route with no edge
+over its adjusted capacity. Seeds 3 and 6 leave one edge each, at the
+memory column faces, against 2 to 6 at four of five seeds in release 1.2;
+the miss is open in ``signoff/pending``. Every bump source now lies on an
+M9 strap of its own rail (35 VDD and 26 VSS bumps), and an own check reads
+each source against the layout's straps.
+
+18.5 Sign-off
+-------------
+
+Revision B is signed off by ``signoff/sie_lane.toml`` and
+``signoff/sie_top.toml`` with their limits unchanged, in the outlines of
+release 1.2. Every target of release 1.3 holds, and the own checks run as
+before with the bump source check added. The top's sign-off configuration
+plants six faults in the RTL, one for each rule of section 17 and one for a
+metal-ID value of 0x04, each of which must fail the bench. The floorplan
+checks' spare and metal-ID items and the timing gate are shown failing on
+planted layouts by ``make own-spares-fault``, ``own-timing-gate-fault`` and
+``top-metal-id-fault``.

@@ -41,6 +41,8 @@ L17  sign-off, PASS          +61.5     0         +13.5     0         0      2,19
 L18  release, PASS           +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_2.rst``
 L19  sign-off, PASS          +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_3.rst``
 L20  release, PASS           +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_3.rst``
+L21  global route, 6 seeds   +32.9     0         +15.1     0         n/a    53.5% placed         ``lane_12_revision_b.rst``
+L22  sign-off, PASS          +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_4.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -66,6 +68,8 @@ T22  sign-off, PASS          +43.5     0         +11.2     0         0      2,74
 T23  sign-off, PASS          +44.5     0         +11.1     n/a       0      2,750 um2            ``release_1_3.rst``
 T24  release, PASS           +43.5     0         +11.2     0         0      2,749 um2            ``release_1_3.rst``
 T25  release, PASS           +44.5     0         +11.1     n/a       0      2,750 um2            ``release_1_3.rst``
+T26  sign-off, partial       n/a       n/a       n/a       n/a       n/a    n/a                  ``top_14_bumps.rst``
+T27  sign-off, PASS          +51.5     0         +10.7     0         0      2,792 um2            ``release_1_4.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -111,6 +115,14 @@ from a fresh clone, and L20, T24 and T25 its release runs from another. T21 ran
 on the working tree and failed only ``record``, which had no row for the
 ECO yet; its global-route overflow column is n/a for an ECO, whose route
 starts from the released wires, and reads 0 for the released top's.
+
+From L21 and T26 on the levels are revision B's, with the spare clusters,
+the metal-ID row and release 1.3's function in the RTL. L21 is the lane's
+global route at the release seed and seeds 2 to 6; its figures are the
+release seed's at the global route, and its overflow column holds the worst
+of the six seeds. T26 ran the ``ir`` check alone on release 1.3's top with
+the old and the new bump sources. L22 and T27 are the whole runs of one
+``make signoff`` with ``--record`` from a fresh clone.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an
