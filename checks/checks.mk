@@ -467,7 +467,9 @@ own-reducer-gates-fault:
 # spare item first. The top's check must fail its lane item when the lane
 # DEF that it reads has lost a cluster.
 SPARE_FAULTS    := spare_cluster_missing:spare_count spare_cluster_moved:spare_place \
-	spare_flop_in_chain:spare_scan
+	spare_flop_in_chain:spare_scan spare_cell_unfixed:spare_fixed spare_input_retied:spare_ties \
+	spare_output_loaded:spare_open spare_cell_lvt:spare_vt spare_flop_clocked:spare_clock \
+	spare_clusters_far:spare_reach
 SPARE_FAULT_DIR := $(CHECKS)/spare_faults
 
 .PHONY: own-spares-fault own-spares-fault-lane own-spares-fault-top

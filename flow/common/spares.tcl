@@ -558,11 +558,22 @@ proc check_spares {regions halo keepouts slack reach clock_ports scan_ins from_d
     verdict spare_clock [expr {![llength $clocked]}] \
         "spare pins on the [dict size $nets] nets of the clock trees from [join $clock_ports {, }]: [llength $clocked] [lrange $clocked 0 2]"
 
-    # Reach: each register of the level to the nearest cluster's centre
+    # Reach: each register of the level to the nearest centre of the
+    # clusters as placed
     set centres {}
-    foreach place $places {
-        lassign $place region x y
-        lappend centres [list [expr {$x + [lindex [spare_layout 0] 1] / 2.0}] [expr {$y + $row_height}]]
+    dict for {cluster insts} $clusters {
+        set x0 Inf
+        set y0 Inf
+        set x1 -Inf
+        set y1 -Inf
+        foreach inst $insts {
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
     }
     set worst 0.0
     set farthest ""
