@@ -420,6 +420,11 @@ traffic in test mode                    not defined; a core reset alone in test 
                                         domains together
 extraction corners                      one set of extraction rules, so the slow and fast
                                         SPEF files hold the same parasitics
+spare cells                             placed, tied and checked for their places, ties
+                                        and open outputs only; no ECO has used one, and
+                                        no test reaches them
+metal-ID ties                           no metal-only change of a bit has been made on
+                                        revision B's layout
 ======================================  ==================================================
 
 10 Release 1.4: revision B

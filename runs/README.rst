@@ -43,6 +43,7 @@ L19  sign-off, PASS          +61.5     0         +13.5     0         0      2,19
 L20  release, PASS           +61.5     0         +13.5     0         0      2,193 um2, 60.0%     ``release_1_3.rst``
 L21  global route, 6 seeds   +32.9     0         +15.1     0         n/a    53.5% placed         ``lane_12_revision_b.rst``
 L22  sign-off, PASS          +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_4.rst``
+L23  release, PASS           +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_4.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -70,6 +71,7 @@ T24  release, PASS           +43.5     0         +11.2     0         0      2,74
 T25  release, PASS           +44.5     0         +11.1     n/a       0      2,750 um2            ``release_1_3.rst``
 T26  sign-off, partial       n/a       n/a       n/a       n/a       n/a    n/a                  ``top_14_bumps.rst``
 T27  sign-off, PASS          +51.5     0         +10.7     0         0      2,792 um2            ``release_1_4.rst``
+T28  release, PASS           +51.5     0         +10.7     0         0      2,792 um2            ``release_1_4.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -122,7 +124,8 @@ global route at the release seed and seeds 2 to 6; its figures are the
 release seed's at the global route, and its overflow column holds the worst
 of the six seeds. T26 ran the ``ir`` check alone on release 1.3's top with
 the old and the new bump sources. L22 and T27 are the whole runs of one
-``make signoff`` with ``--record`` from a fresh clone.
+``make signoff`` with ``--record`` from a fresh clone, and L23 and T28 its
+release runs (``--release``) from another.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an

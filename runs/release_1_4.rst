@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ===================================================
-L22 and T27: release 1.4, revision B
+L22 to L23, T27 to T28: release 1.4, revision B
 ===================================================
 
 1 Rebuild from a fresh clone, L22 and T27
@@ -58,3 +58,42 @@ The top's cell area grows by the 41 clusters (69 um2) and the metal-ID
 row, less what the new placement saved. Its synthesis counts the sixteen
 ties and release 1.3's configuration map. The top's drop is that of the new
 bump pattern (run T26).
+
+2 Release runs, L23 and T28
+===========================
+
+Commit a44ce92 adds to 9775a71 (the recorded figures and records) six
+planted faults of the spare items and measures the spares' reach from the
+clusters as placed instead of from their grid places, which the planted
+removal of the south half's clusters showed to be needed. It changes no
+layout. A fresh clone of a44ce92 with an empty build folder ran ``make
+signoff SIGNOFF_ARGS=--release``, which ended with status 0 after 20
+minutes::
+
+   SIGNOFF PASS sie_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sie_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   OWN CHECKS PASS
+   PASS  manifest: 29 files match their size and checksum, commit a44ce925b8246b8731adce873ad570961f423474, dirty: no
+
+The record checks held (16 of 16 in the lane, 18 of 18 at the top), the
+final DEF files have the same SHA-256 as in L22 and T27 (``d87fe398...``
+and ``554d85b6...``), and every figure of the table above is unchanged. The
+spare items each failed on their planted lane::
+
+   PASS  planted fault spare_cluster_missing: caught by spare_count
+   PASS  planted fault spare_cluster_moved: caught by spare_place
+   PASS  planted fault spare_flop_in_chain: caught by spare_scan
+   PASS  planted fault spare_cell_unfixed: caught by spare_fixed
+   PASS  planted fault spare_input_retied: caught by spare_ties
+   PASS  planted fault spare_output_loaded: caught by spare_open
+   PASS  planted fault spare_cell_lvt: caught by spare_vt
+   PASS  planted fault spare_flop_clocked: caught by spare_clock
+   PASS  planted fault spare_clusters_far: caught by spare_reach
+   PASS  planted fault: a lane DEF without cluster 5 fails lane_spares at every instance
+   PASS  planted fault: the unclocked pin count_epoch$_DFF_P_/CLK fails the gate
+
+The hand-off check read the folder at +50.1 ps setup (SS) and +12.2 ps
+hold (FF) at the top, and +43.5 ps and +13.1 ps in the lane. Tag ``v1.4``
+stands on the commit that adds this record. At the start of the work a
+fresh clone of tag ``v1.3`` ran ``make`` to status 0.
+

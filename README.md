@@ -34,8 +34,9 @@ clone with an empty build folder.
   0x0A, error code 5 for writes to read-only registers), with its own
   sign-off configuration `sie_top_eco1` (runs L19, T22 and T23, release
   runs L20, T24 and T25).
-* Release 1.4, revision B, tag `v1.4`: a full build of both levels with
-  release 1.3's function in the RTL, spare-cell clusters at each level (20 in
+* Release 1.4, revision B, tag `v1.4` (the commit that adds the release
+  runs' records to a44ce92): a full build of both levels with release
+  1.3's function in the RTL, spare-cell clusters at each level (20 in
   each lane, 41 at the top), a metal-programmable `REVISION[7:0]` of
   sixteen tie cells, a lane that routes with no overflowed edge at six
   placement seeds, and every top bump on a strap of its own rail (runs
@@ -58,8 +59,10 @@ The tools that run each step are listed in `tools/README.rst`.
 The figures below are release 1.4's, from runs L22 and T27 of one `make
 signoff --record` on a fresh clone of commit 4f2c7be (the table of
 `runs/README.rst` lists them), with the bench runs in them and the
-project's own checks in the same run. Release 1.3's figures (runs L19 and
-T22, release 1.2's layouts rebuilt) are given in brackets where they differ.
+project's own checks in the same run. The release runs L23 and T28 on a
+fresh clone of commit a44ce92 gave the same figures, with every planted
+spare fault caught. Release 1.3's figures (runs L19 and T22, release 1.2's
+layouts rebuilt) are given in brackets where they differ.
 
 | Target | Requirement | Lane | Top | Status |
 |---|---|---|---|---|
