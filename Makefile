@@ -392,6 +392,7 @@ check-early: lane-gate top-gate
 	$(SIGNOFF) run signoff/sie_lane.toml --early $(LANE_DIR)/8_scan_stitch.def --out $(CI_OUT)/ci_sie_lane_early
 	$(SIGNOFF) run signoff/sie_top.toml --early $(TOP_DIR)/7_scan_stitch.def --out $(CI_OUT)/ci_sie_top_early
 -include checks/checks.mk
+-include eco/eco2/eco2.mk
 
 # --------------------------------------------------------------------------
 # Hand-off views and the whole sign-off

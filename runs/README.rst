@@ -144,4 +144,5 @@ F3   surviving mutants and their tests           ``function_03_mutants.rst``
 F4   planted clock gate faults and mutants       ``function_04_faults.rst``
 F5   the reducer's total gate enables            ``function_05_reducer_gates.rst``
 F6   ECO 1's bench, faults and released bench    ``function_06_eco1_bench.rst``
+F7   ECO 2's bench, faults and released bench    ``function_07_eco2_bench.rst``
 ===  ==========================================  ====================================
