@@ -2,6 +2,7 @@
 # layout.mk: ECO 2 on revision B's routed top
 # ==========================================================================
 
+PYTHON_EXE    ?= python3
 ECO2_FINAL    := $(ECO2_DIR)/final.odb
 ECO2_SPARES   := eco/eco2/spares_used.csv
 ECO2_CONFIG_RTL = $(ECO2_SRC)/rtl/top/sie_config.sv
@@ -117,3 +118,27 @@ eco2-timing: $(ECO2_DIR)/reports/final_func.summary $(ECO2_DIR)/reports/final_sh
 	$(ECO2_DIR)/reports/changed_paths.rpt
 eco2-views:  $(ECO2_DIR)/views/sie_top.lef $(foreach corner,SS TT FF,$(ECO2_DIR)/views/sie_top_$(corner).lib)
 eco2-layout: eco2-final eco2-spares-table eco2-timing eco2-views
+
+# --------------------------------------------------------------------------
+# Sign-off of the ECO's top, after the lane's own whole run
+# --------------------------------------------------------------------------
+# The bump sources are revision B's: the ECO leaves M8 and M9 as they are
+.PHONY: eco2-power-sources eco2-signoff
+eco2-power-sources: export SOURCES_CONFIG = signoff/sie_top_eco2.toml
+eco2-power-sources: private MACRO_LIST = $(TOP_MACROS)
+eco2-power-sources: $(ECO2_FINAL)
+	$(call layout,flow/top/bump_sources.tcl,$(ECO2_DIR)/logs/bump_sources.log,$(TOP),$(ECO2_DIR))
+	@grep '^bump_sources' $(ECO2_DIR)/logs/bump_sources.log
+
+eco2-signoff: eco2-source eco2-synth eco2-final eco2-power-sources
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sie_top_eco2.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/sie_top_eco2_full
+
+# Changed places that the sign-off DRC's windows met, from its run's clips
+ECO2_SIGNOFF_RUN ?= $(BUILD)/signoff/sie_top_eco2_full
+
+.PHONY: eco2-drc-windows
+eco2-drc-windows: $(ECO2_DIR)/2_route.odb eco/eco2/drc_windows.py
+	@test -d $(ECO2_SIGNOFF_RUN)/drc || { echo "FAIL  no sign-off DRC run in $(ECO2_SIGNOFF_RUN)"; exit 1; }
+	$(PYTHON_EXE) eco/eco2/drc_windows.py $(ECO2_SIGNOFF_RUN)/drc $(ECO2_DIR)/2_scratch_routed.def \
+	  $(ECO2_DIR)/logs/2_prepare.log > $(ECO2_DIR)/reports/drc_windows.rpt
+	@grep '^window\|^drc_windows' $(ECO2_DIR)/reports/drc_windows.rpt | cut -c1-160
