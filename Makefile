@@ -333,7 +333,7 @@ lane: lane-place lane-timing lane-check lane-equiv lane-picture \
 # Everything, and CI
 # --------------------------------------------------------------------------
 .PHONY: all ci clean clean-lane
-all: kit test-withdrawn lane top top-picture handoff
+all: kit test-withdrawn lane top top-picture eco2-layout handoff
 
 ci: test-withdrawn lane-check lane-equiv top-check
 
@@ -559,5 +559,8 @@ handoff-check:
 signoff: handoff
 	$(MAKE) lane-signoff
 	$(MAKE) top-signoff
+	$(MAKE) eco2-signoff
 	$(MAKE) own-checks CHECKS_STAGE=final
+	$(MAKE) own-checks-eco2
+	$(MAKE) eco2-drc-windows
 	$(MAKE) handoff-check

@@ -62,3 +62,4 @@ eco2-function: eco2-source eco2-synth eco2-released-bench
 
 # The change on revision B's routed top
 -include eco/eco2/layout.mk
+-include eco/eco2/checks.mk

@@ -10,7 +10,10 @@ uplevel #0 [list source $common_dir/views.tcl]
 read_def $::env(SPLICED_DEF)
 set read_physical 0
 
-# A DEF carries neither the grid stage's supply rules nor dont_touch
+# The block's routing layers are the flow's, which a DEF does not carry
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Nor does it carry the grid stage's supply rules or dont_touch
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 set block [ord::get_db_block]

@@ -411,8 +411,10 @@ proc clock_nets {clock_ports} {
 }
 
 # Cells met on the way from each scan input to its scan output, through
-# scan flops (SI to QN), buffers, inverters and any spare in the way
-proc spares_in_chains {scan_ins} {
+# scan flops (SI to QN), buffers, inverters and any spare in the way. The
+# walk also follows a scan flop's functional loads through buffers, so an
+# ECO's used spares (a dict by name) are neither met nor walked through.
+proc spares_in_chains {scan_ins {used {}}} {
     set block [ord::get_db_block]
     set met {}
     foreach scan_in $scan_ins {
@@ -428,6 +430,7 @@ proc spares_in_chains {scan_ins} {
                 set inst [$iterm getInst]
                 set master [[$inst getMaster] getName]
                 set pin [[$iterm getMTerm] getName]
+                if {[dict exists $used [$inst getName]]} continue
                 set spare [is_spare $inst]
                 if {$spare} { dict set met [$inst getName] $scan_in }
                 if {$spare || ($pin eq "SI" && [string match SDF* $master]) || [regexp {^(BUF|INV|HB)} $master]} {
@@ -443,9 +446,16 @@ proc spares_in_chains {scan_ins} {
 
 # Every spare item, through the level's own verdict proc. The number of
 # clusters may differ from the planned count by slack. from_def says that
-# the layout came from a DEF, which holds no dont_touch marks.
-proc check_spares {regions halo keepouts slack reach clock_ports scan_ins from_def} {
+# the layout came from a DEF, which holds no dont_touch marks. used_table
+# names an ECO's table of used spares: those are held to the table and the
+# rest to the items of an unused spare.
+proc check_spares {regions halo keepouts slack reach clock_ports scan_ins from_def {used_table ""}} {
     set block [ord::get_db_block]
+    set used {}
+    set table_faults {}
+    if {$used_table ne ""} {
+        lassign [read_spares_used $used_table] used table_faults
+    }
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set places [spare_positions $regions $halo $keepouts]
     set clusters [spare_clusters]
@@ -501,11 +511,14 @@ proc check_spares {regions halo keepouts slack reach clock_ports scan_ins from_d
     set loaded {}
     set flavor {}
     set spares 0
+    set unused 0
     dict for {cluster insts} $clusters {
         set tie_net [spare_tie_net $cluster]
         foreach inst $insts {
             incr spares
             if {![string match *_ASAP7_75t_R [[$inst getMaster] getName]]} { lappend flavor [$inst getName] }
+            if {[dict exists $used [$inst getName]]} continue
+            incr unused
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND}} continue
                 set net [$iterm getNet]
@@ -533,12 +546,55 @@ proc check_spares {regions halo keepouts slack reach clock_ports scan_ins from_d
         }
     }
     verdict spare_ties [expr {![llength $untied]}] \
-        "$spares spares, every input on its cluster's tie net: [llength $untied] pins otherwise [lrange $untied 0 2]"
+        "$unused [expr {$used_table eq "" ? "spares" : "unused spares"}], every input on its cluster's tie net: [llength $untied] pins otherwise [lrange $untied 0 2]"
     verdict spare_open [expr {![llength $loaded]}] "[llength $loaded] spare outputs loaded [lrange $loaded 0 2]"
+
+    # Used spares: each listed pin on its listed net, every other pin as
+    # the spare stage left it
+    if {$used_table ne ""} {
+        set wrong $table_faults
+        set listed 0
+        set kept 0
+        dict for {name entry} $used {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![regexp {^spare_([0-9]+)_} $name -> cluster]} {
+                lappend wrong "$name missing or no spare"
+                continue
+            }
+            set cluster [scan $cluster %d]
+            set tie_net [spare_tie_net $cluster]
+            if {[[$inst getMaster] getName] ne [dict get $entry cell]} {
+                lappend wrong "$name is [[$inst getMaster] getName], listed as [dict get $entry cell]"
+            }
+            set pins [dict get $entry pins]
+            foreach pin [dict keys $pins] {
+                if {[$inst findITerm $pin] eq "NULL"} { lappend wrong "$name has no pin $pin" }
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                set on [expr {$net eq "NULL" ? "open" : [string map {\\ ""} [$net getName]]}]
+                if {[dict exists $pins $pin]} {
+                    incr listed
+                    if {$on ne [dict get $pins $pin]} { lappend wrong "$name/$pin on $on, listed on [dict get $pins $pin]" }
+                    continue
+                }
+                incr kept
+                if {[$iterm isInputSignal] || $name eq [spare_tie_inst $cluster]} {
+                    if {$on ne $tie_net} { lappend wrong "$name/$pin on $on, not listed" }
+                } elseif {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} {
+                    lappend wrong "$name/$pin loaded, not listed"
+                }
+            }
+        }
+        verdict spare_used [expr {[dict size $used] > 0 && ![llength $wrong]}] \
+            "[dict size $used] used spares in [file tail $used_table], $listed pins listed and $kept others: [llength $wrong] not as listed or placed [lrange $wrong 0 2]"
+    }
     verdict spare_vt [expr {$spares > 0 && ![llength $flavor]}] "$spares spares, [llength $flavor] not RVT [lrange $flavor 0 2]"
 
     # Scan chains and clock trees
-    set in_chains [spares_in_chains $scan_ins]
+    set in_chains [spares_in_chains $scan_ins $used]
     set scan_masters [lmap inst [concat {*}[dict values $clusters]] {
         expr {[string match SDF* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
     }]
@@ -596,6 +652,43 @@ proc check_spares {regions halo keepouts slack reach clock_ports scan_ins from_d
     verdict spare_reach [expr {$registers > 0 && [llength $centres] > 0 && $worst <= $reach}] \
         [format "%d registers, farthest %.1f um from a cluster's centre (%s), at most %.1f" \
             $registers $worst [string map {\\ ""} $farthest] $reach]
+}
+
+# An ECO's table of used spares (instance,cell,pin,net,bit,role after a
+# comment and a header line) as a dict by instance of {cell CELL pins
+# {PIN NET ..}}, and the faults of the table itself
+proc read_spares_used {file} {
+    if {![file readable $file]} {
+        return [list {} [list "$file not readable"]]
+    }
+    set used {}
+    set faults {}
+    set channel [open $file r]
+    set number 0
+    foreach line [split [read $channel] \n] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string match #* $line] || $line eq "instance,cell,pin,net,bit,role"} continue
+        set fields [split $line ,]
+        if {[llength $fields] != 6} {
+            lappend faults "line $number has [llength $fields] fields"
+            continue
+        }
+        lassign $fields name cell pin net
+        if {[dict exists $used $name pins $pin] && [dict get $used $name pins $pin] ne $net} {
+            lappend faults "$name/$pin listed on two nets"
+        }
+        if {[dict exists $used $name cell] && [dict get $used $name cell] ne $cell} {
+            lappend faults "$name listed as two cells"
+        }
+        dict set used $name cell $cell
+        dict set used $name pins $pin $net
+    }
+    close $channel
+    if {![dict size $used] && ![llength $faults]} {
+        lappend faults "no rows in $file"
+    }
+    return [list $used $faults]
 }
 
 # --------------------------------------------------------------------------

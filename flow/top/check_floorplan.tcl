@@ -397,9 +397,11 @@ verdict chains [expr {$chained == $scan_flops && $plain_flops == 0}] \
 # --------------------------------------------------------------------------
 # Spare cells: the top's clusters on their grid, tied, fixed, out of scan
 # --------------------------------------------------------------------------
+# An ECO's top names its table of used spares in CHECK_SPARES_USED
+set spares_used [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : ""}]
 set scan_ins [concat {*}[lmap {clock ports} $scan_domains {lindex $ports 0}]]
 check_spares [top_spare_regions] $memory_halo [memory_gate_keepouts $memory_halo $memory_gate_limit] \
-    $spare_count_slack $spare_reach {clk_core clk_fab} $scan_ins $from_def
+    $spare_count_slack $spare_reach {clk_core clk_fab} $scan_ins $from_def $spares_used
 
 # --------------------------------------------------------------------------
 # Spare cells in the lanes: each instance the lane that holds them

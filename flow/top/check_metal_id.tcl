@@ -5,8 +5,12 @@
 # Sourced by check_floorplan.tcl, whose verdict, plain and um it uses.
 source [file join [file dirname [info script]] metal_id.tcl]
 
-# Value that the RTL gives the eight bits
-set rtl_file rtl/top/sie_config.sv
+# Value that the RTL gives the eight bits. An ECO's top is checked against
+# its patched copy, named in CHECK_METAL_ID_RTL.
+set rtl_file [expr {[info exists ::env(CHECK_METAL_ID_RTL)] ? $::env(CHECK_METAL_ID_RTL) : "rtl/top/sie_config.sv"}]
+if {![file readable $rtl_file]} {
+    error "check_metal_id.tcl: $rtl_file not readable"
+}
 set channel [open $rtl_file r]
 set rtl_text [read $channel]
 close $channel
