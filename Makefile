@@ -482,31 +482,65 @@ $(foreach corner,$(LANE_VIEW_CORNERS),$(eval $(call handoff_copy,$(LANE)/$(LANE)
 	$(LANE_VIEWS_DIR)/sie_lane_$(corner).lib,$(LANE_VIEWS_DIR)/sie_lane_$(corner).lib,flow/lane/abstract.tcl)))
 $(eval $(call handoff_level,$(LANE),$(LANE_DIR),))
 
-# Top, with the lanes merged into its GDS
-$(eval $(call handoff_copy,$(TOP)/$(TOP).odb,$(TOP_FINAL),$(TOP_FINAL),flow/top/final.tcl))
-$(eval $(call handoff_copy,$(TOP)/$(TOP).def,$(TOP_DIR)/final.def,$(TOP_FINAL),flow/top/final.tcl))
-$(eval $(call handoff_copy,$(TOP)/$(TOP).v,$(TOP_DIR)/final.v,$(TOP_FINAL),flow/top/final.tcl))
-$(eval $(call handoff_copy,$(TOP)/$(TOP).gds,$(TOP_DIR)/final.gds,$(TOP_DIR)/final.gds,flow/top/stream_gds.py))
-$(eval $(call handoff_copy,$(TOP)/$(TOP).lef,$(TOP_VIEWS_DIR)/sie_top.lef,$(TOP_VIEWS_DIR)/sie_top.lef,flow/top/handoff.tcl))
+# Top, with the lanes merged into its GDS, from one results folder: an
+# ECO's folder is build/sie_top_NAME, with its final script and its table
+# of used spares under eco/NAME. Release 1.5 hands off ECO 2's top, and make
+# still builds revision B's in build/sie_top.
+HANDOFF_TOP_DIR  := $(ECO2_DIR)
+HANDOFF_TOP_ECO  := $(filter-out $(TOP),$(patsubst $(TOP)_%,%,$(notdir $(HANDOFF_TOP_DIR))))
+HANDOFF_TOP_STEP := $(if $(HANDOFF_TOP_ECO),eco/$(HANDOFF_TOP_ECO)/final.tcl,flow/top/final.tcl)
+HANDOFF_TOP_USED := $(if $(HANDOFF_TOP_ECO),eco/$(HANDOFF_TOP_ECO)/spares_used.csv)
+
+$(eval $(call handoff_copy,$(TOP)/$(TOP).odb,$(HANDOFF_TOP_DIR)/final.odb,$(HANDOFF_TOP_DIR)/final.odb,$(HANDOFF_TOP_STEP)))
+$(eval $(call handoff_copy,$(TOP)/$(TOP).def,$(HANDOFF_TOP_DIR)/final.def,$(HANDOFF_TOP_DIR)/final.odb,$(HANDOFF_TOP_STEP)))
+$(eval $(call handoff_copy,$(TOP)/$(TOP).v,$(HANDOFF_TOP_DIR)/final.v,$(HANDOFF_TOP_DIR)/final.odb,$(HANDOFF_TOP_STEP)))
+$(eval $(call handoff_copy,$(TOP)/$(TOP).gds,$(HANDOFF_TOP_DIR)/final.gds,$(HANDOFF_TOP_DIR)/final.gds,flow/top/stream_gds.py))
+$(eval $(call handoff_copy,$(TOP)/$(TOP).lef,$(HANDOFF_TOP_DIR)/views/sie_top.lef,$(HANDOFF_TOP_DIR)/views/sie_top.lef,flow/top/handoff.tcl))
 $(foreach corner,SS TT FF,$(eval $(call handoff_copy,$(TOP)/$(TOP)_$(corner).lib,\
-	$(TOP_VIEWS_DIR)/sie_top_$(corner).lib,$(TOP_VIEWS_DIR)/sie_top_$(corner).lib,flow/top/handoff.tcl)))
-$(eval $(call handoff_level,$(TOP),$(TOP_DIR),$(LANE)))
+	$(HANDOFF_TOP_DIR)/views/sie_top_$(corner).lib,$(HANDOFF_TOP_DIR)/views/sie_top_$(corner).lib,flow/top/handoff.tcl)))
+$(eval $(call handoff_level,$(TOP),$(HANDOFF_TOP_DIR),$(LANE)))
 
 # Spare maps: the lane's spares, and the top's own with each lane
-# instance's in top coordinates
+# instance's in top coordinates. An ECO's top marks the spares that the ECO
+# uses and lists the free ones by cluster and cell in the pool.
 $(HANDOFF)/$(LANE)/$(LANE)_spares.csv: $(LANE_FINAL) flow/handoff/spare_map.tcl flow/common/spares.tcl
 	tclsh flow/handoff/spare_map.tcl $@ $(LANE_DIR)/final.def '$(CELL_LEFS)'
 
-$(HANDOFF)/$(TOP)/$(TOP)_spares.csv: $(TOP_FINAL) $(LANE_FINAL) flow/handoff/spare_map.tcl flow/common/spares.tcl
-	tclsh flow/handoff/spare_map.tcl $@ $(TOP_DIR)/final.def '$(CELL_LEFS)' $(LANE_DIR)/final.def $(LANE)
+HANDOFF_SPARE_MAP  := $(HANDOFF)/$(TOP)/$(TOP)_spares.csv
+HANDOFF_SPARE_POOL := $(if $(HANDOFF_TOP_ECO),$(HANDOFF)/$(TOP)/$(TOP)_spare_pool.csv)
 
-HANDOFF_FILES += $(LANE)/$(LANE)_spares.csv=flow/handoff/spare_map.tcl $(TOP)/$(TOP)_spares.csv=flow/handoff/spare_map.tcl
+$(HANDOFF_SPARE_MAP) $(HANDOFF_SPARE_POOL) &: $(HANDOFF_TOP_DIR)/final.odb $(LANE_FINAL) $(HANDOFF_TOP_USED) \
+	flow/handoff/spare_map.tcl flow/common/spares.tcl
+	tclsh flow/handoff/spare_map.tcl $(if $(HANDOFF_TOP_ECO),-used $(HANDOFF_TOP_ECO)=$(HANDOFF_TOP_USED) -pool $(HANDOFF_SPARE_POOL)) \
+	  $(HANDOFF_SPARE_MAP) $(HANDOFF_TOP_DIR)/final.def '$(CELL_LEFS)' $(LANE_DIR)/final.def $(LANE)
+
+HANDOFF_FILES += $(LANE)/$(LANE)_spares.csv=flow/handoff/spare_map.tcl $(TOP)/$(TOP)_spares.csv=flow/handoff/spare_map.tcl \
+	$(if $(HANDOFF_TOP_ECO),$(TOP)/$(TOP)_spare_pool.csv=flow/handoff/spare_map.tcl)
 
 # Metal-ID ties of the top, with the tie that drives each bit
-$(HANDOFF)/$(TOP)/$(TOP)_metal_id.csv: $(TOP_FINAL) flow/handoff/metal_id_map.tcl flow/common/spares.tcl
-	tclsh flow/handoff/metal_id_map.tcl $@ $(TOP_DIR)/final.def
+$(HANDOFF)/$(TOP)/$(TOP)_metal_id.csv: $(HANDOFF_TOP_DIR)/final.odb flow/handoff/metal_id_map.tcl flow/common/spares.tcl
+	tclsh flow/handoff/metal_id_map.tcl $@ $(HANDOFF_TOP_DIR)/final.def
 
 HANDOFF_FILES += $(TOP)/$(TOP)_metal_id.csv=flow/handoff/metal_id_map.tcl
+
+# Changed masks of an ECO's top: every layer and datatype of revision B's
+# GDS and the ECO's, compared by XOR. The layers that the ECO's sign-off
+# configuration freezes must not differ, or the file is not written.
+ifneq ($(HANDOFF_TOP_ECO),)
+HANDOFF_MASKS   := $(TOP)/$(TOP)_$(HANDOFF_TOP_ECO)_masks.csv
+HANDOFF_FROZEN  := signoff/$(TOP)_$(HANDOFF_TOP_ECO).toml
+compare_masks = mkdir -p $(dir $(3)) $(HANDOFF_LOGS) && QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd before=$(1) -rd after=$(2) -rd out=$(3) -rd layer_props=$(ASAP7)/KLayout/asap7.lyp \
+	  -rd frozen="$$(sed -n 's/^layers *= *\[\(.*\)\]/\1/p' $(HANDOFF_FROZEN) | tr -d '",')" \
+	  -r flow/handoff/compare_masks.py > $(4) 2>&1
+
+$(HANDOFF)/$(HANDOFF_MASKS): $(TOP_DIR)/final.gds $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF_FROZEN) flow/handoff/compare_masks.py
+	$(call compare_masks,$(TOP_DIR)/final.gds,$(HANDOFF_TOP_DIR)/final.gds,$@,$(HANDOFF_LOGS)/$(TOP)_masks.log) \
+	  || { tail -5 $(HANDOFF_LOGS)/$(TOP)_masks.log; rm -f $@; exit 1; }
+	@tail -2 $(HANDOFF_LOGS)/$(TOP)_masks.log
+
+HANDOFF_FILES += $(HANDOFF_MASKS)=flow/handoff/compare_masks.py
+endif
 
 # Files of an earlier layout of the folder are removed, so that the
 # manifest lists every file that the folder holds.
@@ -552,6 +586,71 @@ handoff-check:
 	  if grep -q -e /opt/signoff -e '^ *source ' $$sdc; then echo "FAIL  handoff $$sdc refers outside itself"; status=1; fi; \
 	done; \
 	exit $$status
+
+# --------------------------------------------------------------------------
+# Planted faults of the hand-off's own checks
+# --------------------------------------------------------------------------
+# The top's spare map runs with the ECO's table less its last row, and must
+# fail on that pin. The mask comparison runs on the lane's GDS against a
+# copy with one 0.1 um square added on M5, and must fail on M5.
+HANDOFF_FAULT_DIR := $(BUILD)/handoff_fault
+
+.PHONY: handoff-fault
+handoff-fault: $(HANDOFF_TOP_DIR)/final.odb $(LANE_FINAL) $(LANE_GDS)
+	@test -n "$(HANDOFF_TOP_ECO)" || { echo "FAIL  planted fault: the hand-off top $(HANDOFF_TOP_DIR) is no ECO"; exit 1; }
+	@rm -rf $(HANDOFF_FAULT_DIR) && mkdir -p $(HANDOFF_FAULT_DIR)
+	@sed '$$d' $(HANDOFF_TOP_USED) > $(HANDOFF_FAULT_DIR)/spares_used.csv
+	@pin=$$(tail -1 $(HANDOFF_TOP_USED) | cut -d, -f1,3 | tr , /); echo "planted: $$pin left out of the used spares"; \
+	if tclsh flow/handoff/spare_map.tcl -used $(HANDOFF_TOP_ECO)=$(HANDOFF_FAULT_DIR)/spares_used.csv \
+	    -pool $(HANDOFF_FAULT_DIR)/spare_pool.csv $(HANDOFF_FAULT_DIR)/spares.csv $(HANDOFF_TOP_DIR)/final.def \
+	    '$(CELL_LEFS)' $(LANE_DIR)/final.def $(LANE) > $(HANDOFF_FAULT_DIR)/spare_map.log 2>&1; then \
+	  echo "FAIL  planted fault: the spare map takes a table without $$pin"; exit 1; fi; \
+	sed -n 's/^  /      /p' $(HANDOFF_FAULT_DIR)/spare_map.log; \
+	if grep -q "^  $$pin is on " $(HANDOFF_FAULT_DIR)/spare_map.log; then \
+	  echo "PASS  planted fault: the spare map fails on the missing $$pin"; \
+	else echo "FAIL  planted fault: the spare map fails, but not on $$pin"; exit 1; fi
+	@python3 -c 'import sys, pya; layout = pya.Layout(); layout.read(sys.argv[1]); \
+	  square = pya.DBox(1.0, 1.0, 1.1, 1.1).to_itype(layout.dbu); \
+	  layout.top_cell().shapes(layout.layer(50, 0)).insert(square); layout.write(sys.argv[2])' \
+	  $(LANE_GDS) $(HANDOFF_FAULT_DIR)/lane_m5.gds
+	@echo "planted: a square on M5 (50/0) in $(HANDOFF_FAULT_DIR)/lane_m5.gds"
+	@if $(call compare_masks,$(LANE_GDS),$(HANDOFF_FAULT_DIR)/lane_m5.gds,$(HANDOFF_FAULT_DIR)/masks.csv,$(HANDOFF_FAULT_DIR)/masks.log); then \
+	  echo "FAIL  planted fault: the mask comparison passes a change on M5"; exit 1; fi; \
+	grep -E '^50,0,' $(HANDOFF_FAULT_DIR)/masks.csv | sed 's/^/      /'; \
+	if grep -q 'frozen layers changed: M5 drawing$$' $(HANDOFF_FAULT_DIR)/masks.log; then \
+	  echo "PASS  planted fault: the mask comparison fails on M5"; \
+	else tail -3 $(HANDOFF_FAULT_DIR)/masks.log; echo "FAIL  planted fault: the mask comparison fails, but not on M5 alone"; exit 1; fi
+
+# --------------------------------------------------------------------------
+# Pictures: the spare fields of both levels and ECO 2's region
+# --------------------------------------------------------------------------
+# $(call picture_session,SCRIPT,IMAGE,LOG,SETTINGS): one OpenROAD session
+# with the settings in its environment. It reads the DEF, since OpenROAD
+# does not read the layout tool's databases.
+picture_session = mkdir -p $(dir $(2)) $(dir $(3)) && rm -f $(2) && \
+	$(4) QT_QPA_PLATFORM=offscreen VT_LIST='$(VT_LIST)' IMAGE=$(2) \
+	openroad -gui -threads $(THREADS) -no_splash -exit $(1) > $(3) 2>&1 || { tail -20 $(3); rm -f $(2); exit 1; }
+
+doc/figures/sie_lane_spares.png: $(LANE_FINAL) flow/common/picture_spares.tcl
+	$(call picture_session,flow/common/picture_spares.tcl,$@,$(LANE_DIR)/logs/picture_spares.log,\
+	  DESIGN=$(LANE) RESULTS=$(LANE_DIR) MACRO_LIST=$(MACRO_LIST) PICTURE_DEF=$(LANE_DIR)/final.def \
+	  PICTURE_RESOLUTION=0.1 USED_SPARES=)
+	@tail -1 $(LANE_DIR)/logs/picture_spares.log
+
+doc/figures/sie_top_spares.png: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP_USED) $(TOP_MACROS) flow/common/picture_spares.tcl
+	$(call picture_session,flow/common/picture_spares.tcl,$@,$(HANDOFF_TOP_DIR)/logs/picture_spares.log,\
+	  DESIGN=$(TOP) RESULTS=$(HANDOFF_TOP_DIR) MACRO_LIST=$(TOP_MACROS) PICTURE_DEF=$(HANDOFF_TOP_DIR)/final.def \
+	  PICTURE_RESOLUTION=0.25 USED_SPARES=$(HANDOFF_TOP_USED))
+	@tail -1 $(HANDOFF_TOP_DIR)/logs/picture_spares.log
+
+doc/figures/sie_top_eco2_region.png: $(ECO2_FINAL) $(ECO2_DIR)/2_route.odb $(ECO2_SPARES) $(TOP_MACROS) eco/eco2/picture.tcl
+	$(call picture_session,eco/eco2/picture.tcl,$@,$(ECO2_DIR)/logs/picture.log,\
+	  DESIGN=$(TOP) RESULTS=$(ECO2_DIR) MACRO_LIST=$(TOP_MACROS) USED_SPARES=$(ECO2_SPARES))
+	@tail -1 $(ECO2_DIR)/logs/picture.log
+
+.PHONY: spare-pictures eco2-picture
+spare-pictures: doc/figures/sie_lane_spares.png doc/figures/sie_top_spares.png
+eco2-picture:   doc/figures/sie_top_eco2_region.png
 
 # Every level from the committed files to GDS, the sign-off command at each
 # level, lane first, and the project's own checks on the final files and on
