@@ -596,3 +596,83 @@ The reviewer also worked through the following and found them sound: the
 116-site cluster (1.69 um2 from the LEF), the 1.7% and 2.5% area shares,
 about 40 clusters at the top, the die-area ceilings and the notch, the bump
 fix, the SLVT share and the power goals.
+
+8 Release 1.5 review
+====================
+
+Release 1.5 (specification, section 19) puts each error report's epoch in
+bits 15:8 and moves ``REVISION`` to 0x0000_0105 by a metal-only ECO on
+revision B's routed top. Its plan was reviewed by one reviewer who had the
+requirements, the plan and revision B as built, and who worked cases
+through it. Two findings were serious and one minor, and the plan was
+fixed as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Reports in epochs 0, 1 and 255 cannot show epoch bits in the wrong
+       order, because 0x00, 0x01 and 0xFF do not change when any two of
+       bits 1 to 7 are swapped. An RTL patch that feeds bits 12 and 13
+       from ``open_epoch[5]`` and ``open_epoch[4]`` passes such a bench,
+       and sign-off's equivalence compares the layout with that patch,
+       not with the specification. A term left ungated by the report kind
+       shows only in a read-back outside epoch 0.
+     - serious
+     - Reports of every code in each epoch of a walking one (1, 2, 4 to
+       128) as well as in epochs 0 and 255 and across the wrap, reads of
+       every register in epoch 255, and the swap planted as a fault on
+       bits 12 and 13.
+     - * ECO bench, ``test=epochs`` (run F7)
+       * the five ``eco2_`` faults of ``signoff/sie_top_eco2.toml``, each
+         caught by the bench (runs F7 and T29)
+   * - G2
+     - Routing a touched net again breaks the frozen layers.
+       ``open_epoch[0]`` runs from the reducer to the dispatcher, the
+       ``EPOCH`` read-back and the reducer's counters, partly on M5 to M7,
+       where about half of the top's long-net wire length lies (run T10).
+       Routed again on M1 to M4 it loses its M5 to M7 wires and V4 vias,
+       and routed on M2 to M7 it changes those layers anyway. With V4
+       frozen, a branch cannot leave the net where it passes on M5 to M7.
+     - serious
+     - Every net keeps its revision B wiring, the touched nets included.
+       Each touched net's shapes are read first, and each branch starts
+       from a shape of its net on M1 to M4, is routed alone on M1 to M4
+       with every other wire held, and is spliced in. Only wiring at a
+       pin whose connection changes is removed.
+     - sign-off's ``frozen`` check with layers M5 to M9 and V4 to V9 (0
+       changes), and 46 nets routed again against the goal of 60 (run
+       T29)
+   * - G3
+     - Revision B's own checks fail on a correct ECO. The metal-ID check
+       reads the value 0x03 from the RTL in the tree. The script must lift
+       dont_touch to connect spares and ties, which the spare and metal-ID
+       items then find missing. Narrowing the block's routing layers to M4
+       fails the floorplan check's layer item.
+     - minor
+     - The ECO's checks take the patched copy's value, the script sets
+       dont_touch again on what it connected, and only the router's own
+       layer arguments are narrowed.
+     - ``make own-checks-eco2``, with the floorplan check of the ECO's top
+       and a planted used spare missing from the table
+
+The reviewer also noted, without showing it either way, that hold at FF on
+the new paths from ``open_epoch`` to the message register could be thin.
+No cell can be added, so a miss would have to be mended with a spare
+inverter pair or a longer branch. The ECO's path report
+(``reports/changed_paths.rpt``, ``make eco2-timing``) gives +50.7 ps or
+more from the epoch register on every bit in run T29.
+
+The reviewer also worked through the following and found them sound: the
+report's epoch for every code and packet kind, the wrap, a core reset
+alone, a report that waits for queue space or behind a total, scan and
+capture modes, the eight message register bits present in revision B,
+three clusters for the eight bits and one more for an inverter pair within
+20 um of the registers, about 37 to 42 nets routed again against 60, and
+bits 1 and 2 alone changing for 0x05.

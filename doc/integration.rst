@@ -21,8 +21,9 @@ release 1.2's routed top after ECO 1, a functional change of the
 configuration map made on that top's routed database. Release 1.4,
 revision B, is a full build of both levels with release 1.3's function in
 the RTL, spare cells at each level and a metal-programmable field in
-``REVISION``, in the same outlines and pins (section 10). The design is
-specified in
+``REVISION``, in the same outlines and pins (section 10). Release 1.5 is
+revision B's lane and revision B's routed top after ECO 2, a metal-only
+change of the error reports (section 11). The design is specified in
 Tuamotu-SIE specification, and its ports, packets, registers and results in
 Tuamotu-SIE interface.
 
@@ -421,10 +422,10 @@ traffic in test mode                    not defined; a core reset alone in test 
 extraction corners                      one set of extraction rules, so the slow and fast
                                         SPEF files hold the same parasitics
 spare cells                             placed, tied and checked for their places, ties
-                                        and open outputs only; no ECO has used one, and
-                                        no test reaches them
-metal-ID ties                           no metal-only change of a bit has been made on
-                                        revision B's layout
+                                        and open outputs only; ECO 2 uses 19 of the
+                                        top's (section 11), and no test reaches the rest
+metal-ID ties                           ECO 2 moved bits 1 and 2 (section 11), and the
+                                        metal-ID check of the ECO's top has not yet run
 ======================================  ==================================================
 
 10 Release 1.4: revision B
@@ -465,3 +466,56 @@ from the tie of its pair that drives a load, which gives 0x03. The pairs
 stand abutted in bit order in one row beside the configuration unit's
 read-back, so a metal-only ECO changes a bit by moving the bit's wire from
 one tie's output pin to the other's in M1 and M2.
+
+11 Release 1.5: ECO 2
+=====================
+
+Release 1.5 is a metal-only ECO on revision B's routed top (Tuamotu-SIE
+specification, section 19). Error reports carry their packet's epoch in
+``result_tdata[15:8]``, and ``REVISION`` reads 0x0000_0105 (Tuamotu-SIE
+interface, sections 3 and 4.1). The ports, pins, pin order, outline, notch,
+clock tree, placement and bumps are those of revision B, and so is the
+lane. The table lists what changes.
+
+======================  ================================================================
+Item                    Change
+======================  ================================================================
+cells                   none added, removed, moved or resized, and 19 spare gates of
+                        the top's clusters 08, 18, 19 and 32 connected
+metal-ID ties           bits 1 and 2 read from their other tie, which gives 0x05
+nets                    46 routed again: 19 new, 19 that gained pins, 4 message register
+                        inputs that lost their pin, and the tie nets of the 4 clusters
+masks                   only M1 to M4 and V1 to V3 may differ from revision B's
+lane                    none, revision B's views, GDS, netlist and SPEF
+top                     views, GDS, netlist and SPEF written again from the ECO's layout
+======================  ================================================================
+
+Nothing changes at the lane. The top's views, GDS, netlist and SPEF
+replace revision B's. The hand-off folder's spare map marks the spares
+that ECO 2 uses and gives the pool that remains for a later ECO, and its
+metal-ID map gives the ties at 0x05. Its masks list gives the result of a
+layer-by-layer comparison of revision B's and ECO 2's GDS, which must show
+changes on M1 to M4 and V1 to V3 only. Software that reads release 1.3 or
+1.4 sees 0 in bits 15:8 of every error report.
+
+The figures below are those of run T29, the sign-off command's whole run
+of ``sie_top_eco2`` on the working tree, against revision B's run T27. T29
+passed every check but the record of figures, which had no row for the
+configuration yet. The fresh-clone and release runs of release 1.5 are not
+yet made.
+
+=====================================  ===================  ===================
+Figure                                 T27 (release 1.4)    T29 (ECO 2)
+=====================================  ===================  ===================
+setup slack, func, SS                  +51.5 ps             +50.8 ps
+hold slack, func, FF                   +10.7 ps             +10.9 ps
+static IR drop, worst rail             1.80%                1.80%
+power, workload (goal 250.0)           217.2 mW             217.2 mW
+cell area, routed                      2,792 um2            2,792 um2
+nets routed again (goal 60)            n/a                  46
+flat setup (SS) and hold (FF)          +17.3 / +10.7 ps     not run
+=====================================  ===================  ===================
+
+The spares were counted as cells in revision B already, so the cell area
+does not change. Flat timing and the other own checks of the ECO's top
+were not run in T29 (``runs/top_15_eco2.rst``).

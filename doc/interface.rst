@@ -116,8 +116,8 @@ Addr     Register              Kind  Reset    Function
 0x04-07  ``SLOT_HUB0-3``       RW    0        hub vertex of slot 0 to 3
 0x08     ``SLOT_VALID``        RO    0        bit s: slot s holds a valid bitmap
 0x09     ``EPOCH``             RO    0        number of the open epoch, bits 7:0
-0x0A     ``REVISION``          RO    0x103    bits 15:8 major release (1), bits 7:0
-                                              minor release (3) of the last change
+0x0A     ``REVISION``          RO    0x105    bits 15:8 major release (1), bits 7:0
+                                              minor release (5) of the last change
                                               of function
 =======  ====================  ====  =======  =========================================
 
@@ -131,14 +131,16 @@ register's value when the decoder takes the packet. ``REVISION`` reads with the
 unknown bit clear, also in the first cycle after either reset ends.
 
 ``REVISION`` gives the release that last changed the engine's function, not
-the release of the layout. Revision B (release 1.4) changes no function and
-reads 0x0000_0103, as release 1.3 does. Bits 31:8 are constant logic. Bits
-7:0 come from eight pairs of tie cells, one high and one low for each bit, so
-a metal-only ECO can change the minor release by moving a bit's wire from
-one tie to the other (Tuamotu-SIE specification, section 18.3).
+the release of the layout. Release 1.5 changes the error report (section
+4.1) and reads 0x0000_0105. Releases 1.3 and 1.4 read 0x0000_0103, since
+revision B (release 1.4) changed no function. Bits 31:8 are constant logic.
+Bits 7:0 come from eight pairs of tie cells, one high and one low for each
+bit, so a metal-only ECO can change the minor release by moving a bit's
+wire from one tie to the other (Tuamotu-SIE specification, section 18.3).
+Release 1.5 moved bits 1 and 2 in this way.
 
-The map above is that of releases 1.3 and 1.4. Release 1.2 differs at the
-addresses below.
+The map above is that of releases 1.3 to 1.5, which differ only in the
+value of ``REVISION``. Release 1.2 differs at the addresses below.
 
 =========================================  ==================  ==================
 Access                                     Release 1.2         Release 1.3
@@ -167,13 +169,55 @@ Kind          tuser   tdata
 epoch total   0       47:0 sum of the epoch's task counts, 55:48 epoch number,
                       63 error flag (a task of the epoch finished with the error flag)
 read-back     1       31:0 register value, 39:32 address, 63 unknown address
-error report  2       3:0 code, 7:4 packet type
+error report  2       3:0 code, 7:4 packet type, 15:8 epoch of the packet (section 4.1)
 ============  ======  =================================================================
 
 Bits not named are 0. Error codes: 1 unknown type, 2 packet ends early,
 3 packet runs long, 4 write to an unknown address, 5 write to a read-only
 register (release 1.3 on). The packet type of an error report is the header's
 type field.
+
+4.1 Epoch of an error report
+----------------------------
+
+In release 1.5 bits 15:8 of an error report give the epoch of the packet
+that drew it, which is the value of ``EPOCH`` when the decoder took the
+packet's header. It counts the flushes that the decoder took before the
+packet, modulo 256. It is 0 after a core reset, and a fabric reset alone
+does not change it. The table gives the epoch for each code and kind of
+packet.
+
+====  ======================================  ==============================================
+Code  Packet                                  Epoch in bits 15:8
+====  ======================================  ==============================================
+1     header of an unknown type (0, 6 to 15)  the header's
+2     task or fill that ends early            the header's
+3     task, fill, configuration write or      the header's, also where the code 3 report
+      read that runs long                     follows the packet's read-back or code 4 or
+                                              5 report
+3     flush that runs long                    the epoch that the flush closes, which is the
+                                              header's. The report leaves after that
+                                              epoch's total.
+4     write to an unknown address             the header's
+5     write to a read-only register           the header's
+====  ======================================  ==============================================
+
+A report keeps its epoch while it waits behind an outstanding flush total
+or for queue space with ``result_tready`` low. A report of a packet that
+follows a flush therefore carries the new epoch, and it leaves after the
+total of the epoch before. Read-backs and epoch totals do not change.
+
+The table compares what releases 1.3 and 1.4 send with release 1.5.
+
+======================================  ======================  ======================
+Item                                    Releases 1.3 and 1.4    Release 1.5
+======================================  ======================  ======================
+error report, ``result_tdata[15:8]``    0                       epoch of the packet
+read of ``REVISION`` (0x0A)             0x0000_0103             0x0000_0105
+======================================  ======================  ======================
+
+Every other message bit, register and rule is the same in the three
+releases.
 
 5 Epochs and flush
 ==================

@@ -1438,11 +1438,11 @@ row, fixed, within 10 um of their readers' centre, and that each bit is read
 from the tie that the RTL value gives (items ``metal_id_*``).
 
 A metal-only ECO changes a bit by moving its net's connection from one tie
-to the other: the wire to the used tie's output pin is cut and the net
-reaches the other tie's pin, in the abutted cell beside it, in M1 and M2
-with their vias. The base layers do not change.
-The ECO also changes the bench's expected ``REVISION`` and the RTL's value
-by patches of its own, as section 17's ECO did.
+to the other. The wire to the used tie's output pin is cut, and a short
+branch on the lower metals reaches the other tie's pin in the abutted cell
+beside it. The base layers do not change. The ECO also changes the bench's
+expected ``REVISION`` and the RTL's value by patches of its own, as section
+17's ECO did. ECO 2 (section 19) is the first such change.
 
 18.4 Layout defects fixed
 -------------------------
@@ -1455,7 +1455,7 @@ Defect                   Cause                               Fix
 =======================  ==================================  ==================================
 lane global route        about 1,000 wires cross the         write-data drivers one row above
 overflows at most        channel at the height of the gap    their ping pins, so each run takes
-placement seeds          between ping and pong; drivers      the nearer face; 15% of the tracks
+placement seeds          between ping and pong; drivers      the nearer face; 10% of the tracks
                          held below the ping pins sent       held back on M3 to M6 and 20% on
                          nearly every write run up the       M2; delay cells for hold; the
                          west face                           first global route by congestion
@@ -1466,12 +1466,13 @@ nothing                  the bounding rectangle, and two     of the VDD array, w
                          edge where the VSS strap stops      pad crosses the notch's edge
 =======================  ==================================  ==================================
 
-The release seed and seeds 2, 4 and 5 reach the global route with no edge
-over its adjusted capacity. Seeds 3 and 6 leave one edge each, at the
-memory column faces, against 2 to 6 at four of five seeds in release 1.2;
-the miss is open in ``signoff/pending``. Every bump source now lies on an
-M9 strap of its own rail (35 VDD and 26 VSS bumps), and an own check reads
-each source against the layout's straps.
+With the tracks held back as the table gives
+(``flow/lane/route_settings.tcl``), the release seed and seeds 2 to 6
+reach the global route with no edge over its adjusted capacity (run L21),
+where release 1.2 left 2 to 6 edges at four of five seeds. Nothing of
+revision B is open in ``signoff/pending``. Every bump
+source now lies on an M9 strap of its own rail (35 VDD and 26 VSS bumps),
+and an own check reads each source against the layout's straps.
 
 18.5 Sign-off
 -------------
@@ -1485,3 +1486,235 @@ metal-ID value of 0x04, each of which must fail the bench. The floorplan
 checks' spare and metal-ID items and the timing gate are shown failing on
 planted layouts by ``make own-spares-fault``, ``own-timing-gate-fault`` and
 ``top-metal-id-fault``.
+
+19 Release 1.5: ECO 2, epoch number in error reports
+====================================================
+
+Release 1.5 lets software tie each error report to the epoch whose total
+it affects, and moves ``REVISION`` to the release that made the change.
+It is made as a metal-only ECO, named ``eco2``, on revision B's routed
+top. Every cell keeps its place and size, fill included, and only M1 to M4
+and V1 to V3 change. The lane is revision B's. The messages and registers
+are specified in Tuamotu-SIE interface, sections 3 and 4.
+
+19.1 Function
+-------------
+
+Bits 15:8 of an error report hold the epoch of the packet that drew it,
+which is the value of ``EPOCH`` when the decoder took the packet's header.
+It counts the flushes that the decoder took before the packet, modulo 256,
+and is 0 after a core reset. A fabric reset alone leaves it as it was.
+``REVISION`` reads 0x0000_0105. Read-backs, epoch totals, message order
+and every other rule of release 1.4 are unchanged.
+
+Only a flush moves the epoch, and it does so when its own header acts.
+The decoder loads every report before it takes the next header, so each
+report carries the epoch that was open at its packet's header. The table
+gives, for each code, the packets that draw it and the point at which the
+decoder loads the report. Tuamotu-SIE interface, section 4.1, gives the
+rule as it is seen at the ports.
+
+=====================  ===============================  ==========================================
+Code                   Packets                          Report loaded
+=====================  ===============================  ==========================================
+1, unknown type        header of type 0 or 6 to 15      when the header acts
+2, ends early          task, fill                       when the header acts, or at the data beat
+                                                        that carries the early ``fetch_tlast``
+3, runs long           task, fill                       at the last expected beat, or when the
+                                                        header acts for a task without list beats
+3, runs long           write to a writable register     when the header acts
+3, runs long           read, write to an unknown or     after the packet's read-back or code 4 or
+                       read-only address                5 report has left
+3, runs long           flush                            when the header acts, in the cycle in
+                                                        which the flush closes its epoch
+4, unknown address     configuration write              when the header acts
+5, read-only           configuration write              when the header acts
+=====================  ===============================  ==========================================
+
+A flush that runs long therefore reports in the epoch that it closes. Its
+report waits, as every message does while a flush total is outstanding,
+and leaves after that epoch's total.
+
+19.2 Implementation
+-------------------
+
+The change is combinational and adds no cell. In the RTL patch the packet
+decoder takes the count reducer's ``open_epoch`` register, and each of
+bits 15:8 of the message register's load gains the term
+``(load_user == USER_ERROR) & open_epoch[i]``, ORed into its present
+input. The term goes where a report is loaded, and not into the reducer's
+queue entries, whose paths are the top's worst. The layout builds it from
+``load_user[1]``, the input of ``pending_user[1]`` (the kind net), which a
+formal proof on the decoder showed to be equal (run F7). ``REVISION`` bits
+7:0 become 0x05. No register is added and no spare flop is used, so the
+scan chains and the clock tree are unchanged.
+
+The connections stage (``eco/eco2/logic.tcl``) finds the inputs of
+``u_decoder.pending_data[8]`` to ``[15]``, the kind net, the epoch bits and
+the free spares by query. The epoch registers are scan flops with a QN
+output only, so each epoch bit is taken from the buffer and inverter tree
+behind its register. Near the reducer bits 2, 3, 5 and 7 exist in true
+form, on inverter outputs, and bits 0, 1, 4 and 6 only inverted. The old
+input of every register bit but bit 9 also exists inverted, as the output
+of the complex gate ahead of its inverter.
+
+Each bit ORs the kind AND its epoch bit into its old input in one of the
+four forms below.
+
+====================  ==================================================  ===========
+Form                  Cells                                               Bits
+====================  ==================================================  ===========
+AO22                  AO22 (old, old, kind, epoch), and an INVx2 that     9
+                      makes the epoch from its inverse
+AOI22                 AOI22 (old, old, kind, epoch) and an INVx2 on its   10, 11, 15
+                      output
+NAND                  NAND2 (kind, epoch) and NAND2 (that output, the     13
+                      old input's inverse)
+NAND with inverter    the NAND form, with an INVx2 that makes the epoch   8, 12, 14
+                      from its inverse
+====================  ==================================================  ===========
+
+Bit 9's old input has no inverse, so only the AO22 can serve it. A
+cluster holds two inverters, one AOI22 and two NAND2. The AOI22, which
+needs an inverter on its output, therefore takes a bit whose epoch is at
+hand in true form, and a bit whose epoch exists only inverted takes the
+NAND form with the cluster's other inverter. The AO22 is used in cluster
+19 only, the one cluster with no other net's M2 over it. Elsewhere the tie
+net's M2 and other nets' M2 across an AO22 left its four inputs too few
+tracks.
+
+Every used cluster must lie within 30 um of the register bits that it
+serves. The table gives the used spares by cluster, and the places of the
+clusters are those of section 18.2.
+
+=======  ===  ==================  ================================================
+Cluster  Bit  Form                Cells
+=======  ===  ==================  ================================================
+19       9    AO22                ``spare_19_ao0``, ``spare_19_inv0``
+19       10   AOI22               ``spare_19_aoi0``, ``spare_19_inv1``
+19       13   NAND                ``spare_19_nand0``, ``spare_19_nand1``
+18       14   NAND with inverter  ``spare_18_nand0``, ``spare_18_nand1``,
+                                  ``spare_18_inv0``
+18       15   AOI22               ``spare_18_aoi0``, ``spare_18_inv1``
+08       8    NAND with inverter  ``spare_08_nand0``, ``spare_08_nand1``,
+                                  ``spare_08_inv0``
+08       11   AOI22               ``spare_08_aoi0``, ``spare_08_inv1``
+32       12   NAND with inverter  ``spare_32_nand0``, ``spare_32_nand1``,
+                                  ``spare_32_inv0``
+=======  ===  ==================  ================================================
+
+The 19 gates are listed pin by pin, with net, bit and role, in the
+committed table ``eco/eco2/spares_used.csv``, which the floorplan check,
+the hand-off's spare map and the record read. ``make eco2-spares-table``
+fails when the connections stage writes anything else. The kind net gains
+eight loads. A spare inverter pair may buffer it if its slew or timing
+needs that. Where a bit takes the NAND form, the cell that drove its old
+input now drives an open net and stays in place, since no cell may be
+removed.
+
+Bits 1 and 2 of the metal-ID field move to their other ties, which turns
+0x03 into 0x05. For each bit the stage swaps the nets of its two ties, so
+the read-back net moves to the other tie's output and the unused tie keeps
+a net with one pin. The value is read from the patched copy's RTL.
+
+The stage lifts dont_touch only on the cells and nets that it connects and
+sets it again once they are connected. A DEF carries no dont_touch, so the
+route stage sets it again on every cell and net that had it after the DEF
+is read back.
+
+19.3 Wiring
+-----------
+
+Every net keeps its revision B wiring, the touched nets included. The
+``open_epoch`` nets and the kind net run partly on M5 to M7, and a net
+routed again as a whole would lose those wires and change frozen layers.
+The route stage (``eco/eco2/branches.py``, ``route.tcl`` and
+``route_db.tcl``) takes the steps below.
+
+1. Cut. At each pin whose net changes, the old net's wiring that overlaps
+   the pin is removed, and then any M1 to M4 wiring that led only there,
+   until no dead end is left. Wiring on M5 and above, and M4 wiring that
+   reaches M5, is never removed.
+2. Hold. Every other wire of the top is written into a scratch DEF as
+   special wiring, which neither router changes.
+3. Branch. Each existing net that gained pins is replaced in the scratch
+   DEF by a branch net from its driver's output pin to the new pins. For a
+   metal-ID net, whose driver is now the other tie, the branch starts at
+   the read-back pin.
+4. Route. The branches and the new nets are routed on M2 to M4 with pin
+   access on M1. The router's own layer arguments set that range, and the
+   block's routing layers stay those of the flow (M2 to M7).
+5. Splice. Each branch's wiring is appended to its net and the new nets'
+   wiring is copied into the cut DEF, of which nothing else changes. The
+   result is read back into a database.
+
+The route check fails on any violation in the routing session's report
+that names a routed net. The others lie between held wires and are counted
+by kind. ``make eco2-route-check-fault`` plants a short on a routed net
+and passes only when the check fails on it.
+
+After the splice the stage sets dont_touch again, declares the grid
+stage's supply rules again and extracts the routed wires. It stops on a
+setup miss, a slew or capacitance violation, or a hold end thinner than
+10 ps at either corner, because no cell can be added. A hold miss on a new
+path is mended with a spare inverter pair or a longer branch.
+
+19.4 Sign-off
+-------------
+
+The ECO is signed off by ``signoff/sie_top_eco2.toml`` (``sie_top_eco2``),
+which includes the locked ``signoff/sie_top_eco2.limits.toml``, the top's
+limits with the same outline ceiling. Its design, bench and reference model
+are those of the patched copy that ``make eco2-source`` writes. The
+released RTL, benches, models, constraints and scripts stay as they are,
+and make still builds revision B's lane and top.
+
+The ``[frozen]`` table starts from revision B's routed top as make builds
+it. It keeps the ports, pins, pin order, outline, clock tree, placement
+and base layers, and it holds the layers M5 to M9 and V4 to V9. The ECO's
+own goals are no cell added, removed, moved or resized, and at most 60
+nets routed again. Every target of release 1.4 holds on the ECO's layout,
+among them hold at the top's FF corner no thinner than +7.9 ps and flat
+timing with revision B's lanes.
+
+The bench patch adds tests and changes only the expected report bits and
+``REVISION``. It removes and weakens no check. The new run
+``test=epochs`` sends reports of every code in epochs 0, 1, 2, 4 to 128
+and 255 and across the wrap to 0, a report right after a flush whose total
+is outstanding, a flush that runs long, reports that wait for queue space
+with ``result_tready`` low, the first report after each reset, and reads
+of every register in epoch 255. The random runs add bursts of flushes, and
+the reset runs read ``REVISION`` in the first cycle after each reset. The
+configuration plants one fault for each changed rule, as listed below, and
+each must fail the ECO's bench.
+
+===============================  ================================================
+Fault                            Changed rule
+===============================  ================================================
+``eco2_epoch_zero``              bits 15:8 left at 0
+``eco2_epoch_bits_swapped``      ``open_epoch[5]`` and ``[4]`` into bits 12 and 13
+``eco2_epoch_ungated``           the term not gated by the report kind
+``eco2_long_flush_epoch_late``   the epoch one flush late for a flush that runs
+                                 long
+``eco2_revision_metal_id``       ``REVISION`` left at 0x0000_0103
+===============================  ================================================
+
+Revision B's faults ``silent_writes``, ``revision_unknown``,
+``address_0b_read_only`` and ``long_write_code3_only`` stay in the list.
+``make eco2-released-bench`` runs revision B's bench on the ECO's RTL, and
+every run that fails must fail first on a changed rule, as
+``eco/eco2/released_bench.txt`` lists.
+
+``make own-checks-eco2`` runs the own checks on the ECO's top, flat timing
+with revision B's lanes included. Its floorplan check holds the unused
+spares as revision B's and the used ones as ``eco/eco2/spares_used.csv``
+connects them, every spare and metal-ID cell fixed and dont_touch, and the
+metal-ID bits on the ties of the patched copy's value (0x05). A planted
+used spare that the table omits must fail it. Revision B's top is still
+checked against its own value, 0x03.
+
+The hand-off gives ECO 2's top with revision B's lane, the spare map with
+the used spares marked and the pool that remains, the metal-ID cells at
+0x05, and the list of changed masks from a layer-by-layer comparison of
+revision B's and ECO 2's GDS. The record says which of the ECO's changed
+places fell in the windows that the sign-off DRC drew.

@@ -72,6 +72,7 @@ T25  release, PASS           +44.5     0         +11.1     n/a       0      2,75
 T26  sign-off, partial       n/a       n/a       n/a       n/a       n/a    n/a                  ``top_14_bumps.rst``
 T27  sign-off, PASS          +51.5     0         +10.7     0         0      2,792 um2            ``release_1_4.rst``
 T28  release, PASS           +51.5     0         +10.7     0         0      2,792 um2            ``release_1_4.rst``
+T29  sign-off, FAIL          +50.8     0         +10.9     n/a       0      2,792 um2            ``top_15_eco2.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -126,6 +127,10 @@ of the six seeds. T26 ran the ``ir`` check alone on release 1.3's top with
 the old and the new bump sources. L22 and T27 are the whole runs of one
 ``make signoff`` with ``--record`` from a fresh clone, and L23 and T28 its
 release runs (``--release``) from another.
+
+T29 is ECO 2 on revision B's routed top, signed off as ``sie_top_eco2`` on
+the working tree with revision B's lane. It failed only ``record``, which had no
+row for the configuration yet, and its overflow column is n/a, as T21's.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an

@@ -9,9 +9,10 @@
 
 prepare: removes from each moved pin's old net the wiring at that pin
 (CUT_DEF), and writes the routing session's DEF: every routed net held as
-special wiring, each existing net that gained pins replaced by a branch
-net from its present pin nearest the new pins to those pins, and the new
-nets unrouted. BRANCHES lists each branch as 'branch NET BRANCH START_PIN'.
+special wiring, each existing net that gained pins joined by a branch net
+from its driver's output pin (or, where the driver is new, its present pin
+nearest the new pins) to those pins, and the new nets unrouted. BRANCHES
+lists each branch as 'branch NET BRANCH START_PIN'.
 splice: appends each branch's wiring to its net and copies the new nets'
 wiring into CUT_DEF; nothing else of CUT_DEF changes. check: fails on
 any violation of the routing session's report that names a routed net;
