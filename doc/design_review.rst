@@ -631,7 +631,7 @@ fixed as the table gives.
        bits 12 and 13.
      - * ECO bench, ``test=epochs`` (run F7)
        * the five ``eco2_`` faults of ``signoff/sie_top_eco2.toml``, each
-         caught by the bench (runs F7 and T29)
+         caught by the bench (runs F7, T29 and T31)
    * - G2
      - Routing a touched net again breaks the frozen layers.
        ``open_epoch[0]`` runs from the reducer to the dispatcher, the
@@ -645,10 +645,12 @@ fixed as the table gives.
        Each touched net's shapes are read first, and each branch starts
        from a shape of its net on M1 to M4, is routed alone on M1 to M4
        with every other wire held, and is spliced in. Only wiring at a
-       pin whose connection changes is removed.
+       pin whose connection changes is removed, with the M1 to M4 wiring
+       that led to that pin alone; M5 and above never.
      - sign-off's ``frozen`` check with layers M5 to M9 and V4 to V9 (0
-       changes), and 46 nets routed again against the goal of 60 (run
-       T29)
+       changes), and 46 nets routed again against the goal of 60 (runs
+       T29 and T31); the hand-off's layer comparison of the two GDS files
+       (changes on M1 to M4 and V1 to V3 only)
    * - G3
      - Revision B's own checks fail on a correct ECO. The metal-ID check
        reads the value 0x03 from the RTL in the tree. The script must lift
@@ -659,8 +661,10 @@ fixed as the table gives.
      - The ECO's checks take the patched copy's value, the script sets
        dont_touch again on what it connected, and only the router's own
        layer arguments are narrowed.
-     - ``make own-checks-eco2``, with the floorplan check of the ECO's top
-       and a planted used spare missing from the table
+     - ``make own-checks-eco2`` (passed in run T31), with the floorplan
+       check of the ECO's top (49 items) and a planted used spare left out
+       of the table, caught by ``spare_ties`` and ``spare_open``, and a
+       metal-ID bit on its old tie, caught by ``metal_id_value``
 
 The reviewer also noted, without showing it either way, that hold at FF on
 the new paths from ``open_epoch`` to the message register could be thin.

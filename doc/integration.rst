@@ -498,14 +498,14 @@ layer-by-layer comparison of revision B's and ECO 2's GDS, which must show
 changes on M1 to M4 and V1 to V3 only. Software that reads release 1.3 or
 1.4 sees 0 in bits 15:8 of every error report.
 
-The figures below are those of run T29, the sign-off command's whole run
-of ``sie_top_eco2`` on the working tree, against revision B's run T27. T29
-passed every check but the record of figures, which had no row for the
-configuration yet. The fresh-clone and release runs of release 1.5 are not
-yet made.
+The figures below are those of run T31, the sign-off command's whole run
+of ``sie_top_eco2`` in one ``make signoff --record`` on a fresh clone,
+against revision B's run T30 in the same build, whose figures equal those
+of T27. Every check of both runs passed, and the own checks of both tops
+passed in the same build.
 
 =====================================  ===================  ===================
-Figure                                 T27 (release 1.4)    T29 (ECO 2)
+Figure                                 T30 (revision B)     T31 (ECO 2)
 =====================================  ===================  ===================
 setup slack, func, SS                  +51.5 ps             +50.8 ps
 hold slack, func, FF                   +10.7 ps             +10.9 ps
@@ -513,9 +513,10 @@ static IR drop, worst rail             1.80%                1.80%
 power, workload (goal 250.0)           217.2 mW             217.2 mW
 cell area, routed                      2,792 um2            2,792 um2
 nets routed again (goal 60)            n/a                  46
-flat setup (SS) and hold (FF)          +17.3 / +10.7 ps     not run
+flat setup (SS) and hold (FF), own     +17.3 / +10.7 ps     +17.3 / +10.9 ps
+hand-off read, setup (SS) / hold (FF)  +50.1 / +12.2 ps     +45.8 / +12.4 ps
 =====================================  ===================  ===================
 
 The spares were counted as cells in revision B already, so the cell area
-does not change. Flat timing and the other own checks of the ECO's top
-were not run in T29 (``runs/top_15_eco2.rst``).
+does not change. The record is ``runs/release_1_5.rst``, and the ECO's
+working-tree run T29 is ``runs/top_15_eco2.rst``.

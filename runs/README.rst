@@ -44,6 +44,7 @@ L20  release, PASS           +61.5     0         +13.5     0         0      2,19
 L21  global route, 6 seeds   +32.9     0         +15.1     0         n/a    53.5% placed         ``lane_12_revision_b.rst``
 L22  sign-off, PASS          +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_4.rst``
 L23  release, PASS           +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_4.rst``
+L24  sign-off, PASS          +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_5.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -73,6 +74,8 @@ T26  sign-off, partial       n/a       n/a       n/a       n/a       n/a    n/a 
 T27  sign-off, PASS          +51.5     0         +10.7     0         0      2,792 um2            ``release_1_4.rst``
 T28  release, PASS           +51.5     0         +10.7     0         0      2,792 um2            ``release_1_4.rst``
 T29  sign-off, FAIL          +50.8     0         +10.9     n/a       0      2,792 um2            ``top_15_eco2.rst``
+T30  sign-off, PASS          +51.5     0         +10.7     0         0      2,792 um2            ``release_1_5.rst``
+T31  sign-off, PASS          +50.8     0         +10.9     n/a       0      2,792 um2            ``release_1_5.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -131,6 +134,9 @@ release runs (``--release``) from another.
 T29 is ECO 2 on revision B's routed top, signed off as ``sie_top_eco2`` on
 the working tree with revision B's lane. It failed only ``record``, which had no
 row for the configuration yet, and its overflow column is n/a, as T21's.
+L24, T30 and T31 are the whole runs of one ``make signoff`` with
+``--record`` from a fresh clone: revision B's lane and top, rebuilt, and
+ECO 2's top (``sie_top_eco2``).
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an

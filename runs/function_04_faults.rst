@@ -17,22 +17,32 @@ the named bench run on the RTL as it stands, which must pass, and then on
 the copy, which must fail. ``make own-gates-fault`` does the same for the
 clock gate check with a copy of the lane's netlist.
 
-==================================  ==========================  ==============================================
-Fault                               Run                         Outcome
-==================================  ==========================  ==============================================
-P1, staging gates closed for probe  ``make fault-bench FAULT=   ``sie_lane_tb +test=probe`` fails:
-reads (``staging_gate_merge_only``  tests/faults/staging_gate_  "unknown valid output: count_valid 0
-patch), chip enables unchanged      merge_only.patch            probe_req_valid x" from edge 31, BENCH FAIL;
-                                    FAULT_BENCH=lane            from a random two-state start the first
-                                    FAULT_RUN=+test=probe``     probe count is 0 against 1
-P2, reset term dropped from the     ``FAULT=tests/faults/       ``sie_top_tb +test=core_reset`` fails:
-reducer's total gates               reducer_reset_term.patch    "message 13 after the last core reset:
-(``reducer_reset_term`` patch)      FAULT_BENCH=top             expected total epoch 1 sum 14 error 0 ...
-                                    FAULT_RUN=+test=core_reset``seen ... error 1", BENCH FAIL
-P3, one gate's SE tied low in the   ``make own-gates-fault``    the clock gate check fails: "SE of
-lane's netlist                                                  u_control.u_wait_gate.u_icg comes from
-(``se_tied_off.sed``)                                           constant 1'b0"
-==================================  ==========================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Run
+     - Outcome
+   * - P1, staging gates closed for probe reads
+       (``staging_gate_merge_only`` patch), chip enables unchanged
+     - ``make fault-bench FAULT=tests/faults/staging_gate_merge_only.patch
+       FAULT_BENCH=lane FAULT_RUN=+test=probe``
+     - ``sie_lane_tb +test=probe`` fails: "unknown valid output:
+       count_valid 0 probe_req_valid x" from edge 31, BENCH FAIL; from a
+       random two-state start the first probe count is 0 against 1
+   * - P2, reset term dropped from the reducer's total gates
+       (``reducer_reset_term`` patch)
+     - ``make fault-bench FAULT=tests/faults/reducer_reset_term.patch
+       FAULT_BENCH=top FAULT_RUN=+test=core_reset``
+     - ``sie_top_tb +test=core_reset`` fails: "message 13 after the last
+       core reset: expected total epoch 1 sum 14 error 0 ... seen ...
+       error 1", BENCH FAIL
+   * - P3, one gate's SE tied low in the lane's netlist
+       (``se_tied_off.sed``)
+     - ``make own-gates-fault``
+     - the clock gate check fails: "SE of u_control.u_wait_gate.u_icg
+       comes from constant 1'b0"
 
 P2 also fails ``+test=both_resets`` and ``+test=random`` at seeds 1 and 2,
 and the runs without a core reset in traffic pass, as they should. The

@@ -2,9 +2,9 @@
 .. function_05_reducer_gates.rst: own bench of the reducer's total gates
 .. ==========================================================================
 
-=====================================================
+========================================================
 F5: the reducer's total gate enables against their rule
-=====================================================
+========================================================
 
 1 Cause
 =======

@@ -66,23 +66,23 @@ the end caps under it.
 With both kept fixes the trials gave the following. Slack is the repaired
 setup at SS and hold at FF on the global routes.
 
-======  =========  ===========  ============  ===========  =====================  ==============
-Sites   Width, um  Outline, um2 Placed, um2   Utilization  Overflowed edges       Slack, ps
-======  =========  ===========  ============  ===========  =====================  ==============
-1,840   100.44     10,034.0     1,930.4       53.7%        1 (V 60,53)            +32.2 / +15.0
-1,843   100.60     10,050.1     1,929.0       53.4%        1 (H 52,76)            +33.5 / +15.0
-1,846   100.76     10,066.3     1,927.7       53.2%        3 (faces, y 53 to 76)  +33.4 / +15.1
-1,848   100.87     10,077.1     1,930.5       53.1%        2 (V 35,52; V 46,56)   +47.1 / +15.0
-1,850   100.98     10,087.9     1,917.6       52.6%        4 (west face, y 50-54) +43.0 / +15.1
-1,851   101.03     10,093.3     1,937.0       53.0%        0                      +43.5 / +15.1
-1,852   101.09     10,098.7     1,924.7       52.6%        1 (V 47,24)            +32.1 / +15.0
-1,854   101.20     10,109.5     1,931.7       52.6%        1 (V 60,53)            +28.0 / +15.1
-1,856   101.30     10,120.3     1,925.1       52.3%        1 (V 35,54)            +35.7 / +15.2
-1,858   101.41     10,131.1     1,931.8       52.3%        1 (V 47,24)            +40.3 / +15.0
-1,860   101.52     10,141.8     1,927.3       52.1%        0                      +36.3 / +15.2
-1,865   101.79     10,168.8     1,927.3       51.7%        1 (V 61,54)            +38.5 / +15.0
-1,870   102.06     10,195.8     1,921.3       51.2%        1 (V 38,52)            +42.6 / +15.1
-======  =========  ===========  ============  ===========  =====================  ==============
+======  =========  ===========  ============  ===========  =======================  ==============
+Sites   Width, um  Outline um2  Placed, um2   Utilization  Overflowed edges         Slack, ps
+======  =========  ===========  ============  ===========  =======================  ==============
+1,840   100.44     10,034.0     1,930.4       53.7%        1 (V 60,53)              +32.2 / +15.0
+1,843   100.60     10,050.1     1,929.0       53.4%        1 (H 52,76)              +33.5 / +15.0
+1,846   100.76     10,066.3     1,927.7       53.2%        3 (faces, y 53 to 76)    +33.4 / +15.1
+1,848   100.87     10,077.1     1,930.5       53.1%        2 (V 35,52; V 46,56)     +47.1 / +15.0
+1,850   100.98     10,087.9     1,917.6       52.6%        4 (west face, y 50-54)   +43.0 / +15.1
+1,851   101.03     10,093.3     1,937.0       53.0%        0                        +43.5 / +15.1
+1,852   101.09     10,098.7     1,924.7       52.6%        1 (V 47,24)              +32.1 / +15.0
+1,854   101.20     10,109.5     1,931.7       52.6%        1 (V 60,53)              +28.0 / +15.1
+1,856   101.30     10,120.3     1,925.1       52.3%        1 (V 35,54)              +35.7 / +15.2
+1,858   101.41     10,131.1     1,931.8       52.3%        1 (V 47,24)              +40.3 / +15.0
+1,860   101.52     10,141.8     1,927.3       52.1%        0                        +36.3 / +15.2
+1,865   101.79     10,168.8     1,927.3       51.7%        1 (V 61,54)              +38.5 / +15.0
+1,870   102.06     10,195.8     1,921.3       51.2%        1 (V 38,52)              +42.6 / +15.1
+======  =========  ===========  ============  ===========  =======================  ==============
 
 The edge positions are the lower left corners of their gcells in um (H
 horizontal, V vertical). Two widths route with no overflowed edge: 1,851

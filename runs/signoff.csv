@@ -29,3 +29,19 @@ sie_top,setup_slack_ns,0.051477
 sie_top,synth_cells,10010
 sie_top,timed_endpoints,18480
 sie_top,wire_length_um,315862
+sie_top_eco2,bench_cycles,3611
+sie_top_eco2,bench_probe_round_trip_cycles,6
+sie_top_eco2,bench_shared_hub_cycles,548
+sie_top_eco2,cell_area_um2,2792.07
+sie_top_eco2,core_area_um2,105117
+sie_top_eco2,die_area_um2,105379
+sie_top_eco2,excepted_endpoints,124
+sie_top_eco2,exceptions,22
+sie_top_eco2,hold_slack_ns,0.01086
+sie_top_eco2,max_delays_ns,8
+sie_top_eco2,period_ns,1
+sie_top_eco2,power_mw,217.228
+sie_top_eco2,setup_slack_ns,0.050818
+sie_top_eco2,synth_cells,10054
+sie_top_eco2,timed_endpoints,18480
+sie_top_eco2,wire_length_um,316865

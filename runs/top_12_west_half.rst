@@ -59,7 +59,9 @@ a copy of the placed top's DEF and passes only when ``fetch_offsets`` fails
 on that pin, after both new items passed on the unchanged DEF::
 
     fetch_offsets FAIL  259 fetch pins against 259 rows of release 1.1, 1 differ: fetch_tdata[100] M5 north 8.580 0.000 8.604 0.360 (release 1.1: M5 north 8.532 0.000 8.556 0.360)
-    PASS  planted fault: the moved pin fetch_tdata[100] is caught The whole sign-off run (T18, without
+    PASS  planted fault: the moved pin fetch_tdata[100] is caught
+
+The whole sign-off run (T18, without
 ``--record``, with run L16 as the lane's) passed every check but
 ``levels``, because L16 had failed ``record``, and ``record``, whose
 figures had moved from release 1.1's row::

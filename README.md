@@ -12,7 +12,7 @@ and a hub bitmap cache rebanked onto eight `fakeram_256x128` macros after the
 
 <img src="doc/figures/sie_top_routed.png" width="520" alt="sie_top routed: hub and cache banks in the northwest, lanes 0 and 1 in the northeast, lanes 2 and 3 in the southwest, the fetch engine's notch empty at the lower right">
 
-Five releases stand, each signed off by the sign-off command from a fresh
+Six releases stand, each signed off by the sign-off command from a fresh
 clone with an empty build folder.
 
 * Release 1.0, tag `v1.0`, commit be8e7fb: the engine as first closed, with
@@ -42,58 +42,75 @@ clone with an empty build folder.
   placement seeds, and every top bump on a strap of its own rail (runs
   L22 and T27, release runs L23 and T28). `REVISION` still reads
   0x0000_0103, since revision B changes no function.
+* Release 1.5, tag `v1.5` (the commit that adds the release runs'
+  records): ECO 2, a metal-only change of revision B's routed top. Every
+  error report carries the epoch of its packet in bits 15:8, and
+  `REVISION` reads 0x0000_0105. 19 spare gates of four clusters and two
+  metal-ID ties were connected; no cell was added, removed, moved or
+  resized, and only M1 to M4 and V1 to V3 changed. The lane is revision
+  B's. It is signed off by its own configuration `sie_top_eco2` beside
+  `sie_lane` and `sie_top` (runs L24, T30 and T31).
 
 Release 1.3 is built from its tag: `git checkout v1.3` in a fresh clone
 with an empty build folder, then `make` or `make signoff`. Its ECO 1
 patches and scripts, and its `sie_top_eco1` configuration, are in that
 tree only; `make` there builds release 1.2's lane and top and applies the
-ECO. Every other tag builds the same way.
+ECO. Every other tag builds the same way. In release 1.5's tree `make`
+builds revision B's lane and top exactly as release 1.4 did, applies ECO
+2's patches to a copy in the build folder, and makes the ECO on the routed
+top; the hand-off folder holds ECO 2's top.
+
+<img src="doc/figures/sie_top_eco2_region.png" width="520" alt="ECO 2's region of the top: the four used spare clusters, the message register, the epoch register and the metal-ID row, with the new nets and the touched nets drawn">
 
 The outlines are a 101.034 x 99.900 um lane and an L of 438.456 x 240.340
 um less a 224.220 x 119.900 um notch for the top, as the specification
-derives in section 13.3. The layout picture is revision B's routed top.
+derives in section 13.3. The first layout picture is revision B's routed top, the second ECO 2's
+region, with the used spares, the new nets and the touched nets.
 The tools that run each step are listed in `tools/README.rst`.
 
 ## Targets and results
 
-The figures below are release 1.4's, from runs L22 and T27 of one `make
-signoff --record` on a fresh clone of commit 4f2c7be (the table of
-`runs/README.rst` lists them), with the bench runs in them and the
-project's own checks in the same run. The release runs L23 and T28 on a
-fresh clone of commit a44ce92 gave the same figures, with every planted
-spare fault caught. Release 1.3's figures (runs L19 and T22, release 1.2's
-layouts rebuilt) are given in brackets where they differ.
+The figures below are release 1.5's, from runs L24, T30 and T31 of one
+`make signoff --record` on a fresh clone of commit 346c40f (the table of
+`runs/README.rst` lists them): revision B's lane (L24) and top (T30),
+rebuilt, and ECO 2's top (T31), with the bench runs in them and the
+project's own checks of both tops in the same run. The top's column gives
+ECO 2's figures, with revision B's in brackets where they differ; the
+lane's are revision B's and unchanged.
 
 | Target | Requirement | Lane | Top | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS | 1.000 ns, 0.63 V, 100 C | +58.7 ps (+61.5) | +51.5 ps (+43.5) | met |
+| Core clock, setup at SS | 1.000 ns, 0.63 V, 100 C | +58.7 ps | +50.8 ps (+51.5) | met |
 | Fabric clock | 1.333 ns, asynchronous | | met | met |
-| Hold at SS and FF | met; top at FF no thinner than release 1.0's +7.9 ps | +12.5 ps at FF (+13.5) | +10.7 ps at FF (+11.2) | met |
-| Flat timing across the levels | setup and hold, both modes, SS and FF | | setup +17.3 ps (SS), hold +10.7 ps (FF), own check (+20.7, +11.2) | met |
+| Hold at SS and FF | met; top at FF no thinner than release 1.0's +7.9 ps | +12.5 ps at FF | +10.9 ps at FF (+10.7) | met |
+| Flat timing across the levels | setup and hold, both modes, SS and FF | | setup +17.3 ps (SS), hold +10.9 ps (FF), own check (+17.3, +10.7) | met |
 | Shift mode | 10 ns, scan_en = 1, test_mode = 1 | +6,325.7 ps | +507.2 ps | met |
 | Setup / hold uncertainty | 30 ps / 10 ps | in the constraints, checked | checked | met |
 | Fetch input delay | 470 ps | | checked | met |
 | Result output delay | 550 ps | | checked | met |
-| Lane utilization | 53% +/- 1.5 points at placement, spares counted | 53.5% placed (53.0%), 60.2% routed | | met |
+| Lane utilization | 53% +/- 1.5 points at placement, spares counted | 53.5% placed, 60.2% routed | | met |
 | Lane global route | no overflowed edge at the release seed and four other seeds | none at seeds 1 to 6 (run L21) | | met |
 | Channels between lanes | at most 12 um | | 11.86 um and 11.86 um (own check) | met |
 | SLVT share per level | at most 25% | 0% (own check) | 0% (own check) | met |
 | Layers | lanes M1-M6; top signals M1-M7, M8-M9 power | checked | checked | met |
-| Static IR drop | 3% per rail, as 0.5% lane and 2.5% top | 0.22% | 1.80% (1.78%), every bump on its own rail's strap | met (estimate, typical-only memory views) |
+| Static IR drop | 3% per rail, as 0.5% lane and 2.5% top | 0.22% | 1.80%, every bump on its own rail's strap | met (estimate, typical-only memory views) |
 | Probe round trip | at most 9 cycles | | 6 cycles, top bench on the RTL and both netlists | met |
 | Merge throughput | ceil(a/8)+ceil(b/8) plus at most 10 | plus 6 | | met |
 | Cache capacity | 262,144 bits | | 8 x 256 x 128 bits | met |
 | Outline | lane 10,095 um2, top 105,385 um2 at most | 10,093.3 um2 | 105,378.5 um2 | met |
 | Notch and fetch pins | 224.22 x 119.90 um, pins at release 1.1's offsets from the inside corner | | checked (floorplan check) | met |
-| Power on the bench's workload | lane 38.0 mW, engine 250.0 mW at most | 32.9 mW (33.1) | 217.2 mW (217.9) | met (estimate, typical-only memory views) |
-| Spare clusters | 20 in a lane, about 40 at the top, each register within 20 um (lane) and 30 um (top) of one | 20, farthest register 11.4 um | 41, farthest register 20.0 um | met (floorplan checks) |
-| Metal-ID bits | 16 ties in one row beside the read-back, each bit on the tie of 0x03 | | 16 in synthesis and layout, 0.1 um from the read-back's centre, 0x03 | met (floorplan check) |
-| Planted faults | metal-ID value, missing or moved cluster, spare flop in a chain, unclocked pin | | 6 of 6 RTL faults fail the bench; the spare, timing-gate and metal-ID faults are caught | met |
-| Size | about 22,000 and 16,000 cells (estimates) | 9,593 at synthesis | 10,010 at synthesis | measured sizes are the planned sizes |
+| Power on the bench's workload | lane 38.0 mW, engine 250.0 mW at most | 32.9 mW | 217.2 mW | met (estimate, typical-only memory views) |
+| Epoch in error reports | bits 15:8 of every report carry its packet's epoch; `REVISION` 0x0000_0105 | | ECO bench 15 of 15 items, with reports of every code in epochs 0, 255, across the wrap and in each epoch of a walking one | met |
+| Metal-only ECO | no cell added, removed, moved or resized; M5 to M9 and V4 to V9 unchanged; at most 60 nets routed again | | 0, 0, 0, 0; frozen 18 of 18 items; 46 nets; only M1 to M4 and V1 to V3 differ in the GDS | met |
+| Spare clusters | 20 in a lane, about 40 at the top, each register within 20 um (lane) and 30 um (top) of one | 20, farthest register 11.4 um, none used | 41, 19 gates of clusters 08, 18, 19 and 32 used by ECO 2, 514 unused | met (floorplan checks) |
+| Metal-ID bits | 16 ties in one row beside the read-back, each bit on the tie of the RTL's value | | 0x05 (0x03), bits 1 and 2 moved | met (floorplan check) |
+| Planted faults | every changed rule, a used spare missing from the table, a metal-ID bit on its old tie | | 5 of 5 ECO faults and 4 of revision B's fail the ECO's bench; both layout faults caught | met |
+| Size | about 22,000 and 16,000 cells (estimates) | 9,593 at synthesis | 10,054 at synthesis (10,010) | measured sizes are the planned sizes |
 
-The lane's seed trials are in `runs/lane_12_revision_b.rst`, the bumps
-in `runs/top_14_bumps.rst`, the release runs in `runs/release_1_4.rst`,
-and the power split by part in `doc/integration.rst`, section 6.
+The ECO's working-tree run, its changed paths and its first tries are in
+`runs/top_15_eco2.rst`, the ECO's bench in `runs/function_07_eco2_bench.rst`,
+the release runs in `runs/release_1_5.rst`, and the change list for chip
+integration in `doc/integration.rst`, section 11.
 
 ## What is closed and what is open
 
@@ -117,7 +134,14 @@ top-metal-id-fault`), the locked models with `REVISION` at 0x0000_0103 and
 a planted metal-ID value that fails the bench, and the reach of the lane's
 spares. The lane's global route has no overflowed edge at the release seed
 and at seeds 2 to 6 (run L21), and every bump source of the top lies on a
-strap of its own rail (run T26).
+strap of its own rail (run T26). Release 1.5 closed ECO 2 as a metal-only
+change on revision B's routed top and its review findings G1 to G3: the
+ECO's bench with reports in every epoch of a walking one and its five
+planted faults, the frozen layers M5 to M9 and V4 to V9 with every touched
+net's revision B wiring kept, and the own checks of the ECO's top with the
+patched copy's metal-ID value and the table of used spares (`make
+own-checks-eco2`, with a used spare left out of the table and a metal-ID
+bit on its old tie as planted faults).
 
 Open, and the weaknesses that remain:
 
@@ -161,11 +185,26 @@ Open, and the weaknesses that remain:
   command's `equiv` check.
 * The reference model accepts one packet's messages in any order, so code 5
   before code 3 is checked only in the bench's directed sections.
-* A spare flop that an ECO uses is outside the scan chains, and the spare
-  clusters are not reached by scan or by any test; only their ties, places
-  and open outputs are checked.
-* The metal-ID ties were placed and checked, but no metal-only change of a
-  bit has been made on revision B's layout yet.
+* The spare clusters are not reached by scan or by any test; only their
+  ties, places, open outputs and, for ECO 2's, their connections are
+  checked. ECO 2 uses no spare flop.
+* ECO 2 costs the message register's paths margin: bit 11 runs through
+  cluster 08, about 30 um away, and holds +37.5 ps at SS in the flow's own
+  report (`reports/changed_paths.rpt`) against +184.8 ps before. Sign-off's
+  worst setup is +50.8 ps, elsewhere.
+* The report kind's net drives eight new loads with no inverter pair: its
+  worst slew is 188.4 ps at SS against the 320 ps limit, with +302.6 ps of
+  setup slack on its worst path. The top's worst slew, 226.8 ps, is at a
+  spare input of ECO 2 (`spare_19_nand1/B`).
+* Where a bit takes a NAND form, its old input net (bits 8, 12, 13 and 14)
+  keeps its driver and no load, since no cell may be removed.
+* The metal-ID bits moved on M1 to M3, not on M1 and M2 alone as the plan
+  described; every change stays on M1 to M4.
+* The ECO's route check passes the shorts of a branch with its own net's
+  held wiring, and a start pin's held access alone (32 cases), by rule:
+  they join one net once the branch is spliced in. Of the ECO's 1,363
+  changed places, 1,179 lie in the sign-off DRC's windows and 184 were
+  checked by the router only.
 
 ## Building and testing
 
@@ -176,13 +215,20 @@ and the sign-off command `signoff`, whose verdict is the project's sign-off:
 only SIGNOFF PASS is signed off.
 
 * `make` builds every result from the committed files: the run-time macro
-  list, both levels to GDS with their spares, timing reports, floorplan
-  checks, the lane's equivalence proof, the layout pictures and the hand-off
-  folder in `build/handoff/`.
-* `make signoff` rebuilds both levels and runs the sign-off command on the
-  lane and the top, the project's own checks on the final files, and the
-  hand-off check. `SIGNOFF_ARGS=--record` or `--release` is passed to both
-  sign-off runs.
+  list, both levels to GDS with their spares, ECO 2 on revision B's routed
+  top, timing reports, floorplan checks, the lane's equivalence proof, the
+  layout pictures and release 1.5's hand-off folder in `build/handoff/`.
+* `make signoff` rebuilds both levels, makes ECO 2, and runs the sign-off
+  command on the lane, revision B's top and ECO 2's top (`sie_top_eco2`),
+  the project's own checks on both tops (`own-checks`, `own-checks-eco2`),
+  the list of ECO 2's places in the DRC windows, and the hand-off check.
+  `SIGNOFF_ARGS=--record` or `--release` is passed to the three sign-off
+  runs.
+* ECO 2 is built by `make eco2-source` (the patched copy under
+  `build/sie_top_eco2/src`; a patch that no longer applies stops make),
+  `eco2-synth` (the equivalence reference) and `eco2-layout` (connections,
+  route, final database, GDS, timing and views), and `make
+  eco2-released-bench` runs revision B's bench on its RTL.
 * `make handoff` builds the hand-off folder, and `make handoff-check` reads it
   afresh in a timing session (`doc/integration.rst`).
 * `make check` is the test command that CI runs: function checks and mutants
@@ -198,7 +244,10 @@ only SIGNOFF PASS is signed off.
   `own-spares-fault`, `own-timing-gate-fault` and `own-bump-sources-fault`
   do the same for the reducer gate bench, the floorplan checks, the timing
   gate and the bump source check. The top's sign-off configuration plants
-  six RTL faults of its own.
+  six RTL faults of its own, and ECO 2's nine. `make eco2-spares-fault`,
+  `eco2-metal-id-fault`, `eco2-route-check-fault` and `handoff-fault` show
+  the ECO's floorplan items, its route check, the spare map and the layer
+  comparison failing on planted inputs.
 * `make lane-outline-trials` places and globally routes the lane in each
   width of `LANE_TRIAL_WIDTHS`, and `make lane-seed-trials` at other
   placement seeds, each in its own folder under `build/trials`, and print
@@ -215,6 +264,7 @@ only SIGNOFF PASS is signed off.
 | `tb/`, `tests/` | benches, the probe-path bench and the withdrawn-shape test |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages by level, the withdrawal script and shared stages |
+| `eco/` | ECO 2's patches, layout scripts and table of used spares |
 | `tools/` | tool command lines, the synthesis script and tool versions |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items and design files |
 | `doc/` | specification, interface, design review, integration notes |
