@@ -502,7 +502,8 @@ The figures below are those of run T31, the sign-off command's whole run
 of ``sie_top_eco2`` in one ``make signoff --record`` on a fresh clone,
 against revision B's run T30 in the same build, whose figures equal those
 of T27. Every check of both runs passed, and the own checks of both tops
-passed in the same build.
+passed in the same build. The release runs T32 and T33 gave the same
+figures.
 
 =====================================  ===================  ===================
 Figure                                 T30 (revision B)     T31 (ECO 2)

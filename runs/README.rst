@@ -45,6 +45,7 @@ L21  global route, 6 seeds   +32.9     0         +15.1     0         n/a    53.5
 L22  sign-off, PASS          +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_4.rst``
 L23  release, PASS           +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_4.rst``
 L24  sign-off, PASS          +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_5.rst``
+L25  release, PASS           +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_5.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -76,6 +77,8 @@ T28  release, PASS           +51.5     0         +10.7     0         0      2,79
 T29  sign-off, FAIL          +50.8     0         +10.9     n/a       0      2,792 um2            ``top_15_eco2.rst``
 T30  sign-off, PASS          +51.5     0         +10.7     0         0      2,792 um2            ``release_1_5.rst``
 T31  sign-off, PASS          +50.8     0         +10.9     n/a       0      2,792 um2            ``release_1_5.rst``
+T32  release, PASS           +51.5     0         +10.7     0         0      2,792 um2            ``release_1_5.rst``
+T33  release, PASS           +50.8     0         +10.9     n/a       0      2,792 um2            ``release_1_5.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -136,7 +139,8 @@ the working tree with revision B's lane. It failed only ``record``, which had no
 row for the configuration yet, and its overflow column is n/a, as T21's.
 L24, T30 and T31 are the whole runs of one ``make signoff`` with
 ``--record`` from a fresh clone: revision B's lane and top, rebuilt, and
-ECO 2's top (``sie_top_eco2``).
+ECO 2's top (``sie_top_eco2``), and L25, T32 and T33 its release runs
+(``--release``) from another.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an

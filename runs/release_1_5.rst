@@ -91,3 +91,27 @@ to V3 only.
 
 Before the run a fresh clone of tag ``v1.4`` ran ``make`` at four threads
 to status 0 in 7 minutes, with the final DEF files above.
+
+2 Release runs, L25, T32 and T33
+================================
+
+Commit 8163423 adds to 346c40f the recorded figures, this record's first
+section, the README and the notes, and changes no layout. A fresh clone of
+8163423 with an empty build folder ran ``make signoff
+SIGNOFF_ARGS=--release``, which ended with status 0 after 36 minutes::
+
+   SIGNOFF PASS sie_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sie_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS sie_top_eco2: 32 passed; not applicable: antenna, rebuilt
+   OWN CHECKS PASS
+   OWN CHECKS ECO2 PASS
+   PASS  manifest: 31 files match their size and checksum, commit 816342390d40b321fc9cd9f1b72189bbda630380, dirty: no
+
+The record checks held (16 of 16 in the lane, 18 of 18 at each top), the
+three final DEF files have the SHA-256 of the first section, and every
+figure of its table is unchanged: 46 nets routed again, flat timing of the
+ECO's top +17.3 ps (SS) and +10.9 ps (FF), the same 1,179 of 1,363 changed
+places in the DRC windows, and the hand-off check at +45.8 ps setup (SS)
+and +12.4 ps hold (FF) at the top. CI (``.ci/run`` on a clean clone with
+an empty home folder) passed on 8163423 in 6 minutes. Tag ``v1.5`` stands
+on the commit that adds this section.

@@ -43,13 +43,14 @@ clone with an empty build folder.
   L22 and T27, release runs L23 and T28). `REVISION` still reads
   0x0000_0103, since revision B changes no function.
 * Release 1.5, tag `v1.5` (the commit that adds the release runs'
-  records): ECO 2, a metal-only change of revision B's routed top. Every
+  records to 8163423): ECO 2, a metal-only change of revision B's routed top. Every
   error report carries the epoch of its packet in bits 15:8, and
   `REVISION` reads 0x0000_0105. 19 spare gates of four clusters and two
   metal-ID ties were connected; no cell was added, removed, moved or
   resized, and only M1 to M4 and V1 to V3 changed. The lane is revision
   B's. It is signed off by its own configuration `sie_top_eco2` beside
-  `sie_lane` and `sie_top` (runs L24, T30 and T31).
+  `sie_lane` and `sie_top` (runs L24, T30 and T31, release runs L25, T32
+  and T33).
 
 Release 1.3 is built from its tag: `git checkout v1.3` in a fresh clone
 with an empty build folder, then `make` or `make signoff`. Its ECO 1
@@ -76,7 +77,9 @@ The figures below are release 1.5's, from runs L24, T30 and T31 of one
 rebuilt, and ECO 2's top (T31), with the bench runs in them and the
 project's own checks of both tops in the same run. The top's column gives
 ECO 2's figures, with revision B's in brackets where they differ; the
-lane's are revision B's and unchanged.
+lane's are revision B's and unchanged. The release runs L25, T32 and T33 on
+a fresh clone of commit 8163423 gave the same figures and the same final
+DEF files.
 
 | Target | Requirement | Lane | Top | Status |
 |---|---|---|---|---|
