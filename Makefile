@@ -362,11 +362,12 @@ check-function:
 	$(SIGNOFF) run signoff/sie_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_sie_top
 
 # Withdrawn shape, probe round trip, lane task rules, the top bench with
-# lane monitors on the RTL, the lane through placement with its gate,
-# floorplan check and equivalence, the top's gate and check, and the
+# lane monitors on the RTL, the top bench at both core periods against
+# release 1.5's with its planted fault, the lane through placement with its
+# gate, floorplan check and equivalence, the top's gate and check, and the
 # planted faults of the metal-ID ties, the spare items and the timing gate
-check-flow: test-withdrawn probe-path lane-task-rule own-lane-monitors-rtl lane-gate lane-check lane-equiv \
-	top-gate top-check top-metal-id-fault own-spares-fault own-timing-gate-fault
+check-flow: test-withdrawn probe-path lane-task-rule own-lane-monitors-rtl bench-periods bench-periods-fault \
+	lane-gate lane-check lane-equiv top-gate top-check top-metal-id-fault own-spares-fault own-timing-gate-fault
 
 # The verdict is the bench's last line; PROBE_ARGS can plant a fault
 PROBE_ARGS ?=
@@ -663,3 +664,6 @@ signoff: handoff
 	$(MAKE) own-checks-eco2
 	$(MAKE) eco2-drc-windows
 	$(MAKE) handoff-check
+
+# The top bench at two core periods against release 1.5's
+-include tests/bench_periods/bench_periods.mk

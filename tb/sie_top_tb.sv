@@ -64,13 +64,24 @@ module sie_top_tb;
     int unsigned seed            = 1;
     int unsigned iterations      = 0;
     bit          verbose         = 1'b0;
+    // Each clock and the reset length come from a value of their own:
+    // clk_core from +period_ns, clk_fab from +fabric_period_ns, each reset
+    // for the interface's 16 ns minimum, and the shift mode's clocks at
+    // 10 ns. No period is derived from another clock's.
     real         period_argument = 1.0;
+    real         fabric_argument = 1.333;
     real         core_period     = 1.0;
     real         fabric_period   = 1.333;
     real         fabric_high     = 0.666;
     real         fabric_low      = 0.667;
     real         reset_length    = 16.0;
+    real         shift_period    = 10.0;
     real         fabric_phase    = 0.0;
+    // The reset sweeps were laid out for a 1.0 ns core clock and a 1.333 ns
+    // fabric clock. Their offsets scale with whichever clock is slower
+    // against that pair, so that each sweep spans at least as many cycles
+    // of each clock as it does there.
+    real         sweep_scale     = 1.0;
 
     // ======================================================================
     // Bench state
@@ -1871,7 +1882,7 @@ module sie_top_tb;
                 ready_percent = (iteration % 3 == 0) ? 40 : 100;
                 gap_percent   = (iteration % 4 == 1) ? 30 : 0;
                 marker        = beats_accepted + 64'(pick(traffic.size() / 3 + 1, traffic.size()));
-                offset        = (iteration * 9.0) / count + $urandom_range(370) / 1000.0;
+                offset        = (iteration * 9.0 * sweep_scale) / count + $urandom_range(370) / 1000.0 * sweep_scale;
                 reset_count   = resets_done;
                 note($sformatf("%s %0d: reset %0.3f ns after beat %0d", name, iteration, offset,
                                marker));
@@ -1914,7 +1925,7 @@ module sie_top_tb;
                 traffic = {traffic, fill_packet(0, image)};
                 marker      = beats_accepted + 64'(2 + beats[n]);
                 reset_count = resets_done;
-                reset_after_beat(marker, $urandom_range(6000) / 1000.0, 1'b1, 1'b0);
+                reset_after_beat(marker, $urandom_range(6000) / 1000.0 * sweep_scale, 1'b1, 1'b0);
                 send(traffic);
                 send(read_packet(ADDRESS_EPOCH));
                 wait_reset(reset_count + 1);
@@ -2004,9 +2015,9 @@ module sie_top_tb;
             functional_period = core_period;
             functional_high   = fabric_high;
             functional_low    = fabric_low;
-            core_period       = 10.0 * functional_period;
-            fabric_high       = core_period / 2.0;
-            fabric_low        = core_period / 2.0;
+            core_period       = shift_period;
+            fabric_high       = shift_period / 2.0;
+            fabric_low        = shift_period / 2.0;
             set_test_mode(1'b1);
 
             // resets of the minimum length, from just after a core edge, so
@@ -2280,12 +2291,21 @@ module sie_top_tb;
             core_period = period_argument;
         end
 
-        fabric_period = core_period * 1.333;
-        fabric_low    = $rtoi(fabric_period * 500.0 + 0.5) / 1000.0;
-        fabric_high   = fabric_period - fabric_low;
-        fabric_phase  = $urandom_range(1332) / 1000.0 * core_period;
-        reset_length  = 16.0 * core_period;
-        watchdog_ns   = 200000.0 * core_period;
+        if ($value$plusargs("fabric_period_ns=%f", fabric_argument)) begin
+            fabric_period = fabric_argument;
+        end
+
+        fabric_low   = $rtoi(fabric_period * 500.0 + 0.5) / 1000.0;
+        fabric_high  = fabric_period - fabric_low;
+        // the first rising edge of clk_fab, drawn over the fabric period
+        fabric_phase = $urandom_range(1332) / 1000.0 * (fabric_period / 1.333);
+        sweep_scale  = (core_period / 1.0 > fabric_period / 1.333) ? core_period / 1.0
+                                                                    : fabric_period / 1.333;
+        watchdog_ns  = 200000.0 * core_period;
+        bench::note($sformatf({"clocks: clk_core %0.3f ns, clk_fab %0.3f ns (high %0.3f ns, low %0.3f ns, ",
+                               "first rising edge at %0.3f ns), resets %0.3f ns, shift clocks %0.3f ns, ",
+                               "reset sweeps scaled by %0.3f"}, core_period, fabric_period, fabric_high,
+                              fabric_low, fabric_phase, reset_length, shift_period, sweep_scale));
 
         tracker = new();
         foreach (slot_hub_value[s]) begin

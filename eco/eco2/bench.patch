@@ -138,7 +138,7 @@ bits 15:8 of error reports and REVISION at 0x0000_0105, and their tests.
              duplicate.expected       = expected;
 --- a/tb/sie_top_tb.sv
 +++ b/tb/sie_top_tb.sv
-@@ -127,6 +127,13 @@
+@@ -138,6 +138,13 @@
      // own, so that the random traffic keeps the sequence of release 1.2
      int              map_seed             = 1;
  
@@ -152,7 +152,7 @@ bits 15:8 of error reports and REVISION at 0x0000_0105, and their tests.
      // slot contents as sent, and totals worked out by the bench
      logic [31:0]     range_base_value = '0;
      logic [31:0]     slot_hub_value [4];
-@@ -527,6 +534,22 @@
+@@ -538,6 +545,22 @@
              return packet;
          endfunction
  
@@ -175,7 +175,7 @@ bits 15:8 of error reports and REVISION at 0x0000_0105, and their tests.
          static function packet_t unknown_packet(int unsigned kind, int unsigned beats);
              packet_t packet;
              packet.push_back({header_word(kind, spare_flag()), beats == 1});
-@@ -795,6 +818,56 @@
+@@ -806,6 +829,56 @@
              end
          endfunction
  
@@ -232,7 +232,7 @@ bits 15:8 of error reports and REVISION at 0x0000_0105, and their tests.
          // ==================================================================
          // Slots
          // ==================================================================
-@@ -2153,6 +2226,9 @@
+@@ -2164,6 +2237,9 @@
                  end
                  for (int k = 0; k < 40; k++) begin
                      send(random_packet(2, 64));
@@ -242,7 +242,7 @@ bits 15:8 of error reports and REVISION at 0x0000_0105, and their tests.
                  end
                  if (kind != 0) begin
                      wait_reset(reset_count + 1);
-@@ -2163,6 +2239,216 @@
+@@ -2174,6 +2250,216 @@
                  send_sync_reads();
                  drain(current_section);
              end
@@ -459,7 +459,7 @@ bits 15:8 of error reports and REVISION at 0x0000_0105, and their tests.
          endtask
  
          // ==================================================================
-@@ -2180,6 +2466,7 @@
+@@ -2191,6 +2477,7 @@
                  "fabric_reset": test_fabric_reset();
                  "both_resets":  test_both_resets();
                  "random":       test_random();
@@ -467,7 +467,7 @@ bits 15:8 of error reports and REVISION at 0x0000_0105, and their tests.
                  default:        fail($sformatf("unknown test %s", test_name));
              endcase
  
-@@ -2245,7 +2532,9 @@
+@@ -2256,7 +2543,9 @@
              rst_fab_n = 1'b0;
          end
          #(reset_length);
@@ -478,7 +478,7 @@ bits 15:8 of error reports and REVISION at 0x0000_0105, and their tests.
              bench::send(bench::read_packet(first_read_address));
          end
          if (reset_core_request) begin
-@@ -2274,6 +2563,7 @@
+@@ -2285,6 +2574,7 @@
              void'($urandom(seed));
          end
          map_seed = int'(seed);
