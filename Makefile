@@ -667,3 +667,6 @@ signoff: handoff
 
 # The top bench at two core periods against release 1.5's
 -include tests/bench_periods/bench_periods.mk
+
+# The released levels read at another core period
+-include flow/period_read/period_read.mk
