@@ -680,3 +680,47 @@ capture modes, the eight message register bits present in revision B,
 three clusters for the eight bits and one more for an inverter pair within
 20 um of the registers, about 37 to 42 nets routed again against 60, and
 bits 1 and 2 alone changing for 0x05.
+
+9 Release 1.6 review
+====================
+
+Release 1.6 is revision C, closed with ``clk_core`` at 0.909 ns (Tuamotu-SIE
+architecture, section 18). Its plan was reviewed by one reviewer who had
+the requirements, the plan, the proposed limits and release 1.5 as built,
+and who worked cases through it: three serious findings and four minor
+ones. The first step, on release 1.5 before any change, covers H1; H2 to
+H7 follow with revision C and are listed here when their covering runs
+exist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The top bench set ``clk_fab`` to 1.333 times the core period and
+       held each reset for 16 core cycles. At ``+period_ns=0.909`` it ran
+       ``clk_fab`` at 1.212 ns and the resets for 14.5 ns, under the
+       interface's 16 ns minimum, so sign-off's bench check (each clock
+       within 1% in some run) and power check (no clock faster than the
+       constraints') would fail, and the clock ratio of 1.467 was never
+       simulated.
+     - serious
+     - Each clock and reset from its own value (specification, section
+       16): ``clk_core`` from ``+period_ns``, ``clk_fab`` from
+       ``+fabric_period_ns``, 16 ns resets, 10 ns shift clocks; the
+       tests with a reset in a transfer between the clocks scale with
+       the slower clock. The same output at 1.0 ns as release 1.5's
+       bench, in every run, on release 1.5's RTL and on ECO 2's copy.
+     - * ``make bench-periods``: 21 runs line for line at 1.0 ns and
+         passing at 0.909 ns; ``make bench-periods-fault``: the
+         comparison fails on a planted fault's log (run F8)
+       * sign-off's bench check at 0.909 ns on a copy with the clock at
+         0.909 ns: 14 of 14 items, and release 1.5's bench failing it on
+         ``clk_fab`` at 1.212 ns (run F8). Sign-off's power check at
+         0.909 ns waits for revision C's constraints.
+

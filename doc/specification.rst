@@ -1169,6 +1169,18 @@ top bench (``sie_top_tb``)         all packet types against the reference model,
                                    errors, slot fills, refills and remaps, range base
                                    writes, four lanes on one hub, and a sustained workload
                                    that measures the rate and gives the activity for power
+top bench, clocks and resets       each clock and the reset length come from a value of
+                                   their own: ``clk_core`` from ``+period_ns`` (sign-off's),
+                                   ``clk_fab`` from ``+fabric_period_ns`` (1.333 ns unless
+                                   given, never derived from ``clk_core``), its first edge
+                                   drawn over the fabric period, each reset held for the
+                                   interface's 16 ns, and both clocks at 10 ns in the shift
+                                   mode. Each run prints these values once at its start.
+                                   The reset sweeps' offsets scale with the slower clock
+                                   against 1.0 and 1.333 ns, so that they span at least as
+                                   many cycles of each clock at any period. ``make
+                                   bench-periods`` holds every run at 1.0 ns to release
+                                   1.5's bench, line for line, and runs it at 0.909 ns.
 top bench, round trip              single probes, every lane in every slot, one at a time.
                                    Each is timed at the result port against a probe of an
                                    ID outside the window on the same lane, which sends no

@@ -46,6 +46,8 @@ L22  sign-off, PASS          +58.7     0         +12.5     0         0      2,20
 L23  release, PASS           +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_4.rst``
 L24  sign-off, PASS          +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_5.rst``
 L25  release, PASS           +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_5.rst``
+L26  read at 0.909 ns        -47.8     -2586     +13.1     n/a       n/a    n/a                  ``speed_01_read_0909.rst``
+L27  sign-off, PASS          +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``speed_01_read_0909.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -79,6 +81,9 @@ T30  sign-off, PASS          +51.5     0         +10.7     0         0      2,79
 T31  sign-off, PASS          +50.8     0         +10.9     n/a       0      2,792 um2            ``release_1_5.rst``
 T32  release, PASS           +51.5     0         +10.7     0         0      2,792 um2            ``release_1_5.rst``
 T33  release, PASS           +50.8     0         +10.9     n/a       0      2,792 um2            ``release_1_5.rst``
+T34  read at 0.909 ns        -53.5     -9438     +12.4     n/a       n/a    n/a                  ``speed_01_read_0909.rst``
+T35  sign-off, PASS          +51.5     0         +10.7     0         0      2,792 um2            ``speed_01_read_0909.rst``
+T36  sign-off, PASS          +50.8     0         +10.9     n/a       0      2,792 um2            ``speed_01_read_0909.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -142,6 +147,16 @@ L24, T30 and T31 are the whole runs of one ``make signoff`` with
 ECO 2's top (``sie_top_eco2``), and L25, T32 and T33 its release runs
 (``--release``) from another.
 
+L26 and T34 read release 1.5's routed levels with ``clk_core`` at
+0.909 ns and no change to the design, for the 1.1 GHz speed grade: L26 the
+lane, T34 revision B's top, ECO 2's top and the flat design, whose row gives
+ECO 2's top alone (revision B's top -40.5 ps, flat -81.1 ps). Their figures
+are the flow's own timing read, not sign-off's. L27, T35 and T36 are the
+whole runs of one ``make signoff`` (no ``--record``) from a fresh clone of
+commit fe481c9, after the top bench was made to take each clock and reset
+from its own value: revision B's lane and top and ECO 2's top, with the
+final DEF files of L24, T30 and T31.
+
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an
 empty build folder, L10 and T12 those of the second, after the top's setup
@@ -160,4 +175,5 @@ F4   planted clock gate faults and mutants       ``function_04_faults.rst``
 F5   the reducer's total gate enables            ``function_05_reducer_gates.rst``
 F6   ECO 1's bench, faults and released bench    ``function_06_eco1_bench.rst``
 F7   ECO 2's bench, faults and released bench    ``function_07_eco2_bench.rst``
+F8   the top bench at 1.0 and 0.909 ns           ``function_08_bench_periods.rst``
 ===  ==========================================  ====================================

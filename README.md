@@ -52,6 +52,29 @@ clone with an empty build folder.
   `sie_lane` and `sie_top` (runs L24, T30 and T31, release runs L25, T32
   and T33).
 
+Main after `v1.5` (not a release, no tag) holds release 1.5's design
+unchanged and the first step of release 1.6, the 1.1 GHz speed grade
+(`clk_core` at 0.909 ns):
+
+* The top bench sets each clock and reset from its own value: `clk_core`
+  from `+period_ns`, `clk_fab` from `+fabric_period_ns` (1.333 ns unless
+  given), 16 ns resets and 10 ns shift clocks, and prints them once a run.
+  At 1.0 ns every run of both configurations' bench lists prints what
+  release 1.5's bench printed, line for line apart from that line, and
+  every run passes at 0.909 ns (`make bench-periods`, run F8,
+  `runs/function_08_bench_periods.rst`). ECO 2's bench patch was brought
+  onto it.
+* `make period-read` reads release 1.5's routed lane, revision B's top,
+  ECO 2's top and the flat design at 0.909 ns with the committed
+  constraints otherwise as released, and lists the failing endpoints by
+  path group (runs L26 and T34, `runs/speed_01_read_0909.rst`): lane
+  -47.8 ps, revision B's top -40.5 ps, ECO 2's top -53.5 ps, flat
+  -81.1 ps at SS; hold passes everywhere. Nothing in the design changed.
+* A fresh clone of commit fe481c9 ran `make signoff` to SIGNOFF PASS for
+  `sie_lane`, `sie_top` and `sie_top_eco2` (runs L27, T35 and T36) with
+  every own check passing and the final DEF files of L24, T30 and T31, so
+  the figures below stand for main as well.
+
 Release 1.3 is built from its tag: `git checkout v1.3` in a fresh clone
 with an empty build folder, then `make` or `make signoff`. Its ECO 1
 patches and scripts, and its `sie_top_eco1` configuration, are in that
@@ -79,7 +102,8 @@ project's own checks of both tops in the same run. The top's column gives
 ECO 2's figures, with revision B's in brackets where they differ; the
 lane's are revision B's and unchanged. The release runs L25, T32 and T33 on
 a fresh clone of commit 8163423 gave the same figures and the same final
-DEF files.
+DEF files, and so did main's runs L27, T35 and T36 on a fresh clone of
+commit fe481c9, with the revised top bench.
 
 | Target | Requirement | Lane | Top | Status |
 |---|---|---|---|---|
@@ -147,6 +171,25 @@ own-checks-eco2`, with a used spare left out of the table and a metal-ID
 bit on its old tie as planted faults).
 
 Open, and the weaknesses that remain:
+
+* The 1.1 GHz speed grade is open: release 1.5 misses setup at 0.909 ns by
+  47.8 ps in the lane, 53.5 ps at ECO 2's top and 81.1 ps flat in the
+  flow's read (runs L26 and T34). The paths through the lanes' probe and
+  credit pins pass with 3.0 to 3.4 ps only. Revision C, its limits at
+  0.909 ns and the locked revised bench are still to come.
+* Flat, the lanes' own full-adder paths read up to 45 ps worse than in the
+  lane alone, by the timer's term for inputs that switch together
+  (`tools/README.rst`); the lane's +20 ps aim does not cover it.
+* In the functional mode the lane's constraints time its scan outputs with
+  the 600 ps output budget (-15.8 ps at 0.909 ns), though they carry no data
+  there; a cut would need its proof.
+* The bench comparison at 1.0 ns holds at the simulator's seed 1, the one
+  that sign-off and the targets use. Sign-off's bench check at 0.909 ns was
+  seen to pass on a copy of the tree only (run F8); its power check at
+  0.909 ns waits for revision C's constraints.
+* The period read counts each failing endpoint's worst path only, and it
+  does not use sign-off's extraction, which read the lane 15.5 ps better at
+  1.0 ns.
 
 * One mutant survives the sign-off bench at the top: the reducer's epoch 1
   total gate held open (`carry` stuck at 1), which only loads the total with
@@ -236,7 +279,8 @@ only SIGNOFF PASS is signed off.
   afresh in a timing session (`doc/integration.rst`).
 * `make check` is the test command that CI runs: function checks and mutants
   at both levels, the withdrawn-shape test, the probe round trip, the lane
-  task-rule bench, the top bench with lane monitors on the RTL, the placed
+  task-rule bench, the top bench with lane monitors on the RTL, the top
+  bench at both core periods against release 1.5's with its planted fault, the placed
   gates and floorplan checks with the planted metal-ID, spare and timing-gate
   faults, equivalence, and the early sign-off of each placed level.
 * `make fault-bench FAULT=tests/faults/NAME.patch FAULT_BENCH=lane|top|xcheck
@@ -251,6 +295,15 @@ only SIGNOFF PASS is signed off.
   `eco2-metal-id-fault`, `eco2-route-check-fault` and `handoff-fault` show
   the ECO's floorplan items, its route check, the spare map and the layer
   comparison failing on planted inputs.
+* `make bench-periods` runs every run of the top's and ECO 2's bench
+  lists with release 1.5's bench at 1.0 ns (read from its commit) and
+  this tree's at 1.0 and 0.909 ns, and fails unless the 1.0 ns logs match
+  line for line and the 0.909 ns runs pass; `make bench-periods-fault`
+  shows the comparison failing on a planted fault's log. Both are in `make
+  check`.
+* `make period-read READ_PERIOD_PS=909` reads the routed levels and the
+  flat design at another core period and writes the table of failing
+  endpoints by path group to `build/period_read_909/table.txt`.
 * `make lane-outline-trials` places and globally routes the lane in each
   width of `LANE_TRIAL_WIDTHS`, and `make lane-seed-trials` at other
   placement seeds, each in its own folder under `build/trials`, and print
