@@ -149,7 +149,7 @@ close $channel
 set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
 
 set channel [open $out/paths.txt w]
-puts $channel "# check endpoint startpoint slack_ps group levels cells"
+puts $channel "# check endpoint startpoint slack_ps group cell_count cells cell_ps wire_ps"
 set worst [dict create]
 foreach end $ends {
     set endpoint   [get_full_name [$end endpoint]]
@@ -183,7 +183,28 @@ foreach end $ends {
     }
     set cells [lsort -unique $cells]
     set group [path_group_of $level $startpoint $endpoint $pins $cells]
-    puts $channel [list $check $endpoint $startpoint [format %.1f $slack] $group [llength $cells] $cells]
+
+    # Cell and wire delay of the data path, from the startpoint's output:
+    # a step into an input pin or an output port is wire, the rest is cell
+    set cell_ps 0.0
+    set wire_ps 0.0
+    set previous ""
+    foreach point [$end points] {
+        set arrival [sta::time_sta_ui [$point arrival]]
+        if {$previous ne ""} {
+            set pin [$point pin]
+            set into_input [expr {[get_property $pin direction] eq "input"}]
+            set into_port [expr {[get_ports -quiet [get_full_name $pin]] ne ""}]
+            if {$into_input || $into_port} {
+                set wire_ps [expr {$wire_ps + $arrival - $previous}]
+            } else {
+                set cell_ps [expr {$cell_ps + $arrival - $previous}]
+            }
+        }
+        set previous $arrival
+    }
+    puts $channel [list $check $endpoint $startpoint [format %.1f $slack] $group [llength $cells] $cells \
+                       [format %.1f $cell_ps] [format %.1f $wire_ps]]
     if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
         dict set worst $group [list $slack $startpoint $endpoint]
     }

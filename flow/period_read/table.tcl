@@ -53,15 +53,15 @@ foreach run $runs {
     set channel [open $read_dir/$run/paths.txt]
     foreach line [split [read $channel] \n] {
         if {$line eq "" || [string match #* $line]} continue
-        if {[catch {llength $line} n] || $n != 7} {
+        if {[catch {llength $line} n] || $n != 9} {
             puts stderr "table.tcl: unreadable line in $read_dir/$run/paths.txt: $line"
             exit 1
         }
-        lassign $line path_check endpoint startpoint slack group levels path_cells
+        lassign $line path_check endpoint startpoint slack group levels path_cells cell_ps wire_ps
         incr ends
         dict incr count $group
         if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
-            dict set worst $group [list $slack $startpoint $endpoint $levels]
+            dict set worst $group [list $slack $startpoint $endpoint $levels $cell_ps $wire_ps]
         }
         dict set total $group [expr {[expr {[dict exists $total $group] ? [dict get $total $group] : 0.0}] + $slack}]
         foreach cell $path_cells {
@@ -85,12 +85,14 @@ foreach run $runs {
         exit 1
     }
     if {$ends == 0} continue
-    puts [format "   %-38s %6s %9s %10s %6s  %s" group ends "WNS ps" "TNS ps" cells "worst path (start -> end, cells on it)"]
+    puts [format "   %-38s %6s %9s %10s %6s  %s" group ends "WNS ps" "TNS ps" cells "worst path: start -> end, its cells, and its delay from the start's output"]
     foreach group $path_groups {
         if {![dict exists $count $group]} continue
-        lassign [dict get $worst $group] slack startpoint endpoint levels
-        puts [format "   %-38s %6d %9.1f %10.1f %6d  %s -> %s, %d" $group [dict get $count $group] $slack \
-                  [dict get $total $group] [expr {[dict exists $cells $group] ? [dict size [dict get $cells $group]] : 0}] $startpoint $endpoint $levels]
+        lassign [dict get $worst $group] slack startpoint endpoint levels cell_ps wire_ps
+        puts [format "   %-38s %6d %9.1f %10.1f %6d  %s -> %s, %d cells, %s ps in cells and %s ps in wires" \
+                  $group [dict get $count $group] $slack [dict get $total $group] \
+                  [expr {[dict exists $cells $group] ? [dict size [dict get $cells $group]] : 0}] \
+                  $startpoint $endpoint $levels $cell_ps $wire_ps]
     }
     if {[dict size $rest]} {
         set parts {}
