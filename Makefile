@@ -13,6 +13,10 @@ KIT   := $(BUILD)/kit
 
 .DEFAULT_GOAL := all
 
+# The core period, in ps and in ns, from the one file that sets it
+CORE_PERIOD_PS := $(shell sed -n 's/^set core_period  *\([0-9][0-9]*\).*/\1/p' constraints/periods.sdc)
+CORE_PERIOD_NS := $(shell awk 'BEGIN {printf "%g", $(CORE_PERIOD_PS) / 1000}')
+
 # A stage runs again only when the content of its inputs changes: each stage
 # depends on a stamp that holds their hash and is rewritten only on a change.
 STAMP = tclsh flow/common/stamp.tcl
@@ -259,7 +263,7 @@ lane-seed-trials: $(MACRO_LIST)
 # --------------------------------------------------------------------------
 LANE_PLACED := $(LANE_DIR)/9_placed.odb
 
-$(LANE_DIR)/stamps/check: flow/lane/check_floorplan.tcl flow/common/spares.tcl $(wildcard signoff/pending) $(LANE_PLACED) \
+$(LANE_DIR)/stamps/check: flow/lane/check_floorplan.tcl flow/common/spares.tcl $(wildcard tb/pending) $(LANE_PLACED) \
 	$(LANE_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -333,7 +337,7 @@ lane: lane-place lane-timing lane-check lane-equiv lane-picture \
 # Everything, and CI
 # --------------------------------------------------------------------------
 .PHONY: all ci clean clean-lane
-all: kit test-withdrawn lane top top-picture eco2-layout handoff
+all: kit test-withdrawn lane top top-picture handoff
 
 ci: test-withdrawn lane-check lane-equiv top-check
 
@@ -362,18 +366,39 @@ check-function:
 	$(SIGNOFF) run signoff/sie_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_sie_top
 
 # Withdrawn shape, probe round trip, lane task rules, the top bench with
-# lane monitors on the RTL, the top bench at both core periods against
-# release 1.5's with its planted fault, the lane through placement with its
-# gate, floorplan check and equivalence, the top's gate and check, and the
+# lane monitors on the RTL, the lane through placement with its gate,
+# floorplan check and equivalence, the top's gate and check, and the
 # planted faults of the metal-ID ties, the spare items and the timing gate
-check-flow: test-withdrawn probe-path lane-task-rule own-lane-monitors-rtl bench-periods bench-periods-fault \
+check-flow: own-periods own-periods-fault test-withdrawn probe-path lane-task-rule own-lane-monitors-rtl \
 	lane-gate lane-check lane-equiv top-gate top-check top-metal-id-fault own-spares-fault own-timing-gate-fault
+
+# The clock periods of the sign-off design and limits files against the
+# constraints' one value; the planted fault reads a copy of the periods at
+# 1,000 ps for clk_core and must fail on it.
+PERIOD_FILES := constraints/periods.sdc designs/sie_lane.json designs/sie_top.json -- \
+	signoff/sie_lane.limits.toml signoff/sie_top.limits.toml
+.PHONY: own-periods own-periods-fault
+own-periods:
+	tclsh checks/periods.tcl $(PERIOD_FILES)
+
+own-periods-fault:
+	@mkdir -p $(BUILD)/faults/periods
+	@sed 's/^set core_period .*/set core_period   1000/' constraints/periods.sdc > $(BUILD)/faults/periods/periods.sdc
+	@echo "planted: clk_core at 1000 ps in $(BUILD)/faults/periods/periods.sdc"
+	@if tclsh checks/periods.tcl $(BUILD)/faults/periods/periods.sdc $(wordlist 2,100,$(PERIOD_FILES)) \
+	    > $(BUILD)/faults/periods/run.log 2>&1; then \
+	  echo "FAIL  planted fault: the period check passes clk_core at 1000 ps"; exit 1; fi
+	@sed 's/^/      /' $(BUILD)/faults/periods/run.log
+	@grep -q '^FAIL  periods: designs/sie_top.json: clk_core at $(CORE_PERIOD_NS) ns, the constraints give 1000 ps' \
+	  $(BUILD)/faults/periods/run.log \
+	  && echo "PASS  planted fault: the period check fails on clk_core at 1000 ps" \
+	  || { echo "FAIL  planted fault: the period check fails, but not on clk_core"; exit 1; }
 
 # The verdict is the bench's last line; PROBE_ARGS can plant a fault
 PROBE_ARGS ?=
 probe-path:
 	mkdir -p $(BUILD)/probe_path
-	$(call simulate,tests/probe_path_tb.f,probe_path_tb,1) +period_ns=1.0 $(PROBE_ARGS) \
+	$(call simulate,tests/probe_path_tb.f,probe_path_tb,1) +period_ns=$(CORE_PERIOD_NS) $(PROBE_ARGS) \
 	  > $(BUILD)/probe_path/run.log 2>&1 || { tail -5 $(BUILD)/probe_path/run.log; exit 1; }
 	grep '^FIGURE' $(BUILD)/probe_path/run.log
 	test "$$(tail -1 $(BUILD)/probe_path/run.log)" = "BENCH PASS"
@@ -393,7 +418,6 @@ check-early: lane-gate top-gate
 	$(SIGNOFF) run signoff/sie_lane.toml --early $(LANE_DIR)/8_scan_stitch.def --out $(CI_OUT)/ci_sie_lane_early
 	$(SIGNOFF) run signoff/sie_top.toml --early $(TOP_DIR)/7_scan_stitch.def --out $(CI_OUT)/ci_sie_top_early
 -include checks/checks.mk
--include eco/eco2/eco2.mk
 
 # --------------------------------------------------------------------------
 # Hand-off views and the whole sign-off
@@ -485,9 +509,9 @@ $(eval $(call handoff_level,$(LANE),$(LANE_DIR),))
 
 # Top, with the lanes merged into its GDS, from one results folder: an
 # ECO's folder is build/sie_top_NAME, with its final script and its table
-# of used spares under eco/NAME. Release 1.5 hands off ECO 2's top, and make
-# still builds revision B's in build/sie_top.
-HANDOFF_TOP_DIR  := $(ECO2_DIR)
+# of used spares under eco/NAME. Revision C hands off the top that make
+# builds in build/sie_top.
+HANDOFF_TOP_DIR  := $(TOP_DIR)
 HANDOFF_TOP_ECO  := $(filter-out $(TOP),$(patsubst $(TOP)_%,%,$(notdir $(HANDOFF_TOP_DIR))))
 HANDOFF_TOP_STEP := $(if $(HANDOFF_TOP_ECO),eco/$(HANDOFF_TOP_ECO)/final.tcl,flow/top/final.tcl)
 HANDOFF_TOP_USED := $(if $(HANDOFF_TOP_ECO),eco/$(HANDOFF_TOP_ECO)/spares_used.csv)
@@ -623,7 +647,7 @@ handoff-fault: $(HANDOFF_TOP_DIR)/final.odb $(LANE_FINAL) $(LANE_GDS)
 	else tail -3 $(HANDOFF_FAULT_DIR)/masks.log; echo "FAIL  planted fault: the mask comparison fails, but not on M5 alone"; exit 1; fi
 
 # --------------------------------------------------------------------------
-# Pictures: the spare fields of both levels and ECO 2's region
+# Pictures: the spare fields of both levels
 # --------------------------------------------------------------------------
 # $(call picture_session,SCRIPT,IMAGE,LOG,SETTINGS): one OpenROAD session
 # with the settings in its environment. It reads the DEF, since OpenROAD
@@ -644,14 +668,8 @@ doc/figures/sie_top_spares.png: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP_USED)
 	  PICTURE_RESOLUTION=0.25 USED_SPARES=$(HANDOFF_TOP_USED))
 	@tail -1 $(HANDOFF_TOP_DIR)/logs/picture_spares.log
 
-doc/figures/sie_top_eco2_region.png: $(ECO2_FINAL) $(ECO2_DIR)/2_route.odb $(ECO2_SPARES) $(TOP_MACROS) eco/eco2/picture.tcl
-	$(call picture_session,eco/eco2/picture.tcl,$@,$(ECO2_DIR)/logs/picture.log,\
-	  DESIGN=$(TOP) RESULTS=$(ECO2_DIR) MACRO_LIST=$(TOP_MACROS) USED_SPARES=$(ECO2_SPARES))
-	@tail -1 $(ECO2_DIR)/logs/picture.log
-
-.PHONY: spare-pictures eco2-picture
+.PHONY: spare-pictures
 spare-pictures: doc/figures/sie_lane_spares.png doc/figures/sie_top_spares.png
-eco2-picture:   doc/figures/sie_top_eco2_region.png
 
 # Every level from the committed files to GDS, the sign-off command at each
 # level, lane first, and the project's own checks on the final files and on
@@ -659,14 +677,8 @@ eco2-picture:   doc/figures/sie_top_eco2_region.png
 signoff: handoff
 	$(MAKE) lane-signoff
 	$(MAKE) top-signoff
-	$(MAKE) eco2-signoff
 	$(MAKE) own-checks CHECKS_STAGE=final
-	$(MAKE) own-checks-eco2
-	$(MAKE) eco2-drc-windows
 	$(MAKE) handoff-check
-
-# The top bench at two core periods against release 1.5's
--include tests/bench_periods/bench_periods.mk
 
 # The released levels read at another core period
 -include flow/period_read/period_read.mk

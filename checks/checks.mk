@@ -384,8 +384,8 @@ FAULT_TITLE    := $(strip $(FAULT_BENCH) $(FAULT_RUN))
 fault_files_lane   = cat tb/sie_lane_tb.f
 fault_files_top    = cat tb/sie_top_tb.f
 fault_files_xcheck = printf '%s\n' $(CHECKS_RTL_MODELS) $(XCHECK_TOP_RTL) checks/sie_top_xcheck_tb.sv +view=RTL
-fault_run_lane     = $(call simulate,$(1),sie_lane_tb,1) +period_ns=1.0
-fault_run_top      = $(call simulate,$(1),sie_top_tb,1) +period_ns=1.0
+fault_run_lane     = $(call simulate,$(1),sie_lane_tb,1) +period_ns=$(CORE_PERIOD_NS)
+fault_run_top      = $(call simulate,$(1),sie_top_tb,1) +period_ns=$(CORE_PERIOD_NS)
 fault_run_xcheck   = $(call check_simulate,$(1),sie_top_xcheck_tb,1)
 
 # A bench run ends with BENCH PASS, and the four-state run with its PASS
@@ -550,5 +550,5 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
-	open=$$(awk '$$1 !~ /^#/ && NF && $$1 !~ /:/ { printf " %s", $$1 }' signoff/pending 2>/dev/null); \
+	open=$$(awk '$$1 !~ /^#/ && NF && $$1 !~ /:/ { printf " %s", $$1 }' tb/pending 2>/dev/null); \
 	if [ -n "$$open" ]; then echo "OWN CHECKS OPEN:$$open"; else echo "OWN CHECKS PASS"; fi

@@ -5,10 +5,13 @@
 # scan_en is left free, so that one layout meets both modes and shift paths
 # get hold repair. Sign-off holds it by case analysis in the mode files.
 
+# Clock periods and the bounds derived from them
+source [file join [file dirname [info script]] periods.sdc]
+
 # --------------------------------------------------------------------------
 # clk_core
 # --------------------------------------------------------------------------
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold  10 [get_clocks clk_core]
 

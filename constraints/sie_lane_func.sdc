@@ -2,10 +2,13 @@
 # sie_lane_func.sdc: lane constraints, functional mode
 # ==========================================================================
 
+# Clock periods and the bounds derived from them
+source [file join [file dirname [info script]] periods.sdc]
+
 # --------------------------------------------------------------------------
 # clk_core
 # --------------------------------------------------------------------------
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold  10 [get_clocks clk_core]
 

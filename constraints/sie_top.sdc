@@ -5,11 +5,14 @@
 # scan_en is left free, so that one layout meets both modes and shift paths
 # get hold repair. Sign-off holds it by case analysis in the mode files.
 
+# Clock periods and the bounds derived from them
+source [file join [file dirname [info script]] periods.sdc]
+
 # --------------------------------------------------------------------------
 # Clocks
 # --------------------------------------------------------------------------
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_fab  -period 1333 [get_ports clk_fab]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fab  -period $fabric_period [get_ports clk_fab]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_fab}]
 set_clock_uncertainty -hold  10 [get_clocks {clk_core clk_fab}]
 
@@ -96,7 +99,7 @@ set_false_path -setup -to   [get_ports {scan_out[*]}]
 # Crossings between clk_core and clk_fab
 # --------------------------------------------------------------------------
 # Each crossing ends on a synchronizer's first stage and is bounded by
-# 1000 ps, the functional clk_core period, so that the Gray bits of a pointer
+# crossing_bound, the shorter functional period, so that the Gray bits of a pointer
 # and the levels of the clear handshake land within one cycle of each other.
 # Hold is not checked across asynchronous clocks.
 set fab_to_core [get_pins {
@@ -109,27 +112,28 @@ set core_to_fab [get_pins {
     u_stream_fifo.u_clear.u_core_request_sync.stage1*/D
     u_stream_fifo.u_clear.u_core_acknowledge_sync.stage1*/D
 }]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab]  -to $fab_to_core
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_fab
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab]  -to $fab_to_core
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_fab
 set_false_path -hold -from [get_clocks clk_fab]  -to $fab_to_core
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_fab
 
 # The tlast column is written on clk_fab and read on clk_core. An entry is
 # read at least two clk_core cycles after its write pointer crosses, as the
-# FIFO memories' data is, so 1000 ps bounds it as well.
+# FIFO memories' data is, so crossing_bound bounds it as well.
 set last_column [get_pins {u_stream_fifo.read_last*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to $last_column
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to $last_column
 set_false_path -hold -from [get_clocks clk_fab] -to $last_column
 
 # The reset ports are asynchronous. With test_mode held at 0 the bypass
 # cells pass nothing, so the ports reach only the first stages of their
 # synchronizers, rst_core_n in both domains. Those paths are bounded by
-# 2000 ps, two clk_core periods, well inside the 16 ns minimum reset.
+# crossing_bound, the shorter functional period, well inside the 16 ns
+# minimum reset.
 set reset_stages [get_pins {
     u_core_reset_sync.stage1*/D
     u_result_reset_sync.stage1*/D
     u_fab_reset_sync.stage1*/D
     u_fetch_input.u_core_reset_sync.stage1*/D
 }]
-set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] -to $reset_stages
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] -to $reset_stages
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}] -to $reset_stages

@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "clk_fab",
@@ -73,7 +73,8 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=epochs"
     ]
   },
   "spec": "doc/specification.rst",

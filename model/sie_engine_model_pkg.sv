@@ -33,7 +33,7 @@ package sie_engine_model_pkg;
     localparam logic [7:0] ADDRESS_REVISION   = 8'h0A;
 
     // Major release in bits 15:8, minor release in bits 7:0
-    localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
+    localparam logic [31:0] REVISION_VALUE = 32'h0000_0105;
 
     localparam int unsigned LIST_LIMIT  = 512;
     localparam int unsigned FILL_BEATS  = 256;
@@ -93,14 +93,16 @@ package sie_engine_model_pkg;
         return message;
     endfunction
 
-    function automatic message_t error_message(int unsigned code, int unsigned packet_type);
+    // An error report carries the epoch of its packet in bits 15:8
+    function automatic message_t error_message(int unsigned code, int unsigned packet_type,
+                                               logic [7:0] epoch);
         logic [3:0] code_field;
         logic [3:0] type_field;
         message_t   message;
         code_field   = code[3:0];
         type_field   = packet_type[3:0];
         message.kind = KIND_ERROR;
-        message.data = {56'd0, type_field, code_field};
+        message.data = {48'd0, epoch, type_field, code_field};
         return message;
     endfunction
 
@@ -111,8 +113,8 @@ package sie_engine_model_pkg;
                                          message.data[55:48], message.data[47:0], message.data[63]);
             KIND_READ:  text = $sformatf("read-back address 0x%02h value 0x%08h unknown %0d",
                                          message.data[39:32], message.data[31:0], message.data[63]);
-            KIND_ERROR: text = $sformatf("error report code %0d type %0d",
-                                         message.data[3:0], message.data[7:4]);
+            KIND_ERROR: text = $sformatf("error report code %0d type %0d epoch %0d",
+                                         message.data[3:0], message.data[7:4], message.data[15:8]);
             default:    text = "unknown kind";
         endcase
         return $sformatf("%s (tuser %0d tdata %016h)", text, message.kind, message.data);
@@ -169,8 +171,9 @@ package sie_engine_model_pkg;
         logic [3:0]  slot_valid;
         sie_bitmap   bitmap [4];
 
-        // open epoch
+        // open epoch, and the epoch of the packet in progress
         logic [7:0]  epoch;
+        logic [7:0]  packet_epoch;
         logic [47:0] epoch_sum;
         bit          epoch_error;
 
@@ -218,6 +221,7 @@ package sie_engine_model_pkg;
             end
             slot_valid  = '0;
             epoch       = '0;
+            packet_epoch = '0;
             epoch_sum   = '0;
             epoch_error = 1'b0;
             expected.delete();
@@ -242,13 +246,13 @@ package sie_engine_model_pkg;
                     if (packet_type == PACKET_TASK) begin
                         count_task(0, 1'b1);
                     end
-                    add(error_message(CODE_ENDS_EARLY, packet_type), 1'b1);
+                    add(error_message(CODE_ENDS_EARLY, packet_type, packet_epoch), 1'b1);
                 end
                 PARSE_LONG: begin
-                    release_report(error_message(CODE_RUNS_LONG, packet_type));
+                    release_report(error_message(CODE_RUNS_LONG, packet_type, packet_epoch));
                 end
                 PARSE_UNKNOWN: begin
-                    release_report(error_message(CODE_UNKNOWN_TYPE, packet_type));
+                    release_report(error_message(CODE_UNKNOWN_TYPE, packet_type, packet_epoch));
                 end
                 default: begin
                 end
@@ -270,14 +274,18 @@ package sie_engine_model_pkg;
         // Stream
         // ------------------------------------------------------------------
 
+        // A packet's reports carry the epoch that is open at its header: the
+        // flushes before it, modulo 256. A flush that runs long reports in
+        // the epoch that it closes.
         function void push_beat(beat_t beat);
             case (state)
                 PARSE_HEADER: begin
                     packets++;
+                    packet_epoch = epoch;
                     start_packet(beat.data);
                     beats_seen = 1;
                     if (!known_type(packet_type)) begin
-                        add(error_message(CODE_UNKNOWN_TYPE, packet_type), 1'b0);
+                        add(error_message(CODE_UNKNOWN_TYPE, packet_type, packet_epoch), 1'b0);
                         state = beat.last ? PARSE_HEADER : PARSE_UNKNOWN;
                     end else begin
                         close_or_continue(beat.last);
@@ -305,7 +313,7 @@ package sie_engine_model_pkg;
                 finish_packet();
                 state = PARSE_HEADER;
                 if (!last) begin
-                    add(error_message(CODE_RUNS_LONG, packet_type), 1'b0);
+                    add(error_message(CODE_RUNS_LONG, packet_type, packet_epoch), 1'b0);
                     state = PARSE_LONG;
                 end
             end else if (last) begin
@@ -433,7 +441,7 @@ package sie_engine_model_pkg;
             if (packet_type == PACKET_TASK) begin
                 count_task(0, 1'b1);
             end
-            add(error_message(CODE_ENDS_EARLY, packet_type), 1'b0);
+            add(error_message(CODE_ENDS_EARLY, packet_type, packet_epoch), 1'b0);
             list_a.delete();
             list_b.delete();
         endfunction
@@ -494,9 +502,9 @@ package sie_engine_model_pkg;
                 slot_valid[address[1:0]] = 1'b0;
             end else if (address == ADDRESS_SLOT_VALID || address == ADDRESS_EPOCH
                          || address == ADDRESS_REVISION) begin
-                add(error_message(CODE_READ_ONLY, PACKET_WRITE), 1'b0);
+                add(error_message(CODE_READ_ONLY, PACKET_WRITE, packet_epoch), 1'b0);
             end else begin
-                add(error_message(CODE_UNKNOWN_ADDRESS, PACKET_WRITE), 1'b0);
+                add(error_message(CODE_UNKNOWN_ADDRESS, PACKET_WRITE, packet_epoch), 1'b0);
             end
         endfunction
 
@@ -603,6 +611,7 @@ package sie_engine_model_pkg;
             duplicate.slot_valid     = slot_valid;
             duplicate.bitmap         = bitmap;
             duplicate.epoch          = epoch;
+            duplicate.packet_epoch   = packet_epoch;
             duplicate.epoch_sum      = epoch_sum;
             duplicate.epoch_error    = epoch_error;
             duplicate.expected       = expected;

@@ -21,10 +21,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
+# revision C, the 1.1 GHz speed grade
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.010, 0.030]
 
 # throughput: a staged merge takes ceil(a/8) + ceil(b/8) cycles plus at most 10

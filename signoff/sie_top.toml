@@ -135,6 +135,27 @@ fails = "bench"
 patch = "tests/faults/long_write_code3_only.patch"
 fails = "bench"
 
+# Planted faults: the epoch number in error reports, one for each rule
+[[fault]]
+patch = "tests/faults/epoch_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/epoch_bits_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/epoch_ungated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/long_flush_epoch_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/metal_id_old_value.patch"
+fails = "bench"
+
 # --------------------------------------------------------------------------
 # Power: the bumps over the M9 straps
 # --------------------------------------------------------------------------

@@ -23,12 +23,12 @@ set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 puts "check_floorplan: $input"
 
-# An item that signoff/pending lists under DESIGN_NAME stands open and
+# An item that tb/pending lists under DESIGN_NAME stands open and
 # does not fail the run. A listed item that passes fails, so that the row
 # is removed.
 set pending {}
-if {[file exists signoff/pending]} {
-    set channel [open signoff/pending r]
+if {[file exists tb/pending]} {
+    set channel [open tb/pending r]
     foreach line [split [read $channel] \n] {
         if {[regexp {^([A-Za-z0-9_*.-]+)\s} $line -> key]} {
             lappend pending $key
@@ -42,7 +42,7 @@ proc verdict {name ok text} {
     set listed [expr {"${::design}_$name" in $::pending}]
     if {$ok && $listed} {
         set word FAIL
-        append text ", listed in signoff/pending as ${::design}_$name"
+        append text ", listed in tb/pending as ${::design}_$name"
         incr ::failures
     } elseif {$ok} {
         set word PASS

@@ -1,16 +1,17 @@
 # ==========================================================================
-# period_read.mk: release 1.5's routed levels read at another core period
+# period_read.mk: the routed levels read at another core period, by group
 # ==========================================================================
 # make period-read READ_PERIOD_PS=909 reads, with nothing rebuilt or changed,
-# the lane, revision B's top and ECO 2's top as make builds them, and the
-# flat netlist of ECO 2's top with revision B's lanes, in the functional
-# mode with clk_core at READ_PERIOD_PS: setup at SS and hold at FF, one
-# session each. The committed constraints stay as they are.
+# the lane and the top as make builds them, and the flat netlist of the top
+# with its lanes, in the functional mode with clk_core at READ_PERIOD_PS:
+# setup at SS and hold at FF, one session each. The committed constraints
+# stay as they are. Release 1.5 was read with it at its tag's layout
+# (revision B's top and ECO 2's), and revision C with the same groups.
 
 READ_PERIOD_PS ?= 909
 READ_DIR       := $(BUILD)/period_read_$(READ_PERIOD_PS)
 READ_SCRIPTS   := flow/period_read/read.tcl flow/period_read/groups.tcl
-READ_RUNS      := $(foreach level,lane top eco2 flat,$(foreach corner,SS FF,$(level)_$(corner)))
+READ_RUNS      := $(foreach level,lane top flat,$(foreach corner,SS FF,$(level)_$(corner)))
 
 # $(call read_common,RUN,CORNER): the settings that every session takes
 read_common = export READ_PERIOD_PS=$(READ_PERIOD_PS) READ_CORNER=$(2) READ_OUT=$(READ_DIR)/$(1)_$(2)
@@ -24,15 +25,10 @@ $(READ_DIR)/top_%/paths.txt: $(TOP_FINAL) $(LANE_VIEWS_DIR)/sie_lane_%.lib const
 	  READ_LANE_LIB=$(LANE_VIEWS_DIR)/sie_lane_$*.lib; \
 	  $(call layout,flow/period_read/read.tcl,$(READ_DIR)/logs/top_$*.log,$(TOP),$(READ_DIR))
 
-$(READ_DIR)/eco2_%/paths.txt: $(ECO2_FINAL) $(LANE_VIEWS_DIR)/sie_lane_%.lib constraints/sie_top_func.sdc $(READ_SCRIPTS)
-	$(call read_common,eco2,$*) READ_LEVEL=top READ_DB=$(ECO2_FINAL) READ_SDC=constraints/sie_top_func.sdc \
-	  READ_LANE_LIB=$(LANE_VIEWS_DIR)/sie_lane_$*.lib; \
-	  $(call layout,flow/period_read/read.tcl,$(READ_DIR)/logs/eco2_$*.log,$(TOP),$(READ_DIR))
-
-$(READ_DIR)/flat_%/paths.txt: $(LANE_FINAL) $(ECO2_FINAL) $(HANDOFF)/$(LANE)/$(LANE)_%.spef \
+$(READ_DIR)/flat_%/paths.txt: $(LANE_FINAL) $(TOP_FINAL) $(HANDOFF)/$(LANE)/$(LANE)_%.spef \
 	$(HANDOFF)/$(TOP)/$(TOP)_%.spef constraints/sie_top_func.sdc $(READ_SCRIPTS)
 	$(call read_common,flat,$*) READ_LEVEL=flat READ_SDC=constraints/sie_top_func.sdc \
-	  READ_NETLISTS='$(LANE_DIR)/final.v $(ECO2_DIR)/final.v' \
+	  READ_NETLISTS='$(LANE_DIR)/final.v $(TOP_DIR)/final.v' \
 	  READ_SPEFS='$(HANDOFF)/$(LANE)/$(LANE)_$*.spef $(HANDOFF)/$(TOP)/$(TOP)_$*.spef' \
 	  READ_LANES='$(CHECKS_LANE_INSTANCES)'; \
 	  $(call layout,flow/period_read/read.tcl,$(READ_DIR)/logs/flat_$*.log,$(TOP),$(READ_DIR))

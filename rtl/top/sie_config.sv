@@ -32,7 +32,7 @@ module sie_config (
     // Major release in bits 15:8, minor release in bits 7:0. The minor
     // release comes from tie cells, so that a metal-only ECO can change it.
     localparam logic [23:0] REVISION_HIGH = 24'h00_0001;
-    localparam logic [7:0]  REVISION_LOW  = 8'h03;
+    localparam logic [7:0]  REVISION_LOW  = 8'h05;
 
     logic       write_threshold;
     logic       write_range_base;

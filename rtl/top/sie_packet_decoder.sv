@@ -45,6 +45,7 @@ module sie_packet_decoder (
     input  logic         tasks_idle,
     input  logic         flush_pending,
     input  logic         message_space,
+    input  logic [7:0]   open_epoch,
     output logic         task_issue,
     output logic         flush,
     output logic         message_valid,
@@ -134,6 +135,7 @@ module sie_packet_decoder (
     logic        set_drop_owed;
     logic        set_long_owed;
     logic        message_sent;
+    logic [7:0]  report_epoch;
 
     // Messages carry bit 63 and bits 39:0 of result_tdata; the rest is 0
     function automatic logic [40:0] error_report(input logic [3:0] code,
@@ -472,10 +474,16 @@ module sie_packet_decoder (
         .clk_gated (clk_message)
     );
 
+    // An error report takes the open epoch into bits 15:8, which its load
+    // data leaves at 0. Each report is loaded before a later flush can move
+    // the epoch, and a flush that runs long loads its report in the cycle
+    // that closes its epoch.
+    assign report_epoch = {8{load_user == USER_ERROR}} & open_epoch;
+
     always_ff @(posedge clk_message) begin
         pending_user <= load_user;
         pending_flag <= load_data[40];
-        pending_data <= load_data[39:0];
+        pending_data <= load_data[39:0] | {24'd0, report_epoch, 8'd0};
     end
 
     // ----------------------------------------------------------------------

@@ -235,6 +235,7 @@ module sie_top (
         .tasks_idle       (tasks_idle),
         .flush_pending    (flush_pending),
         .message_space    (message_space),
+        .open_epoch       (open_epoch),
         .task_issue       (task_issue),
         .flush            (flush),
         .message_valid    (message_valid),

@@ -1,684 +1,0 @@
-# ==========================================================================
-# sie_top_eco2.toml: sign-off configuration of the top after ECO 2
-# ==========================================================================
-
-include = "signoff/sie_top_eco2.limits.toml"
-design  = "designs/sie_top_eco2.json"
-
-# The reference netlist is the patched RTL synthesized with the released
-# script, the layout that of the ECO on revision B's routed top
-[files]
-synth = "build/sie_top_eco2/synth/sie_top.v"
-def   = "build/sie_top_eco2/final.def"
-gds   = "build/sie_top_eco2/final.gds"
-
-# --------------------------------------------------------------------------
-# Frozen start and the ECO's own goals
-# --------------------------------------------------------------------------
-# The ECO starts from revision B's routed top as make builds it. It is a
-# metal-only change: every cell keeps its place and size, fill included,
-# and M5 to M9 and V4 to V9 stay revision B's masks.
-[frozen]
-start  = "build/sie_top/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-# About 40 nets are expected: the eight message register inputs, the kind
-# net, the open_epoch nets and the spares' and metal-ID ties
-[[goal]]
-figure = "nets_rerouted"
-max    = 60
-
-# --------------------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/sie_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/sie_top_shift.sdc"]
-
-# --------------------------------------------------------------------------
-# Macros: the lane partition and the kit's memories
-# --------------------------------------------------------------------------
-[[macro]]
-name = "sie_lane"
-lef  = "build/sie_lane/views/sie_lane.lef"
-gds  = "build/sie_lane/final.gds"
-lib  = { slow = "build/sie_lane/views/sie_lane_SS.lib", typical = "build/sie_lane/views/sie_lane_TT.lib", fast = "build/sie_lane/views/sie_lane_FF.lib" }
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["rtl/models/fakeram7_64x256.sv"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["rtl/models/fakeram_256x128.sv"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
-
-# --------------------------------------------------------------------------
-# Scan
-# --------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# --------------------------------------------------------------------------
-# Crossings between clk_fab and clk_core
-# --------------------------------------------------------------------------
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["u_stream_fifo.write_pointer_gray", "u_stream_fifo.read_pointer_gray"]
-gated_by = ["u_stream_fifo.u_clear.fab_hold_n", "u_stream_fifo.u_clear.core_hold_n"]
-reason   = "Gray pointers of the stream FIFO, each bit into a two-flop synchronizer of the other domain, held at zero by its side's clear"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_stream_fifo.u_clear.core_request", "u_stream_fifo.u_clear.core_acknowledge",
-          "u_stream_fifo.u_clear.fab_request", "u_stream_fifo.u_clear.fab_acknowledge"]
-reason = "four-phase request and acknowledge levels of the FIFO clear handshake"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_stream_fifo.last_column"]
-reason = "the tlast column is written on clk_fab and read on clk_core only at entries that the synchronized write pointer has passed, as the FIFO memories' words are"
-
-# Resets in the functional mode: each port is sampled by the first stage of
-# a reset synchronizer. The test-mode bypass is one AND-OR cell in each
-# synchronizer, whose port term test_mode holds at 0.
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["rst_core_n", "rst_fab_n"]
-to     = ["u_core_reset_sync.stage1", "u_result_reset_sync.stage1", "u_fab_reset_sync.stage1",
-          "u_fetch_input.u_core_reset_sync.stage1"]
-reason = "reset ports into the first stages of their domains' reset synchronizers"
-
-# Test: test_mode at 1 bypasses the synchronizers, and the tester drives the
-# reset ports as levels that stay put while the chains shift
-[[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_core_n", "rst_fab_n"]
-reason = "reset ports bypass the synchronizers in test mode and are held by the tester"
-
-# scan_in reaches the lanes' scan inputs, whose flops scan_en holds on their
-# functional inputs in the functional mode
-[[crossing]]
-scheme = "static"
-modes  = ["func"]
-from   = ["scan_in"]
-to     = ["u_lane*.scan_in"]
-reason = "scan_in carries data only in shift mode; scan_en is 0 in the functional mode"
-
-# --------------------------------------------------------------------------
-# Structure
-# --------------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["result_tdata[56]", "result_tdata[57]", "result_tdata[58]", "result_tdata[59]",
-          "result_tdata[60]", "result_tdata[61]", "result_tdata[62]"]
-reason = "bits 62 to 56 are named by no result message and are 0 (interface, section 4)"
-
-# --------------------------------------------------------------------------
-# Planted faults
-# --------------------------------------------------------------------------
-# One for each rule that the ECO changes, applied to the patched copy after
-# the ECO's own patches
-[[fault]]
-name  = "eco2_epoch_zero"
-build = "make eco2-source ECO2_FAULT=tests/faults/eco2_epoch_zero.patch"
-fails = "bench"
-
-[[fault]]
-name  = "eco2_epoch_bits_swapped"
-build = "make eco2-source ECO2_FAULT=tests/faults/eco2_epoch_bits_swapped.patch"
-fails = "bench"
-
-[[fault]]
-name  = "eco2_epoch_ungated"
-build = "make eco2-source ECO2_FAULT=tests/faults/eco2_epoch_ungated.patch"
-fails = "bench"
-
-[[fault]]
-name  = "eco2_long_flush_epoch_late"
-build = "make eco2-source ECO2_FAULT=tests/faults/eco2_long_flush_epoch_late.patch"
-fails = "bench"
-
-[[fault]]
-name  = "eco2_revision_metal_id"
-build = "make eco2-source ECO2_FAULT=tests/faults/eco2_revision_metal_id.patch"
-fails = "bench"
-
-# Revision B's faults of the configuration map, planted in the released
-# RTL, which the copy is then made from. revision_major.patch and
-# metal_id_value.patch are left out: their context holds the metal-ID value
-# 0x03, so the ECO's RTL patch no longer applies after them, and
-# eco2_revision_metal_id covers a wrong metal-ID value.
-[[fault]]
-patch = "tests/faults/silent_writes.patch"
-build = "make eco2-source"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/revision_unknown.patch"
-build = "make eco2-source"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/address_0b_read_only.patch"
-build = "make eco2-source"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/long_write_code3_only.patch"
-build = "make eco2-source"
-fails = "bench"
-
-# --------------------------------------------------------------------------
-# Power: the bumps over the M9 straps
-# --------------------------------------------------------------------------
-# Revision B's sources: the ECO leaves M8 and M9 as they are. They are
-# written by flow/top/bump_sources.tcl from the bump array (make
-# top-power-sources): points on each pad's M9 strap of its own rail.
-[power]
-sources.VDD = [
-    ["M9", 28.000, 15.000],
-    ["M9", 28.000, 17.000],
-    ["M9", 28.000, 19.000],
-    ["M9", 28.000, 21.000],
-    ["M9", 28.000, 23.000],
-    ["M9", 28.000, 25.000],
-    ["M9", 28.000, 27.000],
-    ["M9", 28.000, 29.000],
-    ["M9", 28.000, 65.000],
-    ["M9", 28.000, 67.000],
-    ["M9", 28.000, 69.000],
-    ["M9", 28.000, 71.000],
-    ["M9", 28.000, 73.000],
-    ["M9", 28.000, 75.000],
-    ["M9", 28.000, 77.000],
-    ["M9", 28.000, 79.000],
-    ["M9", 28.000, 115.000],
-    ["M9", 28.000, 117.000],
-    ["M9", 28.000, 119.000],
-    ["M9", 28.000, 121.000],
-    ["M9", 28.000, 123.000],
-    ["M9", 28.000, 125.000],
-    ["M9", 28.000, 127.000],
-    ["M9", 28.000, 129.000],
-    ["M9", 28.000, 165.000],
-    ["M9", 28.000, 167.000],
-    ["M9", 28.000, 169.000],
-    ["M9", 28.000, 171.000],
-    ["M9", 28.000, 173.000],
-    ["M9", 28.000, 175.000],
-    ["M9", 28.000, 177.000],
-    ["M9", 28.000, 179.000],
-    ["M9", 28.000, 215.000],
-    ["M9", 28.000, 217.000],
-    ["M9", 28.000, 219.000],
-    ["M9", 28.000, 221.000],
-    ["M9", 28.000, 223.000],
-    ["M9", 28.000, 225.000],
-    ["M9", 28.000, 227.000],
-    ["M9", 28.000, 229.000],
-    ["M9", 78.000, 15.000],
-    ["M9", 78.000, 17.000],
-    ["M9", 78.000, 19.000],
-    ["M9", 78.000, 21.000],
-    ["M9", 78.000, 23.000],
-    ["M9", 78.000, 25.000],
-    ["M9", 78.000, 27.000],
-    ["M9", 78.000, 29.000],
-    ["M9", 78.000, 65.000],
-    ["M9", 78.000, 67.000],
-    ["M9", 78.000, 69.000],
-    ["M9", 78.000, 71.000],
-    ["M9", 78.000, 73.000],
-    ["M9", 78.000, 75.000],
-    ["M9", 78.000, 77.000],
-    ["M9", 78.000, 79.000],
-    ["M9", 78.000, 115.000],
-    ["M9", 78.000, 117.000],
-    ["M9", 78.000, 119.000],
-    ["M9", 78.000, 121.000],
-    ["M9", 78.000, 123.000],
-    ["M9", 78.000, 125.000],
-    ["M9", 78.000, 127.000],
-    ["M9", 78.000, 129.000],
-    ["M9", 78.000, 165.000],
-    ["M9", 78.000, 167.000],
-    ["M9", 78.000, 169.000],
-    ["M9", 78.000, 171.000],
-    ["M9", 78.000, 173.000],
-    ["M9", 78.000, 175.000],
-    ["M9", 78.000, 177.000],
-    ["M9", 78.000, 179.000],
-    ["M9", 78.000, 215.000],
-    ["M9", 78.000, 217.000],
-    ["M9", 78.000, 219.000],
-    ["M9", 78.000, 221.000],
-    ["M9", 78.000, 223.000],
-    ["M9", 78.000, 225.000],
-    ["M9", 78.000, 227.000],
-    ["M9", 78.000, 229.000],
-    ["M9", 128.000, 15.000],
-    ["M9", 128.000, 17.000],
-    ["M9", 128.000, 19.000],
-    ["M9", 128.000, 21.000],
-    ["M9", 128.000, 23.000],
-    ["M9", 128.000, 25.000],
-    ["M9", 128.000, 27.000],
-    ["M9", 128.000, 29.000],
-    ["M9", 128.000, 65.000],
-    ["M9", 128.000, 67.000],
-    ["M9", 128.000, 69.000],
-    ["M9", 128.000, 71.000],
-    ["M9", 128.000, 73.000],
-    ["M9", 128.000, 75.000],
-    ["M9", 128.000, 77.000],
-    ["M9", 128.000, 79.000],
-    ["M9", 128.000, 115.000],
-    ["M9", 128.000, 117.000],
-    ["M9", 128.000, 119.000],
-    ["M9", 128.000, 121.000],
-    ["M9", 128.000, 123.000],
-    ["M9", 128.000, 125.000],
-    ["M9", 128.000, 127.000],
-    ["M9", 128.000, 129.000],
-    ["M9", 128.000, 165.000],
-    ["M9", 128.000, 167.000],
-    ["M9", 128.000, 169.000],
-    ["M9", 128.000, 171.000],
-    ["M9", 128.000, 173.000],
-    ["M9", 128.000, 175.000],
-    ["M9", 128.000, 177.000],
-    ["M9", 128.000, 179.000],
-    ["M9", 128.000, 215.000],
-    ["M9", 128.000, 217.000],
-    ["M9", 128.000, 219.000],
-    ["M9", 128.000, 221.000],
-    ["M9", 128.000, 223.000],
-    ["M9", 128.000, 225.000],
-    ["M9", 128.000, 227.000],
-    ["M9", 128.000, 229.000],
-    ["M9", 178.000, 15.000],
-    ["M9", 178.000, 17.000],
-    ["M9", 178.000, 19.000],
-    ["M9", 178.000, 21.000],
-    ["M9", 178.000, 23.000],
-    ["M9", 178.000, 25.000],
-    ["M9", 178.000, 27.000],
-    ["M9", 178.000, 29.000],
-    ["M9", 178.000, 65.000],
-    ["M9", 178.000, 67.000],
-    ["M9", 178.000, 69.000],
-    ["M9", 178.000, 71.000],
-    ["M9", 178.000, 73.000],
-    ["M9", 178.000, 75.000],
-    ["M9", 178.000, 77.000],
-    ["M9", 178.000, 79.000],
-    ["M9", 178.000, 115.000],
-    ["M9", 178.000, 117.000],
-    ["M9", 178.000, 119.000],
-    ["M9", 178.000, 121.000],
-    ["M9", 178.000, 123.000],
-    ["M9", 178.000, 125.000],
-    ["M9", 178.000, 127.000],
-    ["M9", 178.000, 129.000],
-    ["M9", 178.000, 165.000],
-    ["M9", 178.000, 167.000],
-    ["M9", 178.000, 169.000],
-    ["M9", 178.000, 171.000],
-    ["M9", 178.000, 173.000],
-    ["M9", 178.000, 175.000],
-    ["M9", 178.000, 177.000],
-    ["M9", 178.000, 179.000],
-    ["M9", 178.000, 215.000],
-    ["M9", 178.000, 217.000],
-    ["M9", 178.000, 219.000],
-    ["M9", 178.000, 221.000],
-    ["M9", 178.000, 223.000],
-    ["M9", 178.000, 225.000],
-    ["M9", 178.000, 227.000],
-    ["M9", 178.000, 229.000],
-    ["M9", 228.000, 121.000],
-    ["M9", 228.000, 123.000],
-    ["M9", 228.000, 125.000],
-    ["M9", 228.000, 127.000],
-    ["M9", 228.000, 129.000],
-    ["M9", 228.000, 165.000],
-    ["M9", 228.000, 167.000],
-    ["M9", 228.000, 169.000],
-    ["M9", 228.000, 171.000],
-    ["M9", 228.000, 173.000],
-    ["M9", 228.000, 175.000],
-    ["M9", 228.000, 177.000],
-    ["M9", 228.000, 179.000],
-    ["M9", 228.000, 215.000],
-    ["M9", 228.000, 217.000],
-    ["M9", 228.000, 219.000],
-    ["M9", 228.000, 221.000],
-    ["M9", 228.000, 223.000],
-    ["M9", 228.000, 225.000],
-    ["M9", 228.000, 227.000],
-    ["M9", 228.000, 229.000],
-    ["M9", 278.000, 121.000],
-    ["M9", 278.000, 123.000],
-    ["M9", 278.000, 125.000],
-    ["M9", 278.000, 127.000],
-    ["M9", 278.000, 129.000],
-    ["M9", 278.000, 165.000],
-    ["M9", 278.000, 167.000],
-    ["M9", 278.000, 169.000],
-    ["M9", 278.000, 171.000],
-    ["M9", 278.000, 173.000],
-    ["M9", 278.000, 175.000],
-    ["M9", 278.000, 177.000],
-    ["M9", 278.000, 179.000],
-    ["M9", 278.000, 215.000],
-    ["M9", 278.000, 217.000],
-    ["M9", 278.000, 219.000],
-    ["M9", 278.000, 221.000],
-    ["M9", 278.000, 223.000],
-    ["M9", 278.000, 225.000],
-    ["M9", 278.000, 227.000],
-    ["M9", 278.000, 229.000],
-    ["M9", 328.000, 121.000],
-    ["M9", 328.000, 123.000],
-    ["M9", 328.000, 125.000],
-    ["M9", 328.000, 127.000],
-    ["M9", 328.000, 129.000],
-    ["M9", 328.000, 165.000],
-    ["M9", 328.000, 167.000],
-    ["M9", 328.000, 169.000],
-    ["M9", 328.000, 171.000],
-    ["M9", 328.000, 173.000],
-    ["M9", 328.000, 175.000],
-    ["M9", 328.000, 177.000],
-    ["M9", 328.000, 179.000],
-    ["M9", 328.000, 215.000],
-    ["M9", 328.000, 217.000],
-    ["M9", 328.000, 219.000],
-    ["M9", 328.000, 221.000],
-    ["M9", 328.000, 223.000],
-    ["M9", 328.000, 225.000],
-    ["M9", 328.000, 227.000],
-    ["M9", 328.000, 229.000],
-    ["M9", 378.000, 121.000],
-    ["M9", 378.000, 123.000],
-    ["M9", 378.000, 125.000],
-    ["M9", 378.000, 127.000],
-    ["M9", 378.000, 129.000],
-    ["M9", 378.000, 165.000],
-    ["M9", 378.000, 167.000],
-    ["M9", 378.000, 169.000],
-    ["M9", 378.000, 171.000],
-    ["M9", 378.000, 173.000],
-    ["M9", 378.000, 175.000],
-    ["M9", 378.000, 177.000],
-    ["M9", 378.000, 179.000],
-    ["M9", 378.000, 215.000],
-    ["M9", 378.000, 217.000],
-    ["M9", 378.000, 219.000],
-    ["M9", 378.000, 221.000],
-    ["M9", 378.000, 223.000],
-    ["M9", 378.000, 225.000],
-    ["M9", 378.000, 227.000],
-    ["M9", 378.000, 229.000],
-    ["M9", 428.000, 121.000],
-    ["M9", 428.000, 123.000],
-    ["M9", 428.000, 125.000],
-    ["M9", 428.000, 127.000],
-    ["M9", 428.000, 129.000],
-    ["M9", 428.000, 165.000],
-    ["M9", 428.000, 167.000],
-    ["M9", 428.000, 169.000],
-    ["M9", 428.000, 171.000],
-    ["M9", 428.000, 173.000],
-    ["M9", 428.000, 175.000],
-    ["M9", 428.000, 177.000],
-    ["M9", 428.000, 179.000],
-    ["M9", 428.000, 215.000],
-    ["M9", 428.000, 217.000],
-    ["M9", 428.000, 219.000],
-    ["M9", 428.000, 221.000],
-    ["M9", 428.000, 223.000],
-    ["M9", 428.000, 225.000],
-    ["M9", 428.000, 227.000],
-    ["M9", 428.000, 229.000],
-]
-sources.VSS = [
-    ["M9", 23.000, 40.000],
-    ["M9", 23.000, 42.000],
-    ["M9", 23.000, 44.000],
-    ["M9", 23.000, 46.000],
-    ["M9", 23.000, 48.000],
-    ["M9", 23.000, 50.000],
-    ["M9", 23.000, 52.000],
-    ["M9", 23.000, 54.000],
-    ["M9", 23.000, 90.000],
-    ["M9", 23.000, 92.000],
-    ["M9", 23.000, 94.000],
-    ["M9", 23.000, 96.000],
-    ["M9", 23.000, 98.000],
-    ["M9", 23.000, 100.000],
-    ["M9", 23.000, 102.000],
-    ["M9", 23.000, 104.000],
-    ["M9", 23.000, 140.000],
-    ["M9", 23.000, 142.000],
-    ["M9", 23.000, 144.000],
-    ["M9", 23.000, 146.000],
-    ["M9", 23.000, 148.000],
-    ["M9", 23.000, 150.000],
-    ["M9", 23.000, 152.000],
-    ["M9", 23.000, 154.000],
-    ["M9", 23.000, 190.000],
-    ["M9", 23.000, 192.000],
-    ["M9", 23.000, 194.000],
-    ["M9", 23.000, 196.000],
-    ["M9", 23.000, 198.000],
-    ["M9", 23.000, 200.000],
-    ["M9", 23.000, 202.000],
-    ["M9", 23.000, 204.000],
-    ["M9", 73.000, 40.000],
-    ["M9", 73.000, 42.000],
-    ["M9", 73.000, 44.000],
-    ["M9", 73.000, 46.000],
-    ["M9", 73.000, 48.000],
-    ["M9", 73.000, 50.000],
-    ["M9", 73.000, 52.000],
-    ["M9", 73.000, 54.000],
-    ["M9", 73.000, 90.000],
-    ["M9", 73.000, 92.000],
-    ["M9", 73.000, 94.000],
-    ["M9", 73.000, 96.000],
-    ["M9", 73.000, 98.000],
-    ["M9", 73.000, 100.000],
-    ["M9", 73.000, 102.000],
-    ["M9", 73.000, 104.000],
-    ["M9", 73.000, 140.000],
-    ["M9", 73.000, 142.000],
-    ["M9", 73.000, 144.000],
-    ["M9", 73.000, 146.000],
-    ["M9", 73.000, 148.000],
-    ["M9", 73.000, 150.000],
-    ["M9", 73.000, 152.000],
-    ["M9", 73.000, 154.000],
-    ["M9", 73.000, 190.000],
-    ["M9", 73.000, 192.000],
-    ["M9", 73.000, 194.000],
-    ["M9", 73.000, 196.000],
-    ["M9", 73.000, 198.000],
-    ["M9", 73.000, 200.000],
-    ["M9", 73.000, 202.000],
-    ["M9", 73.000, 204.000],
-    ["M9", 123.000, 40.000],
-    ["M9", 123.000, 42.000],
-    ["M9", 123.000, 44.000],
-    ["M9", 123.000, 46.000],
-    ["M9", 123.000, 48.000],
-    ["M9", 123.000, 50.000],
-    ["M9", 123.000, 52.000],
-    ["M9", 123.000, 54.000],
-    ["M9", 123.000, 90.000],
-    ["M9", 123.000, 92.000],
-    ["M9", 123.000, 94.000],
-    ["M9", 123.000, 96.000],
-    ["M9", 123.000, 98.000],
-    ["M9", 123.000, 100.000],
-    ["M9", 123.000, 102.000],
-    ["M9", 123.000, 104.000],
-    ["M9", 123.000, 140.000],
-    ["M9", 123.000, 142.000],
-    ["M9", 123.000, 144.000],
-    ["M9", 123.000, 146.000],
-    ["M9", 123.000, 148.000],
-    ["M9", 123.000, 150.000],
-    ["M9", 123.000, 152.000],
-    ["M9", 123.000, 154.000],
-    ["M9", 123.000, 190.000],
-    ["M9", 123.000, 192.000],
-    ["M9", 123.000, 194.000],
-    ["M9", 123.000, 196.000],
-    ["M9", 123.000, 198.000],
-    ["M9", 123.000, 200.000],
-    ["M9", 123.000, 202.000],
-    ["M9", 123.000, 204.000],
-    ["M9", 173.000, 40.000],
-    ["M9", 173.000, 42.000],
-    ["M9", 173.000, 44.000],
-    ["M9", 173.000, 46.000],
-    ["M9", 173.000, 48.000],
-    ["M9", 173.000, 50.000],
-    ["M9", 173.000, 52.000],
-    ["M9", 173.000, 54.000],
-    ["M9", 173.000, 90.000],
-    ["M9", 173.000, 92.000],
-    ["M9", 173.000, 94.000],
-    ["M9", 173.000, 96.000],
-    ["M9", 173.000, 98.000],
-    ["M9", 173.000, 100.000],
-    ["M9", 173.000, 102.000],
-    ["M9", 173.000, 104.000],
-    ["M9", 173.000, 140.000],
-    ["M9", 173.000, 142.000],
-    ["M9", 173.000, 144.000],
-    ["M9", 173.000, 146.000],
-    ["M9", 173.000, 148.000],
-    ["M9", 173.000, 150.000],
-    ["M9", 173.000, 152.000],
-    ["M9", 173.000, 154.000],
-    ["M9", 173.000, 190.000],
-    ["M9", 173.000, 192.000],
-    ["M9", 173.000, 194.000],
-    ["M9", 173.000, 196.000],
-    ["M9", 173.000, 198.000],
-    ["M9", 173.000, 200.000],
-    ["M9", 173.000, 202.000],
-    ["M9", 173.000, 204.000],
-    ["M9", 223.000, 140.000],
-    ["M9", 223.000, 142.000],
-    ["M9", 223.000, 144.000],
-    ["M9", 223.000, 146.000],
-    ["M9", 223.000, 148.000],
-    ["M9", 223.000, 150.000],
-    ["M9", 223.000, 152.000],
-    ["M9", 223.000, 154.000],
-    ["M9", 223.000, 190.000],
-    ["M9", 223.000, 192.000],
-    ["M9", 223.000, 194.000],
-    ["M9", 223.000, 196.000],
-    ["M9", 223.000, 198.000],
-    ["M9", 223.000, 200.000],
-    ["M9", 223.000, 202.000],
-    ["M9", 223.000, 204.000],
-    ["M9", 273.000, 140.000],
-    ["M9", 273.000, 142.000],
-    ["M9", 273.000, 144.000],
-    ["M9", 273.000, 146.000],
-    ["M9", 273.000, 148.000],
-    ["M9", 273.000, 150.000],
-    ["M9", 273.000, 152.000],
-    ["M9", 273.000, 154.000],
-    ["M9", 273.000, 190.000],
-    ["M9", 273.000, 192.000],
-    ["M9", 273.000, 194.000],
-    ["M9", 273.000, 196.000],
-    ["M9", 273.000, 198.000],
-    ["M9", 273.000, 200.000],
-    ["M9", 273.000, 202.000],
-    ["M9", 273.000, 204.000],
-    ["M9", 323.000, 140.000],
-    ["M9", 323.000, 142.000],
-    ["M9", 323.000, 144.000],
-    ["M9", 323.000, 146.000],
-    ["M9", 323.000, 148.000],
-    ["M9", 323.000, 150.000],
-    ["M9", 323.000, 152.000],
-    ["M9", 323.000, 154.000],
-    ["M9", 323.000, 190.000],
-    ["M9", 323.000, 192.000],
-    ["M9", 323.000, 194.000],
-    ["M9", 323.000, 196.000],
-    ["M9", 323.000, 198.000],
-    ["M9", 323.000, 200.000],
-    ["M9", 323.000, 202.000],
-    ["M9", 323.000, 204.000],
-    ["M9", 373.000, 140.000],
-    ["M9", 373.000, 142.000],
-    ["M9", 373.000, 144.000],
-    ["M9", 373.000, 146.000],
-    ["M9", 373.000, 148.000],
-    ["M9", 373.000, 150.000],
-    ["M9", 373.000, 152.000],
-    ["M9", 373.000, 154.000],
-    ["M9", 373.000, 190.000],
-    ["M9", 373.000, 192.000],
-    ["M9", 373.000, 194.000],
-    ["M9", 373.000, 196.000],
-    ["M9", 373.000, 198.000],
-    ["M9", 373.000, 200.000],
-    ["M9", 373.000, 202.000],
-    ["M9", 373.000, 204.000],
-    ["M9", 423.000, 140.000],
-    ["M9", 423.000, 142.000],
-    ["M9", 423.000, 144.000],
-    ["M9", 423.000, 146.000],
-    ["M9", 423.000, 148.000],
-    ["M9", 423.000, 150.000],
-    ["M9", 423.000, 152.000],
-    ["M9", 423.000, 154.000],
-    ["M9", 423.000, 190.000],
-    ["M9", 423.000, 192.000],
-    ["M9", 423.000, 194.000],
-    ["M9", 423.000, 196.000],
-    ["M9", 423.000, 198.000],
-    ["M9", 423.000, 200.000],
-    ["M9", 423.000, 202.000],
-    ["M9", 423.000, 204.000],
-]
