@@ -3,7 +3,8 @@
 # ==========================================================================
 
 THREADS    ?= 8
-VT_LIST    ?= LVT RVT
+VT_LIST    ?= LVT RVT SLVT
+SYNTH_VT_LIST ?= LVT RVT
 MACRO_LIST ?= build/kit/macros.txt
 ASAP7_LIB  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -21,7 +22,7 @@ EQUIV := eqcheck
 SYNTH_SCRIPT = $(SYNTH) tools/synth.tcl
 synthesize = mkdir -p $(4) && \
 	SYNTH_TOP=$(1) SYNTH_FILES='$(2)' SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_DONT_TOUCH='$(SYNTH_DONT_TOUCH)' \
-	SYNTH_VT='$(VT_LIST)' MACRO_LIST=$(MACRO_LIST) THREADS=$(THREADS) \
+	SYNTH_VT='$(SYNTH_VT_LIST)' MACRO_LIST=$(MACRO_LIST) THREADS=$(THREADS) \
 	$(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 
 # --------------------------------------------------------------------------
