@@ -46,9 +46,9 @@ LANE_RTL  ?= $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/common/*.sv
 LANE_SDC  := constraints/sie_lane.sdc
 LANE_FLOW := flow/common/stage.tcl flow/common/views.tcl flow/common/cells.tcl flow/common/clock_gates.tcl \
 	flow/lane/settings.tcl \
-	$(MACRO_LIST) $(LANE_SDC)
+	$(MACRO_LIST) $(LANE_SDC) constraints/periods.sdc
 
-$(LANE_DIR)/stamps/synth: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl flow/common/cells.tcl $(MACRO_LIST) FORCE
+$(LANE_DIR)/stamps/synth: $(LANE_RTL) $(LANE_SDC) constraints/periods.sdc tools/synth.tcl flow/common/cells.tcl $(MACRO_LIST) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(VT_LIST)
 
 $(LANE_DIR)/synth/$(LANE).v: $(LANE_DIR)/stamps/synth
@@ -172,8 +172,8 @@ LANE_VIEWS_SDC    := $(LANE_VIEWS_DIR)/sie_lane_views.sdc
 LANE_FINAL_VIEWS  := $(LANE_VIEWS_DIR)/sie_lane.lef \
 	$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS_DIR)/sie_lane_$(corner).lib)
 
-$(LANE_VIEWS_SDC): $(LANE_SDC)
-	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@
+$(LANE_VIEWS_SDC): $(LANE_SDC) constraints/periods.sdc
+	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@ && cp constraints/periods.sdc $(dir $@)
 
 $(LANE_DIR)/stamps/views_%: flow/lane/abstract.tcl $(LANE_FINAL) $(LANE_VIEWS_SDC) $(LANE_ROUTE_FLOW) $(LANE_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(VT_LIST)
@@ -308,7 +308,7 @@ doc/figures/sie_lane_placed.png: $(LANE_DIR)/stamps/picture
 $(LANE_DIR)/gate.log: export GATE_STAGE = 8_scan_stitch
 $(LANE_DIR)/gate.log: export GATE_SDC = constraints/sie_lane_func.sdc
 $(LANE_DIR)/gate.log: $(LANE_DIR)/8_scan_stitch.odb flow/common/gate.tcl flow/common/spares.tcl \
-	constraints/sie_lane_func.sdc
+	constraints/sie_lane_func.sdc constraints/periods.sdc
 	$(call layout,flow/common/gate.tcl,$@.tmp,$(LANE),$(LANE_DIR))
 	mv $@.tmp $@
 
@@ -427,8 +427,8 @@ check-early: lane-gate top-gate
 TOP_VIEWS_DIR := $(TOP_DIR)/views
 TOP_VIEWS_SDC := $(TOP_VIEWS_DIR)/sie_top_views.sdc
 
-$(TOP_VIEWS_SDC): constraints/sie_top.sdc
-	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@
+$(TOP_VIEWS_SDC): constraints/sie_top.sdc constraints/periods.sdc
+	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@ && cp constraints/periods.sdc $(dir $@)
 
 $(TOP_VIEWS_DIR)/macros_%.txt: $(TOP_MACROS)
 	mkdir -p $(dir $@) && sed '/^sie_lane /s/_SS\.lib/_$*.lib/' $< > $@
@@ -478,7 +478,7 @@ $$($(1)_HANDOFF_SPEF): export HANDOFF_CORNERS = $(HANDOFF_CORNERS)
 $$($(1)_HANDOFF_SPEF) &: $(2)/final.odb flow/handoff/extract.tcl
 	$$(call layout,flow/handoff/extract.tcl,$(HANDOFF_LOGS)/$(1)_extract.log,$(1),$(2))
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $$($(1)_HANDOFF_SPEF) $(HANDOFF)/$(1)/$(1).def \
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc constraints/periods.sdc $$($(1)_HANDOFF_SPEF) $(HANDOFF)/$(1)/$(1).def \
 	$(foreach block,$(3),$(HANDOFF)/$(block)/$(block).lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib)) \
 	$(HANDOFF)/macros.txt flow/handoff/write_sdc.tcl flow/handoff/kit.tcl

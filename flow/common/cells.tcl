@@ -12,3 +12,15 @@ set dont_use_cells {
 
 # Scan flops go in after the floorplan, never in synthesis
 set dont_use_synthesis {SDFH* SDFL*}
+
+# SLVT cells are held back from synthesis, the tree and hold repair. Setup
+# repair alone may swap or size a cell on a failing path to SLVT, so that
+# the share stays with the paths that need it.
+set slvt_cells {*_ASAP7_75t_SL}
+
+proc repair_setup {args} {
+    unset_dont_use $::slvt_cells
+    set_dont_use $::dont_use_cells
+    repair_timing -setup {*}$args
+    set_dont_use $::slvt_cells
+}

@@ -35,6 +35,9 @@ proc read_corner_libraries {corners} {
 
     uplevel #0 [list source $::common_dir/cells.tcl]
     set_dont_use $::dont_use_cells
+    if {"SLVT" in $::vt_list} {
+        set_dont_use $::slvt_cells
+    }
 }
 
 # Options that only the installed layout tool takes

@@ -50,3 +50,6 @@ dict for {name views} $macro_views {
 
 source [file join [file dirname [info script]] cells.tcl]
 set_dont_use $dont_use_cells
+if {"SLVT" in $vt_list} {
+    set_dont_use $slvt_cells
+}

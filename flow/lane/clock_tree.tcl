@@ -40,7 +40,7 @@ foreach corner $timing_corners {
 # --------------------------------------------------------------------------
 # Hold repair also pads the staging memories' inputs, which need 50 ps.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
 check_placement -verbose

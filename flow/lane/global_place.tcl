@@ -98,9 +98,12 @@ foreach {x0 x1} [list [expr {$channel_left + $halo_dbu}] [expr {$channel_left + 
 puts [format "global_place: read band %.1f to %.1f um kept clear within %.1f um of each face" \
     [$block dbuToMicrons $read_low] [$block dbuToMicrons $read_high] $read_strip_width]
 
+# The placer's own buffering and sizing are not kept: at 0.909 ns they
+# added about 108 um2 of LVT and RVT cells before any SLVT was allowed.
+# Timing is repaired behind the tree, where SLVT may take a failing path.
 set seed_args [expr {$place_seed eq "" ? {} : [list -random_seed $place_seed]}]
 global_placement -timing_driven -routability_driven -density $place_density \
-    -routability_target_rc_metric $place_route_target {*}$seed_args
+    -routability_target_rc_metric $place_route_target -keep_resize_below_overflow 0 {*}$seed_args
 
 # The placer's timing repair may put a buffer between a held driver and the
 # memories. The buffer goes beside the held driver, which keeps the run in

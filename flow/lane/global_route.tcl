@@ -30,7 +30,7 @@ report_corners routed $timing_corners
 # --------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement
 set report $results/reports/11_congestion_repaired.rpt

@@ -61,10 +61,10 @@ set route_upper_adjustment 0.10
 # --------------------------------------------------------------------------
 # Fill
 # --------------------------------------------------------------------------
-# Decaps first, largest to smallest, then fillers down to one site, in both
-# threshold flavours, because a gap takes the implant of the cells beside it.
+# Decaps first, largest to smallest, then fillers down to one site, in each
+# threshold flavour, because a gap takes the implant of the cells beside it.
 set fill_cells {}
-foreach flavour {R L} {
+foreach flavour {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$flavour
     }

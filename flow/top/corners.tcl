@@ -40,6 +40,9 @@ foreach corner $corners {
 
 source $common_dir/cells.tcl
 set_dont_use $dont_use_cells
+if {"SLVT" in $vt_list} {
+    set_dont_use $slvt_cells
+}
 
 # Options that only the installed layout tool takes
 source [file join [file dirname [file dirname $common_dir]] tools layout_hooks.tcl]

@@ -46,7 +46,7 @@ foreach term [$block getBTerms] {
 repair_design
 
 # Setup with ideal clocks, ahead of the tree
-repair_timing -setup
+repair_setup
 
 detailed_placement
 optimize_mirroring

@@ -20,7 +20,7 @@ for {set round 1} {$misses > 0 && $round <= $eco_rounds} {incr round} {
     remove_fillers
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental

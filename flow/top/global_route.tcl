@@ -19,7 +19,7 @@ report_corner_slacks
 # Repair on the routes' wires, then the changed nets are routed again
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

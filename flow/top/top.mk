@@ -20,7 +20,7 @@ LANE_GDS        ?= $(BUILD)/sie_lane/final.gds
 LANE_VIEW_FILES := $(LANE_VIEWS)/sie_lane.lef \
 	$(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/sie_lane_$(corner).lib)
 TOP_FLOW        := flow/common/stage.tcl flow/common/views.tcl flow/common/cells.tcl flow/common/clock_gates.tcl \
-	flow/top/settings.tcl $(TOP_MACROS) $(LANE_VIEW_FILES) $(TOP_SDC)
+	flow/top/settings.tcl $(TOP_MACROS) $(LANE_VIEW_FILES) $(TOP_SDC) constraints/periods.sdc
 
 # --------------------------------------------------------------------------
 # Placed lane's abstracts: LEF and Liberty, a corner a session
@@ -28,8 +28,8 @@ TOP_FLOW        := flow/common/stage.tcl flow/common/views.tcl flow/common/cells
 # The views are written from the lane's constraints without the input
 # drivers, which would otherwise count into every arc.
 
-$(PLACED_VIEWS)/sie_lane_views.sdc: $(LANE_SDC)
-	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@
+$(PLACED_VIEWS)/sie_lane_views.sdc: $(LANE_SDC) constraints/periods.sdc
+	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@ && cp constraints/periods.sdc $(dir $@)
 
 $(TOP_DIR)/stamps/views_%: flow/top/abstract.tcl $(LANE_PLACED) $(PLACED_VIEWS)/sie_lane_views.sdc $(KIT_LIST) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(VT_LIST)
@@ -56,7 +56,7 @@ $(TOP_MACROS): $(TOP_DIR)/stamps/macros
 # The metal-ID ties stay, each bit's unused one too, as instantiated
 TOP_DONT_TOUCH := u_config.u_metal_id.*
 
-$(TOP_DIR)/stamps/synth: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl flow/common/cells.tcl $(TOP_MACROS) $(LANE_VIEW_FILES) FORCE
+$(TOP_DIR)/stamps/synth: $(TOP_RTL) $(TOP_SDC) constraints/periods.sdc tools/synth.tcl flow/common/cells.tcl $(TOP_MACROS) $(LANE_VIEW_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(VT_LIST) $(TOP_DONT_TOUCH)
 
 $(TOP_DIR)/synth/$(TOP).v: private MACRO_LIST = $(TOP_MACROS)
@@ -201,7 +201,7 @@ $(TOP_DIR)/gate.log: export GATE_STAGE = 7_scan_stitch
 $(TOP_DIR)/gate.log: export GATE_SDC = constraints/sie_top_func.sdc
 $(TOP_DIR)/gate.log: private MACRO_LIST = $(TOP_MACROS)
 $(TOP_DIR)/gate.log: $(TOP_DIR)/7_scan_stitch.odb flow/common/gate.tcl flow/common/spares.tcl \
-	constraints/sie_top_func.sdc
+	constraints/sie_top_func.sdc constraints/periods.sdc
 	$(call layout,flow/common/gate.tcl,$@.tmp,$(TOP),$(TOP_DIR))
 	mv $@.tmp $@
 
