@@ -13,8 +13,13 @@ set fabric_period 1333
 # Scan shift: every clock at 10 ns
 set shift_period  10000
 
-# Crossings between clk_core and clk_fab, and from the asynchronous reset
-# ports into their synchronizers' first stages: bounded by the shorter
-# functional period, so that two Gray bits launched one core cycle apart
-# land in order, whichever clock samples them
+# Crossings between clk_core and clk_fab: bounded by the shorter functional
+# period, so that two Gray bits launched one core cycle apart land in order,
+# whichever clock samples them
 set crossing_bound [expr {min($core_period, $fabric_period)}]
+
+# Reset ports into their synchronizers' first stages: two core periods. The
+# port's arrival already holds its 500 ps budget after the mean clock
+# arrival (about 380 ps at the top), so one period would leave no time for
+# the wire. A reset level is held for at least 16 ns.
+set reset_bound [expr {2 * $core_period}]

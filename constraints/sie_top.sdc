@@ -127,13 +127,12 @@ set_false_path -hold -from [get_clocks clk_fab] -to $last_column
 # The reset ports are asynchronous. With test_mode held at 0 the bypass
 # cells pass nothing, so the ports reach only the first stages of their
 # synchronizers, rst_core_n in both domains. Those paths are bounded by
-# crossing_bound, the shorter functional period, well inside the 16 ns
-# minimum reset.
+# reset_bound, two clk_core periods, well inside the 16 ns minimum reset.
 set reset_stages [get_pins {
     u_core_reset_sync.stage1*/D
     u_result_reset_sync.stage1*/D
     u_fab_reset_sync.stage1*/D
     u_fetch_input.u_core_reset_sync.stage1*/D
 }]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] -to $reset_stages
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] -to $reset_stages
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}] -to $reset_stages

@@ -104,7 +104,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -
 set_false_path -hold -from [get_clocks clk_fab] -to $last_column
 
 # The reset ports are asynchronous and reach the first stages of their
-# synchronizers, rst_core_n in both domains, within crossing_bound past the 3.0 ns
+# synchronizers, rst_core_n in both domains, within reset_bound past the 3.0 ns
 # outside. The bypass that test_mode opens past the synchronizers is timed
 # as it is.
 set reset_stages [get_pins {
@@ -113,5 +113,5 @@ set reset_stages [get_pins {
     u_fab_reset_sync.stage1*/D
     u_fetch_input.u_core_reset_sync.stage1*/D
 }]
-set_max_delay [expr {3000 + $crossing_bound}] -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] -to $reset_stages
+set_max_delay [expr {3000 + $reset_bound}] -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}] -to $reset_stages
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}] -to $reset_stages
