@@ -369,7 +369,7 @@ check-function:
 # lane monitors on the RTL, the lane through placement with its gate,
 # floorplan check and equivalence, the top's gate and check, and the
 # planted faults of the metal-ID ties, the spare items and the timing gate
-check-flow: own-periods own-periods-fault test-withdrawn probe-path lane-task-rule own-lane-monitors-rtl \
+check-flow: own-periods own-periods-fault test-withdrawn probe-path lane-task-rule own-lane-monitors-rtl own-lane-rules-rtl \
 	lane-gate lane-check lane-equiv top-gate top-check top-metal-id-fault own-spares-fault own-timing-gate-fault
 
 # The clock periods of the sign-off design and limits files against the

@@ -206,6 +206,8 @@ own-lane-monitors-netlist: $(CHECKS_CELL_MODELS) $(CHECKS_PLACED_VIEWS)
 	  $(MONITOR_BENCH) > $(CHECKS)/monitors/netlist.f
 	@$(call monitor_runs,netlist,$(CHECKS_STAGE) netlists,check_simulate_netlist)
 
+-include checks/lane_rules.mk
+
 own-lane-monitors:
 	@status=0; \
 	for view in rtl synth netlist; do \
@@ -237,6 +239,7 @@ own-flat-timing: $(CHECKS_PLACED_VIEWS)
 	    *_FF) export FLAT_TOP_SPEF=$(TOP_SPEF_FF) FLAT_LANE_SPEF=$(LANE_SPEF_FF) ;; \
 	  esac; \
 	  export FLAT_SUMMARY=$(CHECKS)/flat/$$run.summary FLAT_REPORT=$(CHECKS)/flat/$$run.rpt; \
+	  export FLAT_PORT_TIMES=$(CHECKS)/flat/$$run.ports; \
 	  rm -f $$FLAT_SUMMARY; \
 	  ( $(call layout,checks/flat_timing.tcl,$(CHECKS)/flat/$$run.log,$(TOP),$(CHECKS)/flat) ) > /dev/null; \
 	  if [ -s $$FLAT_SUMMARY ]; then cat $$FLAT_SUMMARY; \
@@ -539,6 +542,7 @@ own-timing-gate-fault: $(LANE_DIR)/gate.log
 # All of them
 # --------------------------------------------------------------------------
 CHECKS_ALL := own-scan-lane own-scan-top own-xcheck-lane own-xcheck-top own-lane-monitors \
+	own-lane-rules own-lane-rules-fault \
 	own-flat-timing own-slvt own-utilization own-channels own-probe-latency own-gates-lane own-gates-top \
 	own-reducer-gates own-bump-sources own-spares-fault own-timing-gate-fault
 

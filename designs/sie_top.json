@@ -26,6 +26,7 @@
     "rtl/top/sie_probe_crossbar.sv",
     "rtl/top/sie_probe_path.sv",
     "rtl/top/sie_count_reducer.sv",
+    "rtl/top/sie_result_slice.sv",
     "rtl/top/sie_top.sv"
   ],
   "inc": [],

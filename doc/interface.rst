@@ -219,6 +219,29 @@ read of ``REVISION`` (0x0A)             0x0000_0103             0x0000_0105
 Every other message bit, register and rule is the same in the three
 releases.
 
+4.2 Result stream latency
+-------------------------
+
+In release 1.6 a two-entry register slice stands between the count reducer's
+message queue and the result ports, so that ``result_tready`` reaches only the
+slice and ``result_tdata``, ``result_tuser`` and the valid register leave from
+registers. Every message therefore reaches the port one ``clk_core`` cycle
+later than in release 1.5, and the stream still moves one beat a cycle while
+``result_tready`` is high. Messages keep their order and content. The table
+compares the two releases.
+
+=============================================  ===========  ===========
+Item                                           Release 1.5  Release 1.6
+=============================================  ===========  ===========
+edges from the queue taking a message to the   1            2
+first edge at which its beat can move
+beats a cycle with ``result_tready`` high      1            1
+messages that the queue and the slice hold     3            5
+while ``result_tready`` is low
+=============================================  ===========  ===========
+
+The reset rule of section 9 holds in both releases.
+
 5 Epochs and flush
 ==================
 

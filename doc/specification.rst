@@ -104,8 +104,8 @@ dispatcher              sie_dispatcher,       clk_core  lane choice, staging bus
                         sie_stage_register              counts, epoch tags, error completions
 hub bitmap cache        sie_hub_cache         clk_core  eight banks, fill path, bit select           1,700
 probe crossbar          sie_probe_crossbar    clk_core  request FIFOs, round-robin grant, answers    3,000
-count reducer           sie_count_reducer     clk_core  epoch accumulators, result FIFO,              2,000
-                                                        ``result_*``
+count reducer           sie_count_reducer,    clk_core  epoch accumulators, result FIFO,              2,000
+                        sie_result_slice                two-entry result slice, ``result_*``
 configuration           sie_config            clk_core  registers of the interface, section 3         1,000
 reset and clock gating  sie_reset_sync,       both      synchronizers, clock gates                      500
                         sie_clock_gate
@@ -134,6 +134,13 @@ ports is the low bit of the epoch number, which is enough because only those
 two epochs can have tasks in flight. The packet decoder stalls any packet that
 sends a message while a flush total is outstanding, which keeps results in
 packet order.
+
+The reducer's message queue feeds a two-entry register slice
+(``sie_result_slice``) beside the result pins, which alone takes
+``result_tready`` and drives the result ports from its registers. The queue
+pops on the slice's registered ready. ``result_tvalid`` is the slice's valid
+register ANDed with the result port's own reset synchronizer, so the port
+meets the reset rule of the interface's section 9 in both modes.
 
 2.2 Lane
 --------
@@ -532,9 +539,11 @@ The top's are on the fetch beat register, the FIFO pointers, the decoder's
 header, decode, progress and message fields, the configuration registers,
 the dispatcher's task and lane records, the stage registers, the crossbar's
 request entries, the cache's address and select registers, and the
-reducer's epoch, totals and result entries. The reducer's result entries use
-a registered superset (an entry is held or written), because the exact pop
-depends on ``result_tready``, which arrives 550 ps into the cycle.
+reducer's epoch, totals and result entries, and the result slice's two
+entries. The reducer's result entries use a registered superset (an entry is
+held or written). The slice's port entry is open whenever a beat waits, and
+``result_tready``, which arrives 550 ps into the cycle, steers only its hold
+mux. The skid entry is open while it is empty and the queue holds a message.
 
 An enable is timed to its gate's clock pin, which the tree reaches before
 the gate's loads, so an enable has less time than a data path of the same

@@ -156,6 +156,11 @@ fails = "bench"
 patch = "tests/faults/metal_id_old_value.patch"
 fails = "bench"
 
+# Planted fault: the result slice's valid without the port's reset term
+[[fault]]
+patch = "tests/faults/result_slice_valid_ungated.patch"
+fails = "bench"
+
 # --------------------------------------------------------------------------
 # Power: the bumps over the M9 straps
 # --------------------------------------------------------------------------

@@ -23,6 +23,7 @@ rtl/top/sie_hub_cache.sv
 rtl/top/sie_probe_crossbar.sv
 rtl/top/sie_probe_path.sv
 rtl/top/sie_count_reducer.sv
+rtl/top/sie_result_slice.sv
 rtl/top/sie_top.sv
 rtl/models/AO22x1_ASAP7_75t_R.sv
 rtl/models/ICGx1_ASAP7_75t_R.sv

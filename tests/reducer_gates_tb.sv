@@ -48,12 +48,10 @@ module reducer_gates_tb;
     logic [39:0] message_data;
     logic        message_space;
 
-    logic        result_rst_n;
-    logic [63:0] result_tdata;
-    logic        result_tvalid;
-    logic        result_tlast;
-    logic [1:0]  result_tuser;
-    logic        result_tready;
+    logic        queue_valid;
+    logic [1:0]  queue_user;
+    logic [56:0] queue_data;
+    logic        queue_ready;
 
     sie_count_reducer dut (
         .clk           (clk),
@@ -79,12 +77,10 @@ module reducer_gates_tb;
         .message_flag  (message_flag),
         .message_data  (message_data),
         .message_space (message_space),
-        .result_rst_n  (result_rst_n),
-        .result_tdata  (result_tdata),
-        .result_tvalid (result_tvalid),
-        .result_tlast  (result_tlast),
-        .result_tuser  (result_tuser),
-        .result_tready (result_tready)
+        .queue_valid   (queue_valid),
+        .queue_user    (queue_user),
+        .queue_data    (queue_data),
+        .queue_ready   (queue_ready)
     );
 
     // ======================================================================
@@ -346,13 +342,12 @@ module reducer_gates_tb;
             fail($sformatf("release_valid %b release_half %b, expected %b %b", release_valid, release_half,
                            model_lane_valid, model_lane_half));
         end
-        if (result_tvalid !== (model_queue.size() > 0 && result_rst_n) || result_tlast !== result_tvalid) begin
-            fail($sformatf("result_tvalid %b tlast %b with %0d messages queued", result_tvalid, result_tlast,
-                           model_queue.size()));
-        end else if (result_tvalid && (result_tuser !== model_queue[0].user
-                                       || result_tdata !== model_queue[0].data)) begin
-            fail($sformatf("result beat user %0d data %h, expected user %0d data %h", result_tuser, result_tdata,
-                           model_queue[0].user, model_queue[0].data));
+        if (queue_valid !== (model_queue.size() > 0)) begin
+            fail($sformatf("queue_valid %b with %0d messages queued", queue_valid, model_queue.size()));
+        end else if (queue_valid && (queue_user !== model_queue[0].user
+                                     || queue_data !== {model_queue[0].data[63], model_queue[0].data[55:0]})) begin
+            fail($sformatf("queue head user %0d data %h, expected user %0d data %h", queue_user, queue_data,
+                           model_queue[0].user, {model_queue[0].data[63], model_queue[0].data[55:0]}));
         end
         if (send_total && {model_high[!model_open_epoch[0]], model_low[!model_open_epoch[0]]}
                           != epoch_sum[!model_open_epoch[0]][47:0]) begin
@@ -496,7 +491,7 @@ module reducer_gates_tb;
         end
 
         // Message queue: the head leaves before the new entry joins
-        pop = model_queue.size() > 0 && result_tready;
+        pop = model_queue.size() > 0 && queue_ready;
         if (pop) begin
             void'(model_queue.pop_front());
         end
@@ -604,7 +599,7 @@ module reducer_gates_tb;
         message_user  = 2'(random32());
         message_flag  = 1'(random32());
         message_data  = {8'(random32()), random32()};
-        result_tready = 1'(random32());
+        queue_ready   = 1'(random32());
     endfunction
 
     function automatic void drive_lanes();
@@ -775,12 +770,12 @@ module reducer_gates_tb;
     function automatic void drive_sink();
         if (stall_left > 0) begin
             stall_left--;
-            result_tready = 1'b0;
+            queue_ready = 1'b0;
         end else if (chance(stall_percent)) begin
-            stall_left    = 10 + random_below(40);
-            result_tready = 1'b0;
+            stall_left  = 10 + random_below(40);
+            queue_ready = 1'b0;
         end else begin
-            result_tready = chance(ready_percent);
+            queue_ready = chance(ready_percent);
         end
     endfunction
 
@@ -806,15 +801,13 @@ module reducer_gates_tb;
 
         if (reset_left > 0) begin
             reset_left--;
-            rst_n        = 1'b0;
-            result_rst_n = 1'b0;
+            rst_n       = 1'b0;
             drive_noise();
-            reset_ended  = reset_left == 0;
+            reset_ended = reset_left == 0;
             return;
         end
 
-        rst_n        = 1'b1;
-        result_rst_n = 1'b1;
+        rst_n = 1'b1;
         drive_lanes();
         drive_decoder();
         drive_sink();
@@ -912,11 +905,10 @@ module reducer_gates_tb;
         void'(random32());
 
         // reset from unknown states, judged from its third edge on
-        rst_n        = 1'b0;
-        result_rst_n = 1'b0;
+        rst_n       = 1'b0;
         drive_noise();
-        reset_left   = 3;
-        checks_from  = 3;
+        reset_left  = 3;
+        checks_from = 3;
         cycles(4);
 
         traffic(30, 2, 40, 20, 3, 100, 0, 0);

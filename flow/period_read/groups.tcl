@@ -66,7 +66,7 @@ proc path_group_of {level startpoint endpoint pins cells} {
         return "probe paths across the inside corner"
     }
     # Lane counts into the reducer, and the reducer itself
-    if {[regexp {^u_reducer\.} $end] || [any_match $local_pins {(^|/)count_}]} {
+    if {[regexp {^u_(reducer|result_slice)\.} $end] || [any_match $local_pins {(^|/)count_}]} {
         return "reducer"
     }
     # The staging memories' pins, reached from the window's next pointer

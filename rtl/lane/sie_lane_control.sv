@@ -56,6 +56,8 @@ module sie_lane_control (
     // unit that ran it is idle before that count leaves the lane, so a task
     // already waiting has started before the freed half can be restaged.
     logic        waiting;
+    logic        waiting_start;
+    logic        waiting_length;
     logic        wait_half;
     logic        wait_probe;
     logic [9:0]  wait_len_a;
@@ -78,12 +80,22 @@ module sie_lane_control (
     logic [1:0]  next_slot;
     logic        next_epoch;
     logic [31:0] next_base;
+    logic [9:0]  kind_len_a;
+    logic [9:0]  kind_len_b;
 
-    assign next_valid = waiting || task_valid;
-    assign next_half  = waiting ? wait_half  : task_half;
-    assign next_probe = waiting ? wait_probe : task_probe;
-    assign next_len_a = waiting ? wait_len_a : task_len_a;
-    assign next_len_b = waiting ? wait_len_b : task_len_b;
+    // Three copies of the waiting flag share the selects. waiting_start
+    // selects only what decides the start, which reaches the staging
+    // memories' clock-gate enables. waiting_length selects the lengths, whose
+    // decrements feed the units' task shape registers, and the original the
+    // remaining task fields.
+    assign next_valid = waiting_start || task_valid;
+    assign next_half  = waiting_start ? wait_half  : task_half;
+    assign next_probe = waiting_start ? wait_probe : task_probe;
+    assign kind_len_a = waiting_start ? wait_len_a : task_len_a;
+    assign kind_len_b = waiting_start ? wait_len_b : task_len_b;
+
+    assign next_len_a = waiting_length ? wait_len_a : task_len_a;
+    assign next_len_b = waiting_length ? wait_len_b : task_len_b;
     assign next_slot  = waiting ? wait_slot  : task_slot;
     assign next_epoch = waiting ? wait_epoch : task_epoch;
     assign next_base  = waiting ? wait_base  : task_base;
@@ -100,10 +112,10 @@ module sie_lane_control (
     logic next_empty;
     logic next_to_probe;
 
-    assign too_long_a    = next_len_a > 10'd512;
-    assign too_long_b    = next_len_b > 10'd512;
+    assign too_long_a    = kind_len_a > 10'd512;
+    assign too_long_b    = kind_len_b > 10'd512;
     assign next_error    = too_long_b || (!next_probe && too_long_a);
-    assign next_empty    = (next_len_b == 10'd0) || (!next_probe && (next_len_a == 10'd0));
+    assign next_empty    = (kind_len_b == 10'd0) || (!next_probe && (kind_len_a == 10'd0));
     assign next_to_probe = next_probe && !next_error && !next_empty;
 
     // ----------------------------------------------------------------------
@@ -139,11 +151,17 @@ module sie_lane_control (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            waiting <= 1'b0;
+            waiting        <= 1'b0;
+            waiting_start  <= 1'b0;
+            waiting_length <= 1'b0;
         end else if (store) begin
-            waiting <= 1'b1;
+            waiting        <= 1'b1;
+            waiting_start  <= 1'b1;
+            waiting_length <= 1'b1;
         end else if (started) begin
-            waiting <= 1'b0;
+            waiting        <= 1'b0;
+            waiting_start  <= 1'b0;
+            waiting_length <= 1'b0;
         end
     end
 

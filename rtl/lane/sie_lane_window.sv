@@ -69,6 +69,12 @@ module sie_lane_window #(
     logic [POINTER_BITS-1:0] read_window;
     logic                    clk_pointer;
 
+    // Copies of hold_pointer[0] for the window register's select: one for
+    // each quarter of the IDs and one for mask, tail and last. They load as
+    // the original does, and split its fan-out of 297 selects five ways.
+    logic [3:0]              parity_ids;
+    logic                    parity_fields;
+
     assign read_window  = step ? step_pointer : hold_pointer;
     assign read_enable  = start | step;
     assign read_address = read_window[WORD_SHIFT +: 6];
@@ -85,11 +91,15 @@ module sie_lane_window #(
 
     always_ff @(posedge clk_pointer) begin
         if (!rst_n || finish) begin
-            hold_pointer <= '0;
-            step_pointer <= POINTER_BITS'(1);
+            hold_pointer  <= '0;
+            step_pointer  <= POINTER_BITS'(1);
+            parity_ids    <= 4'b0000;
+            parity_fields <= 1'b0;
         end else begin
-            hold_pointer <= step_pointer;
-            step_pointer <= step_pointer + POINTER_BITS'(1);
+            hold_pointer  <= step_pointer;
+            step_pointer  <= step_pointer + POINTER_BITS'(1);
+            parity_ids    <= {4{step_pointer[0]}};
+            parity_fields <= step_pointer[0];
         end
     end
 
@@ -175,10 +185,15 @@ module sie_lane_window #(
     // Window register
     // ----------------------------------------------------------------------
 
-    logic next_entry;
-    logic clk_window;
+    // The window loads the entry that the held pointer does not name.
+    localparam int QUARTER_BITS = WINDOW_BITS / 4;
 
-    assign next_entry = !hold_pointer[0];
+    logic [3:0] next_entry_ids;
+    logic       next_entry_fields;
+    logic       clk_window;
+
+    assign next_entry_ids    = ~parity_ids;
+    assign next_entry_fields = !parity_fields;
 
     sie_clock_gate u_window_gate (
         .clk       (clk),
@@ -188,10 +203,12 @@ module sie_lane_window #(
     );
 
     always_ff @(posedge clk_window) begin
-        window_ids  <= entry_ids[next_entry];
-        window_mask <= entry_mask[next_entry];
-        window_tail <= entry_tail[next_entry];
-        window_last <= entry_last[next_entry];
+        for (int q = 0; q < 4; q++) begin
+            window_ids[q*QUARTER_BITS +: QUARTER_BITS] <= entry_ids[next_entry_ids[q]][q*QUARTER_BITS +: QUARTER_BITS];
+        end
+        window_mask <= entry_mask[next_entry_fields];
+        window_tail <= entry_tail[next_entry_fields];
+        window_last <= entry_last[next_entry_fields];
     end
 
 endmodule

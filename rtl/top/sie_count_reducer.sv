@@ -30,12 +30,10 @@ module sie_count_reducer (
     input  logic [39:0] message_data,
     output logic        message_space,
 
-    input  logic        result_rst_n,
-    output logic [63:0] result_tdata,
-    output logic        result_tvalid,
-    output logic        result_tlast,
-    output logic [1:0]  result_tuser,
-    input  logic        result_tready
+    output logic        queue_valid,
+    output logic [1:0]  queue_user,
+    output logic [56:0] queue_data,
+    input  logic        queue_ready
 );
 
     localparam int         DEPTH      = 3;
@@ -64,7 +62,7 @@ module sie_count_reducer (
     logic        send_total;
     logic        clk_epoch;
 
-    // Message queue; entry 0 drives the result port
+    // Message queue; entry 0 feeds the result slice
     logic [1:0]       entry_user [DEPTH];
     logic [56:0]      entry_data [DEPTH];
     logic             push;
@@ -238,7 +236,7 @@ module sie_count_reducer (
     assign push_data     = send_total ? {total_error[flush_tag], open_epoch - 8'd1,
                                          total_high[flush_tag], total_low[flush_tag]}
                                       : {message_flag, 16'd0, message_data};
-    assign pop           = entry_count != 2'd0 && result_tready;
+    assign pop           = entry_count != 2'd0 && queue_ready;
     assign message_space = entry_count != 2'(DEPTH);
 
     always_ff @(posedge clk) begin
@@ -249,9 +247,8 @@ module sie_count_reducer (
         end
     end
 
-    // Both next states of each entry are ready before result_tready arrives,
-    // which then only steers the last mux: the port's input delay leaves
-    // little of the cycle
+    // Both next states of each entry are ready before the pop is known,
+    // which then only steers the last mux
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
         logic        write;
         logic [1:0]  hold_user;
@@ -288,9 +285,8 @@ module sie_count_reducer (
             end
         end
 
-        // result_tready comes too late for a gate enable, so the data bank
-        // is open while the queue holds a message or takes one, and keeps
-        // its hold term for a cycle without a pop
+        // The data bank is open while the queue holds a message or takes
+        // one, and keeps its hold term for a cycle without a pop
         sie_clock_gate u_entry_gate (
             .clk       (clk),
             .enable    (entry_count != 2'd0 || write),
@@ -310,15 +306,11 @@ module sie_count_reducer (
     end
 
     // ----------------------------------------------------------------------
-    // Result port
+    // Queue head
     // ----------------------------------------------------------------------
 
-    // Valid is cut by a reset synchronizer of its own, so it is low from the
-    // second clk_core edge after rst_core_n falls without waiting for the
-    // domain reset tree
-    assign result_tvalid = entry_count != 2'd0 && result_rst_n;
-    assign result_tlast  = result_tvalid;
-    assign result_tuser  = entry_user[0];
-    assign result_tdata  = {entry_data[0][56], 7'd0, entry_data[0][55:0]};
+    assign queue_valid = entry_count != 2'd0;
+    assign queue_user  = entry_user[0];
+    assign queue_data  = entry_data[0];
 
 endmodule

@@ -93,6 +93,12 @@ module sie_top (
     logic [3:0]    release_valid;
     logic [3:0]    release_half;
 
+    // Reducer queue to result slice
+    logic          queue_valid;
+    logic [1:0]    queue_user;
+    logic [56:0]   queue_data;
+    logic          queue_ready;
+
     // Cache fill
     logic          fill_valid;
     logic [1:0]    fill_slot;
@@ -347,6 +353,20 @@ module sie_top (
         .message_flag  (message_flag),
         .message_data  (message_data),
         .message_space (message_space),
+        .queue_valid   (queue_valid),
+        .queue_user    (queue_user),
+        .queue_data    (queue_data),
+        .queue_ready   (queue_ready)
+    );
+
+    sie_result_slice u_result_slice (
+        .clk           (clk_core),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
+        .queue_valid   (queue_valid),
+        .queue_user    (queue_user),
+        .queue_data    (queue_data),
+        .queue_ready   (queue_ready),
         .result_rst_n  (result_rst_n),
         .result_tdata  (result_tdata),
         .result_tvalid (result_tvalid),
