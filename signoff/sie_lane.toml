@@ -22,8 +22,38 @@ name = "shift"
 sdc  = ["constraints/sie_lane_shift.sdc"]
 
 # --------------------------------------------------------------------------
-# Port budgets: 600 ps outside the lane, derived in the specification
+# Port budgets outside the lane, derived at 0.909 ns in the specification
 # --------------------------------------------------------------------------
+[[timing.port]]
+name      = "stage_*"
+modes     = ["func"]
+input_ns  = [0.010, 0.520]
+
+[[timing.port]]
+name      = "task_*"
+modes     = ["func"]
+input_ns  = [0.010, 0.520]
+
+[[timing.port]]
+name      = "probe_credit"
+modes     = ["func"]
+input_ns  = [0.010, 0.520]
+
+[[timing.port]]
+name      = "probe_rsp_*"
+modes     = ["func"]
+input_ns  = [0.010, 0.520]
+
+[[timing.port]]
+name      = "probe_req_*"
+modes     = ["func"]
+output_ns = [0.0, 0.660]
+
+[[timing.port]]
+name      = "rst_core_n"
+modes     = ["func"]
+input_ns  = [0.090, 0.470]
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
