@@ -65,6 +65,10 @@ module sie_lane_control (
     logic [1:0]  wait_slot;
     logic        wait_epoch;
     logic [31:0] wait_base;
+    logic        wait_long_a;
+    logic        wait_long_b;
+    logic        wait_zero_a;
+    logic        wait_zero_b;
 
     // ----------------------------------------------------------------------
     // Next task
@@ -80,8 +84,6 @@ module sie_lane_control (
     logic [1:0]  next_slot;
     logic        next_epoch;
     logic [31:0] next_base;
-    logic [9:0]  kind_len_a;
-    logic [9:0]  kind_len_b;
 
     // Three copies of the waiting flag share the selects. waiting_start
     // selects only what decides the start, which reaches the staging
@@ -91,8 +93,6 @@ module sie_lane_control (
     assign next_valid = waiting_start || task_valid;
     assign next_half  = waiting_start ? wait_half  : task_half;
     assign next_probe = waiting_start ? wait_probe : task_probe;
-    assign kind_len_a = waiting_start ? wait_len_a : task_len_a;
-    assign kind_len_b = waiting_start ? wait_len_b : task_len_b;
 
     assign next_len_a = waiting_length ? wait_len_a : task_len_a;
     assign next_len_b = waiting_length ? wait_len_b : task_len_b;
@@ -112,10 +112,17 @@ module sie_lane_control (
     logic next_empty;
     logic next_to_probe;
 
-    assign too_long_a    = kind_len_a > 10'd512;
-    assign too_long_b    = kind_len_b > 10'd512;
+    // A waiting task's length flags are worked out when it is stored, so
+    // that only a flag select stands between waiting_start and the start.
+    logic zero_a;
+    logic zero_b;
+
+    assign too_long_a    = waiting_start ? wait_long_a : (task_len_a > 10'd512);
+    assign too_long_b    = waiting_start ? wait_long_b : (task_len_b > 10'd512);
+    assign zero_a        = waiting_start ? wait_zero_a : (task_len_a == 10'd0);
+    assign zero_b        = waiting_start ? wait_zero_b : (task_len_b == 10'd0);
     assign next_error    = too_long_b || (!next_probe && too_long_a);
-    assign next_empty    = (kind_len_b == 10'd0) || (!next_probe && (kind_len_a == 10'd0));
+    assign next_empty    = zero_b || (!next_probe && zero_a);
     assign next_to_probe = next_probe && !next_error && !next_empty;
 
     // ----------------------------------------------------------------------
@@ -176,19 +183,27 @@ module sie_lane_control (
 
     always_ff @(posedge clk_wait) begin
         if (!rst_n) begin
-            wait_half  <= 1'b0;
-            wait_probe <= 1'b0;
-            wait_len_a <= 10'd0;
-            wait_len_b <= 10'd0;
-            wait_slot  <= 2'd0;
-            wait_epoch <= 1'b0;
+            wait_half   <= 1'b0;
+            wait_probe  <= 1'b0;
+            wait_len_a  <= 10'd0;
+            wait_len_b  <= 10'd0;
+            wait_slot   <= 2'd0;
+            wait_epoch  <= 1'b0;
+            wait_long_a <= 1'b0;
+            wait_long_b <= 1'b0;
+            wait_zero_a <= 1'b0;
+            wait_zero_b <= 1'b0;
         end else begin
-            wait_half  <= task_half;
-            wait_probe <= task_probe;
-            wait_len_a <= task_len_a;
-            wait_len_b <= task_len_b;
-            wait_slot  <= task_slot;
-            wait_epoch <= task_epoch;
+            wait_half   <= task_half;
+            wait_probe  <= task_probe;
+            wait_len_a  <= task_len_a;
+            wait_len_b  <= task_len_b;
+            wait_slot   <= task_slot;
+            wait_epoch  <= task_epoch;
+            wait_long_a <= task_len_a > 10'd512;
+            wait_long_b <= task_len_b > 10'd512;
+            wait_zero_a <= task_len_a == 10'd0;
+            wait_zero_b <= task_len_b == 10'd0;
         end
     end
 
