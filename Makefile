@@ -365,11 +365,13 @@ check-function:
 	$(SIGNOFF) run signoff/sie_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_sie_lane
 	$(SIGNOFF) run signoff/sie_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_sie_top
 
-# Withdrawn shape, probe round trip, lane task rules, the top bench with
-# lane monitors on the RTL, the lane through placement with its gate,
-# floorplan check and equivalence, the top's gate and check, and the
-# planted faults of the metal-ID ties, the spare items and the timing gate
-check-flow: own-periods own-periods-fault test-withdrawn probe-path lane-task-rule own-lane-monitors-rtl own-lane-rules-rtl \
+# Periods, withdrawn shape, probe round trip, the probe unit, lane task
+# rules, the top bench with lane monitors, the lane rules and the probe
+# answers on the RTL, the lane through placement with its gate, floorplan
+# check and equivalence, the top's gate and check, and the planted faults
+# of the metal-ID ties, the spare items and the timing gate
+check-flow: own-periods own-periods-fault test-withdrawn probe-path probe-unit lane-task-rule own-lane-monitors-rtl \
+	own-lane-rules-rtl own-probe-answers-rtl \
 	lane-gate lane-check lane-equiv top-gate top-check top-metal-id-fault own-spares-fault own-timing-gate-fault
 
 # The clock periods of the sign-off design and limits files against the
@@ -402,6 +404,16 @@ probe-path:
 	  > $(BUILD)/probe_path/run.log 2>&1 || { tail -5 $(BUILD)/probe_path/run.log; exit 1; }
 	grep '^FIGURE' $(BUILD)/probe_path/run.log
 	test "$$(tail -1 $(BUILD)/probe_path/run.log)" = "BENCH PASS"
+
+# The probe unit alone: IDs at the range's edges for every high bit of the
+# base, and open counts past 128 with late answers
+.PHONY: probe-unit
+probe-unit:
+	mkdir -p $(BUILD)/probe_unit
+	$(call simulate,tests/probe_unit_tb.f,probe_unit_tb,1) \
+	  > $(BUILD)/probe_unit/run.log 2>&1 || { grep -E '^ERROR|^BENCH' $(BUILD)/probe_unit/run.log; exit 1; }
+	grep '^tasks' $(BUILD)/probe_unit/run.log
+	test "$$(tail -1 $(BUILD)/probe_unit/run.log)" = "BENCH PASS"
 
 # The lane's task rules at its pins. RULE_ARGS=+break_rule=NAME (third_task,
 # held_half or held_stage) breaks one on purpose, and the run then fails.

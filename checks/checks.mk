@@ -207,6 +207,7 @@ own-lane-monitors-netlist: $(CHECKS_CELL_MODELS) $(CHECKS_PLACED_VIEWS)
 	@$(call monitor_runs,netlist,$(CHECKS_STAGE) netlists,check_simulate_netlist)
 
 -include checks/lane_rules.mk
+-include checks/probe_answers.mk
 
 own-lane-monitors:
 	@status=0; \
@@ -542,7 +543,7 @@ own-timing-gate-fault: $(LANE_DIR)/gate.log
 # All of them
 # --------------------------------------------------------------------------
 CHECKS_ALL := own-scan-lane own-scan-top own-xcheck-lane own-xcheck-top own-lane-monitors \
-	own-lane-rules own-lane-rules-fault \
+	own-lane-rules own-lane-rules-fault own-probe-answers-rtl own-probe-answers-netlist own-probe-answers-fault \
 	own-flat-timing own-slvt own-utilization own-channels own-probe-latency own-gates-lane own-gates-top \
 	own-reducer-gates own-bump-sources own-spares-fault own-timing-gate-fault
 

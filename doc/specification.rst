@@ -269,6 +269,18 @@ with each ``probe_credit``. The count is the number of answers with
 ``probe_rsp_hit`` high, and the task is done when all its IDs are handled and
 no request is open.
 
+Neither the range check nor the open-request count has a carry through all
+its bits in one cycle. An ID is in range when its high half equals the
+base's high half plus the borrow of the low halves' difference, modulo 2^16,
+which is the rule above, and that difference is i[15:0]. The test for the
+base's high half plus one needs no adder: the bits in which the two halves
+differ must be a run from bit 0, and the ID must have a one only at the top
+of that run. A run of all 16 bits may also leave the ID's high half at zero,
+which is the wrap of 0xFFFF. The open-request count is split at bit 5. The low five bits count requests and
+answers, and their wrap is registered and taken by the high five bits one cycle
+later. The count reads zero only when both parts and a pending carry are zero,
+so a task never gives its count before its last answer.
+
 4.2 Crossbar and round trip
 ---------------------------
 
@@ -1226,6 +1238,24 @@ lane monitor runs                  ``make own-lane-monitors`` runs five runs of 
                                    Each must pass with all four lanes bound, no report,
                                    and, in the timed run, the same round trip at the
                                    lanes' pins as at the ports.
+probe answer check                 a monitor bound to every lane instance counts the
+                                   requests and answers of each probe task at the lane's
+                                   pins, and reports a count that leaves while an answer
+                                   is outstanding and an answer with none outstanding or
+                                   after its task's count. ``make own-probe-answers-rtl``
+                                   runs it in the lane bench and the top bench on the
+                                   RTL, and ``make own-probe-answers-netlist`` with the
+                                   lane's netlist from ``LANE_NETLIST``. ``make
+                                   own-probe-answers-fault`` counts requests one edge
+                                   late in a copy of the RTL and passes only when the
+                                   check reports an early count.
+probe unit bench                   ``probe_unit_tb`` drives ``sie_lane_probe`` alone. Each
+                                   high bit of the base is flipped in IDs whose low half
+                                   lies below and above the base's, beside the range's
+                                   ends and the wrap at 0xFFFF_FFFF, and answers come up
+                                   to 280 cycles late, so that more than 128 requests
+                                   are open. Every request, count and finish is compared
+                                   with a model (``make probe-unit``).
 probe-path bench                   ``sie_probe_path`` driven at the lanes' side. It
                                    measures the round trip without contention, which must
                                    not exceed 9 cycles.

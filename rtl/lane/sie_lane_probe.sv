@@ -146,13 +146,41 @@ module sie_lane_probe (
 
     logic        select_valid;
     logic [31:0] select_id;
-    logic [31:0] offset;
+    logic [16:0] offset_low;
+    logic        borrow;
+    logic [15:0] high_differ;
+    logic        high_equal;
+    logic        high_next;
+    logic        in_range;
     logic        check_valid;
     logic        check_in_range;
     logic [15:0] check_index;
     logic        clk_select;
 
-    assign offset = select_id - task_base;
+    // (ID - base) mod 2^32 is below 65536 exactly when the ID's high half
+    // is the base's high half plus the borrow of the low halves, modulo
+    // 2^16. Neither half has a carry into the other.
+    assign offset_low  = {1'b0, select_id[15:0]} - {1'b0, task_base[15:0]};
+    assign borrow      = offset_low[16];
+    assign high_differ = select_id[31:16] ^ task_base[31:16];
+    assign high_equal  = (high_differ == 16'd0);
+
+    // The ID's high half is the base's plus one when the bits that differ
+    // are a run from bit 0 and the ID has a one only at the run's top bit.
+    // A run through bit 15 is also the wrap of 0xFFFF to 0x0000.
+    always_comb begin
+        high_next = high_differ[0];
+        for (int index = 0; index < 15; index++) begin
+            if (high_differ[index + 1] && !high_differ[index]) begin
+                high_next = 1'b0;
+            end
+            if (high_differ[index] && (high_differ[index + 1] == select_id[16 + index])) begin
+                high_next = 1'b0;
+            end
+        end
+    end
+
+    assign in_range = borrow ? high_next : high_equal;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -162,7 +190,7 @@ module sie_lane_probe (
         end else if (!stall) begin
             select_valid   <= take;
             check_valid    <= select_valid;
-            check_in_range <= (offset[31:16] == 16'd0);
+            check_in_range <= in_range;
         end
     end
 
@@ -175,7 +203,7 @@ module sie_lane_probe (
 
     always_ff @(posedge clk_select) begin
         select_id   <= read_data[position*32 +: 32];
-        check_index <= offset[15:0];
+        check_index <= offset_low[15:0];
     end
 
     // ----------------------------------------------------------------------
@@ -214,21 +242,38 @@ module sie_lane_probe (
     // ----------------------------------------------------------------------
 
     logic [9:0] handled_count;
-    logic [9:0] outstanding;
+    logic [4:0] outstanding_low;
+    logic [4:0] outstanding_high;
+    logic       outstanding_carry_up;
+    logic       outstanding_carry_down;
+    logic       outstanding_zero;
     logic [9:0] hits;
     logic       hit;
     logic       clk_handled;
     logic       clk_hits;
     logic       clk_result;
 
-    assign finish = active && (handled_count == task_length) && (outstanding == 10'd0);
+    // Open requests, split at bit 5. The low part's wrap is registered and
+    // taken by the high part one edge later. The count reads zero only with
+    // both parts and a pending carry at zero, so a task never finishes
+    // before its last answer.
+    assign outstanding_zero = (outstanding_low == 5'd0) && !outstanding_carry_up
+                              && (outstanding_high == 5'd0);
+
+    assign finish = active && (handled_count == task_length) && outstanding_zero;
     assign hit    = response_valid && response_hit;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            outstanding <= 10'd0;
+            outstanding_low        <= 5'd0;
+            outstanding_carry_up   <= 1'b0;
+            outstanding_carry_down <= 1'b0;
+            outstanding_high       <= 5'd0;
         end else begin
-            outstanding <= outstanding + 10'(issue) - 10'(response_valid);
+            outstanding_low        <= outstanding_low + 5'(issue) - 5'(response_valid);
+            outstanding_carry_up   <= issue && !response_valid && (outstanding_low == 5'd31);
+            outstanding_carry_down <= response_valid && !issue && (outstanding_low == 5'd0);
+            outstanding_high       <= outstanding_high + 5'(outstanding_carry_up) - 5'(outstanding_carry_down);
         end
     end
 
