@@ -43,15 +43,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # The budgets are the top's measured outside times at 0.909 ns, flat at SS
-# (latest) and FF (earliest) against the lane's mean clock arrival, with
-# about 25 ps of margin each way. The specification lists the figures.
+# (latest) and FF (earliest) against the lane's mean clock arrival, over
+# two builds of the top and with some margin. The specification lists the
+# figures.
 
 # Dispatcher: staging bus and task start
 set_input_delay {*}$outside -max 520 [get_ports {stage_* task_*}]
 set_input_delay {*}$outside -min 10  [get_ports {stage_* task_*}]
 
 # Probe crossbar
-set_input_delay  {*}$outside -max 520 [get_ports {probe_credit probe_rsp_*}]
+set_input_delay  {*}$outside -max 660 [get_ports {probe_credit probe_rsp_*}]
 set_input_delay  {*}$outside -min 10  [get_ports {probe_credit probe_rsp_*}]
 set_output_delay {*}$outside -max 660 [get_ports probe_req_*]
 set_output_delay {*}$outside -min 0   [get_ports probe_req_*]
@@ -61,7 +62,7 @@ set_output_delay {*}$outside -max 600 [get_ports count_*]
 set_output_delay {*}$outside -min 0   [get_ports count_*]
 
 # Synchronized core reset
-set_input_delay {*}$outside -max 470 [get_ports rst_core_n]
+set_input_delay {*}$outside -max 720 [get_ports rst_core_n]
 set_input_delay {*}$outside -min 90  [get_ports rst_core_n]
 
 # Scan
@@ -69,3 +70,10 @@ set_input_delay  {*}$outside -max 600 [get_ports {scan_in* scan_en test_mode}]
 set_input_delay  {*}$outside -min 0   [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
+
+# scan_en and scan_in carry the chains only in shift mode, at 10 ns with
+# 3.0 ns outside, and scan_en is held at 0 in the functional mode, so the
+# layout times only their hold at this period, as the top does. At 0.909 ns
+# the 600 ps budget left scan_en's tree to the clock gates' SE pins 13.8 ps
+# short.
+set_false_path -setup -from [get_ports {scan_en scan_in*}]

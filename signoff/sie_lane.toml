@@ -37,12 +37,12 @@ input_ns  = [0.010, 0.520]
 [[timing.port]]
 name      = "probe_credit"
 modes     = ["func"]
-input_ns  = [0.010, 0.520]
+input_ns  = [0.010, 0.660]
 
 [[timing.port]]
 name      = "probe_rsp_*"
 modes     = ["func"]
-input_ns  = [0.010, 0.520]
+input_ns  = [0.010, 0.660]
 
 [[timing.port]]
 name      = "probe_req_*"
@@ -52,7 +52,7 @@ output_ns = [0.0, 0.660]
 [[timing.port]]
 name      = "rst_core_n"
 modes     = ["func"]
-input_ns  = [0.090, 0.470]
+input_ns  = [0.090, 0.720]
 
 [[timing.port]]
 name      = "*"
