@@ -103,12 +103,13 @@ $(foreach stage,$(LANE_STAGES),$(eval $(call lane_stage,$(stage))))
 # Lane: clock tree, routing, fill and the final database
 # --------------------------------------------------------------------------
 # The stages after placement time setup at SS and hold at FF together.
-LANE_ROUTE_STAGES := 10_clock_tree 11_global_route 12_detail_route 13_antenna 14_fill 15_leakage final
+LANE_ROUTE_STAGES := 10_clock_tree 11_global_route 12_detail_route 12_1_eco 13_antenna 14_fill 15_leakage final
 LANE_ROUTE_FLOW   := flow/common/corners.tcl flow/lane/route_settings.tcl tools/layout_hooks.tcl
 
 lane_script_10_clock_tree   := flow/lane/clock_tree.tcl
 lane_script_11_global_route := flow/lane/global_route.tcl
 lane_script_12_detail_route := flow/lane/detail_route.tcl
+lane_script_12_1_eco        := flow/lane/eco.tcl
 lane_script_13_antenna      := flow/lane/antenna.tcl
 lane_script_14_fill         := flow/lane/fill.tcl
 lane_script_15_leakage      := flow/lane/leakage.tcl
@@ -117,7 +118,8 @@ lane_script_final           := flow/lane/final.tcl
 lane_input_10_clock_tree   := $(LANE_DIR)/9_placed.odb $(LANE_ROUTE_FLOW)
 lane_input_11_global_route := $(LANE_DIR)/10_clock_tree.odb $(LANE_ROUTE_FLOW)
 lane_input_12_detail_route := $(LANE_DIR)/11_global_route.odb $(LANE_ROUTE_FLOW)
-lane_input_13_antenna      := $(LANE_DIR)/12_detail_route.odb
+lane_input_12_1_eco        := $(LANE_DIR)/12_detail_route.odb $(LANE_ROUTE_FLOW)
+lane_input_13_antenna      := $(LANE_DIR)/12_1_eco.odb
 lane_input_14_fill         := $(LANE_DIR)/13_antenna.odb $(LANE_ROUTE_FLOW)
 lane_input_15_leakage      := $(LANE_DIR)/14_fill.odb $(LANE_ROUTE_FLOW) flow/common/leakage.tcl
 lane_input_final           := $(LANE_DIR)/15_leakage.odb $(LANE_ROUTE_FLOW)

@@ -170,7 +170,9 @@ proc missed_cells {batch} {
         if {$name ni $::known_violators} {
             incr misses
             set through [concat [get_pins -quiet $name] [get_ports -quiet $name]]
-            lappend ends {*}[find_timing_paths -path_delay max -through $through]
+            if {[llength $through]} {
+                lappend ends {*}[find_timing_paths -path_delay max -through $through]
+            }
         }
     }
     set cells {}

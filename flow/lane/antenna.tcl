@@ -7,7 +7,7 @@
 # has no diode cell, and routed again.
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
-open_stage 12_detail_route $lane_sdc
+open_stage 12_1_eco $lane_sdc
 file mkdir $results/reports
 
 set violations [check_antennas -report_file $results/reports/13_antenna.rpt]

@@ -24,6 +24,11 @@ set clock_max_slew    50
 set setup_margin  20
 set hold_margin   15
 
+# Repair rounds on the detailed routes, each routed again where it changed,
+# after swaps to SLVT on the short paths up to this share of the cells
+set eco_rounds     1
+set eco_slvt_share 10.0
+
 # Hold repair may use the kit's delay cells, which the cell list bars
 # elsewhere for their weak drive. More than half of the lane's hold buffers
 # sit on scan hops from one flop's QN to the next one's SI, and with the

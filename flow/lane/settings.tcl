@@ -111,7 +111,7 @@ set write_driver_share 0.5
 
 # Strip along each column face, past its halo, kept clear of cells over
 # the read-data pins of both halves, in um
-set read_strip_width 2.0
+set read_strip_width 3.0
 
 # --------------------------------------------------------------------------
 # Spare cells
