@@ -276,10 +276,11 @@ which is the rule above, and that difference is i[15:0]. The test for the
 base's high half plus one needs no adder: the bits in which the two halves
 differ must be a run from bit 0, and the ID must have a one only at the top
 of that run. A run of all 16 bits may also leave the ID's high half at zero,
-which is the wrap of 0xFFFF. The open-request count is split at bit 5. The low five bits count requests and
-answers, and their wrap is registered and taken by the high five bits one cycle
-later. The count reads zero only when both parts and a pending carry are zero,
-so a task never gives its count before its last answer.
+which is the wrap of 0xFFFF. The open-request count is split at bit 5. The
+low five bits count requests and answers, and their wrap is registered and
+taken by the high five bits one cycle later. The count reads zero only when
+both parts and a pending carry are zero, so a task never gives its count
+before its last answer.
 
 4.2 Crossbar and round trip
 ---------------------------
@@ -1249,6 +1250,17 @@ probe answer check                 a monitor bound to every lane instance counts
                                    own-probe-answers-fault`` counts requests one edge
                                    late in a copy of the RTL and passes only when the
                                    check reports an early count.
+lane rule checks                   monitors bound into the lane bench compare each of the
+                                   lane's twelve register copies with its original on
+                                   every ``clk_core`` edge, and flag a staging memory whose
+                                   chip enable is high on an edge that its clock gate
+                                   removed. ``make own-lane-rules-rtl`` runs them on the
+                                   RTL and ``make own-lane-rules-netlist`` on the netlist
+                                   in ``LANE_NETLIST``. ``make own-lane-rules-fault``
+                                   plants four faults (a copy that misses an update, two
+                                   copies with another reset value, a gate enable without
+                                   its write term) and must see each fail on the RTL and
+                                   on the synthesized netlist.
 probe unit bench                   ``probe_unit_tb`` drives ``sie_lane_probe`` alone. Each
                                    high bit of the base is flipped in IDs whose low half
                                    lies below and above the base's, beside the range's
