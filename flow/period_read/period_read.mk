@@ -8,13 +8,14 @@
 # stay as they are. Release 1.5 was read with it at its tag's layout
 # (revision B's top and ECO 2's), and revision C with the same groups.
 
-READ_PERIOD_PS ?= 909
-READ_DIR       := $(BUILD)/period_read_$(READ_PERIOD_PS)
+READ_PERIOD_PS   ?= 909
+READ_SLACK_LIMIT ?= 0
+READ_DIR         := $(BUILD)/period_read_$(READ_PERIOD_PS)$(if $(filter-out 0,$(READ_SLACK_LIMIT)),_under_$(READ_SLACK_LIMIT))
 READ_SCRIPTS   := flow/period_read/read.tcl flow/period_read/groups.tcl
 READ_RUNS      := $(foreach level,lane top flat,$(foreach corner,SS FF,$(level)_$(corner)))
 
 # $(call read_common,RUN,CORNER): the settings that every session takes
-read_common = export READ_PERIOD_PS=$(READ_PERIOD_PS) READ_CORNER=$(2) READ_OUT=$(READ_DIR)/$(1)_$(2)
+read_common = export READ_PERIOD_PS=$(READ_PERIOD_PS) READ_SLACK_LIMIT=$(READ_SLACK_LIMIT) READ_CORNER=$(2) READ_OUT=$(READ_DIR)/$(1)_$(2)
 
 $(READ_DIR)/lane_%/paths.txt: $(LANE_FINAL) constraints/sie_lane_func.sdc $(READ_SCRIPTS)
 	$(call read_common,lane,$*) READ_LEVEL=lane READ_DB=$(LANE_FINAL) READ_SDC=constraints/sie_lane_func.sdc; \
@@ -35,7 +36,7 @@ $(READ_DIR)/flat_%/paths.txt: $(LANE_FINAL) $(TOP_FINAL) $(HANDOFF)/$(LANE)/$(LA
 
 # The table of groups at each level, from every run's failing endpoints
 $(READ_DIR)/table.txt: $(foreach run,$(READ_RUNS),$(READ_DIR)/$(run)/paths.txt) flow/period_read/table.tcl
-	tclsh flow/period_read/table.tcl $(READ_DIR) $(READ_PERIOD_PS) $(READ_RUNS) > $@.tmp && mv $@.tmp $@
+	tclsh flow/period_read/table.tcl $(READ_DIR) $(READ_PERIOD_PS) $(READ_SLACK_LIMIT) $(READ_RUNS) > $@.tmp && mv $@.tmp $@
 	@cat $@
 
 .PHONY: period-read

@@ -18,6 +18,7 @@
 #   READ_NETLISTS   flat: the lane's and the top's final netlists
 #   READ_SPEFS      flat: the lane's and the top's parasitics at the corner
 #   READ_LANES      flat: the lane instances
+#   READ_SLACK_LIMIT  endpoints under this slack are listed (0 unless set)
 #   READ_OUT        output folder
 #   MACRO_LIST      the kit's memories and their views
 # Output: paths.txt (one line a failing endpoint), worst.rpt (the worst
@@ -151,7 +152,10 @@ close $channel
 # --------------------------------------------------------------------------
 # Failing endpoints, each with its worst path
 # --------------------------------------------------------------------------
-set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+# READ_SLACK_LIMIT above 0 takes every endpoint under that slack, so that a
+# level that passes still shows each group's worst path.
+set limit [expr {[info exists ::env(READ_SLACK_LIMIT)] ? $::env(READ_SLACK_LIMIT) : 0}]
+set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit]
 
 set channel [open $out/paths.txt w]
 puts $channel "# check endpoint startpoint slack_ps group cell_count cells cell_ps wire_ps"
@@ -233,4 +237,4 @@ dict for {group data} $worst {
     report_checks -path_delay $delay -from $from -to $to -format full_clock_expanded \
         -fields {input_pin fanout capacitance slew} -digits 1 >> $report
 }
-puts "read: $level $corner $check, [llength $ends] failing endpoints, $level_cells cells"
+puts "read: $level $corner $check, [llength $ends] endpoints under $limit ps, $level_cells cells"
