@@ -44,11 +44,12 @@ set outside [at_mean_arrival clk_core]
 
 # The budgets are the top's measured outside times at 0.909 ns, flat at SS
 # (latest) and FF (earliest) against the lane's mean clock arrival, over
-# two builds of the top and with some margin. The specification lists the
-# figures.
+# four builds of the top and with some margin. The specification lists the
+# figures. The reset keeps a minimum of 0, because in shift mode the tester
+# drives it straight into the pin register.
 
 # Dispatcher: staging bus and task start
-set_input_delay {*}$outside -max 520 [get_ports {stage_* task_*}]
+set_input_delay {*}$outside -max 570 [get_ports {stage_* task_*}]
 set_input_delay {*}$outside -min 10  [get_ports {stage_* task_*}]
 
 # Probe crossbar
@@ -63,7 +64,7 @@ set_output_delay {*}$outside -min 0   [get_ports count_*]
 
 # Synchronized core reset
 set_input_delay {*}$outside -max 720 [get_ports rst_core_n]
-set_input_delay {*}$outside -min 90  [get_ports rst_core_n]
+set_input_delay {*}$outside -min 0   [get_ports rst_core_n]
 
 # Scan
 set_input_delay  {*}$outside -max 600 [get_ports {scan_in* scan_en test_mode}]

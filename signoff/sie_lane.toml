@@ -27,12 +27,12 @@ sdc  = ["constraints/sie_lane_shift.sdc"]
 [[timing.port]]
 name      = "stage_*"
 modes     = ["func"]
-input_ns  = [0.010, 0.520]
+input_ns  = [0.010, 0.570]
 
 [[timing.port]]
 name      = "task_*"
 modes     = ["func"]
-input_ns  = [0.010, 0.520]
+input_ns  = [0.010, 0.570]
 
 [[timing.port]]
 name      = "probe_credit"
@@ -52,7 +52,7 @@ output_ns = [0.0, 0.660]
 [[timing.port]]
 name      = "rst_core_n"
 modes     = ["func"]
-input_ns  = [0.090, 0.720]
+input_ns  = [0.0, 0.720]
 
 [[timing.port]]
 name      = "*"
