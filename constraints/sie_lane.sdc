@@ -63,7 +63,7 @@ set_output_delay {*}$outside -max 600 [get_ports count_*]
 set_output_delay {*}$outside -min 0   [get_ports count_*]
 
 # Synchronized core reset
-set_input_delay {*}$outside -max 720 [get_ports rst_core_n]
+set_input_delay {*}$outside -max 660 [get_ports rst_core_n]
 set_input_delay {*}$outside -min 0   [get_ports rst_core_n]
 
 # Scan

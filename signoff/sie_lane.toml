@@ -52,7 +52,7 @@ output_ns = [0.0, 0.660]
 [[timing.port]]
 name      = "rst_core_n"
 modes     = ["func"]
-input_ns  = [0.0, 0.720]
+input_ns  = [0.0, 0.660]
 
 [[timing.port]]
 name      = "*"

@@ -5,9 +5,11 @@
 # A twin has the same footprint and pins, so a swap needs no placement or
 # routing. Each pass takes the worst path of every end under the margin at
 # the setup corner and swaps its LVT and RVT cells, launch register
-# included. Clock cells, spares and held cells keep their masters, and the
-# level's SLVT share may not pass max_share percent. A pass that finds no
-# cell to swap, or a share at its cap, ends the swaps.
+# included. Clock cells, spares, held cells and hold delay cells keep their
+# masters, and so does a cell whose hold slack is under hold_floor, since a
+# faster cell takes hold slack. The level's SLVT share may not pass
+# max_share percent. A pass that finds no cell to swap, or a share at its
+# cap, ends the swaps.
 proc slvt_twin {master} {
     if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
         return ""
@@ -38,7 +40,7 @@ proc slvt_share {} {
     return [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 }
 
-proc swap_short_paths_to_slvt {corner margin max_share {passes 6}} {
+proc swap_short_paths_to_slvt {corner margin hold_floor max_share {passes 6}} {
     set swapped 0
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set ends [find_timing_paths -path_delay max -corner $corner -slack_max $margin \
@@ -59,7 +61,17 @@ proc swap_short_paths_to_slvt {corner margin max_share {passes 6}} {
                     set clocked [expr {$clocked || [sta::is_clock $cell_pin]}]
                 }
                 if {$clocked} continue
-                set twin [slvt_twin [[$inst getMaster] getName]]
+                set master [[$inst getMaster] getName]
+                if {[string match HB* $master]} continue
+                set hold_slack INF
+                foreach cell_pin [get_pins -of_objects $cell] {
+                    set value [get_property $cell_pin slack_min]
+                    if {[string is double -strict $value]} {
+                        set hold_slack [expr {min($hold_slack, $value)}]
+                    }
+                }
+                if {$hold_slack < $hold_floor} continue
+                set twin [slvt_twin $master]
                 if {$twin ne ""} {
                     dict set chosen $name [list $cell $twin]
                 }

@@ -33,7 +33,7 @@ proc extract_routed {} {
 
 extract_routed
 report_corners "eco before" $timing_corners
-set swapped [swap_short_paths_to_slvt SS $setup_margin $eco_slvt_share]
+set swapped [swap_short_paths_to_slvt SS $setup_margin [expr {$hold_margin + 10}] $eco_slvt_share]
 puts "eco: $swapped cells swapped to SLVT"
 report_corners "eco swapped" $timing_corners
 

@@ -96,7 +96,7 @@ set sync_first_stages {*stage1*}
 # cells until routes need at most 90% of the tracks, which leaves room for
 # the buffers that repair adds after global routing.
 set place_density      0.54
-set place_route_target 0.9
+set place_route_target 0.85
 
 # The placer's seed, left at its default in the build; LANE_PLACE_SEED sets
 # another for the seed trials
