@@ -57,11 +57,12 @@ set route_adjustment 0.20
 # back leaves about 1,070 tracks, while the detailed router fills about three
 # quarters of the real tracks there. A region adjustment cannot give that
 # line alone more room, because the router then cuts the gcells on the
-# region's edge to 2 tracks. With the spares in, 15% held back still left
-# single edges at the column faces at two of six seeds, so a tenth is held
-# back.
+# region's edge to 2 tracks. At 0.909 ns, with a tenth held back, seeds 4 and
+# 6 each left one vertical edge on that line over by a track beside the west
+# column, so a twentieth is held back; the release seed still routes in
+# detail with no violation.
 set route_upper_layers     {M3 M4 M5 M6}
-set route_upper_adjustment 0.10
+set route_upper_adjustment 0.05
 
 # --------------------------------------------------------------------------
 # Fill
