@@ -688,9 +688,10 @@ Release 1.6 is revision C, closed with ``clk_core`` at 0.909 ns (Tuamotu-SIE
 architecture, section 18). Its plan was reviewed by one reviewer who had
 the requirements, the plan, the proposed limits and release 1.5 as built,
 and who worked cases through it: three serious findings and four minor
-ones. The first step, on release 1.5 before any change, covers H1; H2 to
-H7 follow with revision C and are listed here when their covering runs
-exist.
+ones. The first step, on release 1.5 before any change, covers H1, and
+revision C covers H2 to H7. A second reviewer, given the requirements, the
+plan, the timing read at 0.909 ns and release 1.5 as built, worked cases
+through the read's fixes: four serious findings, I1 to I4.
 
 .. list-table::
    :header-rows: 1
@@ -723,4 +724,101 @@ exist.
          0.909 ns: 14 of 14 items, and release 1.5's bench failing it on
          ``clk_fab`` at 1.212 ns (run F8). Sign-off's power check at
          0.909 ns waits for revision C's constraints.
-
+   * - H2
+     - A result slice whose ``result_tvalid`` comes straight from its valid
+       register is high at the first ``clk_core`` edge after ``rst_core_n``
+       falls in test mode, and until the third edge in the functional
+       mode, where the interface and the bench require it low.
+     - serious
+     - ``result_tvalid`` is the slice's valid register ANDed with the result
+       port's reset synchronizer, as in release 1.5 (specification,
+       section 2.1).
+     - * the locked top bench's core reset runs in both modes
+       * planted fault ``result_slice_valid_ungated``, caught by the top
+         bench in ``core_reset``, ``both_resets`` and ``random`` (run F10)
+   * - H3
+     - The fallback for the window loop's address path, a third prefetch
+       entry, is 594 flops, about 216 um2 as scan flops, which would take
+       the lane from 53.5% to about 59% at placement.
+     - serious
+     - No third entry and no lookahead compare: the staging address group
+       closes with SLVT on its paths and the loop's select copies
+       (specification, section 20).
+     - * the own utilization check: 52.4% placed
+       * the period read at 0.909 ns: staging address +34.4 ps (run L28)
+   * - H4
+     - Raising the credits with the round trip would overflow the 8-deep
+       FIFOs and fail the locked lane bench.
+     - minor
+     - Credits and FIFO depth stay 8, and no corner stage was added, since
+       the probe and credit pins pass with +28.0 ps in the lane alone and
+       +112.2 ps through the probe pins flat.
+     - * the locked lane bench's credit check
+       * the top bench's shared-hub rate: 550 cycles (run F10)
+   * - H5
+     - Crossing bounds of 1,000 ps, longer than the new core period, let two
+       Gray bits launched one core cycle apart be sampled out of order by
+       ``clk_fab``.
+     - minor
+     - The crossings are bounded by the shorter period, 909 ps, derived in
+       ``constraints/periods.sdc``. The reset ports' paths into their
+       synchronizers take two core periods, 1,818 ps, because their arrival
+       already holds the 500 ps port budget after the mean clock arrival
+       (specification, section 20.1).
+     - * sign-off's crossings and timing checks on the revised constraints
+       * ``make own-periods`` and ``own-periods-fault``
+   * - H6
+     - A locked pending row ``*`` names no check and covers no bench item.
+     - minor
+     - The locked row is ``*:bench``. No bench item failed under it, so the
+       project's copy drops it, as sign-off asks.
+     - * ``signoff lock``: no row off the locked list
+   * - H7
+     - Flat timing counts the port budgets from a clock about 45 ps earlier
+       than the top alone, so a result path closed at +20 ps reads about
+       -25 ps flat.
+     - minor
+     - The top keeps its 50 ps setup margin on port paths.
+     - * period read at 0.909 ns: every top path above +50 ps alone, result
+         port +49.5 ps flat (run T37)
+       * the own flat timing check
+   * - I1
+     - The monitors watch only the lanes' pins and the benches are locked,
+       so an early gate enable that misses a task taken from the port can
+       leave every bench passing.
+     - serious
+     - Own checks outside the lock, on the RTL and on netlists: each
+       register copy equals its original on every edge, no staging
+       memory's chip enable is high on an edge its gate removed, and no
+       probe answer follows its task's count.
+     - * ``make own-lane-rules``, four planted faults each failing on the
+         RTL and the synthesized netlist (run F9)
+       * ``make own-probe-answers``, planted fault ``probe_finish_early``
+         (run F11)
+   * - I2
+     - A registered gate enable cannot cover the advance read, so it would
+       become the superset enable that P4 priced, about 3.7 mW more.
+     - serious
+     - The enables stay the accesses themselves. The task-start term was
+       not registered: the waiting task's length flags are stored with it
+       instead, so the merge excess stays at 6.
+     - * the lane bench's merge excess, 6 of 10
+       * the lane's power in the sign-off run
+   * - I3
+     - A copy of the compare pipeline's 528-flop window copy is about
+       192 um2, five times the lane's room.
+     - serious
+     - Only narrow registers are copied: five copies of the advance select
+       and two of the waiting flag, twelve flops in all. The compare
+       pipeline closes with SLVT where needed.
+     - * the own utilization check, 52.4% placed
+       * the period read: compare pipeline +59.9 ps (run L28)
+   * - I4
+     - A counter rebuilt with a stage can still read zero in the cycle
+       after the last request, so the task finishes one answer early.
+     - serious
+     - The count reads zero only when both parts and a pending carry are
+       zero. The range keeps the modulo-2^32 rule without an adder on the
+       high half. The round trip stays at 6.
+     - * the lane bench's wrapped-range case
+       * ``make probe-unit`` and ``make own-probe-answers-fault`` (run F11)
