@@ -372,7 +372,7 @@ check-function:
 # answers on the RTL, the lane through placement with its gate, floorplan
 # check and equivalence, the top's gate and check, and the planted faults
 # of the metal-ID ties, the spare items and the timing gate
-check-flow: own-periods own-periods-fault test-withdrawn probe-path probe-unit lane-task-rule own-lane-monitors-rtl \
+check-flow: own-periods own-periods-fault test-withdrawn probe-path probe-unit probe-unit-fault lane-task-rule own-lane-monitors-rtl \
 	own-lane-rules-rtl own-probe-answers-rtl \
 	lane-gate lane-check lane-equiv top-gate top-check top-metal-id-fault own-spares-fault own-timing-gate-fault
 
@@ -416,6 +416,23 @@ probe-unit:
 	  > $(BUILD)/probe_unit/run.log 2>&1 || { grep -E '^ERROR|^BENCH' $(BUILD)/probe_unit/run.log; exit 1; }
 	grep '^tasks' $(BUILD)/probe_unit/run.log
 	test "$$(tail -1 $(BUILD)/probe_unit/run.log)" = "BENCH PASS"
+
+# The sign-off command's draw left bit 14 of the range compare stuck at 0
+# alive in the top bench; the probe-unit bench must fail on it.
+PROBE_UNIT_FAULT     := tests/faults/probe_high_bit_stuck.patch
+PROBE_UNIT_FAULT_DIR := $(BUILD)/faults/probe_high_bit_stuck
+.PHONY: probe-unit-fault
+probe-unit-fault:
+	@rm -rf $(PROBE_UNIT_FAULT_DIR) && mkdir -p $(PROBE_UNIT_FAULT_DIR) && cp -r rtl $(PROBE_UNIT_FAULT_DIR)/
+	@patch -d $(PROBE_UNIT_FAULT_DIR) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(PROBE_UNIT_FAULT) \
+	  > $(PROBE_UNIT_FAULT_DIR)/patch.log 2>&1 \
+	  || { echo "FAIL  planted fault: the patch does not apply, see $(PROBE_UNIT_FAULT_DIR)/patch.log"; exit 1; }
+	@sed "s|^rtl/|$(PROBE_UNIT_FAULT_DIR)/rtl/|" tests/probe_unit_tb.f > $(PROBE_UNIT_FAULT_DIR)/planted.f
+	@$(call simulate,$(PROBE_UNIT_FAULT_DIR)/planted.f,probe_unit_tb,1) > $(PROBE_UNIT_FAULT_DIR)/run.log 2>&1; \
+	if [ "$$(tail -1 $(PROBE_UNIT_FAULT_DIR)/run.log)" = "BENCH PASS" ]; then \
+	  echo "FAIL  planted fault: the probe-unit bench passes bit 14 of the range compare stuck at 0"; exit 1; fi; \
+	grep -m 2 '^ERROR' $(PROBE_UNIT_FAULT_DIR)/run.log | sed 's/^/      /'; \
+	echo "PASS  planted fault: bit 14 of the range compare stuck at 0 fails the probe-unit bench"
 
 # The lane's task rules at its pins. RULE_ARGS=+break_rule=NAME (third_task,
 # held_half or held_stage) breaks one on purpose, and the run then fails.

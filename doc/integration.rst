@@ -23,7 +23,9 @@ revision B, is a full build of both levels with release 1.3's function in
 the RTL, spare cells at each level and a metal-programmable field in
 ``REVISION``, in the same outlines and pins (section 10). Release 1.5 is
 revision B's lane and revision B's routed top after ECO 2, a metal-only
-change of the error reports (section 11). The design is specified in
+change of the error reports (section 11). Release 1.6, revision C, is a
+full build of both levels with release 1.5's function, closed with
+``clk_core`` at 0.909 ns (section 12). The design is specified in
 Tuamotu-SIE specification, and its ports, packets, registers and results in
 Tuamotu-SIE interface.
 
@@ -220,7 +222,8 @@ see edges only when they are accessed or loaded. In shift mode ``scan_en``
 holds every gate open.
 
 The periods are 1.000 ns for ``clk_core`` and 1.333 ns for ``clk_fab`` in the
-functional mode, and 10 ns for both in scan shift.
+functional mode, and 10 ns for both in scan shift. From release 1.6
+``clk_core`` runs at 0.909 ns (section 12).
 
 4 Resets
 ========
@@ -521,3 +524,54 @@ hand-off read, setup (SS) / hold (FF)  +50.1 / +12.2 ps     +45.8 / +12.4 ps
 The spares were counted as cells in revision B already, so the cell area
 does not change. The record is ``runs/release_1_5.rst``, and the ECO's
 working-tree run T29 is ``runs/top_15_eco2.rst``.
+
+12 Release 1.6: revision C
+==========================
+
+Release 1.6 is revision C, a full build of both levels closed with
+``clk_core`` at 0.909 ns (1.1 GHz) at SS, 0.63 V, 100 C (Tuamotu-SIE
+specification, section 20). Its function, registers and ``REVISION``
+(0x0000_0105) are release 1.5's. The outlines, pins, pin order, notch,
+macro places, bumps, spare clusters and metal-ID row are revision B's, and
+every spare is free again. A part closed at 1.1 GHz also serves the 1.0 GHz
+grade. The table lists what changes for integration.
+
+==============================  ==============================================================
+Item                            Change
+==============================  ==============================================================
+``clk_core`` period             0.909 ns in the functional mode; ``clk_fab`` 1.333 ns and shift
+                                10 ns as before
+crossing bounds                 909 ps between the clocks, 1,818 ps from the reset ports
+port budgets                    unchanged: fetch 470 ps on ``clk_fab``, result 550 ps and other
+                                functional ports 500 ps on ``clk_core``, 3.0 ns in shift
+result stream                   a two-entry register slice drives the result ports from
+                                registers and alone takes ``result_tready``; a message leaves
+                                two edges after the reducer's queue takes it, not one, still
+                                one beat a cycle (Tuamotu-SIE interface, section 4.2)
+probe round trip, merge         unchanged at 6 cycles and 6 cycles of excess
+lane views                      the lane's port budgets follow the top's measured times
+                                (specification, section 20.3)
+views and parasitics            every LEF, Liberty, netlist, SPEF and SDC written again
+==============================  ==============================================================
+
+The figures below are those of the release build's sign-off runs L29 and
+T38 and of the hand-off check on the folder of the same build.
+
+=====================================  ===================  ===================
+Figure                                 Lane (L29)           Top (T38)
+=====================================  ===================  ===================
+setup slack, func, SS                  +38.7 ps             +52.2 ps
+hold slack, func, FF                   +11.8 ps             +13.7 ps
+hold slack, shift, FF                  +6.2 ps              +13.7 ps
+mean clock latency, SS                 229.8 ps             385.2 ps
+clock skew                             7.9 ps               36.2 ps
+static IR drop, worst rail             0.22%                1.81%
+power, workload at 0.909 ns            33.8 mW              221.4 mW
+setup (SS) / hold (FF), hand-off       +36.8 / +9.7 ps      +50.2 / +12.6 ps
+flat setup (SS) and hold (FF), own                          +47.6 / +13.9 ps
+SLVT share of the standard cells       0.2%                 5.0%
+=====================================  ===================  ===================
+
+The top's ``clk_fab`` arrives at 215.3 ps at SS. The record is
+``runs/speed_02_revision_c.rst``.
+

@@ -1051,7 +1051,9 @@ are estimates, because the views are typical only.
 =========
 
 Setup and hold are met at the SS and FF corners in both modes, with the
-following constraints.
+following constraints. Revision C runs ``clk_core`` at 0.909 ns; section 20
+gives its period, bounds, lane budgets and threshold voltages, which replace
+those below.
 
 ==================================  =======================================
 Item                                Value
@@ -1781,3 +1783,144 @@ the used spares marked and the pool that remains, the metal-ID cells at
 0x05, and the list of changed masks from a layer-by-layer comparison of
 revision B's and ECO 2's GDS. The record says which of the ECO's changed
 places fell in the windows that the sign-off DRC drew.
+
+20 Revision C: the 1.1 GHz speed grade
+======================================
+
+Revision C is a full build of both levels with ``clk_core`` at 0.909 ns
+(1.1 GHz) at SS, 0.63 V, 100 C. Its function is release 1.5's: ECO 2's
+change is part of the RTL, ``REVISION`` reads 0x0000_0105, and the spare
+clusters and the metal-ID row are built again with every spare free. A part
+closed at 1.1 GHz also serves the 1.0 GHz grade, so no 1.0 GHz build is
+kept. Every other target of release 1.5 stands.
+
+20.1 Clocks and bounds
+----------------------
+
+Every period comes from ``constraints/periods.sdc``, which each constraint
+file of both levels sources, and every bound below is worked out there.
+The sign-off design and limits files must give the same periods (``make
+own-periods``).
+
+====================================  ==========  =========================================
+Item                                  Value       Derivation
+====================================  ==========  =========================================
+``clk_core``, functional              909 ps      the speed grade
+``clk_fab``                           1,333 ps    unchanged
+shift, every clock                    10 ns       unchanged
+crossings between the clocks          909 ps      the shorter functional period
+reset ports to their synchronizers    1,818 ps    two core periods
+reset ports, shift mode               4,818 ps    3.0 ns outside and two core periods
+====================================  ==========  =========================================
+
+The crossing bound keeps two Gray bits launched one core cycle apart in
+order at either clock. The reset ports' arrival already holds their 500 ps
+budget after the mean clock arrival, about 380 ps at the top, so one period
+would leave no time for the wire; a reset is held for at least 16 ns.
+
+20.2 Fixes
+----------
+
+Release 1.5 read at 0.909 ns failed by 47.8 ps in the lane, 40.5 ps at
+revision B's top and 81.1 ps flat. Each path group was fixed at its cause.
+
+=================================  =============================================================
+Group                              Fix
+=================================  =============================================================
+result port                        two-entry register slice (section 2.1); ``result_tready``
+                                   loads only its registers
+window loop                        five copies of the advance select register, four for the ID
+                                   quarters and one for mask, tail and last
+staging memory clock gates         two copies of the waiting flag, and the waiting task's
+                                   length flags stored with it; the enables stay the accesses
+lane probe unit                    the range check and the open-request count without a carry
+                                   through all their bits (section 4.1)
+staging address, compare           SLVT on the failing paths in setup repair
+pipeline, reducer, hub cache,
+crossbar FIFO, decoder
+lane port paths                    budgets from the top's measured times (section 20.3)
+=================================  =============================================================
+
+Every copy keeps its reset and scan. The lane's additions, twelve copies,
+two counter flops and four flags, fit without moving its placed
+utilization out of its band. The round trip stays at 6 cycles and the merge
+excess at 6. No third prefetch entry, lookahead compare, cache register or
+corner stage was needed. Three own checks hold the new internal rules on the
+RTL and the final netlists (section 16): each copy equals its original on
+every edge, no staging memory's chip enable is high on an edge that its gate
+removed, and no probe answer follows its task's count.
+
+20.3 Lane port budgets
+----------------------
+
+The lane's budgets are the latest and earliest outside times that the top
+was measured to give at each lane pin, flat at SS and FF against the lane's
+mean clock arrival, over five builds, with some margin.
+
+====================================  ==========  ==========  ==========
+Pins                                  Latest      Budget      Minimum
+====================================  ==========  ==========  ==========
+``stage_*``, ``task_*``               545.7 ps    570 ps      10 ps
+``probe_rsp_*``, ``probe_credit``     609.9 ps    660 ps      10 ps
+``rst_core_n``                        678.7 ps    660 ps      0 ps
+``count_*`` (output)                  567.7 ps    600 ps      0 ps
+``probe_req_*`` (output)              646.4 ps    660 ps      0 ps
+scan ports                            n/a         600 ps      0 ps
+====================================  ==========  ==========  ==========
+
+The top is repaired against the lanes' timing views, so its share moves
+between builds, up to 315 ps at the reset. One build's reset time is above
+the 660 ps budget, which is the largest that left the lane's reset pin
+register a window between setup and hold. The reset keeps a minimum of 0,
+because in shift mode the tester drives it straight into that register.
+Flat timing checks the whole path in every build. In the layout's
+constraints ``scan_en`` and ``scan_in`` carry no setup check, as at the top,
+because they move only in shift mode at 10 ns and ``scan_en`` is held at 0
+in the functional mode.
+
+20.4 Threshold voltages and repair
+----------------------------------
+
+Synthesis maps to LVT and RVT. Setup repair, from the placement on, may
+swap or size a cell on a failing path to SLVT, while the clock tree, hold
+repair and the placer keep to LVT and RVT. The placer's own timing buffers
+and sizes are not kept, because at 0.909 ns they took the lane's placement
+to 55.0%. A lane stage after detailed routing swaps the cells of setup paths
+under the flow's 20 ps margin to SLVT, up to 10% of the cells, leaving
+hold delay cells and cells with under 25 ps of hold slack alone, and runs
+one repair round with an incremental route where an end is still short.
+The leakage stage then swaps LVT cells with slack to RVT as before. The
+SLVT share is at most 25% at each level; the release build has 0.2% in the
+lane and 5.0% at the top.
+
+20.5 Placement and routing
+--------------------------
+
+The outlines, pins, macro places, channels, bumps, spare clusters and
+metal-ID row are revision B's. In the lane the placer swells cells until
+routes need at most 85% of the tracks (90% before), the strip kept clear
+along each memory column's face is 3.0 um wide (2.0 um), and the global
+router holds back 5% of the tracks above M2 (10%). Each change answered an
+edge over capacity by one track in a build at 0.909 ns, and the lane routes
+with no overflowed edge at the release seed and at seeds 2 to 6.
+
+20.6 Results
+------------
+
+The sign-off runs of the release build (runs L29 and T38) give the
+following figures at 0.909 ns.
+
+==============================  ====================  ====================
+Figure                          Lane                  Top
+==============================  ====================  ====================
+setup slack, SS                 +38.7 ps              +52.2 ps
+hold slack, FF                  +6.2 ps (shift),      +13.7 ps
+                                +11.8 ps (func)
+flat setup (SS) / hold (FF)     n/a                   +47.6 / +13.9 ps
+power, workload                 33.8 mW (goal 38.0)   221.4 mW (goal 250.0)
+static IR drop                  0.22% (share 0.5%)    1.81% (share 2.5%)
+placed utilization              52.4%                 n/a
+SLVT share                      0.2%                  5.0%
+probe round trip, merge excess  merge excess 6        round trip 6
+==============================  ====================  ====================
+

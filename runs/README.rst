@@ -48,6 +48,8 @@ L24  sign-off, PASS          +58.7     0         +12.5     0         0      2,20
 L25  release, PASS           +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``release_1_5.rst``
 L26  read at 0.909 ns        -47.8     -2586     +13.1     n/a       n/a    n/a                  ``speed_01_read_0909.rst``
 L27  sign-off, PASS          +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``speed_01_read_0909.rst``
+L28  read at 0.909 ns        +38.1     0         +9.5      0         0      52.4% placed         ``speed_02_revision_c.rst``
+L29  sign-off, PASS          +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``speed_02_revision_c.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -84,6 +86,8 @@ T33  release, PASS           +50.8     0         +10.9     n/a       0      2,79
 T34  read at 0.909 ns        -53.5     -9438     +12.4     n/a       n/a    n/a                  ``speed_01_read_0909.rst``
 T35  sign-off, PASS          +51.5     0         +10.7     0         0      2,792 um2            ``speed_01_read_0909.rst``
 T36  sign-off, PASS          +50.8     0         +10.9     n/a       0      2,792 um2            ``speed_01_read_0909.rst``
+T37  read at 0.909 ns        +50.1     0         +11.0     0         0      n/a                  ``speed_02_revision_c.rst``
+T38  sign-off, PASS          +52.2     0         +13.7     0         0      2,900 um2            ``speed_02_revision_c.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -157,6 +161,13 @@ commit fe481c9, after the top bench was made to take each clock and reset
 from its own value: revision B's lane and top and ECO 2's top, with the
 final DEF files of L24, T30 and T31.
 
+L28 to T38 are revision C, closed with ``clk_core`` at 0.909 ns. L28 and
+T37 are the flow's own read of the routed levels at commit aee6516 (hold
+at FF, the lane's placed utilization, and no overflowed edge at the
+release seed and seeds 2 to 6). L29 and T38 are the whole runs of one
+``make signoff --record`` from a fresh clone of commit c1b5dc7, with the
+same final DEF files; their hold is the worst of both modes.
+
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an
 empty build folder, L10 and T12 those of the second, after the top's setup
@@ -178,5 +189,5 @@ F7   ECO 2's bench, faults and released bench    ``function_07_eco2_bench.rst``
 F8   the top bench at 1.0 and 0.909 ns           ``function_08_bench_periods.rst``
 F9   lane register copies and own checks         ``function_09_lane_replicas.rst``
 F10  the result stream's register slice          ``function_10_result_slice.rst``
-F11  the probe unit without carry chains        ``function_11_probe_unit.rst``
+F11  the probe unit without carry chains         ``function_11_probe_unit.rst``
 ===  ==========================================  ====================================
