@@ -211,8 +211,8 @@ only SIGNOFF PASS is signed off.
   afresh in a timing session (`doc/integration.rst`).
 * `make check` is the test command that CI runs: function checks and mutants
   at both levels, the period check and its planted fault, the
-  withdrawn-shape test, the probe round trip, the probe-unit bench, the
-  lane task-rule bench, the top bench with lane monitors, the lane-rule and
+  withdrawn-shape test, the probe round trip, the probe-unit bench and its
+  planted fault, the lane task-rule bench, the top bench with lane monitors, the lane-rule and
   probe-answer checks on the RTL, the placed gates and floorplan checks
   with the planted metal-ID, spare and timing-gate faults, equivalence,
   and the early sign-off of each placed level.
@@ -221,11 +221,12 @@ only SIGNOFF PASS is signed off.
   and passes only when the bench fails, and `make own-gates-fault` does the
   same for the clock gate check (`runs/function_04_faults.rst`). `make
   own-reducer-gates-fault`, `own-lane-rules-fault`,
-  `own-probe-answers-fault`, `probe-unit-fault`, `own-periods-fault`, `top-floorplan-fault`,
-  `top-metal-id-fault`, `own-spares-fault`, `own-timing-gate-fault` and
-  `own-bump-sources-fault` do the same for the reducer gate bench, the lane
-  rules, the probe answers, the probe-unit bench, the period check, the floorplan checks, the
-  timing gate and the bump source check. The top's sign-off configuration
+  `own-probe-answers-fault`, `probe-unit-fault`, `own-periods-fault`,
+  `top-floorplan-fault`, `top-metal-id-fault`, `own-spares-fault`,
+  `own-timing-gate-fault` and `own-bump-sources-fault` do the same for the
+  reducer gate bench, the lane rules, the probe answers, the probe-unit
+  bench, the period check, the floorplan checks, the timing gate and the
+  bump source check. The top's sign-off configuration
   plants twelve RTL faults of its own.
 * `make period-read READ_PERIOD_PS=909` reads the routed levels and the
   flat design at a core period and writes the table of endpoints by path
