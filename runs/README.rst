@@ -50,6 +50,7 @@ L26  read at 0.909 ns        -47.8     -2586     +13.1     n/a       n/a    n/a 
 L27  sign-off, PASS          +58.7     0         +12.5     0         0      2,200 um2, 60.2%     ``speed_01_read_0909.rst``
 L28  read at 0.909 ns        +38.1     0         +9.5      0         0      52.4% placed         ``speed_02_revision_c.rst``
 L29  sign-off, PASS          +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``speed_02_revision_c.rst``
+L30  release, PASS           +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``speed_02_revision_c.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -88,6 +89,7 @@ T35  sign-off, PASS          +51.5     0         +10.7     0         0      2,79
 T36  sign-off, PASS          +50.8     0         +10.9     n/a       0      2,792 um2            ``speed_01_read_0909.rst``
 T37  read at 0.909 ns        +50.1     0         +11.0     0         0      n/a                  ``speed_02_revision_c.rst``
 T38  sign-off, PASS          +52.2     0         +13.7     0         0      2,900 um2            ``speed_02_revision_c.rst``
+T39  release, PASS           +52.2     0         +13.7     0         0      2,900 um2            ``speed_02_revision_c.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -166,7 +168,9 @@ T37 are the flow's own read of the routed levels at commit aee6516 (hold
 at FF, the lane's placed utilization, and no overflowed edge at the
 release seed and seeds 2 to 6). L29 and T38 are the whole runs of one
 ``make signoff --record`` from a fresh clone of commit c1b5dc7, with the
-same final DEF files; their hold is the worst of both modes.
+same final DEF files; their hold is the worst of both modes. L30 and T39
+are the release runs (``--release``) from a fresh clone of commit 7a453d8,
+with the same DEF files and figures.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an

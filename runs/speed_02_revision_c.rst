@@ -2,9 +2,9 @@
 .. speed_02_revision_c.rst: revision C closed with clk_core at 0.909 ns
 .. ==========================================================================
 
-=====================================================
-L28, T37, L29 and T38: revision C at a 0.909 ns clock
-=====================================================
+===============================================================
+L28, T37, L29, T38, L30 and T39: revision C at a 0.909 ns clock
+===============================================================
 
 1 What was built and run
 ========================
@@ -26,8 +26,18 @@ full-width carry chains (run F11). The runs are:
   and ``sie_top``, OWN CHECKS PASS and the hand-off check passing. Its final
   DEF files have the SHA-256 of L28's and T37's (f806325b..., d6fc9462...).
 
+* L30 and T39: the release runs, ``make signoff SIGNOFF_ARGS=--release`` on
+  a fresh clone of commit 7a453d8 (records, specification and README of
+  L29 and T38) with an empty build folder: SIGNOFF PASS for ``sie_lane``
+  (29 checks, record 16 of 16 items) and ``sie_top`` (31 checks, record 18
+  of 18 items), OWN CHECKS PASS, the hand-off check's eight runs passing
+  and its manifest of 29 files at that commit with a clean tree. The final
+  DEF files and every figure are those of L29 and T38.
+
 The closure took several builds on the way, which section 6 lists with
-what each one showed.
+what each one showed. CI (``.ci/run`` on a clean clone with an empty home
+folder) passed on commit 7a453d8 in about 10 minutes, beside the release
+runs.
 
 2 Path groups before and after
 ==============================

@@ -53,16 +53,14 @@ clone with an empty build folder.
   `sie_lane` and `sie_top` (runs L24, T30 and T31, release runs L25, T32
   and T33).
 * Release 1.6, revision C, tag `v1.6` (the commit that adds the release
-  runs' records to the commit that the release runs cloned, named in
-  `runs/speed_02_revision_c.rst`): a full build of both levels closed with
+  runs' records to 7a453d8): a full build of both levels closed with
   `clk_core` at 0.909 ns (1.1 GHz) at SS, with release 1.5's function and
   ECO 2's change in the RTL (`REVISION` 0x0000_0105). The result stream
   has a two-entry register slice, the lane's window select and waiting
   flag have register copies, and the probe unit has no carry chain through
   all its bits; setup repair may use SLVT on failing paths (0.2% of the
-  lane's cells, 5.0% of the top's). Runs L28 and T37 (build and read) and
-  L29 and T38 (sign-off from a fresh clone); the release runs are in the
-  same record. A part closed at 1.1 GHz also serves the 1.0 GHz grade, so
+  lane's cells, 5.0% of the top's). Runs L28 and T37 (build and read),
+  L29 and T38 (sign-off from a fresh clone), release runs L30 and T39. A part closed at 1.1 GHz also serves the 1.0 GHz grade, so
   no 1.0 GHz build is kept.
 
 Release 1.5 is built from its tag: `git checkout v1.5` in a fresh clone
@@ -86,7 +84,9 @@ The tools that run each step are listed in `tools/README.rst`.
 The figures below are revision C's (release 1.6), from runs L29 and T38 of
 one `make signoff --record` on a fresh clone of commit c1b5dc7, with the
 project's own checks in the same run, and from the build and read L28 and
-T37 (`runs/speed_02_revision_c.rst`). Release 1.5's figures at 1.0 ns
+T37 (`runs/speed_02_revision_c.rst`). The release runs L30 and T39 on a
+fresh clone of commit 7a453d8 gave the same figures and final DEF files,
+and so does main at tag `v1.6`. Release 1.5's figures at 1.0 ns
 (runs L24 and T30) stand beside them in that record.
 
 | Target | Requirement | Lane | Top | Status |
