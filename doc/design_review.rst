@@ -745,14 +745,14 @@ through the read's fixes: four serious findings, I1 to I4.
        closes with SLVT on its paths and the loop's select copies
        (specification, section 20).
      - * the own utilization check: 52.4% placed
-       * the period read at 0.909 ns: staging address +34.4 ps (run L28)
+       * the period read at 0.909 ns: staging address +41.0 ps (run L28)
    * - H4
      - Raising the credits with the round trip would overflow the 8-deep
        FIFOs and fail the locked lane bench.
      - minor
      - Credits and FIFO depth stay 8, and no corner stage was added, since
-       the probe and credit pins pass with +28.0 ps in the lane alone and
-       +112.2 ps through the probe pins flat.
+       the probe and credit pins pass with +38.1 ps in the lane alone and
+       +109.9 ps through the probe pins flat (run L28).
      - * the locked lane bench's credit check
        * the top bench's shared-hub rate: 550 cycles (run F10)
    * - H5
@@ -779,8 +779,8 @@ through the read's fixes: four serious findings, I1 to I4.
        -25 ps flat.
      - minor
      - The top keeps its 50 ps setup margin on port paths.
-     - * period read at 0.909 ns: every top path above +50 ps alone, result
-         port +49.5 ps flat (run T37)
+     - * period read at 0.909 ns: every top path above +50 ps alone, the
+         result port +62.8 ps alone and +44.9 ps flat (run T37)
        * the own flat timing check
    * - I1
      - The monitors watch only the lanes' pins and the benches are locked,
@@ -812,7 +812,7 @@ through the read's fixes: four serious findings, I1 to I4.
        and two of the waiting flag, twelve flops in all. The compare
        pipeline closes with SLVT where needed.
      - * the own utilization check, 52.4% placed
-       * the period read: compare pipeline +59.9 ps (run L28)
+       * the period read: compare pipeline +52.9 ps (run L28)
    * - I4
      - A counter rebuilt with a stage can still read zero in the cycle
        after the last request, so the task finishes one answer early.

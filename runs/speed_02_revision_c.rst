@@ -70,7 +70,9 @@ Setup repair may take SLVT cells on failing paths only; the clock tree,
 hold repair and the placer stay on LVT and RVT. The lane's ECO stage after
 detailed routing swaps cells on paths under its 20 ps margin to SLVT
 twins, and found none in L28. No lookahead compare, third prefetch entry,
-hub cache register or corner stage was added: the staging address group
+hub cache register or corner stage was added, and nothing of the plan's
+fourth order (placement regions for the slice, the reducer's queue and the
+crossbar's FIFOs, a placed buffer tree for the core reset, useful skew): the staging address group
 and the probe and credit pins pass without them (the lane's probe and
 credit pins +38.1 ps alone, +109.9 ps through the top's probe pins flat).
 Hold passes at every level: +9.5 ps in the lane and +11.0 ps at the top at

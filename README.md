@@ -140,6 +140,16 @@ and the probe answers on the RTL and the final netlists.
 
 Open, and the weaknesses that remain:
 
+* The reset ports' maximum delay into their synchronizers is two core
+  periods (1,818 ps), not the shorter period that the plan set for every
+  crossing: the ports' arrival already holds their 500 ps budget after the
+  mean clock arrival (about 380 ps), so one period left the first top at
+  -90.7 ps with almost no wire. The Gray and handshake crossings take
+  909 ps (`doc/specification.rst`, section 20.1).
+* The layout's constraints of the lane take the setup check off `scan_en`
+  and `scan_in`, as the top's always did. Sign-off's functional mode holds
+  `scan_en` at 0 and its shift mode times both at 10 ns, which is the
+  argument for it; no assertion checks it.
 * The lane's port budgets follow the top's measured outside times, which
   moved by up to 315 ps between builds, because the top is repaired
   against the lanes' timing views. One build on the way measured the
