@@ -11,9 +11,11 @@ ir_drop_pct = 2.5               # the top's share of the 3% for each rail; the l
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# stated power added to each macro: the 256x64 cache banks are smaller
+# single-port macros than the 64x256 and 256x128, which take 6 mW
 [power]
 macro_mw.fakeregfile_64x64 = 3.0
-macro_mw.fakeram_256x128 = 6.0
+macro_mw.fakeram_256x64   = 4.0  # each cache bank, a smaller single-port macro
 
 # clocks: shift first, since the first entry that matches binds
 [[timing.clock]]
