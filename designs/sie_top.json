@@ -5,7 +5,7 @@
     "rtl/common/sie_reset_sync.sv",
     "rtl/common/sie_clock_gate.sv",
     "rtl/common/sie_mem_64x256.sv",
-    "rtl/common/sie_mem_256x128.sv",
+    "rtl/common/sie_mem_256x64.sv",
     "rtl/common/sie_mem_regfile_64x64.sv",
     "rtl/lane/sie_lane_staging.sv",
     "rtl/lane/sie_lane_window.sv",
@@ -83,7 +83,7 @@
   "macros": [
     "sie_lane",
     "fakeram7_64x256",
-    "fakeram_256x128",
+    "fakeram_256x64",
     "fakeregfile_64x64"
   ],
   "platform": "asap7",

@@ -35,8 +35,8 @@ name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[macro]]
-name  = "fakeram_256x128"
-model = ["rtl/models/fakeram_256x128.sv"]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeregfile_64x64"

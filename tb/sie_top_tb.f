@@ -2,7 +2,7 @@ rtl/common/sie_sync2.sv
 rtl/common/sie_reset_sync.sv
 rtl/common/sie_clock_gate.sv
 rtl/common/sie_mem_64x256.sv
-rtl/common/sie_mem_256x128.sv
+rtl/common/sie_mem_256x64.sv
 rtl/common/sie_mem_regfile_64x64.sv
 rtl/lane/sie_lane_staging.sv
 rtl/lane/sie_lane_window.sv
@@ -31,7 +31,7 @@ rtl/models/INVx1_ASAP7_75t_R.sv
 rtl/models/TIEHIx1_ASAP7_75t_R.sv
 rtl/models/TIELOx1_ASAP7_75t_R.sv
 rtl/models/fakeram7_64x256.sv
-rtl/models/fakeram_256x128.sv
+rtl/models/fakeram_256x64.sv
 rtl/models/fakeregfile_64x64.sv
 model/sie_engine_model_pkg.sv
 tb/sie_lane_monitor_pkg.sv

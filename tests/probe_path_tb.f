@@ -1,7 +1,7 @@
 rtl/models/ICGx1_ASAP7_75t_R.sv
-rtl/models/fakeram_256x128.sv
+rtl/models/fakeram_256x64.sv
 rtl/common/sie_clock_gate.sv
-rtl/common/sie_mem_256x128.sv
+rtl/common/sie_mem_256x64.sv
 rtl/top/sie_hub_cache.sv
 rtl/top/sie_probe_crossbar.sv
 rtl/top/sie_probe_path.sv

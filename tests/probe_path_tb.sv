@@ -394,10 +394,12 @@ module probe_path_tb;
         int single;
         single = -1;
 
-        // one probe at a time from each lane, over both banks and word ends
+        // one probe at a time from each lane, at the first and last bit of
+        // each of the four banks and at both word ends
         for (int l = 0; l < LANES; l++) begin
-            bit [15:0] corners[6];
-            corners = '{16'h0000, 16'h007F, 16'h0080, 16'h00FF, 16'hFF00, 16'hFFFF};
+            bit [15:0] corners[10];
+            corners = '{16'h0000, 16'h003F, 16'h0040, 16'h007F, 16'h0080, 16'h00BF,
+                        16'h00C0, 16'h00FF, 16'hFF00, 16'hFFFF};
             foreach (corners[k]) begin
                 clear_logs();
                 queue_probe(l, 2'((l + k) % SLOTS), corners[k]);

@@ -1,15 +1,15 @@
 // ==========================================================================
-// sie_mem_256x128.sv: cache bank wrapper, 256 words of 128 bits
+// sie_mem_256x64.sv: cache bank wrapper, 256 words of 64 bits
 // ==========================================================================
 
-module sie_mem_256x128 (
+module sie_mem_256x64 (
     input  logic         clk,
     input  logic         scan_en,
     input  logic         enable,
     input  logic         write,
     input  logic [7:0]   address,
-    input  logic [127:0] write_data,
-    output logic [127:0] read_data
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data
 );
 
     logic clk_memory;
@@ -23,7 +23,7 @@ module sie_mem_256x128 (
         .clk_gated (clk_memory)
     );
 
-    fakeram_256x128 u_macro (
+    fakeram_256x64 u_macro (
         .clk    (clk_memory),
         .ce_in  (enable),
         .we_in  (write),

@@ -1,18 +1,18 @@
 // ==========================================================================
-// fakeram_256x128.sv: simulation model of the cache bank macro
+// fakeram_256x64.sv: simulation model of the cache bank macro
 // ==========================================================================
 
 // Plain write: the kit's model ORs the new word into the old one.
-module fakeram_256x128 (
+module fakeram_256x64 (
     input  logic         clk,
     input  logic         ce_in,
     input  logic         we_in,
     input  logic [7:0]   addr_in,
-    input  logic [127:0] wd_in,
-    output logic [127:0] rd_out
+    input  logic [63:0] wd_in,
+    output logic [63:0] rd_out
 );
 
-    logic [127:0] memory [256];
+    logic [63:0] memory [256];
 
     always_ff @(posedge clk) begin
         if (ce_in) begin
