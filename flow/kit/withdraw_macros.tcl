@@ -3,8 +3,8 @@
 # withdraw_macros.tcl: run-time macro list without withdrawn shapes
 # ==========================================================================
 
-# Shapes withdrawn by the memory release
-set withdrawn {fakeram7_256x256}
+# Shapes withdrawn by the memory releases
+set withdrawn {fakeram7_256x256 fakeram_256x128}
 
 set output [lindex [concat $argv build/kit/macros.txt] 0]
 if {![info exists env(FLOW_HOME)]} {

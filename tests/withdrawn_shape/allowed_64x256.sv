@@ -1,8 +1,8 @@
 // ==========================================================================
-// allowed_shape.sv: one instance of the listed 64x256 shape
+// allowed_64x256.sv: one instance of the listed 64x256 shape
 // ==========================================================================
 
-module allowed_shape (
+module allowed_64x256 (
     input  logic         clk,
     input  logic         enable,
     input  logic         write,

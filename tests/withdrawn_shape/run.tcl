@@ -1,12 +1,24 @@
 #!/usr/bin/env tclsh
 # ==========================================================================
-# run.tcl: synthesis refuses the withdrawn shape, takes a listed one
+# run.tcl: synthesis refuses each withdrawn shape, takes the listed ones
 # ==========================================================================
 
 # Usage: run.tcl OUT, with SYNTH_SCRIPT and MACRO_LIST in the environment.
+# Each shape is a case of its own: one module with one instance of it.
 set out  [file normalize [lindex $argv 0]]
 set here [file dirname [file normalize [info script]]]
 set failures 0
+
+# Withdrawn shapes by the memory releases, and listed shapes that the
+# design uses, each with the module that instantiates it
+set withdrawn {
+    fakeram7_256x256 withdrawn_256x256
+    fakeram_256x128  withdrawn_256x128
+}
+set listed {
+    fakeram7_64x256  allowed_64x256
+    fakeram_256x64   allowed_256x64
+}
 
 proc fail {text} {
     puts "FAIL $text"
@@ -34,31 +46,41 @@ proc synthesize {top} {
 set channel [open $env(MACRO_LIST) r]
 set names [lmap line [split [read $channel] \n] {lindex $line 0}]
 close $channel
-if {"fakeram7_256x256" in $names} {
-    fail "the macro list names fakeram7_256x256"
+foreach {shape top} $withdrawn {
+    if {$shape in $names} {
+        fail "the macro list names $shape"
+    } else {
+        puts "PASS the macro list leaves out $shape"
+    }
 }
-if {"fakeram7_64x256" ni $names} {
-    fail "the macro list lacks fakeram7_64x256"
-}
-
-# Withdrawn shape: synthesis must stop, and on the macro
-lassign [synthesize withdrawn_shape] status log netlist
-if {!$status} {
-    fail "synthesis accepted fakeram7_256x256"
-} elseif {![string match *fakeram7_256x256* $log]} {
-    fail "synthesis of withdrawn_shape failed, but not on fakeram7_256x256"
-} else {
-    puts "PASS synthesis refuses fakeram7_256x256"
+foreach {shape top} $listed {
+    if {$shape ni $names} {
+        fail "the macro list lacks $shape"
+    }
 }
 
-# Listed shape: synthesis must pass and keep the macro
-lassign [synthesize allowed_shape] status log netlist
-if {$status} {
-    fail "synthesis refused fakeram7_64x256"
-} elseif {![file exists $netlist] || [catch {exec grep -q {fakeram7_64x256 } $netlist}]} {
-    fail "the netlist of allowed_shape has no fakeram7_64x256"
-} else {
-    puts "PASS synthesis takes fakeram7_64x256"
+# Withdrawn shapes: synthesis must stop, and on the macro
+foreach {shape top} $withdrawn {
+    lassign [synthesize $top] status log netlist
+    if {!$status} {
+        fail "synthesis accepted $shape"
+    } elseif {![string match *$shape* $log]} {
+        fail "synthesis of $top failed, but not on $shape"
+    } else {
+        puts "PASS synthesis refuses $shape"
+    }
+}
+
+# Listed shapes: synthesis must pass and keep the macro
+foreach {shape top} $listed {
+    lassign [synthesize $top] status log netlist
+    if {$status} {
+        fail "synthesis refused $shape"
+    } elseif {![file exists $netlist] || [catch {exec grep -q "$shape " $netlist}]} {
+        fail "the netlist of $top has no $shape"
+    } else {
+        puts "PASS synthesis takes $shape"
+    }
 }
 
 exit [expr {$failures ? 1 : 0}]

@@ -1,8 +1,8 @@
 // ==========================================================================
-// withdrawn_shape.sv: one instance of the withdrawn 256x256 shape
+// withdrawn_256x256.sv: one instance of the withdrawn 256x256 shape
 // ==========================================================================
 
-module withdrawn_shape (
+module withdrawn_256x256 (
     input  logic         clk,
     input  logic         enable,
     input  logic         write,
