@@ -27,9 +27,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The cache banks and FIFO memories have a typical view only, so they take 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+# The cache banks and FIFO memories (the kit's fakeram_ and fakeregfile_
+# shapes) have a typical view only, so they take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_* */fakeregfile_*}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_* */fakeregfile_*}]
 
 # --------------------------------------------------------------------------
 # Ports: drivers and loads
