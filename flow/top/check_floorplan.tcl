@@ -6,6 +6,7 @@
 # line for each target; any failure ends the run with exit status 1.
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] macro_rules.tcl]
 source $common_dir/scan.tcl
 source $common_dir/clock_gates.tcl
 source $common_dir/spares.tcl
@@ -186,20 +187,29 @@ proc macro_named {pattern} {
     }
     return NULL
 }
-for {set slot 0} {$slot < 4} {incr slot} {
-    set even [macro_named [format $bank_pattern $slot even]]
-    set odd  [macro_named [format $bank_pattern $slot odd]]
-    if {$even eq "NULL" || $odd eq "NULL"} {
-        verdict banks 0 "slot $slot: bank missing"
-        continue
-    }
-    set facing [expr {[pin_edge $even] > [um [[$even getBBox] xMax]] - 1 &&
-                      [pin_edge $odd] < [um [[$odd getBBox] xMin]] + 1 &&
-                      [um [[$even getBBox] xMax]] < [um [[$odd getBBox] xMin]]}]
-    verdict banks [expr {$facing && [$even getOrient] eq "MY" && [$odd getOrient] eq "R0"}] \
-        [format "slot %d: %s and %s, pin edges face the channel at %.3f to %.3f um" $slot \
-            [$even getOrient] [$odd getOrient] [um [[$even getBBox] xMax]] [um [[$odd getBBox] xMin]]]
+# Banks by query, every hardened block under the cache: sixteen, four a
+# slot, each in its column and orientation with its pin edge toward the
+# slot's channel, the two of a column abutting
+set faults [bank_faults]
+lassign [cache_banks] banks strays
+set count 0
+dict for {slot row} $banks { incr count [dict size $row] }
+verdict banks [expr {![llength $faults]}] \
+    "$count banks in [dict size $banks] slots, [llength $faults] faults [lrange $faults 0 1]"
+
+# No two macros overlap, and none enters another's halo; a column's two
+# banks abut and count as one. The top holds 24 macros (four lanes, sixteen
+# banks and four FIFO memories); with the lanes' own memories the design
+# holds 36.
+set macro_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { incr macro_count }
 }
+set faults [macro_overlap_faults]
+verdict macros [expr {$macro_count == 24 && ![llength $faults]}] \
+    "$macro_count macros at the top (24 expected), [llength $faults] overlaps or halo faults [lrange $faults 0 1]"
+
+# FIFO memories in their row, pins east
 set fifo_ok 1
 set fifo_text {}
 for {set index 0} {$index < 4} {incr index} {

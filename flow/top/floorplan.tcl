@@ -4,6 +4,13 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] macro_rules.tcl]
+
+# The floorplan's own test plants a fault by settings read after these
+if {[info exists ::env(FLOORPLAN_FAULT)]} {
+    source $::env(FLOORPLAN_FAULT)
+    puts "floorplan: planted fault from $::env(FLOORPLAN_FAULT)"
+}
 
 # Views and netlist
 set read_physical 1
@@ -52,7 +59,19 @@ proc macro_size {inst} {
     set master [$inst getMaster]
     list [$block dbuToMicrons [$master getWidth]] [$block dbuToMicrons [$master getHeight]]
 }
+# Each macro is tried against those already placed before it is placed, so
+# that the floorplan stops on an overlap whatever the placer would allow
 proc place_at {inst x y orientation} {
+    lassign [macro_size $inst] width height
+    set name [string map {\\ ""} [$inst getName]]
+    set faults [placement_faults $name [list $x $y [expr {$x + $width}] [expr {$y + $height}]] \
+        [macro_halo [$inst getMaster]]]
+    foreach fault $faults {
+        puts "floorplan: $fault"
+    }
+    if {[llength $faults]} {
+        error "floorplan.tcl: [llength $faults] macro faults, the first: [lindex $faults 0]"
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
@@ -95,17 +114,23 @@ puts [format "lanes: %.3f x %.3f um, corridors %.3f um (north arm) and %.3f um (
 # --------------------------------------------------------------------------
 # Hub cache banks
 # --------------------------------------------------------------------------
-# Pair s is centred on the s-th eighth of the hub's width at odd multiples,
-# flush with the top row. The even bank is mirrored so that both pin edges
-# face the channel. Steps of 0.048 um keep the banks' M4 pins on track.
-lassign [macro_size [find_macro [format $bank_pattern 0 even]]] bank_width bank_height
-set bank_y [snap_down [expr {$core_top - $bank_height}] $pin_step]
+# Slot s's two columns are centred on the s-th eighth of the hub's width at
+# odd multiples, the upper banks flush with the top row and the lower banks
+# under them. The west column is mirrored so that both pin edges face the
+# channel. Steps of 0.048 um keep the banks' M4 pins on track.
+lassign [macro_size [find_macro [format $bank_pattern 0 0]]] bank_width bank_height
+set upper_y [snap_down [expr {$core_top - $bank_height}] $pin_step]
+set lower_y [snap_down [expr {$upper_y - $bank_gap - $bank_height}] $pin_step]
 for {set slot 0} {$slot < 4} {incr slot} {
     set centre [expr {$notch_x * (2 * $slot + 1) / 8.0}]
-    set even_x [snap_down [expr {$centre - $bank_channel / 2 - $bank_width}] $site_step]
-    set odd_x  [snap_up [expr {$centre + $bank_channel / 2}] $site_step]
-    place_at [find_macro [format $bank_pattern $slot even]] $even_x $bank_y MY
-    place_at [find_macro [format $bank_pattern $slot odd]]  $odd_x  $bank_y R0
+    set column_x [dict create \
+        west [snap_down [expr {$centre - $bank_channel / 2 - $bank_width}] $site_step] \
+        east [snap_up [expr {$centre + $bank_channel / 2}] $site_step]]
+    foreach {bank place} $bank_places {
+        lassign $place column level
+        place_at [find_macro [format $bank_pattern $slot $bank]] [dict get $column_x $column] \
+            [expr {$level eq "upper" ? $upper_y : $lower_y}] [dict get $bank_orients $column]
+    }
 }
 
 # --------------------------------------------------------------------------
@@ -122,12 +147,25 @@ for {set index 0} {$index < 4} {incr index} {
     place_at [find_macro [format $fifo_pattern $index]] $x $fifo_y MY
 }
 
+set macros 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
+        incr macros
         puts [format "macro %-48s %-3s at %8.3f %8.3f" [string map {\\ ""} [$inst getName]] \
             [$inst getOrient] [$block dbuToMicrons [[$inst getBBox] xMin]] \
             [$block dbuToMicrons [[$inst getBBox] yMin]]]
     }
+}
+puts "floorplan: $macros macros"
+
+# The floorplan stops on a bank out of its column or orientation, and on
+# two macros, or a macro and another's halo, that overlap
+set faults [concat [bank_faults] [macro_overlap_faults]]
+foreach fault $faults {
+    puts "floorplan: $fault"
+}
+if {[llength $faults]} {
+    error "floorplan.tcl: [llength $faults] macro faults, the first: [lindex $faults 0]"
 }
 
 # --------------------------------------------------------------------------

@@ -22,7 +22,7 @@ repair_design
 repair_setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $results/reports/11_congestion_repaired.rpt
 check_placement -verbose
 global_connect
 

@@ -37,14 +37,47 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # --------------------------------------------------------------------------
 # Macro grids
 # --------------------------------------------------------------------------
-# The memories' supply pins are M4 rails, met by M5 straps of their own
-define_pdn_grid -name memories -voltage_domains CORE -macro \
-    -cells {fakeram_256x128 fakeregfile_64x64} \
+# The memories' supply pins are M4 rails, met by M5 straps of their own.
+# The cache banks' grid also carries M6 and M7 straps of its own, denser
+# than the core grid's, up to the core grid's M8.
+# The masters are found by query: the cache banks are the blocks under the
+# cache, the FIFO memories every other block but the lane.
+proc memory_masters {which} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] eq $::lane_master} continue
+        set bank [string match $::bank_cache [string map {\\ ""} [$inst getName]]]
+        if {($which eq "banks") == $bank} { lappend masters [$master getName] }
+    }
+    if {![llength $masters]} {
+        error "grid.tcl: no $which found"
+    }
+    lsort -unique $masters
+}
+set bank_masters [memory_masters banks]
+set fifo_masters [memory_masters fifos]
+if {[llength [lsearch -all -inline -exact $fifo_masters [lindex $bank_masters 0]]]} {
+    error "grid.tcl: the cache banks and the FIFO memories share the master [lindex $bank_masters 0]"
+}
+puts "grid: cache banks $bank_masters, FIFO memories $fifo_masters"
+
+define_pdn_grid -name fifos -voltage_domains CORE -macro -cells $fifo_masters \
     -halo [list $memory_halo $memory_halo $memory_halo $memory_halo]
 lassign $memory_straps layer width spacing pitch offset
-add_pdn_stripe -grid memories -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_stripe -grid fifos -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid fifos -layers {M4 M5}
+add_pdn_connect -grid fifos -layers {M5 M6}
+
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_masters \
+    -halo [list $memory_halo $memory_halo $memory_halo $memory_halo]
+foreach {layer width spacing pitch offset} $bank_straps {
+    add_pdn_stripe -grid banks -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8}
 
 # The lanes' supply pins are their M6 straps, met by M7 straps of their own
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master \

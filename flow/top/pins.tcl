@@ -74,18 +74,19 @@ place_row [concat [bus fetch_tdata 127 64] [bus fetch_tdata 191 128] [bus fetch_
     north $notch_height [expr {$notch_x + $pin_margin}] [expr {$notch_x + $fetch_north_span - $pin_margin}]
 
 # --------------------------------------------------------------------------
-# Result stream: north edge, over the reducer between bank pairs 2 and 3
+# Result stream: north edge, over the reducer between slots 2 and 3
 # --------------------------------------------------------------------------
-set west_pair [macro_box [format $bank_pattern 2 odd]]
-set east_pair [macro_box [format $bank_pattern 3 even]]
+set west_pair [macro_box [format $bank_pattern 2 [bank_at east upper]]]
+set east_pair [macro_box [format $bank_pattern 3 [bank_at west upper]]]
 place_row [concat [bus result_tdata 0 63] [bus result_tuser 0 1] result_tlast result_tvalid result_tready] \
     south $die_height [expr {[lindex $west_pair 2] + 1.0}] [expr {[lindex $east_pair 0] - 1.0}]
 
 # --------------------------------------------------------------------------
-# Clocks, resets, test and scan: west edge between lane 2 and bank 0
+# Clocks, resets, test and scan: west edge between lane 2 and slot 0's
+# west column
 # --------------------------------------------------------------------------
 set lane_box [macro_box u_lane2]
-set bank_box [macro_box [format $bank_pattern 0 even]]
+set bank_box [macro_box [format $bank_pattern 0 [bank_at west lower]]]
 place_row [concat [bus scan_in 0 15] clk_core clk_fab rst_core_n rst_fab_n test_mode scan_en [bus scan_out 0 15]] \
     east 0.0 [expr {[lindex $lane_box 3] + $west_pin_margin}] [expr {[lindex $bank_box 1] - $west_pin_margin}]
 

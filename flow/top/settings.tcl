@@ -79,11 +79,28 @@ set north_arm_strip east
 # --------------------------------------------------------------------------
 # Memories
 # --------------------------------------------------------------------------
-# Slot s of the hub cache is banks 2s (even) and 2s+1 (odd). Each pair
-# faces its pin edges across a channel for the bit select and the banks'
-# hold buffers, and the pairs stand at even spacing across the hub.
-set bank_pattern     {u_probe_path.u_cache.g_slot\[%d\].u_bank_%s.u_macro}
+# Slot s of the hub cache is banks 4s to 4s+3, in two columns that face
+# their pin edges across a channel for the slot's select and the banks'
+# hold buffers; the slots' column pairs stand at even spacing across the
+# hub. Bank b of a slot has its column (west, mirrored, or east) and its
+# place in the column (upper or lower). The two banks of a column abut, with
+# the memory halo around the column only: a halo between them would make
+# the column 88 um and land it on the FIFO memories below. bank_gap is the
+# space between the two banks of a column, in um.
+set bank_pattern     {u_probe_path.u_cache.g_slot\[%d\].g_bank\[%d\].u_bank.u_macro}
+set bank_cache       {u_probe_path.u_cache.*}
+set bank_places      {0 {west upper} 1 {west lower} 2 {east upper} 3 {east lower}}
+set bank_orients     {west MY east R0}
+set bank_gap         0.0
 set bank_channel     10.0
+
+# The bank of a slot at a column and level
+proc bank_at {column level} {
+    foreach {bank place} $::bank_places {
+        if {$place eq [list $column $level]} { return $bank }
+    }
+    error "settings.tcl: no bank in the $column column, $level"
+}
 set fifo_pattern     {u_stream_fifo.g_memory\[%d\].u_memory.u_macro}
 set fifo_channel     10.0
 set fifo_corner_gap  12.0
@@ -145,6 +162,17 @@ set die_width [expr {$notch_x + $notch_width}]
 set lane_halo    0.5
 set lane_straps  {M7 0.544 0 2.7 1.000}
 set memory_straps {M5 0.312 0.096 1.2 0.300}
+
+# The sixteen cache banks draw 64 mW stated over some 214 x 84 um, 3.6
+# W/mm2 against revision C's 2.7, so the grid over them is designed for
+# that density: their own M5 straps at 0.96 um rather than 1.2, and M6 and
+# M7 straps at twice the core grid's density over each bank and its halo,
+# joined to the core grid's M8.
+set bank_straps {
+    M5 0.312 0.096 0.96 0.300
+    M6 0.288 0.096 2.7  0.513
+    M7 0.544 0     5.4  1.000
+}
 
 # --------------------------------------------------------------------------
 # Metal-ID ties

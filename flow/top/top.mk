@@ -91,7 +91,7 @@ top_script_14_fill         := flow/top/fill.tcl
 top_script_15_eco          := flow/top/eco.tcl
 top_script_16_leakage      := flow/top/leakage.tcl
 
-top_input_2_floorplan     := $(TOP_DIR)/synth/$(TOP).v
+top_input_2_floorplan     := $(TOP_DIR)/synth/$(TOP).v flow/top/macro_rules.tcl
 top_input_3_pins          := $(TOP_DIR)/2_floorplan.odb
 top_input_4_grid          := $(TOP_DIR)/3_pins.odb
 top_input_5_scan_swap     := $(TOP_DIR)/4_grid.odb flow/common/scan.tcl
@@ -164,7 +164,7 @@ $(TOP_DIR)/reports/final_%.summary: $(TOP_FINAL) constraints/sie_top_%.sdc flow/
 	$(call layout,flow/top/report_routed.tcl,$(TOP_DIR)/logs/report_routed_$*.log,$(TOP),$(TOP_DIR))
 	@cat $@
 
-$(TOP_DIR)/stamps/check: flow/top/check_floorplan.tcl flow/top/check_metal_id.tcl flow/top/metal_id.tcl \
+$(TOP_DIR)/stamps/check: flow/top/check_floorplan.tcl flow/top/macro_rules.tcl flow/top/check_metal_id.tcl flow/top/metal_id.tcl \
 	rtl/top/sie_config.sv $(TOP_DIR)/synth/$(TOP).v flow/top/fetch_pins_release_1_1.txt flow/common/spares.tcl \
 	flow/lane/settings.tcl $(TOP_PLACED) $(wildcard $(LANE_DIR)/9_placed.def) $(TOP_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
@@ -283,6 +283,45 @@ top-metal-id-fault:
 	if [ $$status -ne 0 ] && [ $$caught -eq 4 ]; then \
 	  echo "PASS  planted fault: all 4 metal-ID items fail on the planted netlist and layout"; \
 	else echo "FAIL  planted fault: $$caught of 4 metal-ID items fail, see $(METAL_ID_FAULT_DIR)/planted.log"; exit 1; fi
+
+# --------------------------------------------------------------------------
+# Planted faults: cache banks and macro overlaps
+# --------------------------------------------------------------------------
+# The floorplan runs twice on planted settings, with a halo between each
+# column's two banks (the columns then land on the FIFO memories) and with
+# the west columns unmirrored, and must stop on each. The floorplan check
+# reads a copy of the placed top with one bank moved onto a FIFO memory and
+# another mirrored in place, where banks and macros must fail.
+MACRO_FAULT_DIR := $(TOP_DIR)/fault_macros
+MACRO_FAULTS    := bank_halo_between bank_misoriented
+
+.PHONY: top-macro-faults
+top-macro-faults: private override MACRO_LIST = $(TOP_MACROS)
+top-macro-faults:
+	@for file in $(TOP_DIR)/synth/$(TOP).v $(TOP_PLACED) tests/faults/bank_layout.tcl \
+	    $(foreach fault,$(MACRO_FAULTS),tests/faults/$(fault).tcl); do \
+	  test -r $$file || { echo "FAIL  planted fault: missing input $$file"; exit 1; }; done
+	@rm -rf $(MACRO_FAULT_DIR) && mkdir -p $(MACRO_FAULT_DIR)
+	@for fault in $(MACRO_FAULTS); do \
+	  mkdir -p $(MACRO_FAULT_DIR)/$$fault/synth && cp $(TOP_DIR)/synth/$(TOP).v $(MACRO_FAULT_DIR)/$$fault/synth/; \
+	  ( export FLOORPLAN_FAULT=tests/faults/$$fault.tcl; \
+	    $(call layout,flow/top/floorplan.tcl,$(MACRO_FAULT_DIR)/$$fault/floorplan.log,$(TOP),$(MACRO_FAULT_DIR)/$$fault) ) > /dev/null; \
+	  status=$$?; grep -m 2 '^floorplan: .*\(overlap\|halo\|column wants\|must abut\)' $(MACRO_FAULT_DIR)/$$fault/floorplan.log \
+	    | cut -c1-200 | sed 's/^/      /'; \
+	  if [ $$status -ne 0 ] && grep -q 'floorplan.tcl: [0-9]* macro faults' $(MACRO_FAULT_DIR)/$$fault/floorplan.log; then \
+	    echo "PASS  planted fault: the floorplan stops on $$fault"; \
+	  else echo "FAIL  planted fault: the floorplan does not stop on $$fault, see $(MACRO_FAULT_DIR)/$$fault/floorplan.log"; exit 1; fi; \
+	done
+	@( export FAULT_DB=$(MACRO_FAULT_DIR)/placed.odb; \
+	  $(call layout,tests/faults/bank_layout.tcl,$(MACRO_FAULT_DIR)/plant.log,$(TOP),$(TOP_DIR)) ) > /dev/null
+	@grep '^planted' $(MACRO_FAULT_DIR)/plant.log
+	@( export CHECK_INPUT=$(MACRO_FAULT_DIR)/placed.odb LANE_SPARE_DEF=$(LANE_DIR)/9_placed.def; \
+	  $(call layout,flow/top/check_floorplan.tcl,$(MACRO_FAULT_DIR)/planted.log,$(TOP),$(TOP_DIR)) ) > /dev/null; \
+	status=$$?; grep -E '^(banks|macros) ' $(MACRO_FAULT_DIR)/planted.log | cut -c1-240 | sed 's/^/      /'; \
+	caught=$$(grep -cE '^(banks|macros) +FAIL ' $(MACRO_FAULT_DIR)/planted.log); \
+	if [ $$status -ne 0 ] && [ $$caught -eq 2 ]; then \
+	  echo "PASS  planted fault: banks and macros fail on the moved and mirrored banks"; \
+	else echo "FAIL  planted fault: $$caught of 2 items fail, see $(MACRO_FAULT_DIR)/planted.log"; exit 1; fi
 
 # --------------------------------------------------------------------------
 # Sign-off of the top, after the lane's own whole run
