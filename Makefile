@@ -374,7 +374,7 @@ check-function:
 # of the metal-ID ties, the spare items and the timing gate
 check-flow: own-periods own-periods-fault test-withdrawn probe-path probe-unit probe-unit-fault lane-task-rule own-lane-monitors-rtl \
 	own-lane-rules-rtl own-probe-answers-rtl \
-	lane-gate lane-check lane-equiv top-gate top-check top-metal-id-fault own-spares-fault own-timing-gate-fault
+	lane-gate lane-check lane-equiv top-gate top-check top-metal-id-fault top-macro-faults own-spares-fault own-timing-gate-fault
 
 # The clock periods of the sign-off design and limits files against the
 # constraints' one value; the planted fault reads a copy of the periods at

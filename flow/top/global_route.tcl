@@ -11,6 +11,7 @@ open_clocked_stage 10_repair $top_sdc
 # supply. The notch is blocked on every layer by the outline.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $results/reports
+file delete $results/reports/11_congestion.rpt $results/reports/11_congestion_repaired.rpt
 global_route -congestion_report_file $results/reports/11_congestion.rpt
 
 estimate_parasitics -global_routing
@@ -25,6 +26,19 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $results/reports/11_congestion_repaired.rpt
 check_placement -verbose
 global_connect
+
+# Detailed routing starts only from routes with no gcell edge over its
+# adjusted capacity; the router writes a report only where one is
+set overflow 0
+foreach report [glob -nocomplain $results/reports/11_congestion*.rpt] {
+    set channel [open $report r]
+    incr overflow [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+}
+puts "global_route: $overflow gcell edges over capacity"
+if {$overflow} {
+    error "global_route.tcl: $overflow gcell edges over capacity, see $results/reports"
+}
 
 estimate_parasitics -global_routing
 report_design_area
