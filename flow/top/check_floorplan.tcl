@@ -189,7 +189,7 @@ proc macro_named {pattern} {
 }
 # Banks by query, every hardened block under the cache: sixteen, four a
 # slot, each in its column and orientation with its pin edge toward the
-# slot's channel, the two of a column abutting
+# slot's channel, the two of a column two tracks apart
 set faults [bank_faults]
 lassign [cache_banks] banks strays
 set count 0
@@ -198,9 +198,9 @@ verdict banks [expr {![llength $faults]}] \
     "$count banks in [dict size $banks] slots, [llength $faults] faults [lrange $faults 0 1]"
 
 # No two macros overlap, and none enters another's halo; a column's two
-# banks abut and count as one. The top holds 24 macros (four lanes, sixteen
-# banks and four FIFO memories); with the lanes' own memories the design
-# holds 36.
+# banks count as one. The top holds 24 macros: four lanes, sixteen
+# banks and four FIFO memories. With the lanes' sixteen staging memories
+# the design holds 36 memory macros.
 set macro_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { incr macro_count }

@@ -46,7 +46,8 @@ proc macro_pin_edge {inst} {
 
 # Banks: four a slot, sixteen in all; each in its column with its
 # orientation, its pin edge facing the slot's channel; the two banks of a
-# column abut at the same x; the west column wholly west of the east one.
+# column at the same x and at most bank_gap_limit apart; the west column
+# wholly west of the east one.
 proc bank_faults {} {
     lassign [cache_banks] banks strays
     set faults {}
@@ -87,9 +88,10 @@ proc bank_faults {} {
             if {![dict exists $columns $column upper] || ![dict exists $columns $column lower]} continue
             lassign [dict get $columns $column upper] ux0 uy0 ux1 uy1
             lassign [dict get $columns $column lower] lx0 ly0 lx1 ly1
-            if {abs($ux0 - $lx0) > 0.001 || abs($ux1 - $lx1) > 0.001 || abs($uy0 - $ly1) > 0.001} {
-                lappend faults [format "slot %s %s column: banks at x %.3f and %.3f, the lower one's top at %.3f and the upper one's bottom at %.3f; they must abut" \
-                    $slot $column $lx0 $ux0 $ly1 $uy0]
+            set gap [expr {$uy0 - $ly1}]
+            if {abs($ux0 - $lx0) > 0.001 || abs($ux1 - $lx1) > 0.001 || $gap < -0.001 || $gap > $::bank_gap_limit + 0.001} {
+                lappend faults [format "slot %s %s column: banks at x %.3f and %.3f, the lower one's top at %.3f and the upper one's bottom at %.3f; they must stand at most %.3f um apart" \
+                    $slot $column $lx0 $ux0 $ly1 $uy0 $::bank_gap_limit]
             }
         }
         if {[dict exists $columns west upper] && [dict exists $columns east upper]} {
@@ -104,8 +106,8 @@ proc bank_faults {} {
 }
 
 # Overlaps: no two macros share area, and no macro enters another's halo,
-# except that the two banks of a column abut and count as one column with
-# the halo around it. Lanes take the lane halo, memories the memory halo.
+# except that the two banks of a column count as one column with the halo
+# around it. Lanes take the lane halo, memories the memory halo.
 # Each macro is {name {x0 y0 x1 y1} halo}, in um.
 proc macro_halo {master} {
     expr {[$master getName] eq $::lane_master ? $::lane_halo : $::memory_halo}
@@ -128,8 +130,9 @@ proc pair_fault {a b} {
     if {$dx > 0.001 && $dy > 0.001} {
         return [format "%s and %s overlap by %.3f x %.3f um" $a_name $b_name $dx $dy]
     }
+    set gap [expr {-$dy}]
     set column [expr {abs($ax0 - $bx0) < 0.001 && abs($ax1 - $bx1) < 0.001 &&
-                      (abs($ay0 - $by1) < 0.001 || abs($by0 - $ay1) < 0.001)}]
+                      $gap > -0.001 && $gap < $::bank_gap_limit + 0.001}]
     if {$column} { return {} }
     set halo [expr {max($a_halo, $b_halo)}]
     if {$dx > -$halo + 0.001 && $dy > -$halo + 0.001} {

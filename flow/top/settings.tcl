@@ -83,15 +83,22 @@ set north_arm_strip east
 # their pin edges across a channel for the slot's select and the banks'
 # hold buffers; the slots' column pairs stand at even spacing across the
 # hub. Bank b of a slot has its column (west, mirrored, or east) and its
-# place in the column (upper or lower). The two banks of a column abut, with
-# the memory halo around the column only: a halo between them would make
-# the column 88 um and land it on the FIFO memories below. bank_gap is the
-# space between the two banks of a column, in um.
+# place in the column (upper or lower). The memory halo runs around the
+# column only: a halo between the two banks would make the column 88 um
+# and land it on the FIFO memories below.
+#
+# The two banks of a column stand two M4 tracks (bank_gap, in um) apart
+# rather than abutting. A bank's M4 blockage is wide metal, which needs
+# 72 nm to any other M4 shape, and the upper bank's lowest pin lies 48 nm
+# above its edge. Abutted, the wires on those pins broke that rule, and one
+# track apart the two blockages did. The rules treat two banks at most
+# bank_gap_limit apart as one column.
 set bank_pattern     {u_probe_path.u_cache.g_slot\[%d\].g_bank\[%d\].u_bank.u_macro}
 set bank_cache       {u_probe_path.u_cache.*}
 set bank_places      {0 {west upper} 1 {west lower} 2 {east upper} 3 {east lower}}
 set bank_orients     {west MY east R0}
-set bank_gap         0.0
+set bank_gap         0.096
+set bank_gap_limit   0.2
 set bank_channel     10.0
 
 # The bank of a slot at a column and level
