@@ -51,10 +51,14 @@ set_input_delay  {*}$fabric -min 0   [get_ports {fetch_tdata[*] fetch_tvalid fet
 set_output_delay {*}$fabric -max 470 [get_ports fetch_tready]
 set_output_delay {*}$fabric -min 0   [get_ports fetch_tready]
 
-# clk_core: result stream to the reduction network across the tile
-set_input_delay  {*}$core -max 550 [get_ports result_tready]
+# clk_core: result stream to the reduction network across the tile. The
+# layout takes 20 ps more than the 550 ps budget. Its sessions hold SS and
+# FF at once, and their mean clock arrival falls on another register than a
+# session of one corner finds, as sign-off's does: one build met the result
+# port at +50.7 ps here and read +42.4 ps at SS alone.
+set_input_delay  {*}$core -max 570 [get_ports result_tready]
 set_input_delay  {*}$core -min 0   [get_ports result_tready]
-set_output_delay {*}$core -max 550 [get_ports {result_tdata[*] result_tvalid result_tlast result_tuser[*]}]
+set_output_delay {*}$core -max 570 [get_ports {result_tdata[*] result_tvalid result_tlast result_tuser[*]}]
 set_output_delay {*}$core -min 0   [get_ports {result_tdata[*] result_tvalid result_tlast result_tuser[*]}]
 
 # Resets, each on the clock of its own domain
