@@ -285,6 +285,21 @@ top-metal-id-fault:
 	else echo "FAIL  planted fault: $$caught of 4 metal-ID items fail, see $(METAL_ID_FAULT_DIR)/planted.log"; exit 1; fi
 
 # --------------------------------------------------------------------------
+# Drop map of the northwest from the sign-off run
+# --------------------------------------------------------------------------
+# The hub quadrant, west of the notch and above its height, with the cache
+# banks and the FIFO memories, after make signoff.
+IR_MAP        := doc/figures/sie_top_ir_northwest.png
+IR_MAP_WINDOW := 0 119.9 214.236 240.34
+IR_MAP_INPUTS := $(BUILD)/signoff/sie_top_full/ir/VDD.voltage.csv $(BUILD)/signoff/sie_top_full/ir/VSS.voltage.csv
+
+.PHONY: top-ir-map
+top-ir-map:
+	@for file in $(IR_MAP_INPUTS) $(TOP_DIR)/final.def $(TOP_MACROS); do \
+	  test -r $$file || { echo "top-ir-map: missing $$file (run make signoff first)"; exit 1; }; done
+	python3 flow/top/picture_ir.py $(IR_MAP_INPUTS) $(TOP_DIR)/final.def $(TOP_MACROS) $(IR_MAP_WINDOW) $(IR_MAP)
+
+# --------------------------------------------------------------------------
 # Planted faults: cache banks and macro overlaps
 # --------------------------------------------------------------------------
 # The floorplan runs twice on planted settings, with a halo between each
