@@ -822,3 +822,110 @@ through the read's fixes: four serious findings, I1 to I4.
        high half. The round trip stays at 6.
      - * the lane bench's wrapped-range case
        * ``make probe-unit`` and ``make own-probe-answers-fault`` (run F11)
+
+10 Release 1.7 review
+=====================
+
+Release 1.7 is revision D, the hub cache on sixteen fakeram_256x64 banks
+after the second memory release withdrew fakeram_256x128 (Tuamotu-SIE
+architecture, section 19). Its plan was reviewed by one reviewer who had the
+requirements and the plan with that section, and who worked cases through
+the rebanked cache against revision C as built. One finding was serious and
+three minor, and the plan was fixed as the table gives. The sections named
+below are those of Tuamotu-SIE specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - J1
+     - With a halo between the two stacked banks, a column is 42 + 4 + 42 =
+       88 um tall and its foot falls below the FIFO row's top at
+       151.936 um. Slot 3's east column then lands on FIFO memory 0, slot
+       3's west column on FIFO memory 1 and slot 2's east column on FIFO
+       memory 3. The review expected an exact macro placement to accept
+       it; the layout tool's placement refused it when tried, but the
+       floorplan no longer relies on that.
+     - serious
+     - The two banks of a column stand with no halo between them, and the
+       memory halo runs around the column only, so a column stays within 0.1 um
+       of 84 um and keeps 3.7 um above the FIFO row. The plan had them abut;
+       they stand two M4 tracks (96 nm) apart, because the banks' wide-metal
+       blockages need 72 nm to the wires on the upper bank's lowest pin and to
+       each other (sign-off's routing check failed on eight such places with
+       the banks abutted, run T40). The floorplan tries each macro against
+       those already placed and stops on an overlap, on a macro inside
+       another's halo, and on a bank out of its column or facing away from its
+       channel (section 21.4).
+     - * the floorplan check's items ``banks`` and ``macros`` on the placed
+         top
+       * ``make top-macro-faults``: the floorplan stops on a halo between
+         each column's banks (FIFO memory 0 and slot 3's lower east bank
+         overlap by 8.360 x 0.208 um) and on unmirrored west columns, and
+         both items fail on a placed copy with one bank moved onto FIFO
+         memory 1 and another mirrored
+       * sign-off's placement, macro and routing checks on the routed top
+         (run T41; run T40 failed the routing check with the banks
+         abutted)
+   * - J2
+     - The plan's estimate of 223 mW left out the stated macro power, which
+       sign-off adds to each instance. The stated power grows by
+       16 x 4 - 8 x 6 = 16.0 mW, leakage by 1.0 mW and each fill by about
+       1.4 nJ, which gives about 240 mW, 10 mW under the 250.0 mW goal
+       rather than 27.
+     - minor
+     - The engine is stated at about 240 mW (section 21.6).
+     - * sign-off's power figure, recorded by part beside run T38's
+         221.4 mW: 239.92 mW in run T41 (record
+         ``runs/cache_01_revision_d.rst``, section 5)
+   * - J3
+     - The plan's drop near 2.0%, with a grid change only above 2.2%, was
+       too kind. The bank block goes from 2.7 to 3.6 W/mm2. Run T38's
+       1.81% scales to about 2.4%, and the linear rule of section 14 gives
+       about 2.9%, against the top's 2.5% share, and release 1.2's worst
+       drop lay at FIFO memory 1, under slot 3's banks.
+     - minor
+     - The banks' grid is designed for the new density from the start,
+       with M5 straps at 0.96 um in place of 1.2 um and M6 and M7 straps at
+       twice the core grid's density, joined to M8. The aim is at most
+       2.2% at the top (section 21.5).
+     - * sign-off's IR check at the top: 1.84% (VDD, FIFO memory 3) and
+         1.81% (VSS, lane 2) against 2.5% in run T41, at most 1.03% over
+         the banks
+       * the IR map of the northwest in the run record
+         (``doc/figures/sie_top_ir_northwest.png``, ``make top-ir-map``)
+   * - J4
+     - The 4 mW stated for each 256x64 rests on a reading of the
+       requirements, because the 256x64 has the 64x256's bit count. At
+       6 mW the cache states 96 mW, the engine about 272 mW and the top's
+       drop about 3.4%, both over their limits.
+     - minor
+     - The requirements give 6 mW only to the 64x256 and the 256x128, and
+       4 mW to any smaller single-port macro. The 256x64 has half the
+       256x128's bits and area, and half the 64x256's area with a quarter
+       of its word width, so it takes 4 mW (section 21.6).
+     - * the locked top limits, ``macro_mw.fakeram_256x64 = 4.0`` with its
+         reason
+       * the sensitivity in section 21.6 and in the run record
+
+Of these covers, ``make top-macro-faults`` has run and caught all three
+planted faults as the table gives. The withdrawn-shape test (``make
+test-withdrawn``) passes with a case for each withdrawn shape, and a
+planted run with fakeram_256x128 put back in the macro list failed as it
+must. On the RTL the probe-path bench and the top bench give a round trip
+of 6 cycles, the shared-hub run 550 cycles and the workload 4,019 cycles,
+as in revision C. The sign-off runs L32 and T41, from a fresh clone,
+passed at both levels with every own check, and with them sign-off's
+placement, macro, routing, power and IR checks that cover J1 to J3.
+
+The reviewer also worked through the following and found them sound: the
+bit numbering and the unchanged fill format (bank i[7:6], bit i[5:0], beat
+bit i[7:0]), the six edges of the round trip and the clock gate of each
+bank, the equal clock-to-output (218 ps) and setup (50 ps) of the two
+shapes, a reset in a fill, since a beat writes all four banks in one cycle,
+scan shift, the withdrawn-shape test, and the empty pending list.

@@ -25,9 +25,12 @@ the RTL, spare cells at each level and a metal-programmable field in
 revision B's lane and revision B's routed top after ECO 2, a metal-only
 change of the error reports (section 11). Release 1.6, revision C, is a
 full build of both levels with release 1.5's function, closed with
-``clk_core`` at 0.909 ns (section 12). The design is specified in
-Tuamotu-SIE specification, and its ports, packets, registers and results in
-Tuamotu-SIE interface.
+``clk_core`` at 0.909 ns (section 12). Release 1.7, revision D, is a full
+build of both levels with release 1.6's function and the hub cache on
+sixteen fakeram_256x64 banks, after the second memory release withdrew
+fakeram_256x128 (sections 7 and 13). The design is specified in Tuamotu-SIE
+specification, and its ports, packets, registers and results in Tuamotu-SIE
+interface.
 
 1.1 Deliverables
 ----------------
@@ -60,7 +63,7 @@ File                                    Content                                 
                                         instance's, in top coordinates
 ``sie_top/sie_top_metal_id.csv``        the metal-ID ties and the tie of each bit      ``flow/handoff/metal_id_map.tcl``
 ``withdraw_macros.tcl``                 writes the run-time macro list without         repository
-                                        fakeram7_256x256
+                                        fakeram7_256x256 and fakeram_256x128
 ``macros.txt``                          run-time macro list of the installed kit       ``withdraw_macros.tcl``
 ``manifest.csv``                        size, SHA-256, writing script and commit of    ``flow/handoff/manifest.tcl``
                                         every other file
@@ -108,8 +111,8 @@ notch north, y = 120 um  x = 216 to 263 um      ``fetch_tdata[127:64]``,
                                                 ``fetch_tdata[191:128]``,
                                                 ``fetch_tdata[255:192]``, each group from
                                                 its top bit down
-north                    between bank pairs     ``result_tdata[63:0]``,
-                         2 and 3                ``result_tuser[1:0]``, ``result_tlast``,
+north                    between slots 2        ``result_tdata[63:0]``,
+                         and 3                  ``result_tuser[1:0]``, ``result_tlast``,
                                                 ``result_tvalid``, ``result_tready``
 =======================  =====================  ===========================================
 
@@ -285,7 +288,10 @@ L16 and T18 of release 1.2), with each memory's stated power (6 mW for each
 fakeram7_64x256 and fakeram_256x128, 3 mW for each fakeregfile_64x64) added
 to its view's own, and each lane counted at its own run's power at the top.
 The memories' views are typical only, so every figure that rests on them is
-an estimate.
+an estimate. From release 1.7 the cache is sixteen fakeram_256x64 banks at a
+stated 4 mW each, in place of eight fakeram_256x128 at 6 mW, so the top's
+memories state 16 x 4 + 4 x 3 = 76 mW where the table's releases state 60 mW
+(section 13).
 
 ==========================================  ========  ========  ========  ========  ========  ========
 Part, mW                                    Lane 1.0  Lane 1.1  Lane 1.2  Top 1.0   Top 1.1   Top 1.2
@@ -328,39 +334,52 @@ lane    0.5%          0.22%, 1.5 mV, worst rail (release 1.1: 0.22%)
 7 Hub bitmap cache
 ==================
 
-The memory release withdrew fakeram7_256x256, which held one cache slot in the
-architecture. The cache is rebanked on fakeram_256x128 at the same capacity.
-The shapes, the mapping and the placement are given below, from Tuamotu-SIE
-specification, section 6, the cache RTL (``rtl/top/sie_hub_cache.sv``) and the
-routed top's DEF.
+The first memory release withdrew fakeram7_256x256, which held one cache slot
+in the architecture, and the second withdrew fakeram_256x128, on which
+releases 1.0 to 1.6 held the cache in eight banks. From release 1.7 the cache
+is rebanked on sixteen fakeram_256x64 banks at the same capacity and probe
+round trip. The shapes, the mapping and the placement are given below, from
+Tuamotu-SIE specification, sections 6 and 21, the cache RTL
+(``rtl/top/sie_hub_cache.sv``) and the floorplan script
+(``flow/top/floorplan.tcl``).
 
 ==================================  =====================================================
 Item                                Value
 ==================================  =====================================================
-bank shape                          fakeram_256x128, 256 words of 128 bits, 16.72 x 84 um
-bank count                          8, two for each of the 4 slots
-slot to bank                        slot s in banks 2s (``g_slot[s].u_bank_even``) and
-                                    2s+1 (``g_slot[s].u_bank_odd``)
-bit index i of a slot               i[7] selects the bank, i[15:8] the word and i[6:0]
+bank shape                          fakeram_256x64, 256 words of 64 bits, 16.72 x 42.00
+                                    um, wrapper ``rtl/common/sie_mem_256x64.sv`` with a
+                                    clock gate of its own
+bank count                          16, four for each of the 4 slots
+slot to bank                        slot s in banks 4s to 4s+3, bank 4s+b being the
+                                    macro ``g_bank[b].u_bank.u_macro`` in
+                                    ``u_probe_path.u_cache.g_slot[s]``
+bit index i of a slot               i[7:6] selects the bank, i[15:8] the word and i[5:0]
                                     the bit
-fill                                beat k writes word k of both banks,
-                                    ``fetch_tdata[127:0]`` into bank 2s and
-                                    ``fetch_tdata[255:128]`` into bank 2s+1
-capacity                            8 x 256 x 128 = 262,144 bits, 4 slots of 65,536
-placement                           one row along the north edge at y = 155.76 um, pair s
-                                    from x = 5.022 + 53.568 s um, bank 2s mirrored (FN)
-                                    and bank 2s+1 not (N)
+fill                                beat k writes word k of all four banks of its slot
+                                    in one cycle, ``fetch_tdata[64b+63:64b]`` into bank
+                                    4s+b, in the fill format of releases 1.0 to 1.6
+capacity                            16 x 256 x 64 = 262,144 bits, 4 slots of 65,536
+placement                           two columns of two banks for each slot along the
+                                    north edge, 96 nm apart, each column 84.1 um tall with
+                                    the halo around it only, the two facing a 10 um
+                                    channel
+west column, mirrored (FN)          banks 4s (upper) and 4s+1 (lower), x = 5.022,
+                                    58.590, 112.158 and 165.726 um for slots 0 to 3
+east column, not mirrored (N)       banks 4s+2 (upper) and 4s+3 (lower), x = 31.806,
+                                    85.374, 138.942 and 192.510 um for slots 0 to 3
+bank rows                           upper banks at y = 197.760 um, lower banks at
+                                    y = 155.664 um, 3.7 um above the FIFO row
 probe round trip, planned           6 ``clk_core`` cycles, limit 9
 probe round trip, RTL               6 cycles without contention (``make probe-path``,
                                     ``build/probe_path/run.log``)
-probe round trip, top bench         6 cycles on the RTL and on the synthesized and routed
-                                    netlists, every lane in every slot (run T18, gatesim
-                                    logs, and ``make own-lane-monitors`` at the lanes'
-                                    pins)
+probe round trip, top bench         6 cycles on the RTL, every lane in every slot
+                                    (``bench_probe_round_trip_cycles``), and 6 cycles
+                                    on the synthesized and final netlists (run T41)
 ==================================  =====================================================
 
-The withdrawal script removes fakeram7_256x256 from the macro list that
-synthesis and layout read, so any design that instantiates it fails synthesis.
+The withdrawal script removes fakeram7_256x256 and fakeram_256x128 from the
+macro list that synthesis and layout read, so any design that instantiates
+either shape fails synthesis (``make test-withdrawn``).
 
 8 Sign-off figures
 ==================
@@ -429,6 +448,9 @@ spare cells                             placed, tied and checked for their place
                                         top's (section 11), and no test reaches the rest
 metal-ID ties                           ECO 2 moved bits 1 and 2 (section 11), and the
                                         metal-ID check of the ECO's top has not yet run
+bank columns                            the two banks of a column stand 96 nm apart, not
+                                        abutted as planned, for the M4 spacing of the
+                                        banks' blockages (section 7)
 ======================================  ==================================================
 
 10 Release 1.4: revision B
@@ -575,3 +597,54 @@ SLVT share of the standard cells       0.2%                 5.0%
 The top's ``clk_fab`` arrives at 215.3 ps at SS. The record is
 ``runs/speed_02_revision_c.rst``.
 
+13 Release 1.7: revision D
+==========================
+
+Release 1.7 is revision D, a full build of both levels at 0.909 ns with the
+hub cache on sixteen fakeram_256x64 banks (Tuamotu-SIE specification,
+section 21). Its function, registers and ``REVISION`` (0x0000_0105) are
+release 1.6's. The outline, pins, pin order, notch, lanes, FIFO memories,
+bumps, spare clusters and metal-ID row are revision C's. The table lists
+what changes for integration.
+
+============================  =================================================
+Item                          Change
+============================  =================================================
+cache banks                   sixteen fakeram_256x64 in place of eight
+                              fakeram_256x128, in two columns for each slot,
+                              two banks to a column (section 7)
+macros                        24 at the top (4 lanes, 16 banks, 4 FIFO
+                              memories), and 36 memory macros in the design
+                              with the lanes' 16 staging memories
+withdrawn shapes              fakeram7_256x256 and fakeram_256x128, both left
+                              out of the run-time macro list
+stated memory power           4 mW for each fakeram_256x64, 76 mW for the top's
+                              memories
+power grid                    the banks' own grid, with M5 straps at 0.96 um
+                              and M6 and M7 straps at twice the core grid's
+                              density, joined to M8
+lane                          revision C's RTL, constraints and flow, so its
+                              database is expected to equal revision C's
+probe round trip, shared hub  unchanged at 6 cycles, and 550 cycles in the top
+                              bench's shared-hub run
+views and parasitics          the top's LEF, Liberty, netlist, SPEF and SDC
+                              written again
+============================  =================================================
+
+The figures below come from the sign-off runs L32 and T41 and from the
+hand-off check on the folder of the same build. The lane's layout is L29's.
+
+=====================================  ===================  ===================
+Figure                                 Lane                 Top
+=====================================  ===================  ===================
+setup slack, func, SS                  +38.7 ps             +53.8 ps
+hold slack, func, FF                   +11.8 ps             +13.5 ps
+static IR drop, worst rail             0.22%                1.84%
+power, workload at 0.909 ns            33.79 mW             239.92 mW
+flat setup (SS) and hold (FF), own                          +50.3 / +13.5 ps
+setup (SS) / hold (FF), hand-off       +36.8 / +9.7 ps      +50.6 / +14.1 ps
+=====================================  ===================  ===================
+
+The memories' views are typical only, so the power and IR figures are
+estimates. The engine draws 239.92 mW against its 250.0 mW goal, as the plan
+expected, and the top's drop stays under the banks' grid's aim of 2.2%.

@@ -255,11 +255,17 @@ packet that draws an error report), so results keep packet order.
 6 Hub bitmap cache
 ==================
 
-The cache holds four slots of 65,536 bits, 262,144 bits in all, in eight
-``fakeram_256x128`` banks. For a vertex ID the bit index is
-``i = ID - RANGE_BASE`` (32-bit, modulo 2^32), and IDs with ``i >= 65536``
-are misses without a probe. Slot s uses banks 2s and 2s+1, and index i is held
-in bank ``2s + i[7]``, word ``i[15:8]``, bit ``i[6:0]``.
+The cache holds four slots of 65,536 bits, 262,144 bits in all, in sixteen
+``fakeram_256x64`` banks of 256 words of 64 bits. For a vertex ID the bit
+index is ``i = ID - RANGE_BASE`` (32-bit, modulo 2^32), and IDs with
+``i >= 65536`` are misses without a probe. Slot s uses banks 4s to 4s+3, and
+index i is held in bank ``4s + i[7:6]``, word ``i[15:8]``, bit ``i[5:0]``.
+Fill beat k writes word k of the slot's four banks in one cycle, bank 4s+b
+taking ``fetch_tdata[64b+63:64b]``, so the fill format of section 2 holds
+unchanged. Releases 1.0 to 1.6 held the same bits in eight
+``fakeram_256x128`` banks, and release 1.7 changes nothing seen at the ports.
+The probe round trip stays at 6 ``clk_core`` cycles without contention
+(section 8).
 
 A probe task uses the lowest-numbered valid slot whose ``SLOT_HUBs`` equals its
 hub u. A fill waits until its slot has no probe task in flight, clears the
