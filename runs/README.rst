@@ -51,6 +51,9 @@ L27  sign-off, PASS          +58.7     0         +12.5     0         0      2,20
 L28  read at 0.909 ns        +38.1     0         +9.5      0         0      52.4% placed         ``speed_02_revision_c.rst``
 L29  sign-off, PASS          +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``speed_02_revision_c.rst``
 L30  release, PASS           +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``speed_02_revision_c.rst``
+L31  sign-off, PASS          +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``cache_01_revision_d.rst``
+L32  sign-off, PASS          +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``cache_01_revision_d.rst``
+L33  release, PASS           +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``cache_01_revision_d.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -90,6 +93,9 @@ T36  sign-off, PASS          +50.8     0         +10.9     n/a       0      2,79
 T37  read at 0.909 ns        +50.1     0         +11.0     0         0      n/a                  ``speed_02_revision_c.rst``
 T38  sign-off, PASS          +52.2     0         +13.7     0         0      2,900 um2            ``speed_02_revision_c.rst``
 T39  release, PASS           +52.2     0         +13.7     0         0      2,900 um2            ``speed_02_revision_c.rst``
+T40  sign-off, FAIL          +56.7     0         +12.9     0         8      3,067 um2            ``cache_01_revision_d.rst``
+T41  sign-off, PASS          +53.8     0         +13.5     0         0      3,059 um2            ``cache_01_revision_d.rst``
+T42  release, PASS           +53.8     0         +13.5     0         0      3,059 um2            ``cache_01_revision_d.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -171,6 +177,14 @@ release seed and seeds 2 to 6). L29 and T38 are the whole runs of one
 same final DEF files; their hold is the worst of both modes. L30 and T39
 are the release runs (``--release``) from a fresh clone of commit 7a453d8,
 with the same DEF files and figures.
+
+L31 to T42 are revision D, the hub cache on sixteen fakeram_256x64 banks.
+L31 and T40 are one ``make signoff --record`` from a fresh clone of commit
+6b54f56; T40 failed only the routing check, on eight M4 spacing markers
+where the two banks of each column abutted (its DRC column counts them).
+L32 and T41 are one ``make signoff --record`` from a fresh clone of commit
+a9cadc7, and L33 and T42 the release runs. The lane's final DEF in all
+three is L29's.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an

@@ -16,16 +16,16 @@ sie_lane,wire_length_um,137709
 sie_top,bench_cycles,4019
 sie_top,bench_probe_round_trip_cycles,6
 sie_top,bench_shared_hub_cycles,550
-sie_top,cell_area_um2,2899.58
+sie_top,cell_area_um2,3059.28
 sie_top,core_area_um2,105117
 sie_top,die_area_um2,105379
 sie_top,excepted_endpoints,124
 sie_top,exceptions,22
-sie_top,hold_slack_ns,0.013668
+sie_top,hold_slack_ns,0.013522
 sie_top,max_delays_ns,7.545
 sie_top,period_ns,0.909
-sie_top,power_mw,221.435
-sie_top,setup_slack_ns,0.052186
-sie_top,synth_cells,10469
-sie_top,timed_endpoints,18952
-sie_top,wire_length_um,326742
+sie_top,power_mw,239.922
+sie_top,setup_slack_ns,0.053756
+sie_top,synth_cells,10511
+sie_top,timed_endpoints,19240
+sie_top,wire_length_um,320399
