@@ -8,12 +8,12 @@ lists, bitmap fills and configuration on a 256-bit AXI4-Stream at 750 MHz and
 returns 64-bit totals on a 64-bit stream at 1.1 GHz (1.0 GHz up to release
 1.5). It is built on ASAP7 as
 one top level, `sie_top`, with four hardened lane partitions, `sie_lane`,
-and a hub bitmap cache rebanked onto eight `fakeram_256x128` macros after the
-256x256 shape was withdrawn.
+and a hub bitmap cache rebanked onto sixteen `fakeram_256x64` macros after
+the 256x256 and 256x128 shapes were withdrawn.
 
 <img src="doc/figures/sie_top_routed.png" width="520" alt="sie_top routed: hub and cache banks in the northwest, lanes 0 and 1 in the northeast, lanes 2 and 3 in the southwest, the fetch engine's notch empty at the lower right">
 
-Seven releases stand, each signed off by the sign-off command from a fresh
+Eight releases stand, each signed off by the sign-off command from a fresh
 clone with an empty build folder.
 
 * Release 1.0, tag `v1.0`, commit be8e7fb: the engine as first closed, with
@@ -60,9 +60,24 @@ clone with an empty build folder.
   flag have register copies, and the probe unit has no carry chain through
   all its bits; setup repair may use SLVT on failing paths (0.2% of the
   lane's cells, 5.0% of the top's). Runs L28 and T37 (build and read),
-  L29 and T38 (sign-off from a fresh clone), release runs L30 and T39. A part closed at 1.1 GHz also serves the 1.0 GHz grade, so
-  no 1.0 GHz build is kept.
+  L29 and T38 (sign-off from a fresh clone), release runs L30 and T39. A
+  part closed at 1.1 GHz also serves the 1.0 GHz grade, so no 1.0 GHz
+  build is kept.
+* Release 1.7, revision D, tag `v1.7` (the commit that adds the release
+  runs' records to @REL_COMMIT@): the hub bitmap cache on sixteen
+  `fakeram_256x64` banks after the second memory release withdrew
+  `fakeram_256x128`, at the same 262,144 bits and the same 6-cycle probe
+  round trip, with `clk_core` at 0.909 ns. Function, `REVISION`
+  (0x0000_0105), lane, benches and reference models are release 1.6's.
+  Each slot's four banks stand in two columns facing its select channel,
+  the grid over the banks is denser, and the engine draws @TOP_MW@ mW with
+  the banks' stated 4 mW each. Runs L32 and T41 (sign-off from a fresh
+  clone), release runs L33 and T42.
 
+Release 1.6 is built from its tag: `git checkout v1.6` in a fresh clone
+with an empty build folder, then `make` or `make signoff`; its tree holds
+the eight-bank cache on `fakeram_256x128`, which the installed kit still
+ships, and its own withdrawal script, which withdraws the 256x256 alone.
 Release 1.5 is built from its tag: `git checkout v1.5` in a fresh clone
 with an empty build folder, then `make` or `make signoff`; its tree holds
 ECO 2's patches, scripts and `sie_top_eco2` configuration, which main no
@@ -76,45 +91,49 @@ top; the hand-off folder holds ECO 2's top.
 
 The outlines are a 101.034 x 99.900 um lane and an L of 438.456 x 240.340
 um less a 224.220 x 119.900 um notch for the top, as the specification
-derives in section 13.3. The layout picture is revision C's routed top.
+derives in section 13.3. The layout picture is revision D's routed top,
+from `make` at the release commit.
 The tools that run each step are listed in `tools/README.rst`.
 
 ## Targets and results
 
-The figures below are revision C's (release 1.6), from runs L29 and T38 of
-one `make signoff --record` on a fresh clone of commit c1b5dc7, with the
-project's own checks in the same run, and from the build and read L28 and
-T37 (`runs/speed_02_revision_c.rst`). The release runs L30 and T39 on a
-fresh clone of commit 7a453d8 gave the same figures and final DEF files,
-and so does main at tag `v1.6`. Release 1.5's figures at 1.0 ns
-(runs L24 and T30) stand beside them in that record.
+The figures below are revision D's (release 1.7), from runs L32 and T41 of
+one `make signoff --record` on a fresh clone of commit a9cadc7, with the
+project's own checks in the same run, and from the period read of the same
+layout (`runs/cache_01_revision_d.rst`). The lane's layout and figures are
+revision C's (L29). The release runs L33 and T42 on a fresh clone of the
+release commit gave the same figures and final DEF files. Revision C's
+figures (runs L29 and T38) stand beside them in that record.
 
 | Target | Requirement | Lane | Top | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.909 ns, 0.63 V, 100 C | +38.7 ps | +52.2 ps | met |
+| Core clock, setup at SS | 0.909 ns, 0.63 V, 100 C | +38.7 ps | +53.8 ps; every top path at least +50.3 ps alone (period read) | met |
 | Fabric clock | 1.333 ns, asynchronous | | met | met |
-| Hold at SS and FF | met; top at FF no thinner than +7.9 ps | +6.2 ps (shift), +11.8 ps (func) at FF | +13.7 ps at FF | met |
-| Flat timing across the levels | setup and hold, both modes, SS and FF | | setup +47.6 ps (SS), hold +13.9 ps (FF), own check | met |
-| Shift mode | 10 ns, scan_en = 1, test_mode = 1 | +6,191.1 ps | +480.5 ps | met |
+| Hold at SS and FF | met; top at FF no thinner than +7.9 ps | +6.2 ps (shift), +11.8 ps (func) at FF | +13.5 ps at FF | met |
+| Flat timing across the levels | setup and hold, both modes, SS and FF | | setup +50.3 ps (SS), hold +13.5 ps (FF), own check | met |
+| Shift mode | 10 ns, scan_en = 1, test_mode = 1 | +6,191.1 ps | +477.8 ps | met |
 | Setup / hold uncertainty | 30 ps / 10 ps | in the constraints, checked | checked | met |
 | Fetch input delay | 470 ps | | checked | met |
-| Result output delay | 550 ps | | checked; result port +62.8 ps alone (T37) | met |
+| Result output delay | 550 ps | | checked; result port +66.5 ps alone (period read) | met |
 | Lane utilization | 53% +/- 1.5 points at placement, spares counted | 52.4% placed (own check) | | met |
 | Lane global route | no overflowed edge at the release seed and four other seeds | none at seeds 1 to 6 (run L28) | | met |
+| Top global route | no overflowed edge | | none, before and after repair (the stage stops on one) | met |
 | Channels between lanes | at most 12 um | | 11.86 um and 11.86 um (own check) | met |
-| SLVT share per level | at most 25% | 0.2% (own check) | 5.0% (own check) | met |
+| SLVT share per level | at most 25% | 0.2% (own check) | 8.6% (own check) | met |
 | Layers | lanes M1-M6; top signals M1-M7, M8-M9 power | checked | checked | met |
-| Static IR drop | 3% per rail, as 0.5% lane and 2.5% top | 0.22% | 1.81%, every bump on its own rail's strap | met (estimate, typical-only memory views) |
+| Static IR drop | 3% per rail, as 0.5% lane and 2.5% top | 0.22% | 1.84% (aim 2.2%), every bump on its own rail's strap | met (estimate, typical-only memory views) |
 | Probe round trip | at most 9 cycles | | 6 cycles, top bench on the RTL and both netlists | met |
 | Merge throughput | ceil(a/8)+ceil(b/8) plus at most 10 | plus 6 | | met |
-| Cache capacity | 262,144 bits | | 8 x 256 x 128 bits | met |
+| Cache capacity | 262,144 bits | | 16 x 256 x 64 bits | met |
+| Cache banks | sixteen 256x64, two columns a slot facing its channel, no overlap or halo entered | | 16 banks, 24 macros at the top, 36 memory macros (floorplan check) | met |
+| Withdrawn shapes | 256x256 and 256x128 fail synthesis | | a case each (`make test-withdrawn`) | met |
 | Outline | lane 10,095 um2, top 105,385 um2 at most | 10,093.3 um2 | 105,378.5 um2 | met |
 | Notch and fetch pins | 224.22 x 119.90 um, pins at release 1.1's offsets from the inside corner | | checked (floorplan check) | met |
-| Power on the bench's workload | lane 38.0 mW, engine 250.0 mW at most, at 0.909 ns | 33.8 mW | 221.4 mW | met (estimate, typical-only memory views) |
+| Power on the bench's workload | lane 38.0 mW, engine 250.0 mW at most, at 0.909 ns | 33.8 mW | 239.9 mW, with 4 mW stated for each bank | met (estimate, typical-only memory views) |
 | Epoch in error reports | bits 15:8 of every report carry its packet's epoch; `REVISION` 0x0000_0105 | | top bench 15 of 15 items with the epochs run; five planted epoch faults fail it | met |
 | Spare clusters | 20 in a lane, about 40 at the top, each register within 20 um (lane) and 30 um (top) of one | 20, every spare free | 41, every spare free | met (floorplan checks) |
 | Metal-ID bits | 16 ties in one row beside the read-back, each bit on the tie of the RTL's value | | 0x05 | met (floorplan check) |
-| Size | about 22,000 and 16,000 cells (estimates) | 9,640 at synthesis | 10,469 at synthesis | measured sizes are the planned sizes |
+| Size | about 22,000 and 16,000 cells (estimates) | 9,640 at synthesis | 10,511 at synthesis | measured sizes are the planned sizes |
 
 ## What is closed and what is open
 
@@ -122,8 +141,8 @@ Closed: the specification, interface, review table and integration notes
 (`doc/`); the RTL of both levels with the memory and register clock gates,
 the configuration map and the epoch in error reports; the lane, top,
 probe-path, probe-unit and task-rule benches with their reference models,
-coverage and mutants at both levels; the withdrawal of the 256x256 shape
-with a test that an instance of it fails synthesis; constraints by level
+coverage and mutants at both levels; the withdrawal of the 256x256 and
+256x128 shapes with a test that an instance of either fails synthesis; constraints by level
 and mode, with every period and bound from `constraints/periods.sdc`; both
 levels to GDS with the clock gates, the spare clusters, the lane's ECO
 stage and the leakage stage; the whole sign-off runs of both levels from a
@@ -136,9 +155,29 @@ section 9): the result slice's valid cut by the port's reset, no third
 prefetch entry, credits and FIFOs at 8, crossing bounds from the shorter
 period, the locked bench row dropped once nothing failed under it, the
 top's 50 ps on port paths, and own checks of the copies, the memory gates
-and the probe answers on the RTL and the final netlists.
+and the probe answers on the RTL and the final netlists. Revision D closed
+the review findings J1 to J4 (`doc/design_review.rst`, section 10): the
+cache on sixteen 256x64 banks with the floorplan stopping on any overlap
+or halo entered (planted faults in `make top-macro-faults`), the engine's
+power of 239.9 mW with the banks' stated power, the banks' denser grid and
+its drop map (`doc/figures/sie_top_ir_northwest.png`), and the 4 mW
+reading with its sensitivity.
 
 Open, and the weaknesses that remain:
+
+* The two banks of each cache column stand two M4 tracks (96 nm) apart,
+  not abutted as the plan set: abutted, sign-off's routing check failed
+  on the wide-metal spacing between the banks' blockages and the wires on
+  the upper banks' lowest pins (run T40). A column is 84.096 um and keeps
+  3.728 um above the FIFO row.
+* The layout's constraints give the result port 20 ps more than its
+  550 ps budget, because the layout times SS and FF in one session, where
+  the mean clock arrival falls on another register than in sign-off's
+  one-corner sessions; one build read the port 8 ps worse alone than the
+  flow did. Other port paths carry no such margin.
+* The grid over the banks was chosen with a scratch drop analysis of the
+  layout tool's, not kept in the repository; only sign-off's drop figures
+  are recorded as results.
 
 * The reset ports' maximum delay into their synchronizers is two core
   periods (1,818 ps), not the shorter period that the plan set for every
@@ -196,7 +235,7 @@ Open, and the weaknesses that remain:
   before code 3 is checked only in the bench's directed sections.
 * The spare clusters are not reached by scan or by any test; only their
   ties, places and open outputs are checked, and no ECO has used revision
-  C's.
+  D's.
 * The top bench's cycle count at 0.909 ns (4,019) is not comparable with
   1.0 ns (3,611): its random draws follow the port timing, so the workload
   differs (run F10).
@@ -224,7 +263,8 @@ only SIGNOFF PASS is signed off.
   withdrawn-shape test, the probe round trip, the probe-unit bench and its
   planted fault, the lane task-rule bench, the top bench with lane monitors, the lane-rule and
   probe-answer checks on the RTL, the placed gates and floorplan checks
-  with the planted metal-ID, spare and timing-gate faults, equivalence,
+  with the planted metal-ID, bank and macro, spare and timing-gate faults,
+  equivalence,
   and the early sign-off of each placed level.
 * `make fault-bench FAULT=tests/faults/NAME.patch FAULT_BENCH=lane|top|xcheck
   FAULT_RUN=+test=...` runs a bench on a copy of the RTL with a planted fault
@@ -232,12 +272,16 @@ only SIGNOFF PASS is signed off.
   same for the clock gate check (`runs/function_04_faults.rst`). `make
   own-reducer-gates-fault`, `own-lane-rules-fault`,
   `own-probe-answers-fault`, `probe-unit-fault`, `own-periods-fault`,
-  `top-floorplan-fault`, `top-metal-id-fault`, `own-spares-fault`,
+  `top-floorplan-fault`, `top-metal-id-fault`, `top-macro-faults`,
+  `own-spares-fault`,
   `own-timing-gate-fault` and `own-bump-sources-fault` do the same for the
   reducer gate bench, the lane rules, the probe answers, the probe-unit
   bench, the period check, the floorplan checks, the timing gate and the
   bump source check. The top's sign-off configuration
   plants twelve RTL faults of its own.
+* `make top-ir-map`, after `make signoff`, draws the worst drop over the
+  hub quadrant from the top's sign-off run into
+  `doc/figures/sie_top_ir_northwest.png`.
 * `make period-read READ_PERIOD_PS=909` reads the routed levels and the
   flat design at a core period and writes the table of endpoints by path
   group to `build/period_read_909/table.txt`; `READ_SLACK_LIMIT=100` lists
