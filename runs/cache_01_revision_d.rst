@@ -30,8 +30,15 @@ ports, lane, benches and reference models are release 1.6's, with
   working tree's ``make all`` at the same flow gave, which the period read
   of section 4 took.
 * L33 and T42: the release runs, ``make signoff SIGNOFF_ARGS=--release`` on a
-  fresh clone of the commit that holds this record, with an empty build
-  folder: @T42_VERDICT@
+  fresh clone of commit eddcff2 (this record, the documents and the
+  README), with an empty build folder: SIGNOFF PASS for ``sie_lane`` (29
+  checks, record 16 of 16 items) and ``sie_top`` (31 checks, record 18 of
+  18 items), OWN CHECKS PASS, and the hand-off check passing with its
+  manifest of 29 files at that commit and a clean tree. The final DEF files
+  (f806325b..., 1656381b...) and every figure are those of L32 and T41.
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed on
+commit eddcff2 beside the release runs.
 
 The lane's RTL, constraints and flow did not change. Its final DEF in L31,
 L32 and L33 has the SHA-256 of L29's (f806325b...), so the lane is L29's

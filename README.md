@@ -64,13 +64,13 @@ clone with an empty build folder.
   part closed at 1.1 GHz also serves the 1.0 GHz grade, so no 1.0 GHz
   build is kept.
 * Release 1.7, revision D, tag `v1.7` (the commit that adds the release
-  runs' records to @REL_COMMIT@): the hub bitmap cache on sixteen
+  runs' records to eddcff2): the hub bitmap cache on sixteen
   `fakeram_256x64` banks after the second memory release withdrew
   `fakeram_256x128`, at the same 262,144 bits and the same 6-cycle probe
   round trip, with `clk_core` at 0.909 ns. Function, `REVISION`
   (0x0000_0105), lane, benches and reference models are release 1.6's.
   Each slot's four banks stand in two columns facing its select channel,
-  the grid over the banks is denser, and the engine draws @TOP_MW@ mW with
+  the grid over the banks is denser, and the engine draws 239.9 mW with
   the banks' stated 4 mW each. Runs L32 and T41 (sign-off from a fresh
   clone), release runs L33 and T42.
 
