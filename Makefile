@@ -351,6 +351,12 @@ clean-lane:
 
 -include flow/top/top.mk
 
+# The rectangle, sie_top_rect: make rect-TARGET makes TARGET of the top's
+# rules for that level, from the same netlist and lane
+RECT := sie_top_rect
+rect-%: FORCE
+	$(MAKE) --no-print-directory TOP_LEVEL=$(RECT) $*
+
 # --------------------------------------------------------------------------
 # Continuous integration: the test command of the README
 # --------------------------------------------------------------------------

@@ -44,25 +44,41 @@ foreach {layer width spacing pitch offset} $grid_straps {
 set vss_offset [expr {-$strap_pitch / 2}]
 set half [expr {$bump_pad / 2}]
 
-# The VDD array starts on the westmost VDD strap from which no pad of
+# The L's VDD array starts on the westmost VDD strap from which no pad of
 # either array crosses the notch's west edge. pdngen stops the VSS strap
 # beside that edge at the notch's top, so a VSS pad across it below the
-# corner has no strap of its rail and feeds nothing.
+# corner has no strap of its rail and feeds nothing. The rectangle's VDD
+# array starts on the VDD strap that centres its columns best across the
+# die's width.
 set vdd_x ""
-foreach x [lsort -real -unique [lmap strap [dict get $straps VDD] {centre $strap}]] {
-    set clear 1
-    for {set column $x} {$column < $notch_x + $bump_pitch} {set column [expr {$column + $bump_pitch}]} {
-        foreach pad [list $column [expr {$column + $vss_offset}]] {
-            if {abs($pad - $notch_x) < $half} { set clear 0 }
+set strap_xs [lsort -real -unique [lmap strap [dict get $straps VDD] {centre $strap}]]
+if {$outline_shape eq "L"} {
+    foreach x $strap_xs {
+        set clear 1
+        for {set column $x} {$column < $notch_x + $bump_pitch} {set column [expr {$column + $bump_pitch}]} {
+            foreach pad [list $column [expr {$column + $vss_offset}]] {
+                if {abs($pad - $notch_x) < $half} { set clear 0 }
+            }
+        }
+        if {$clear} {
+            set vdd_x $x
+            break
         }
     }
-    if {$clear} {
-        set vdd_x $x
-        break
+} else {
+    set columns [expr {int(floor(($die_width - 2 * $half) / $bump_pitch)) + 1}]
+    set centred [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
+    set best ""
+    foreach x $strap_xs {
+        if {$x + $vss_offset - $half < 0} continue
+        if {$best eq "" || abs($x - $centred) < $best} {
+            set best [expr {abs($x - $centred)}]
+            set vdd_x $x
+        }
     }
 }
 if {$vdd_x eq ""} {
-    error "bump_sources.tcl: no VDD strap starts an array whose pads clear the notch's west edge"
+    error "bump_sources.tcl: no VDD strap starts a bump array that fits the outline"
 }
 set origins [dict create \
     VDD [list $vdd_x $bump_row] \
@@ -72,7 +88,7 @@ set origins [dict create \
 # the die's outer edges, and the notch holds the fetch engine's own.
 # Every bump of the top must find a strap of its rail under its pad.
 proc in_notch {x y} {
-    expr {$x > $::notch_x && $y < $::notch_height}
+    expr {$::outline_shape eq "L" && $x > $::notch_x && $y < $::notch_height}
 }
 
 set bumps {}

@@ -1,5 +1,5 @@
 # ==========================================================================
-# floorplan.tcl: L outline, lanes, memories and taps
+# floorplan.tcl: outline, lanes, memories and taps of either top
 # ==========================================================================
 
 source [file join [file dirname [info script]] .. common stage.tcl]
@@ -29,8 +29,14 @@ proc l_outline {top} {
     global notch_x notch_height die_width
     list 0 0  $notch_x 0  $notch_x $notch_height  $die_width $notch_height  $die_width $top  0 $top
 }
-initialize_floorplan -site $site -die_area [l_outline $die_height] \
-    -core_area [l_outline [expr {$die_height - $north_margin}]]
+# The rectangle is one box, with the same margin under its north edge.
+if {$outline_shape eq "L"} {
+    initialize_floorplan -site $site -die_area [l_outline $die_height] \
+        -core_area [l_outline [expr {$die_height - $north_margin}]]
+} else {
+    initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list 0 0 $die_width [expr {$die_height - $north_margin}]]
+}
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -82,14 +88,21 @@ proc place_at {inst x y orientation} {
 # The north arm is flush with the top row, the south arm with the bottom
 # row. Two lanes stand a channel apart, flush with one end of their arm:
 # the south arm's east end, and the north arm's end away from its strip.
+# In the rectangle both arms span the die's width, flush east.
 lassign [macro_size [find_macro u_lane0]] width height
 if {abs($width - $lane_width) > 0.001 || abs($height - $lane_height) > 0.001} {
     error "floorplan.tcl: the lane is $width x $height um, the outline is built for $lane_width x $lane_height"
 }
-set arms [dict create \
-    north [list [snap_down [expr {$core_top - $lane_height}] $row_step] $notch_x $die_width \
-        [expr {$north_arm_strip eq "east" ? "west" : "east"}]] \
-    south [list 0.0 0.0 $notch_x east]]
+if {$outline_shape eq "L"} {
+    set arms [dict create \
+        north [list [snap_down [expr {$core_top - $lane_height}] $row_step] $notch_x $die_width \
+            [expr {$north_arm_strip eq "east" ? "west" : "east"}]] \
+        south [list 0.0 0.0 $notch_x east]]
+} else {
+    set arms [dict create \
+        north [list [snap_down [expr {$core_top - $lane_height}] $row_step] 0.0 $die_width east] \
+        south [list 0.0 0.0 $die_width east]]
+}
 
 dict for {name place} $lane_places {
     lassign [dict get $arms [dict get $place arm]] y west_edge east_edge flush
@@ -108,8 +121,13 @@ dict for {name place} $lane_places {
 }
 
 set north_y [lindex [dict get $arms north] 0]
-puts [format "lanes: %.3f x %.3f um, corridors %.3f um (north arm) and %.3f um (south arm)" \
-    $lane_width $lane_height [expr {$north_y - $notch_height}] [expr {$notch_height - $lane_height}]]
+if {$outline_shape eq "L"} {
+    puts [format "lanes: %.3f x %.3f um, corridors %.3f um (north arm) and %.3f um (south arm)" \
+        $lane_width $lane_height [expr {$north_y - $notch_height}] [expr {$notch_height - $lane_height}]]
+} else {
+    puts [format "lanes: %.3f x %.3f um, hub band %.3f to %.3f um, corridors %.3f um (north) and %.3f um (south)" \
+        $lane_width $lane_height $hub_bottom $hub_top [expr {$north_y - $hub_top}] [expr {$hub_bottom - $lane_height}]]
+}
 
 # --------------------------------------------------------------------------
 # Hub cache banks
@@ -117,12 +135,21 @@ puts [format "lanes: %.3f x %.3f um, corridors %.3f um (north arm) and %.3f um (
 # Slot s's two columns are centred on the s-th eighth of the hub's width at
 # odd multiples, the upper banks flush with the top row and the lower banks
 # under them. The west column is mirrored so that both pin edges face the
-# channel. Steps of 0.048 um keep the banks' M4 pins on track.
+# channel. Steps of 0.048 um keep the banks' M4 pins on track. In the
+# rectangle the hub is the die's width, and the upper banks stand against
+# the north corridor at the L's height.
 lassign [macro_size [find_macro [format $bank_pattern 0 0]]] bank_width bank_height
-set upper_y [snap_down [expr {$core_top - $bank_height}] $pin_step]
+if {$outline_shape eq "L"} {
+    set hub_width $notch_x
+    set bank_top  $core_top
+} else {
+    set hub_width $die_width
+    set bank_top  $hub_top
+}
+set upper_y [snap_down [expr {$bank_top - $bank_height}] $pin_step]
 set lower_y [snap_down [expr {$upper_y - $bank_gap - $bank_height}] $pin_step]
 for {set slot 0} {$slot < 4} {incr slot} {
-    set centre [expr {$notch_x * (2 * $slot + 1) / 8.0}]
+    set centre [expr {$hub_width * (2 * $slot + 1) / 8.0}]
     set column_x [dict create \
         west [snap_down [expr {$centre - $bank_channel / 2 - $bank_width}] $site_step] \
         east [snap_up [expr {$centre + $bank_channel / 2}] $site_step]]
@@ -138,13 +165,21 @@ for {set slot 0} {$slot < 4} {incr slot} {
 # --------------------------------------------------------------------------
 # A row west of the inside corner, just above the south corridor, memory 0
 # nearest the corner. All are mirrored so that their pins face east toward
-# the fetch pins and registers, each into a channel of its own.
+# the fetch pins and registers, each into a channel of its own. In the
+# rectangle the row starts at the west edge, where the fetch pins are,
+# memory 0 nearest it and every memory unmirrored, pins west.
 lassign [macro_size [find_macro [format $fifo_pattern 0]]] fifo_width fifo_height
 set fifo_y [snap_up [expr {$notch_height + $fifo_lift}] $pin_step]
 for {set index 0} {$index < 4} {incr index} {
-    set east [expr {$notch_x - $fifo_corner_gap - $index * ($fifo_width + $fifo_channel)}]
-    set x [snap_down [expr {$east - $fifo_width}] $site_step]
-    place_at [find_macro [format $fifo_pattern $index]] $x $fifo_y MY
+    if {$outline_shape eq "L"} {
+        set east [expr {$notch_x - $fifo_corner_gap - $index * ($fifo_width + $fifo_channel)}]
+        set x [snap_down [expr {$east - $fifo_width}] $site_step]
+        set orientation MY
+    } else {
+        set x [snap_up [expr {$fifo_corner_gap + $index * ($fifo_width + $fifo_channel)}] $site_step]
+        set orientation $fifo_orientation
+    }
+    place_at [find_macro [format $fifo_pattern $index]] $x $fifo_y $orientation
 }
 
 set macros 0
@@ -174,31 +209,34 @@ if {[llength $faults]} {
 # The M5 pin stubs on the notch's north edge cover the first row's VDD
 # rail, so no M5 strap can reach it there. Cells of that row would draw
 # their supply along 50 um of M2 rail, so the row is cut under the pins.
-set window [list [$block micronsToDbu $notch_x] [$block micronsToDbu $notch_height] \
-    [$block micronsToDbu [expr {$notch_x + $fetch_north_span}]] \
-    [$block micronsToDbu [expr {$notch_height + $pin_stub}]]]
-lassign $window cut_x0 cut_y0 cut_x1 cut_y1
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $cut_y0 || [$box yMin] >= $cut_y1 || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} continue
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    lassign [$row getOrigin] x y
-    set x_end [$box xMax]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($cut_x0 - $x) / $site_width}]
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
+# The rectangle has no notch, and its fetch pins are on the west edge.
+if {$outline_shape eq "L"} {
+    set window [list [$block micronsToDbu $notch_x] [$block micronsToDbu $notch_height] \
+        [$block micronsToDbu [expr {$notch_x + $fetch_north_span}]] \
+        [$block micronsToDbu [expr {$notch_height + $pin_stub}]]]
+    lassign $window cut_x0 cut_y0 cut_x1 cut_y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $cut_y0 || [$box yMin] >= $cut_y1 || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} continue
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        lassign [$row getOrigin] x y
+        set x_end [$box xMax]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($cut_x0 - $x) / $site_width}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $site_width
+        }
+        set east_x [expr {$x + int(ceil(double($cut_x1 - $x) / $site_width)) * $site_width}]
+        set east_sites [expr {($x_end - $east_x) / $site_width}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+        }
+        puts [format "floorplan: row %s cut from %.3f to %.3f um" $name \
+            [$block dbuToMicrons [expr {$x + $west_sites * $site_width}]] [$block dbuToMicrons $east_x]]
     }
-    set east_x [expr {$x + int(ceil(double($cut_x1 - $x) / $site_width)) * $site_width}]
-    set east_sites [expr {($x_end - $east_x) / $site_width}]
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
-    }
-    puts [format "floorplan: row %s cut from %.3f to %.3f um" $name \
-        [$block dbuToMicrons [expr {$x + $west_sites * $site_width}]] [$block dbuToMicrons $east_x]]
 }
 
 # --------------------------------------------------------------------------

@@ -293,3 +293,19 @@ proc top_spare_regions {} {
              [apply $um [$core xMax]] [apply $um [expr {$north_base - $halo}]]]]
     share_by_row_area $regions $::spare_clusters
 }
+
+# --------------------------------------------------------------------------
+# Level
+# --------------------------------------------------------------------------
+# One flow builds both tops from one netlist: the L (sie_top) with the
+# settings above, and the derivative in a rectangle (sie_top_rect), whose
+# own file replaces the settings that differ. TOP_LEVEL names the level.
+set top_level [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "sie_top"}]
+set outline_shape L
+if {$top_level ne "sie_top"} {
+    set level_settings [file join [file dirname [info script]] $top_level.tcl]
+    if {![file readable $level_settings]} {
+        error "settings.tcl: no settings for the level $top_level ($level_settings)"
+    }
+    source $level_settings
+}

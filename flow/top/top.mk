@@ -2,8 +2,15 @@
 # top.mk: top level from the lane's views to GDS
 # ==========================================================================
 
+# Two levels share the module sie_top and its netlist: the L, sie_top, and
+# the derivative in a rectangle, sie_top_rect, each with its own settings,
+# results folder and sign-off configuration. TOP_LEVEL names the level that
+# these rules build (make TOP_LEVEL=sie_top_rect ..., or make rect-TARGET).
 TOP             := sie_top
-TOP_DIR         := $(BUILD)/$(TOP)
+TOP_LEVEL       ?= $(TOP)
+TOP_DIR         := $(BUILD)/$(TOP_LEVEL)
+TOP_LEVEL_FILE  := $(filter-out $(TOP),$(TOP_LEVEL))
+export TOP_LEVEL
 TOP_RTL         ?= $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 TOP_SDC         := constraints/sie_top.sdc
 KIT_LIST        := $(MACRO_LIST)
@@ -20,7 +27,8 @@ LANE_GDS        ?= $(BUILD)/sie_lane/final.gds
 LANE_VIEW_FILES := $(LANE_VIEWS)/sie_lane.lef \
 	$(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/sie_lane_$(corner).lib)
 TOP_FLOW        := flow/common/stage.tcl flow/common/views.tcl flow/common/cells.tcl flow/common/clock_gates.tcl \
-	flow/top/settings.tcl $(TOP_MACROS) $(LANE_VIEW_FILES) $(TOP_SDC) constraints/periods.sdc
+	flow/top/settings.tcl $(TOP_MACROS) $(LANE_VIEW_FILES) $(TOP_SDC) constraints/periods.sdc \
+	$(if $(TOP_LEVEL_FILE),flow/top/$(TOP_LEVEL_FILE).tcl)
 
 # --------------------------------------------------------------------------
 # Placed lane's abstracts: LEF and Liberty, a corner a session
@@ -53,9 +61,12 @@ $(TOP_MACROS): $(TOP_DIR)/stamps/macros
 # --------------------------------------------------------------------------
 # Synthesis, the lane a black box of its views
 # --------------------------------------------------------------------------
-# The metal-ID ties stay, each bit's unused one too, as instantiated
+# The metal-ID ties stay, each bit's unused one too, as instantiated. The
+# L's folder holds the one synthesized netlist; another level takes a copy.
 TOP_DONT_TOUCH := u_config.u_metal_id.*
+TOP_SYNTH_DIR  := $(BUILD)/$(TOP)/synth
 
+ifeq ($(TOP_LEVEL),$(TOP))
 $(TOP_DIR)/stamps/synth: $(TOP_RTL) $(TOP_SDC) constraints/periods.sdc tools/synth.tcl flow/common/cells.tcl $(TOP_MACROS) $(LANE_VIEW_FILES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(VT_LIST) $(TOP_DONT_TOUCH)
 
@@ -64,6 +75,16 @@ $(TOP_DIR)/synth/$(TOP).v: private SYNTH_DONT_TOUCH = $(TOP_DONT_TOUCH)
 $(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/stamps/synth
 	$(call synthesize,$(TOP),$(TOP_RTL),$(TOP_SDC),$(TOP_DIR)/synth)
 	@cat $(TOP_DIR)/synth/cells.rpt
+else
+$(TOP_SYNTH_DIR)/$(TOP).v: FORCE
+	$(MAKE) --no-print-directory TOP_LEVEL=$(TOP) $@
+
+$(TOP_DIR)/stamps/synth: $(TOP_SYNTH_DIR)/$(TOP).v FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(TOP_DIR)/synth/$(TOP).v: $(TOP_DIR)/stamps/synth
+	mkdir -p $(dir $@) && cp $(TOP_SYNTH_DIR)/$(TOP).v $(TOP_SYNTH_DIR)/cells.rpt $(dir $@)
+endif
 
 # --------------------------------------------------------------------------
 # Layout stages
@@ -143,7 +164,7 @@ $(TOP_DIR)/final.gds: $(TOP_FINAL) flow/top/stream_gds.py $(LANE_GDS) $(TOP_MACR
 # IR sources of the sign-off configuration, from the bump array over the
 # final grid's M9 straps
 .PHONY: top-power-sources
-top-power-sources: export SOURCES_CONFIG = signoff/sie_top.toml
+top-power-sources: export SOURCES_CONFIG = signoff/$(TOP_LEVEL).toml
 top-power-sources: private MACRO_LIST = $(TOP_MACROS)
 top-power-sources: $(TOP_FINAL)
 	$(call layout,flow/top/bump_sources.tcl,$(TOP_DIR)/logs/bump_sources.log,$(TOP),$(TOP_DIR))
@@ -184,13 +205,13 @@ $(TOP_DIR)/check_final.rpt: $(TOP_FINAL) flow/top/check_floorplan.tcl flow/top/c
 	$(call layout,flow/top/check_floorplan.tcl,$(TOP_DIR)/logs/check_final.log,$(TOP),$(TOP_DIR))
 	cp $(TOP_DIR)/logs/check_final.log $@
 
-doc/figures/sie_top_placed.png: $(TOP_PLACED) flow/top/picture.tcl $(TOP_MACROS)
+doc/figures/$(TOP_LEVEL)_placed.png: $(TOP_PLACED) flow/top/picture.tcl $(TOP_MACROS)
 	mkdir -p $(dir $@) $(TOP_DIR)/logs
 	QT_QPA_PLATFORM=offscreen DESIGN=$(TOP) RESULTS=$(TOP_DIR) MACRO_LIST=$(TOP_MACROS) STAGE=8_placed \
 	  VT_LIST='$(VT_LIST)' IMAGE=$@ openroad -threads $(THREADS) -no_splash -exit flow/top/picture.tcl \
 	  > $(TOP_DIR)/logs/picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/picture.log; exit 1; }
 
-doc/figures/sie_top_routed.png: $(TOP_FINAL) flow/top/picture.tcl $(TOP_MACROS)
+doc/figures/$(TOP_LEVEL)_routed.png: $(TOP_FINAL) flow/top/picture.tcl $(TOP_MACROS)
 	mkdir -p $(dir $@) $(TOP_DIR)/logs
 	QT_QPA_PLATFORM=offscreen DESIGN=$(TOP) RESULTS=$(TOP_DIR) MACRO_LIST=$(TOP_MACROS) STAGE=final \
 	  VT_LIST='$(VT_LIST)' IMAGE=$@ openroad -threads $(THREADS) -no_splash -exit flow/top/picture.tcl \
@@ -288,10 +309,16 @@ top-metal-id-fault:
 # Drop map of the northwest from the sign-off run
 # --------------------------------------------------------------------------
 # The hub quadrant, west of the notch and above its height, with the cache
-# banks and the FIFO memories, after make signoff.
+# banks and the FIFO memories, after make signoff; of the rectangle, the
+# whole die.
+ifeq ($(TOP_LEVEL),$(TOP))
 IR_MAP        := doc/figures/sie_top_ir_northwest.png
 IR_MAP_WINDOW := 0 119.9 214.236 240.34
-IR_MAP_INPUTS := $(BUILD)/signoff/sie_top_full/ir/VDD.voltage.csv $(BUILD)/signoff/sie_top_full/ir/VSS.voltage.csv
+else
+IR_MAP        := doc/figures/$(TOP_LEVEL)_ir.png
+IR_MAP_WINDOW := 0 0 214.236 360.24
+endif
+IR_MAP_INPUTS := $(BUILD)/signoff/$(TOP_LEVEL)_full/ir/VDD.voltage.csv $(BUILD)/signoff/$(TOP_LEVEL)_full/ir/VSS.voltage.csv
 
 .PHONY: top-ir-map
 top-ir-map:
@@ -346,7 +373,7 @@ SIGNOFF_LOCK ?= $(BUILD)/signoff.lock
 
 .PHONY: top-signoff
 top-signoff: top-final top-power-sources
-	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/sie_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/sie_top_full
+	flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(TOP_LEVEL).toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP_LEVEL)_full
 
 # --------------------------------------------------------------------------
 # Targets
@@ -361,7 +388,7 @@ top-final:         $(TOP_FINAL) $(TOP_DIR)/final.gds
 top-timing:        $(TOP_DIR)/reports/8_placed_func.summary $(TOP_DIR)/reports/8_placed_shift.summary
 top-routed-timing: $(TOP_DIR)/reports/final_func.summary $(TOP_DIR)/reports/final_shift.summary
 top-check:         $(TOP_DIR)/check_floorplan.rpt
-top-picture:       doc/figures/sie_top_placed.png doc/figures/sie_top_routed.png
+top-picture:       doc/figures/$(TOP_LEVEL)_placed.png doc/figures/$(TOP_LEVEL)_routed.png
 top-spares-final:  $(TOP_DIR)/spares_final.rpt
 top: top-final top-timing top-routed-timing top-check $(TOP_DIR)/check_final.rpt top-spares-final
 
