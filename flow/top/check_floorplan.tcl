@@ -31,6 +31,9 @@ proc verdict {name ok text} {
     puts [format "%-13s %-5s %s" $name [expr {$ok ? "PASS" : "FAIL"}] $text]
     if {!$ok} { incr ::failures }
 }
+proc not_applicable {name text} {
+    puts [format "%-13s %-5s %s" $name N/A $text]
+}
 proc um {dbu} { [ord::get_db_block] dbuToMicrons $dbu }
 proc plain {object} { string map {\\ ""} [$object getName] }
 proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
@@ -44,25 +47,53 @@ proc overlaps {a b {tolerance 0.001}} {
 }
 
 # --------------------------------------------------------------------------
-# Outline: the L and its notch at the lower right
+# Outline: the L and its notch at the lower right, or the rectangle
 # --------------------------------------------------------------------------
-set expected [list [list 0 0] [list 0 $die_height] [list $die_width $die_height] \
-    [list $die_width $notch_height] [list $notch_x $notch_height] [list $notch_x 0]]
-set corners [lmap point [[$block getDieAreaPolygon] getPoints] {
-    list [um [lindex $point 0]] [um [lindex $point 1]]
-}]
-set same [expr {[llength $corners] == [llength $expected]}]
-foreach point $expected {
-    set found 0
-    foreach corner $corners {
-        if {abs([lindex $corner 0] - [lindex $point 0]) < 0.001 && abs([lindex $corner 1] - [lindex $point 1]) < 0.001} {
-            set found 1
+if {$outline_shape eq "L"} {
+    set expected [list [list 0 0] [list 0 $die_height] [list $die_width $die_height] \
+        [list $die_width $notch_height] [list $notch_x $notch_height] [list $notch_x 0]]
+    set corners [lmap point [[$block getDieAreaPolygon] getPoints] {
+        list [um [lindex $point 0]] [um [lindex $point 1]]
+    }]
+    set same [expr {[llength $corners] == [llength $expected]}]
+    foreach point $expected {
+        set found 0
+        foreach corner $corners {
+            if {abs([lindex $corner 0] - [lindex $point 0]) < 0.001 && abs([lindex $corner 1] - [lindex $point 1]) < 0.001} {
+                set found 1
+            }
         }
+        set same [expr {$same && $found}]
     }
-    set same [expr {$same && $found}]
+    verdict outline $same [format "L of %.3f x %.3f um, notch %.3f x %.3f um: %s" \
+        $die_width $die_height $notch_width $notch_height $corners]
+} else {
+    # The rectangle is the tile's slot, so its size comes from the
+    # specification and not from the settings. The die's polygon may close
+    # on its first point.
+    set slot_size {214.236 360.240}
+    set scale [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set points [[$block getDieAreaPolygon] getPoints]
+    if {[llength $points] > 1 && [lindex $points 0] eq [lindex $points end]} {
+        set points [lrange $points 0 end-1]
+    }
+    set corners [lmap point $points {
+        list [um [lindex $point 0]] [um [lindex $point 1]]
+    }]
+    set slot [list 0 0 [expr {round([lindex $slot_size 0] * $scale)}] [expr {round([lindex $slot_size 1] * $scale)}]]
+    set same [expr {[llength $points] == 4}]
+    foreach value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] wanted $slot {
+        if {abs($value - $wanted) > 1} { set same 0 }
+    }
+    set off_box 0
+    foreach point $points {
+        lassign $point x y
+        if {$x ni [list [$die xMin] [$die xMax]] || $y ni [list [$die yMin] [$die yMax]]} { incr off_box }
+    }
+    verdict outline [expr {$same && !$off_box}] [format "die box %.3f x %.3f um with %d corners, %d off the box's corners, the specification's rectangle %.3f x %.3f um: %s" \
+        [um [$die dx]] [um [$die dy]] [llength $points] $off_box {*}$slot_size $corners]
 }
-verdict outline $same [format "L of %.3f x %.3f um, notch %.3f x %.3f um: %s" \
-    $die_width $die_height $notch_width $notch_height $corners]
 
 # --------------------------------------------------------------------------
 # Notch size: the fetch engine's space as released in 1.1
@@ -71,75 +102,96 @@ verdict outline $same [format "L of %.3f x %.3f um, notch %.3f x %.3f um: %s" \
 # size while the west half shrinks. The inside corner and the size are
 # taken from the die's polygon, in database units, and not from the
 # settings, whose arithmetic this item is meant to catch.
-set kept_notch {224.220 119.900}
-set scale [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set points [[$block getDieAreaPolygon] getPoints]
-set inside_corners {}
-foreach point $points {
-    lassign $point x y
-    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
-        lappend inside_corners $point
+if {$outline_shape eq "L"} {
+    set kept_notch {224.220 119.900}
+    set scale [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set points [[$block getDieAreaPolygon] getPoints]
+    set inside_corners {}
+    foreach point $points {
+        lassign $point x y
+        if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+            lappend inside_corners $point
+        }
     }
-}
-if {[llength $inside_corners] == 1} {
-    lassign [lindex $inside_corners 0] corner_x corner_y
-    set measured [list [expr {[$die xMax] - $corner_x}] [expr {$corner_y - [$die yMin]}]]
-    set lower_right [expr {[list [$die xMax] $corner_y] in $points && [list $corner_x [$die yMin]] in $points}]
-    set kept [expr {$lower_right && [llength $points] == 6 &&
-                    [lindex $measured 0] == round([lindex $kept_notch 0] * $scale) &&
-                    [lindex $measured 1] == round([lindex $kept_notch 1] * $scale)}]
-    verdict notch_size $kept [format "%.3f x %.3f um at the lower right, inside corner at %.3f %.3f um, release 1.1: %.3f x %.3f um" \
-        [expr {double([lindex $measured 0]) / $scale}] [expr {double([lindex $measured 1]) / $scale}] \
-        [expr {double($corner_x) / $scale}] [expr {double($corner_y) / $scale}] {*}$kept_notch]
+    if {[llength $inside_corners] == 1} {
+        lassign [lindex $inside_corners 0] corner_x corner_y
+        set measured [list [expr {[$die xMax] - $corner_x}] [expr {$corner_y - [$die yMin]}]]
+        set lower_right [expr {[list [$die xMax] $corner_y] in $points && [list $corner_x [$die yMin]] in $points}]
+        set kept [expr {$lower_right && [llength $points] == 6 &&
+                        [lindex $measured 0] == round([lindex $kept_notch 0] * $scale) &&
+                        [lindex $measured 1] == round([lindex $kept_notch 1] * $scale)}]
+        verdict notch_size $kept [format "%.3f x %.3f um at the lower right, inside corner at %.3f %.3f um, release 1.1: %.3f x %.3f um" \
+            [expr {double([lindex $measured 0]) / $scale}] [expr {double([lindex $measured 1]) / $scale}] \
+            [expr {double($corner_x) / $scale}] [expr {double($corner_y) / $scale}] {*}$kept_notch]
+    } else {
+        verdict notch_size 0 "the die has [llength $inside_corners] inside corners, an L has one: $corners"
+    }
 } else {
-    verdict notch_size 0 "the die has [llength $inside_corners] inside corners, an L has one: $corners"
+    not_applicable notch_size "no notch, the fetch engine abuts the west edge"
 }
 
 # --------------------------------------------------------------------------
 # Notch: no rows, cells or supply wires, and blockages on every layer
 # --------------------------------------------------------------------------
-set notch [list $notch_x 0 $die_width $notch_height]
-set inside {}
-foreach row [$block getRows] {
-    if {[overlaps [box_um [$row getBBox]] $notch]} { lappend inside "row [$row getName]" }
-}
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && [overlaps [box_um [$inst getBBox]] $notch]} { lappend inside [plain $inst] }
-}
-verdict notch_rows [expr {![llength $inside]}] "[llength $inside] rows or cells in the notch [lrange $inside 0 2]"
+if {$outline_shape eq "L"} {
+    set notch [list $notch_x 0 $die_width $notch_height]
+    set inside {}
+    foreach row [$block getRows] {
+        if {[overlaps [box_um [$row getBBox]] $notch]} { lappend inside "row [$row getName]" }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst isPlaced] && [overlaps [box_um [$inst getBBox]] $notch]} { lappend inside [plain $inst] }
+    }
+    verdict notch_rows [expr {![llength $inside]}] "[llength $inside] rows or cells in the notch [lrange $inside 0 2]"
 
-set straps {}
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach shape [$swire getWires] {
-            if {[overlaps [box_um $shape] $notch]} { lappend straps "[$net getName] [[$shape getTechLayer] getName]" }
+    set straps {}
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[overlaps [box_um $shape] $notch]} { lappend straps "[$net getName] [[$shape getTechLayer] getName]" }
+            }
         }
     }
-}
-verdict notch_grid [expr {![llength $straps]}] "[llength $straps] supply shapes in the notch [lrange $straps 0 2]"
+    verdict notch_grid [expr {![llength $straps]}] "[llength $straps] supply shapes in the notch [lrange $straps 0 2]"
 
-# Blockages on each routing layer must cover the whole notch
-set blocked {}
-foreach obstruction [$block getObstructions] {
-    lassign [box_um [$obstruction getBBox]] x0 y0 x1 y1
-    if {[[[$obstruction getBBox] getTechLayer] getType] ne "ROUTING"} continue
-    if {$x0 <= $notch_x + 1e-4 && $y0 <= 1e-4 && $x1 >= $die_width - 1e-4 && $y1 >= $notch_height - 1e-4} {
-        lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
+    # Blockages on each routing layer must cover the whole notch
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+        lassign [box_um [$obstruction getBBox]] x0 y0 x1 y1
+        if {[[[$obstruction getBBox] getTechLayer] getType] ne "ROUTING"} continue
+        if {$x0 <= $notch_x + 1e-4 && $y0 <= 1e-4 && $x1 >= $die_width - 1e-4 && $y1 >= $notch_height - 1e-4} {
+            lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
+        }
+    }
+    set blocked [lsort -unique $blocked]
+    set missing {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} { lappend missing [$layer getName] }
+    }
+    verdict notch_block [expr {![llength $missing]}] \
+        "routing blockages over the notch on [join $blocked { }], missing on: $missing"
+} else {
+    foreach item {notch_rows notch_grid notch_block} {
+        not_applicable $item "no notch, the fetch engine abuts the west edge"
     }
 }
-set blocked [lsort -unique $blocked]
-set missing {}
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} { lappend missing [$layer getName] }
-}
-verdict notch_block [expr {![llength $missing]}] \
-    "routing blockages over the notch on [join $blocked { }], missing on: $missing"
 
 # --------------------------------------------------------------------------
 # Lanes: orientation, arm, quadrant and channel
 # --------------------------------------------------------------------------
 set lane_boxes {}
+# The rectangle's arms are held to the hub band and to the rows' ends
+if {$outline_shape eq "rect"} {
+    set die_box [box_um [$block getDieArea]]
+    set row_bottom Inf
+    set row_top -Inf
+    foreach row [$block getRows] {
+        lassign [box_um [$row getBBox]] x0 y0 x1 y1
+        set row_bottom [expr {min($row_bottom, $y0)}]
+        set row_top [expr {max($row_top, $y1)}]
+    }
+}
 dict for {name place} $lane_places {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -148,14 +200,24 @@ dict for {name place} $lane_places {
     }
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     dict set lane_boxes $name [list $x0 $y0 $x1 $y1]
-    if {[dict get $place arm] eq "north"} {
+    if {$outline_shape eq "rect"} {
+        set across [expr {$x0 >= [lindex $die_box 0] && $x1 <= [lindex $die_box 2]}]
+        if {[dict get $place arm] eq "north"} {
+            set in_arm [expr {$across && $y0 >= $hub_top && abs($y1 - $row_top) < 0.001}]
+        } else {
+            set in_arm [expr {$across && abs($y0 - $row_bottom) < 0.001 && $y1 <= $hub_bottom}]
+        }
+    } elseif {[dict get $place arm] eq "north"} {
         set in_arm [expr {$x0 >= $notch_x && $x1 <= $die_width && $y0 >= $notch_height && $y1 <= $die_height}]
     } else {
         set in_arm [expr {$x0 >= 0 && $x1 <= $notch_x && $y0 >= 0 && $y1 <= $notch_height}]
     }
     set orient [$inst getOrient]
-    verdict lane [expr {$in_arm && $orient eq [dict get $place orientation]}] \
-        [format "%s %s arm, %s, at %.3f %.3f" $name [dict get $place arm] $orient $x0 $y0]
+    set text [format "%s %s arm, %s, at %.3f %.3f" $name [dict get $place arm] $orient $x0 $y0]
+    if {$outline_shape eq "rect"} {
+        append text [format " to %.3f %.3f, rows %.3f to %.3f, hub band %.3f to %.3f" $x1 $y1 $row_bottom $row_top $hub_bottom $hub_top]
+    }
+    verdict lane [expr {$in_arm && $orient eq [dict get $place orientation]}] $text
 }
 foreach {west east} {u_lane0 u_lane1 u_lane2 u_lane3} {
     if {![dict exists $lane_boxes $west] || ![dict exists $lane_boxes $east]} continue
@@ -163,7 +225,17 @@ foreach {west east} {u_lane0 u_lane1 u_lane2 u_lane3} {
     verdict channel [expr {$channel >= 0 && $channel <= $lane_channel + 0.001}] \
         [format "%s to %s: %.3f um, at most %.1f" $west $east $channel $lane_channel]
 }
-if {[dict exists $lane_boxes u_lane0] && [dict exists $lane_boxes u_lane2]} {
+if {$outline_shape eq "rect"} {
+    if {[dict size $lane_boxes] == 4} {
+        set north_base [expr {min([lindex [dict get $lane_boxes u_lane0] 1], [lindex [dict get $lane_boxes u_lane1] 1])}]
+        set south_top  [expr {max([lindex [dict get $lane_boxes u_lane2] 3], [lindex [dict get $lane_boxes u_lane3] 3])}]
+        set north_corridor [expr {$north_base - $hub_top}]
+        set south_corridor [expr {$hub_bottom - $south_top}]
+        verdict corridors [expr {$north_corridor >= $corridor - 0.6 && $south_corridor >= $corridor - 0.6}] \
+            [format "%.3f um north of the hub band, %.3f um south of it, at least %.1f" \
+            $north_corridor $south_corridor [expr {$corridor - 0.6}]]
+    }
+} elseif {[dict exists $lane_boxes u_lane0] && [dict exists $lane_boxes u_lane2]} {
     set north_corridor [expr {[lindex [dict get $lane_boxes u_lane0] 1] - $notch_height}]
     set south_corridor [expr {$notch_height - [lindex [dict get $lane_boxes u_lane2] 3]}]
     verdict corridors [expr {$north_corridor >= $corridor - 0.6 && $south_corridor >= $corridor - 0.6}] \
@@ -209,18 +281,48 @@ set faults [macro_overlap_faults]
 verdict macros [expr {$macro_count == 24 && ![llength $faults]}] \
     "$macro_count macros at the top (24 expected), [llength $faults] overlaps or halo faults [lrange $faults 0 1]"
 
-# FIFO memories in their row, pins east
-set fifo_ok 1
-set fifo_text {}
-for {set index 0} {$index < 4} {incr index} {
-    set inst [macro_named [format $fifo_pattern $index]]
-    if {$inst eq "NULL"} { set fifo_ok 0; continue }
-    set east [expr {[pin_edge $inst] > [um [[$inst getBBox] xMax]] - 1}]
-    set near [expr {[um [[$inst getBBox] xMax]] <= $notch_x && [um [[$inst getBBox] yMin]] >= $notch_height}]
-    set fifo_ok [expr {$fifo_ok && $east && $near && [$inst getOrient] eq "MY"}]
-    lappend fifo_text [format "%d at %.1f" $index [um [[$inst getBBox] xMin]]]
+# FIFO memories in their row, pins east in the L and west in the rectangle
+if {$outline_shape eq "L"} {
+    set fifo_ok 1
+    set fifo_text {}
+    for {set index 0} {$index < 4} {incr index} {
+        set inst [macro_named [format $fifo_pattern $index]]
+        if {$inst eq "NULL"} { set fifo_ok 0; continue }
+        set east [expr {[pin_edge $inst] > [um [[$inst getBBox] xMax]] - 1}]
+        set near [expr {[um [[$inst getBBox] xMax]] <= $notch_x && [um [[$inst getBBox] yMin]] >= $notch_height}]
+        set fifo_ok [expr {$fifo_ok && $east && $near && [$inst getOrient] eq "MY"}]
+        lappend fifo_text [format "%d at %.1f" $index [um [[$inst getBBox] xMin]]]
+    }
+    verdict fifo $fifo_ok "FIFO memories west of the inside corner, pins east: [join $fifo_text {, }]"
+} else {
+    # One row in the hub band from the west edge, memory 0 first and a pin
+    # channel of fifo_corner_gap, rounded up to a site, from the edge
+    set fifo_ok 1
+    set fifo_text {}
+    set row_y {}
+    set east_end 0.0
+    for {set index 0} {$index < 4} {incr index} {
+        set inst [macro_named [format $fifo_pattern $index]]
+        if {$inst eq "NULL"} {
+            set fifo_ok 0
+            lappend fifo_text "$index missing"
+            continue
+        }
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        if {$row_y eq ""} { set row_y $y0 }
+        set west [expr {[pin_edge $inst] < $x0 + 1}]
+        set in_band [expr {$y0 >= $hub_bottom && $y1 <= $hub_top && abs($y0 - $row_y) < 0.001}]
+        if {$index == 0} {
+            set in_order [expr {$x0 - [lindex $die_box 0] <= $fifo_corner_gap + $site_step + 0.001}]
+        } else {
+            set in_order [expr {$x0 >= $east_end - 0.001}]
+        }
+        set east_end $x1
+        set fifo_ok [expr {$fifo_ok && $west && $in_band && $in_order && [$inst getOrient] eq "R0"}]
+        lappend fifo_text [format "%d at %.3f %.3f %s" $index $x0 $y0 [$inst getOrient]]
+    }
+    verdict fifo $fifo_ok "FIFO memories in one row at the west end of the hub band, R0, pins west: [join $fifo_text {, }]"
 }
-verdict fifo $fifo_ok "FIFO memories west of the inside corner, pins east: [join $fifo_text {, }]"
 
 # --------------------------------------------------------------------------
 # Pins: sides by interface and the fetch windows
@@ -237,22 +339,56 @@ proc bit_of {name} { expr {[regexp {\[([0-9]+)\]$} $name -> bit] ? $bit : -1} }
 
 # Each rule: ports, a test of the pin's box {x0 y0 x1 y1}, the edge. The
 # fetch data bits go by their index: low (63:0) and high (255:64).
-set rules {
-    {clk_* rst_* scan_* test_mode}
-    {[lindex $box 0] == 0}
-    {west edge}
+if {$outline_shape eq "L"} {
+    set rules {
+        {clk_* rst_* scan_* test_mode}
+        {[lindex $box 0] == 0}
+        {west edge}
 
-    {result_*}
-    {abs([lindex $box 3] - $die_height) < 0.001}
-    {north edge}
+        {result_*}
+        {abs([lindex $box 3] - $die_height) < 0.001}
+        {north edge}
 
-    {fetch_tvalid fetch_tlast fetch_tready low}
-    {abs([lindex $box 2] - $notch_x) < 0.001 && [lindex $box 1] >= $lane_height && [lindex $box 3] <= $notch_height}
-    {notch's west edge between the south lanes and the hub}
+        {fetch_tvalid fetch_tlast fetch_tready low}
+        {abs([lindex $box 2] - $notch_x) < 0.001 && [lindex $box 1] >= $lane_height && [lindex $box 3] <= $notch_height}
+        {notch's west edge between the south lanes and the hub}
 
-    {high}
-    {abs([lindex $box 1] - $notch_height) < 0.001 && [lindex $box 0] >= $notch_x && [lindex $box 2] <= $notch_x + $fetch_north_span}
-    {notch's north edge near the inside corner}
+        {high}
+        {abs([lindex $box 1] - $notch_height) < 0.001 && [lindex $box 0] >= $notch_x && [lindex $box 2] <= $notch_x + $fetch_north_span}
+        {notch's north edge near the inside corner}
+    }
+} else {
+    # The fetch window on the west edge runs from the south lanes' top to the
+    # lowest bank's bottom, and the result window over the channel between
+    # lanes 0 and 1, both by query
+    set south_top [lindex $die_box 3]
+    if {[dict exists $lane_boxes u_lane2] && [dict exists $lane_boxes u_lane3]} {
+        set south_top [expr {max([lindex [dict get $lane_boxes u_lane2] 3], [lindex [dict get $lane_boxes u_lane3] 3])}]
+    }
+    set bank_bottoms {}
+    dict for {slot row} $banks {
+        dict for {bank inst} $row { lappend bank_bottoms [um [[$inst getBBox] yMin]] }
+    }
+    set bank_bottom [expr {[llength $bank_bottoms] ? [tcl::mathfunc::min {*}$bank_bottoms] : 0.0}]
+    set channel_west 0.0
+    set channel_east 0.0
+    if {[dict exists $lane_boxes u_lane0] && [dict exists $lane_boxes u_lane1]} {
+        set channel_west [lindex [dict get $lane_boxes u_lane0] 2]
+        set channel_east [lindex [dict get $lane_boxes u_lane1] 0]
+    }
+    set rules {
+        {clk_* rst_* scan_* test_mode}
+        {abs([lindex $box 0] - [lindex $die_box 0]) < 0.001}
+        {west edge}
+
+        {result_*}
+        {abs([lindex $box 3] - [lindex $die_box 3]) < 0.001 && [lindex $box 0] >= $channel_west && [lindex $box 2] <= $channel_east}
+        {north edge over the channel between lanes 0 and 1}
+
+        {fetch_*}
+        {abs([lindex $box 0] - [lindex $die_box 0]) < 0.001 && [lindex $box 1] >= $south_top && [lindex $box 3] <= $bank_bottom}
+        {west edge between the south lanes and the lowest bank}
+    }
 }
 set unplaced [lmap term [$block getBTerms] {
     expr {[$term getSigType] ni {POWER GROUND} && ![dict exists $pins [$term getName]] ? [$term getName] : [continue]}
@@ -277,17 +413,42 @@ foreach {patterns test text} $rules {
     verdict pin_side [expr {$count > 0 && ![llength $wrong]}] "$count ports on the $text, [llength $wrong] off it [lrange $wrong 0 3]"
 }
 
-# The 64-bit groups on the north notch edge stand in memory order from the corner
-set spans {}
-foreach group {1 2 3} {
-    set xs {}
-    for {set bit [expr {64 * $group}]} {$bit < 64 * $group + 64} {incr bit} {
-        if {[dict exists $pins "fetch_tdata\[$bit\]"]} { lappend xs [lindex [dict get $pins "fetch_tdata\[$bit\]"] 0] }
+# The 64-bit groups stand in memory order: east from the inside corner on
+# the L's north notch edge, from group 3 up to group 0 on the rectangle's
+# west edge with each group's bits upward
+if {$outline_shape eq "L"} {
+    set spans {}
+    foreach group {1 2 3} {
+        set xs {}
+        for {set bit [expr {64 * $group}]} {$bit < 64 * $group + 64} {incr bit} {
+            if {[dict exists $pins "fetch_tdata\[$bit\]"]} { lappend xs [lindex [dict get $pins "fetch_tdata\[$bit\]"] 0] }
+        }
+        lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
     }
-    lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    set in_order [expr {[lindex $spans 0 1] < [lindex $spans 1 0] && [lindex $spans 1 1] < [lindex $spans 2 0]}]
+    verdict fetch_order $in_order "groups 1, 2 and 3 east from the corner: $spans"
+} else {
+    set spans {}
+    set unordered {}
+    foreach group {3 2 1 0} {
+        set ys {}
+        for {set bit [expr {64 * $group}]} {$bit < 64 * $group + 64} {incr bit} {
+            if {[dict exists $pins "fetch_tdata\[$bit\]"]} { lappend ys [lindex [dict get $pins "fetch_tdata\[$bit\]"] 1] }
+        }
+        set upward [expr {[llength $ys] == 64}]
+        foreach lower [lrange $ys 0 end-1] upper [lrange $ys 1 end] {
+            if {$upper <= $lower} { set upward 0 }
+        }
+        if {!$upward} { lappend unordered $group }
+        lappend spans [expr {[llength $ys] ? [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] : {0 0}}]
+    }
+    set in_order [expr {![llength $unordered]}]
+    foreach lower [lrange $spans 0 end-1] upper [lrange $spans 1 end] {
+        if {[lindex $lower 1] >= [lindex $upper 0]} { set in_order 0 }
+    }
+    verdict fetch_order $in_order \
+        "groups 3, 2, 1 and 0 up the west edge at $spans, bits upward in each, groups out of bit order: [expr {[llength $unordered] ? [join $unordered {, }] : {none}}]"
 }
-set in_order [expr {[lindex $spans 0 1] < [lindex $spans 1 0] && [lindex $spans 1 1] < [lindex $spans 2 0]}]
-verdict fetch_order $in_order "groups 1, 2 and 3 east from the corner: $spans"
 
 # --------------------------------------------------------------------------
 # Fetch pins: offsets from the inside corner as released in 1.1
@@ -295,79 +456,83 @@ verdict fetch_order $in_order "groups 1, 2 and 3 east from the corner: $spans"
 # The fetch engine's pins face these, so each shape keeps its layer, edge
 # and corners relative to the inside corner, to within a database unit.
 # The reference rows hold port, layer, edge and dx0 dy0 dx1 dy1 in um.
-set reference_file [file join [file dirname [info script]] fetch_pins_release_1_1.txt]
-set reference {}
-set differ {}
-if {[file readable $reference_file]} {
-    set channel [open $reference_file r]
-    set number 0
-    foreach line [split [read $channel] \n] {
-        incr number
-        if {[regexp {^\s*(#|$)} $line]} continue
-        if {[llength $line] != 7} {
-            lappend differ "reference line $number malformed"
-            continue
+if {$outline_shape eq "L"} {
+    set reference_file [file join [file dirname [info script]] fetch_pins_release_1_1.txt]
+    set reference {}
+    set differ {}
+    if {[file readable $reference_file]} {
+        set channel [open $reference_file r]
+        set number 0
+        foreach line [split [read $channel] \n] {
+            incr number
+            if {[regexp {^\s*(#|$)} $line]} continue
+            if {[llength $line] != 7} {
+                lappend differ "reference line $number malformed"
+                continue
+            }
+            lassign $line port layer edge x0 y0 x1 y1
+            dict set reference $port [list $layer $edge {*}[lmap value [list $x0 $y0 $x1 $y1] {
+                expr {round($value * $scale)}
+            }]]
         }
-        lassign $line port layer edge x0 y0 x1 y1
-        dict set reference $port [list $layer $edge {*}[lmap value [list $x0 $y0 $x1 $y1] {
-            expr {round($value * $scale)}
-        }]]
+        close $channel
     }
-    close $channel
-}
-if {![dict size $reference]} {
-    lappend differ "no reference rows in $reference_file"
-}
-if {[llength $inside_corners] != 1} {
-    lappend differ "no inside corner"
-}
+    if {![dict size $reference]} {
+        lappend differ "no reference rows in $reference_file"
+    }
+    if {[llength $inside_corners] != 1} {
+        lappend differ "no inside corner"
+    }
 
-set fetch_ports [lmap term [$block getBTerms] {
-    expr {[string match fetch_* [$term getName]] ? $term : [continue]}
-}]
-if {![llength $differ]} {
-    foreach term $fetch_ports {
-        set name [$term getName]
-        set boxes {}
-        foreach pin [$term getBPins] { lappend boxes {*}[$pin getBoxes] }
-        if {[llength $boxes] != 1} {
-            lappend differ "$name ([llength $boxes] shapes)"
-            continue
+    set fetch_ports [lmap term [$block getBTerms] {
+        expr {[string match fetch_* [$term getName]] ? $term : [continue]}
+    }]
+    if {![llength $differ]} {
+        foreach term $fetch_ports {
+            set name [$term getName]
+            set boxes {}
+            foreach pin [$term getBPins] { lappend boxes {*}[$pin getBoxes] }
+            if {[llength $boxes] != 1} {
+                lappend differ "$name ([llength $boxes] shapes)"
+                continue
+            }
+            set box [lindex $boxes 0]
+            set offsets [list [expr {[$box xMin] - $corner_x}] [expr {[$box yMin] - $corner_y}] \
+                [expr {[$box xMax] - $corner_x}] [expr {[$box yMax] - $corner_y}]]
+            lassign $offsets x0 y0 x1 y1
+            set edge off
+            if {abs($x1) <= 1 && $y1 <= 1} { set edge west }
+            if {abs($y0) <= 1 && $x0 >= -1} { set edge north }
+            set found [list [[$box getTechLayer] getName] $edge {*}$offsets]
+            set text [format "%s %s %s %s" $name [lindex $found 0] $edge \
+                [lmap value $offsets {format %.3f [expr {double($value) / $scale}]}]]
+            if {![dict exists $reference $name]} {
+                lappend differ "$text (not in release 1.1)"
+                continue
+            }
+            set released [dict get $reference $name]
+            set matches [expr {[lrange $found 0 1] eq [lrange $released 0 1]}]
+            foreach value [lrange $found 2 end] wanted [lrange $released 2 end] {
+                if {abs($value - $wanted) > 1} { set matches 0 }
+            }
+            if {!$matches} {
+                lappend differ [format "%s (release 1.1: %s %s %s)" $text {*}[lrange $released 0 1] \
+                    [lmap value [lrange $released 2 end] {format %.3f [expr {double($value) / $scale}]}]]
+            }
         }
-        set box [lindex $boxes 0]
-        set offsets [list [expr {[$box xMin] - $corner_x}] [expr {[$box yMin] - $corner_y}] \
-            [expr {[$box xMax] - $corner_x}] [expr {[$box yMax] - $corner_y}]]
-        lassign $offsets x0 y0 x1 y1
-        set edge off
-        if {abs($x1) <= 1 && $y1 <= 1} { set edge west }
-        if {abs($y0) <= 1 && $x0 >= -1} { set edge north }
-        set found [list [[$box getTechLayer] getName] $edge {*}$offsets]
-        set text [format "%s %s %s %s" $name [lindex $found 0] $edge \
-            [lmap value $offsets {format %.3f [expr {double($value) / $scale}]}]]
-        if {![dict exists $reference $name]} {
-            lappend differ "$text (not in release 1.1)"
-            continue
-        }
-        set released [dict get $reference $name]
-        set matches [expr {[lrange $found 0 1] eq [lrange $released 0 1]}]
-        foreach value [lrange $found 2 end] wanted [lrange $released 2 end] {
-            if {abs($value - $wanted) > 1} { set matches 0 }
-        }
-        if {!$matches} {
-            lappend differ [format "%s (release 1.1: %s %s %s)" $text {*}[lrange $released 0 1] \
-                [lmap value [lrange $released 2 end] {format %.3f [expr {double($value) / $scale}]}]]
+        set present [lmap term $fetch_ports {$term getName}]
+        foreach port [dict keys $reference] {
+            if {$port ni $present} { lappend differ "$port (missing)" }
         }
     }
-    set present [lmap term $fetch_ports {$term getName}]
-    foreach port [dict keys $reference] {
-        if {$port ni $present} { lappend differ "$port (missing)" }
+    set text "[llength $fetch_ports] fetch pins against [dict size $reference] rows of release 1.1, [llength $differ] differ"
+    if {[llength $differ]} {
+        append text ": [join [lrange $differ 0 2] {, }]"
     }
+    verdict fetch_offsets [expr {[llength $fetch_ports] > 0 && ![llength $differ]}] $text
+} else {
+    not_applicable fetch_offsets "no inside corner to measure from, the west edge's fetch pins are held by pin_side and fetch_order"
 }
-set text "[llength $fetch_ports] fetch pins against [dict size $reference] rows of release 1.1, [llength $differ] differ"
-if {[llength $differ]} {
-    append text ": [join [lrange $differ 0 2] {, }]"
-}
-verdict fetch_offsets [expr {[llength $fetch_ports] > 0 && ![llength $differ]}] $text
 
 # --------------------------------------------------------------------------
 # Scan: the top's four chains, one clock each

@@ -185,6 +185,14 @@ $(TOP_DIR)/reports/final_%.summary: $(TOP_FINAL) constraints/sie_top_%.sdc flow/
 	$(call layout,flow/top/report_routed.tcl,$(TOP_DIR)/logs/report_routed_$*.log,$(TOP),$(TOP_DIR))
 	@cat $@
 
+# Global routes across the bank block's north and south edges, by layer,
+# over the banks and in the gaps between their columns
+$(TOP_DIR)/reports/11_crossings.rpt: private MACRO_LIST = $(TOP_MACROS)
+$(TOP_DIR)/reports/11_crossings.rpt: $(TOP_DIR)/11_global_route.odb flow/top/report_crossings.tcl
+	$(call layout,flow/top/report_crossings.tcl,$(TOP_DIR)/logs/report_crossings.log,$(TOP),$(TOP_DIR))
+	grep '^crossings' $(TOP_DIR)/logs/report_crossings.log > $@
+	@cat $@
+
 $(TOP_DIR)/stamps/check: flow/top/check_floorplan.tcl flow/top/macro_rules.tcl flow/top/check_metal_id.tcl flow/top/metal_id.tcl \
 	rtl/top/sie_config.sv $(TOP_DIR)/synth/$(TOP).v flow/top/fetch_pins_release_1_1.txt flow/common/spares.tcl \
 	flow/lane/settings.tcl $(TOP_PLACED) $(wildcard $(LANE_DIR)/9_placed.def) $(TOP_FLOW) FORCE
@@ -239,7 +247,7 @@ $(TOP_DIR)/spares_final.rpt: $(TOP_FINAL) flow/common/check_spares.tcl flow/comm
 	@grep -E '^spare_[a-z]+ ' $@
 
 # --------------------------------------------------------------------------
-# Planted fault: a fetch pin one track off
+# Planted faults: a fetch pin one track off, the rectangle's floorplan
 # --------------------------------------------------------------------------
 # The floorplan check runs on a placed top's DEF, where notch_size and
 # fetch_offsets must pass, and on a copy with one fetch pin moved, where
@@ -251,6 +259,7 @@ TOP_FAULT_EDIT    := tests/faults/fetch_pin_moved.sed
 TOP_FAULT_DIR     := $(TOP_DIR)/fault
 TOP_FAULT_PLANTED := $(TOP_FAULT_DIR)/fetch_pin_moved.def
 
+ifeq ($(TOP_LEVEL),$(TOP))
 .PHONY: top-floorplan-fault
 top-floorplan-fault: private override MACRO_LIST = $(TOP_MACROS)
 top-floorplan-fault:
@@ -274,6 +283,44 @@ top-floorplan-fault:
 	if [ $$status -ne 0 ] && grep -E '^fetch_offsets +FAIL ' $(TOP_FAULT_DIR)/planted.log | grep -qF "$$pin "; then \
 	  echo "PASS  planted fault: the moved pin $$pin is caught"; \
 	else echo "FAIL  planted fault: the moved pin $$pin is not caught, see $(TOP_FAULT_DIR)/planted.log"; exit 1; fi
+else
+# The rectangle has no notch. Its check runs on the placed DEF, where each
+# fault's item must pass, and on one copy for each fault, where that item
+# must fail on a line holding the fault's text: the die one row taller,
+# lane 1 one lane step east (a 12.438 um channel), the north lanes three
+# rows lower, FIFO memory 0 mirrored, a result pin on the east edge and a
+# fetch pin above the lowest bank. Each entry is edit:item:text.
+RECT_FAULTS := rect_outline_grown:outline:360.510 rect_lane_step_east:channel:12.438 \
+	rect_north_lanes_low:corridors:19.130 rect_fifo_mirrored:fifo:MY \
+	rect_result_pin_east:pin_side:result_tdata[5] rect_fetch_pin_high:pin_side:fetch_tdata[0]
+
+.PHONY: top-floorplan-fault
+top-floorplan-fault: private override MACRO_LIST = $(TOP_MACROS)
+top-floorplan-fault:
+	@for file in $(TOP_FAULT_INPUT) $(TOP_MACROS) $(foreach fault,$(RECT_FAULTS),tests/faults/$(firstword $(subst :, ,$(fault))).sed); do \
+	  test -r $$file || { echo "FAIL  planted fault: missing input $$file"; exit 1; }; done
+	@rm -rf $(TOP_FAULT_DIR) && mkdir -p $(TOP_FAULT_DIR)
+	@( export CHECK_INPUT=$(TOP_FAULT_INPUT); \
+	  $(call layout,flow/top/check_floorplan.tcl,$(TOP_FAULT_DIR)/reference.log,$(TOP),$(TOP_DIR)) ) > /dev/null; \
+	grep -E '^(outline|channel|corridors|fifo|pin_side) ' $(TOP_FAULT_DIR)/reference.log | cut -c1-160 | sed 's/^/      /'; \
+	for fault in $(RECT_FAULTS); do \
+	  item=$${fault#*:}; item=$${item%%:*}; \
+	  if grep -qE "^$$item +FAIL " $(TOP_FAULT_DIR)/reference.log || ! grep -qE "^$$item +PASS " $(TOP_FAULT_DIR)/reference.log; then \
+	    echo "FAIL  planted fault: $$item fails without a fault, see $(TOP_FAULT_DIR)/reference.log"; exit 1; fi; \
+	done
+	@for fault in $(RECT_FAULTS); do \
+	  edit=$${fault%%:*}; item=$${fault#*:}; item=$${item%%:*}; text=$${fault##*:}; \
+	  sed -f tests/faults/$$edit.sed $(TOP_FAULT_INPUT) > $(TOP_FAULT_DIR)/$$edit.def; \
+	  if cmp -s $(TOP_FAULT_INPUT) $(TOP_FAULT_DIR)/$$edit.def; then \
+	    echo "FAIL  planted fault: tests/faults/$$edit.sed changes nothing in $(TOP_FAULT_INPUT)"; exit 1; fi; \
+	  ( export CHECK_INPUT=$(TOP_FAULT_DIR)/$$edit.def; \
+	    $(call layout,flow/top/check_floorplan.tcl,$(TOP_FAULT_DIR)/$$edit.log,$(TOP),$(TOP_DIR)) ) > /dev/null; status=$$?; \
+	  grep -E "^$$item +FAIL " $(TOP_FAULT_DIR)/$$edit.log | grep -F "$$text" | cut -c1-200 | sed 's/^/      /'; \
+	  if [ $$status -ne 0 ] && grep -E "^$$item +FAIL " $(TOP_FAULT_DIR)/$$edit.log | grep -qF "$$text"; then \
+	    echo "PASS  planted fault: $$item fails on $$edit"; \
+	  else echo "FAIL  planted fault: $$item does not fail on $$edit, see $(TOP_FAULT_DIR)/$$edit.log"; exit 1; fi; \
+	done
+endif
 
 # --------------------------------------------------------------------------
 # Planted faults: metal-ID ties
@@ -390,7 +437,8 @@ top-routed-timing: $(TOP_DIR)/reports/final_func.summary $(TOP_DIR)/reports/fina
 top-check:         $(TOP_DIR)/check_floorplan.rpt
 top-picture:       doc/figures/$(TOP_LEVEL)_placed.png doc/figures/$(TOP_LEVEL)_routed.png
 top-spares-final:  $(TOP_DIR)/spares_final.rpt
-top: top-final top-timing top-routed-timing top-check $(TOP_DIR)/check_final.rpt top-spares-final
+top: top-final top-timing top-routed-timing top-check $(TOP_DIR)/check_final.rpt top-spares-final \
+	$(TOP_DIR)/reports/11_crossings.rpt
 
 top-clean:
 	rm -rf $(TOP_DIR)

@@ -4,5 +4,6 @@
 
 # Floorplan settings read after the real ones: the two banks of each column
 # stand two memory halos apart, which makes a column 88 um tall and lands
-# slots 2's and 3's columns on the FIFO memories below them.
+# the columns over the FIFO row on its memories (slots 2 and 3 in the L,
+# slots 0 and 1 in the rectangle).
 set bank_gap [expr {2 * $memory_halo}]
