@@ -57,7 +57,12 @@ set result_pin_margin 0.5
 # --------------------------------------------------------------------------
 # The hub band with both corridors, and the channel between the north lanes,
 # where the result slice stands under the result pins: two clusters there,
-# the rest by row area over the band.
+# the rest by row area over the band. At 38 clusters the band's grid was
+# ten cells across, and the cells over the gap between slots 1 and 2
+# straddled bank columns and had no free place, which left a register in
+# that gap 31.2 um from the nearest cluster. Eleven across put a cell's
+# centre in that gap.
+set spare_clusters         43
 set spare_channel_clusters 2
 
 proc top_spare_regions {} {
