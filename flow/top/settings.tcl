@@ -255,6 +255,28 @@ set bump_pad    16.0
 set bump_row    22.0
 set source_step 2.0
 
+# The drop step on the grid stage's database takes each part's power, in
+# mW, from the L's sign-off run T41 (239.92 mW): a lane 33.79, a cache bank
+# 4.42 (4 stated and its view's 0.42), a FIFO memory 6.97 (3 stated and
+# 3.97), and the top's cells 6.15 in all (clock, sequential and
+# combinational, leakage included).
+set drop_power {
+    lane   33.79
+    bank    4.42
+    fifo    6.97
+    cells   6.15
+}
+
+# Layer resistances are those of sign-off's drop analysis: the platform's
+# values for M1 to M7 and the vias, and 0.01 kohm/um for M8 and M9, which
+# the platform lacks (0.4 ohm a square at their 40 nm width, as sign-off's
+# notes on ASAP7 give). The grid stage saves the extraction rules' lower
+# values for M8 and M9, so the step sets its own.
+set drop_layer_rc {M8 0.01 M9 0.01}
+set drop_supply   0.7
+set drop_share    2.5
+set drop_aim      2.2
+
 # --------------------------------------------------------------------------
 # Spare cells
 # --------------------------------------------------------------------------

@@ -140,6 +140,33 @@ endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 
 # --------------------------------------------------------------------------
+# Drop analysis of the grid stage
+# --------------------------------------------------------------------------
+# The layout tool's static drop on the grid stage's database, fed at the
+# bump points and drawing each part's power from the settings, ahead of
+# placement. It saves no database. A rail over the top's share stops it,
+# with the report in its log. The map covers the whole die.
+GRID_DROP     := $(TOP_DIR)/reports/4_grid_drop.rpt
+GRID_DROP_MAP := $(TOP_DIR)/reports/4_grid_drop.png
+ifeq ($(TOP_LEVEL),$(TOP))
+GRID_DROP_WINDOW := 0 0 438.456 240.34
+else
+GRID_DROP_WINDOW := 0 0 214.236 360.24
+endif
+
+$(TOP_DIR)/stamps/4_grid_drop: flow/top/grid_drop.tcl flow/top/bumps.tcl $(TOP_DIR)/4_grid.odb $(TOP_FLOW) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(VT_LIST) $(THREADS)
+
+$(GRID_DROP): private MACRO_LIST = $(TOP_MACROS)
+$(GRID_DROP): $(TOP_DIR)/stamps/4_grid_drop
+	$(call layout,flow/top/grid_drop.tcl,$(TOP_DIR)/logs/4_grid_drop.log,$(TOP),$(TOP_DIR))
+	@cat $@
+
+$(GRID_DROP_MAP): $(GRID_DROP) flow/top/picture_ir.py
+	python3 flow/top/picture_ir.py $(TOP_DIR)/reports/4_grid_drop_VDD.csv $(TOP_DIR)/reports/4_grid_drop_VSS.csv \
+	  $(TOP_DIR)/4_grid.def $(TOP_MACROS) $(GRID_DROP_WINDOW) $@
+
+# --------------------------------------------------------------------------
 # Final database, GDS and the bumps' power sources
 # --------------------------------------------------------------------------
 TOP_PLACED := $(TOP_DIR)/8_placed.odb
@@ -425,11 +452,12 @@ top-signoff: top-final top-power-sources
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
-.PHONY: top-views top-synth top-place top-route top-final top-timing top-routed-timing
+.PHONY: top-views top-synth top-grid-drop top-place top-route top-final top-timing top-routed-timing
 .PHONY: top-check top-spares-final top-picture top top-clean
 top-views:         $(TOP_MACROS)
 top-synth:         $(TOP_DIR)/synth/$(TOP).v
-top-place:         $(TOP_PLACED)
+top-grid-drop:     $(GRID_DROP) $(GRID_DROP_MAP)
+top-place:         top-grid-drop $(TOP_PLACED)
 top-route:         $(TOP_DIR)/12_detail_route.odb
 top-final:         $(TOP_FINAL) $(TOP_DIR)/final.gds
 top-timing:        $(TOP_DIR)/reports/8_placed_func.summary $(TOP_DIR)/reports/8_placed_shift.summary
@@ -437,7 +465,7 @@ top-routed-timing: $(TOP_DIR)/reports/final_func.summary $(TOP_DIR)/reports/fina
 top-check:         $(TOP_DIR)/check_floorplan.rpt
 top-picture:       doc/figures/$(TOP_LEVEL)_placed.png doc/figures/$(TOP_LEVEL)_routed.png
 top-spares-final:  $(TOP_DIR)/spares_final.rpt
-top: top-final top-timing top-routed-timing top-check $(TOP_DIR)/check_final.rpt top-spares-final \
+top: top-grid-drop top-final top-timing top-routed-timing top-check $(TOP_DIR)/check_final.rpt top-spares-final \
 	$(TOP_DIR)/reports/11_crossings.rpt
 
 top-clean:
