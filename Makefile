@@ -376,17 +376,20 @@ check-function:
 # Periods, withdrawn shape, probe round trip, the probe unit, lane task
 # rules, the top bench with lane monitors, the lane rules and the probe
 # answers on the RTL, the lane through placement with its gate, floorplan
-# check and equivalence, the top's gate and check, and the planted faults
-# of the metal-ID ties, the spare items and the timing gate
+# check and equivalence, the gate and floorplan check of each top, and the
+# planted faults of the floorplans, metal-ID ties, spare items and timing
+# gate
 check-flow: own-periods own-periods-fault test-withdrawn probe-path probe-unit probe-unit-fault lane-task-rule own-lane-monitors-rtl \
 	own-lane-rules-rtl own-probe-answers-rtl \
-	lane-gate lane-check lane-equiv top-gate top-check top-metal-id-fault top-macro-faults own-spares-fault own-timing-gate-fault
+	lane-gate lane-check lane-equiv top-gate top-check top-floorplan-fault top-metal-id-fault top-macro-faults \
+	rect-top-gate rect-top-check rect-top-floorplan-fault rect-top-metal-id-fault rect-top-macro-faults \
+	own-spares-fault own-timing-gate-fault
 
 # The clock periods of the sign-off design and limits files against the
 # constraints' one value; the planted fault reads a copy of the periods at
 # 1,000 ps for clk_core and must fail on it.
 PERIOD_FILES := constraints/periods.sdc designs/sie_lane.json designs/sie_top.json -- \
-	signoff/sie_lane.limits.toml signoff/sie_top.limits.toml
+	signoff/sie_lane.limits.toml signoff/sie_top.limits.toml signoff/sie_top_rect.limits.toml
 .PHONY: own-periods own-periods-fault
 own-periods:
 	tclsh checks/periods.tcl $(PERIOD_FILES)
@@ -451,9 +454,10 @@ lane-task-rule:
 	test "$$(tail -1 $(BUILD)/lane_task_rule/run.log)" = "BENCH PASS"
 
 # Constraints and taps of each placed level
-check-early: lane-gate top-gate
+check-early: lane-gate top-gate rect-top-gate
 	$(SIGNOFF) run signoff/sie_lane.toml --early $(LANE_DIR)/8_scan_stitch.def --out $(CI_OUT)/ci_sie_lane_early
 	$(SIGNOFF) run signoff/sie_top.toml --early $(TOP_DIR)/7_scan_stitch.def --out $(CI_OUT)/ci_sie_top_early
+	$(SIGNOFF) run signoff/$(RECT).toml --early $(BUILD)/$(RECT)/7_scan_stitch.def --out $(CI_OUT)/ci_$(RECT)_early
 -include checks/checks.mk
 
 # --------------------------------------------------------------------------
@@ -709,12 +713,14 @@ doc/figures/sie_top_spares.png: $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP_USED)
 spare-pictures: doc/figures/sie_lane_spares.png doc/figures/sie_top_spares.png
 
 # Every level from the committed files to GDS, the sign-off command at each
-# level, lane first, and the project's own checks on the final files and on
-# the hand-off folder
+# level, lane first, and the project's own checks on the final files of
+# both tops and on the hand-off folder
 signoff: handoff
 	$(MAKE) lane-signoff
 	$(MAKE) top-signoff
+	$(MAKE) rect-top-signoff
 	$(MAKE) own-checks CHECKS_STAGE=final
+	$(MAKE) rect-own-checks CHECKS_STAGE=final
 	$(MAKE) handoff-check
 
 # The released levels read at another core period

@@ -12,11 +12,22 @@
 # port delays, setup and hold at SS and FF (sign-off sdc and slack), routing
 # and supply layers (sign-off routing and both floorplan checks), IR drop at
 # each level's share (sign-off ir) and the merge rate (the lane's goal).
+#
+# TOP_LEVEL picks the top that the checks read. The rectangle
+# (make rect-own-checks) runs the checks that read the top, on its own
+# layout, netlist and sign-off run, and keeps every file in its results
+# folder, so that the two tops never share one.
 
+ifeq ($(TOP_LEVEL),$(TOP))
 CHECKS                := $(BUILD)/checks
+CHECKS_LEVEL          :=
+else
+CHECKS                := $(TOP_DIR)/checks
+CHECKS_LEVEL          := $(TOP_LEVEL)
+endif
 CHECKS_STAGE          ?= placed
 LANE_SIGNOFF_RUN      ?= $(BUILD)/signoff/sie_lane_full
-TOP_SIGNOFF_RUN       ?= $(BUILD)/signoff/sie_top_full
+TOP_SIGNOFF_RUN       ?= $(BUILD)/signoff/$(TOP_LEVEL)_full
 PLACED_LANE_DEF       ?= $(LANE_DIR)/9_placed.def
 PLACED_TOP_DEF        ?= $(TOP_DIR)/8_placed.def
 CHECKS_CELL_MODELS    := $(CHECKS)/cells/asap7_cells.v
@@ -254,8 +265,8 @@ own-flat-timing: $(CHECKS_PLACED_VIEWS)
 .PHONY: own-slvt own-utilization own-channels own-probe-latency
 own-slvt: $(CHECKS_PLACED_VIEWS)
 	@status=0; \
-	tclsh checks/slvt_share.tcl $(LANE) $(LANE_NETLIST) $(CHECKS_SLVT_LIMIT) || status=1; \
-	tclsh checks/slvt_share.tcl $(TOP) $(TOP_NETLIST) $(CHECKS_SLVT_LIMIT) || status=1; \
+	$(if $(CHECKS_LEVEL),,tclsh checks/slvt_share.tcl $(LANE) $(LANE_NETLIST) $(CHECKS_SLVT_LIMIT) || status=1;) \
+	tclsh checks/slvt_share.tcl $(TOP_LEVEL) $(TOP_NETLIST) $(CHECKS_SLVT_LIMIT) || status=1; \
 	exit $$status
 
 # The lane's floorplan check measures the utilization, a figure of the
@@ -338,11 +349,11 @@ own-gates-fault: $(CHECKS_PLACED_VIEWS)
 # strap of its own net in the top's layout. own-bump-sources-fault moves
 # one VSS source 5 um east, onto the VDD strap beside it, in a copy of the
 # configuration and passes only when the check names that source.
-BUMP_CONFIG   ?= signoff/sie_top.toml
+BUMP_CONFIG   ?= signoff/$(TOP_LEVEL).toml
 BUMP_LAYOUT   ?= $(TOP_LAYOUT)
-BUMP_LOG      ?= $(CHECKS)/bump_sources/sie_top.log
+BUMP_LOG      ?= $(CHECKS)/bump_sources/$(TOP_LEVEL).log
 BUMP_FAULT    := tests/faults/bump_source_off_strap.sed
-BUMP_PLANTED  := $(CHECKS)/bump_sources/sie_top_source_off_strap.toml
+BUMP_PLANTED  := $(CHECKS)/bump_sources/$(TOP_LEVEL)_source_off_strap.toml
 
 .PHONY: own-bump-sources own-bump-sources-fault
 own-bump-sources: export CHECK_INPUT = $(BUMP_LAYOUT)
@@ -474,6 +485,12 @@ SPARE_FAULTS    := spare_cluster_missing:spare_count spare_cluster_moved:spare_p
 	spare_flop_in_chain:spare_scan spare_cell_unfixed:spare_fixed spare_input_retied:spare_ties \
 	spare_output_loaded:spare_open spare_cell_lvt:spare_vt spare_flop_clocked:spare_clock \
 	spare_clusters_far:spare_reach
+
+# The rectangle plants only the lane DEF that its own check reads
+ifneq ($(CHECKS_LEVEL),)
+SPARE_FAULTS    := spare_cluster_missing:spare_count
+endif
+
 SPARE_FAULT_DIR := $(CHECKS)/spare_faults
 
 .PHONY: own-spares-fault own-spares-fault-lane own-spares-fault-top
@@ -547,13 +564,21 @@ CHECKS_ALL := own-scan-lane own-scan-top own-xcheck-lane own-xcheck-top own-lane
 	own-flat-timing own-slvt own-utilization own-channels own-probe-latency own-gates-lane own-gates-top \
 	own-reducer-gates own-bump-sources own-spares-fault own-timing-gate-fault
 
+# Another top runs those that read the top. The lane's, the RTL's and the
+# synthesized netlist's are the same for both tops and run once.
+ifneq ($(CHECKS_LEVEL),)
+CHECKS_ALL := own-scan-top own-xcheck-top own-lane-monitors-netlist own-flat-timing own-slvt own-channels \
+	own-gates-top own-bump-sources own-spares-fault
+endif
+
 .PHONY: own-checks
 own-checks:
-	@echo "own checks on the $(CHECKS_STAGE) levels, parasitics: $(CHECKS_PARASITICS)"; \
+	@echo "own checks $(if $(CHECKS_LEVEL),of $(CHECKS_LEVEL) )on the $(CHECKS_STAGE) levels, parasitics: $(CHECKS_PARASITICS)"; \
 	failed=""; \
 	for check in $(CHECKS_ALL); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL$(if $(CHECKS_LEVEL), $(CHECKS_LEVEL)):$$failed"; exit 1; fi; \
 	open=$$(awk '$$1 !~ /^#/ && NF && $$1 !~ /:/ { printf " %s", $$1 }' tb/pending 2>/dev/null); \
-	if [ -n "$$open" ]; then echo "OWN CHECKS OPEN:$$open"; else echo "OWN CHECKS PASS"; fi
+	if [ -n "$$open" ]; then echo "OWN CHECKS OPEN$(if $(CHECKS_LEVEL), $(CHECKS_LEVEL)):$$open"; \
+	else echo "OWN CHECKS PASS$(if $(CHECKS_LEVEL), $(CHECKS_LEVEL))"; fi
