@@ -464,7 +464,8 @@ check-early: lane-gate top-gate rect-top-gate
 # Hand-off views and the whole sign-off
 # --------------------------------------------------------------------------
 # The top's views are written as the lane's are: a corner a session, from
-# the layout constraints without input drivers.
+# the layout constraints without input drivers. The Liberty carries the
+# level's name, the LEF the module's.
 TOP_VIEWS_DIR := $(TOP_DIR)/views
 TOP_VIEWS_SDC := $(TOP_VIEWS_DIR)/sie_top_views.sdc
 
@@ -474,14 +475,14 @@ $(TOP_VIEWS_SDC): constraints/sie_top.sdc constraints/periods.sdc
 $(TOP_VIEWS_DIR)/macros_%.txt: $(TOP_MACROS)
 	mkdir -p $(dir $@) && sed '/^sie_lane /s/_SS\.lib/_$*.lib/' $< > $@
 
-$(TOP_VIEWS_DIR)/sie_top_%.lib: export CORNER = $*
-$(TOP_VIEWS_DIR)/sie_top_%.lib: export VIEWS_SDC = $(TOP_VIEWS_SDC)
-$(TOP_VIEWS_DIR)/sie_top_%.lib: private MACRO_LIST = $(TOP_VIEWS_DIR)/macros_$*.txt
-$(TOP_VIEWS_DIR)/sie_top_%.lib: $(TOP_DIR)/final.odb $(TOP_VIEWS_SDC) $(TOP_VIEWS_DIR)/macros_%.txt \
+$(TOP_VIEWS_DIR)/$(TOP_LEVEL)_%.lib: export CORNER = $*
+$(TOP_VIEWS_DIR)/$(TOP_LEVEL)_%.lib: export VIEWS_SDC = $(TOP_VIEWS_SDC)
+$(TOP_VIEWS_DIR)/$(TOP_LEVEL)_%.lib: private MACRO_LIST = $(TOP_VIEWS_DIR)/macros_$*.txt
+$(TOP_VIEWS_DIR)/$(TOP_LEVEL)_%.lib: $(TOP_DIR)/final.odb $(TOP_VIEWS_SDC) $(TOP_VIEWS_DIR)/macros_%.txt \
 	flow/top/handoff.tcl flow/common/corners.tcl
 	$(call layout,flow/top/handoff.tcl,$(TOP_DIR)/logs/handoff_$*.log,$(TOP),$(TOP_DIR))
 
-$(TOP_VIEWS_DIR)/sie_top.lef: $(TOP_VIEWS_DIR)/sie_top_SS.lib
+$(TOP_VIEWS_DIR)/sie_top.lef: $(TOP_VIEWS_DIR)/$(TOP_LEVEL)_SS.lib
 
 # --------------------------------------------------------------------------
 # Hand-off folder: both levels for chip integration
@@ -499,6 +500,7 @@ HANDOFF_FILES   :=
 HANDOFF_SESSION = VT_LIST='$(VT_LIST)' HANDOFF=$(HANDOFF) HANDOFF_MACROS=$(HANDOFF)/macros.txt \
 	HANDOFF_CORNERS='$(HANDOFF_CORNERS)' openroad -threads $(THREADS) -no_splash -no_init -exit
 HANDOFF_UNMATCHED := ' not found\.$$|no valid objects
+HANDOFF_RENAME    := flow/handoff/rename_design.tcl
 
 # $(call handoff_copy,FILE,SOURCE,MADE_BY,STEP): FILE of the folder is a copy
 # of SOURCE, which the target MADE_BY writes with the script STEP
@@ -508,18 +510,22 @@ $(HANDOFF)/$(1): $(3)
 HANDOFF_FILES += $(1)=$(4)
 endef
 
-# $(call handoff_level,LEVEL,RESULTS,BLOCKS): parasitics at each corner and
-# self-contained constraints of each mode. BLOCKS are the hardened blocks
-# inside the level, read as their hand-off views.
+# $(call handoff_level,LEVEL,RESULTS,BLOCKS,MODULE): parasitics at each
+# corner and self-contained constraints of each mode. BLOCKS are the
+# hardened blocks inside the level, read as their hand-off views. MODULE is
+# given where the level's results and constraints carry another name than
+# the level's, and the parasitics are then renamed to the level.
 define handoff_level
 $(1)_HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
 
 $$($(1)_HANDOFF_SPEF): export HANDOFF = $(HANDOFF)
 $$($(1)_HANDOFF_SPEF): export HANDOFF_CORNERS = $(HANDOFF_CORNERS)
-$$($(1)_HANDOFF_SPEF) &: $(2)/final.odb flow/handoff/extract.tcl
+$$($(1)_HANDOFF_SPEF) &: $(2)/final.odb flow/handoff/extract.tcl $(if $(4),$(HANDOFF_RENAME))
 	$$(call layout,flow/handoff/extract.tcl,$(HANDOFF_LOGS)/$(1)_extract.log,$(1),$(2))
+	$(if $(4),for spef in $$($(1)_HANDOFF_SPEF); do \
+	  tclsh $(HANDOFF_RENAME) spef $(4) $(1) $$$$spef || { rm -f $$($(1)_HANDOFF_SPEF); exit 1; }; done)
 
-$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc constraints/periods.sdc $$($(1)_HANDOFF_SPEF) $(HANDOFF)/$(1)/$(1).def \
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(or $(4),$(1))_%.sdc constraints/periods.sdc $$($(1)_HANDOFF_SPEF) $(HANDOFF)/$(1)/$(1).def \
 	$(foreach block,$(3),$(HANDOFF)/$(block)/$(block).lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(block)/$(block)_$(corner).lib)) \
 	$(HANDOFF)/macros.txt flow/handoff/write_sdc.tcl flow/handoff/kit.tcl
@@ -530,9 +536,23 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc constraints/periods.sdc $$($(
 	@if grep -E "$$(HANDOFF_UNMATCHED)" $(HANDOFF_LOGS)/$(1)_$$*_sdc.log; then rm -f $$@; exit 1; fi
 	@tail -1 $(HANDOFF_LOGS)/$(1)_$$*_sdc.log
 
-HANDOFF_FILES += $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=flow/handoff/extract.tcl) \
+HANDOFF_FILES += $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=flow/handoff/extract.tcl$(if $(4),+$(HANDOFF_RENAME))) \
 	$(foreach mode,$(HANDOFF_MODES),$(1)/$(1)_$(mode).sdc=flow/handoff/write_sdc.tcl)
 endef
+
+# $(call handoff_rename,FILE,SOURCE,MADE_BY,STEP,FORMAT): FILE of the folder
+# is SOURCE, written by STEP under the module's name, with the design
+# renamed to the rectangle's. The manifest names both scripts.
+define handoff_rename
+$(HANDOFF)/$(1): $(3) $(HANDOFF_RENAME)
+	mkdir -p $$(dir $$@) && tclsh $(HANDOFF_RENAME) $(5) $(TOP) $(RECT) $(2) $$@
+HANDOFF_FILES += $(1)=$(4)+$(HANDOFF_RENAME)
+endef
+
+# $(call rename_gds,SOURCE,TARGET,OLD,NEW,LOG): GDS with its top cell renamed
+rename_gds = mkdir -p $(dir $(2)) $(dir $(5)) && QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd source=$(1) -rd target=$(2) -rd old=$(3) -rd new=$(4) -r flow/handoff/rename_gds.py > $(5) 2>&1 \
+	  || { tail -5 $(5); exit 1; }
 
 # Kit: the withdrawal script and the run-time macro list it writes
 $(eval $(call handoff_copy,withdraw_macros.tcl,flow/kit/withdraw_macros.tcl,flow/kit/withdraw_macros.tcl,repository))
@@ -551,9 +571,10 @@ $(eval $(call handoff_level,$(LANE),$(LANE_DIR),))
 # Top, with the lanes merged into its GDS, from one results folder: an
 # ECO's folder is build/sie_top_NAME, with its final script and its table
 # of used spares under eco/NAME. Revision C hands off the top that make
-# builds in build/sie_top.
-HANDOFF_TOP_DIR  := $(TOP_DIR)
-HANDOFF_TOP_ECO  := $(filter-out $(TOP),$(patsubst $(TOP)_%,%,$(notdir $(HANDOFF_TOP_DIR))))
+# builds in build/sie_top. The rectangle's folder is a level's, not an
+# ECO's.
+HANDOFF_TOP_DIR  := $(BUILD)/$(TOP)
+HANDOFF_TOP_ECO  := $(patsubst $(TOP)_%,%,$(filter-out $(TOP) $(RECT),$(notdir $(HANDOFF_TOP_DIR))))
 HANDOFF_TOP_STEP := $(if $(HANDOFF_TOP_ECO),eco/$(HANDOFF_TOP_ECO)/final.tcl,flow/top/final.tcl)
 HANDOFF_TOP_USED := $(if $(HANDOFF_TOP_ECO),eco/$(HANDOFF_TOP_ECO)/spares_used.csv)
 
@@ -589,6 +610,43 @@ $(HANDOFF)/$(TOP)/$(TOP)_metal_id.csv: $(HANDOFF_TOP_DIR)/final.odb flow/handoff
 
 HANDOFF_FILES += $(TOP)/$(TOP)_metal_id.csv=flow/handoff/metal_id_map.tcl
 
+# The rectangle, with the lanes merged into its GDS as for the L. Its
+# results carry the module's name, sie_top, since sign-off reads them. Each
+# view here is renamed to the level's, but the Liberty, which is written
+# under it. The odb keeps the module's name and is not handed off.
+RECT_DIR   := $(BUILD)/$(RECT)
+RECT_FINAL := $(RECT_DIR)/final.odb $(RECT_DIR)/final.gds $(RECT_DIR)/views/sie_top.lef \
+	$(foreach corner,SS TT FF,$(RECT_DIR)/views/$(RECT)_$(corner).lib)
+
+# The top's rules make these for the rectangle in a make of its own, which
+# rewrites a file only when it changes
+ifneq ($(TOP_LEVEL),$(RECT))
+$(RECT_FINAL) &: FORCE
+	$(MAKE) --no-print-directory TOP_LEVEL=$(RECT) $(RECT_FINAL)
+endif
+
+$(eval $(call handoff_rename,$(RECT)/$(RECT).def,$(RECT_DIR)/final.def,$(RECT_DIR)/final.odb,flow/top/final.tcl,def))
+$(eval $(call handoff_rename,$(RECT)/$(RECT).v,$(RECT_DIR)/final.v,$(RECT_DIR)/final.odb,flow/top/final.tcl,verilog))
+$(eval $(call handoff_rename,$(RECT)/$(RECT).lef,$(RECT_DIR)/views/sie_top.lef,$(RECT_DIR)/views/sie_top.lef,flow/top/handoff.tcl,lef))
+$(foreach corner,SS TT FF,$(eval $(call handoff_copy,$(RECT)/$(RECT)_$(corner).lib,\
+	$(RECT_DIR)/views/$(RECT)_$(corner).lib,$(RECT_DIR)/views/$(RECT)_$(corner).lib,flow/top/handoff.tcl)))
+
+$(HANDOFF)/$(RECT)/$(RECT).gds: $(RECT_DIR)/final.gds flow/handoff/rename_gds.py
+	$(call rename_gds,$(RECT_DIR)/final.gds,$@,$(TOP),$(RECT),$(HANDOFF_LOGS)/$(RECT)_gds.log)
+	@tail -1 $(HANDOFF_LOGS)/$(RECT)_gds.log
+
+HANDOFF_FILES += $(RECT)/$(RECT).gds=flow/top/stream_gds.py+flow/handoff/rename_gds.py
+
+$(eval $(call handoff_level,$(RECT),$(RECT_DIR),$(LANE),$(TOP)))
+
+$(HANDOFF)/$(RECT)/$(RECT)_spares.csv: $(RECT_DIR)/final.odb $(LANE_FINAL) flow/handoff/spare_map.tcl flow/common/spares.tcl
+	tclsh flow/handoff/spare_map.tcl $@ $(RECT_DIR)/final.def '$(CELL_LEFS)' $(LANE_DIR)/final.def $(LANE)
+
+$(HANDOFF)/$(RECT)/$(RECT)_metal_id.csv: $(RECT_DIR)/final.odb flow/handoff/metal_id_map.tcl flow/common/spares.tcl
+	tclsh flow/handoff/metal_id_map.tcl $@ $(RECT_DIR)/final.def
+
+HANDOFF_FILES += $(RECT)/$(RECT)_spares.csv=flow/handoff/spare_map.tcl $(RECT)/$(RECT)_metal_id.csv=flow/handoff/metal_id_map.tcl
+
 # Changed masks of an ECO's top: every layer and datatype of revision B's
 # GDS and the ECO's, compared by XOR. The layers that the ECO's sign-off
 # configuration freezes must not differ, or the file is not written.
@@ -622,8 +680,9 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_PATHS) flow/handoff/manifest.tcl FORCE
 # Each run is LEVEL_MODE_CORNER. A level reads its own netlist, SPEF and
 # constraints from the folder, the blocks inside it as their LEF and
 # Liberty, and the kit. A run fails on an error, an unmatched name, a loaded
-# net without parasitics or a negative slack.
-HANDOFF_CHECK_RUNS ?= $(foreach level,$(TOP) $(LANE),$(foreach mode,$(HANDOFF_MODES),\
+# net without parasitics or a negative slack. Both tops hold the lane as a
+# block. The names check then reads every level's views side by side.
+HANDOFF_CHECK_RUNS ?= $(foreach level,$(TOP) $(RECT) $(LANE),$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
 
 .PHONY: handoff handoff-check signoff
@@ -634,7 +693,7 @@ handoff-check:
 	@mkdir -p $(HANDOFF_LOGS); status=0; \
 	for run in $(HANDOFF_CHECK_RUNS); do \
 	  corner=$${run##*_}; level_mode=$${run%_*}; mode=$${level_mode##*_}; level=$${level_mode%_*}; \
-	  blocks=$$(test $$level = $(TOP) && echo $(LANE)); \
+	  blocks=$$(test $$level != $(LANE) && echo $(LANE)); \
 	  log=$(HANDOFF_LOGS)/check_$$run.log; \
 	  DESIGN=$$level HANDOFF_BLOCKS="$$blocks" HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
 	    $(HANDOFF_SESSION) flow/handoff/check.tcl > $$log 2>&1; code=$$?; \
@@ -651,6 +710,7 @@ handoff-check:
 	for sdc in $(HANDOFF)/*/*.sdc; do \
 	  if grep -q -e /opt/signoff -e '^ *source ' $$sdc; then echo "FAIL  handoff $$sdc refers outside itself"; status=1; fi; \
 	done; \
+	python3 flow/handoff/check_names.py $(HANDOFF) || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------------------
@@ -687,6 +747,34 @@ handoff-fault: $(HANDOFF_TOP_DIR)/final.odb $(LANE_FINAL) $(LANE_GDS)
 	  echo "PASS  planted fault: the mask comparison fails on M5"; \
 	else tail -3 $(HANDOFF_FAULT_DIR)/masks.log; echo "FAIL  planted fault: the mask comparison fails, but not on M5 alone"; exit 1; fi
 
+# The names check reads a copy of the folder with the rectangle's LEF
+# macro, Liberty cells and GDS top cell named back to sie_top, and must
+# fail on sie_top defined by both tops in exactly those views.
+HANDOFF_NAMES_FAULT := $(BUILD)/handoff_names_fault
+HANDOFF_NAMES_COPY  := $(HANDOFF_NAMES_FAULT)/handoff
+HANDOFF_NAMES_CLASH := FAIL  names: $(TOP) defined by $(TOP) (LEF, Liberty SS TT FF, GDS, netlist) and $(RECT) (LEF, Liberty SS TT FF, GDS)
+
+.PHONY: handoff-names-fault
+handoff-names-fault:
+	@for file in $(HANDOFF)/manifest.csv $(HANDOFF)/$(RECT)/$(RECT).lef $(HANDOFF)/$(RECT)/$(RECT).gds \
+	    $(foreach corner,SS TT FF,$(HANDOFF)/$(RECT)/$(RECT)_$(corner).lib); do \
+	  test -r $$file || { echo "FAIL  planted fault: missing input $$file"; exit 1; }; done
+	@rm -rf $(HANDOFF_NAMES_FAULT) && mkdir -p $(HANDOFF_NAMES_FAULT) && cp -a $(HANDOFF) $(HANDOFF_NAMES_COPY)
+	@python3 flow/handoff/check_names.py $(HANDOFF_NAMES_COPY) > $(HANDOFF_NAMES_FAULT)/reference.log 2>&1 \
+	  || { sed 's/^/      /' $(HANDOFF_NAMES_FAULT)/reference.log; \
+	       echo "FAIL  planted fault: $(HANDOFF) fails the names check without the fault"; exit 1; }
+	@{ tclsh $(HANDOFF_RENAME) lef $(RECT) $(TOP) $(HANDOFF_NAMES_COPY)/$(RECT)/$(RECT).lef && \
+	  for corner in SS TT FF; do \
+	    tclsh $(HANDOFF_RENAME) liberty $(RECT) $(TOP) $(HANDOFF_NAMES_COPY)/$(RECT)/$(RECT)_$$corner.lib || exit 1; done; } \
+	  > $(HANDOFF_NAMES_FAULT)/plant.log 2>&1 || { cat $(HANDOFF_NAMES_FAULT)/plant.log; exit 1; }
+	@$(call rename_gds,$(HANDOFF)/$(RECT)/$(RECT).gds,$(HANDOFF_NAMES_COPY)/$(RECT)/$(RECT).gds,$(RECT),$(TOP),$(HANDOFF_NAMES_FAULT)/plant_gds.log)
+	@echo "planted: the rectangle's LEF macro, Liberty cells (SS TT FF) and GDS top cell named $(TOP) in $(HANDOFF_NAMES_COPY)/$(RECT)"
+	@python3 flow/handoff/check_names.py $(HANDOFF_NAMES_COPY) > $(HANDOFF_NAMES_FAULT)/planted.log 2>&1; status=$$?; \
+	grep '^FAIL' $(HANDOFF_NAMES_FAULT)/planted.log | sed 's/^/      /'; \
+	if [ $$status -ne 0 ] && grep -qxF '$(HANDOFF_NAMES_CLASH)' $(HANDOFF_NAMES_FAULT)/planted.log; then \
+	  echo "PASS  planted fault: the names check fails on $(TOP) defined by both tops"; \
+	else echo "FAIL  planted fault: the names check does not fail on the clash, see $(HANDOFF_NAMES_FAULT)/planted.log"; exit 1; fi
+
 # --------------------------------------------------------------------------
 # Pictures: the spare fields of both levels
 # --------------------------------------------------------------------------
@@ -714,7 +802,7 @@ spare-pictures: doc/figures/sie_lane_spares.png doc/figures/sie_top_spares.png
 
 # Every level from the committed files to GDS, the sign-off command at each
 # level, lane first, and the project's own checks on the final files of
-# both tops and on the hand-off folder
+# both tops and on the hand-off folder, with its planted clash of names
 signoff: handoff
 	$(MAKE) lane-signoff
 	$(MAKE) top-signoff
@@ -722,6 +810,7 @@ signoff: handoff
 	$(MAKE) own-checks CHECKS_STAGE=final
 	$(MAKE) rect-own-checks CHECKS_STAGE=final
 	$(MAKE) handoff-check
+	$(MAKE) handoff-names-fault
 
 # The released levels read at another core period
 -include flow/period_read/period_read.mk
