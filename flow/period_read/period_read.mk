@@ -7,10 +7,11 @@
 # setup at SS and hold at FF, one session each. The committed constraints
 # stay as they are. Release 1.5 was read with it at its tag's layout
 # (revision B's top and ECO 2's), and revision C with the same groups.
+# TOP_LEVEL=sie_top_rect reads the rectangle in a folder of its own.
 
 READ_PERIOD_PS   ?= 909
 READ_SLACK_LIMIT ?= 0
-READ_DIR         := $(BUILD)/period_read_$(READ_PERIOD_PS)$(if $(filter-out 0,$(READ_SLACK_LIMIT)),_under_$(READ_SLACK_LIMIT))
+READ_DIR         := $(BUILD)/period_read_$(READ_PERIOD_PS)$(if $(filter-out 0,$(READ_SLACK_LIMIT)),_under_$(READ_SLACK_LIMIT))$(if $(TOP_LEVEL_FILE),_$(TOP_LEVEL))
 READ_SCRIPTS   := flow/period_read/read.tcl flow/period_read/groups.tcl
 READ_RUNS      := $(foreach level,lane top flat,$(foreach corner,SS FF,$(level)_$(corner)))
 
@@ -27,10 +28,10 @@ $(READ_DIR)/top_%/paths.txt: $(TOP_FINAL) $(LANE_VIEWS_DIR)/sie_lane_%.lib const
 	  $(call layout,flow/period_read/read.tcl,$(READ_DIR)/logs/top_$*.log,$(TOP),$(READ_DIR))
 
 $(READ_DIR)/flat_%/paths.txt: $(LANE_FINAL) $(TOP_FINAL) $(HANDOFF)/$(LANE)/$(LANE)_%.spef \
-	$(HANDOFF)/$(TOP)/$(TOP)_%.spef constraints/sie_top_func.sdc $(READ_SCRIPTS)
+	$(HANDOFF)/$(TOP_LEVEL)/$(TOP_LEVEL)_%.spef constraints/sie_top_func.sdc $(READ_SCRIPTS)
 	$(call read_common,flat,$*) READ_LEVEL=flat READ_SDC=constraints/sie_top_func.sdc \
 	  READ_NETLISTS='$(LANE_DIR)/final.v $(TOP_DIR)/final.v' \
-	  READ_SPEFS='$(HANDOFF)/$(LANE)/$(LANE)_$*.spef $(HANDOFF)/$(TOP)/$(TOP)_$*.spef' \
+	  READ_SPEFS='$(HANDOFF)/$(LANE)/$(LANE)_$*.spef $(HANDOFF)/$(TOP_LEVEL)/$(TOP_LEVEL)_$*.spef' \
 	  READ_LANES='$(CHECKS_LANE_INSTANCES)'; \
 	  $(call layout,flow/period_read/read.tcl,$(READ_DIR)/logs/flat_$*.log,$(TOP),$(READ_DIR))
 
