@@ -339,11 +339,11 @@ lane: lane-place lane-timing lane-check lane-equiv lane-picture \
 # Everything, and CI
 # --------------------------------------------------------------------------
 .PHONY: all ci clean clean-lane
-all: kit test-withdrawn lane top top-picture handoff
+all: kit test-withdrawn lane top top-picture rect-top rect-top-picture handoff
 
 ci: test-withdrawn lane-check lane-equiv top-check
 
-clean: clean-lane top-clean
+clean: clean-lane top-clean rect-top-clean
 	rm -rf $(KIT) $(BUILD)/withdrawn_shape
 
 clean-lane:
