@@ -929,3 +929,102 @@ bit i[7:0]), the six edges of the round trip and the clock gate of each
 bank, the equal clock-to-output (218 ps) and setup (50 ps) of the two
 shapes, a reset in a fill, since a beat writes all four banks in one cycle,
 scan shift, the withdrawn-shape test, and the empty pending list.
+
+11 Release 1.8 review
+=====================
+
+Release 1.8 adds the engine in a rectangle, ``sie_top_rect``, as a
+derivative of revision D with another outline (Tuamotu-SIE architecture,
+section 20). Its plan was reviewed by one reviewer who had the requirements
+and the plan with that section, and who worked cases through the derivative
+against revision D as built. Two findings were serious and four minor, and
+the plan was fixed as the table gives. The sections named below are those
+of Tuamotu-SIE specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - The plan kept the module ``sie_top`` for the rectangle and put both
+       tops' views in one hand-off folder. Both LEF files would declare
+       ``MACRO sie_top``, both Liberty files the cell ``sie_top`` and both
+       GDS files the top cell ``sie_top``, so a tool that reads both keeps
+       one master and chip LVS fails on the other's instances. The
+       hand-off rules would have overwritten the L's views, and
+       ``build/sie_top_rect`` matched the ECO folders' pattern.
+     - serious
+     - The RTL and every file that sign-off reads keep ``sie_top``, which
+       the locked bench instantiates. The rectangle's hand-off views (LEF
+       macro, Liberty library and cell, GDS top cell, netlist module, DEF
+       and SPEF design) are renamed ``sie_top_rect`` from its signed-off
+       files, and the make rules treat ``build/sie_top_rect`` as a level
+       (section 22.1).
+     - * the hand-off check, which times the rectangle's views and reads
+         every level's names side by side
+       * ``make handoff-names-fault``: the names check fails on ``sie_top``
+         defined by both tops once the rectangle's LEF, Liberty and GDS are
+         named back to it
+   * - K2
+     - A ceiling of 78,495 um2 against a planned 77,176 um2 let the
+       rectangle grow about 6 um and still pass: 214.236 x 366.33 um
+       (78,481 um2) passes ``die_area_um2``, and only the project's own
+       check would hold the outline.
+     - serious
+     - The outline is the tile's slot, 214.236 x 360.240 um, and the locked
+       ceiling is 77,230.0 um2, under one row more. Room for the north arm's
+       wires is found inside the rectangle (section 22.2).
+     - * sign-off's ``die_area_um2`` goal (77,176 um2)
+       * the floorplan check's ``outline`` item, and
+         ``make rect-top-floorplan-fault``, where a die one row taller fails
+         it
+   * - K3
+     - The plan put the clock roots in the middle of the hub band's east
+       edge, beside slot 3's east column, with about 3 um of rows for the
+       root buffers, and gave a wrong reason for it.
+     - minor
+     - The clock pins stay on the west edge beside the hub band's logic
+       strip, with the fetch pins, about 300 um from the farthest lane clock
+       pins (section 22.4).
+     - * the clock tree report and sign-off's timing of both tops (the
+         rectangle's record, section 4)
+       * the floorplan check's ``pin_side`` items
+   * - K4
+     - With 16 um pads on the 50 um pitch, only four bump columns fit in
+       214 um and seven rows in 360 um, about 28 bumps a rail against the
+       L's 35 VDD. T41's 1.84% scales to about 2.3%, not the plan's "near
+       1.84%", with 2.5% as the share.
+     - minor
+     - The specification states the bump counts and the estimate, and the
+       layout tool's drop analysis on the grid stage, kept as a flow step,
+       reads the grid before the first full build (section 22.5). It read
+       1.88%, so no straps were added.
+     - * sign-off's IR check of ``sie_top_rect``
+       * ``make top-grid-drop`` on both tops, which stops on a rail over the
+         share and failed on a planted thinned grid (3.88%)
+       * the drop map in the rectangle's record
+   * - K5
+     - The plan had the north arm's wires cross the bank block on M5 to
+       M7. M6 runs east to west, and over a bank the memory grid's M5 straps
+       leave one or two free tracks in twenty, so only M7 crosses.
+     - minor
+     - The text says M7 and the slot channels (section 22.3).
+     - * the report of the global routes across the bank block's north and
+         south edges (``reports/11_crossings.rpt``), read in the
+         rectangle's record
+   * - K6
+     - The plan moved the result pins, clocks and scan to the east edge,
+       against the requirements' pin sides.
+     - minor
+     - Results leave on the north edge over the channel between lanes 0 and
+       1, with the result slice in that channel, and clocks, resets, test
+       and scan stay on the west edge beside the fetch pins (section 22.4).
+     - * the floorplan check's ``pin_side`` and ``fetch_order`` items, and
+         ``make rect-top-floorplan-fault`` with a result pin on the east
+         edge and a fetch pin above the lowest bank
+       * the result port's timing alone in the period read

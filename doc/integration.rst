@@ -28,7 +28,10 @@ full build of both levels with release 1.5's function, closed with
 ``clk_core`` at 0.909 ns (section 12). Release 1.7, revision D, is a full
 build of both levels with release 1.6's function and the hub cache on
 sixteen fakeram_256x64 banks, after the second memory release withdrew
-fakeram_256x128 (sections 7 and 13). The design is specified in Tuamotu-SIE
+fakeram_256x128 (sections 7 and 13). Release 1.8 adds a second top,
+``sie_top_rect``, the same engine in a rectangle of 214.236 by 360.240 um
+for a tile that places the fetch engine along the engine's west edge
+(section 14). The design is specified in Tuamotu-SIE
 specification, and its ports, packets, registers and results in Tuamotu-SIE
 interface.
 
@@ -62,6 +65,9 @@ File                                    Content                                 
 ``sie_top/sie_top_spares.csv``          the top's spare cells and each lane            ``flow/handoff/spare_map.tcl``
                                         instance's, in top coordinates
 ``sie_top/sie_top_metal_id.csv``        the metal-ID ties and the tie of each bit      ``flow/handoff/metal_id_map.tcl``
+``sie_top_rect/sie_top_rect.*``         the rectangle's DEF, GDS, LEF, Liberty,        the L's scripts, then
+                                        netlist, SPEF, SDC, spare and metal-ID maps,   ``flow/handoff/rename_design.tcl``
+                                        under the rectangle's name (section 14)        or ``rename_gds.py``
 ``withdraw_macros.tcl``                 writes the run-time macro list without         repository
                                         fakeram7_256x256 and fakeram_256x128
 ``macros.txt``                          run-time macro list of the installed kit       ``withdraw_macros.tcl``
@@ -90,7 +96,11 @@ manifest, then reads each level afresh in OpenROAD, one mode and corner to a
 session. A level reads its own netlist, SPEF and SDC from the folder, the lanes
 as their LEF and Liberty, and the kit's cells and memories. It fails on a
 missing or changed file, a read error, a name in the constraints that matches
-nothing, a loaded net without parasitics or a negative slack.
+nothing, a loaded net without parasitics or a negative slack. It then reads
+every level's LEF macros, Liberty cells, GDS top cells and netlist modules
+side by side and fails on a name that two levels define. Where a file is
+written under the module's name and renamed for the folder, the manifest
+names both scripts.
 
 2 Pins
 ======
@@ -648,3 +658,69 @@ setup (SS) / hold (FF), hand-off       +36.8 / +9.7 ps      +50.6 / +14.1 ps
 The memories' views are typical only, so the power and IR figures are
 estimates. The engine draws 239.92 mW against its 250.0 mW goal, as the plan
 expected, and the top's drop stays under the banks' grid's aim of 2.2%.
+
+14 Release 1.8: the rectangle
+=============================
+
+Release 1.8 delivers two tops with the same ports, function, constraints and
+``REVISION`` (0x0000_0105), built from one netlist and the same hardened
+lane: the L, ``sie_top``, unchanged from release 1.7, and the rectangle,
+``sie_top_rect``, for a tile whose fetch engine abuts the engine's west edge
+(Tuamotu-SIE specification, section 22). They are different hard macros, so
+the rectangle's views carry its own name: the LEF macro, Liberty library
+and cell, GDS top cell, netlist module, DEF design and SPEF design are all
+``sie_top_rect``. The instances inside keep their names, the lanes stay
+``sie_lane``, and a chip may read both tops' views together. The rectangle's
+layout database keeps the module's name and is not handed off; the DEF
+stands for it.
+
+The table lists how the rectangle differs from the L.
+
+============================  ==================================================
+Item                          Rectangle
+============================  ==================================================
+outline                       214.236 x 360.240 um, no notch (77,176.4 um2
+                              against the L's 78,494.5 um2)
+lanes                         lanes 0 and 1 in the north arm (R0), lanes 2 and 3
+                              in the south arm (MX), each pair 11.862 um apart
+fetch stream                  west edge, M4, y = 100.236 to 149.772 um at
+                              0.192 um, group 3 lowest and group 0 highest, each
+                              group from bit 0 up, then ``fetch_tvalid``,
+                              ``fetch_tlast``, ``fetch_tready``
+clocks, resets, test, scan    west edge, M4, y = 150.012 to 155.340 um at
+                              0.144 um, in the L's order
+result stream                 north edge, M5, x = 102.060 to 111.852 um at
+                              0.144 um, over the channel between lanes 0 and 1
+FIFO memories                 west end of the FIFO row, unmirrored, pins west
+bumps                         28 VDD from (28, 22) um and 28 VSS from
+                              (23, 47) um, 4 columns by 7 rows on the 50 um
+                              pitch (the L: 35 VDD, 26 VSS)
+spare clusters                42, two of them in the channel between lanes 0
+                              and 1
+============================  ==================================================
+
+The fetch engine's pins must face the west edge's fetch pins in the order
+above. The port budgets are the L's: fetch 470 ps on ``clk_fab``, result
+550 ps and other functional ports 500 ps on ``clk_core``, 3.0 ns in shift.
+
+The figures below come from the sign-off runs T43 and R1 and from the
+hand-off check on the folder of the same build. The L's are T41's, whose
+layout T43 is.
+
+=====================================  ===================  ===================
+Figure                                 L (T43)              Rectangle (R1)
+=====================================  ===================  ===================
+setup slack, func, SS                  +53.8 ps             +55.0 ps
+hold slack, func, FF                   +13.5 ps             +13.0 ps
+``clk_core`` port registers, SS        391.5 ps mean        346.5 ps mean
+``clk_fab`` port registers, SS         212.0 ps mean        144.4 ps mean
+static IR drop, worst rail             1.84%                1.88%
+power, workload at 0.909 ns            239.92 mW            239.44 mW
+flat setup (SS) and hold (FF), own     +50.3 / +13.5 ps     +50.3 / +13.0 ps
+setup (SS) / hold (FF), hand-off       +50.6 / +14.1 ps     +50.2 / +14.1 ps
+=====================================  ===================  ===================
+
+The rectangle's clock arrives earlier than the L's, so its Liberty views
+give other clock-to-output times; each top's views must be used with that
+top. The memories' views are typical only, so the power and IR figures are
+estimates.

@@ -2205,3 +2205,189 @@ macros             4            4            16           24
 The goals are 38.0 and 250.0 mW for power, 0.5% and 2.5% for the IR drop,
 and 9 cycles for the round trip. The lane's hold slack is its worst in
 either mode. The top holds 24 macros and the lane 4.
+
+22 Release 1.8: the engine in a rectangle
+=========================================
+
+The accelerator's next tile places the fetch engine along the engine's west
+edge instead of in a notch, so the engine's slot there is a rectangle.
+Release 1.8 adds that derivative as a level of its own, ``sie_top_rect``,
+beside ``sie_lane`` and the L, ``sie_top``. Both tops are built by one flow
+from one synthesized netlist of the module ``sie_top`` and the same hardened
+lane, with revision D's RTL, function, constraints, port budgets and
+``REVISION`` (0x0000_0105). Each top has its own outline, floorplan, pins,
+grid, bumps, spare clusters, metal-ID row and hand-off views, set by its own
+settings (``flow/top/settings.tcl`` for the L, with
+``flow/top/sie_top_rect.tcl`` read after it for the rectangle). Every target
+of release 1.7 stands for both.
+
+22.1 Names
+----------
+
+The RTL module is ``sie_top`` in the rectangle too, and so is every file
+that sign-off reads, because the locked top bench instantiates it. The
+rectangle's hand-off views are renamed from its signed-off files, so that a
+chip that reads both tops keeps two masters.
+
+=====================  ==========================================================
+Item                   Name
+=====================  ==========================================================
+level                  ``sie_top_rect``, configuration ``signoff/sie_top_rect.toml``
+module                 ``sie_top``, in the RTL, netlist, DEF and GDS that sign-off reads
+hand-off views         ``sie_top_rect``: LEF macro, Liberty library and cell, GDS top
+                       cell, netlist module, DEF design and SPEF design
+results folder         ``build/sie_top_rect``, a level of its own and not an ECO
+lane                   ``sie_lane`` as released, one build for both tops
+=====================  ==========================================================
+
+22.2 Outline
+------------
+
+The rectangle is the L's three arms set in one column: the south arm, the
+hub band and the north arm. Its width is the L's west half and its height
+three arms of 119.90 um and the 0.54 um margin under the north edge. The
+outline is the tile's slot and never grows, and the locked ceiling of
+77,230.0 um2 is under one row more than the slot.
+
+===========================  ==================================
+Item                         Value
+===========================  ==================================
+die                          214.236 x 360.240 um (77,176.4 um2)
+core                         214.236 x 359.700 um
+south arm, lanes 2 and 3     y = 0 to 99.900 um, MX
+south corridor               y = 99.900 to 119.900 um
+hub band                     y = 119.900 to 239.800 um
+north corridor               y = 239.800 to 259.740 um
+north arm, lanes 0 and 1     y = 259.740 to 359.640 um, R0
+lane channels                11.862 um (x = 101.034 to 112.896 um)
+===========================  ==================================
+
+Each arm's lanes stand a channel apart and flush with the east edge, and
+their ports face the corridor next to the hub band. The floorplan check
+holds the rectangle to the size above within one database unit, the
+channels to at most 12 um and the corridors to at least 19.4 um.
+
+22.3 Floorplan
+--------------
+
+The hub band is the L's hub quadrant. Revision D's bank block stands
+against the north corridor at the L's places (section 21.4): eight columns
+of two fakeram_256x64 banks, centred on the eighths of the die's width,
+upper banks at y = 197.760 um and lower banks at y = 155.664 um. The four
+FIFO memories move from the inside corner to the west end of the FIFO row,
+at y = 123.936 um, unmirrored (R0) with their pins west. Memory 0 faces the
+fetch pins across 12 um, and each of the others faces the 10 um channel that
+the memory before it leaves.
+
+==============  =============  ===========
+FIFO memory     x              Orientation
+==============  =============  ===========
+0               12.042 um      R0
+1               30.402 um      R0
+2               48.762 um      R0
+3               67.122 um      R0
+==============  =============  ===========
+
+The north arm's wires cross the bank block on M7 and through the slot
+channels and the gaps between slot pairs, since M6 runs east to west and the
+banks' M5 straps leave few tracks over a bank. The result slice stands in
+the channel between lanes 0 and 1, under the result pins (121 of its 122
+cells after placement). The top holds 24 macros, and the design 36 memory
+macros. The floorplan stops on a macro overlap or a macro inside another's
+halo, as for the L. The fallback of the plan, the bank block split into two
+rows of eight, was not needed.
+
+The spare clusters are laid over the hub band with both corridors, and two
+stand in the channel between lanes 0 and 1 for the result slice. The band's
+grid is eleven cells across, so that one cell's centre falls in the gap
+between slots 1 and 2, where the placer puts reducer registers. The build
+holds 42 clusters, and every register of the top is within 23.3 um of one
+(the limit is 30 um). The metal-ID row and the memory gates' keep-outs
+follow the same rules as the L's.
+
+22.4 Pins
+---------
+
+The requirements' pin sides hold: results on the top edge, clocks and scan
+on the left edge, and the fetch stream where the fetch engine abuts, here
+the west edge. The clock pins therefore stand on the west edge beside the
+hub band's logic, with the fetch pins.
+
+===========================  =====  ===============================  ==========  ==============================================
+Edge                         Layer  Span                             Pitch       Pins, first to last
+===========================  =====  ===============================  ==========  ==============================================
+west, x = 0                  M4     y = 100.236 to 149.772 um        0.192 um    ``fetch_tdata[192]`` to ``[255]``, ``[128]`` to
+                                                                                 ``[191]``, ``[64]`` to ``[127]``, ``[0]`` to
+                                                                                 ``[63]``, ``fetch_tvalid``, ``fetch_tlast``,
+                                                                                 ``fetch_tready``, from south to north
+west, x = 0                  M4     y = 150.012 to 155.340 um        0.144 um    ``scan_in[15:0]``, ``clk_core``, ``clk_fab``,
+                                                                                 ``rst_core_n``, ``rst_fab_n``, ``test_mode``,
+                                                                                 ``scan_en``, ``scan_out[15:0]``
+north, y = 360.240 um        M5     x = 102.060 to 111.852 um        0.144 um    ``result_tdata[63:0]``, ``result_tuser[1:0]``,
+                                                                                 ``result_tlast``, ``result_tvalid``,
+                                                                                 ``result_tready``, from west to east
+===========================  =====  ===============================  ==========  ==============================================
+
+The fetch groups run from group 3 at the south to group 0 at the north, each
+from bit 0 up like its memory's data pins. Each group runs east along the
+south corridor and turns north into its memory's channel, and the lower
+groups go farther, so no two groups cross. The floorplan check holds every
+port to its edge and window and the groups to this order.
+
+22.5 Grid, bumps and IR drop
+----------------------------
+
+The grid of the lanes, the hub's logic, the banks and the FIFO memories is
+revision D's (section 21.5), laid over the rectangle. On the 50 um pitch
+with 16 um pads, four bump columns fit in the width and seven rows in the
+height, against the L's 35 VDD and 26 VSS bumps.
+
+======  =====  ==============================  ==================
+Rail    Bumps  First bump centre               Columns x rows
+======  =====  ==============================  ==================
+VDD     28     (28.0, 22.0) um                 4 x 7
+VSS     28     (23.0, 47.0) um                 4 x 7
+======  =====  ==============================  ==================
+
+The VDD columns start on the VDD strap that centres them best across the
+width, and the VSS array keeps the L's offset, half a strap pitch west and
+half a bump pitch north, so that every pad lies over an M9 strap of its own
+rail. Each VDD bump carries about 25% more current than in the L, and
+T41's 1.84% scaled by 35/28 gives about 2.3% against the top's 2.5% share.
+
+The layout tool's drop analysis on the grid stage (``make top-grid-drop``)
+reads the grid before placement, with each part's power from T41's sign-off
+and the top's cells spread over the rows. It read the L at 1.82% on VDD
+against sign-off's 1.84%, and the rectangle at 1.88% on VDD at FIFO memory
+2, under the 2.2% at which straps would be added, so the rectangle's grid
+needs none. The worst spot moves west with the FIFO memories, midway between
+the bump columns at x = 28 and 78 um. The scaling above was too pessimistic,
+because the L's worst spot was set by the notch's corner rather than by the
+bump count.
+
+22.6 Results
+------------
+
+The figures below come from the sign-off runs L34, T43 and R1 of one fresh
+clone at 0.909 ns, with the project's own checks in the same run. The lane's
+layout is L29's and the L's is T41's. Figures that rest on the memories'
+typical views are estimates.
+
+=================  ============  ============  ============
+Figure             Lane, L34     L, T43        Rectangle, R1
+=================  ============  ============  ============
+setup slack, SS    +38.7 ps      +53.8 ps      +55.0 ps
+hold slack, FF     +6.2 ps       +13.5 ps      +13.0 ps
+flat setup (SS)    n/a           +50.3 ps      +50.3 ps
+flat hold (FF)     n/a           +13.5 ps      +13.0 ps
+power, workload    33.8 mW       239.9 mW      239.4 mW
+static IR drop     0.22%         1.84%         1.88%
+cell area, routed  2,111.2 um2   3,059.3 um2   2,974.1 um2
+die, bounding box  10,093.3 um2  105,378 um2   77,176 um2
+probe round trip   n/a           6 cycles      6 cycles
+=================  ============  ============  ============
+
+The goals are 38.0 and 250.0 mW for power, 0.5% and 2.5% for the IR drop,
+9 cycles for the round trip, and 105,385.0 and 77,230.0 um2 for the dies'
+bounding boxes; the L's own area, less the notch, is 78,494.5 um2. The
+lane's hold slack is its worst in either mode.
