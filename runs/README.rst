@@ -54,6 +54,8 @@ L30  release, PASS           +38.7     0         +6.2      0         0      2,11
 L31  sign-off, PASS          +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``cache_01_revision_d.rst``
 L32  sign-off, PASS          +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``cache_01_revision_d.rst``
 L33  release, PASS           +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``cache_01_revision_d.rst``
+L34  sign-off, PASS          +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``rect_01_derivative.rst``
+L35  release, PASS           +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``rect_01_derivative.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -96,12 +98,17 @@ T39  release, PASS           +52.2     0         +13.7     0         0      2,90
 T40  sign-off, FAIL          +56.7     0         +12.9     0         8      3,067 um2            ``cache_01_revision_d.rst``
 T41  sign-off, PASS          +53.8     0         +13.5     0         0      3,059 um2            ``cache_01_revision_d.rst``
 T42  release, PASS           +53.8     0         +13.5     0         0      3,059 um2            ``cache_01_revision_d.rst``
+T43  sign-off, PASS          +53.8     0         +13.5     0         0      3,059 um2            ``rect_01_derivative.rst``
+T44  release, PASS           +53.8     0         +13.5     0         0      3,059 um2            ``rect_01_derivative.rst``
+R1   sign-off, PASS          +55.0     0         +13.0     0         0      2,974 um2            ``rect_01_derivative.rst``
+R2   release, PASS           +55.0     0         +13.0     0         0      2,974 um2            ``rect_01_derivative.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
 constraints for layout before ``test_mode`` was held there.
 
-T rows are runs of the top, ``sie_top``, with the lanes as hardened blocks.
+T rows are runs of the top, ``sie_top``, with the lanes as hardened blocks,
+and R rows runs of the rectangle, ``sie_top_rect``, with the same columns.
 Their figures are those of clk_core, and their area is the top's own
 standard-cell area without taps, end caps and fill, from T8 on as the
 sign-off command gives it (``cell_area_um2``). From T5 on the top is
@@ -185,6 +192,11 @@ where the two banks of each column abutted (its DRC column counts them).
 L32 and T41 are one ``make signoff --record`` from a fresh clone of commit
 a9cadc7, and L33 and T42 the release runs. The lane's final DEF in all
 three is L29's.
+
+L34 to R2 are release 1.8, the L and the rectangle from one flow. L34, T43
+and R1 are one ``make signoff --record`` from a fresh clone of commit
+3a2ad18, and L35, T44 and R2 the release runs. The lane's final DEF is
+L29's and the L's is T41's in both, so their figures are those runs'.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an

@@ -29,3 +29,19 @@ sie_top,setup_slack_ns,0.053756
 sie_top,synth_cells,10511
 sie_top,timed_endpoints,19240
 sie_top,wire_length_um,320399
+sie_top_rect,bench_cycles,4019
+sie_top_rect,bench_probe_round_trip_cycles,6
+sie_top_rect,bench_shared_hub_cycles,550
+sie_top_rect,cell_area_um2,2974.1
+sie_top_rect,core_area_um2,77041.4
+sie_top_rect,die_area_um2,77176.4
+sie_top_rect,excepted_endpoints,124
+sie_top_rect,exceptions,22
+sie_top_rect,hold_slack_ns,0.012963
+sie_top_rect,max_delays_ns,7.545
+sie_top_rect,period_ns,0.909
+sie_top_rect,power_mw,239.437
+sie_top_rect,setup_slack_ns,0.055041
+sie_top_rect,synth_cells,10511
+sie_top_rect,timed_endpoints,19240
+sie_top_rect,wire_length_um,296426

@@ -7,13 +7,15 @@ of each neighbor of v into a bitmap of u's neighbors. The engine takes tasks,
 lists, bitmap fills and configuration on a 256-bit AXI4-Stream at 750 MHz and
 returns 64-bit totals on a 64-bit stream at 1.1 GHz (1.0 GHz up to release
 1.5). It is built on ASAP7 as
-one top level, `sie_top`, with four hardened lane partitions, `sie_lane`,
-and a hub bitmap cache rebanked onto sixteen `fakeram_256x64` macros after
-the 256x256 and 256x128 shapes were withdrawn.
+a top level with four hardened lane partitions, `sie_lane`, and a hub
+bitmap cache rebanked onto sixteen `fakeram_256x64` macros after the
+256x256 and 256x128 shapes were withdrawn. The top comes in two outlines
+from one netlist: the L, `sie_top`, and the rectangle, `sie_top_rect`, for
+a tile whose fetch engine abuts the engine's west edge.
 
 <img src="doc/figures/sie_top_routed.png" width="520" alt="sie_top routed: hub and cache banks in the northwest, lanes 0 and 1 in the northeast, lanes 2 and 3 in the southwest, the fetch engine's notch empty at the lower right">
 
-Eight releases stand, each signed off by the sign-off command from a fresh
+Nine releases stand, each signed off by the sign-off command from a fresh
 clone with an empty build folder.
 
 * Release 1.0, tag `v1.0`, commit be8e7fb: the engine as first closed, with
@@ -73,6 +75,19 @@ clone with an empty build folder.
   the grid over the banks is denser, and the engine draws 239.9 mW with
   the banks' stated 4 mW each. Runs L32 and T41 (sign-off from a fresh
   clone), release runs L33 and T42.
+* Release 1.8, tag `v1.8`: the derivative `sie_top_rect` beside the L, a
+  214.236 x 360.240 um rectangle with the fetch stream, clocks and scan on
+  the west edge and the results on the north edge, built by one flow from
+  the L's netlist and lane, with its own floorplan, pins, bumps (28 a
+  rail), spares and hand-off views under its own name. The L and the lane
+  are release 1.7's layouts exactly. Runs L34, T43 and R1 (sign-off from a
+  fresh clone), release runs L35, T44 and R2.
+
+<img src="doc/figures/sie_top_rect_routed.png" width="260" alt="sie_top_rect routed: lanes 0 and 1 at the north, the bank block and the FIFO row in the hub band, lanes 2 and 3 at the south, fetch and clock pins on the west edge and result pins over the north channel">
+
+Release 1.7 is built from its tag: `git checkout v1.7` in a fresh clone
+with an empty build folder, then `make` or `make signoff`; its tree builds
+the L alone.
 
 Release 1.6 is built from its tag: `git checkout v1.6` in a fresh clone
 with an empty build folder, then `make` or `make signoff`; its tree holds
@@ -89,50 +104,56 @@ builds revision B's lane and top exactly as release 1.4 did, applies ECO
 2's patches to a copy in the build folder, and makes the ECO on the routed
 top; the hand-off folder holds ECO 2's top.
 
-The outlines are a 101.034 x 99.900 um lane and an L of 438.456 x 240.340
-um less a 224.220 x 119.900 um notch for the top, as the specification
-derives in section 13.3. The layout picture is revision D's routed top,
-from `make` at the release commit.
+The outlines are a 101.034 x 99.900 um lane, an L of 438.456 x 240.340
+um less a 224.220 x 119.900 um notch for `sie_top`, as the specification
+derives in section 13.3, and a rectangle of 214.236 x 360.240 um for
+`sie_top_rect` (section 22). The layout pictures are the routed tops from
+`make` at the release commit.
 The tools that run each step are listed in `tools/README.rst`.
 
 ## Targets and results
 
-The figures below are revision D's (release 1.7), from runs L32 and T41 of
-one `make signoff --record` on a fresh clone of commit a9cadc7, with the
-project's own checks in the same run, and from the period read of the same
-layout (`runs/cache_01_revision_d.rst`). The lane's layout and figures are
-revision C's (L29). The release runs L33 and T42 on a fresh clone of the
-release commit gave the same figures and final DEF files. Revision C's
-figures (runs L29 and T38) stand beside them in that record.
+The figures below are release 1.8's, from runs L34, T43 and R1 of one
+`make signoff --record` on a fresh clone of commit 3a2ad18, with the
+project's own checks of both tops in the same run, and from the period
+read of the same layouts (`runs/rect_01_derivative.rst`,
+`runs/cache_01_revision_d.rst`). The lane's layout and figures are L29's
+and the L's are T41's, whose final DEF files the build gave again. The
+release runs L35, T44 and R2 are made on a fresh clone of the release
+commit and recorded in the same record. Where a row gives one figure for the top, it holds for both
+tops; "L" and "rect." name them where they differ.
 
-| Target | Requirement | Lane | Top | Status |
+| Target | Requirement | Lane | Top: L (T43) and rectangle (R1) | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.909 ns, 0.63 V, 100 C | +38.7 ps | +53.8 ps; every top path at least +50.3 ps alone (period read) | met |
+| Core clock, setup at SS | 0.909 ns, 0.63 V, 100 C | +38.7 ps | L +53.8 ps, rect. +55.0 ps; every top path at least +50.3 / +50.1 ps alone (period read) | met |
 | Fabric clock | 1.333 ns, asynchronous | | met | met |
-| Hold at SS and FF | met; top at FF no thinner than +7.9 ps | +6.2 ps (shift), +11.8 ps (func) at FF | +13.5 ps at FF | met |
-| Flat timing across the levels | setup and hold, both modes, SS and FF | | setup +50.3 ps (SS), hold +13.5 ps (FF), own check | met |
-| Shift mode | 10 ns, scan_en = 1, test_mode = 1 | +6,191.1 ps | +477.8 ps | met |
+| Hold at SS and FF | met; top at FF no thinner than +7.9 ps | +6.2 ps (shift), +11.8 ps (func) at FF | L +13.5 ps, rect. +13.0 ps at FF | met |
+| Flat timing across the levels | setup and hold, both modes, SS and FF | | L +50.3 / +13.5 ps, rect. +50.3 / +13.0 ps (setup SS / hold FF, own check) | met |
+| Lane port budgets | the top's times at the lane pins within the lane's budgets | | every group within, task in 561.2 (L) and 498.2 ps (rect.) of 570 ps | met |
+| Shift mode | 10 ns, scan_en = 1, test_mode = 1 | +6,191.1 ps | L +477.8 ps, rect. +495.4 ps | met |
 | Setup / hold uncertainty | 30 ps / 10 ps | in the constraints, checked | checked | met |
 | Fetch input delay | 470 ps | | checked | met |
-| Result output delay | 550 ps | | checked; result port +66.5 ps alone (period read) | met |
+| Result output delay | 550 ps | | checked; result port +66.5 ps (L), +79.2 ps (rect.) alone | met |
 | Lane utilization | 53% +/- 1.5 points at placement, spares counted | 52.4% placed (own check) | | met |
 | Lane global route | no overflowed edge at the release seed and four other seeds | none at seeds 1 to 6 (run L28) | | met |
-| Top global route | no overflowed edge | | none, before and after repair (the stage stops on one) | met |
-| Channels between lanes | at most 12 um | | 11.86 um and 11.86 um (own check) | met |
-| SLVT share per level | at most 25% | 0.2% (own check) | 8.6% (own check) | met |
+| Top global route | no overflowed edge | | none in either top, before and after repair (the stage stops on one) | met |
+| Channels between lanes | at most 12 um | | 11.86 um in every pair (own check) | met |
+| SLVT share per level | at most 25% | 0.2% (own check) | L 8.6%, rect. 8.2% (own check) | met |
 | Layers | lanes M1-M6; top signals M1-M7, M8-M9 power | checked | checked | met |
-| Static IR drop | 3% per rail, as 0.5% lane and 2.5% top | 0.22% | 1.84% (aim 2.2%), every bump on its own rail's strap | met (estimate, typical-only memory views) |
-| Probe round trip | at most 9 cycles | | 6 cycles, top bench on the RTL and both netlists | met |
+| Static IR drop | 3% per rail, as 0.5% lane and 2.5% top | 0.22% | L 1.84%, rect. 1.88% (aim 2.2%), every bump on its own rail's strap | met (estimate, typical-only memory views) |
+| Probe round trip | at most 9 cycles | | 6 cycles, top bench on the RTL and the netlists of both tops | met |
 | Merge throughput | ceil(a/8)+ceil(b/8) plus at most 10 | plus 6 | | met |
 | Cache capacity | 262,144 bits | | 16 x 256 x 64 bits | met |
-| Cache banks | sixteen 256x64, two columns a slot facing its channel, no overlap or halo entered | | 16 banks, 24 macros at the top, 36 memory macros (floorplan check) | met |
+| Cache banks | sixteen 256x64, two columns a slot facing its channel, no overlap or halo entered | | 16 banks, 24 macros at each top, 36 memory macros (floorplan checks) | met |
 | Withdrawn shapes | 256x256 and 256x128 fail synthesis | | a case each (`make test-withdrawn`) | met |
-| Outline | lane 10,095 um2, top 105,385 um2 at most | 10,093.3 um2 | 105,378.5 um2 | met |
-| Notch and fetch pins | 224.22 x 119.90 um, pins at release 1.1's offsets from the inside corner | | checked (floorplan check) | met |
-| Power on the bench's workload | lane 38.0 mW, engine 250.0 mW at most, at 0.909 ns | 33.8 mW | 239.9 mW, with 4 mW stated for each bank | met (estimate, typical-only memory views) |
+| Outline | lane 10,095 um2, L 105,385 um2, rectangle 77,230 um2 at most | 10,093.3 um2 | L 105,378.5 um2 (bounding box), rect. 77,176.4 um2 (214.236 x 360.240 um) | met |
+| Notch and fetch pins (L) | 224.22 x 119.90 um, pins at release 1.1's offsets from the inside corner | | checked (floorplan check) | met |
+| Pin sides (rectangle) | fetch, clocks and scan on the west edge, results on the north edge | | checked with the fetch group order (floorplan check, six planted faults) | met |
+| Hand-off names | the rectangle's views named `sie_top_rect`, no name defined by two levels | | checked (hand-off names check and its planted clash) | met |
+| Power on the bench's workload | lane 38.0 mW, engine 250.0 mW at most, at 0.909 ns | 33.8 mW | L 239.9 mW, rect. 239.4 mW, with 4 mW stated for each bank | met (estimate, typical-only memory views) |
 | Epoch in error reports | bits 15:8 of every report carry its packet's epoch; `REVISION` 0x0000_0105 | | top bench 15 of 15 items with the epochs run; five planted epoch faults fail it | met |
-| Spare clusters | 20 in a lane, about 40 at the top, each register within 20 um (lane) and 30 um (top) of one | 20, every spare free | 41, every spare free | met (floorplan checks) |
-| Metal-ID bits | 16 ties in one row beside the read-back, each bit on the tie of the RTL's value | | 0x05 | met (floorplan check) |
+| Spare clusters | 20 in a lane, about 40 at the top, each register within 20 um (lane) and 30 um (top) of one | 20, every spare free | L 41, rect. 42 (farthest register 23.3 um), every spare free | met (floorplan checks) |
+| Metal-ID bits | 16 ties in one row beside the read-back, each bit on the tie of the RTL's value | | 0x05 in both | met (floorplan checks) |
 | Size | about 22,000 and 16,000 cells (estimates) | 9,640 at synthesis | 10,511 at synthesis | measured sizes are the planned sizes |
 
 ## What is closed and what is open
@@ -161,9 +182,30 @@ cache on sixteen 256x64 banks with the floorplan stopping on any overlap
 or halo entered (planted faults in `make top-macro-faults`), the engine's
 power of 239.9 mW with the banks' stated power, the banks' denser grid and
 its drop map (`doc/figures/sie_top_ir_northwest.png`), and the 4 mW
-reading with its sensitivity.
+reading with its sensitivity. Release 1.8 closed the review findings K1 to
+K6 (`doc/design_review.rst`, section 11): the rectangle's hand-off views
+under their own name with a names check and its planted clash, the outline
+held to the tile's slot by the locked ceiling and the floorplan check, the
+clock pins on the west edge, the bump counts and a drop analysis of the
+grid stage kept as a flow step, the north arm's routes across the bank
+block read by layer, and the requirements' pin sides checked with planted
+faults. Every own check of the top runs on both tops.
 
 Open, and the weaknesses that remain:
+
+* The rectangle's grid-stage drop step stops on a rail over the share; that
+  stop was seen once on a hand-made thinned grid, not in a kept target.
+  Its figures rest on T41's power by part and spread the top's cells evenly.
+* The rectangle's report of routes across the bank block counts tracks
+  before the supply straps take theirs; it is a reading, and the global
+  route's own capacity check is what stops the flow.
+* The rectangle's floorplan faults edit the placed DEF at fixed
+  coordinates; a moved floorplan makes the target stop with "changes
+  nothing" rather than pass.
+* The rectangle's layout database keeps the module's name, `sie_top`, and
+  is not in the hand-off folder; its DEF stands for it.
+* The rectangle's closest top paths alone are +50.1 ps (crossbar request
+  FIFO's gate enables), 0.1 ps above the 50 ps margin.
 
 * The two banks of each cache column stand two M4 tracks (96 nm) apart,
   not abutted as the plan set: abutted, sign-off's routing check failed
@@ -252,36 +294,46 @@ only SIGNOFF PASS is signed off.
   list, both levels to GDS with their spares, timing reports, floorplan
   checks, the lane's equivalence proof, the layout pictures and the
   hand-off folder in `build/handoff/`.
-* `make signoff` rebuilds both levels and runs the sign-off command on the
-  lane and the top, the project's own checks (`own-checks`) and the
-  hand-off check. `SIGNOFF_ARGS=--record` or `--release` is passed to both
-  sign-off runs.
+* `make signoff` rebuilds every level and runs the sign-off command on the
+  lane, the L and the rectangle, the project's own checks of both tops
+  (`own-checks`, `rect-own-checks`), the hand-off check with its names
+  check, and the planted clash of names. `SIGNOFF_ARGS=--record` or
+  `--release` is passed to every sign-off run.
 * `make handoff` builds the hand-off folder, and `make handoff-check` reads it
   afresh in a timing session (`doc/integration.rst`).
 * `make check` is the test command that CI runs: function checks and mutants
   at both levels, the period check and its planted fault, the
   withdrawn-shape test, the probe round trip, the probe-unit bench and its
   planted fault, the lane task-rule bench, the top bench with lane monitors, the lane-rule and
-  probe-answer checks on the RTL, the placed gates and floorplan checks
-  with the planted metal-ID, bank and macro, spare and timing-gate faults,
-  equivalence,
-  and the early sign-off of each placed level.
+  probe-answer checks on the RTL, the placed gates and floorplan checks of
+  the lane and both tops with their planted floorplan, metal-ID, bank and
+  macro, spare and timing-gate faults, equivalence, and the early sign-off
+  of each placed level.
 * `make fault-bench FAULT=tests/faults/NAME.patch FAULT_BENCH=lane|top|xcheck
   FAULT_RUN=+test=...` runs a bench on a copy of the RTL with a planted fault
   and passes only when the bench fails, and `make own-gates-fault` does the
   same for the clock gate check (`runs/function_04_faults.rst`). `make
   own-reducer-gates-fault`, `own-lane-rules-fault`,
   `own-probe-answers-fault`, `probe-unit-fault`, `own-periods-fault`,
-  `top-floorplan-fault`, `top-metal-id-fault`, `top-macro-faults`,
+  `top-floorplan-fault`, `top-metal-id-fault`, `top-macro-faults` (and
+  their `rect-` forms), `handoff-names-fault`,
   `own-spares-fault`,
   `own-timing-gate-fault` and `own-bump-sources-fault` do the same for the
   reducer gate bench, the lane rules, the probe answers, the probe-unit
-  bench, the period check, the floorplan checks, the timing gate and the
-  bump source check. The top's sign-off configuration
+  bench, the period check, the floorplan checks, the hand-off names
+  check, the timing gate and the bump source check. The top's sign-off
+  configuration
   plants twelve RTL faults of its own.
 * `make top-ir-map`, after `make signoff`, draws the worst drop over the
   hub quadrant from the top's sign-off run into
-  `doc/figures/sie_top_ir_northwest.png`.
+  `doc/figures/sie_top_ir_northwest.png`; `make rect-top-ir-map` draws the
+  rectangle's into `doc/figures/sie_top_rect_ir.png`.
+* The rectangle is built by the top's rules with `TOP_LEVEL=sie_top_rect`:
+  `make rect-TARGET` makes a named target such as `rect-top`,
+  `rect-top-check`, `rect-top-signoff`, `rect-own-checks` or
+  `rect-top-floorplan-fault`, and a file target takes
+  `make TOP_LEVEL=sie_top_rect FILE`. `make top-grid-drop` (or
+  `rect-top-grid-drop`) runs the drop analysis of the grid stage.
 * `make period-read READ_PERIOD_PS=909` reads the routed levels and the
   flat design at a core period and writes the table of endpoints by path
   group to `build/period_read_909/table.txt`; `READ_SLACK_LIMIT=100` lists
