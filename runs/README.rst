@@ -195,7 +195,8 @@ three is L29's.
 
 L34 to R2 are release 1.8, the L and the rectangle from one flow. L34, T43
 and R1 are one ``make signoff --record`` from a fresh clone of commit
-3a2ad18, and L35, T44 and R2 the release runs. The lane's final DEF is
+3a2ad18, and L35, T44 and R2 the release runs on a fresh clone of
+b33d67d. The lane's final DEF is
 L29's and the L's is T41's in both, so their figures are those runs'.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9

@@ -27,7 +27,22 @@ section 20, and specification, section 22). The runs are:
   DEF files are f806325b... (lane), 1656381b... (L) and 46a0635d...
   (rectangle), the last the working build's.
 * L35, T44 and R2: the release runs, ``make signoff SIGNOFF_ARGS=--release``
-  on a fresh clone of the release commit.
+  on a fresh clone of commit b33d67d (this record, the documents and the
+  README) with an empty build folder: SIGNOFF PASS for ``sie_lane`` (29
+  checks, record 16 of 16 items), ``sie_top`` (31 checks, record 18 of 18)
+  and ``sie_top_rect`` (31 checks, record 18 of 18), OWN CHECKS PASS for
+  both tops, the hand-off check passing with its manifest of 42 files at
+  that commit and a clean tree, and the planted clash of names caught. The
+  final DEF files and every figure are those of L34, T43 and R1. A first
+  release attempt on another clone of the same commit stopped in the L's
+  ``faults`` check when the machine's disk filled (the sign-off command
+  copies the project for each planted fault); old build folders were
+  removed and the release runs were made again on a new fresh clone.
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed on
+commit b33d67d beside the release runs, in about ten minutes. A fresh
+clone of ``v1.7`` ran ``make all`` to status 0 with T41's and L29's final
+DEF files, so release 1.7 stays buildable.
 
 The lane's final DEF in every build has the SHA-256 of L29's
 (f806325b...), and the L's has T41's (1656381b...), both after a full

@@ -75,7 +75,8 @@ clone with an empty build folder.
   the grid over the banks is denser, and the engine draws 239.9 mW with
   the banks' stated 4 mW each. Runs L32 and T41 (sign-off from a fresh
   clone), release runs L33 and T42.
-* Release 1.8, tag `v1.8`: the derivative `sie_top_rect` beside the L, a
+* Release 1.8, tag `v1.8` (the commit that adds the release runs'
+  records to b33d67d): the derivative `sie_top_rect` beside the L, a
   214.236 x 360.240 um rectangle with the fetch stream, clocks and scan on
   the west edge and the results on the north edge, built by one flow from
   the L's netlist and lane, with its own floorplan, pins, bumps (28 a
@@ -119,8 +120,8 @@ project's own checks of both tops in the same run, and from the period
 read of the same layouts (`runs/rect_01_derivative.rst`,
 `runs/cache_01_revision_d.rst`). The lane's layout and figures are L29's
 and the L's are T41's, whose final DEF files the build gave again. The
-release runs L35, T44 and R2 are made on a fresh clone of the release
-commit and recorded in the same record. Where a row gives one figure for the top, it holds for both
+release runs L35, T44 and R2 on a fresh clone of commit b33d67d gave the
+same figures and final DEF files. Where a row gives one figure for the top, it holds for both
 tops; "L" and "rect." name them where they differ.
 
 | Target | Requirement | Lane | Top: L (T43) and rectangle (R1) | Status |
