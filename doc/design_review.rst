@@ -454,7 +454,9 @@ its plan was reviewed by one reviewer who had the requirements, the plan,
 release 1.2's interface and the two units that the change touches. One
 finding was serious and two minor, and the plan was fixed before the RTL
 patch was written. The targets and files named below are those of release
-1.3's tree (tag ``v1.3``), since revision B takes the change into the RTL.
+1.3's commit, d9f3c26c7e72d6332f454e24b15bb0a9bfdfb390 (tag ``v1.3``;
+Tuamotu-SIE releases, section 3), since revision B takes the change into
+the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -605,7 +607,10 @@ bits 15:8 and moves ``REVISION`` to 0x0000_0105 by a metal-only ECO on
 revision B's routed top. Its plan was reviewed by one reviewer who had the
 requirements, the plan and revision B as built, and who worked cases
 through it. Two findings were serious and one minor, and the plan was
-fixed as the table gives.
+fixed as the table gives. The targets and files named below are those of
+release 1.5's commit, d111e4deabfd400aa535c67a24b357f4d868ef45 (tag
+``v1.5``; Tuamotu-SIE releases, section 3), since revision C takes the
+change into the RTL.
 
 .. list-table::
    :header-rows: 1

@@ -102,6 +102,30 @@ side by side and fails on a name that two levels define. Where a file is
 written under the module's name and renamed for the folder, the manifest
 names both scripts.
 
+1.2 Releases
+------------
+
+A release's hand-off folder is built by ``make handoff`` in a fresh clone
+checked out at the release's commit, with an empty build folder; the
+manifest then names that commit with a clean tree. The table gives each
+release's commit and the levels that its sign-off runs judged; Tuamotu-SIE
+releases, sections 1 to 3, gives its runs and what each commit builds.
+
+=======  ==========================================  ===============================
+Release  Commit                                      Levels signed off
+=======  ==========================================  ===============================
+1.0      be8e7fb952b5cdf711dd4808953aba7d4441693f    ``sie_lane``, ``sie_top``
+1.1      813b48d5b99d1a050881438af6cc9c1e9eaf8651    ``sie_lane``, ``sie_top``
+1.2      88aa1cff7b1535652aec3b10d0d5a3a96370a18c    ``sie_lane``, ``sie_top``
+1.3      d9f3c26c7e72d6332f454e24b15bb0a9bfdfb390    ``sie_lane``, ``sie_top``, ``sie_top_eco1``
+1.4      42b14d2a172bf0576f46a6cc1099dd32e1e8daef    ``sie_lane``, ``sie_top``
+1.5      d111e4deabfd400aa535c67a24b357f4d868ef45    ``sie_lane``, ``sie_top``, ``sie_top_eco2``
+1.6      b61fa94481bfed426745e20f48ec77455e05e3e1    ``sie_lane``, ``sie_top``
+1.7      b6b11dab93b8cd650ee90b7fee1bce47f9b31ec0    ``sie_lane``, ``sie_top``
+1.8      2efdecfa8d6e989592d90dfb0704ac793f8fdfb9    ``sie_lane``, ``sie_top``, ``sie_top_rect``
+1.9      the commit that first holds this section    ``sie_lane``, ``sie_top``, ``sie_top_rect``
+=======  ==========================================  ===============================
+
 2 Pins
 ======
 
@@ -466,6 +490,9 @@ bank columns                            the two banks of a column stand 96 nm ap
 10 Release 1.4: revision B
 ==========================
 
+Commit 42b14d2a172bf0576f46a6cc1099dd32e1e8daef builds release 1.4
+(section 1.2).
+
 Release 1.4 is a full build of both levels with release 1.3's function
 (Tuamotu-SIE specification, section 18). Its ports, pins, pin order,
 outlines, notch, register map and messages are those of release 1.3, and
@@ -504,6 +531,9 @@ one tie's output pin to the other's in M1 and M2.
 
 11 Release 1.5: ECO 2
 =====================
+
+Commit d111e4deabfd400aa535c67a24b357f4d868ef45 builds release 1.5
+(section 1.2).
 
 Release 1.5 is a metal-only ECO on revision B's routed top (Tuamotu-SIE
 specification, section 19). Error reports carry their packet's epoch in
@@ -560,6 +590,9 @@ working-tree run T29 is ``runs/top_15_eco2.rst``.
 12 Release 1.6: revision C
 ==========================
 
+Commit b61fa94481bfed426745e20f48ec77455e05e3e1 builds release 1.6
+(section 1.2).
+
 Release 1.6 is revision C, a full build of both levels closed with
 ``clk_core`` at 0.909 ns (1.1 GHz) at SS, 0.63 V, 100 C (Tuamotu-SIE
 specification, section 20). Its function, registers and ``REVISION``
@@ -609,6 +642,9 @@ The top's ``clk_fab`` arrives at 215.3 ps at SS. The record is
 
 13 Release 1.7: revision D
 ==========================
+
+Commit b6b11dab93b8cd650ee90b7fee1bce47f9b31ec0 builds release 1.7
+(section 1.2).
 
 Release 1.7 is revision D, a full build of both levels at 0.909 ns with the
 hub cache on sixteen fakeram_256x64 banks (Tuamotu-SIE specification,
@@ -661,6 +697,9 @@ expected, and the top's drop stays under the banks' grid's aim of 2.2%.
 
 14 Release 1.8: the rectangle
 =============================
+
+Commit 2efdecfa8d6e989592d90dfb0704ac793f8fdfb9 builds release 1.8
+(section 1.2).
 
 Release 1.8 delivers two tops with the same ports, function, constraints and
 ``REVISION`` (0x0000_0105), built from one netlist and the same hardened

@@ -1391,7 +1391,9 @@ registers and the enable of the message clock gate.
 In release 1.3 the change was an all-layer ECO that kept every released
 cell in its place and size: 11 cells in fill beside the logic they join, 33
 nets routed again, with its own sign-off configuration and frozen table.
-Tag ``v1.3`` holds its patches and scripts, and builds it as released.
+Release 1.3's commit, d9f3c26c7e72d6332f454e24b15bb0a9bfdfb390 (tag
+``v1.3``), holds its patches and scripts, and builds it as released
+(Tuamotu-SIE releases, section 3).
 
 18 Revision B
 =============
@@ -1597,7 +1599,11 @@ it affects, and moves ``REVISION`` to the release that made the change.
 It is made as a metal-only ECO, named ``eco2``, on revision B's routed
 top. Every cell keeps its place and size, fill included, and only M1 to M4
 and V1 to V3 change. The lane is revision B's. The messages and registers
-are specified in Tuamotu-SIE interface, sections 3 and 4.
+are specified in Tuamotu-SIE interface, sections 3 and 4. The ECO's files
+and make targets that this section names are those of release 1.5's
+commit, d111e4deabfd400aa535c67a24b357f4d868ef45 (tag ``v1.5``), which
+builds the ECO as released (Tuamotu-SIE releases, section 3); revision C
+takes the change into the RTL, and later commits do not hold them.
 
 19.1 Function
 -------------
