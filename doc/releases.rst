@@ -77,8 +77,7 @@ Table 1 gives each release's commit and what it changed.
      - The derivative top ``sie_top_rect``, a 214.236 x 360.240 um
        rectangle, beside the L ``sie_top``; lane and L unchanged.
    * - 1.9
-     - the commit that first holds this document; its hash and tag are
-       added by the record of its release runs (section 4.10)
+     - ``4853b6102129d1a807b43a97159a395206f2ee06`` (``v1.9``)
      - This document and a short README; no change to the design, the
        flow, the constraints, the limits or any figure of release 1.8.
 
@@ -139,8 +138,8 @@ runs (``runs/README.rst``); section 4 gives each release's main figures.
      - ``runs/rect_01_derivative.rst``
    * - 1.9
      - none: the design and its files are release 1.8's
-     - the release runs on the commit that first holds this document
-       (section 4.10)
+     - L36, T45, R3 on ``4853b61``, the release commit itself; the record
+       was added by the next commit
      - section 4.10
 
 The release runs' commits, with their full hashes as the hand-off
@@ -151,8 +150,9 @@ dac0511340deb57159b53a5b4aa9f9ab4bcea138 (1.3),
 a44ce925b8246b8731adce873ad570961f423474 (1.4),
 816342390d40b321fc9cd9f1b72189bbda630380 (1.5),
 7a453d8c393f12f00543b8819f0158146ddc0404 (1.6),
-eddcff2db5ec71d3a9f49885626ea949a521bdb6 (1.7) and
-b33d67d5babb415fef84f631ca499e00d6ce7427 (1.8).
+eddcff2db5ec71d3a9f49885626ea949a521bdb6 (1.7),
+b33d67d5babb415fef84f631ca499e00d6ce7427 (1.8) and
+4853b6102129d1a807b43a97159a395206f2ee06 (1.9).
 
 3 Building a release
 ====================
@@ -329,7 +329,9 @@ files)::
 Earlier builds from the same commits are recorded with later releases:
 release 1.2's in ``runs/top_13_eco1.rst``, 1.3's in
 ``runs/release_1_4.rst``, 1.4's in ``runs/release_1_5.rst`` and 1.7's in
-``runs/rect_01_derivative.rst``. ``make signoff`` at an old commit was not
+``runs/rect_01_derivative.rst``. Release 1.9's commit was built by its
+release runs (section 4.10), with release 1.8's final DEF files.
+``make signoff`` at an old commit was not
 run again for this document; each release's own release runs (Table 2)
 are the sign-off of its files.
 
@@ -453,9 +455,60 @@ test; the release paragraphs, the full list of targets and the full text
 of each open weakness moved here (sections 4 to 6). The integration notes,
 the specification and the design review name each release by its commit.
 The design, the flow, the constraints, the limits and every figure are
-release 1.8's. Its release runs are made on the commit that first holds
-this document, from a fresh clone with an empty build folder, and are
-recorded here.
+release 1.8's.
+
+Its release runs L36 (lane), T45 (L) and R3 (rectangle) are one ``make
+signoff SIGNOFF_ARGS=--release`` at 8 threads on a fresh clone of commit
+4853b6102129d1a807b43a97159a395206f2ee06 with an empty build folder. It
+rebuilt every level from the committed files and ended with status 0::
+
+   SIGNOFF PASS sie_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sie_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS sie_top_rect: 31 passed; not applicable: frozen, antenna, rebuilt
+   OWN CHECKS PASS
+   OWN CHECKS PASS sie_top_rect
+   PASS  manifest: 42 files match their size and checksum, commit 4853b6102129d1a807b43a97159a395206f2ee06, dirty: no
+   PASS  names: 28 names of 3 levels and the kit, none defined by two
+   PASS  planted fault: the names check fails on sie_top defined by both tops
+
+The three reports hold ``"release": true``, and the record items passed 16
+of 16, 18 of 18 and 18 of 18. The final DEF files have the SHA-256 of
+L34, T43 and R1 (``f806325b...``, ``1656381b...``, ``46a0635d...``), and
+the reports' figures equal theirs, as Table 5 gives.
+
+.. list-table:: Table 5: release 1.9's release runs against release 1.8's runs
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure (report)
+     - L36 / L34
+     - T45 / T43
+     - R3 / R1
+   * - setup slack, SS
+     - +38.7 ps
+     - +53.8 ps
+     - +55.0 ps
+   * - hold slack, FF
+     - +6.2 ps
+     - +13.5 ps
+     - +13.0 ps
+   * - power, bench workload
+     - 33.79 mW
+     - 239.92 mW
+     - 239.44 mW
+   * - static IR drop, worst rail
+     - 0.22%
+     - 1.84%
+     - 1.88%
+   * - cell area
+     - 2,111.2 um2
+     - 3,059.3 um2
+     - 2,974.1 um2
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed on the
+same commit. These runs are recorded in this section only: the table of
+runs in ``runs/README.rst`` ends with release 1.8's runs, since release
+1.9 changes no file under ``runs/``.
 
 5 Build and test targets of the current release
 ===============================================

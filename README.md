@@ -27,7 +27,8 @@ The figures are those of runs L34 (lane), T43 (L) and R1 (rectangle): one
 with the project's own checks in the same build. The lane's layout is
 L29's and the L's T41's, given again by that build. "Period read" is
 `make period-read` on the same layouts. The release runs L35, T44 and R2
-on commit b33d67d gave the same final DEF files and figures. Release 1.9
+on commit b33d67d gave the same final DEF files and figures, as did
+release 1.9's release runs L36, T45 and R3 on its commit 4853b61, which
 changes documents only. Records: `runs/rect_01_derivative.rst`,
 `runs/cache_01_revision_d.rst`, `runs/README.rst`.
 
@@ -61,9 +62,10 @@ changes documents only. Records: `runs/rect_01_derivative.rst`,
 
 ## Releases
 
-Every release, from 1.0 to 1.9, is listed with its full commit hash, its
-runs and how to build it in [Tuamotu-SIE releases](doc/releases.rst)
-(sections 1 to 4). A fresh clone holds every release commit: `git checkout
+The current release is 1.9, commit
+4853b6102129d1a807b43a97159a395206f2ee06. Every release, from 1.0 on, is
+listed with its full commit hash, its runs and how to build it in
+[Tuamotu-SIE releases](doc/releases.rst) (sections 1 to 4). A fresh clone holds every release commit: `git checkout
 COMMIT` with an empty build folder, then `make` or `make signoff`.
 
 ## What is closed and what is open
@@ -71,7 +73,8 @@ COMMIT` with an empty build folder, then `make` or `make signoff`.
 Closed: every target above, each met in the runs named; the findings of
 the design review, sections 1 to 11 (up to K6), each with its covering
 test or planted fault; both levels and both tops to GDS, with SIGNOFF PASS
-in L34, T43 and R1 and in the release runs L35, T44 and R2; the hand-off
+in L34, T43 and R1 and in the release runs L35, T44, R2 and L36, T45,
+R3; the hand-off
 folder with its check and its names check.
 
 Open: the weaknesses below. Each is given in full, with its run or record,
