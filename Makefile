@@ -130,7 +130,7 @@ LANE_FINAL := $(LANE_DIR)/final.odb
 
 # Timing of the final database at SS and FF with extracted parasitics
 $(LANE_DIR)/stamps/final_timing_%: flow/lane/report_final.tcl constraints/sie_lane_%.sdc $(LANE_FINAL) \
-	flow/common/spares.tcl $(LANE_ROUTE_FLOW) $(LANE_FLOW) FORCE
+	flow/common/spares.tcl flow/common/scan_enable_timing.tcl $(LANE_ROUTE_FLOW) $(LANE_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 .SECONDARY: $(LANE_DIR)/stamps/final_timing_func $(LANE_DIR)/stamps/final_timing_shift
@@ -167,15 +167,18 @@ $(LANE_GDS): $(LANE_DIR)/stamps/gds
 # Lane: views for the top, a corner a session
 # --------------------------------------------------------------------------
 # Written from the final database and from the lane's constraints without
-# the input drivers, which would otherwise count into every arc.
+# the input drivers, which would otherwise count into every arc, and
+# without the layout's setup cuts on the scan ports, so that the views
+# carry those ports' setup arcs for the shift mode at the level above.
+VIEWS_SDC_FILTER  := sed -e '/^set_driving_cell/d' -e '/^set_false_path -setup .*scan_/d'
 LANE_VIEWS_DIR    := $(LANE_DIR)/views
 LANE_VIEW_CORNERS := SS TT FF
 LANE_VIEWS_SDC    := $(LANE_VIEWS_DIR)/sie_lane_views.sdc
 LANE_FINAL_VIEWS  := $(LANE_VIEWS_DIR)/sie_lane.lef \
 	$(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS_DIR)/sie_lane_$(corner).lib)
 
-$(LANE_VIEWS_SDC): $(LANE_SDC) constraints/periods.sdc
-	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@ && cp constraints/periods.sdc $(dir $@)
+$(LANE_VIEWS_SDC): $(LANE_SDC) constraints/periods.sdc Makefile
+	mkdir -p $(dir $@) && $(VIEWS_SDC_FILTER) $< > $@ && cp constraints/periods.sdc $(dir $@)
 
 $(LANE_DIR)/stamps/views_%: flow/lane/abstract.tcl $(LANE_FINAL) $(LANE_VIEWS_SDC) $(LANE_ROUTE_FLOW) $(LANE_FLOW) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(VT_LIST)
@@ -464,13 +467,13 @@ check-early: lane-gate top-gate rect-top-gate
 # Hand-off views and the whole sign-off
 # --------------------------------------------------------------------------
 # The top's views are written as the lane's are: a corner a session, from
-# the layout constraints without input drivers. The Liberty carries the
-# level's name, the LEF the module's.
+# the layout constraints without input drivers and scan setup cuts. The
+# Liberty carries the level's name, the LEF the module's.
 TOP_VIEWS_DIR := $(TOP_DIR)/views
 TOP_VIEWS_SDC := $(TOP_VIEWS_DIR)/sie_top_views.sdc
 
-$(TOP_VIEWS_SDC): constraints/sie_top.sdc constraints/periods.sdc
-	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@ && cp constraints/periods.sdc $(dir $@)
+$(TOP_VIEWS_SDC): constraints/sie_top.sdc constraints/periods.sdc Makefile
+	mkdir -p $(dir $@) && $(VIEWS_SDC_FILTER) $< > $@ && cp constraints/periods.sdc $(dir $@)
 
 $(TOP_VIEWS_DIR)/macros_%.txt: $(TOP_MACROS)
 	mkdir -p $(dir $@) && sed '/^sie_lane /s/_SS\.lib/_$*.lib/' $< > $@

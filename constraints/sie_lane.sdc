@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # scan_en is left free, so that one layout meets both modes and shift paths
-# get hold repair. Sign-off holds it by case analysis in the mode files.
+# get hold repair. Sign-off's functional mode holds it at 0 by case
+# analysis, and its shift mode times it at 10 ns.
 
 # Clock periods and the bounds derived from them
 source [file join [file dirname [info script]] periods.sdc]
@@ -72,9 +73,9 @@ set_input_delay  {*}$outside -min 0   [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]
 
-# scan_en and scan_in carry the chains only in shift mode, at 10 ns with
-# 3.0 ns outside, and scan_en is held at 0 in the functional mode, so the
-# layout times only their hold at this period, as the top does. At 0.909 ns
-# the 600 ps budget left scan_en's tree to the clock gates' SE pins 13.8 ps
-# short.
+# scan_en and scan_in carry data only in shift mode, and scan_en is held at
+# 0 in the functional mode, so the layout times only their hold at this
+# period, as the top does. The cut is safe because sign-off's shift mode
+# times setup and hold from both ports to every load at 10 ns with 3.0 ns
+# outside. The timing views are written without this line.
 set_false_path -setup -from [get_ports {scan_en scan_in*}]

@@ -12,8 +12,9 @@ create_clock -name clk_core -period $shift_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold  10 [get_clocks clk_core]
 
-# Shift mode holds the scan shift enable and the reset bypass high.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the reset bypass high. scan_en is left free and has the
+# scan ports' budget below, so that setup and hold from it to the SE pin of
+# every scan flop and clock gate are checked at the shift period.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation

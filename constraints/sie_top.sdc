@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # scan_en is left free, so that one layout meets both modes and shift paths
-# get hold repair. Sign-off holds it by case analysis in the mode files.
+# get hold repair. Sign-off's functional mode holds it at 0 by case
+# analysis, and its shift mode times it at 10 ns.
 
 # Clock periods and the bounds derived from them
 source [file join [file dirname [info script]] periods.sdc]
@@ -94,9 +95,11 @@ set_input_delay {*}$fabric -min 0   -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
 set_false_path -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
 
-# scan_en, scan_in and scan_out carry the chains only in shift mode, at
-# 10 ns with 3.0 ns outside, so the layout times only their hold at this
-# period. scan_en is static in functional mode.
+# scan_en, scan_in and scan_out carry data only in shift mode, and scan_en
+# is held at 0 in the functional mode, so the layout times only their hold
+# at this period. The cut is safe because sign-off's shift mode times setup
+# and hold on all three at 10 ns with 3.0 ns outside, scan_en against the
+# clock of each load. The timing views are written without these lines.
 set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 set_false_path -setup -to   [get_ports {scan_out[*]}]
 

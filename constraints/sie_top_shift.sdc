@@ -13,8 +13,10 @@ create_clock -name clk_fab  -period $shift_period [get_ports clk_fab]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_fab}]
 set_clock_uncertainty -hold  10 [get_clocks {clk_core clk_fab}]
 
-# Shift mode holds the scan shift enable and the reset bypass high.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the reset bypass high. scan_en is left free and has the
+# scan ports' budget below on each clock, so that setup and hold from it to
+# the SE pin of every scan flop and clock gate are checked at the shift
+# period against the clock of each load.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
@@ -66,14 +68,28 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay  {*}$core   -max 3000 [get_ports [concat $core_scan_in scan_en test_mode]]
-set_input_delay  {*}$core   -min 0    [get_ports [concat $core_scan_in scan_en test_mode]]
+set_input_delay  {*}$core   -max 3000 [get_ports [concat $core_scan_in test_mode]]
+set_input_delay  {*}$core   -min 0    [get_ports [concat $core_scan_in test_mode]]
 set_input_delay  {*}$fabric -max 3000 [get_ports {scan_in[15]}]
 set_input_delay  {*}$fabric -min 0    [get_ports {scan_in[15]}]
 set_output_delay {*}$core   -max 3000 [get_ports $core_scan_out]
 set_output_delay {*}$core   -min 0    [get_ports $core_scan_out]
 set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0    [get_ports {scan_out[15]}]
+
+# scan_en reaches the scan flops and clock gates of both domains, so it has
+# the budget on each clock, and each load is checked for setup and hold
+# against its own clock's budget. The budget on the other clock counts from
+# that clock's mean arrival, which is no edge of the load's tree, so those
+# pairs keep the shift period as a bound and no hold check.
+set_input_delay {*}$core   -max 3000 [get_ports scan_en]
+set_input_delay {*}$core   -min 0    [get_ports scan_en]
+set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0    -add_delay [get_ports scan_en]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # --------------------------------------------------------------------------
 # Crossings between clk_core and clk_fab

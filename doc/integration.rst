@@ -308,6 +308,14 @@ all 16                                15,277
 
 Lane n uses ``scan_in`` and ``scan_out`` bits 3n to 3n+2, for n = 0 to 3.
 
+The shift-mode constraints of each level, and the hand-off SDC written from
+them, leave ``scan_en`` free with the scan ports' 3.0 ns outside budget, at
+the top on each clock with each load timed against its own clock, so that
+setup and hold from ``scan_en`` to every SE pin are checked at 10 ns. The
+functional-mode constraints hold ``scan_en`` at 0. The timing views of both
+levels carry setup and hold arcs on ``scan_en`` and ``scan_in``, so timing at
+the level above checks them too.
+
 6 Power
 =======
 

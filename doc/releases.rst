@@ -638,10 +638,13 @@ W9
    take 909 ps (``doc/specification.rst``, section 20.1).
 
 W10
-   The layout's constraints of the lane take the setup check off
-   ``scan_en`` and ``scan_in``, as the top's always did. Sign-off's
-   functional mode holds ``scan_en`` at 0 and its shift mode times both
-   at 10 ns, which is the argument for it; no assertion checks it.
+   The layout's constraints of both levels take the setup check off
+   ``scan_en`` and ``scan_in`` at the functional period. Sign-off's shift
+   mode leaves ``scan_en`` free and times setup and hold from both ports
+   to every scan flop and clock gate at 10 ns with 3.0 ns outside, at both
+   levels and on both tops, and its functional mode holds ``scan_en`` at 0.
+   That is the argument for the cut. No bench assertion checks that
+   ``scan_en`` stays at 0 outside shift, which the tester must ensure.
 
 W11
    The lane's port budgets follow the top's measured outside times, which

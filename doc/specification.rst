@@ -473,14 +473,18 @@ synchronizer to hold ``fetch_tready`` low.
 
 The two modes are set as follows.
 
-=====  ==============  ==============  =========  =============
-Mode   ``clk_core``    ``clk_fab``     scan_en    test_mode
-=====  ==============  ==============  =========  =============
-func   1.000 ns        1.333 ns        0          0
-shift  10 ns           10 ns           1          1
-=====  ==============  ==============  =========  =============
+=====  ==============  ==============  ==============  =============
+Mode   ``clk_core``    ``clk_fab``     scan_en         test_mode
+=====  ==============  ==============  ==============  =============
+func   1.000 ns        1.333 ns        0               0
+shift  10 ns           10 ns           timed, 3.0 ns   1
+                                       outside
+=====  ==============  ==============  ==============  =============
 
-In shift mode the tester drives both clock ports at 100 MHz. Clock gates are
+In shift mode the tester drives both clock ports at 100 MHz and holds
+``scan_en`` at 1 while the chains shift and at 0 for capture. The shift
+mode's constraints leave ``scan_en`` free with the scan ports' 3.0 ns outside
+budget, so that its setup and hold to every SE pin are checked. Clock gates are
 ICGx1 cells (``sie_clock_gate``) with SE on ``scan_en``, which keeps the gated
 clocks running while the chains shift. The clock latencies are measured after
 the clock tree is built.
@@ -1917,9 +1921,15 @@ the 660 ps budget, which is the largest that left the lane's reset pin
 register a window between setup and hold. The reset keeps a minimum of 0,
 because in shift mode the tester drives it straight into that register.
 Flat timing checks the whole path in every build. In the layout's
-constraints ``scan_en`` and ``scan_in`` carry no setup check, as at the top,
-because they move only in shift mode at 10 ns and ``scan_en`` is held at 0
-in the functional mode.
+constraints ``scan_en`` and ``scan_in`` carry no setup check, as at the top.
+The cut is safe because both carry data only in shift mode, and sign-off's
+shift mode times them at 10 ns with the scan ports' 3.0 ns outside: setup
+and hold from ``scan_en`` to the SE pin of every scan flop and clock gate,
+and from ``scan_in`` to the first flop of each chain, at both levels and on
+both tops, each top's ``scan_en`` load against its own clock. In the
+functional mode ``scan_en`` is held at 0. The timing views of both levels
+are written without the cut, so they carry the scan ports' setup arcs for
+the level above.
 
 20.4 Threshold voltages and repair
 ----------------------------------

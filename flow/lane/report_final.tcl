@@ -40,4 +40,6 @@ foreach corner $timing_corners {
         [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
 close $channel
+source $common_dir/scan_enable_timing.tcl
+report_scan_enable_timing $mode $timing_corners $results/reports/final_${mode}_scan_en.txt
 report_corners $mode $timing_corners

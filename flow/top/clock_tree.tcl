@@ -37,8 +37,9 @@ global_connect
 # Scan enable tree
 # --------------------------------------------------------------------------
 # The placement stage's repair built a buffer tree on scan_en, which reaches
-# every scan flop of both domains. Its depth and widest fan-out are printed
-# here, since shift-mode hold is timed through it.
+# every scan flop and clock gate of both domains. Its depth and widest
+# fan-out are printed here, since the layout times hold through it and
+# sign-off's shift mode times setup and hold through it at 10 ns.
 proc buffer_tree {net depth} {
     set loads 0
     set buffers 0

@@ -41,4 +41,6 @@ foreach corner $corners {
     }
 }
 close $channel
+source $common_dir/scan_enable_timing.tcl
+report_scan_enable_timing $mode $corners $results/reports/final_${mode}_scan_en.txt
 report_macro_clocks

@@ -33,11 +33,11 @@ TOP_FLOW        := flow/common/stage.tcl flow/common/views.tcl flow/common/cells
 # --------------------------------------------------------------------------
 # Placed lane's abstracts: LEF and Liberty, a corner a session
 # --------------------------------------------------------------------------
-# The views are written from the lane's constraints without the input
-# drivers, which would otherwise count into every arc.
+# The views are written from the lane's constraints as the routed lane's
+# are (VIEWS_SDC_FILTER).
 
-$(PLACED_VIEWS)/sie_lane_views.sdc: $(LANE_SDC) constraints/periods.sdc
-	mkdir -p $(dir $@) && grep -v '^set_driving_cell' $< > $@ && cp constraints/periods.sdc $(dir $@)
+$(PLACED_VIEWS)/sie_lane_views.sdc: $(LANE_SDC) constraints/periods.sdc Makefile
+	mkdir -p $(dir $@) && $(VIEWS_SDC_FILTER) $< > $@ && cp constraints/periods.sdc $(dir $@)
 
 $(TOP_DIR)/stamps/views_%: flow/top/abstract.tcl $(LANE_PLACED) $(PLACED_VIEWS)/sie_lane_views.sdc $(KIT_LIST) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) -- $(VT_LIST)
@@ -208,7 +208,8 @@ $(TOP_DIR)/reports/8_placed_%.summary: $(TOP_PLACED) constraints/sie_top_%.sdc f
 # Routed timing with extracted wires, both modes at SS and FF
 $(TOP_DIR)/reports/final_%.summary: export MODE = $*
 $(TOP_DIR)/reports/final_%.summary: private MACRO_LIST = $(TOP_MACROS)
-$(TOP_DIR)/reports/final_%.summary: $(TOP_FINAL) constraints/sie_top_%.sdc flow/top/report_routed.tcl flow/top/corners.tcl
+$(TOP_DIR)/reports/final_%.summary: $(TOP_FINAL) constraints/sie_top_%.sdc flow/top/report_routed.tcl flow/top/corners.tcl \
+	flow/common/scan_enable_timing.tcl
 	$(call layout,flow/top/report_routed.tcl,$(TOP_DIR)/logs/report_routed_$*.log,$(TOP),$(TOP_DIR))
 	@cat $@
 

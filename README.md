@@ -89,7 +89,7 @@ in [Tuamotu-SIE releases](doc/releases.rst), section 6, under its number.
 * W7 Layout constraints give the result port 20 ps beyond its 550 ps budget.
 * W8 Grid over the banks chosen by a scratch drop analysis.
 * W9 Reset ports bounded at two core periods, not one.
-* W10 Lane layout's setup cut on `scan_en` and `scan_in` argued, no assertion.
+* W10 Layout's setup cut on `scan_en` and `scan_in` rests on sign-off's shift-mode timing; no assertion that `scan_en` is 0 outside shift.
 * W11 Lane port budgets follow the top's measured times, which move.
 * W12 Lane hold at FF thin: +6.2 ps in shift mode.
 * W13 Lane seed trials taken to global route only.
