@@ -80,6 +80,12 @@ Table 1 gives each release's commit and what it changed.
      - ``4853b6102129d1a807b43a97159a395206f2ee06`` (``v1.9``)
      - This document and a short README; no change to the design, the
        flow, the constraints, the limits or any figure of release 1.8.
+   * - 1.10
+     - the commit that first holds this row; its hash and tag are added
+       by the record of its release runs (section 4.11)
+     - ``scan_en`` timed in the shift mode of both levels and both tops,
+       and the timing views with the scan ports' setup arcs; the layouts
+       are release 1.9's.
 
 2 Runs of each release
 ======================
@@ -141,6 +147,11 @@ runs (``runs/README.rst``); section 4 gives each release's main figures.
      - L36, T45, R3 on ``4853b61``, the release commit itself; the record
        was added by the next commit
      - section 4.10
+   * - 1.10
+     - L37, T46, R4 on ``3de653d``
+     - the release runs on the commit that first holds this row (section
+       4.11)
+     - ``runs/scan_01_shift_timing.rst``
 
 The release runs' commits, with their full hashes as the hand-off
 manifests of those runs name them, are 2ebb550505c8bf53a19a0e17453d8f4756cb4500
@@ -215,7 +226,7 @@ own checks and the hand-off check.
    * - 1.7
      - revision D's lane and the L alone
      - ``sie_lane``, ``sie_top``
-   * - 1.8, 1.9
+   * - 1.8 to 1.10
      - the lane, the L and the rectangle, from one netlist, with their
        pictures and the hand-off folder
      - ``sie_lane``, ``sie_top``, ``sie_top_rect``, then the hand-off
@@ -510,6 +521,24 @@ same commit. These runs are recorded in this section only: the table of
 runs in ``runs/README.rst`` ends with release 1.8's runs, since release
 1.9 changes no file under ``runs/``.
 
+4.11 Release 1.10
+-----------------
+
+The shift-mode constraints of both levels leave ``scan_en`` free with the
+scan ports' 3.0 ns outside budget, so that sign-off checks setup and hold
+from it to the SE pin of every scan flop and clock gate at 10 ns; before,
+they held it at 1 and no path from it was timed in any mode. At the tops
+it has the budget on each clock, each load timed against its own clock.
+The timing views of both levels are written without the layout's scan
+setup cuts, so they carry setup arcs on ``scan_en`` and ``scan_in``. The
+layouts, the final DEF files and the functional figures are release
+1.9's. Runs L37, T46 and R4 (``make signoff --record`` on a fresh clone of
+3de653d): SIGNOFF PASS at all three levels; shift-mode setup +5,525.1 ps in
+the lane, +477.8 ps and +495.4 ps at the tops; the paths from ``scan_en``
+have setup +5,509.7, +4,151.8 and +4,260.6 ps at SS and hold +38.0, +68.8
+and +28.1 ps at FF in the flow's final reports (record
+``runs/scan_01_shift_timing.rst``).
+
 5 Build and test targets of the current release
 ===============================================
 
@@ -579,8 +608,8 @@ its own README.
 6 Known weaknesses of the current release
 =========================================
 
-The weaknesses below stand open in release 1.9, whose design is release
-1.8's. Each was found by a run, a probe or by reasoning, and none is
+The weaknesses below stand open in release 1.10, whose layouts are
+release 1.8's. Each was found by a run, a probe or by reasoning, and none is
 closed by this document; the README lists each in one line under its
 number. W1 to W5 are the rectangle's, from release 1.8 (record
 ``runs/rect_01_derivative.rst``); W6 to W8 were listed with release

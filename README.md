@@ -28,9 +28,14 @@ with the project's own checks in the same build. The lane's layout is
 L29's and the L's T41's, given again by that build. "Period read" is
 `make period-read` on the same layouts. The release runs L35, T44 and R2
 on commit b33d67d gave the same final DEF files and figures, as did
-release 1.9's release runs L36, T45 and R3 on its commit 4853b61, which
-changes documents only. Records: `runs/rect_01_derivative.rst`,
-`runs/cache_01_revision_d.rst`, `runs/README.rst`.
+release 1.9's release runs L36, T45 and R3 on its commit 4853b61. Release
+1.10 times `scan_en` in the shift mode: its runs L37, T46 and R4, one
+`make signoff --record` on a fresh clone of commit 3de653d, gave the same
+final DEF files and every figure of the table but the two shift-mode rows,
+which are theirs; the `scan_en` row is from the flow's final timing
+reports in the same build. Records: `runs/scan_01_shift_timing.rst`,
+`runs/rect_01_derivative.rst`, `runs/cache_01_revision_d.rst`,
+`runs/README.rst`.
 
 | Target | Requirement | Lane | L | Rectangle | Run | Status |
 |---|---|---|---|---|---|---|
@@ -39,7 +44,8 @@ changes documents only. Records: `runs/rect_01_derivative.rst`,
 | Hold at SS and FF | met; top at FF no thinner than +7.9 ps | +6.2 ps shift, +11.8 ps func (FF) | +13.5 ps | +13.0 ps | L34, T43, R1 | met |
 | Flat timing, setup SS / hold FF | both modes | | +50.3 / +13.5 ps | +50.3 / +13.0 ps | own checks | met |
 | Lane port budgets | top's times at lane pins within them | | task 561.2 of 570 ps | task 498.2 of 570 ps | own checks | met |
-| Shift mode | 10 ns, `scan_en` = `test_mode` = 1 | +6,191.1 ps | +477.8 ps | +495.4 ps | L34, T43, R1 | met |
+| Shift mode | 10 ns, `test_mode` = 1, `scan_en` timed | +5,525.1 ps | +477.8 ps | +495.4 ps | L37, T46, R4 | met |
+| `scan_en` in shift mode, setup SS / hold FF | every scan flop and clock gate at 10 ns, 3.0 ns outside, each top's loads on their own clock | +5,509.7 / +38.0 ps | +4,151.8 / +68.8 ps | +4,260.6 / +28.1 ps | final timing reports, build of L37, T46, R4 | met |
 | Constraints | uncertainty 30 / 10 ps, fetch in 470 ps, result out 550 ps | checked | result port +66.5 ps alone | +79.2 ps alone | L34, T43, R1; period read | met |
 | Lane utilization | 53% +/- 1.5 points placed, spares counted | 52.4% | | | own checks | met |
 | Global route | no overflowed edge; lane at five seeds | none, seeds 1 to 6 | none | none | L28; T43, R1 builds | met |
@@ -62,8 +68,9 @@ changes documents only. Records: `runs/rect_01_derivative.rst`,
 
 ## Releases
 
-The current release is 1.9, commit
-4853b6102129d1a807b43a97159a395206f2ee06. Every release, from 1.0 on, is
+The current release is 1.10, on the commit that first holds this line;
+its full hash is added with the record of its release runs. Release 1.9
+is commit 4853b6102129d1a807b43a97159a395206f2ee06. Every release, from 1.0 on, is
 listed with its full commit hash, its runs and how to build it in
 [Tuamotu-SIE releases](doc/releases.rst) (sections 1 to 4). A fresh clone holds every release commit: `git checkout
 COMMIT` with an empty build folder, then `make` or `make signoff`.
@@ -73,9 +80,9 @@ COMMIT` with an empty build folder, then `make` or `make signoff`.
 Closed: every target above, each met in the runs named; the findings of
 the design review, sections 1 to 11 (up to K6), each with its covering
 test or planted fault; both levels and both tops to GDS, with SIGNOFF PASS
-in L34, T43 and R1 and in the release runs L35, T44, R2 and L36, T45,
-R3; the hand-off
-folder with its check and its names check.
+in L34, T43 and R1, in the release runs L35, T44, R2 and L36, T45, R3,
+and with `scan_en` timed in the shift mode in L37, T46 and R4; the
+hand-off folder with its check and its names check.
 
 Open: the weaknesses below. Each is given in full, with its run or record,
 in [Tuamotu-SIE releases](doc/releases.rst), section 6, under its number.
