@@ -124,6 +124,7 @@ Release  Commit                                      Levels signed off
 1.7      b6b11dab93b8cd650ee90b7fee1bce47f9b31ec0    ``sie_lane``, ``sie_top``
 1.8      2efdecfa8d6e989592d90dfb0704ac793f8fdfb9    ``sie_lane``, ``sie_top``, ``sie_top_rect``
 1.9      4853b6102129d1a807b43a97159a395206f2ee06    ``sie_lane``, ``sie_top``, ``sie_top_rect``
+1.10     69cab3d1d20a0d4a772d698018247d89f1345562    ``sie_lane``, ``sie_top``, ``sie_top_rect``
 =======  ==========================================  ===============================
 
 2 Pins

@@ -12,7 +12,7 @@ Tuamotu-SIE releases
 Every release of Tuamotu-SIE is a commit on the main line of this
 repository, so a fresh clone holds all of them. A release is found and
 built by its full commit hash alone (section 3). The tags ``v1.0`` to
-``v1.9`` stand on these commits in the repository where the releases were
+``v1.10`` stand on these commits in the repository where the releases were
 made, but a clone does not carry tags, and no step in this document needs
 one.
 
@@ -81,8 +81,7 @@ Table 1 gives each release's commit and what it changed.
      - This document and a short README; no change to the design, the
        flow, the constraints, the limits or any figure of release 1.8.
    * - 1.10
-     - the commit that first holds this row; its hash and tag are added
-       by the record of its release runs (section 4.11)
+     - ``69cab3d1d20a0d4a772d698018247d89f1345562`` (``v1.10``)
      - ``scan_en`` timed in the shift mode of both levels and both tops,
        and the timing views with the scan ports' setup arcs; the layouts
        are release 1.9's.
@@ -149,8 +148,8 @@ runs (``runs/README.rst``); section 4 gives each release's main figures.
      - section 4.10
    * - 1.10
      - L37, T46, R4 on ``3de653d``
-     - the release runs on the commit that first holds this row (section
-       4.11)
+     - L38, T47, R5 on ``69cab3d``, the release commit itself; the record
+       was added by the next commit
      - ``runs/scan_01_shift_timing.rst``
 
 The release runs' commits, with their full hashes as the hand-off
@@ -162,8 +161,9 @@ a44ce925b8246b8731adce873ad570961f423474 (1.4),
 816342390d40b321fc9cd9f1b72189bbda630380 (1.5),
 7a453d8c393f12f00543b8819f0158146ddc0404 (1.6),
 eddcff2db5ec71d3a9f49885626ea949a521bdb6 (1.7),
-b33d67d5babb415fef84f631ca499e00d6ce7427 (1.8) and
-4853b6102129d1a807b43a97159a395206f2ee06 (1.9).
+b33d67d5babb415fef84f631ca499e00d6ce7427 (1.8),
+4853b6102129d1a807b43a97159a395206f2ee06 (1.9) and
+69cab3d1d20a0d4a772d698018247d89f1345562 (1.10).
 
 3 Building a release
 ====================
@@ -537,7 +537,12 @@ layouts, the final DEF files and the functional figures are release
 the lane, +477.8 ps and +495.4 ps at the tops; the paths from ``scan_en``
 have setup +5,509.7, +4,151.8 and +4,260.6 ps at SS and hold +38.0, +68.8
 and +28.1 ps at FF in the flow's final reports (record
-``runs/scan_01_shift_timing.rst``).
+``runs/scan_01_shift_timing.rst``). Its release runs L38, T47 and R5, one
+``make signoff SIGNOFF_ARGS=--release`` at 8 threads on a fresh clone of
+the release commit 69cab3d1d20a0d4a772d698018247d89f1345562, gave SIGNOFF PASS at all
+three levels with every record item within its bound, the same final DEF
+files and the figures of L37, T46 and R4 (the record, section 6). CI
+passed on the same commit.
 
 5 Build and test targets of the current release
 ===============================================

@@ -144,3 +144,28 @@ its case analysis holds it at 0. At the tops the 3,427 endpoints are the
 top's own SE pins and clock gates and the four lanes' ``scan_en`` pins,
 whose setup arc (about 1.2 ns at SS) carries the lane's tree; the lane's
 3,068 endpoints are its own.
+
+6 Release runs L38, T47 and R5
+==============================
+
+A fresh clone of the release commit
+69cab3d1d20a0d4a772d698018247d89f1345562, with the lock folder beside it
+and an empty build folder, ran ``make signoff SIGNOFF_ARGS=--release
+THREADS=8``. It rebuilt every level from the committed files and ended
+with status 0::
+
+   SIGNOFF PASS sie_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sie_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS sie_top_rect: 31 passed; not applicable: frozen, antenna, rebuilt
+   OWN CHECKS PASS
+   OWN CHECKS PASS sie_top_rect
+   PASS  manifest: 42 files match their size and checksum, commit 69cab3d1d20a0d4a772d698018247d89f1345562, dirty: no
+   PASS  names: 28 names of 3 levels and the kit, none defined by two
+   PASS  planted fault: the names check fails on sie_top defined by both tops
+
+The three reports hold ``"release": true``, and the record items passed 16
+of 16, 18 of 18 and 18 of 18 against the figures of L37, T46 and R4. The
+final DEF files have the SHA-256 above (``f806325b...``, ``1656381b...``,
+``46a0635d...``), and setup, hold, shift-mode setup, power, IR drop and
+cell area equal L37's, T46's and R4's. CI (``.ci/run`` on a clean clone
+with an empty home folder) passed on the same commit.

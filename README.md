@@ -68,9 +68,9 @@ reports in the same build. Records: `runs/scan_01_shift_timing.rst`,
 
 ## Releases
 
-The current release is 1.10, on the commit that first holds this line;
-its full hash is added with the record of its release runs. Release 1.9
-is commit 4853b6102129d1a807b43a97159a395206f2ee06. Every release, from 1.0 on, is
+The current release is 1.10, commit
+69cab3d1d20a0d4a772d698018247d89f1345562, signed off by its release runs L38,
+T47 and R5 on that commit. Every release, from 1.0 on, is
 listed with its full commit hash, its runs and how to build it in
 [Tuamotu-SIE releases](doc/releases.rst) (sections 1 to 4). A fresh clone holds every release commit: `git checkout
 COMMIT` with an empty build folder, then `make` or `make signoff`.
@@ -81,8 +81,9 @@ Closed: every target above, each met in the runs named; the findings of
 the design review, sections 1 to 11 (up to K6), each with its covering
 test or planted fault; both levels and both tops to GDS, with SIGNOFF PASS
 in L34, T43 and R1, in the release runs L35, T44, R2 and L36, T45, R3,
-and with `scan_en` timed in the shift mode in L37, T46 and R4; the
-hand-off folder with its check and its names check.
+and with `scan_en` timed in the shift mode in L37, T46 and R4 and the
+release runs L38, T47 and R5; the hand-off folder with its check and its
+names check.
 
 Open: the weaknesses below. Each is given in full, with its run or record,
 in [Tuamotu-SIE releases](doc/releases.rst), section 6, under its number.
