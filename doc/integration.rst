@@ -275,13 +275,26 @@ the ports is given in Tuamotu-SIE interface, section 9.
 Item                                     Value           Note
 =======================================  ==============  ======================================
 minimum low time, each reset             16 ns           alone or together, in either order
-same, in ``clk_core`` cycles             16
+same, in ``clk_core`` cycles             18              at 0.909 ns; 16 at 1.000 ns
 same, in ``clk_fab`` cycles              12
-``fetch_tready`` low after a core        up to 12 ns     at the minimum length, while the
-reset is released                                        stream FIFO clear finishes
-``fetch_tready`` low after a fabric      up to 13.7 ns   at the minimum length
-reset is released
+``fetch_tready`` low after a core        up to 18.0 ns   6 ``clk_core`` + 9 ``clk_fab``
+reset is released                                        cycles, while the stream FIFO clear
+                                                         finishes; 17.5 ns at 0.909 ns
+``fetch_tready`` low after a fabric      up to 22.7 ns   4 ``clk_core`` + 14 ``clk_fab``
+reset is released                                        cycles; 22.3 ns at 0.909 ns
+``fetch_tready`` low after both resets   up to 26.0 ns   10 ``clk_core`` + 12 ``clk_fab``
+                                                         cycles after the later release;
+                                                         25.1 ns at 0.909 ns
 =======================================  ==============  ======================================
+
+The times after a release are bounds at ``clk_core`` 1.000 ns and ``clk_fab``
+1.333 ns, counting each synchronizer as up to three cycles of the clock that
+receives it. A reset sequencer that counts ``clk_core`` cycles must count 18
+at 0.909 ns: 16 cycles there are 14.5 ns, below the minimum. A stream master
+waits for ``fetch_tready``, which stays low until the clear has finished.
+
+Outside reset either clock may stop and restart at any time. The streams
+wait.
 
 The fetch engine must be reset with ``rst_fab_n`` and must restart at a
 header.

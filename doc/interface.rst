@@ -88,8 +88,10 @@ The decoder compares the header's beat count with ``fetch_tlast``.
   ``fetch_tlast``, and an error report (code 1) is sent, with no other report.
 
 A packet that sends its own message and also runs long sends that message
-first and the code 3 report after it. A packet cut by a stream FIFO clear
-(section 9) draws no error report.
+first and the code 3 report after it. A stream FIFO clear (section 9) draws
+no report, so a packet that it cuts draws no code 2. Reports that the decoder
+had decided before the clear still leave, including a code 3 found at the
+header of a one-beat packet or at the last expected beat.
 
 2.2 Task errors
 ---------------
@@ -97,8 +99,9 @@ first and the code 3 report after it. A packet cut by a stream FIFO clear
 A task is finished with count 0 and the error flag, without using a lane, when
 ``la`` (merge) or ``lb`` exceeds the degree threshold register, or when a probe
 task's hub u has no valid slot (even with ``lb`` = 0). Its list beats are read
-and dropped. Such a
-task counts toward its epoch like any other.
+and dropped. Such a task counts toward its epoch like any other. A task is
+checked, and looks up its slot, when the decoder acts on its header, after
+every earlier packet.
 
 3 Registers
 ===========
@@ -111,7 +114,8 @@ an error report (code 4).
 Addr     Register              Kind  Reset    Function
 =======  ====================  ====  =======  =========================================
 0x00     ``DEGREE_THRESHOLD``  RW    512      longest list accepted, bits 9:0; a write
-                                              above 512 stores 512
+                                              whose 32-bit data exceeds 512 stores
+                                              512
 0x01     ``RANGE_BASE``        RW    0        first vertex of the bitmaps' 64K range
 0x04-07  ``SLOT_HUB0-3``       RW    0        hub vertex of slot 0 to 3
 0x08     ``SLOT_VALID``        RO    0        bit s: slot s holds a valid bitmap
@@ -277,7 +281,8 @@ slot's valid bit at its header, and sets it after data beat 255 is written.
 ``sie_lane`` sits between the dispatcher, the probe crossbar and the count
 reducer. Every input and output passes through a register inside the lane,
 so an input acts one cycle after it is seen at the pin. All are on
-``clk_core``.
+``clk_core``. In the functional mode an input in the first cycle in which
+``rst_core_n`` is seen high is ignored.
 
 =====================  =====  =====  ===============================================
 Port                   Dir    Width  Function
@@ -325,18 +330,23 @@ Port                   Dir    Width  Function
 * Tasks run in the order of their ``task_valid``. At most two are held, one
   in each half.
 * A merge counts the IDs common to lists a and b. Once started on an idle
-  lane it gives ``count_valid`` within ceil(la/8) + ceil(lb/8) + 10 cycles.
+  lane it gives ``count_valid`` within ceil(la/W) + ceil(lb/W) + 10 cycles,
+  W being ``WINDOW_IDS``.
 * A probe task reads list b in order. Each ID with ``i < 65536`` gives one
   request, one a cycle while the lane holds a credit. The lane starts with 8
   credits after reset. Other IDs are misses. The count is the number of
-  answers with ``probe_rsp_hit`` high.
+  answers with ``probe_rsp_hit`` high. On an idle lane, at either width,
+  ``count_valid`` follows the last answer within 4 cycles, and follows
+  ``task_valid`` within lb + 6 cycles when the task makes no request.
 * A task with ``task_len_a`` (merge) or ``task_len_b`` above 512 gives count 0
-  with ``count_error`` high and reads nothing.
+  with ``count_error`` high and reads nothing, at either width within 6
+  cycles of ``task_valid`` or of the count of the task before it, whichever
+  is later.
 * Answers come in request order and are never refused. ``count_valid`` is
   never refused either.
 * ``count_half``, ``count_value``, ``count_error`` and ``count_epoch`` hold
   their values between ``count_valid`` pulses, and ``probe_req_slot`` and
-  ``probe_req_index`` between requests.
+  ``probe_req_index`` between requests. A reset sets them to 0.
 * The epoch tag is the low bit of the epoch number.
 
 8 Rates
@@ -366,5 +376,8 @@ restarts at a header.
 
 ``rst_fab_n`` clears the fetch input. The core side drops every beat in the
 FIFO, finishes each dispatched task that is not fully staged with count 0 and
-the error flag, and leaves a cut fill's slot invalid. ``fetch_tready`` is low
-while the fabric domain is in reset and until the clear has finished.
+the error flag, and leaves a cut fill's slot invalid. A task whose lists the
+clear cut is finished with count 0 and the error flag, also one whose header
+still waited for a lane. ``fetch_tready`` falls at the second or third
+``clk_fab`` edge after ``rst_fab_n`` falls, and stays low while the fabric
+domain is in reset and until the clear has finished.

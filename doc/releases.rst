@@ -85,6 +85,13 @@ Table 1 gives each release's commit and what it changed.
      - ``scan_en`` timed in the shift mode of both levels and both tops,
        and the timing views with the scan ports' setup arcs; the layouts
        are release 1.9's.
+   * - 1.11
+     - the commit that first holds this row; its hash and tag are added
+       by the record of its release runs (section 4.12)
+     - Documents only: the reset steps and their bounds, the reset length
+       in ``clk_core`` cycles, and port rules that were unstated; no
+       change to the design, the flow, the constraints, the limits or any
+       figure of release 1.10.
 
 2 Runs of each release
 ======================
@@ -151,6 +158,11 @@ runs (``runs/README.rst``); section 4 gives each release's main figures.
      - L38, T47, R5 on ``69cab3d``, the release commit itself; the record
        was added by the next commit
      - ``runs/scan_01_shift_timing.rst``
+   * - 1.11
+     - none: the design and its files are release 1.10's
+     - the release runs on the commit that first holds this row (section
+       4.12)
+     - section 4.12, ``runs/function_12_reset_steps.rst``
 
 The release runs' commits, with their full hashes as the hand-off
 manifests of those runs name them, are 2ebb550505c8bf53a19a0e17453d8f4756cb4500
@@ -226,7 +238,7 @@ own checks and the hand-off check.
    * - 1.7
      - revision D's lane and the L alone
      - ``sie_lane``, ``sie_top``
-   * - 1.8 to 1.10
+   * - 1.8 to 1.11
      - the lane, the L and the rectangle, from one netlist, with their
        pictures and the hand-off folder
      - ``sie_lane``, ``sie_top``, ``sie_top_rect``, then the hand-off
@@ -544,6 +556,28 @@ three levels with every record item within its bound, the same final DEF
 files and the figures of L37, T46 and R4 (the record, section 6). CI
 passed on the same commit.
 
+4.12 Release 1.11
+-----------------
+
+Release 1.11 changes documents only. Tuamotu-SIE specification, section
+11, gives the reset steps as the RTL takes them: a synchronizer counts up
+to three periods of the clock that receives it, the reset domain sees
+nothing of the other side until its own reset is released, and the tables
+split what happens during the reset from what runs after the release.
+``fetch_tready`` rises at most 6 ``clk_core`` + 9 ``clk_fab`` periods after
+a core reset (18.0 ns at 1.000 ns, 17.5 ns at 0.909 ns), 4 + 14 after a
+fabric reset (22.7, 22.3 ns) and 10 + 12 after the later release of both
+(26.0, 25.1 ns); section 10.1 and the integration notes, section 4, say the
+same, with the 16 ns minimum as 18 ``clk_core`` cycles at 0.909 ns and the
+rule that either clock may stop outside reset. The interface states the
+rules that a reader of the ports had to guess: the threshold's 32-bit
+compare, reports decided before a stream FIFO clear, tasks cut while
+waiting for a lane, when ``fetch_tready`` falls after a fabric reset, when
+a task is checked, the lane's first cycle out of reset, its merge, probe
+and over-length response times at either width, and its outputs after a
+reset. Record ``runs/function_12_reset_steps.rst`` (run F12). The design,
+the flow, the constraints, the limits and every figure are release 1.10's.
+
 5 Build and test targets of the current release
 ===============================================
 
@@ -613,7 +647,7 @@ its own README.
 6 Known weaknesses of the current release
 =========================================
 
-The weaknesses below stand open in release 1.10, whose layouts are
+The weaknesses below stand open in release 1.11, whose layouts are
 release 1.8's. Each was found by a run, a probe or by reasoning, and none is
 closed by this document; the README lists each in one line under its
 number. W1 to W5 are the rectangle's, from release 1.8 (record

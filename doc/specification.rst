@@ -666,19 +666,20 @@ A        core           The core raises ``core_req`` and keeps it high while the
                         domain is in reset and until it sees ``fab_ack``. On seeing
                         ``core_req`` the fabric side holds ``fetch_tready`` low,
                         zeroes its write pointer, holds its copy of the read pointer
-                        at zero and raises ``fab_ack``. On seeing ``fab_ack`` the core
-                        zeroes its read pointer, and it drops ``core_req`` once it
-                        has also left reset. The fabric side drops ``fab_ack`` when
-                        it sees ``core_req`` low.
+                        at zero and raises ``fab_ack``. The core sees ``fab_ack``
+                        only after its reset has been released, since its
+                        synchronizers are reset with it; it then zeroes its read
+                        pointer and drops ``core_req``. The fabric side drops
+                        ``fab_ack`` when it sees ``core_req`` low.
 B        fabric         The fabric side raises ``fab_req`` and keeps it high while
                         the fabric domain is in reset and until it sees
                         ``core_ack``. On seeing ``fab_req`` the core side forces the
                         FIFO empty, cancels a read in flight, zeroes its read pointer
                         and its copy of the write pointer, and raises ``core_ack``.
-                        On seeing ``core_ack`` the fabric side zeroes its write
-                        pointer. Only after that, and once it has left reset, does it
-                        drop ``fab_req``. The core side drops ``core_ack`` when it
-                        sees ``fab_req`` low.
+                        The fabric side sees ``core_ack`` only after its reset has
+                        been released; it then zeroes its write pointer and drops
+                        ``fab_req`` at the same edge. The core side drops
+                        ``core_ack`` when it sees ``fab_req`` low.
 =======  =============  =============================================================
 
 A side is clearing while any channel that involves it is not idle. Once it is
@@ -712,70 +713,146 @@ are written.
 ===============
 
 Each reset must be held low for at least 16 ns, which is 16 ``clk_core``
-cycles and 12 ``clk_fab`` cycles. Both clocks must run while either reset is
-held, because the resets act through synchronizers and synchronous logic.
+cycles at 1.000 ns, 18 at 0.909 ns, and 12 ``clk_fab`` cycles. Both clocks
+must run while either reset is held, because the resets act through
+synchronizers and synchronous logic.
 
-The length is set so that, in the worst phase of both clocks, each domain has
-entered reset, the lanes behind their reset register have entered reset, and
-the first half of the clear handshake has finished, with both pointers at zero,
-before the reset is released. The bounds below take each register step as at
-most one period of its clock, and each synchronizer as at most two periods
-of the clock that receives it (the first stage may miss one edge). The times
-for a core reset alone count from the fall of ``rst_core_n``.
+The bounds below count each register step as at most one period of its
+clock, and each synchronizer as at most three periods of the clock that
+receives it, since its first stage may miss the first edge after its input
+changes (Tuamotu-SIE interface, section 9: "the second or third edge"). A
+synchronizer whose input is already steady when its own reset ends takes two
+periods. In
+the tables c is one ``clk_core`` period and f one ``clk_fab`` period of
+1.333 ns; each step is given as a count of periods and in ns with
+``clk_core`` at 1.000 ns and at 0.909 ns.
 
-==========  ============================================================
-Latest, ns  Step, core reset alone
-==========  ============================================================
- 2.0        core synchronizer output low
- 2.7        fabric copy of ``rst_core_n`` low, ``fetch_tready`` low
- 3.0        hub logic in reset, ``core_req`` raised
- 4.0        lane reset register low, lane logic in reset
- 5.7        fabric side sees ``core_req``
- 7.0        fabric zeroes its write pointer and raises ``fab_ack``
- 9.0        core sees ``fab_ack``
-10.0        core zeroes its read pointer
-16.0        ``rst_core_n`` released at the minimum length
-18.0        core synchronizer output high
-19.0        core drops ``core_req``
-23.0        fabric sees it and drops ``fab_ack``
-25.0        core sees ``fab_ack`` low
-27.0        fabric wait ends, ``fetch_tready`` may rise
-28.0        core wait ends
-==========  ============================================================
+Each side's synchronizers of the clear handshake are reset by that side's own
+synchronized reset. A domain in reset raises its request, but it sees nothing
+from the other side until its reset has been released. During a reset of one
+domain, therefore, only the other side answers. Everything that the reset
+domain does in the handshake runs after the release.
 
-The times for a fabric reset alone count from the fall of ``rst_fab_n``.
+11.1 Core reset alone
+---------------------
 
-==========  ============================================================
-Latest, ns  Step, fabric reset alone
-==========  ============================================================
- 2.7        fabric synchronizer output low
- 4.0        fabric logic in reset, ``fab_req`` raised
- 6.0        core side sees ``fab_req``
- 7.0        core forces the FIFO empty, zeroes its read pointer and its
-            copy of the write pointer, and raises ``core_ack``
- 9.7        fabric sees ``core_ack``
-11.0        fabric zeroes its write pointer
-16.0        ``rst_fab_n`` released at the minimum length
-18.7        fabric synchronizer output high
-20.0        fabric drops ``fab_req``
-23.0        core sees it and drops ``core_ack``
-25.7        fabric sees ``core_ack`` low
-26.0        core wait ends
-29.7        fabric wait ends, ``fetch_tready`` may rise
-==========  ============================================================
+The times during the reset count from the fall of ``rst_core_n``.
 
-The first half of the handshake ends by 10.0 ns for a core reset and by 11.0 ns
-for a fabric reset, which leaves at least 5.0 ns of margin, or about four
-``clk_fab`` cycles, before the earliest release. The synchronized resets stay
-low for at least 15 ``clk_core`` or 11 ``clk_fab`` cycles. A pipeline
-clears at its first edge in reset, because its valid bits are reset. The
-lane's extra register and the pipelines are therefore covered many times over.
+==========  =========  =========  ==================================================
+Latest      1.000 ns   0.909 ns   Step during a core reset
+==========  =========  =========  ==================================================
+3c          3.0        2.7        core synchronizer output low; the core reads the
+                                  FIFO as empty
+3f          4.0        4.0        fabric copy of ``rst_core_n`` low, ``fetch_tready``
+                                  low
+4c          4.0        3.6        hub logic in reset, ``core_req`` raised, lane reset
+                                  register low
+5c          5.0        4.5        lane logic in reset, core's copy of the write
+                                  pointer at zero
+4c + 3f     8.0        7.6        fabric side sees ``core_req``
+4c + 4f     9.3        9.0        fabric zeroes its write pointer and raises
+                                  ``fab_ack``
+4c + 5f     10.7       10.3       fabric's copy of the read pointer at zero
+==========  =========  =========  ==================================================
 
-After the release the second half of the handshake and the three-cycle waits
-run on, for at most 12 ns after a core reset and 13.7 ns after a fabric reset
-at the minimum length. Throughout that time ``fetch_tready`` is low and the
-core side reads the FIFO as empty, so no port accepts a transfer before the
-logic behind it is ready.
+The core does not see ``fab_ack``, zero its read pointer or drop ``core_req``
+during the reset. The times after the release count from the rise of
+``rst_core_n``.
+
+==========  =========  =========  ==================================================
+Latest      1.000 ns   0.909 ns   Step after a core reset is released
+==========  =========  =========  ==================================================
+3c          3.0        2.7        core synchronizer output high
+3f          4.0        4.0        fabric copy of ``rst_core_n`` high
+5c          5.0        4.5        core sees ``fab_ack``
+6c          6.0        5.5        core zeroes its read pointer and drops ``core_req``
+6c + 3f     10.0       9.5        fabric side sees ``core_req`` low
+6c + 4f     11.3       10.8       fabric drops ``fab_ack`` and stops clearing
+6c + 5f     12.7       12.1       fabric releases its copy of the read pointer
+9c + 4f     14.3       13.5       core sees ``fab_ack`` low and stops clearing
+10c + 4f    15.3       14.4       core releases its copy of the write pointer
+6c + 8f     16.7       16.1       fabric wait ends
+6c + 9f     18.0       17.5       ``fetch_tready`` high
+13c + 4f    18.3       17.2       core wait ends
+==========  =========  =========  ==================================================
+
+11.2 Fabric reset alone
+-----------------------
+
+The times during the reset count from the fall of ``rst_fab_n``.
+
+==========  =========  =========  ==================================================
+Latest      1.000 ns   0.909 ns   Step during a fabric reset
+==========  =========  =========  ==================================================
+3f          4.0        4.0        fabric synchronizer output low, ``fetch_tready``
+                                  low
+4f          5.3        5.3        fabric logic in reset, ``fab_req`` raised
+5f          6.7        6.7        fabric's copy of the read pointer at zero
+4f + 3c     8.3        8.1        core side sees ``fab_req``, reads the FIFO as empty
+                                  and cancels a read in flight
+4f + 4c     9.3        9.0        core zeroes its read pointer and raises
+                                  ``core_ack``
+4f + 5c     10.3       9.9        core's copy of the write pointer at zero
+==========  =========  =========  ==================================================
+
+The fabric side does not see ``core_ack``, zero its write pointer or drop
+``fab_req`` during the reset. The times after the release count from the rise
+of ``rst_fab_n``.
+
+==========  =========  =========  ==================================================
+Latest      1.000 ns   0.909 ns   Step after a fabric reset is released
+==========  =========  =========  ==================================================
+3f          4.0        4.0        fabric synchronizer output high
+5f          6.7        6.7        fabric sees ``core_ack``
+6f          8.0        8.0        fabric zeroes its write pointer and drops
+                                  ``fab_req``
+6f + 3c     11.0       10.7       core side sees ``fab_req`` low
+6f + 4c     12.0       11.6       core drops ``core_ack`` and stops clearing
+6f + 5c     13.0       12.5       core releases its copy of the write pointer
+6f + 8c     16.0       15.3       core wait ends
+9f + 4c     16.0       15.6       fabric sees ``core_ack`` low and stops clearing
+10f + 4c    17.3       17.0       fabric releases its copy of the read pointer
+13f + 4c    21.3       21.0       fabric wait ends
+14f + 4c    22.7       22.3       ``fetch_tready`` high
+==========  =========  =========  ==================================================
+
+11.3 Both resets
+----------------
+
+With both domains in reset, both requests are raised and neither side sees
+the other. After the later release both channels run. The longest chain to
+``fetch_tready`` is: core synchronizer output high (3c), core sees ``fab_req``
+(2c) and raises ``core_ack`` (1c), fabric sees it (3f) and drops ``fab_req``
+(1f), core sees ``fab_req`` low (3c) and drops ``core_ack`` (1c), fabric sees
+that (3f), stops clearing, and after its hold, its wait and the
+``fetch_tready`` register (5f) ``fetch_tready`` is high. That is 10c + 12f,
+26.0 ns at 1.000 ns or 25.1 ns at 0.909 ns after the later release. The other
+chain, through ``core_req`` and ``fab_ack``, is 4c + 15f, 24.0 or 23.6 ns.
+When one reset ends earlier, its side takes the steps that need nothing from
+the other side before the later release, so neither chain is longer.
+
+11.4 Why 16 ns
+--------------
+
+The minimum length covers every step that happens during a reset, in the
+worst phase of both clocks. The last of them comes at 10.7 ns for a core
+reset, when the fabric side has zeroed its write pointer, answered and
+cleared its copy of the read pointer, and at 10.3 ns for a fabric reset, when
+the core has forced the FIFO empty, zeroed its read pointer, answered and
+cleared its copy of the write pointer. The lanes are in reset behind their
+reset register by 5.0 ns. At 16 ns at least 5.3 ns, about four ``clk_fab``
+cycles, remain before the earliest release. The synchronized
+resets stay low for at least 15 ``clk_core`` cycles at 1.000 ns, 16 at
+0.909 ns, and 11 ``clk_fab`` cycles. A pipeline clears at its first edge in
+reset, because its valid bits are reset, so the lane's extra register and the
+pipelines are covered many times over.
+
+After the release the rest of the handshake and the three-cycle waits run
+on, for at most the times above: ``fetch_tready`` rises within 6c + 9f after
+a core reset, 4c + 14f after a fabric reset and 10c + 12f after the later
+release of both. Throughout that time ``fetch_tready`` is low and the core
+side reads the FIFO as empty, so no port accepts a transfer before the logic
+behind it is ready, and a stream master waits for ``fetch_tready``.
 
 12 Scan
 =======

@@ -68,9 +68,11 @@ reports in the same build. Records: `runs/scan_01_shift_timing.rst`,
 
 ## Releases
 
-The current release is 1.10, commit
-69cab3d1d20a0d4a772d698018247d89f1345562, signed off by its release runs L38,
-T47 and R5 on that commit. Every release, from 1.0 on, is
+The current release is 1.11, on the commit that first holds this line;
+it changes documents only, and its full hash is added with the record of
+its release runs. Release 1.10 is commit
+69cab3d1d20a0d4a772d698018247d89f1345562, signed off by its release runs
+L38, T47 and R5 on that commit. Every release, from 1.0 on, is
 listed with its full commit hash, its runs and how to build it in
 [Tuamotu-SIE releases](doc/releases.rst) (sections 1 to 4). A fresh clone holds every release commit: `git checkout
 COMMIT` with an empty build folder, then `make` or `make signoff`.
