@@ -125,6 +125,7 @@ Release  Commit                                      Levels signed off
 1.8      2efdecfa8d6e989592d90dfb0704ac793f8fdfb9    ``sie_lane``, ``sie_top``, ``sie_top_rect``
 1.9      4853b6102129d1a807b43a97159a395206f2ee06    ``sie_lane``, ``sie_top``, ``sie_top_rect``
 1.10     69cab3d1d20a0d4a772d698018247d89f1345562    ``sie_lane``, ``sie_top``, ``sie_top_rect``
+1.11     15e12e3b8e4d73e21ae54b405e846db8008ac70e    ``sie_lane``, ``sie_top``, ``sie_top_rect``
 =======  ==========================================  ===============================
 
 2 Pins

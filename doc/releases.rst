@@ -12,7 +12,7 @@ Tuamotu-SIE releases
 Every release of Tuamotu-SIE is a commit on the main line of this
 repository, so a fresh clone holds all of them. A release is found and
 built by its full commit hash alone (section 3). The tags ``v1.0`` to
-``v1.10`` stand on these commits in the repository where the releases were
+``v1.11`` stand on these commits in the repository where the releases were
 made, but a clone does not carry tags, and no step in this document needs
 one.
 
@@ -86,8 +86,7 @@ Table 1 gives each release's commit and what it changed.
        and the timing views with the scan ports' setup arcs; the layouts
        are release 1.9's.
    * - 1.11
-     - the commit that first holds this row; its hash and tag are added
-       by the record of its release runs (section 4.12)
+     - ``15e12e3b8e4d73e21ae54b405e846db8008ac70e`` (``v1.11``)
      - Documents only: the reset steps and their bounds, the reset length
        in ``clk_core`` cycles, and port rules that were unstated; no
        change to the design, the flow, the constraints, the limits or any
@@ -160,8 +159,8 @@ runs (``runs/README.rst``); section 4 gives each release's main figures.
      - ``runs/scan_01_shift_timing.rst``
    * - 1.11
      - none: the design and its files are release 1.10's
-     - the release runs on the commit that first holds this row (section
-       4.12)
+     - L39, T48, R6 on ``15e12e3``, the release commit itself; the record
+       was added by the next commit
      - section 4.12, ``runs/function_12_reset_steps.rst``
 
 The release runs' commits, with their full hashes as the hand-off
@@ -174,8 +173,9 @@ a44ce925b8246b8731adce873ad570961f423474 (1.4),
 7a453d8c393f12f00543b8819f0158146ddc0404 (1.6),
 eddcff2db5ec71d3a9f49885626ea949a521bdb6 (1.7),
 b33d67d5babb415fef84f631ca499e00d6ce7427 (1.8),
-4853b6102129d1a807b43a97159a395206f2ee06 (1.9) and
-69cab3d1d20a0d4a772d698018247d89f1345562 (1.10).
+4853b6102129d1a807b43a97159a395206f2ee06 (1.9),
+69cab3d1d20a0d4a772d698018247d89f1345562 (1.10) and
+15e12e3b8e4d73e21ae54b405e846db8008ac70e (1.11).
 
 3 Building a release
 ====================
@@ -577,6 +577,28 @@ a task is checked, the lane's first cycle out of reset, its merge, probe
 and over-length response times at either width, and its outputs after a
 reset. Record ``runs/function_12_reset_steps.rst`` (run F12). The design,
 the flow, the constraints, the limits and every figure are release 1.10's.
+
+Its release runs L39 (lane), T48 (L) and R6 (rectangle) are one ``make
+signoff SIGNOFF_ARGS=--release`` at 8 threads on a fresh clone of commit
+15e12e3b8e4d73e21ae54b405e846db8008ac70e with an empty build folder. It rebuilt every
+level from the committed files and ended with status 0::
+
+   SIGNOFF PASS sie_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sie_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS sie_top_rect: 31 passed; not applicable: frozen, antenna, rebuilt
+   OWN CHECKS PASS
+   OWN CHECKS PASS sie_top_rect
+   PASS  manifest: 42 files match their size and checksum, commit 15e12e3b8e4d73e21ae54b405e846db8008ac70e, dirty: no
+   PASS  names: 28 names of 3 levels and the kit, none defined by two
+   PASS  planted fault: the names check fails on sie_top defined by both tops
+
+The three reports hold ``"release": true``, and the record items passed 16
+of 16, 18 of 18 and 18 of 18. The final DEF files are release 1.10's
+(``f806325b...``, ``1656381b...``, ``46a0635d...``), and setup, hold,
+shift-mode setup, power, IR drop and cell area equal those of L37, T46 and
+R4. CI (``.ci/run`` on a clean clone with an empty home folder) passed on
+the same commit. These runs are recorded in this section; the table of
+runs in ``runs/README.rst`` lists them.
 
 5 Build and test targets of the current release
 ===============================================

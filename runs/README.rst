@@ -58,6 +58,7 @@ L34  sign-off, PASS          +38.7     0         +6.2      0         0      2,11
 L35  release, PASS           +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``rect_01_derivative.rst``
 L37  sign-off, PASS          +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``scan_01_shift_timing.rst``
 L38  release, PASS           +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``scan_01_shift_timing.rst``
+L39  release, PASS           +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``scan_01_shift_timing.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -104,10 +105,12 @@ T43  sign-off, PASS          +53.8     0         +13.5     0         0      3,05
 T44  release, PASS           +53.8     0         +13.5     0         0      3,059 um2            ``rect_01_derivative.rst``
 T46  sign-off, PASS          +53.8     0         +13.5     0         0      3,059 um2            ``scan_01_shift_timing.rst``
 T47  release, PASS           +53.8     0         +13.5     0         0      3,059 um2            ``scan_01_shift_timing.rst``
+T48  release, PASS           +53.8     0         +13.5     0         0      3,059 um2            ``scan_01_shift_timing.rst``
 R1   sign-off, PASS          +55.0     0         +13.0     0         0      2,974 um2            ``rect_01_derivative.rst``
 R2   release, PASS           +55.0     0         +13.0     0         0      2,974 um2            ``rect_01_derivative.rst``
 R4   sign-off, PASS          +55.0     0         +13.0     0         0      2,974 um2            ``scan_01_shift_timing.rst``
 R5   release, PASS           +55.0     0         +13.0     0         0      2,974 um2            ``scan_01_shift_timing.rst``
+R6   release, PASS           +55.0     0         +13.0     0         0      2,974 um2            ``scan_01_shift_timing.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -209,6 +212,10 @@ releases, section 4.10. L37, T46 and R4 are one ``make signoff --record``
 from a fresh clone of commit 3de653d, with ``scan_en`` timed in the shift
 mode; their final DEF files are release 1.9's. L38, T47 and R5 are
 release 1.10's release runs on a fresh clone of its commit 69cab3d.
+L39, T48 and R6 are release 1.11's release runs on a fresh clone of its
+commit 15e12e3, which changes documents only; they are recorded in
+Tuamotu-SIE releases, section 4.12, and at the end of
+``scan_01_shift_timing.rst``.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an

@@ -169,3 +169,12 @@ final DEF files have the SHA-256 above (``f806325b...``, ``1656381b...``,
 ``46a0635d...``), and setup, hold, shift-mode setup, power, IR drop and
 cell area equal L37's, T46's and R4's. CI (``.ci/run`` on a clean clone
 with an empty home folder) passed on the same commit.
+
+7 Release runs L39, T48 and R6
+==============================
+
+Release 1.11 changes documents only. Its release runs, one ``make signoff
+SIGNOFF_ARGS=--release THREADS=8`` on a fresh clone of commit
+15e12e3b8e4d73e21ae54b405e846db8008ac70e with an empty build folder, gave the
+same verdicts, record items, final DEF files and figures as L38, T47 and
+R5 (Tuamotu-SIE releases, section 4.12).
