@@ -336,8 +336,10 @@ Port                   Dir    Width  Function
   request, one a cycle while the lane holds a credit. The lane starts with 8
   credits after reset. Other IDs are misses. The count is the number of
   answers with ``probe_rsp_hit`` high. On an idle lane, at either width,
-  ``count_valid`` follows the last answer within 4 cycles, and follows
-  ``task_valid`` within lb + 6 cycles when the task makes no request.
+  ``count_valid`` follows the last answer within 4 cycles and the last
+  request within n + 2 cycles, n being the IDs of list b after it,
+  whichever is later, and follows ``task_valid`` within lb + 6 cycles when
+  the task makes no request.
 * A task with ``task_len_a`` (merge) or ``task_len_b`` above 512 gives count 0
   with ``count_error`` high and reads nothing, at either width within 6
   cycles of ``task_valid`` or of the count of the task before it, whichever

@@ -91,6 +91,12 @@ Table 1 gives each release's commit and what it changed.
        in ``clk_core`` cycles, and port rules that were unstated; no
        change to the design, the flow, the constraints, the limits or any
        figure of release 1.10.
+   * - 1.12
+     - the commit that first holds this row; its hash and tag are added
+       by the record of its release runs (section 4.13)
+     - Documents only: when a lane's probe task gives its count, with
+       IDs of list b after its last request; no change to the design, the
+       flow, the constraints, the limits or any figure of release 1.11.
 
 2 Runs of each release
 ======================
@@ -162,6 +168,11 @@ runs (``runs/README.rst``); section 4 gives each release's main figures.
      - L39, T48, R6 on ``15e12e3``, the release commit itself; the record
        was added by the next commit
      - section 4.12, ``runs/function_12_reset_steps.rst``
+   * - 1.12
+     - none: the design and its files are release 1.11's
+     - the release runs on the commit that first holds this row (section
+       4.13)
+     - section 4.13, ``runs/function_13_probe_completion.rst``
 
 The release runs' commits, with their full hashes as the hand-off
 manifests of those runs name them, are 2ebb550505c8bf53a19a0e17453d8f4756cb4500
@@ -238,7 +249,7 @@ own checks and the hand-off check.
    * - 1.7
      - revision D's lane and the L alone
      - ``sie_lane``, ``sie_top``
-   * - 1.8 to 1.11
+   * - 1.8 to 1.12
      - the lane, the L and the rectangle, from one netlist, with their
        pictures and the hand-off folder
      - ``sie_lane``, ``sie_top``, ``sie_top_rect``, then the hand-off
@@ -600,6 +611,22 @@ R4. CI (``.ci/run`` on a clean clone with an empty home folder) passed on
 the same commit. These runs are recorded in this section; the table of
 runs in ``runs/README.rst`` lists them.
 
+4.13 Release 1.12
+-----------------
+
+Release 1.12 changes documents only. Tuamotu-SIE interface, section 7.1,
+now says that on an idle lane a probe task's ``count_valid`` follows the
+last answer within 4 cycles and the last request within n + 2 cycles, n
+being the IDs of list b after it, whichever is later. It said 4 cycles
+after the last answer alone, which fails when out-of-range IDs follow the
+last request: they are handled one a cycle after it, and the task
+finishes only when every ID is handled. The figure was counted from the
+RTL (record ``runs/function_13_probe_completion.rst``, run F13). The same
+record gives a probe of the probe unit's own test, whose check carries the
+old rule and passes at its seed only; it is listed as W28 in section 6.
+The design, the flow, the constraints, the limits, the tests and every
+figure are release 1.11's.
+
 5 Build and test targets of the current release
 ===============================================
 
@@ -669,12 +696,12 @@ its own README.
 6 Known weaknesses of the current release
 =========================================
 
-The weaknesses below stand open in release 1.11, whose layouts are
+The weaknesses below stand open in release 1.12, whose layouts are
 release 1.8's. Each was found by a run, a probe or by reasoning, and none is
 closed by this document; the README lists each in one line under its
 number. W1 to W5 are the rectangle's, from release 1.8 (record
 ``runs/rect_01_derivative.rst``); W6 to W8 were listed with release
-1.7, and the rest stand from earlier releases.
+1.7, W28 with release 1.12, and the rest stand from earlier releases.
 
 W1
    The rectangle's grid-stage drop step stops on a rail over the share;
@@ -821,3 +848,10 @@ W27
    The top bench's cycle count at 0.909 ns (4,019) is not comparable with
    1.0 ns (3,611): its random draws follow the port timing, so the
    workload differs (run F10).
+
+W28
+   The probe unit's own test (``make probe-unit``) checks that its result
+   comes at most 5 edges after the last answer, which fails on the
+   unchanged RTL when more than 4 out-of-range IDs follow the last request.
+   It passes at its fixed seed 1 because no task there has more than 4;
+   at seeds 2 to 13, 11 of 12 runs failed on that check alone (run F13).

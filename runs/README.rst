@@ -240,4 +240,5 @@ F9   lane register copies and own checks         ``function_09_lane_replicas.rst
 F10  the result stream's register slice          ``function_10_result_slice.rst``
 F11  the probe unit without carry chains         ``function_11_probe_unit.rst``
 F12  reset steps and lane response times         ``function_12_reset_steps.rst``
+F13  when a probe task gives its count           ``function_13_probe_completion.rst``
 ===  ==========================================  ====================================

@@ -68,12 +68,11 @@ reports in the same build. Records: `runs/scan_01_shift_timing.rst`,
 
 ## Releases
 
-The current release is 1.11, commit
+The current release is 1.12, on the commit that first holds this line;
+it changes documents only, and its full hash is added with the record of
+its release runs. Release 1.11 is commit
 15e12e3b8e4d73e21ae54b405e846db8008ac70e, which changes documents only and
-is signed off by its release runs L39, T48 and R6 on that commit. Release
-1.10 is commit
-69cab3d1d20a0d4a772d698018247d89f1345562, signed off by its release runs
-L38, T47 and R5 on that commit. Every release, from 1.0 on, is
+is signed off by its release runs L39, T48 and R6 on that commit. Every release, from 1.0 on, is
 listed with its full commit hash, its runs and how to build it in
 [Tuamotu-SIE releases](doc/releases.rst) (sections 1 to 4). A fresh clone holds every release commit: `git checkout
 COMMIT` with an empty build folder, then `make` or `make signoff`.
@@ -118,6 +117,7 @@ in [Tuamotu-SIE releases](doc/releases.rst), section 6, under its number.
 * W25 Reference model accepts a packet's messages in any order.
 * W26 Spare clusters untested by scan or an ECO.
 * W27 Top bench cycle counts at 0.909 and 1.0 ns not comparable.
+* W28 Probe unit test's latency check carries a wrong bound; passes at its seed only.
 
 ## Building and testing
 
