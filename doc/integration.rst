@@ -126,6 +126,7 @@ Release  Commit                                      Levels signed off
 1.9      4853b6102129d1a807b43a97159a395206f2ee06    ``sie_lane``, ``sie_top``, ``sie_top_rect``
 1.10     69cab3d1d20a0d4a772d698018247d89f1345562    ``sie_lane``, ``sie_top``, ``sie_top_rect``
 1.11     15e12e3b8e4d73e21ae54b405e846db8008ac70e    ``sie_lane``, ``sie_top``, ``sie_top_rect``
+1.12     68b29ef1c1e05843c1ca146ba6ec91183f61bb20    ``sie_lane``, ``sie_top``, ``sie_top_rect``
 =======  ==========================================  ===============================
 
 2 Pins

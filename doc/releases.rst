@@ -12,7 +12,7 @@ Tuamotu-SIE releases
 Every release of Tuamotu-SIE is a commit on the main line of this
 repository, so a fresh clone holds all of them. A release is found and
 built by its full commit hash alone (section 3). The tags ``v1.0`` to
-``v1.11`` stand on these commits in the repository where the releases were
+``v1.12`` stand on these commits in the repository where the releases were
 made, but a clone does not carry tags, and no step in this document needs
 one.
 
@@ -92,8 +92,7 @@ Table 1 gives each release's commit and what it changed.
        change to the design, the flow, the constraints, the limits or any
        figure of release 1.10.
    * - 1.12
-     - the commit that first holds this row; its hash and tag are added
-       by the record of its release runs (section 4.13)
+     - ``68b29ef1c1e05843c1ca146ba6ec91183f61bb20`` (``v1.12``)
      - Documents only: when a lane's probe task gives its count, with
        IDs of list b after its last request; no change to the design, the
        flow, the constraints, the limits or any figure of release 1.11.
@@ -170,8 +169,8 @@ runs (``runs/README.rst``); section 4 gives each release's main figures.
      - section 4.12, ``runs/function_12_reset_steps.rst``
    * - 1.12
      - none: the design and its files are release 1.11's
-     - the release runs on the commit that first holds this row (section
-       4.13)
+     - L40, T49, R7 on ``68b29ef``, the release commit itself; the record
+       was added by the next commit
      - section 4.13, ``runs/function_13_probe_completion.rst``
 
 The release runs' commits, with their full hashes as the hand-off
@@ -185,8 +184,9 @@ a44ce925b8246b8731adce873ad570961f423474 (1.4),
 eddcff2db5ec71d3a9f49885626ea949a521bdb6 (1.7),
 b33d67d5babb415fef84f631ca499e00d6ce7427 (1.8),
 4853b6102129d1a807b43a97159a395206f2ee06 (1.9),
-69cab3d1d20a0d4a772d698018247d89f1345562 (1.10) and
-15e12e3b8e4d73e21ae54b405e846db8008ac70e (1.11).
+69cab3d1d20a0d4a772d698018247d89f1345562 (1.10),
+15e12e3b8e4d73e21ae54b405e846db8008ac70e (1.11) and
+68b29ef1c1e05843c1ca146ba6ec91183f61bb20 (1.12).
 
 3 Building a release
 ====================
@@ -626,6 +626,28 @@ record gives a probe of the probe unit's own test, whose check carries the
 old rule and passes at its seed only; it is listed as W28 in section 6.
 The design, the flow, the constraints, the limits, the tests and every
 figure are release 1.11's.
+
+Its release runs L40 (lane), T49 (L) and R7 (rectangle) are one ``make
+signoff SIGNOFF_ARGS=--release`` at 8 threads on a fresh clone of commit
+68b29ef1c1e05843c1ca146ba6ec91183f61bb20 with an empty build folder. It rebuilt every
+level from the committed files and ended with status 0::
+
+   SIGNOFF PASS sie_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sie_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS sie_top_rect: 31 passed; not applicable: frozen, antenna, rebuilt
+   OWN CHECKS PASS
+   OWN CHECKS PASS sie_top_rect
+   PASS  manifest: 42 files match their size and checksum, commit 68b29ef1c1e05843c1ca146ba6ec91183f61bb20, dirty: no
+   PASS  names: 28 names of 3 levels and the kit, none defined by two
+   PASS  planted fault: the names check fails on sie_top defined by both tops
+
+The three reports hold ``"release": true``, and the record items passed 16
+of 16, 18 of 18 and 18 of 18. The final DEF files are release 1.11's (``f806325b...``, ``1656381b...``,
+``46a0635d...``), and setup, hold, shift-mode setup, power, IR drop and
+cell area equal those of L37, T46 and R4. CI (``.ci/run`` on a clean clone
+with an empty home folder) passed on the same commit. These runs are
+recorded in this section; the table of runs in ``runs/README.rst`` lists
+them.
 
 5 Build and test targets of the current release
 ===============================================

@@ -59,6 +59,7 @@ L35  release, PASS           +38.7     0         +6.2      0         0      2,11
 L37  sign-off, PASS          +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``scan_01_shift_timing.rst``
 L38  release, PASS           +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``scan_01_shift_timing.rst``
 L39  release, PASS           +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``scan_01_shift_timing.rst``
+L40  release, PASS           +38.7     0         +6.2      0         0      2,111 um2, 52.4%     ``scan_01_shift_timing.rst``
 T1   grid                    n/a       n/a       n/a       n/a       n/a    n/a                  ``top_01_outline.rst``
 T2   detailed placement      -332.4    -1275     +19.5     n/a       n/a    n/a                  ``top_02_reset_bypass.rst``
 T3   detailed placement      +89.5     0         +19.7     8         n/a    2,243 um2            ``top_03_placed.rst``
@@ -106,11 +107,13 @@ T44  release, PASS           +53.8     0         +13.5     0         0      3,05
 T46  sign-off, PASS          +53.8     0         +13.5     0         0      3,059 um2            ``scan_01_shift_timing.rst``
 T47  release, PASS           +53.8     0         +13.5     0         0      3,059 um2            ``scan_01_shift_timing.rst``
 T48  release, PASS           +53.8     0         +13.5     0         0      3,059 um2            ``scan_01_shift_timing.rst``
+T49  release, PASS           +53.8     0         +13.5     0         0      3,059 um2            ``scan_01_shift_timing.rst``
 R1   sign-off, PASS          +55.0     0         +13.0     0         0      2,974 um2            ``rect_01_derivative.rst``
 R2   release, PASS           +55.0     0         +13.0     0         0      2,974 um2            ``rect_01_derivative.rst``
 R4   sign-off, PASS          +55.0     0         +13.0     0         0      2,974 um2            ``scan_01_shift_timing.rst``
 R5   release, PASS           +55.0     0         +13.0     0         0      2,974 um2            ``scan_01_shift_timing.rst``
 R6   release, PASS           +55.0     0         +13.0     0         0      2,974 um2            ``scan_01_shift_timing.rst``
+R7   release, PASS           +55.0     0         +13.0     0         0      2,974 um2            ``scan_01_shift_timing.rst``
 ===  ======================  ========  ========  ========  ========  =====  ===================  ==============================
 
 L1 gives the synthesis estimate with ideal clocks and wires by fan-out, in the
@@ -215,7 +218,10 @@ release 1.10's release runs on a fresh clone of its commit 69cab3d.
 L39, T48 and R6 are release 1.11's release runs on a fresh clone of its
 commit 15e12e3, which changes documents only; they are recorded in
 Tuamotu-SIE releases, section 4.12, and at the end of
-``scan_01_shift_timing.rst``.
+``scan_01_shift_timing.rst``. L40, T49 and R7 are release 1.12's release
+runs on a fresh clone of its commit 68b29ef, which also changes documents
+only; they are recorded in Tuamotu-SIE releases, section 4.13, and at the
+end of ``scan_01_shift_timing.rst``.
 
 T9 and T10 ran the sign-off command on some checks only (``--only``). L9
 and T11 are the whole runs of the first rebuild from a fresh clone with an

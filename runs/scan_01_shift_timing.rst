@@ -178,3 +178,12 @@ SIGNOFF_ARGS=--release THREADS=8`` on a fresh clone of commit
 15e12e3b8e4d73e21ae54b405e846db8008ac70e with an empty build folder, gave the
 same verdicts, record items, final DEF files and figures as L38, T47 and
 R5 (Tuamotu-SIE releases, section 4.12).
+
+8 Release runs L40, T49 and R7
+==============================
+
+Release 1.12 changes documents only. Its release runs, one ``make signoff
+SIGNOFF_ARGS=--release THREADS=8`` on a fresh clone of commit
+68b29ef1c1e05843c1ca146ba6ec91183f61bb20 with an empty build folder, gave the
+same verdicts, record items, final DEF files and figures as L38, T47 and
+R5 (Tuamotu-SIE releases, section 4.13).

@@ -68,9 +68,10 @@ reports in the same build. Records: `runs/scan_01_shift_timing.rst`,
 
 ## Releases
 
-The current release is 1.12, on the commit that first holds this line;
-it changes documents only, and its full hash is added with the record of
-its release runs. Release 1.11 is commit
+The current release is 1.12, commit
+68b29ef1c1e05843c1ca146ba6ec91183f61bb20, which changes documents only and
+is signed off by its release runs L40, T49 and R7 on that commit. Release
+1.11 is commit
 15e12e3b8e4d73e21ae54b405e846db8008ac70e, which changes documents only and
 is signed off by its release runs L39, T48 and R6 on that commit. Every release, from 1.0 on, is
 listed with its full commit hash, its runs and how to build it in
@@ -84,7 +85,7 @@ the design review, sections 1 to 11 (up to K6), each with its covering
 test or planted fault; both levels and both tops to GDS, with SIGNOFF PASS
 in L34, T43 and R1, in the release runs L35, T44, R2 and L36, T45, R3,
 and with `scan_en` timed in the shift mode in L37, T46 and R4 and the
-release runs L38, T47, R5 and L39, T48, R6; the hand-off folder with its check and its
+release runs L38, T47, R5, L39, T48, R6 and L40, T49, R7; the hand-off folder with its check and its
 names check.
 
 Open: the weaknesses below. Each is given in full, with its run or record,
